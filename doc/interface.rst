@@ -1,0 +1,172 @@
+=================================
+Hulun-IBOC interface description
+=================================
+
+The block exchanges samples with the front-end decimator on its west edge, delivers sidebands and MPX on its east edge, and is configured over the register ring on its north edge. Functions and formats are those of the Hulun-IBOC specification.
+
+Ports
+=====
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - clock
+     - meaning
+   * - ``clk_dsp``
+     - in
+     -
+     - 100 MHz, pin at mid-south
+   * - ``rst_dsp_n``
+     - in
+     - async
+     - dsp domain reset, active low, at least 200 ns
+   * - ``clk_ring``
+     - in
+     -
+     - 25 MHz, asynchronous to clk_dsp
+   * - ``rst_ring_n``
+     - in
+     - async
+     - ring domain reset, active low, at least 200 ns
+   * - ``bb0_valid``, ``bb1_valid``
+     - in
+     - clk_dsp
+     - one input sample of tuner 0 or 1 in this cycle
+   * - ``bb0_i[15:0]``, ``bb0_q[15:0]`` (bb1 alike)
+     - in
+     - clk_dsp
+     - sample, Q1.15
+   * - ``sb0_valid``, ``sb1_valid``
+     - out
+     - clk_dsp
+     - one sideband sample in this cycle
+   * - ``sb0_i[15:0]``, ``sb0_q[15:0]`` (sb1 alike)
+     - out
+     - clk_dsp
+     - sideband sample ``sb[n]``
+   * - ``mpx0_valid``, ``mpx1_valid``
+     - out
+     - clk_dsp
+     - one MPX sample in this cycle
+   * - ``mpx0_data[15:0]`` (mpx1 alike)
+     - out
+     - clk_dsp
+     - ``mpx[p]``, 2^16 per turn per output sample
+   * - ``ring_in_valid``, ``ring_in_data[31:0]``
+     - in
+     - clk_ring
+     - incoming flit
+   * - ``ring_out_valid``, ``ring_out_data[31:0]``
+     - out
+     - clk_ring
+     - outgoing flit, one cycle after the incoming one
+   * - ``scan_en``, ``test_mode``
+     - in
+     -
+     - 0 in func mode; 1 and 1 in shift
+   * - ``scan_in[15:0]``, ``scan_out[15:0]``
+     - in, out
+     - both
+     - scan chains; scan_out is low until the chains are stitched
+
+Every input is registered at the port and every output comes from a register. The streams are valid-only: there is no back-pressure, a sample is taken in every cycle whose valid is high, and the outputs leave in index order of their tuner. Data outputs hold their last value while valid is low. The two tuners' outputs are independent, and their order against each other is free.
+
+Samples are not accepted while the dsp domain is in reset, during the init sequence that follows it, or before the first configuration copy after it. A sample that arrives then is ignored and not counted. A sample that arrives while its tuner's input FIFO holds four samples is dropped and counted as an overrun. The input stream of that tuner continues with the next sample, so its later pairs are shifted by one.
+
+Ring flits
+==========
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - 31:30
+     - kind
+     - 0 write request, 1 read request, 2 write response, 3 read response
+   * - 29:24
+     - node
+     - destination node; this block is node 5
+   * - 23:16
+     - address
+     - register address
+   * - 15:0
+     - data
+     - write data, or read data in a response
+
+The node forwards every valid flit one clk_ring cycle later. A request whose node field is 5 is turned into its response in place: a write request writes the register and returns as a write response carrying the value now held in it, and a read request returns as a read response with the register's value. Responses and flits for other nodes pass unchanged. An access to an unmapped or read-only address has no effect and returns data 0 for a write and the value (0 if unmapped) for a read. While the ring domain is in reset no flit is accepted or forwarded.
+
+Registers
+=========
+
+Tuner t has its registers at 16t + offset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - offset
+     - name
+     - access
+     - reset
+     - fields
+   * - 0
+     - ``CONTROL``
+     - rw
+     - 0x0064
+     - [3:0] eq_shift, [7:4] ce_shift, [8] eq_freeze, [9] ce_freeze, [10] restore (request), [15:11] zero
+   * - 1
+     - ``MODULUS``
+     - rw
+     - 0x2000
+     - R, unsigned, Q1.15
+   * - 2
+     - ``CONV_THRESHOLD``
+     - rw
+     - 0x0200
+     - converged when the cost average is below it
+   * - 3
+     - ``FADE_THRESHOLD``
+     - rw
+     - 0x0800
+     - fade counts outputs whose modulus is below it
+   * - 4
+     - ``STATUS``
+     - ro
+     - 0x0000
+     - [0] converged, [1] fade, [2] saved set valid, [15:8] restores
+   * - 5
+     - ``OVERRUNS``
+     - ro
+     - 0x0000
+     - [7:0] input overruns, wrapping
+
+The status registers show a snapshot of the dsp side that is at most two handshakes (about 400 ns) old. They read 0 while the dsp domain is in reset or before its first snapshot.
+
+Where requests meet
+===================
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - ring write against the dsp side's use of a register
+     - the dsp side uses the shadow copy, which changes only between passes: a pass uses the values held at its first cycle, whole, and never a mix of two writes
+   * - two ring writes within one handshake
+     - they merge: the copy after the first carries the later value, and every value reaches the dsp side within two handshakes of its write
+   * - save or restore against passes
+     - a copy step runs in the housekeeping of the tuner's own pass after its write-backs; that tuner's updates stop for the whole copy and one pass after (specification, section Save and restore)
+   * - read and write of one memory word in one cycle
+     - never happens (specification, section Memories)
+   * - both tuners request a pass in one cycle
+     - tuner 0 runs first
+   * - input overrun
+     - the new sample is dropped and counted; samples already held are kept
+
+Restore request
+---------------
+
+Writing ``CONTROL`` with bit 10 set raises the tuner's restore request in the ring domain. The request stays raised, and reads back as 1, until a configuration copy that carries it has been acknowledged. It is then cleared, unless it was written again after that copy's transfer set was loaded. Writing bit 10 as 0 does not clear it. The dsp side starts exactly one restore for every copy that carries the request, so each request causes one restore, and writes that merge within one handshake cause one.
