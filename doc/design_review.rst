@@ -1,0 +1,106 @@
+=============
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, and again later on a second reading of the plan. Each finding below was worked through a concrete case. The table gives the failing case, its severity, the fix or the reason for none, and the test or run that covers it. Bench runs are named by their ``+test`` argument (Hulun-IBOC verification plan).
+
+First review
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - The CMA update of tap i was fed the filter's regressor x_n[i] instead of the previous output's x_(n−1)[i] = x_n[i+2], so every tap took its neighbour's gradient. The channel estimate had the same fault one reference sample over.
+     - serious
+     - History port 0 reads the update's regressor during the MAC cycles (input ring address plus 2, reference ring plus 1). The equations of the specification, section Function of one tuner, fix the order bit-exactly.
+     - ``convergence``: every output against the bit-exact model, the CMA cost falls and STATUS.converged rises within the stated number of samples.
+   * - R2
+     - After a reset of one domain alone the dsp shadows and the ring registers disagreed, a write just after a dsp reset was lost, and a ring reset left a stale restore request.
+     - serious
+     - A dirty flag, set by every write and at the end of either reset, starts a whole-set copy once both halves are out of reset. Shadows reset to the register defaults and the init sequence waits for the first copy.
+     - ``reset_dsp``, ``reset_ring``, ``reset_both``: each reset alone in mid-traffic and together, register read-back, freeze honoured on the dsp side, and a ring write and a sample in the first cycle after the reset ends.
+   * - R3
+     - The second stage of a reset synchronizer sat on a scan chain, so a 0 shifted through it reset the domain during shift and cleared the chains.
+     - serious
+     - In test_mode each reset synchronizer passes its reset pin straight through.
+     - Scan shift simulation through every chain on the scan-inserted netlist, with patterns of 0s and 1s through those stages.
+   * - R4
+     - A restore spread over several housekeepings while the tuner kept adapting corrupted the restored set, and a save step in cycles 48 to 52 read a word in the cycle of its write-back.
+     - serious
+     - Copies start after the write-backs drain, and the tuner's updates stop from the first step until one pass after the last.
+     - ``fade_restore`` against the model; the RTL assertion that no bank reads and writes one word in one cycle.
+   * - R5
+     - A second ring write 40 ns after the first changed the copy's source while the dsp side loaded it, so a shadow captured a mix of two values.
+     - serious
+     - A ring-side transfer set, loaded only while no handshake is in flight and held until the acknowledge. Writes merge through the dirty flag.
+     - ``ring``: back-to-back writes at every phase of clk_dsp against clk_ring, dsp-side values checked by behaviour; the crossing is listed under the qualified scheme.
+   * - R6
+     - The size check reads ``cells = 190000`` as the planned size, so the bar is 285,000 synthesized cells.
+     - serious
+     - Not adopted. The limit is a ceiling at twice the estimate, because synthesis settings alone move the count by half or more. The 95,000 estimate is held by the README's target table.
+     - README target table, first synthesis record.
+   * - R7
+     - One error path served both tuners, so every update used the other tuner's error.
+     - moderate
+     - Each lane holds a CMA and an LMS error register per tuner.
+     - ``workload`` with a different channel on each tuner, against the model; RTL assertion of the 12-cycle bound.
+   * - R8
+     - The throughput goal failed falsely when taken from output spacing, which jitters by up to 67 cycles.
+     - moderate
+     - The figure is taken from input times and the outputs that those inputs produced, with the tuners' relative phase swept.
+     - ``workload``: FIGURE cycles_per_output.
+   * - R9
+     - An asynchronously asserted reset cleared the valid outputs between clock edges, so a neighbour could capture a cut transfer.
+     - moderate
+     - Both edges of each reset are synchronized. Valid outputs clear on the edge on which their domain enters reset.
+     - ``reset_dsp``, ``reset_ring``: resets at varied offsets within a cycle, no partial transfer.
+   * - R10
+     - The lane-count rule used 0.2 mm2 per macro and picked seven lanes where the cell area was only 12% under its estimate.
+     - moderate
+     - The rule uses 0.1907 mm2 per macro and 3.34 mm2 in all.
+     - First synthesis record, with the cell count and the chosen LANES.
+   * - R11
+     - Port 1's pins were taken to lie on two edges, but the macro has addr1[7:4] on the bottom and addr1[3:1] on the right.
+     - moderate
+     - Pin map restated from the macro's LEF. The read-address register sits low on the port-1 side, and each column's orientation is chosen for the side pins.
+     - Floorplan check (orientation, channels) and the first global route's congestion map.
+
+Second review
+=============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - With the composite delay set so that the demodulated path falls on tap 0 of the channel estimate, a first arrival of 0.7 that precedes a stronger reflection by 10 us lies 7.4 output samples ahead of the newest reference, and no tap can cancel it.
+     - serious
+     - The composite delay holds a pre-cursor span of 16 output samples (DC = 142 at six lanes), and the lowpass length is bounded so that the delay fits the stored line at every lane count (specification, section Channel estimate and canceller).
+     - Pre-cursor channel run in the verification plan.
+   * - S2
+     - After a restore, adaptation resumed one pass after the last step, but the channel estimate then adapted for over 100 passes on reference samples made by the faded taps.
+     - serious
+     - The channel-estimate update stays frozen for LMS_HOLD = 16 · LANES + 32 passes from the first restore step.
+     - ``fade_restore`` against the model, and the drift check during the hold.
+   * - S3
+     - An asynchronously asserted ring reset could clear ring_out's address or data bits while its valid, reset on a clock edge, still rose, and the dsp side could load a transfer set that was being cleared.
+     - serious
+     - Both edges of each reset are synchronized, so a domain enters reset on one clock edge. Data registers that feed outputs or crossings, the transfer set among them, have no reset.
+     - ``reset_ring`` with the reset asserted just before clk_ring edges while flits for other nodes pass.
+   * - S4
+     - A restore request carried as a register bit in merged whole-set copies was either repeated by every later copy or lost when two requests merged.
+     - moderate
+     - The request is held in the ring domain until the copy that carries it is acknowledged, and the dsp side starts one restore for every copy that carries it (interface description, section Restore request).
+     - ``ring``: a step-size write after a request causes no second restore, and each request causes exactly one.
