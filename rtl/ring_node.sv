@@ -120,9 +120,10 @@ module ring_node
 
   // configuration handshake, ring side
   logic                dirty;
-  logic                busy;
   logic                request_toggle;
   logic                acknowledge_sync;
+  logic                acknowledge_seen;
+  logic                handshake_idle;
   logic                load;
   logic                acknowledge_event;
   tuner_config_t [1:0] transfer_config;
@@ -131,8 +132,11 @@ module ring_node
   logic                request_seen;
   logic                land;
 
-  assign load = dirty && !busy && rst_dsp_in_ring_n;
-  assign acknowledge_event = busy && acknowledge_sync == request_toggle;
+  assign handshake_idle = request_toggle == acknowledge_seen && acknowledge_seen == acknowledge_sync;
+  assign load = dirty && handshake_idle && rst_dsp_in_ring_n;
+  // a dsp reset clears the acknowledge toggle, which can look like an acknowledge;
+  // its synchronized copy arrives no later, so it masks the event
+  assign acknowledge_event = acknowledge_sync != acknowledge_seen && acknowledge_sync == request_toggle && rst_dsp_in_ring_n;
 
   // a request stays raised until the copy that carried it is acknowledged,
   // and survives that copy when it was written again after the load
@@ -167,15 +171,15 @@ module ring_node
   always_ff @(posedge clk_ring or negedge rst_ring_n) begin
     if (!rst_ring_n) begin
       request_toggle <= 1'b0;
-      busy <= 1'b0;
+      acknowledge_seen <= 1'b0;
     end else if (!rst_dsp_in_ring_n) begin
       request_toggle <= 1'b0;
-      busy <= 1'b0;
-    end else if (load) begin
-      request_toggle <= !request_toggle;
-      busy <= 1'b1;
-    end else if (acknowledge_event) begin
-      busy <= 1'b0;
+      acknowledge_seen <= 1'b0;
+    end else begin
+      acknowledge_seen <= acknowledge_sync;
+      if (load) begin
+        request_toggle <= !request_toggle;
+      end
     end
   end
 
@@ -304,7 +308,7 @@ module ring_node
   logic [15:0]   response_value;
 
   assign selected_config = register_config[in_tuner];
-  assign selected_status = status_valid ? ring_status[in_tuner] : '0;
+  assign selected_status = status_valid && rst_dsp_in_ring_n ? ring_status[in_tuner] : '0;
 
   always_comb begin
     read_value = 16'd0;
@@ -356,12 +360,7 @@ module ring_node
   // the captured data stays unchanged while its toggle is on its way.
   transfer_set_held: assert property (
     @(posedge clk_ring) disable iff (!rst_ring_n)
-    busy |=> $stable(transfer_config) && $stable(transfer_restore)
-  );
-
-  transfer_in_flight_busy: assert property (
-    @(posedge clk_ring) disable iff (!rst_ring_n || !rst_dsp_in_ring_n)
-    request_toggle != acknowledge_sync |-> busy
+    request_toggle != acknowledge_sync |=> $stable(transfer_config) && $stable(transfer_restore)
   );
 
   snapshot_held: assert property (
