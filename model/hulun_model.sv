@@ -44,11 +44,22 @@ package hulun_model_pkg;
     int  eps_im;
     bit  eq_updated;
     bit  ce_updated;
+    int  clamps;
     bit  converged;
     bit  fade;
     bit  saved_valid;
     int  restores;
   } pass_result_t;
+
+  // saturation points, one bit each in pass_result_t.clamps
+  localparam int CLAMP_Y = 1;
+  localparam int CLAMP_W = 2;
+  localparam int CLAMP_E = 4;
+  localparam int CLAMP_MPX = 8;
+  localparam int CLAMP_C = 16;
+  localparam int CLAMP_SB = 32;
+  localparam int CLAMP_EPS = 64;
+  localparam int CLAMP_H = 128;
 
   localparam int ANGLE [14] = '{8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1};
   localparam int LOWPASS [15] = '{-43, -204, -465, -266, 1274, 4272, 7424, 8784, 7424, 4272, 1274, -266, -465, -204, -43};
@@ -86,6 +97,10 @@ package hulun_model_pkg;
     if (v < -32768)
       return -32768;
     return int'(v);
+  endfunction
+
+  function automatic bit clamps16(longint v);
+    return v > 32767 || v < -32768;
   endfunction
 
   function automatic int wrap16(int v);
@@ -203,7 +218,11 @@ package hulun_model_pkg;
     bit save_trigger;
     bit restore_trigger;
 
+    // testbench knob: a model without the hold shows that a test can see it
+    bit ignore_lms_hold;
+
     function new();
+      ignore_lms_hold = 0;
       reset();
     endfunction
 
@@ -285,7 +304,25 @@ package hulun_model_pkg;
       other.ring_request = ring_request;
       other.save_trigger = save_trigger;
       other.restore_trigger = restore_trigger;
+      other.ignore_lms_hold = ignore_lms_hold;
       return other;
+    endfunction
+
+    function bit same_state(hulun_tuner_model o);
+      if (samples != o.samples || saved_valid != o.saved_valid || e_re != o.e_re || e_im != o.e_im
+          || eps_re != o.eps_re || eps_im != o.eps_im || phi != o.phi || theta != o.theta
+          || avg != o.avg || converged != o.converged || fade_count != o.fade_count || fade != o.fade
+          || restores != o.restores || copy_start != o.copy_start || copy_is_restore != o.copy_is_restore
+          || hold_last != o.hold_last || ring_request != o.ring_request || save_trigger != o.save_trigger
+          || restore_trigger != o.restore_trigger || ignore_lms_hold != o.ignore_lms_hold)
+        return 0;
+      if (w_re != o.w_re || w_im != o.w_im || h_re != o.h_re || h_im != o.h_im)
+        return 0;
+      if (w_saved_re != o.w_saved_re || w_saved_im != o.w_saved_im || h_saved_re != o.h_saved_re || h_saved_im != o.h_saved_im)
+        return 0;
+      if (x_re != o.x_re || x_im != o.x_im || f_hist != o.f_hist || q_re != o.q_re || q_im != o.q_im)
+        return 0;
+      return 1;
     endfunction
 
     function int passes();
@@ -415,6 +452,8 @@ package hulun_model_pkg;
         acc_re += longint'(w_re[j]) * xr - longint'(w_im[j]) * xi;
         acc_im += longint'(w_re[j]) * xi + longint'(w_im[j]) * xr;
       end
+      if (clamps16(rnd(acc_re, 14)) || clamps16(rnd(acc_im, 14)))
+        r.clamps |= CLAMP_Y;
       y_re = sat16(rnd(acc_re, 14));
       y_im = sat16(rnd(acc_im, 14));
 
@@ -425,6 +464,8 @@ package hulun_model_pkg;
           int xi = sample_im(2 * p - 3 - j);
           longint g_re = longint'(e_re) * xr + longint'(e_im) * xi;
           longint g_im = longint'(e_im) * xr - longint'(e_re) * xi;
+          if (clamps16(w_re[j] + rnd(g_re, 15)) || clamps16(w_im[j] + rnd(g_im, 15)))
+            r.clamps |= CLAMP_W;
           w_re[j] = sat16(w_re[j] + rnd(g_re, 15));
           w_im[j] = sat16(w_im[j] + rnd(g_im, 15));
         end
@@ -434,6 +475,8 @@ package hulun_model_pkg;
       // cma error
       m = int'(rnd(longint'(y_re) * y_re + longint'(y_im) * y_im, 15));
       d = m - cfg.modulus;
+      if (clamps16(rnd(-(longint'(y_re) * d), 15 + cfg.eq_shift)) || clamps16(rnd(-(longint'(y_im) * d), 15 + cfg.eq_shift)))
+        r.clamps |= CLAMP_E;
       e_re = sat16(rnd(-(longint'(y_re) * d), 15 + cfg.eq_shift));
       e_im = sat16(rnd(-(longint'(y_im) * d), 15 + cfg.eq_shift));
 
@@ -451,6 +494,8 @@ package hulun_model_pkg;
       acc_re = 0;
       for (int i = 0; i < 15; i++)
         acc_re += longint'(LOWPASS[i]) * f_hist[i];
+      if (clamps16(rnd(acc_re, 15)))
+        r.clamps |= CLAMP_MPX;
       mpx = sat16(rnd(acc_re, 15));
 
       // remodulator
@@ -487,23 +532,31 @@ package hulun_model_pkg;
           acc_re += longint'(h_re[k]) * qr - longint'(h_im[k]) * qi;
           acc_im += longint'(h_re[k]) * qi + longint'(h_im[k]) * qr;
         end
+        if (clamps16(rnd(acc_re, 14)) || clamps16(rnd(acc_im, 14)))
+          r.clamps |= CLAMP_C;
         c_re = sat16(rnd(acc_re, 14));
         c_im = sat16(rnd(acc_im, 14));
+        if (clamps16(longint'(sample_re(2 * n - 1 - DC)) - c_re) || clamps16(longint'(sample_im(2 * n - 1 - DC)) - c_im))
+          r.clamps |= CLAMP_SB;
         sb_re = sat16(longint'(sample_re(2 * n - 1 - DC)) - c_re);
         sb_im = sat16(longint'(sample_im(2 * n - 1 - DC)) - c_im);
 
-        if (!cfg.ce_freeze && !freeze && p > hold_last) begin
+        if (!cfg.ce_freeze && !freeze && (p > hold_last || ignore_lms_hold)) begin
           for (int k = 0; k < NT_CE; k++) begin
             int qr = reference_re(n - 1 - k);
             int qi = reference_im(n - 1 - k);
             longint g_re = longint'(eps_re) * qr + longint'(eps_im) * qi;
             longint g_im = longint'(eps_im) * qr - longint'(eps_re) * qi;
+            if (clamps16(h_re[k] + rnd(g_re, 15)) || clamps16(h_im[k] + rnd(g_im, 15)))
+              r.clamps |= CLAMP_H;
             h_re[k] = sat16(h_re[k] + rnd(g_re, 15));
             h_im[k] = sat16(h_im[k] + rnd(g_im, 15));
           end
           r.ce_updated = 1;
         end
 
+        if (clamps16(rnd(sb_re, cfg.ce_shift)) || clamps16(rnd(sb_im, cfg.ce_shift)))
+          r.clamps |= CLAMP_EPS;
         eps_re = sat16(rnd(sb_re, cfg.ce_shift));
         eps_im = sat16(rnd(sb_im, cfg.ce_shift));
         r.has_sb = 1;

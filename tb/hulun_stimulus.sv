@@ -38,6 +38,7 @@ package hulun_stimulus_pkg;
     real sideband_level;
     real gain;
     int  count;
+    int  pattern;
 
     int  path_delay [$];
     real path_re [$];
@@ -56,6 +57,7 @@ package hulun_stimulus_pkg;
       sideband_level = 0.05;
       gain = 1.0;
       count = 0;
+      pattern = 0;
       foreach (clean_re[i]) begin
         clean_re[i] = 0.0;
         clean_im[i] = 0.0;
@@ -118,6 +120,18 @@ package hulun_stimulus_pkg;
       count++;
       i_out = quantize(gain * r_re);
       q_out = quantize(gain * r_im);
+
+      // full-scale patterns replace the channel output
+      if (pattern == 1) begin
+        i_out = -32768;
+        q_out = -32768;
+      end else if (pattern == 2) begin
+        i_out = (count % 2) ? 32767 : -32768;
+        q_out = (count % 2) ? -32768 : 32767;
+      end else if (pattern == 3) begin
+        i_out = (random.next() & 1) ? 32767 : -32768;
+        q_out = (random.next() & 1) ? 32767 : -32768;
+      end
     endfunction
   endclass
 
