@@ -134,6 +134,7 @@ module ring_node
 
   assign handshake_idle = request_toggle == acknowledge_seen && acknowledge_seen == acknowledge_sync;
   assign load = dirty && handshake_idle && rst_dsp_in_ring_n;
+
   // a dsp reset clears the acknowledge toggle, which can look like an acknowledge;
   // its synchronized copy arrives no later, so it masks the event
   assign acknowledge_event = acknowledge_sync != acknowledge_seen && acknowledge_sync == request_toggle && rst_dsp_in_ring_n;
@@ -356,8 +357,8 @@ module ring_node
     end
   end
 
-  // The crossings are timed only by a 10 ns maximum delay, which holds because
-  // the captured data stays unchanged while its toggle is on its way.
+  // the crossings are timed by a 10 ns maximum delay alone, which is enough
+  // only because the captured data holds while its toggle is on its way
   transfer_set_held: assert property (
     @(posedge clk_ring) disable iff (!rst_ring_n)
     request_toggle != acknowledge_sync |=> $stable(transfer_config) && $stable(transfer_restore)
