@@ -97,7 +97,7 @@ Ring flits
      - data
      - write data, or read data in a response
 
-The node forwards every valid flit one clk_ring cycle later. A request whose node field is 5 is turned into its response in place: a write request writes the register and returns as a write response carrying the value now held in it, and a read request returns as a read response with the register's value. Responses and flits for other nodes pass unchanged. An access to an unmapped or read-only address has no effect and returns data 0 for a write and the value (0 if unmapped) for a read. While the ring domain is in reset no flit is accepted or forwarded.
+The node forwards every valid flit one clk_ring cycle after its input register has taken it, so a flit presented before edge n leaves from the output register after edge n + 1. A request whose node field is 5 is turned into its response in place: a write request writes the register and returns as a write response carrying the value now held in it, and a read request returns as a read response with the register's value. Responses and flits for other nodes pass unchanged. An access to an unmapped or read-only address has no effect and returns data 0 for a write and the value (0 if unmapped) for a read. While the ring domain is in reset no flit is accepted or forwarded.
 
 Registers
 =========
@@ -169,4 +169,4 @@ Where requests meet
 Restore request
 ---------------
 
-Writing ``CONTROL`` with bit 10 set raises the tuner's restore request in the ring domain. The request stays raised, and reads back as 1, until a configuration copy that carries it has been acknowledged. It is then cleared, unless it was written again after that copy's transfer set was loaded. Writing bit 10 as 0 does not clear it. The dsp side starts exactly one restore for every copy that carries the request, so each request causes one restore, and writes that merge within one handshake cause one.
+Writing ``CONTROL`` with bit 10 set raises the tuner's restore request in the ring domain. The request stays raised, and reads back as 1, until a configuration copy that carries it has been acknowledged. It is then cleared, unless it was written again after that copy's transfer set was loaded. Writing bit 10 as 0 does not clear it. The dsp side starts exactly one restore for every copy that carries the request, so each request causes one restore, and writes that merge within one handshake cause one. Two requests written from idle more than one handshake apart cause two. One case repeats a restore: when the dsp domain is reset after a copy carrying the request has landed but before its acknowledge reaches the ring side, the request stays raised and the next copy carries it again.
