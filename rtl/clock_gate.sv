@@ -5,7 +5,7 @@ module clock_gate (
   output logic gated_clk
 );
 
-  sky130_fd_sc_hd__sdlclkp u_cell (
+  sky130_fd_sc_hd__sdlclkp_4 u_cell (
     .CLK  (clk),
     .GATE (enable),
     .SCE  (test_enable),
