@@ -96,45 +96,27 @@ module pass_sequencer
 
   assign accept = init_done && config_valid;
 
-  // request queue, tuner 0 first when both arrive together
-  logic       queue [4];
-  logic [1:0] queue_head;
-  logic [1:0] queue_tail;
-  logic [2:0] queue_count;
+  // pending requests per tuner; while both wait, the tuner that did not run the
+  // last pass goes next, so a tuner whose samples come too fast cannot delay the other
+  logic [1:0] pending [2];
+  logic       last_tuner;
   logic       start;
   logic       start_tuner;
-  logic [2:0] queue_count_next;
+  logic       any_pending;
 
-  assign start_tuner = queue[queue_head];
-
-  always_comb begin
-    queue_count_next = queue_count;
-    if (start)
-      queue_count_next = queue_count_next - 3'd1;
-    queue_count_next = queue_count_next + 3'(request[0]) + 3'(request[1]);
-  end
+  assign any_pending = pending[0] != 2'd0 || pending[1] != 2'd0;
+  assign start_tuner = (pending[0] != 2'd0 && pending[1] != 2'd0) ? !last_tuner : pending[0] == 2'd0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      queue_head <= '0;
-      queue_tail <= '0;
-      queue_count <= '0;
-      queue[0] <= 1'b0;
-      queue[1] <= 1'b0;
-      queue[2] <= 1'b0;
-      queue[3] <= 1'b0;
+      pending[0] <= '0;
+      pending[1] <= '0;
+      last_tuner <= 1'b1;
     end else begin
       if (start)
-        queue_head <= queue_head + 2'd1;
-      if (request[0] && request[1]) begin
-        queue[queue_tail] <= 1'b0;
-        queue[queue_tail + 2'd1] <= 1'b1;
-        queue_tail <= queue_tail + 2'd2;
-      end else if (request[0] || request[1]) begin
-        queue[queue_tail] <= request[1];
-        queue_tail <= queue_tail + 2'd1;
-      end
-      queue_count <= queue_count_next;
+        last_tuner <= start_tuner;
+      for (int t = 0; t < 2; t++)
+        pending[t] <= pending[t] + 2'(request[t]) - 2'(start && start_tuner == 1'(t));
     end
   end
 
@@ -144,7 +126,7 @@ module pass_sequencer
   logic       pass_end;
 
   assign pass_end = pass_busy && pass_cycle == PASS_END;
-  assign start = init_done && queue_count != 3'd0 && (!pass_busy || pass_end);
+  assign start = init_done && any_pending && (!pass_busy || pass_end);
 
   // tuner state
   logic [4:0]          pass_count [2];
