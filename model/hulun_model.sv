@@ -77,7 +77,8 @@ package hulun_model_pkg;
   endfunction
 
   function automatic model_config_t config_from_control(model_config_t base, int control);
-    model_config_t c = base;
+    model_config_t c;
+    c = base;
     c.eq_shift = control & 15;
     c.ce_shift = (control >> 4) & 15;
     c.eq_freeze = control[8];
@@ -308,10 +309,13 @@ package hulun_model_pkg;
       return other;
     endfunction
 
-    function bit same_state(hulun_tuner_model o);
+    // the cost average only matters while a threshold can make it converge
+    function bit same_state(hulun_tuner_model o, bit check_avg);
+      if (check_avg && avg != o.avg)
+        return 0;
       if (samples != o.samples || saved_valid != o.saved_valid || e_re != o.e_re || e_im != o.e_im
           || eps_re != o.eps_re || eps_im != o.eps_im || phi != o.phi || theta != o.theta
-          || avg != o.avg || converged != o.converged || fade_count != o.fade_count || fade != o.fade
+          || converged != o.converged || fade_count != o.fade_count || fade != o.fade
           || restores != o.restores || copy_start != o.copy_start || copy_is_restore != o.copy_is_restore
           || hold_last != o.hold_last || ring_request != o.ring_request || save_trigger != o.save_trigger
           || restore_trigger != o.restore_trigger || ignore_lms_hold != o.ignore_lms_hold)

@@ -39,6 +39,7 @@ package hulun_stimulus_pkg;
     real gain;
     int  count;
     int  pattern;
+    real pattern_phase;
 
     int  path_delay [$];
     real path_re [$];
@@ -58,6 +59,7 @@ package hulun_stimulus_pkg;
       gain = 1.0;
       count = 0;
       pattern = 0;
+      pattern_phase = 0.0;
       foreach (clean_re[i]) begin
         clean_re[i] = 0.0;
         clean_im[i] = 0.0;
@@ -131,6 +133,13 @@ package hulun_stimulus_pkg;
       end else if (pattern == 3) begin
         i_out = (random.next() & 1) ? 32767 : -32768;
         q_out = (random.next() & 1) ? 32767 : -32768;
+      end else if (pattern == 4) begin
+        // steps of almost half a turn per pair, seven forward and eight back,
+        // which drive the lowpass sum past full scale
+        if (count % 2 == 1)
+          pattern_phase += ((count / 2) % 15 < 7 ? 1.0 : -1.0) * PI * 0.995;
+        i_out = quantize(0.9 * $cos(pattern_phase));
+        q_out = quantize(0.9 * $sin(pattern_phase));
       end
     endfunction
   endclass

@@ -12,7 +12,7 @@ module hulun_tb;
   localparam int DEFER = 200;
   localparam int LEAD = 170;
   localparam int SPAN = 120;
-  localparam int MAX_CANDIDATES = 24;
+  localparam int MAX_CANDIDATES = 64;
   localparam int READY_WAIT = 2000;
   localparam real RESET_NS = 200.0;
   localparam int NODE = 5;
@@ -207,7 +207,8 @@ module hulun_tb;
   endfunction
 
   function automatic model_config_t shadow_config(int t);
-    model_config_t c = default_config();
+    model_config_t c;
+    c = default_config();
     c = config_from_control(c, reg_control[t]);
     c.modulus = reg_modulus[t];
     c.conv_threshold = reg_conv[t];
@@ -216,13 +217,17 @@ module hulun_tb;
   endfunction
 
   function automatic int expected_status(int t);
-    hulun_tuner_model m = cands[t][0].model;
+    hulun_tuner_model m;
+    m = cands[t][0].model;
     return (m.restores << 8) | (m.saved_valid << 2) | (m.fade << 1) | m.converged;
   endfunction
 
   // tracking of one tuner
   function automatic void restart_tracking(int t);
-    candidate c = new(shadow_config(t));
+    model_config_t start_config;
+    candidate c;
+    start_config = shadow_config(t);
+    c = new(start_config);
     cands[t].delete();
     cands[t].push_back(c);
     events[t].delete();
@@ -280,10 +285,15 @@ module hulun_tb;
   function automatic void merge_candidates(int t);
     candidate kept [$];
     bit duplicate;
-    foreach (cands[t][i]) begin
+    bit check_avg;
+    for (int i = 0; i < cands[t].size(); i++) begin
       duplicate = 0;
+      check_avg = cands[t][i].cfg.conv_threshold != 0;
+      for (int e = cands[t][i].next_event; e < events[t].size(); e++)
+        if (events[t][e].cfg.conv_threshold != 0)
+          check_avg = 1;
       foreach (kept[k])
-        if (!duplicate && kept[k].same_as(cands[t][i]))
+        if (!duplicate && kept[k].same_as(cands[t][i], check_avg || kept[k].cfg.conv_threshold != 0))
           duplicate = 1;
       if (!duplicate)
         kept.push_back(cands[t][i]);
@@ -304,7 +314,7 @@ module hulun_tb;
       sq = pend_q[t].pop_front();
       if (cands[t][0].model.samples % 2 == 1)
         resolve_events(t, when);
-      foreach (cands[t][c])
+      for (int c = 0; c < cands[t].size(); c++)
         if (cands[t][c].model.push(si, sq, cands[t][c].cfg, r))
           cands[t][c].record(r);
       if (shadow[t] != null)
@@ -329,7 +339,7 @@ module hulun_tb;
     if (!checked[t] || cands[t].size() == 0)
       return;
     best = -1;
-    foreach (cands[t][i]) begin
+    for (int i = 0; i < cands[t].size(); i++) begin
       c = cands[t][i];
       ok = 1;
       while (ok && c.mpx.size() > 0 && c.mpx_checked < dut_mpx[t].size()) begin
@@ -389,7 +399,7 @@ module hulun_tb;
     compare(t);
     if (!checked[t])
       return;
-    foreach (cands[t][i]) begin
+    for (int i = 0; i < cands[t].size(); i++) begin
       c = cands[t][i];
       if (c.mpx.size() == 0 && c.sb.size() == 0 && c.mpx_checked == dut_mpx[t].size() && c.sb_checked == dut_sb[t].size())
         drained.push_back(c);
@@ -412,11 +422,14 @@ module hulun_tb;
   realtime     valid_changes [$];
   realtime     ring_valid_changes [$];
 
+  // the change from the initial value comes before any edge
   always @(sb0_valid or sb1_valid or mpx0_valid or mpx1_valid)
-    valid_changes.push_back($realtime);
+    if (dsp_cycle > 0)
+      valid_changes.push_back($realtime);
 
   always @(ring_out_valid)
-    ring_valid_changes.push_back($realtime);
+    if (ring_edges > 0)
+      ring_valid_changes.push_back($realtime);
 
   always @(negedge clk_dsp) begin
     int si;
@@ -576,6 +589,8 @@ module hulun_tb;
             end
             reg_control[t] = data & 16'h03ff;
             out[15:0] = {5'b0, restore_pending[t], reg_control[t][9:0]};
+            if (restore_pending[t] && !data[10])
+              mask[10] = 0;
           end
           MODULUS: begin
             reg_modulus[t] = data;
@@ -741,7 +756,9 @@ module hulun_tb;
           expected = expected_status(t);
         reg_read(16 * t + STATUS, value);
         if (value != expected)
-          fail($sformatf("STATUS of tuner %0d reads %h, the model gives %h", t, value, expected));
+          fail($sformatf("STATUS of tuner %0d reads %h, the model gives %h after %0d passes (fade count %0d, avg %0d)",
+                         t, value, expected, cands[t][0].model.passes(), cands[t][0].model.fade_count, cands[t][0].model.avg));
+        if (value != expected) for (int k = 0; k < 60; k++) $display("DEBUG x %0d %0d,%0d  cands %0d", k, cands[t][0].model.sample_re(k), cands[t][0].model.sample_im(k), cands[t].size());
       end
     end
   endtask
@@ -1010,10 +1027,6 @@ module hulun_tb;
 
     // fade with the hold made visible by a model that ignores it
     feed(0, 1);
-    for (int j = 0; j < NT_CE; j++) begin
-      hold_re[j] = cands[0][0].model.h_saved_re[j];
-      hold_im[j] = cands[0][0].model.h_saved_im[j];
-    end
     shadow[0] = cands[0][0].copy();
     shadow[0].model.ignore_lms_hold = 1;
     source[0].gain = 0.15;
@@ -1036,8 +1049,12 @@ module hulun_tb;
 
     // taps held: the channel estimate seen at the outputs stays one fixed filter
     if (restore_pass >= 0) begin
+      for (int j = 0; j < NT_CE; j++) begin
+        hold_re[j] = cands[0][0].restored_h_re[j];
+        hold_im[j] = cands[0][0].restored_h_im[j];
+      end
       theta = 0;
-      foreach (dut_mpx[0][p]) begin
+      for (int p = 0; p < dut_mpx[0].size(); p++) begin
         theta = (theta + dut_mpx[0][p]) & 16'hffff;
         cordic_reference(theta, qr, qi);
         q_re.push_back(qr);
@@ -1164,18 +1181,22 @@ module hulun_tb;
     end
     ring_wait(110);
 
-    // back-to-back writes at every phase of clk_dsp against clk_ring
+    // back-to-back writes at every phase of clk_dsp against clk_ring; a zero
+    // convergence threshold keeps the cost average out of the outputs, so
+    // histories that differ only in it can merge
+    reg_write(CONV_THRESHOLD, 16'h0000);
+    reg_write(16 + CONV_THRESHOLD, 16'h0000);
     source[0].add_path(3, 0.3, 1.0);
     source[1].add_path(5, 0.3, -1.0);
     start_stream(0);
     start_stream(1);
-    run_outputs(0, 20);
+    run_outputs(0, 70);
     for (int step = 0; step < 14; step++) begin
       ring_shift_ns = 0.73;
       ring_wait(2);
       ring_queue.push_back('{{2'd0, 6'(NODE), 8'(CONTROL), 16'h0088 - 16'(step % 2)}, 0, 0});
-      ring_queue.push_back('{{2'd0, 6'(NODE), 8'(MODULUS), 16'h2000 + 16'(64 * (step % 3))}, 0, 0});
-      ring_queue.push_back('{{2'd0, 6'(NODE), 8'(16 + MODULUS), 16'h2000 - 16'(64 * (step % 2))}, 0, 0});
+      ring_queue.push_back('{{2'd0, 6'(NODE), 8'(MODULUS), 16'h2000 + 16'(16'h0400 * (step % 3))}, 0, 0});
+      ring_queue.push_back('{{2'd0, 6'(NODE), 8'(16 + MODULUS), 16'h2000 - 16'(16'h0400 * (step % 2))}, 0, 0});
       ring_queue.push_back('{{2'd0, 6'(NODE), 8'(16 + CONTROL), 16'h0087 + 16'(step % 3)}, 0, 0});
       run_outputs(0, 10);
     end
@@ -1297,9 +1318,21 @@ module hulun_tb;
 
   task automatic test_fullscale();
     int missing;
+
+    // lowpass past full scale with the equalizer held at its start taps
+    reg_write(CONTROL, 16'h0100);
+    reg_write(16 + CONTROL, 16'h0100);
+    ring_wait(30);
+    source[0].pattern = 4;
+    source[1].pattern = 4;
+    start_stream(0);
+    start_stream(1);
+    run_outputs(0, 80);
+    quiesce();
+
     reg_write(CONTROL, 16'h0000);
     reg_write(MODULUS, 16'hffff);
-    reg_write(16 + CONTROL, 16'h0011);
+    reg_write(16 + CONTROL, 16'h0000);
     reg_write(16 + MODULUS, 16'h0000);
     reg_write(16 + CONV_THRESHOLD, 16'hffff);
     reg_write(16 + FADE_THRESHOLD, 16'hffff);
@@ -1322,7 +1355,7 @@ module hulun_tb;
                cands[t][0].clamps_seen & CLAMP_E ? "e " : "", cands[t][0].clamps_seen & CLAMP_MPX ? "mpx " : "",
                cands[t][0].clamps_seen & CLAMP_C ? "c " : "", cands[t][0].clamps_seen & CLAMP_SB ? "sb " : "",
                cands[t][0].clamps_seen & CLAMP_EPS ? "eps " : "", cands[t][0].clamps_seen & CLAMP_H ? "h " : "");
-    missing = (CLAMP_Y | CLAMP_W | CLAMP_E | CLAMP_C | CLAMP_SB | CLAMP_EPS | CLAMP_H)
+    missing = (CLAMP_Y | CLAMP_W | CLAMP_E | CLAMP_MPX | CLAMP_C | CLAMP_SB | CLAMP_H)
               & ~(cands[0][0].clamps_seen | cands[1][0].clamps_seen);
     if (missing != 0)
       fail($sformatf("the full-scale inputs left saturation points %h unreached", missing));

@@ -42,6 +42,8 @@ package hulun_track_pkg;
     int               first_saved;
     int               restore_starts [$];
     int               last_hold_pass;
+    int               restored_h_re [NT_CE];
+    int               restored_h_im [NT_CE];
 
     function new(model_config_t start_config);
       model = new();
@@ -57,7 +59,8 @@ package hulun_track_pkg;
     endfunction
 
     function candidate copy();
-      candidate c = new(cfg);
+      candidate c;
+      c = new(cfg);
       c.model = model.clone();
       c.next_event = next_event;
       c.mpx = mpx;
@@ -70,15 +73,17 @@ package hulun_track_pkg;
       c.first_saved = first_saved;
       c.restore_starts = restore_starts;
       c.last_hold_pass = last_hold_pass;
+      c.restored_h_re = restored_h_re;
+      c.restored_h_im = restored_h_im;
       return c;
     endfunction
 
-    function bit same_as(candidate o);
+    function bit same_as(candidate o, bit check_avg);
       if (next_event != o.next_event || !same_config(cfg, o.cfg))
         return 0;
       if (mpx_checked != o.mpx_checked || sb_checked != o.sb_checked || mpx != o.mpx || sb != o.sb)
         return 0;
-      return model.same_state(o.model);
+      return model.same_state(o.model, check_avg);
     endfunction
 
     function void record(pass_result_t r);
@@ -90,6 +95,10 @@ package hulun_track_pkg;
         first_converged = r.p;
       if (r.saved_valid && first_saved < 0)
         first_saved = r.p;
+      if (model.copy_is_restore && r.p == model.copy_start && restore_starts.size() == 0) begin
+        restored_h_re = model.h_saved_re;
+        restored_h_im = model.h_saved_im;
+      end
       if (model.copy_start == r.p && model.copy_is_restore)
         restore_starts.push_back(r.p);
       if (r.has_sb && !r.ce_updated && r.p <= model.hold_last)
