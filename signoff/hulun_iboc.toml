@@ -19,7 +19,6 @@ name = "*"
 modes = ["shift"]
 input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]
-against = "mean"
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
