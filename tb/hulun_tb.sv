@@ -129,6 +129,7 @@ module hulun_tb;
 
   // failures
   int failures = 0;
+  longint dsp_reset_cycle = 0;
   string test_name = "workload";
 
   function automatic void fail(string message);
@@ -248,7 +249,8 @@ module hulun_tb;
     c.cfg = e.cfg;
     if (e.restore)
       c.model.request_restore();
-    c.history = {c.history, $sformatf(" [write at cycle %0d taken from pass %0d]", e.cycle, c.model.passes())};
+    if (c.model.passes() > 0)
+      c.history = $sformatf(" [write at cycle %0d taken from pass %0d]", e.cycle, c.model.passes());
   endfunction
 
   function automatic void resolve_events(int t, longint when);
@@ -463,7 +465,7 @@ module hulun_tb;
       end else if (out_sb_valid[t] !== 1'b0) begin
         fail($sformatf("sb%0d_valid is unknown", t));
       end else if (sb_seen[t] && out_sb[t] !== last_sb[t]) begin
-        fail($sformatf("sb%0d data changed while valid was low", t));
+        fail($sformatf("sb%0d data changed while valid was low, %0d cycles after the last dsp reset was asserted", t, dsp_cycle - dsp_reset_cycle));
         last_sb[t] = out_sb[t];
       end
       if (out_mpx_valid[t] === 1'b1) begin
@@ -474,7 +476,7 @@ module hulun_tb;
       end else if (out_mpx_valid[t] !== 1'b0) begin
         fail($sformatf("mpx%0d_valid is unknown", t));
       end else if (mpx_seen[t] && out_mpx[t] !== last_mpx[t]) begin
-        fail($sformatf("mpx%0d data changed while valid was low", t));
+        fail($sformatf("mpx%0d data changed while valid was low, %0d cycles after the last dsp reset was asserted", t, dsp_cycle - dsp_reset_cycle));
         last_mpx[t] = out_mpx[t];
       end
     end
@@ -841,8 +843,10 @@ module hulun_tb;
         accepting[t] = 0;
       end
     end
-    if (dsp)
+    if (dsp) begin
       rst_dsp_n = 0;
+      dsp_reset_cycle = dsp_cycle;
+    end
     if (ring) begin
       rst_ring_n = 0;
       ring_assert_edges = ring_edges;
@@ -1239,7 +1243,7 @@ module hulun_tb;
     start_stream(0);
     start_stream(1);
     for (int i = 0; i < 12; i++) begin
-      run_outputs(0, 25);
+      run_outputs(0, 60);
 
       // other nodes' flits flow around the reset
       for (int f = 0; f < 12; f++)
@@ -1278,7 +1282,7 @@ module hulun_tb;
         start_stream(1);
       end
     end
-    run_outputs(0, 25);
+    run_outputs(0, 60);
     quiesce();
     check_registers(1);
   endtask
