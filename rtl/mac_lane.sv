@@ -73,7 +73,6 @@ module mac_lane #(
   logic       c_tuner;
   logic       c_first;
   logic       c_last;
-  logic       c_emit;
   logic       c_update;
   logic [1:0] c_handoff;
   logic       c_coef_read;
@@ -81,7 +80,6 @@ module mac_lane #(
   logic       c_copy_write;
   logic [7:0] c_copy_addr;
   logic       c_hist_read1;
-  logic       c_comp;
   logic [7:0] c_hist_addr1;
   logic       c_hist_read0;
   logic       c_hist_write0;
@@ -96,7 +94,6 @@ module mac_lane #(
       c_coef_read <= 1'b0;
       c_copy_write <= 1'b0;
       c_hist_read1 <= 1'b0;
-      c_comp <= 1'b0;
       c_hist_read0 <= 1'b0;
       c_hist_write0 <= 1'b0;
       c_init <= 1'b0;
@@ -105,7 +102,6 @@ module mac_lane #(
       c_coef_read <= cmd_coef_read;
       c_copy_write <= cmd_copy_write;
       c_hist_read1 <= cmd_hist_read1 && (!cmd_comp || IS_COMP_LANE);
-      c_comp <= cmd_comp && IS_COMP_LANE;
       c_hist_read0 <= cmd_hist_read0;
       c_hist_write0 <= cmd_hist_write0;
       c_init <= cmd_init;
@@ -117,7 +113,6 @@ module mac_lane #(
     c_tuner <= cmd_tuner;
     c_first <= cmd_first;
     c_last <= cmd_last;
-    c_emit <= cmd_emit;
     c_update <= cmd_update;
     c_handoff <= cmd_handoff;
     c_coef_addr <= cmd_coef_addr;
@@ -150,13 +145,11 @@ module mac_lane #(
   logic [4:0] p_mac;
   logic [4:0] p_first;
   logic [4:0] p_last;
-  logic [4:0] p_emit;
   logic [4:0] p_update;
   logic [4:0] p_ce;
   logic [4:0] p_tuner;
   logic [1:0] p_handoff [3];
   logic [7:0] p_addr [5];
-  logic [2:0] p_comp;
 
   logic       write_back;
   logic       init_start_word;
@@ -168,7 +161,6 @@ module mac_lane #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       p_mac <= '0;
-      p_comp <= '0;
       coef_csb0 <= 1'b1;
       coef_web0 <= 1'b1;
       coef_csb1 <= 1'b1;
@@ -177,7 +169,6 @@ module mac_lane #(
       hist_csb1 <= 1'b1;
     end else begin
       p_mac <= {p_mac[3:0], c_mac};
-      p_comp <= {p_comp[1:0], c_comp};
       coef_csb1 <= !c_coef_read;
       hist_csb1 <= !c_hist_read1;
       hist_csb0 <= !(c_hist_read0 || c_hist_write0 || c_init);
@@ -190,7 +181,6 @@ module mac_lane #(
   always_ff @(posedge clk) begin
     p_first <= {p_first[3:0], c_first};
     p_last <= {p_last[3:0], c_last};
-    p_emit <= {p_emit[3:0], c_emit};
     p_update <= {p_update[3:0], c_update};
     p_ce <= {p_ce[3:0], c_ce};
     p_tuner <= {p_tuner[3:0], c_tuner};
@@ -251,23 +241,43 @@ module mac_lane #(
     .dout1 (hist_dout1)
   );
 
-  // delay-line hand-off and composite
-  always_ff @(posedge clk) begin
-    if (p_mac[2] && p_handoff[2] == HANDOFF_X0)
-      x_out0 <= hist_dout1;
-    if (p_mac[2] && p_handoff[2] == HANDOFF_X1)
-      x_out1 <= hist_dout1;
-    if (p_mac[2] && p_handoff[2] == HANDOFF_R)
-      r_out <= hist_dout1;
-    if (p_comp[2])
-      comp_data <= hist_dout1;
+  // delay-line hand-off to the next lane
+  if (LANE < LANES - 1) begin : g_handoff
+    always_ff @(posedge clk) begin
+      if (p_mac[2] && p_handoff[2] == HANDOFF_X0)
+        x_out0 <= hist_dout1;
+      if (p_mac[2] && p_handoff[2] == HANDOFF_X1)
+        x_out1 <= hist_dout1;
+      if (p_mac[2] && p_handoff[2] == HANDOFF_R)
+        r_out <= hist_dout1;
+    end
+  end else begin : g_no_handoff
+    assign x_out0 = '0;
+    assign x_out1 = '0;
+    assign r_out = '0;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
-      comp_valid <= 1'b0;
-    else
-      comp_valid <= p_comp[2];
+  // composite read, in one lane only
+  if (IS_COMP_LANE) begin : g_comp
+    logic [3:0] comp_pipe;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        comp_pipe <= '0;
+        comp_valid <= 1'b0;
+      end else begin
+        comp_pipe <= {comp_pipe[2:0], cmd_comp};
+        comp_valid <= comp_pipe[3];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (comp_pipe[3])
+        comp_data <= hist_dout1;
+    end
+  end else begin : g_no_comp
+    assign comp_valid = 1'b0;
+    assign comp_data = '0;
   end
 
   // error registers per tuner
@@ -398,16 +408,26 @@ module mac_lane #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
-      psum_valid <= 1'b0;
-    else
-      psum_valid <= p_mac[4] && p_last[4] && p_emit[4];
-  end
+  // lane 0 marks the partial sums for the sum tree
+  if (LANE == 0) begin : g_psum_mark
+    logic [5:0] emit_pipe;
 
-  always_ff @(posedge clk) begin
-    psum_ce <= p_ce[4];
-    psum_tuner <= p_tuner[4];
+    always_ff @(posedge clk) begin
+      emit_pipe <= {emit_pipe[4:0], cmd_emit};
+      psum_ce <= p_ce[4];
+      psum_tuner <= p_tuner[4];
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n)
+        psum_valid <= 1'b0;
+      else
+        psum_valid <= p_mac[4] && p_last[4] && emit_pipe[5];
+    end
+  end else begin : g_no_psum_mark
+    assign psum_valid = 1'b0;
+    assign psum_ce = 1'b0;
+    assign psum_tuner = 1'b0;
   end
 
   // tap update, written back five cycles after its read
