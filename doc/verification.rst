@@ -98,7 +98,7 @@ Second-review cases
 Results
 =======
 
-The figures below come from the ten runs of the testbench of this commit against the RTL working tree at commit ffe16eb, built as the sign-off bench check builds it (``--binary --timing``), and from the sign-off bench check on the same tree.
+The figures below come from the ten runs of the testbench of this commit against the RTL at commit afc3f46, built as the sign-off bench check builds it (``--binary --timing``). The sign-off bench check on the RTL at commit ffe16eb gave the same results.
 
 .. list-table::
    :header-rows: 1
@@ -138,7 +138,7 @@ The figures below come from the ten runs of the testbench of this commit against
      - pass
      - y, taps, e, MPX, c, sb and channel-estimate taps saturated in both tuners
 
-The ten runs take 3.6 s together. The failure in reset_dsp is a miss of the RTL against the interface description (section Ports), which says that data outputs hold their value while valid is low. On the edge on which the dsp domain enters reset the valid output is cleared, as required, but the data register still loads the output that was in flight. The run stays in as a listed miss.
+The ten runs take 3.6 s together in the sign-off bench check. The failure in reset_dsp is a miss of the RTL against the interface description (section Ports), which says that data outputs hold their value while valid is low. On the edge on which the dsp domain enters reset the valid output is cleared, as required, but the data register still loads the output that was in flight. The run stays in as a listed miss.
 
 Sensitivity
 ===========
@@ -151,7 +151,7 @@ Each of the following faults was put into a scratch copy of the model, and the t
    * - fault in the model
      - runs that failed
    * - lowpass centre coefficient 8785 instead of 8784
-     - eight of ten, at the first MPX output that differs by one LSB
+     - all ten, at the first MPX output that differs by one LSB
    * - LMS hold of 127 passes instead of 128
      - fade_restore
    * - freeze window s to s + 3 instead of s to s + 4
