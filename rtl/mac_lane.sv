@@ -436,13 +436,16 @@ module mac_lane #(
   function automatic logic [15:0] update_half(input logic signed [15:0] tap, input logic signed [33:0] grad);
     logic signed [18:0] step;
     logic signed [19:0] sum;
+    logic [15:0]        result;
     step = 19'((grad + 34'sd16384) >>> 15);
     sum = 20'(tap) + 20'(step);
     if (sum > 20'sd32767)
-      return 16'h7fff;
-    if (sum < -20'sd32768)
-      return 16'h8000;
-    return sum[15:0];
+      result = 16'h7fff;
+    else if (sum < -20'sd32768)
+      result = 16'h8000;
+    else
+      result = sum[15:0];
+    return result;
   endfunction
 
   // no bank reads and writes one word in one cycle

@@ -25,12 +25,14 @@ module sum_tree #(
   logic signed [WIDTH-1:0] pair_i [PAIRS];
   logic signed [WIDTH-1:0] pair_q [PAIRS];
 
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < PAIRS; k++) begin
-      if (2 * k + 1 < LANES) begin
+  for (genvar k = 0; k < PAIRS; k++) begin : g_pair
+    if (2 * k + 1 < LANES) begin : g_two
+      always_ff @(posedge clk) begin
         pair_i[k] <= WIDTH'($signed(psum_i[2 * k])) + WIDTH'($signed(psum_i[2 * k + 1]));
         pair_q[k] <= WIDTH'($signed(psum_q[2 * k])) + WIDTH'($signed(psum_q[2 * k + 1]));
-      end else begin
+      end
+    end else begin : g_one
+      always_ff @(posedge clk) begin
         pair_i[k] <= WIDTH'($signed(psum_i[2 * k]));
         pair_q[k] <= WIDTH'($signed(psum_q[2 * k]));
       end
@@ -68,12 +70,15 @@ module sum_tree #(
 
   function automatic logic [15:0] round_saturate(input logic signed [WIDTH-1:0] value);
     logic signed [WIDTH-14:0] rounded;
+    logic [15:0]              result;
     rounded = (WIDTH-13)'((value + WIDTH'(8192)) >>> 14);
     if (rounded > (WIDTH-13)'(32767))
-      return 16'h7fff;
-    if (rounded < -(WIDTH-13)'(32768))
-      return 16'h8000;
-    return rounded[15:0];
+      result = 16'h7fff;
+    else if (rounded < -(WIDTH-13)'(32768))
+      result = 16'h8000;
+    else
+      result = rounded[15:0];
+    return result;
   endfunction
 
   // valid and kind alongside
