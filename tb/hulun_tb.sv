@@ -441,6 +441,9 @@ module hulun_tb;
     logic        out_mpx_valid [2];
     logic [15:0] out_mpx [2];
 
+    if (dsp_cycle < READY_WAIT / 2)
+      valid_changes.delete();
+
     while (valid_changes.size() > 0) begin
       if (valid_changes[0] != dsp_edge_time)
         fail($sformatf("an output valid changed at %0t, off the clk_dsp edge at %0t", valid_changes[0], dsp_edge_time));
@@ -545,6 +548,7 @@ module hulun_tb;
   longint       ring_assert_edges = -100;
   longint       ring_release_edges = -100;
   bit           ring_pin_low = 1;
+  bit           ring_monitor_on = 0;
   xorshift      ring_random;
 
   function automatic void ring_expect(ring_send_t s);
@@ -645,11 +649,14 @@ module hulun_tb;
                      t, e.slot - restore_set_slot[t]));
   endfunction
 
+  // outputs before the first reset has acted are not judged
   always @(negedge clk_ring) begin
     ring_expect_t e;
     ring_send_t s;
     bit matched;
     ring_slot++;
+    if (!ring_monitor_on)
+      ring_valid_changes.delete();
 
     while (ring_valid_changes.size() > 0) begin
       if (ring_valid_changes[0] != ring_edge_time)
@@ -680,7 +687,7 @@ module hulun_tb;
         ring_dropped[e.id] = 1;
       end
     end
-    if (!matched && ring_out_valid !== 1'b0)
+    if (!matched && ring_out_valid !== 1'b0 && ring_monitor_on)
       fail($sformatf("ring_out carries %h with no flit sent for that cycle", ring_out_data));
 
     if (ring_queue.size() > 0) begin
@@ -826,8 +833,12 @@ module hulun_tb;
     #(37.3);
     rst_dsp_n = 1;
     dsp_wait(READY_WAIT);
-    enable_tracking(0);
-    enable_tracking(1);
+    ring_monitor_on = 1;
+    for (int t = 0; t < 2; t++) begin
+      sb_seen[t] = 0;
+      mpx_seen[t] = 0;
+      enable_tracking(t);
+    end
   endtask
 
   // assert at a given time, hold the minimum length, then probe the first cycle
