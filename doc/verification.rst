@@ -140,6 +140,8 @@ The figures below come from the ten runs of the testbench of this commit against
 
 The ten runs take 3.6 s together in the sign-off bench check. The failure in reset_dsp is a miss of the RTL against the interface description (section Ports), which says that data outputs hold their value while valid is low. On the edge on which the dsp domain enters reset the valid output is cleared, as required, but the data register still loads the output that was in flight. The run stays in as a listed miss.
 
+The ten runs were also built with random initial values (``--x-initial unique``, ``+verilator+rand+reset+2``) against the RTL at commit afc3f46. With seed 1 they gave the results above. With seed 2 every run stopped at 5 ns, before the reset synchronizers had acted, on the RTL assertion ``a_one_job`` of the MPX lowpass (new frequency while the filter is busy), which is not qualified by reset.
+
 Sensitivity
 ===========
 
