@@ -71,7 +71,7 @@ Ports
      - both
      - scan chains; scan_out is low until the chains are stitched
 
-Every input is registered at the port and every output comes from a register. The streams are valid-only: there is no back-pressure, a sample is taken in every cycle whose valid is high, and the outputs leave in index order of their tuner. Data outputs hold their last value while valid is low. The two tuners' outputs are independent, and their order against each other is free.
+Every input is registered at the port and every output comes from a register. The streams are valid-only: there is no back-pressure, a sample is taken in every cycle whose valid is high, and the outputs leave in index order of their tuner. Data outputs hold their last value while valid is low, except on the edge on which the dsp domain enters reset, where they may take the value of the transfer that the reset drops. The two tuners' outputs are independent, and their order against each other is free.
 
 Samples are not accepted while the dsp domain is in reset, during the init sequence that follows it, or before the first configuration copy after it. A sample that arrives then is ignored and not counted. A sample that arrives while its tuner's input FIFO holds four samples is dropped and counted as an overrun. The input stream of that tuner continues with the next sample, so its later pairs are shifted by one.
 
@@ -115,7 +115,7 @@ Tuner t has its registers at 16t + offset.
    * - 0
      - ``CONTROL``
      - rw
-     - 0x0064
+     - 0x0088
      - [3:0] eq_shift, [7:4] ce_shift, [8] eq_freeze, [9] ce_freeze, [10] restore (request), [15:11] zero
    * - 1
      - ``MODULUS``
@@ -125,7 +125,7 @@ Tuner t has its registers at 16t + offset.
    * - 2
      - ``CONV_THRESHOLD``
      - rw
-     - 0x0200
+     - 0x0600
      - converged when the cost average is below it
    * - 3
      - ``FADE_THRESHOLD``

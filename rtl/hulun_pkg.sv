@@ -18,10 +18,10 @@ package hulun_pkg;
     logic [7:0]  overruns;
   } tuner_status_t;
 
-  localparam logic [3:0]  EQ_SHIFT_RESET = 4'd4;
-  localparam logic [3:0]  CE_SHIFT_RESET = 4'd6;
+  localparam logic [3:0]  EQ_SHIFT_RESET = 4'd8;
+  localparam logic [3:0]  CE_SHIFT_RESET = 4'd8;
   localparam logic [15:0] MODULUS_RESET = 16'h2000;
-  localparam logic [15:0] CONV_THRESHOLD_RESET = 16'h0200;
+  localparam logic [15:0] CONV_THRESHOLD_RESET = 16'h0600;
   localparam logic [15:0] FADE_THRESHOLD_RESET = 16'h0800;
 
   localparam tuner_config_t CONFIG_RESET = '{

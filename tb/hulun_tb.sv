@@ -199,9 +199,9 @@ module hulun_tb;
 
   function automatic void registers_to_defaults();
     for (int t = 0; t < 2; t++) begin
-      reg_control[t] = 16'h0064;
+      reg_control[t] = 16'h0088;
       reg_modulus[t] = 16'h2000;
-      reg_conv[t] = 16'h0200;
+      reg_conv[t] = 16'h0600;
       reg_fade[t] = 16'h0800;
       restore_pending[t] = 0;
     end
