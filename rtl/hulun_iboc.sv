@@ -523,7 +523,7 @@ module hulun_iboc
   assign eq_psum = psum_valid[0] && !psum_ce[0];
   assign ce_psum = psum_valid[0] && psum_ce[0];
 
-  assert property (@(posedge clk_dsp) disable iff (!rst_n)
+  assert property (@(posedge clk_dsp) disable iff (rst_n !== 1'b1)
     $past(eq_psum, 11) |->
       cma_bcast_valid[LANES-1] ||
       $past(cma_bcast_valid[LANES-1], 1) ||
@@ -538,7 +538,7 @@ module hulun_iboc
       $past(cma_bcast_valid[LANES-1], 10))
     else $error("equalizer error late at the lanes");
 
-  assert property (@(posedge clk_dsp) disable iff (!rst_n)
+  assert property (@(posedge clk_dsp) disable iff (rst_n !== 1'b1)
     $past(ce_psum, 11) |->
       lms_bcast_valid[LANES-1] ||
       $past(lms_bcast_valid[LANES-1], 1) ||

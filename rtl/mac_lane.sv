@@ -449,11 +449,11 @@ module mac_lane #(
   endfunction
 
   // no bank reads and writes one word in one cycle
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(!coef_csb0 && !coef_web0 && !coef_csb1 && coef_addr0 == coef_addr1))
     else $error("coefficient bank of lane %0d: read and write of word %0d in one cycle", LANE, coef_addr1);
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(!hist_csb0 && !hist_web0 && !hist_csb1 && hist_addr0 == hist_addr1))
     else $error("history bank of lane %0d: read and write of word %0d in one cycle", LANE, hist_addr1);
 
