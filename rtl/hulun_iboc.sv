@@ -232,6 +232,9 @@ module hulun_iboc
   end
 
   // newest reference of each tuner, zero before the first
+  // Lane 0 stores it in the housekeeping of the tuner's next pass. It arrives about
+  // 45 cycles after the equalizer output, so it lands after the current pass has
+  // stored the previous one and well before the next pass of that tuner stores it.
   logic        q_valid;
   logic        q_tuner;
   logic [15:0] q_i;
