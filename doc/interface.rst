@@ -161,12 +161,12 @@ Where requests meet
      - a copy step runs in the housekeeping of the tuner's own pass after its write-backs; that tuner's updates stop for the whole copy and one pass after (specification, section Save and restore)
    * - read and write of one memory word in one cycle
      - never happens (specification, section Memories)
-   * - both tuners request a pass in one cycle
-     - tuner 0 runs first
+   * - both tuners wait for a pass
+     - the tuner that did not run the last pass runs first
    * - input overrun
      - the new sample is dropped and counted; samples already held are kept
 
 Restore request
 ---------------
 
-Writing ``CONTROL`` with bit 10 set raises the tuner's restore request in the ring domain. The request stays raised, and reads back as 1, until a configuration copy that carries it has been acknowledged. It is then cleared, unless it was written again after that copy's transfer set was loaded. Writing bit 10 as 0 does not clear it. The dsp side starts exactly one restore for every copy that carries the request, so each request causes one restore, and writes that merge within one handshake cause one. Two requests written from idle more than one handshake apart cause two. One case repeats a restore: when the dsp domain is reset after a copy carrying the request has landed but before its acknowledge reaches the ring side, the request stays raised and the next copy carries it again.
+Writing ``CONTROL`` with bit 10 set raises the tuner's restore request in the ring domain. The request stays raised, and reads back as 1, until a configuration copy that carries it has been acknowledged. It is then cleared, unless it was written again after that copy's transfer set was loaded. Writing bit 10 as 0 does not clear it. The dsp side starts exactly one restore for every copy that carries the request, so each request causes one restore, and writes that merge within one handshake cause one. Two requests written from idle more than one handshake apart cause two, provided the first has started its restore before the second lands on the dsp side (specification, section Save and restore). One case repeats a restore: when the dsp domain is reset after a copy carrying the request has landed but before its acknowledge reaches the ring side, the request stays raised and the next copy carries it again.

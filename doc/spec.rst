@@ -151,7 +151,7 @@ The coefficient bank holds a converged set beside the active taps. A copy moves 
 
 * A save starts when ``converged`` rises at output p, with s = p + 1. At its last step the saved set becomes valid.
 * A restore starts when ``fade`` rises at output p while a saved set is valid, with s = p + 1. It also starts for a restore request from the ring (interface description, section Restore request), with s the first pass of the tuner after the dsp side has received it. At its last step the tuner's restore count increments.
-* A trigger that falls in passes s to s + 3 of a running copy is dropped, except a ring request, which waits and starts at pass s + 4. A restore wins over a save at the same output.
+* A trigger that falls in passes s to s + 3 of a running copy is dropped, except a ring request, which waits and starts at pass s + 4. A restore wins over a save at the same output. The dsp side holds one waiting ring request per tuner, which starts only at a pass where no fade or save trigger starts a copy, so ring requests that land before it starts cause one restore.
 * Both updates are skipped in passes s to s + 4 (the freeze window), so a saved set is one snapshot and errors formed from partly restored taps are discarded. Pass s + 4 filters with the whole restored set.
 * After a restore the channel-estimate update is skipped further, through pass s + LMS_HOLD − 1. The reference line of 96 samples, the lowpass and the lag must first hold only samples made with the restored equalizer (s + 4 + 14 + 96 + P + 1 < s + 128), otherwise the restored estimate adapts on faded references.
 
@@ -160,7 +160,7 @@ After a dsp reset the active equalizer taps are ``w_JC = (16384, 0)`` and zero e
 Schedule
 ========
 
-At 100 MHz an output period is 134.37 cycles, and a tuner delivers two samples in it, 67 or 68 cycles apart. The pass sequencer queues requests in arrival order (tuner 0 first when both come in one cycle) and runs one pass at a time in all lanes in lock-step:
+At 100 MHz an output period is 134.37 cycles, and a tuner delivers two samples in it, 67 or 68 cycles apart. The pass sequencer runs one pass at a time in all lanes in lock-step. A waiting request runs next. When both tuners wait, the tuner that did not run the last pass goes first, so an overrunning tuner cannot hold off the other:
 
 .. list-table::
    :header-rows: 1

@@ -88,7 +88,7 @@ module canceller
     end
   endfunction
 
-  a_composite_first: assert property (@(posedge clk) disable iff (!rst_n) !(comp_valid && est_valid && comp_tuner == est_tuner))
+  a_composite_first: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(comp_valid && est_valid && comp_tuner == est_tuner))
     else $error("canceller: composite and estimate of one tuner in the same cycle");
 
 endmodule

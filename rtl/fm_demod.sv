@@ -129,7 +129,7 @@ module fm_demod (
     end
   end
 
-  a_one_job: assert property (@(posedge clk) disable iff (!rst_n) !(y_valid && busy))
+  a_one_job: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(y_valid && busy))
     else $error("fm_demod: new sample while the cordic is busy");
 
 endmodule

@@ -182,7 +182,7 @@ module mpx_lowpass (
     end
   end
 
-  a_one_job: assert property (@(posedge clk) disable iff (!rst_n) !(f_valid && (busy || pair_valid || partial_valid || product_valid || sum_done)))
+  a_one_job: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(f_valid && (busy || pair_valid || partial_valid || product_valid || sum_done)))
     else $error("mpx_lowpass: new frequency while the filter is busy");
 
 endmodule

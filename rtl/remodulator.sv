@@ -137,7 +137,7 @@ module remodulator (
     end
   endfunction
 
-  a_one_job: assert property (@(posedge clk) disable iff (!rst_n) !(mpx_valid && busy))
+  a_one_job: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(mpx_valid && busy))
     else $error("remodulator: new sample while the cordic is busy");
 
 endmodule

@@ -360,12 +360,12 @@ module ring_node
   // the crossings are timed by a 10 ns maximum delay alone, which is enough
   // only because the captured data holds while its toggle is on its way
   transfer_set_held: assert property (
-    @(posedge clk_ring) disable iff (!rst_ring_n)
+    @(posedge clk_ring) disable iff (rst_ring_n !== 1'b1)
     request_toggle != acknowledge_sync |=> $stable(transfer_config) && $stable(transfer_restore)
   );
 
   snapshot_held: assert property (
-    @(posedge clk_dsp) disable iff (!rst_dsp_n)
+    @(posedge clk_dsp) disable iff (rst_dsp_n !== 1'b1)
     snapshot_toggle != snapshot_acknowledge_sync |=> $stable(snapshot_status)
   );
 
