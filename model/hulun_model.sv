@@ -66,12 +66,12 @@ package hulun_model_pkg;
 
   function automatic model_config_t default_config();
     model_config_t c;
-    c.eq_shift = 4;
-    c.ce_shift = 6;
+    c.eq_shift = 8;
+    c.ce_shift = 8;
     c.eq_freeze = 0;
     c.ce_freeze = 0;
     c.modulus = 16'h2000;
-    c.conv_threshold = 16'h0200;
+    c.conv_threshold = 16'h0600;
     c.fade_threshold = 16'h0800;
     return c;
   endfunction

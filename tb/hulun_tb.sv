@@ -130,6 +130,9 @@ module hulun_tb;
   // failures
   int failures = 0;
   longint dsp_reset_cycle = 0;
+  int     dsp_resets = 0;
+  int     dropped_loads = 0;
+  bit     dsp_quiet = 0;
   string test_name = "workload";
 
   function automatic void fail(string message);
@@ -433,9 +436,31 @@ module hulun_tb;
     if (ring_edges > 0)
       ring_valid_changes.push_back($realtime);
 
+  // on the reset entry edge the data may take the next output in index
+  // order, which the model already holds because every sample was fed at
+  // the assertion
+  function automatic bit dropped_sb(int t, logic [31:0] value);
+    if (!checked[t])
+      return 1;
+    foreach (cands[t][i])
+      if (cands[t][i].sb.size() > 0 && cands[t][i].sb_checked == dut_sb[t].size() && cands[t][i].sb[0] == int'(value))
+        return 1;
+    return 0;
+  endfunction
+
+  function automatic bit dropped_mpx(int t, logic [15:0] value);
+    if (!checked[t])
+      return 1;
+    foreach (cands[t][i])
+      if (cands[t][i].mpx.size() > 0 && cands[t][i].mpx_checked == dut_mpx[t].size() && cands[t][i].mpx[0] == int'(signed'(value)))
+        return 1;
+    return 0;
+  endfunction
+
   always @(negedge clk_dsp) begin
     int si;
     int sq;
+    bit entry_edge;
     logic        out_sb_valid [2];
     logic [31:0] out_sb [2];
     logic        out_mpx_valid [2];
@@ -459,6 +484,18 @@ module hulun_tb;
     out_mpx[0] = mpx0_data;
     out_mpx[1] = mpx1_data;
 
+    // the domain enters reset on the second clk_dsp edge after rst_dsp_n falls
+    entry_edge = dsp_resets > 0 && dsp_cycle == dsp_reset_cycle + 2;
+    if (dsp_quiet && dsp_cycle >= dsp_reset_cycle + 2)
+      for (int t = 0; t < 2; t++) begin
+        if (out_sb_valid[t] !== 1'b0)
+          fail($sformatf("sb%0d_valid is %b %0d cycles after the last dsp reset was asserted, before any sample was sent again",
+                         t, out_sb_valid[t], dsp_cycle - dsp_reset_cycle));
+        if (out_mpx_valid[t] !== 1'b0)
+          fail($sformatf("mpx%0d_valid is %b %0d cycles after the last dsp reset was asserted, before any sample was sent again",
+                         t, out_mpx_valid[t], dsp_cycle - dsp_reset_cycle));
+      end
+
     for (int t = 0; t < 2; t++) begin
       if (out_sb_valid[t] === 1'b1) begin
         dut_sb[t].push_back(int'(out_sb[t]));
@@ -468,7 +505,10 @@ module hulun_tb;
       end else if (out_sb_valid[t] !== 1'b0) begin
         fail($sformatf("sb%0d_valid is unknown", t));
       end else if (sb_seen[t] && out_sb[t] !== last_sb[t]) begin
-        fail($sformatf("sb%0d data changed while valid was low, %0d cycles after the last dsp reset was asserted", t, dsp_cycle - dsp_reset_cycle));
+        if (entry_edge && dropped_sb(t, out_sb[t]))
+          dropped_loads++;
+        else
+          fail($sformatf("sb%0d data changed while valid was low, %0d cycles after the last dsp reset was asserted", t, dsp_cycle - dsp_reset_cycle));
         last_sb[t] = out_sb[t];
       end
       if (out_mpx_valid[t] === 1'b1) begin
@@ -479,7 +519,10 @@ module hulun_tb;
       end else if (out_mpx_valid[t] !== 1'b0) begin
         fail($sformatf("mpx%0d_valid is unknown", t));
       end else if (mpx_seen[t] && out_mpx[t] !== last_mpx[t]) begin
-        fail($sformatf("mpx%0d data changed while valid was low, %0d cycles after the last dsp reset was asserted", t, dsp_cycle - dsp_reset_cycle));
+        if (entry_edge && dropped_mpx(t, out_mpx[t]))
+          dropped_loads++;
+        else
+          fail($sformatf("mpx%0d data changed while valid was low, %0d cycles after the last dsp reset was asserted", t, dsp_cycle - dsp_reset_cycle));
         last_mpx[t] = out_mpx[t];
       end
     end
@@ -767,7 +810,6 @@ module hulun_tb;
         if (value != expected)
           fail($sformatf("STATUS of tuner %0d reads %h, the model gives %h after %0d passes (fade count %0d, avg %0d)",
                          t, value, expected, cands[t][0].model.passes(), cands[t][0].model.fade_count, cands[t][0].model.avg));
-        if (value != expected) for (int k = 0; k < 60; k++) $display("DEBUG x %0d %0d,%0d  cands %0d", k, cands[t][0].model.sample_re(k), cands[t][0].model.sample_im(k), cands[t].size());
       end
     end
   endtask
@@ -810,6 +852,7 @@ module hulun_tb;
 
   // resets
   task automatic enable_tracking(int t);
+    dsp_quiet = 0;
     restart_tracking(t);
     accepting[t] = 1;
     checked[t] = 1;
@@ -857,6 +900,8 @@ module hulun_tb;
     if (dsp) begin
       rst_dsp_n = 0;
       dsp_reset_cycle = dsp_cycle;
+      dsp_resets++;
+      dsp_quiet = 1;
     end
     if (ring) begin
       rst_ring_n = 0;
@@ -1296,6 +1341,8 @@ module hulun_tb;
     run_outputs(0, 60);
     quiesce();
     check_registers(1);
+    if (dsp)
+      $display("%0d dsp resets, %0d output data loads of a dropped transfer on the entry edge", dsp_resets, dropped_loads);
   endtask
 
   task automatic test_overrun();
