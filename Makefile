@@ -1,0 +1,88 @@
+include tools/tools.mk
+
+FLOW_DIR := build/flow
+REPORT_DIR := $(FLOW_DIR)/reports
+RTL := rtl/hulun_pkg.sv $(filter-out rtl/hulun_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
+FUNC_SDC := constraints/hulun_iboc_func.sdc
+SIGNOFF_CONFIG := signoff/hulun_iboc.toml
+
+# layout scripts read their thread count from THREADS
+export THREADS := $(PNR_THREADS)
+
+# stage runner
+# $(call stage,NAME,INPUTS,OUTPUT,COMMAND) runs COMMAND when the sha256 of the
+# inputs' contents differs from the one kept after its last good run, or when
+# OUTPUT is missing. The log goes to build/flow/NAME.log.
+define stage
+	@mkdir -p $(FLOW_DIR)
+	@for input in $(2); do [ -f $$input ] || { echo "$(1): missing input $$input"; exit 1; }; done
+	@hash=$$(sha256sum $(2) | sha256sum | cut -d' ' -f1); \
+	if [ -f $(3) ] && [ "$$(cat $(FLOW_DIR)/$(1).sha256 2>/dev/null)" = "$$hash" ]; then \
+	  echo "$(1): inputs unchanged"; \
+	else \
+	  rm -f $(FLOW_DIR)/$(1).sha256; \
+	  echo "$(1): running, log in $(FLOW_DIR)/$(1).log"; \
+	  start=$$(date +%s); \
+	  if ! ( $(4) ) > $(FLOW_DIR)/$(1).log 2>&1; then tail -40 $(FLOW_DIR)/$(1).log; echo "$(1): FAILED"; exit 1; fi; \
+	  echo $$hash > $(FLOW_DIR)/$(1).sha256; \
+	  echo "$(1): done in $$(( $$(date +%s) - start )) s"; \
+	fi
+endef
+
+.PHONY: all grade views synth floorplan place cts route final picture \
+	check-floorplan clock-report signoff-early signoff ci
+
+all: final picture check-floorplan clock-report
+
+# grade set-up and sram views
+grade:
+	$(call stage,grade,scripts/grade.tcl,build/grade/grade.sdc,tclsh scripts/grade.tcl build/grade)
+
+views:
+	$(call stage,views,scripts/prepare_views.tcl,build/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef,tclsh scripts/prepare_views.tcl build/views)
+
+# synthesis
+synth: grade views
+	$(call stage,synth,$(RTL) $(CONSTRAINTS) $(SYNTH_SCRIPTS) build/grade/* build/views/*,build/synth/hulun_iboc.v,$(call synth_netlist,build/synth,$(FUNC_SDC),$(RTL)))
+
+# layout
+floorplan: synth
+	$(call stage,floorplan,build/synth/hulun_iboc.v flow/setup.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl flow/pins.tcl $(CONSTRAINTS) build/grade/* build/views/*,$(FLOW_DIR)/1_floorplan.odb,$(call pnr_stage,flow/floorplan.tcl))
+
+place: floorplan
+	$(call stage,place,$(FLOW_DIR)/1_floorplan.odb flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl flow/pins.tcl $(CONSTRAINTS) build/grade/grade.sdc,$(FLOW_DIR)/2_place.def,$(call pnr_stage,flow/place.tcl))
+
+cts: place
+	$(call stage,cts,$(FLOW_DIR)/2_place.odb flow/setup.tcl flow/cts.tcl $(CONSTRAINTS) build/grade/grade.sdc,$(FLOW_DIR)/3_cts.odb,$(call pnr_stage,flow/cts.tcl))
+
+route: cts
+	$(call stage,route,$(FLOW_DIR)/3_cts.odb flow/setup.tcl flow/route.tcl $(CONSTRAINTS) build/grade/*,$(FLOW_DIR)/4_route.odb,$(call pnr_stage,flow/route.tcl))
+
+final: route
+	$(call stage,final,$(FLOW_DIR)/4_route.odb flow/setup.tcl flow/final.tcl scripts/merge_gds.py,$(FLOW_DIR)/5_final.gds,$(call pnr_stage,flow/final.tcl) && klayout -zz -r scripts/merge_gds.py -rd def_file=$(FLOW_DIR)/5_final.def -rd gds_file=$(FLOW_DIR)/5_final.gds)
+
+picture: final
+	$(call stage,picture,$(FLOW_DIR)/5_final.def scripts/picture.tcl,$(FLOW_DIR)/hulun_iboc.png,QT_QPA_PLATFORM=offscreen openroad -exit scripts/picture.tcl)
+
+# checks
+check-floorplan: place
+	CHECK_ODB=$(FLOW_DIR)/1_floorplan.odb $(call pnr_stage,scripts/check_floorplan.tcl)
+	CHECK_ODB=$(FLOW_DIR)/2_place.odb $(call pnr_stage,scripts/check_floorplan.tcl)
+
+clock-report: route
+	@for corner in ss tt ff; do \
+	  CORNER=$$corner $(call pnr_stage,scripts/clock_report.tcl) > $(REPORT_DIR)/clock_$$corner.log 2>&1 \
+	    || { tail -40 $(REPORT_DIR)/clock_$$corner.log; exit 1; }; \
+	  head -3 $(REPORT_DIR)/clock_$$corner.rpt; \
+	done
+
+signoff-early: place
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/2_place.def
+
+signoff: final
+	signoff run $(SIGNOFF_CONFIG)
+
+# continuous integration
+ci: route check-floorplan signoff-early
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench

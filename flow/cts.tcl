@@ -1,0 +1,222 @@
+source flow/setup.tcl
+load_stage $flow_dir/2_place.odb
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set trunk_buffer [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
+
+proc add_buffer {name x y input_net} {
+  global block dbu trunk_buffer
+  set inst [odb::dbInst_create $block $trunk_buffer $name]
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input_net
+  set output_net [odb::dbNet_create $block $name]
+  $output_net setSigType CLOCK
+  [$inst findITerm X] connect $output_net
+  return $output_net
+}
+
+# floorplan landmarks
+set core [$block getCoreArea]
+set core_y0 [expr {[$core yMin] / double($dbu)}]
+set core_y1 [expr {[$core yMax] / double($dbu)}]
+set spine_x0 [expr {[$core xMin] / double($dbu)}]
+set spine_x1 [expr {[$core xMax] / double($dbu)}]
+set middle [expr {($spine_x0 + $spine_x1) / 2}]
+set rows {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] / double($dbu)}]
+    set x1 [expr {[$box xMax] / double($dbu)}]
+    if {$x1 < $middle} {
+      set spine_x0 [expr {max($spine_x0, $x1)}]
+    } else {
+      set spine_x1 [expr {min($spine_x1, $x0)}]
+    }
+    lappend rows [list [expr {[$box yMin] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+  }
+}
+set rows [lsort -unique -real -index 0 $rows]
+set west_split [expr {([$core xMin] / double($dbu) + $spine_x0) / 2}]
+set east_split [expr {([$core xMax] / double($dbu) + $spine_x1) / 2}]
+set band_bottom [list $core_y0]
+set band_top {}
+foreach row $rows {
+  lappend band_top [lindex $row 0]
+  lappend band_bottom [lindex $row 1]
+}
+lappend band_top $core_y1
+set band_count [llength $band_bottom]
+
+# sinks by band
+# Each clock pin belongs to the nearest band in height, where its tap will
+# stand.
+proc nearest_band {y} {
+  global band_bottom band_top
+  set band 0
+  set best 1e9
+  for {set k 0} {$k < [llength $band_bottom]} {incr k} {
+    set bottom [lindex $band_bottom $k]
+    set top [lindex $band_top $k]
+    set distance [expr {$y < $bottom ? $bottom - $y : ($y > $top ? $y - $top : 0)}]
+    if {$distance < $best} {
+      set best $distance
+      set band $k
+    }
+  }
+  return $band
+}
+
+proc sinks_of {net} {
+  global dbu
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      set x [expr {$x / double($dbu)}]
+      set y [expr {$y / double($dbu)}]
+      lappend sinks [list $iterm $x $y [nearest_band $y]]
+    }
+  }
+  return $sinks
+}
+
+# taps
+# A group of sinks in one band is cut by x into tiles of at most 200 pins,
+# and each tile gets a tap buffer in the middle of the band, driven by the
+# given net. The tree builder later makes a leaf tree under every tap.
+set tap_limit 200
+proc hang_on_taps {net sinks prefix} {
+  global tap_limit band_bottom band_top leaf_roots
+  set by_band {}
+  foreach sink $sinks {
+    dict lappend by_band [lindex $sink 3] $sink
+  }
+  dict for {band members} $by_band {
+    set band_y [expr {([lindex $band_bottom $band] + [lindex $band_top $band]) / 2}]
+    set members [lsort -real -index 1 $members]
+    set count [llength $members]
+    set tiles [expr {($count + $tap_limit - 1) / $tap_limit}]
+    for {set tile 0} {$tile < $tiles} {incr tile} {
+      set part [lrange $members [expr {$tile * $count / $tiles}] [expr {($tile + 1) * $count / $tiles - 1}]]
+      set x_sum 0.0
+      foreach sink $part {
+        set x_sum [expr {$x_sum + [lindex $sink 1]}]
+      }
+      set tap_net [add_buffer ${prefix}_tap${band}_$tile [expr {$x_sum / [llength $part]}] $band_y $net]
+      foreach sink $part {
+        set iterm [lindex $sink 0]
+        $iterm disconnect
+        $iterm connect $tap_net
+      }
+      lappend leaf_roots [$tap_net getName]
+    }
+  }
+}
+
+# trunk
+# clk_dsp is rebuilt before the tree builder runs. The pin's met4 run climbs
+# the spine to a root buffer at the centre of the die, which drives a buffer
+# at each quarter height, and these drive two buffers in the middle of every
+# band of their half, one for the west and one for the east half of the die.
+# The band buffers drive the taps of their half band. Every run is driven
+# from its middle and none is longer than about a millimetre, which keeps the
+# trunk slew under the clock limit.
+set clock_net [$block findNet clk_dsp]
+set gates {}
+set sinks {}
+foreach sink [sinks_of $clock_net] {
+  if {[string match *sdlclkp* [[[[lindex $sink 0] getInst] getMaster] getName]]} {
+    lappend gates $sink
+  } else {
+    lappend sinks $sink
+  }
+}
+
+set leaf_roots {}
+set root_net [add_buffer clk_dsp_root $middle [expr {($core_y0 + $core_y1) / 2}] $clock_net]
+set half_bands [expr {($band_count + 1) / 2}]
+foreach quarter {south north} first [list 0 $half_bands] last [list [expr {$half_bands - 1}] [expr {$band_count - 1}]] {
+  set quarter_y($quarter) [expr {([lindex $band_bottom $first] + [lindex $band_top $last]) / 2}]
+  set quarter_net($quarter) [add_buffer clk_dsp_$quarter $middle $quarter_y($quarter) $root_net]
+}
+for {set k 0} {$k < $band_count} {incr k} {
+  set band_y [expr {([lindex $band_bottom $k] + [lindex $band_top $k]) / 2}]
+  set quarter [expr {$k < $half_bands ? "south" : "north"}]
+  foreach half {west east} offset {-10 10} {
+    set band_net [add_buffer clk_dsp_band${k}_$half [expr {$middle + $offset}] $band_y $quarter_net($quarter)]
+    set own_sinks {}
+    foreach sink $sinks {
+      if {[lindex $sink 3] == $k && (([lindex $sink 1] < $middle) == ($half eq "west"))} {
+        lappend own_sinks $sink
+      }
+    }
+    hang_on_taps $band_net $own_sinks clk_dsp_band${k}_$half
+  }
+}
+
+# clock gates
+# The tree behind a gate is a level deeper than a tap's, so the gates take
+# the clock two levels earlier, from buffers of their own on the root net, one
+# for each quarter of the die at the centre of its gates. The tree builder
+# makes the whole tree behind each gate.
+set groups {}
+foreach gate $gates {
+  lassign $gate iterm x y band
+  set quarter [expr {$band < $half_bands ? "south" : "north"}]
+  set half [expr {$x < $middle ? "west" : "east"}]
+  dict lappend groups "${quarter}_$half" $gate
+}
+dict for {group members} $groups {
+  set x_sum 0.0
+  set y_sum 0.0
+  foreach gate $members {
+    set x_sum [expr {$x_sum + [lindex $gate 1]}]
+    set y_sum [expr {$y_sum + [lindex $gate 2]}]
+  }
+  set count [llength $members]
+  set gate_net [add_buffer clk_dsp_gates_$group [expr {$x_sum / $count}] [expr {$y_sum / $count}] $root_net]
+  foreach gate $members {
+    set iterm [lindex $gate 0]
+    $iterm disconnect
+    $iterm connect $gate_net
+    lappend leaf_roots [[[[$iterm getInst] findITerm GCLK] getNet] getName]
+  }
+}
+detailed_placement
+
+# leaf trees
+lappend leaf_roots clk_ring
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+clock_tree_synthesis -clk_nets $leaf_roots \
+  -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
+  -root_buf sky130_fd_sc_hd__clkbuf_16 \
+  -sink_clustering_enable -sink_clustering_size 16 -balance_levels -apply_ndr none
+global_connect
+
+# timing repair
+# The SDC is read again once the tree stands, so that clocks propagate and the
+# port budgets count from the mean clock arrival.
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin 0.1
+detailed_placement
+check_placement -verbose
+
+# report
+estimate_parasitics -placement
+set report $report_dir/3_cts.rpt
+report_wns -max > $report
+report_tns -max >> $report
+report_wns -min >> $report
+report_tns -min >> $report
+report_clock_skew >> $report
+report_checks -path_delay max -group_path_count 5 -format end >> $report
+report_checks -path_delay min -group_path_count 5 -format end >> $report
+puts [read [open $report]]
+
+write_stage 3_cts

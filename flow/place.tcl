@@ -1,0 +1,46 @@
+source flow/setup.tcl
+load_stage $flow_dir/1_floorplan.odb
+
+set density [env_or PLACE_DENSITY 0.60]
+
+# ties
+# Each tie load gets its own cell beside it, and conb_1 keeps a site free on
+# both sides, since it breaks npc.2 next to some cells.
+repair_tie_fanout -separation 5 sky130_fd_sc_hd__conb_1/LO
+repair_tie_fanout -separation 5 sky130_fd_sc_hd__conb_1/HI
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+# first placement and scan stitch
+global_placement -skip_io -density $density
+source flow/scan_stitch.tcl
+source flow/pins.tcl
+
+# placement
+global_placement -timing_driven -routability_driven -density $density
+estimate_parasitics -placement
+repair_design
+detailed_placement
+improve_placement
+
+# Legalizing moves some repair buffers out of the macro halos by up to
+# 200 um, and the improvement swaps cells, so the nets are repaired once more
+# from their final places.
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement -verbose
+
+# report
+estimate_parasitics -placement
+set report $report_dir/2_place.rpt
+report_design_area
+report_wns -max > $report
+report_tns -max >> $report
+report_wns -min >> $report
+report_tns -min >> $report
+report_checks -path_delay max -group_path_count 5 -format end >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+puts [read [open $report]]
+
+write_stage 2_place
+write_def $flow_dir/2_place.def

@@ -1,0 +1,200 @@
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set chain_count 16
+
+# clock of each scan flop
+# The clock net is followed back through buffers, inverters and clock gates
+# to its port; a gated clock belongs to its master, and every inversion on the
+# way or a falling-edge flop puts the flop in a group of its own.
+proc clock_source {iterm} {
+  set inverted 0
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 32} {incr depth} {
+    if {$net eq "NULL"} {
+      return ""
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [list [$bterm getName] $inverted]
+      }
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set master_name [[$inst getMaster] getName]
+    if {[regexp {__(clk)?inv} $master_name]} {
+      set inverted [expr {!$inverted}]
+    }
+    set input ""
+    foreach pin {CLK A} {
+      set candidate [$inst findITerm $pin]
+      if {$candidate ne "NULL" && [$candidate getNet] ne "NULL"} {
+        set input $candidate
+        break
+      }
+    }
+    if {$input eq ""} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+set groups {}
+foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  if {![regexp {^sky130_fd_sc_hd__se?df} $master_name]} {
+    continue
+  }
+  set source [clock_source [$inst findITerm CLK]]
+  if {$source eq ""} {
+    error "scan flop [$inst getName] has no clock port behind it"
+  }
+  lassign $source port inverted
+  if {[regexp {__sdfrtn} $master_name]} {
+    set inverted [expr {!$inverted}]
+  }
+  lassign [$inst getLocation] x y
+  dict lappend groups "$port [expr {$inverted ? "fall" : "rise"}]" [list $inst $x $y]
+}
+
+# chains per group
+# Chains are shared out in proportion to each group's flops (largest
+# remainder, at least one each), so lengths stay close across groups.
+set total 0
+dict for {key members} $groups {
+  incr total [llength $members]
+}
+if {[dict size $groups] > $chain_count} {
+  error "[dict size $groups] clock groups for $chain_count chains"
+}
+set shares {}
+set given 0
+dict for {key members} $groups {
+  set exact [expr {double($chain_count) * [llength $members] / $total}]
+  set whole [expr {max(1, int($exact))}]
+  dict set shares $key $whole
+  lappend remainders [list $key [expr {$exact - $whole}]]
+  incr given $whole
+}
+foreach entry [lsort -real -decreasing -index 1 $remainders] {
+  if {$given >= $chain_count} {
+    break
+  }
+  dict incr shares [lindex $entry 0]
+  incr given
+}
+if {$given != $chain_count} {
+  error "chain share came to $given"
+}
+
+# order by location
+# Each chain takes a vertical strip of equal count, runs north up the strip's
+# west half and back south down its east half, so both ends are at the south
+# edge where the scan pins are.
+set chains {}
+dict for {key members} $groups {
+  set strips [dict get $shares $key]
+  set sorted [lsort -integer -index 1 $members]
+  set count [llength $sorted]
+  for {set strip 0} {$strip < $strips} {incr strip} {
+    set first [expr {$strip * $count / $strips}]
+    set last [expr {($strip + 1) * $count / $strips - 1}]
+    set part [lrange $sorted $first $last]
+    set half [expr {[llength $part] / 2}]
+    set up [lsort -integer -index 2 [lrange $part 0 [expr {$half - 1}]]]
+    set down [lsort -integer -decreasing -index 2 [lrange $part $half end]]
+    set order {}
+    foreach member [concat $up $down] {
+      lappend order [lindex $member 0]
+    }
+    lappend chains [list $key $order]
+  }
+}
+
+proc output_net {block inst} {
+  set q [$inst findITerm Q]
+  set net [$q getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "[$inst getName]_scan_q"]
+    $q connect $net
+  }
+  return $net
+}
+
+# stitch
+set report [open $report_dir/scan_chains.rpt w]
+set index 0
+foreach chain $chains {
+  lassign $chain key order
+
+  # the chain must not end on a flop whose output is already a port
+  set last_position [expr {[llength $order] - 1}]
+  for {set position $last_position} {$position >= 0} {incr position -1} {
+    set q_net [[[lindex $order $position] findITerm Q] getNet]
+    if {$q_net eq "NULL" || [llength [$q_net getBTerms]] == 0} {
+      break
+    }
+  }
+  if {$position < 0} {
+    error "chain $index has no flop that can drive scan_out"
+  }
+  if {$position != $last_position} {
+    set swap [lindex $order $position]
+    lset order $position [lindex $order $last_position]
+    lset order $last_position $swap
+  }
+
+  set scan_in [$block findBTerm "scan_in\[$index\]"]
+  set scan_out [$block findBTerm "scan_out\[$index\]"]
+  if {$scan_in eq "NULL" || $scan_out eq "NULL"} {
+    error "no scan port pair $index"
+  }
+  set net [$scan_in getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "scan_in\[$index\]"]
+    $scan_in connect $net
+  }
+  foreach inst $order {
+    set scd [$inst findITerm SCD]
+    $scd disconnect
+    $scd connect $net
+    set net [output_net $block $inst]
+  }
+
+  # the tie that holds scan_out low in the netlist is replaced by the chain
+  set old_net [$scan_out getNet]
+  if {$old_net ne "NULL"} {
+    foreach iterm [$old_net getITerms] {
+      set driver [$iterm getInst]
+      $iterm disconnect
+      set in_use 0
+      foreach other [$driver getITerms] {
+        if {[$other getNet] ne "NULL" && [$other isOutputSignal]} {
+          set in_use 1
+        }
+      }
+      if {!$in_use} {
+        odb::dbInst_destroy $driver
+      }
+    }
+    $scan_out disconnect
+    odb::dbNet_destroy $old_net
+  }
+  $scan_out connect $net
+
+  puts $report [format "chain %2d clock %-8s edge %s length %5d first %s last %s" $index \
+    [lindex $key 0] [lindex $key 1] [llength $order] \
+    [[lindex $order 0] getName] [[lindex $order end] getName]]
+  incr index
+}
+close $report
+puts [read [open $report_dir/scan_chains.rpt]]

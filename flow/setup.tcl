@@ -1,0 +1,71 @@
+proc env_or {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+set platform $::env(FLOW_HOME)/platforms/sky130hd
+set cell_lib_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+set sram_name sky130_sram_1kbyte_1rw1r_32x256_8
+set netlist [env_or NETLIST build/synth/hulun_iboc.v]
+set sdc_file [env_or SDC_FILE constraints/hulun_iboc_func.sdc]
+set flow_dir [env_or FLOW_DIR build/flow]
+set report_dir $flow_dir/reports
+file mkdir $flow_dir $report_dir
+set_thread_count [env_or THREADS 8]
+
+# sram views
+# The run-time copies in build/views drop the 0.04 ns input slew limit and add
+# antenna gate area to the inputs; the kit's files stand in until they exist.
+set view_dir [env_or VIEW_DIR build/views]
+set kit_sram $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+set sram_lef [lindex [concat [glob -nocomplain $view_dir/$sram_name*.lef] \
+  $kit_sram/lef/$sram_name.lef] 0]
+set sram_lib [lindex [concat [glob -nocomplain $view_dir/$sram_name*.lib] \
+  [glob $kit_sram/lib/$sram_name*.lib]] 0]
+
+proc read_physical_views {} {
+  read_lef $::platform/lef/sky130_fd_sc_hd.tlef
+  read_lef $::platform/lef/sky130_fd_sc_hd_merged.lef
+  read_lef $::sram_lef
+}
+
+# corners
+# Setup is repaired at ss and hold at ff. The sram has a typical view only,
+# which serves both corners.
+proc read_timing_views {} {
+  define_corners ss ff
+  read_liberty -corner ss $::cell_lib_dir/sky130_fd_sc_hd__ss_100C_1v60.lib
+  read_liberty -corner ff $::cell_lib_dir/sky130_fd_sc_hd__ff_n40C_1v95.lib
+  read_liberty -corner ss $::sram_lib
+  read_liberty -corner ff $::sram_lib
+  set_dont_use {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_*
+    sky130_fd_sc_hd__lpflow_*}
+}
+
+# The mode SDC holds scan_en at 0. The layout leaves it free, so that the
+# shift paths from each flop to the next one's scan input get hold repair.
+proc read_constraints {} {
+  read_sdc $::sdc_file
+  unset_case_analysis [get_ports scan_en]
+  source $::platform/setRC.tcl
+}
+
+# routing layers
+# The clock range binds only the nets above the leaf buffers, and leaf nets
+# take the signal range.
+proc set_layers {} {
+  set_routing_layers -signal met1-met5 -clock met4-met5
+}
+
+proc load_stage {odb} {
+  read_timing_views
+  read_db $odb
+  read_constraints
+  set_layers
+}
+
+proc write_stage {name} {
+  write_db $::flow_dir/$name.odb
+}
