@@ -31,7 +31,7 @@ define stage
 endef
 
 .PHONY: all grade views synth floorplan place cts route final picture \
-	check-floorplan clock-report signoff-early signoff ci
+	check-floorplan check-floorplan-faults clock-report signoff-early signoff ci
 
 all: final picture check-floorplan clock-report
 
@@ -70,12 +70,24 @@ check-floorplan: place
 	CHECK_ODB=$(FLOW_DIR)/1_floorplan.odb $(call pnr_stage,scripts/check_floorplan.tcl)
 	CHECK_ODB=$(FLOW_DIR)/2_place.odb $(call pnr_stage,scripts/check_floorplan.tcl)
 
+# the check must reject a placed design with planted faults
+check-floorplan-faults: place
+	$(call pnr_stage,tests/cases/floorplan_faults.tcl) > $(FLOW_DIR)/floorplan_faults.log 2>&1
+	@if CHECK_ODB=$(FLOW_DIR)/faults/floorplan_faults.odb $(call pnr_stage,scripts/check_floorplan.tcl) \
+	    > $(FLOW_DIR)/faults/check_floorplan.log 2>&1; then \
+	  echo "floorplan check passed a faulty design"; exit 1; \
+	fi
+	@grep -E "fail: .*(is R180|pin bb0_i\[0\] is on the east|chain 3 )" $(FLOW_DIR)/faults/check_floorplan.log
+	@test $$(grep -cE "fail: .*(is R180|pin bb0_i\[0\] is on the east|chain 3 )" $(FLOW_DIR)/faults/check_floorplan.log) -ge 3
+	@grep "CHECK FLOORPLAN FAIL" $(FLOW_DIR)/faults/check_floorplan.log
+
+# per-corner insertion delay and trunk layers; every corner runs before a miss fails the target
 clock-report: route
-	@for corner in ss tt ff; do \
-	  CORNER=$$corner $(call pnr_stage,scripts/clock_report.tcl) > $(REPORT_DIR)/clock_$$corner.log 2>&1 \
-	    || { tail -40 $(REPORT_DIR)/clock_$$corner.log; exit 1; }; \
-	  head -3 $(REPORT_DIR)/clock_$$corner.rpt; \
-	done
+	@status=0; for corner in ss tt ff; do \
+	  CORNER=$$corner $(call pnr_stage,scripts/clock_report.tcl) > $(REPORT_DIR)/clock_$$corner.log 2>&1 || status=1; \
+	  if [ -f $(REPORT_DIR)/clock_$$corner.rpt ]; then head -3 $(REPORT_DIR)/clock_$$corner.rpt; tail -1 $(REPORT_DIR)/clock_$$corner.rpt; \
+	  else tail -20 $(REPORT_DIR)/clock_$$corner.log; fi; \
+	done; exit $$status
 
 signoff-early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/2_place.def

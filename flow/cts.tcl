@@ -117,13 +117,13 @@ proc hang_on_taps {net sinks prefix} {
 }
 
 # trunk
-# clk_dsp is rebuilt before the tree builder runs. The pin's met4 run climbs
-# the spine to a root buffer at the centre of the die, which drives a buffer
-# at each quarter height, and these drive two buffers in the middle of every
-# band of their half, one for the west and one for the east half of the die.
-# The band buffers drive the taps of their half band. Every run is driven
-# from its middle and none is longer than about a millimetre, which keeps the
-# trunk slew under the clock limit.
+# clk_dsp is rebuilt before the tree builder runs. A root buffer beside the
+# south pin drives the met4 run up the spine to a buffer at the centre of the
+# die, which drives a buffer at each quarter height, and these drive two
+# buffers in the middle of every band of their half, one for the west and one
+# for the east half of the die. The band buffers drive the taps of their half
+# band. No run is longer than about a millimetre, and the long ones are
+# driven from their middle, which keeps the trunk slew under the clock limit.
 set clock_net [$block findNet clk_dsp]
 set gates {}
 set sinks {}
@@ -136,11 +136,14 @@ foreach sink [sinks_of $clock_net] {
 }
 
 set leaf_roots {}
-set root_net [add_buffer clk_dsp_root $middle [expr {($core_y0 + $core_y1) / 2}] $clock_net]
+set root_net [add_buffer clk_dsp_root $middle [expr {$core_y0 + 4}] $clock_net]
+set centre_y [expr {($core_y0 + $core_y1) / 2}]
+set centre_net [add_buffer clk_dsp_centre $middle $centre_y $root_net]
+set gate_centre_net [add_buffer clk_dsp_gates_centre [expr {$middle + 20}] $centre_y $root_net]
 set half_bands [expr {($band_count + 1) / 2}]
 foreach quarter {south north} first [list 0 $half_bands] last [list [expr {$half_bands - 1}] [expr {$band_count - 1}]] {
   set quarter_y($quarter) [expr {([lindex $band_bottom $first] + [lindex $band_top $last]) / 2}]
-  set quarter_net($quarter) [add_buffer clk_dsp_$quarter $middle $quarter_y($quarter) $root_net]
+  set quarter_net($quarter) [add_buffer clk_dsp_$quarter $middle $quarter_y($quarter) $centre_net]
 }
 for {set k 0} {$k < $band_count} {incr k} {
   set band_y [expr {([lindex $band_bottom $k] + [lindex $band_top $k]) / 2}]
@@ -159,9 +162,9 @@ for {set k 0} {$k < $band_count} {incr k} {
 
 # clock gates
 # The tree behind a gate is a level deeper than a tap's, so the gates take
-# the clock two levels earlier, from buffers of their own on the root net, one
-# for each quarter of the die at the centre of its gates. The tree builder
-# makes the whole tree behind each gate.
+# the clock two levels earlier: a second centre buffer drives a buffer for
+# each half of each quarter, beside the quarter buffer, and these drive the
+# gates. The tree builder makes the whole tree behind each gate.
 set groups {}
 foreach gate $gates {
   lassign $gate iterm x y band
@@ -170,14 +173,9 @@ foreach gate $gates {
   dict lappend groups "${quarter}_$half" $gate
 }
 dict for {group members} $groups {
-  set x_sum 0.0
-  set y_sum 0.0
-  foreach gate $members {
-    set x_sum [expr {$x_sum + [lindex $gate 1]}]
-    set y_sum [expr {$y_sum + [lindex $gate 2]}]
-  }
-  set count [llength $members]
-  set gate_net [add_buffer clk_dsp_gates_$group [expr {$x_sum / $count}] [expr {$y_sum / $count}] $root_net]
+  lassign [split $group _] quarter half
+  set gate_x [expr {$middle + ($half eq "west" ? -30 : 30)}]
+  set gate_net [add_buffer clk_dsp_gates_$group $gate_x $quarter_y($quarter) $gate_centre_net]
   foreach gate $members {
     set iterm [lindex $gate 0]
     $iterm disconnect
@@ -194,6 +192,7 @@ clock_tree_synthesis -clk_nets $leaf_roots \
   -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
   -root_buf sky130_fd_sc_hd__clkbuf_16 \
   -sink_clustering_enable -sink_clustering_size 16 -balance_levels -apply_ndr none
+repair_clock_nets
 global_connect
 
 # timing repair

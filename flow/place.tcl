@@ -18,7 +18,7 @@ source flow/pins.tcl
 # placement
 global_placement -timing_driven -routability_driven -density $density
 estimate_parasitics -placement
-repair_design
+repair_design -max_wire_length 800
 detailed_placement
 improve_placement
 
@@ -26,7 +26,7 @@ improve_placement
 # 200 um, and the improvement swaps cells, so the nets are repaired once more
 # from their final places.
 estimate_parasitics -placement
-repair_design
+repair_design -max_wire_length 800
 detailed_placement
 check_placement -verbose
 

@@ -15,7 +15,8 @@ global_route -congestion_iterations 50 \
 # timing after global route
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_timing -setup -repair_tns 100
+repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 800
+repair_timing -setup -repair_tns 100 -setup_margin 0.1
 repair_timing -hold -hold_margin 0.05
 detailed_placement
 check_placement -verbose
@@ -70,6 +71,22 @@ puts "trunk rule on [llength $trunks] clock nets"
 # detailed route
 detailed_route -bottom_routing_layer met1 -top_routing_layer met5 \
   -output_drc $report_dir/4_route_drc.rpt -verbose 1
+
+# repair on the routed design
+# Slew and setup move once the real wires are known, so the routed design is
+# repaired on extracted parasitics of the slow corner's rules and routed
+# again where it changed.
+set slow_rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+extract_parasitics -ext_model_file $slow_rules
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10 -max_wire_length 800
+repair_timing -setup -repair_tns 100 -setup_margin 0.05
+repair_timing -hold -hold_margin 0.05
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $report_dir/4_congestion_routed.rpt
+detailed_route -bottom_routing_layer met1 -top_routing_layer met5 \
+  -output_drc $report_dir/4_route_drc.rpt -verbose 1
 check_antennas -report_file $report_dir/4_antenna.rpt
 
 # fill
@@ -78,7 +95,11 @@ global_connect
 check_placement -verbose
 
 # report
-estimate_parasitics -global_routing
+# Timed on extracted parasitics of the slow corner's rules. The SDC is read
+# again after extraction, since its port budgets take the mean clock arrival
+# at the time they are read.
+extract_parasitics -ext_model_file $slow_rules
+read_constraints
 set report $report_dir/4_route.rpt
 report_wns -max > $report
 report_tns -max >> $report

@@ -44,11 +44,13 @@ proc read_timing_views {} {
     sky130_fd_sc_hd__lpflow_*}
 }
 
-# The mode SDC holds scan_en at 0. The layout leaves it free, so that the
-# shift paths from each flop to the next one's scan input get hold repair.
+# The mode SDC holds scan_en and test_mode at 0. The layout leaves both
+# free: the shift paths from each flop to the next one's scan input then get
+# hold repair, and both nets get buffer trees, which repair skips on a
+# constant net.
 proc read_constraints {} {
   read_sdc $::sdc_file
-  unset_case_analysis [get_ports scan_en]
+  unset_case_analysis [get_ports {scan_en test_mode}]
   source $::platform/setRC.tcl
 }
 

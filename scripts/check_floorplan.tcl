@@ -467,11 +467,8 @@ foreach note $notes {
   puts "  $note"
 }
 if {[llength $failures]} {
-  foreach failure [lrange $failures 0 49] {
+  foreach failure $failures {
     puts "  fail: $failure"
-  }
-  if {[llength $failures] > 50} {
-    puts "  ... [expr {[llength $failures] - 50}] more"
   }
   puts "CHECK FLOORPLAN FAIL ([llength $failures] faults)"
   exit 1

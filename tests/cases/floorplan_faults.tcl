@@ -1,0 +1,37 @@
+# Plants one fault of each kind that the floorplan check judges into a copy
+# of the placed design. The check must reject the copy.
+read_db build/flow/2_place.odb
+set block [ord::get_db_block]
+
+# a bank turned upside down
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set before [$inst getBBox]
+    set x [$before xMin]
+    set y [$before yMin]
+    $inst setPlacementStatus PLACED
+    $inst setOrient R180
+    set after [$inst getBBox]
+    lassign [$inst getLocation] origin_x origin_y
+    $inst setLocation [expr {$origin_x + $x - [$after xMin]}] [expr {$origin_y + $y - [$after yMin]}]
+    $inst setPlacementStatus FIRM
+    break
+  }
+}
+
+# a sample pin moved to the east edge
+set pin [lindex [[$block findBTerm {bb0_i[0]}] getBPins] 0]
+set die [$block getDieArea]
+set box [lindex [$pin getBoxes] 0]
+set layer [$box getTechLayer]
+$pin setPlacementStatus PLACED
+odb::dbBox_destroy $box
+odb::dbBox_create $pin $layer [expr {[$die xMax] - 400}] 100000 [$die xMax] 100300
+$pin setPlacementStatus FIRM
+
+# a chain cut open
+set flop [[lindex [[[$block findBTerm {scan_in[3]}] getNet] getITerms] 0] getInst]
+[$flop findITerm SCD] disconnect
+
+file mkdir build/flow/faults
+write_db build/flow/faults/floorplan_faults.odb
