@@ -1,10 +1,15 @@
 include = "signoff/hulun_iboc.limits.toml"
 design = "design.json"
+patience = 3
+
+[vars]
+flow = "build/flow"
+synth = "build/synth"
 
 [files]
-synth = "build/synth/hulun_iboc.v"
-def = "build/flow/5_final.def"
-gds = "build/flow/5_final.gds"
+synth = "$synth/hulun_iboc.v"
+def = "$flow/5_final.def"
+gds = "$flow/5_final.gds"
 
 [[mode]]
 name = "func"
