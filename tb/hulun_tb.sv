@@ -132,6 +132,7 @@ module hulun_tb;
   longint dsp_reset_cycle = 0;
   int     dsp_resets = 0;
   int     dropped_loads = 0;
+  int     sb_entry_loads [2] = '{0, 0};
   bit     dsp_quiet = 0;
   string test_name = "workload";
 
@@ -180,6 +181,9 @@ module hulun_tb;
   config_event_t  events [2][$];
   int             mpx_total [2];
   int             sb_total [2];
+  longint         sb_cycle [2];
+  longint         pair_cycle [2][$];
+  int             pairs [2];
 
   logic           bb_valid [2];
   logic [15:0]    bb_i [2];
@@ -244,6 +248,7 @@ module hulun_tb;
     accepted_i[t].delete();
     accepted_q[t].delete();
     accepted[t] = 0;
+    pair_cycle[t].delete();
     shadow[t] = null;
     shadow_differs[t] = 0;
   endfunction
@@ -489,10 +494,10 @@ module hulun_tb;
     if (dsp_quiet && dsp_cycle >= dsp_reset_cycle + 2)
       for (int t = 0; t < 2; t++) begin
         if (out_sb_valid[t] !== 1'b0)
-          fail($sformatf("sb%0d_valid is %b %0d cycles after the last dsp reset was asserted, before any sample was sent again",
+          fail($sformatf("sb%0d_valid is %b from the edge on which the dsp domain entered reset on (%0d cycles after the assertion)",
                          t, out_sb_valid[t], dsp_cycle - dsp_reset_cycle));
         if (out_mpx_valid[t] !== 1'b0)
-          fail($sformatf("mpx%0d_valid is %b %0d cycles after the last dsp reset was asserted, before any sample was sent again",
+          fail($sformatf("mpx%0d_valid is %b from the edge on which the dsp domain entered reset on (%0d cycles after the assertion)",
                          t, out_mpx_valid[t], dsp_cycle - dsp_reset_cycle));
       end
 
@@ -502,11 +507,14 @@ module hulun_tb;
         sb_total[t]++;
         last_sb[t] = out_sb[t];
         sb_seen[t] = 1;
+        sb_cycle[t] = dsp_cycle;
       end else if (out_sb_valid[t] !== 1'b0) begin
         fail($sformatf("sb%0d_valid is unknown", t));
       end else if (sb_seen[t] && out_sb[t] !== last_sb[t]) begin
-        if (entry_edge && dropped_sb(t, out_sb[t]))
+        if (entry_edge && dropped_sb(t, out_sb[t])) begin
           dropped_loads++;
+          sb_entry_loads[t]++;
+        end
         else
           fail($sformatf("sb%0d data changed while valid was low, %0d cycles after the last dsp reset was asserted", t, dsp_cycle - dsp_reset_cycle));
         last_sb[t] = out_sb[t];
@@ -550,6 +558,12 @@ module hulun_tb;
           accepted_cycle[t].push_back(dsp_cycle);
           accepted_i[t].push_back(si);
           accepted_q[t].push_back(sq);
+          if (accepted[t] % 2 == 0) begin
+            pairs[t]++;
+            pair_cycle[t].push_back(dsp_cycle);
+            if (pair_cycle[t].size() > 8)
+              void'(pair_cycle[t].pop_front());
+          end
           if (checked[t]) begin
             pend_cycle[t].push_back(dsp_cycle);
             pend_i[t].push_back(si);
@@ -977,6 +991,72 @@ module hulun_tb;
     return 10.0 * $log10(sb_power / comp_power + 1.0e-12);
   endfunction
 
+  // with tuner 0 stopped, tuner 1 delivers each output a fixed time after its
+  // pair, so the entry edge of a reset can be placed on an sb1 output
+  task automatic resets_on_sb1_outputs();
+    logic [31:0] response;
+    bit dropped;
+    int outputs;
+    int known_pairs;
+    int offsets [3] = '{0, -1, 1};
+    longint latency;
+    longint target;
+    int loads;
+    stop_request[0] = 1;
+    loads = sb_entry_loads[1];
+    // sideband outputs before index 72 carry no composite and are zero, so
+    // a load on the entry edge shows only after that
+    for (int k = 0; k < 3; k++) begin
+      run_outputs(1, 80);
+      outputs = sb_total[1];
+      while (sb_total[1] == outputs)
+        @(negedge clk_dsp);
+      latency = -1;
+      foreach (pair_cycle[1][i])
+        if (pair_cycle[1][i] < sb_cycle[1])
+          latency = sb_cycle[1] - pair_cycle[1][i];
+      known_pairs = pairs[1];
+      while (pairs[1] == known_pairs)
+        @(negedge clk_dsp);
+      target = pair_cycle[1][$] + latency + offsets[k];
+      while (dsp_cycle < target - 2)
+        @(negedge clk_dsp);
+      pulse_reset(1, 0, {2'd1, 6'(NODE), 8'(16 + CONTROL), 16'h0000}, response, dropped);
+      ring_queue.delete();
+      ring_wait(4);
+      check_registers(0);
+    end
+    $display("%0d of 3 resets aimed at an sb1 output loaded its data on the entry edge", sb_entry_loads[1] - loads);
+    if (sb_entry_loads[1] == loads)
+      fail("no reset aimed at an sb1 output met one, so the valid on the entry edge went unchecked");
+    start_stream(0);
+  endtask
+
+  // a ring reset after a copy that carried a restore request must not restore
+  // again; one more write before the second request gives the other parity of
+  // the copy toggle
+  task automatic ring_resets_after_restore();
+    logic [31:0] response;
+    bit dropped;
+    for (int k = 0; k < 2; k++) begin
+      if (k == 1) begin
+        reg_write(MODULUS, 16'h2000);
+        ring_wait(40);
+      end
+      reg_write(CONTROL, 16'h0588);
+      ring_wait(40);
+      pulse_reset(0, 1, {2'd1, 6'(NODE), 8'(MODULUS), 16'h0000}, response, dropped);
+      if (!dropped)
+        fail($sformatf("the ring accepted a flit in the first cycle after its reset: %h", response));
+      ring_queue.delete();
+      ring_wait(4);
+      check_registers(0);
+      reg_write(CONTROL, 16'h0188);
+      reg_write(16 + CONTROL, 16'h0088);
+      run_outputs(0, 30);
+    end
+  endtask
+
   // tests
   task automatic test_workload();
     int first;
@@ -1299,7 +1379,9 @@ module hulun_tb;
     start_stream(0);
     start_stream(1);
     for (int i = 0; i < 12; i++) begin
-      run_outputs(0, 60);
+      // two long segments let the far taps of both filters adapt before a reset
+      // and be used after it, so that their init is seen at the outputs
+      run_outputs(0, (i == 5 || i == 6) ? 130 : 60);
 
       // other nodes' flits flow around the reset
       for (int f = 0; f < 12; f++)
@@ -1338,6 +1420,10 @@ module hulun_tb;
         start_stream(1);
       end
     end
+    if (dsp && !ring)
+      resets_on_sb1_outputs();
+    if (ring && !dsp)
+      ring_resets_after_restore();
     run_outputs(0, 60);
     quiesce();
     check_registers(1);
@@ -1345,9 +1431,49 @@ module hulun_tb;
       $display("%0d dsp resets, %0d output data loads of a dropped transfer on the entry edge", dsp_resets, dropped_loads);
   endtask
 
+  // one flood of tuner t, then OVERRUNS against the exact count of dropped samples
+  task automatic overrun_round(int t, int samples, int mpx_base, ref int probes, output int dropped, output int value);
+    int outputs_before;
+    int leftover;
+    checked[t] = 0;
+    sample_period[t] = 9.0;
+    run_samples(t, samples);
+    sample_period[t] = nominal_period;
+    run_outputs(t, 4);
+    quiesce();
+    reg_read(16 * t + OVERRUNS, value);
+
+    // a sample left waiting for its pair shows as one more output after a single extra sample
+    outputs_before = mpx_total[t];
+    inject[t] = 1;
+    inject_i[t] = 16'h2000;
+    inject_q[t] = 16'h1000;
+    probes++;
+    dsp_wait(600);
+    leftover = mpx_total[t] - outputs_before;
+    if (leftover > 1)
+      fail($sformatf("tuner %0d gave %0d outputs for one sample", t, leftover));
+    dropped = accepted[t] + probes - 1 - 2 * (outputs_before - mpx_base) - leftover;
+    $display("tuner %0d: %0d samples, %0d mpx outputs, %0d dropped, OVERRUNS reads %0d", t,
+             accepted[t] + probes - 1, outputs_before - mpx_base, dropped, value);
+    if (value != (dropped & 255))
+      fail($sformatf("OVERRUNS of tuner %0d reads %0d after %0d dropped samples", t, value, dropped));
+    start_stream(0);
+    start_stream(1);
+    run_outputs(t, 10);
+  endtask
+
+  // each tuner floods while the other is compared, with reads at odd and even
+  // counts and past the wrap of the counter
   task automatic test_overrun();
     int value;
-    int lost;
+    int dropped;
+    int probes;
+    int mpx_base;
+    int rounds;
+    bit odd_read;
+    logic [31:0] response;
+    bit first_dropped;
     source[0].add_path(3, 0.3, 1.0);
     source[1].add_path(5, 0.3, -1.0);
     reg_write(CONTROL, 16'h0088);
@@ -1357,24 +1483,27 @@ module hulun_tb;
     start_stream(1);
     run_outputs(0, 60);
 
-    for (int t = 1; t >= 0; t--) begin
-      checked[t] = 0;
-      sample_period[t] = 9.0;
-      run_samples(t, 160);
-      sample_period[t] = nominal_period;
-      run_outputs(t, 60);
-      quiesce();
-      reg_read(16 * t + OVERRUNS, value);
-      lost = accepted[t] - 2 * mpx_total[t];
-      $display("tuner %0d: %0d samples sent, %0d mpx outputs, OVERRUNS reads %0d", t, accepted[t], mpx_total[t], value);
-      if (value == 0)
-        fail($sformatf("OVERRUNS of tuner %0d did not count", t));
-      if (value != (lost & 255) && value != ((lost - 1) & 255))
-        fail($sformatf("OVERRUNS of tuner %0d reads %0d, the outputs leave %0d samples unaccounted", t, value, lost));
-      start_stream(0);
-      start_stream(1);
-      run_outputs(t, 40);
+    // counts start at the first reset, and for tuner 1 at a dsp reset after the floods of tuner 0
+    mpx_base = 0;
+    for (int t = 0; t < 2; t++) begin
+      if (t == 1) begin
+        pulse_reset(1, 0, {2'd1, 6'(NODE), 8'(CONTROL), 16'h0000}, response, first_dropped);
+        mpx_base = mpx_total[t];
+        run_outputs(0, 20);
+      end
+      probes = 0;
+      rounds = 0;
+      odd_read = 0;
+      dropped = 0;
+      while ((rounds < 2 || !odd_read || dropped < 256) && rounds < 8) begin
+        overrun_round(t, 150 + 13 * rounds, mpx_base, probes, dropped, value);
+        odd_read |= dropped % 2 == 1;
+        rounds++;
+      end
+      if (!odd_read || dropped < 256)
+        fail($sformatf("the floods of tuner %0d gave %0d overruns and %s odd count", t, dropped, odd_read ? "an" : "no"));
     end
+    run_outputs(0, 40);
     quiesce();
   endtask
 
@@ -1472,3 +1601,4 @@ module hulun_tb;
   end
 
 endmodule
+
