@@ -1,5 +1,7 @@
 # openroad -exit -no_init scripts/fresh_hold.tcl
 # Settings come from the environment: FRESH_DEF, FRESH_SPEF, FRESH_SDC, FRESH_REPORT.
+# Without FRESH_SPEF the fast-corner SPEF of the last sign-off run is read, and without that
+# the routed DEF is extracted here with the platform's nominal rules.
 
 proc env_or {name default} {
     if {[info exists ::env($name)] && $::env($name) ne ""} { return $::env($name) }
@@ -13,6 +15,11 @@ proc fail {message} {
 
 set def_file [env_or FRESH_DEF build/flow/5_final.def]
 set spef_file [env_or FRESH_SPEF ""]
+if {$spef_file eq ""} {
+    set spef_file [lindex [lsort [concat \
+        [glob -nocomplain build/signoff/hulun_iboc/parasitics/*ff*.spef] \
+        [glob -nocomplain build/signoff/hulun_iboc/parasitics/*fast*.spef]]] 0]
+}
 set sdc_file [env_or FRESH_SDC constraints/hulun_iboc_func.sdc]
 set report_file [env_or FRESH_REPORT build/checks/fresh_hold/report.txt]
 set grade_sdc build/grade/grade.sdc
@@ -70,7 +77,7 @@ foreach path [find_timing_paths -path_delay min -group_path_count 1 -sort_by_sla
     if {$worst eq "" || $slack < $worst} { set worst $slack }
 }
 if {$worst eq ""} { fail "no hold path found" }
-set total [sta::total_negative_slack_cmd min]
+set total [sta::time_sta_ui [sta::total_negative_slack_cmd min]]
 set violations [sta::endpoint_violation_count min]
 report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -digits 3 > $report_file
 puts "fresh hold: [file tail $sdc_file], ff_n40C_1v95, parasitics $parasitics"

@@ -1,0 +1,148 @@
+=====================
+Hulun-IBOC own checks
+=====================
+
+The sign-off command judges the design as a whole. Four checks of the project cover what it leaves out: a shift simulation through every scan chain of the final netlist, a four-state simulation in which no control output may be unknown after a reset, hold at the fast corner without the aging derate, and the equivalence of the last netlist of the flow with the RTL. Each check ends with a PASS or FAIL line and a non-zero exit status on failure. A check that cannot run (a missing file, a crash, a time-out) fails. The commands of the simulator and of the equivalence checker stand in ``tools/``, and ``tools/README.rst`` says which tool runs each step.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - make target
+     - inputs
+     - scripts
+   * - scan shift
+     - ``scan-shift``
+     - final netlist
+     - ``scripts/scan_shift.tcl``, ``tb/scan_shift_tb.sv``
+   * - four-state after reset
+     - ``four-state``, ``four-state-netlist``
+     - RTL, final netlist
+     - ``tb/four_state_tb.sv``
+   * - fresh hold
+     - ``fresh-hold``
+     - final DEF, func SDC, fast-corner SPEF
+     - ``scripts/fresh_hold.tcl``
+   * - equivalence
+     - ``equiv``
+     - final netlist, RTL, synthesis stages
+     - ``tools/equiv.sh``
+
+The netlist defaults to ``build/flow/5_final.v`` and can be changed with ``CHECK_NETLIST`` and ``EQUIV_NETLIST``. Results go to ``build/checks/`` and ``build/equiv/``.
+
+Scan shift
+==========
+
+The shift simulation covers finding R3 of the design review: in test_mode every ``reset_sync`` must pass its reset pin around its two flops, so that a 0 shifted through a synchronizer stage never resets a domain.
+
+``scripts/scan_shift.tcl`` reads the chains from the netlist itself. It starts at each ``scan_out`` port and walks back from every scan flop's ``SCD`` pin through buffers, delay cells and inverters to the previous flop's ``Q`` or ``Q_N``, until it reaches ``scan_in`` of the same index. It fails if a chain starts at any other port, if a flop lies on two chains, or if a cell other than a buffer or an inverter sits in a link. It reports scan flops on no chain and synchronizer first stages on a chain. It writes, for each chain, its length, whether it inverts, and the number of flops behind the last flop that has a clear or preset pin, into ``scan_chains.svh``, which ``tb/scan_shift_tb.sv`` includes.
+
+The testbench holds ``test_mode`` and ``scan_en`` at 1, runs both clocks at 20 MHz, changes ``scan_in`` at the falling edge and judges ``scan_out`` at the falling edge after every shift edge. Every chain gets the same 64-bit sequence (0011 repeated over 32 bits, then a single 1), with the single 1 placed differently on each chain so that two crossed chains of equal length are told apart. The sequence must appear at ``scan_out`` exactly after the chain's length in shift edges. The flops start unknown. The run is made twice:
+
+* Both resets held inactive (``+reset=inactive``). Every bit of the sequence is checked on every chain. Because ``u_reset_sync_dsp.stage2_q`` and the other synchronizer stages lie on chains, the 0s of the sequence pass through them, and a bypass that failed would clear the domain and the loaded chains.
+* Both resets held active (``+reset=active``). Flops with a clear or preset pin then hold their reset value, so each chain must show the reset value of its last such flop once the flops behind it have been shifted out. A chain without one must still show the whole sequence.
+
+The simulation is four-state, on the kit's cell models with ``FUNCTIONAL`` defined and specify blocks off. Flops get one time unit of clock-to-output delay and gates none, so the clock tree settles before any flop output moves, and no race between leaves of the tree can appear.
+
+Four-state simulation
+=====================
+
+``tb/four_state_tb.sv`` runs ``hulun_iboc`` in func mode from an unknown start. Both resets are held low for 200 ns, the minimum length given in the Hulun-IBOC specification (section Clocks and resets), and are then released. Samples arrive on both tuners every 67 clk_dsp cycles with random data, and random flits arrive on the ring in about one clk_ring cycle in eight. After 20 us of traffic the dsp reset is pulsed alone, then the ring reset alone, then both, each for 200 ns at a random offset within the clock cycle and each followed by 20 us of traffic.
+
+From the end of the first reset on, ``sb0_valid``, ``sb1_valid``, ``mpx0_valid``, ``mpx1_valid`` and ``scan_out`` are judged at every falling edge of clk_dsp and ``ring_out_valid`` at every falling edge of clk_ring. Any x or z fails the run. The run prints the number of valid outputs seen, so a stalled design is visible. The RTL run takes the kit's model of the clock-gate cell and the SRAM model. The netlist run takes the cell models as in the scan shift.
+
+Fresh hold
+==========
+
+The grade set-up multiplies every late cell derate by 1.05 for aging (1.05 × 1.05 = 1.1025 for cells, 1.10 × 1.05 = 1.155 for the SRAM's typical-only view), data and clock. On a hold check the late side is the capture clock, so the sign-off's hold run is aged. ``scripts/fresh_hold.tcl`` reads the grade SDC, divides each late cell derate by 1.05 and sets it again after the mode SDC, so only the OCV margin stays (1.05 for cells, 1.10 for the SRAM). Early derates, the hold uncertainty of 0.05 ns and the port budgets stay as the SDC sets them.
+
+The script reads the routed DEF with the fast cell library (``ff_n40C_1v95``) and the SRAM view, and the mode SDC with propagated clocks. It takes the parasitics from ``FRESH_SPEF``, or else from the fast-corner SPEF of the last sign-off run (``build/signoff/hulun_iboc/parasitics/``), or else it extracts the DEF with the platform's nominal rules. The sign-off extracts the fast corner with minimum RC, so the nominal extraction is an estimate. The script fails on any negative hold, recovery or removal slack, and writes the ten worst paths of each group to its report. ``FRESH_SDC`` selects the mode (``constraints/hulun_iboc_func.sdc`` by default).
+
+Equivalence
+===========
+
+``tools/equiv.sh`` proves the final netlist equal to the RTL in functional mode. The reference is written from the RTL files of the design description with the scan outputs removed, and the netlist is copied with ``scan_out`` turned into an internal wire. ``scan_en`` and ``test_mode`` are held at 0. Both clocks are listed, so the check of glitches and crossings between clocks is off, and the sign-off's crossing check covers those. The twelve SRAM macros are compared at their pins. The synthesis stages guide the search. The checker refuses symbolic links in its paths and inputs in its working folder, so the script runs in the real path of the output folder with every input copied one folder below. Only exit status 0 is a pass. Status 2 (no answer within ``EQUIV_BUDGET_S``, 3600 s by default) is a failure.
+
+The environment variable ``RTL_ROOT`` names another tree with ``design.json`` and ``rtl/``, for a netlist synthesized from an older commit.
+
+Results
+=======
+
+The runs below are on the first routed layout, whose netlist was synthesized from the RTL at commit dd08118 (11,540 scan flops on 16 chains of 353 to 746 flops). The current flow had not routed when they were made.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - input
+     - result
+     - time
+   * - scan shift, resets inactive
+     - first routed layout
+     - PASS, 16 chains
+     - 5 s
+   * - scan shift, resets active
+     - first routed layout
+     - PASS
+     - 5 s
+   * - four-state
+     - RTL at commit cfc1be5
+     - PASS (91 sideband, 102 MPX and 249 ring outputs)
+     - 1 s
+   * - four-state
+     - first routed layout
+     - FAIL, ``scan_out`` unknown for 484 clk_dsp cycles after the first reset; every valid output known
+     - 6 s
+   * - fresh hold, func
+     - first routed layout, nominal extraction
+     - PASS, worst 0.018 ns (``bb1_q[7]`` to ``u_input_stage.sample_q[1][7]``), no negative endpoint
+     - 80 s
+   * - fresh hold, shift
+     - first routed layout, nominal extraction
+     - PASS, worst 0.018 ns on the same path
+     - 80 s
+   * - equivalence
+     - first routed layout against the RTL at dd08118
+     - PASS (exit 0)
+     - 929 s, 4 threads
+   * - equivalence
+     - first routed layout against the RTL at cfc1be5
+     - FAIL (exit 1), 48 points differ, 307 registers without partner
+     - 62 s
+   * - equivalence
+     - synthesized netlist against the RTL at cfc1be5
+     - PASS (exit 0)
+     - 26 s
+
+The four-state failure on the netlist is a fault of the layout, not of the check. The stitch ends most chains on data registers that have no reset (for example ``u_input_stage.slot[1][9]`` on chain 0 and ``u_mpx_lowpass.product[26]`` on chain 10), so ``scan_out`` carries their unknown value in func mode until data has passed through them (484 clk_dsp cycles in all). The RTL ties ``scan_out`` low. Gating each ``scan_out`` with ``scan_en``, or ending each chain on a flop with a reset, would make the two agree. The equivalence check does not see this, because ``scan_out`` is removed from both designs.
+
+The first routed layout also has the first stage of each of the four ``reset_sync`` instances on a chain (chains 7, 8 and 15), although the Hulun-IBOC specification (section Modes, scan and clock gating) keeps every synchronizer first stage off the chains. The shift passes through them. The failing equivalence against the current RTL is expected, because the layout predates later RTL changes (the pass sequencer's tuner alternation, the MAC lane's marker registers and the register defaults).
+
+Not yet run: the scan shift, four-state and fresh hold checks on the current flow's layout, and fresh hold on the sign-off's own fast-corner SPEF (no sign-off run has extracted the layout yet). The simulations start from an unknown state only, not from a random one, since a random start cannot show an unknown output.
+
+Checks of the checks
+====================
+
+Each check was run once on a bad input and failed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - bad input
+     - result
+   * - scan shift
+     - netlist copy in which the select of the mux behind ``u_reset_sync_dsp`` is tied to take ``stage2_q`` in test_mode (the fault of finding R3)
+     - FAIL, 960 mismatches, the clk_dsp chains read x
+   * - scan shift
+     - chain 7 given as 747 flops instead of 746 in ``scan_chains.svh``
+     - FAIL, 18 mismatches on chain 7 alone
+   * - four-state
+     - RTL copy of ``output_stage`` without the reset of ``mpx1_valid``
+     - FAIL, ``mpx1_valid`` unknown at 200 to 220 ns
+   * - fresh hold
+     - func SDC followed by a hold uncertainty of 0.10 ns
+     - FAIL, worst -0.032 ns, 17 endpoints below zero
+   * - equivalence
+     - routed netlist older than the RTL
+     - FAIL (exit 1), as in the results above
