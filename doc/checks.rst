@@ -116,7 +116,7 @@ The runs below are on the first routed layout, whose netlist was synthesized fro
 
 The four-state failure on the netlist is a fault of the layout, not of the check. The stitch ends most chains on data registers that have no reset (for example ``u_input_stage.slot[1][9]`` on chain 0 and ``u_mpx_lowpass.product[26]`` on chain 10), so ``scan_out`` carries their unknown value in func mode until data has passed through them (484 clk_dsp cycles in all). The RTL ties ``scan_out`` low. Gating each ``scan_out`` with ``scan_en``, or ending each chain on a flop with a reset, would make the two agree. The equivalence check does not see this, because ``scan_out`` is removed from both designs.
 
-The first routed layout also has the first stage of each of the four ``reset_sync`` instances on a chain (chains 7, 8 and 15), although the Hulun-IBOC specification (section Modes, scan and clock gating) keeps every synchronizer first stage off the chains. The shift passes through them. The failing equivalence against the current RTL is expected, because the layout predates later RTL changes (the pass sequencer's tuner alternation, the MAC lane's marker registers and the register defaults).
+The first routed layout also has the first stage of each of the four ``reset_sync`` instances on a chain (chains 7, 8 and 15), although the Hulun-IBOC specification (section Modes, scan and clock gating) keeps every synchronizer first stage off the chains. The shift passes through them. The passing equivalence runs dropped 356,269 instances of the routed netlist, which are exactly its fill and tap cells. The failing equivalence against the current RTL is expected, because the layout predates later RTL changes (the pass sequencer's tuner alternation, the MAC lane's marker registers and the register defaults).
 
 Not yet run: the scan shift, four-state and fresh hold checks on the current flow's layout, and fresh hold on the sign-off's own fast-corner SPEF (no sign-off run has extracted the layout yet). The simulations start from an unknown state only, not from a random one, since a random start cannot show an unknown output.
 
