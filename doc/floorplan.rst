@@ -1,0 +1,226 @@
+========================
+Floorplan and clocking
+========================
+
+Hulun-IBOC is laid out as one flat block on sky130hd. The twelve memory banks stand in three rows on each side of a central spine, a lane's two banks side by side in one row, with horizontal bands of logic between the rows and along the north and south edges. The spine holds the sequencer, sum trees, error unit, demodulator, lowpass, remodulator, canceller and output registers, with the ring node at its north end. The clock enters at the middle of the south edge and climbs the spine. Every figure below comes from one run of ``make final`` at revision 9025017 on the synthesized netlist of 74,657 cells (run L1), with four threads.
+
+The layout scripts are in ``flow/``, one for each stage, and every object they place is found by query: macros by master name, with lane and bank taken from the instance name, pins by port name, flops by master and clock.
+
+Outline
+=======
+
+The core is sized for 55% starting utilization, counted as standard cells, taps and macros over the core. The scan flops are swapped in before sizing, so their area is part of the count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - value
+   * - standard cells after the scan swap
+     - 773,589 um2
+   * - macros, 12 of 479.78 x 397.5 um
+     - 2,288,551 um2
+   * - tap cells, one unithd site every 28 um of row
+     - 52,057 um2 (41,606 cells)
+   * - core area at 55%
+     - 5,661,878 um2
+   * - core
+     - 2560.36 x 2211.36 um
+   * - die (8.28 um and 8.16 um margins)
+     - 2576.92 x 2227.68 um
+   * - aspect ratio
+     - 1.158
+
+The height is first fixed by the three macro rows and four bands of 270 um, and the width then follows from the utilization. At this cell area that width (about 2490 um) is less than the least width that the columns need: four macros, four channels of 60 um and a spine of 400 um, 2560.36 um after rounding to the site grid. The width therefore takes that least value, and the bands shrink to 254.8 um so that the utilization stays at 55%. The specification's plan of 2.70 x 2.26 mm assumed 1.05 mm2 of cells; the netlist has 0.77 mm2.
+
+Macros
+======
+
+Each macro has pins on all four edges: port 0 data, mask and clock on the bottom, port 0 address and controls on the left, three bits of the port 1 address and its select on the right, and port 1 data and clock on the top. The banks are never rotated. A mirrored bank (FN) swaps only its left and right pins, and each column takes the orientation that turns the nine port 0 side pins of both banks of a lane toward the channel between them. The port 1 side pins then face the spine (history banks) or the outer channel (coefficient banks).
+
+.. list-table::
+   :header-rows: 1
+
+   * - column
+     - banks
+     - x of lower left (um)
+     - orientation
+   * - west outer
+     - coefficient, lanes 0, 1, 2 from the bottom
+     - 68.54
+     - FN
+   * - west inner
+     - history, lanes 0, 1, 2 from the bottom
+     - 608.58
+     - N
+   * - east inner
+     - history, lanes 5, 4, 3 from the bottom
+     - 1488.56
+     - FN
+   * - east outer
+     - coefficient, lanes 5, 4, 3 from the bottom
+     - 2028.60
+     - N
+
+The rows start at y = 266.05, 914.65 and 1570.15 um. Each row is moved by less than 3.5 um from its nominal place so that its top edge lies 1.15 um above a multiple of 6.9 um, inside the 0.8 to 1.5 um window in which columns of these macros route. Every position is on the 5 nm grid.
+
+Every channel between macros, and between an outer macro and the core edge, is 60.26 um wide, so its rows keep taps (a row under 14 um beside a macro gets none). The spine is 400.2 um wide. A hard halo of 10 um keeps cells off the macro edges, and soft blockages cover each narrow channel beside a macro row and its mouth 20 um into the bands, so that global placement leaves them to the wires.
+
+Pins
+====
+
+Pins are placed by interface, and within its region each pin is placed where its cells are, by a second pin placement after the first global placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - edge
+     - region
+     - layer
+   * - ``bb0_*``, ``bb1_*``
+     - west
+     - south band, beside the input stage
+     - met3
+   * - ``sb0_*``, ``sb1_*``, ``mpx0_*``, ``mpx1_*``
+     - east
+     - from the south edge to the middle of the second band
+     - met3
+   * - ``ring_in_*``, ``ring_out_*``, ``rst_ring_n``
+     - north
+     - 180 um either side of the middle
+     - met2
+   * - ``clk_ring``
+     - north
+     - middle
+     - met4
+   * - ``clk_dsp``
+     - south
+     - middle, below the trunk
+     - met4
+   * - ``rst_dsp_n``
+     - south
+     - 40 um either side of the middle
+     - met2
+   * - ``scan_en``, ``test_mode``, ``scan_in[15:0]``, ``scan_out[15:0]``
+     - south
+     - whole edge
+     - met2
+
+Power grid
+==========
+
+The grid has met1 rails on the cell rows, met4 straps of 1.6 um at a 27.14 um pitch and met5 straps of 1.6 um at a 27.2 um pitch. The met5 straps are the block's supply pins (``VPWR``, ``VGND``) and run on over the macros, where each of them drops vias onto the vccd1 and vssd1 rings of the macro, which are met4 on its left and right edges. Cell pins VPWR and VPB join ``VPWR``, VGND and VNB join ``VGND``, and the macros' vccd1 and vssd1 join them too. The static drop limit of the specification is 2% on each rail, with 5 mW taken for every macro. The drop is measured by the sign-off run and was not measured by the layout flow.
+
+Placement and scan
+==================
+
+Every flop but the first stage of a ``sync_cell`` is swapped for its scan twin before the outline is sized (11,533 flops, 4 first stages kept), with its scan enable on ``scan_en``. After a first global placement the flops are stitched by location into 16 chains. Flops are grouped by the clock port behind them (a gated clock belongs to its master) and the chains are shared between the groups in proportion to their flops. Within a group, each chain takes a vertical strip of equal count and runs north up its west half and back south down its east half, so that both ends lie at the south edge. The tie that holds each ``scan_out`` low in the netlist is removed, and a chain never ends on a flop whose output already drives a port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - chains
+     - flops per chain
+   * - ``clk_dsp``
+     - 15
+     - 745 or 746
+   * - ``clk_ring``
+     - 1
+     - 353
+
+The placement is timing driven at a target density of 0.6, followed by design repair, legalization, detailed improvement and a second repair from the final places. The mode constraints hold ``scan_en`` and ``test_mode`` at 0. The layout leaves both free, so that both get buffer trees and the shift paths from each flop to the next scan input are repaired for hold.
+
+Clock
+=====
+
+``clk_dsp`` is built as a fishbone before the tree builder runs. The levels are:
+
+#. a root buffer beside the south pin, whose met4 run climbs the spine to the centre of the die;
+#. two buffers at the centre: one for the logic, one for the clock gates;
+#. a buffer at each quarter height of the spine, and beside it one gate buffer for each half of the die;
+#. two band buffers in the middle of every band, one for each half of the die;
+#. taps in the bands, each serving a tile of at most 200 clock pins, cut by x along the band;
+#. the leaf trees under each tap, made by the tree builder at a cluster size of 16.
+
+Each clock pin belongs to the band nearest in height. The nine clock gates (six lanes, the demodulator, the lowpass and the remodulator) take the clock from the gate buffers, two levels earlier than the taps, because the tree behind a gate is deeper, and the tree builder makes the whole tree behind each gate. ``clk_ring`` gets a tree of its own from its north pin. Every buffer of the trunk is ``clkbuf_16``, and no trunk run is longer than about a millimetre.
+
+A trunk net is a clock net that drives no register or macro clock pin. The global router keeps trunk nets on met4 and met5. The grade rule of twice the minimum width and spacing (0.60 um on met4, 3.20 um on met5) is then given to them for detailed routing. The router moves every met5 wire wider than 2.0 um down to met3, with or without the met5 straps and at the kit's track pitch or twice it, so the trunks take the met4 part of the rule alone and run on met5 at its minimum width of 1.6 um. This misses the specification's double width on met5, and ``scripts/clock_report.tcl`` lists each such net.
+
+.. list-table:: Insertion delay from ``clk_dsp`` to all 11,206 flop and macro clock pins, run L1
+   :header-rows: 1
+
+   * - corner
+     - extraction rules
+     - latest (ns)
+     - earliest (ns)
+     - mean of latest (ns)
+   * - ss, 1.60 V, 100 C, with aging
+     - max
+     - 2.669
+     - 1.430
+     - 2.077
+   * - tt, 1.80 V, 25 C
+     - nominal
+     - 1.478
+     - 0.784
+     - 1.158
+   * - ff, 1.95 V, -40 C
+     - min
+     - 0.998
+     - 0.528
+     - 0.787
+
+The latest arrival at ss meets the 4.0 ns limit of the specification and its 3.5 ns target. At ss nine pins in ten arrive between 1.9 and 2.4 ns; the earliest are the port 1 clocks of the macros and the remodulator's gated registers, the latest the far leaves of the spine's taps. The 456 registers at the ports arrive between 1.94 and 2.29 ns.
+
+Routing
+=======
+
+Signals use met1 to met5 and trunk nets met4 and met5. The global router sees 55% of met1, 65% of met2 and 90% of met3 to met5. After global routing the design is repaired for slew, setup (0.1 ns margin) and hold (0.05 ns margin), and antennas are repaired with diodes. After detailed routing the design is repaired once more on extracted parasitics of the slow corner's rules and routed again where it changed. Filler cells close the rows.
+
+Results
+=======
+
+.. list-table:: Run L1, four threads
+   :header-rows: 1
+
+   * - stage
+     - run time (s)
+     - utilization
+     - setup WNS / TNS (ns)
+     - hold WNS / TNS (ns)
+   * - floorplan
+     - 2
+     - 55.00%
+     -
+     -
+   * - placement (ideal clocks)
+     - 21
+     - 56.3%
+     - -1.54 / -46.61
+     - 0.00 / -0.04
+   * - clock tree (estimated wires)
+     - 24
+     -
+     - 0.00 / 0.00
+     - 0.00 / 0.00
+   * - routing (extracted, max rules)
+     - 118
+     - 57.4%
+     - -0.74 / -0.75
+     - 0.00 / 0.00
+   * - final views and GDS
+     - 40
+     -
+     -
+     -
+
+The first global route ended with 585 gcell edges over capacity (met2 434, met1 90, met3 47, met4 14), which the detailed router resolved with no violation left. The placement's negative slack is on the reset recovery paths, which the flow times because it leaves ``test_mode`` free, and the repairs after the tree remove it. The one setup miss after routing runs from ``scan_in[15]`` to the first flop of the ring chain under the crossing bound, a path that the mode constraints turn off with ``scan_en`` at 0. The routed design still misses the clock slew limit of 0.40 ns at the inputs of some trunk buffers and leaf buffers (at most 0.59 ns) and the data slew limit on a few nets. These figures are the flow's own estimates; the sign-off run judges timing and design rules.
+
+Checks
+======
+
+``make check-floorplan`` runs ``scripts/check_floorplan.tcl`` on the floorplan and on the placed design. It checks the starting utilization (55% within one point), the aspect ratio, each macro's lane, bank, row, column, orientation, grid and top edge, the channels, spine and bands, the halos and soft blockages, the edge of every pin and the layer of the supply pins, that every flop but a synchronizer's first stage is a scan flop on ``scan_en``, that the 16 chains trace from ``scan_in`` to ``scan_out`` through every scan flop once without mixing clocks or ending on a first stage, the chain lengths within each clock, and the routing layers that the flow scripts set. ``make check-floorplan-faults`` plants a rotated bank, a sample pin on the east edge and an open chain in a copy of the placed design, and passes only when the check rejects all three.
+
+``make clock-report`` runs ``scripts/clock_report.tcl`` at ss, tt and ff on the routed design with extracted parasitics. It lists the insertion delay to every clock pin, and the layers, lengths and widths of every trunk net. It fails when the latest arrival at ss exceeds 4.0 ns, when a trunk net has wire below met4 longer than a 20 um pin stub, or when a trunk wire on met4 or met5 is under twice the minimum width. In run L1 it fails on the met5 width of the trunk nets and on 22 nets with longer runs below met4 (up to 66 um).
