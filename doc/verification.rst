@@ -11,7 +11,7 @@ Reference model
 
 Two points are not fixed by the specification and are taken as follows. A copy moves the words of each lane in ascending address order, a quarter per step, so the passes s + 1 to s + 3 of a restore filter with the first one, two and three quarters restored. A ring request that meets an automatic trigger for the same pass waits four passes. The RTL agrees with the first (the fade_restore and ring runs compare the partly restored passes bit-exactly). The second is never exercised.
 
-Before the RTL existed the model was run alone on its own stimulus. On a single path without sidebands the equalizer error stays zero and the taps stay at their start values. The canceller then brings the sideband output 25 to 29 dB below the composite with ``ce_shift`` = 8, and the main host path lands on channel-estimate tap S = 16 with a phase error of about 0.02 rad. The same runs showed that the register defaults (``eq_shift`` = 4, ``ce_shift`` = 6) diverge at an input amplitude of 0.5. The loop gain of the CMA update is about 2^(1 − eq_shift) · 0.25 · 192 · 0.5, which is 3 at ``eq_shift`` = 4, and the LMS update diverges more slowly at ``ce_shift`` = 6. Every run therefore writes ``CONTROL`` = 0x0088 before traffic, except where it tests other values. The defaults are still run after each ring reset and both-domain reset, where outputs are compared bit-exactly while they saturate.
+Before the RTL existed the model was run alone on its own stimulus. On a single path without sidebands the equalizer error stays zero and the taps stay at their start values. The canceller then brings the sideband output 25 to 29 dB below the composite with ``ce_shift`` = 8, and the main host path lands on channel-estimate tap S = 16 with a phase error of about 0.02 rad. The same runs showed that step shifts of 4 for the equalizer and 6 for the channel estimate diverge at an input amplitude of 0.5. The loop gain of the CMA update is about 2^(1 − eq_shift) · 0.25 · 192 · 0.5, which is 3 at ``eq_shift`` = 4 and 0.19 at the default of 8. The register defaults are ``CONTROL`` = 0x0088 and ``CONV_THRESHOLD`` = 0x0600, and the model starts from them. Every run writes ``CONTROL`` before traffic, with the default value except where it tests other values, and the defaults themselves are run after each ring reset and both-domain reset.
 
 Testbench
 =========
@@ -24,7 +24,8 @@ The following checks run throughout every run:
 
 * every output of a checked tuner against the model, and after each drain the count of outputs against the model's count;
 * ``*_valid`` of the sample outputs changes only at a clk_dsp edge, and ``ring_out_valid`` only at a clk_ring edge, so no partial transfer can appear (review finding R9);
-* ``sb*`` and ``mpx*`` data hold while their valid is low;
+* ``sb*`` and ``mpx*`` data hold while their valid is low, except on the edge on which the dsp domain enters reset (the second clk_dsp edge after ``rst_dsp_n`` falls), where they may take only the next output of their tuner in index order, as the model gives it;
+* every sample output valid is low from that edge until samples are sent again (review finding R9);
 * every ring flit leaves exactly once, one cycle after the input register took it, as the expected response or unchanged;
 * the restore bit of ``CONTROL`` reads 1 in the response to the write that sets it and 0 within 30 ring cycles after;
 * a watchdog at 20 ms of simulated time.
@@ -57,16 +58,16 @@ Runs
      - Every register written with 0x0000, 0xFFFF, 0xA5A5 and 0x5A5A and read back, writes to the read-only registers, 24 unmapped addresses, 96 back-to-back flits for other nodes and responses. Then 14 steps of the clk_ring phase by 0.73 ns, each with four back-to-back writes in traffic. Then restore requests in traffic: two 40 ns apart inside a handshake, one alone, a step-size write after it, and one for tuner 1, which must give two restores on tuner 0 and one on tuner 1.
      - R5, second-review case 4
    * - reset_dsp
-     - Twelve ``rst_dsp_n`` pulses of 200 ns in mid-traffic, asserted 80 ns plus 13.7 ns · i after a ring write, so that they fall in each part of the transfer and at offsets across the clk_dsp cycle. Tuner 0 has eq_freeze set in the ring. After each: a ``CONTROL`` write in the first ring cycle after the release, a sample in the first clk_dsp cycle, ``STATUS`` and ``OVERRUNS`` at 0 during the init, every register read back, and 60 outputs against a model that starts from the ring's values.
+     - Twelve ``rst_dsp_n`` pulses of 200 ns in mid-traffic, asserted 80 ns plus 13.7 ns · i after a ring write, so that they fall in each part of the transfer and at offsets across the clk_dsp cycle. Tuner 0 has eq_freeze set in the ring. After each: a ``CONTROL`` write in the first ring cycle after the release, a sample in the first clk_dsp cycle, ``STATUS`` and ``OVERRUNS`` at 0 during the init, every register read back, and the outputs up to the next reset against a model that starts from the ring's values. The segments around the sixth reset run 130 outputs, so that the far taps (equalizer taps 160 to 191, channel-estimate taps 80 to 95) adapt before it and are used after it. Then tuner 0 stops and three more resets are aimed so that the entry edge meets an sb1 output, from the latency of tuner 1's last output after its pair, at offsets of 0, −1 and +1 cycles. At least one of them must load the dropped sideband on that edge.
      - R2, R9
    * - reset_ring
-     - Twelve ``rst_ring_n`` pulses of 200 ns in mid-traffic, asserted 0.01 to 39 ns before a clk_ring edge and 13 to 18 ring cycles after a write, while flits for node 6 and responses pass. Flits in flight may be dropped but never changed, a flit in the first ring cycle after the release must be dropped, the registers read back their defaults, and the dsp side must change from its values to the defaults at one pass.
+     - Twelve ``rst_ring_n`` pulses of 200 ns in mid-traffic, asserted 0.01 to 39 ns before a clk_ring edge and 13 to 18 ring cycles after a write, while flits for node 6 and responses pass. Flits in flight may be dropped but never changed, a flit in the first ring cycle after the release must be dropped, the registers read back their defaults, and the dsp side must change from its values to the defaults at one pass. Then two more resets, each 1.6 us after a restore request for tuner 0, the second with one more write before the request, so that its copy falls on the other value of the copy toggle. Each request must restore exactly once.
      - R2, R9, second-review case 3
    * - reset_both
      - As reset_dsp, with both resets asserted and released together. The dsp side restarts from the register defaults.
      - R2, R9
    * - overrun
-     - Tuner 1, then tuner 0, sends 160 samples 9 cycles apart. The other tuner is compared with the model throughout. ``OVERRUNS`` must equal the samples that produced no output (less one when a sample is left waiting for its pair), and the flooded tuner must go on delivering outputs afterwards.
+     - Tuner 0 floods while tuner 1 is compared with the model, then, after a dsp reset, tuner 1 floods while tuner 0 is compared. A flood sends 150 samples 9 cycles apart, 13 more in each later round. After each round ``OVERRUNS`` must equal the dropped samples exactly: the samples sent, less twice the outputs, less a sample left waiting for its pair, which one probe sample shows. Rounds go on until the count has passed 255 and one read was odd, at most eight. The flooded tuner must go on delivering outputs.
      - R7
    * - fullscale
      - First a pattern of almost half-turn phase steps, seven forward and eight back, with the equalizer frozen. Then ``eq_shift`` and ``ce_shift`` at 0, ``MODULUS`` at 0xFFFF and 0x0000, thresholds at 0xFFFF, and inputs clipped at 1.4, constant −32768, alternating full scale and random full scale. The saturation of y, the equalizer taps, e, MPX, the estimate c, sb and the channel-estimate taps must each occur at least once.
@@ -98,7 +99,7 @@ Second-review cases
 Results
 =======
 
-The figures below come from the ten runs of the testbench of this commit against the RTL at commit afc3f46, built as the sign-off bench check builds it (``--binary --timing``). The sign-off bench check on the RTL at commit ffe16eb gave the same results.
+The figures below come from the sign-off bench check of the testbench at commit b70d213 against the RTL at commit 4a516cd, built as that check builds it (``--binary --timing``).
 
 .. list-table::
    :header-rows: 1
@@ -112,19 +113,19 @@ The figures below come from the ten runs of the testbench of this commit against
      - ``cycles_per_output`` 134.199 (762 samples over 51,130 cycles gave 381 of 381 sideband outputs)
    * - convergence
      - pass
-     - tuner 0 converged at output 322 and saved at 326, ``STATUS`` showed it by output 400; tuner 1 sideband power −13.8 dB against the composite, 3.8 dB inside the −10 dB bound
+     - tuner 0 converged at output 163 and saved at 167, ``STATUS`` showed it by output 200; tuner 1 sideband power −13.8 dB against the composite, 3.8 dB inside the −10 dB bound
    * - fade_restore
      - pass
-     - restore at pass 437; 123 hold outputs recomputed, none differ; a model without the hold differs in 167 outputs
+     - restore at pass 277; 123 hold outputs recomputed, none differ; a model without the hold differs in 167 outputs
    * - freeze
      - pass
-     - a model without the freeze differs in 119 to 237 outputs per round and tuner
+     - a model without the freeze differs in 119 to 238 outputs per round and tuner
    * - ring
      - pass
      - two restores on tuner 0, one on tuner 1
    * - reset_dsp
-     - fail
-     - ``mpx1 data changed while valid was low, 2 cycles after the last dsp reset was asserted`` (cycle 62,900)
+     - pass
+     - 15 resets; one of the three aimed resets loaded the dropped sb1 output on the entry edge
    * - reset_ring
      - pass
      -
@@ -133,14 +134,66 @@ The figures below come from the ten runs of the testbench of this commit against
      -
    * - overrun
      - pass
-     - tuner 1: 400 samples, 131 MPX outputs, ``OVERRUNS`` 137; tuner 0: 620 samples, 242 outputs, ``OVERRUNS`` 136
+     - tuner 0: two rounds, 267 dropped, ``OVERRUNS`` 11; tuner 1: three rounds, 419 dropped, ``OVERRUNS`` 163
    * - fullscale
      - pass
      - y, taps, e, MPX, c, sb and channel-estimate taps saturated in both tuners
 
-The ten runs take 3.6 s together in the sign-off bench check. The failure in reset_dsp is a miss of the RTL against the interface description (section Ports), which says that data outputs hold their value while valid is low. On the edge on which the dsp domain enters reset the valid output is cleared, as required, but the data register still loads the output that was in flight. The run stays in as a listed miss.
+The ten runs take 8.6 s together in the sign-off bench check. Before the interface description allowed the data outputs to load on the reset entry edge, reset_dsp failed on exactly that load (``mpx1 data changed while valid was low, 2 cycles after the last dsp reset was asserted``). A scratch copy of the testbench that expects the dropped output plus one on that edge fails reset_dsp with the same message, so the rule still rejects a wrong value.
 
-The ten runs were also built with random initial values (``--x-initial unique``, ``+verilator+rand+reset+2``) against the RTL at commit afc3f46. With seed 1 they gave the results above. With seed 2 every run stopped at 5 ns, before the reset synchronizers had acted, on the RTL assertion ``a_one_job`` of the MPX lowpass (new frequency while the filter is busy), which is not qualified by reset.
+The ten runs were also built with random initial values (``--x-initial unique``, ``+verilator+rand+reset+2``) against the RTL at commit afc3f46. With seed 1 they passed. With seed 2 every run stopped at 5 ns, before the reset synchronizers had acted, on the RTL assertion ``a_one_job`` of the MPX lowpass (new frequency while the filter is busy), which is not qualified by reset. That build was not repeated for the current testbench.
+
+Mutants
+=======
+
+The sign-off mutant check on the testbench at commit b70d213 and the RTL at commit 4a516cd caught 28 of 30 mutants of the general draw and 17 of 20 of the control draw. One mutant of each draw was proved equivalent, and one of the control draw was set aside by the check's rule. With the testbench before that commit the same draw gave 24 of 30 and 15 of 20. The new checks caught these:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 20 35
+
+   * - mutant
+     - run
+     - check
+   * - bit 5 of the overrun increment inverted (input stage)
+     - overrun
+     - exact ``OVERRUNS`` at an odd count
+   * - ``sb1_valid`` never reset (output stage)
+     - reset_dsp
+     - valid low from the entry edge, on the aimed resets
+   * - ring reset never reaches the dsp half of the handshake
+     - reset_ring
+     - one restore per request across a ring reset
+   * - init writes only odd words of lane 5's coefficient bank
+     - reset_dsp, overrun
+     - far taps compared after a dsp reset
+   * - tuner 0 always first when both tuners wait (pass sequencer)
+     - overrun
+     - tuner 1 compared while tuner 0 floods
+   * - status acknowledge set during a dsp reset (ring node)
+     - overrun
+     - ``STATUS`` and ``OVERRUNS`` around a dsp reset
+
+These survive:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - mutant
+     - reason
+   * - ring side of the status snapshot synchronizer inverted
+     - The snapshot still moves with the toggle phase inverted, but the ring side may take it while it changes. A zero-delay simulation cannot show that, so no test at the ports can.
+   * - bit 4 of the input-ring base of a pass inverted (pass sequencer)
+     - Every access of a pass to its tuner's 64-word input ring adds a constant to the base modulo 64, so the mutant moves every sample by 32 words. The init zeroes the whole ring, and no output changes. It is equivalent by this reasoning, and the check's proof did not finish.
+   * - partial-sum load enable of lane 3 stuck at 1
+     - The sum tree takes the partial sums in the cycle after they are loaded. The enable only holds them after that cycle, where nothing reads them. Equivalent by reasoning.
+   * - every flit whose address decodes to a register starts a copy, written or not (ring node)
+     - The extra copies carry the values that the registers already hold. They could show only by merging two restore requests that are less than one handshake apart, and the dsp side merges those anyway when both copies land before the same pass (see below).
+   * - clock-gate enable of lane 2's datapath stuck at 1
+     - The datapath registers are clocked outside passes and take values that the next pass overwrites before use. Only power changes. Not testable at the ports.
+
+A scratch copy of the ring run sent four pairs of restore requests for tuner 0, two ring cycles apart from idle, among read requests. Each pair gave one restore. The interface description (section Restore request) keeps a request raised when it is written again after the copy's transfer set was loaded and starts one restore for every copy that carries it, which gives two. The specification (section Save and restore) starts a ring restore at the first pass after the dsp side has received it, and both copies land before the same pass, which gives one. The two documents disagree for requests less than one handshake apart. The testbench does not test that case, and it stays an open point.
 
 Sensitivity
 ===========
@@ -168,5 +221,7 @@ Limits of the testbench
 * The histories assume that a pass starts within 170 cycles of its request and that a ring write reaches the dsp side within 1.2 us. Neither bound is stated in the specification.
 * The 40 ns merge of two restore requests assumes that the handshake started by the preceding write is still in flight 120 ns after it. The interface gives a handshake as about 200 ns.
 * The bench waits 2000 cycles after a dsp reset for the init and the first copy. The specification does not bound that time.
-* With −20 dB sidebands the cost average settles near 1000, above the default ``CONV_THRESHOLD`` of 512, so the convergence and fade_restore runs use −30 dB sidebands.
+* The convergence and fade_restore runs use −30 dB sidebands, which were chosen while the default ``CONV_THRESHOLD`` was 0x0200. Convergence at the default of 0x0600 with −20 dB sidebands is not run.
+* The aimed resets of reset_dsp assume that tuner 1, with tuner 0 stopped, delivers each output a fixed number of cycles after its pair. The run fails if none of them meets an output.
+* The exact overrun count assumes that at most one sample is left waiting for its pair after a flood has drained.
 * The kit clock-gate cell needs a simulation model outside the sign-off check. Runs outside it used a behavioural latch and gate that is not part of the repository.
