@@ -50,16 +50,16 @@ set_output_delay {*}$ring_outside -max 16.0 $ring_out
 set_output_delay {*}$ring_outside -min 0.0 $ring_out
 
 # scan, south
-# A chain may run on either clock, so the scan ports are timed against both.
-set scan_in [get_ports scan_in*]
-set_input_delay {*}$dsp_outside -max 5.0 $scan_in
-set_input_delay {*}$dsp_outside -min 0.0 $scan_in
-set_input_delay {*}$ring_outside -max 5.0 -add_delay $scan_in
-set_input_delay {*}$ring_outside -min 0.0 -add_delay $scan_in
-set scan_out [get_ports scan_out*]
-set_output_delay {*}$dsp_outside -max 5.0 $scan_out
-set_output_delay {*}$dsp_outside -min 0.0 $scan_out
-set_output_delay {*}$ring_outside -max 5.0 -add_delay $scan_out
-set_output_delay {*}$ring_outside -min 0.0 -add_delay $scan_out
+# Chain 15 holds the clk_ring flops and the other chains the clk_dsp flops, so each scan port is timed on its chain's clock.
+set scan_in_dsp [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
+set scan_out_dsp [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
+set_input_delay {*}$dsp_outside -max 5.0 $scan_in_dsp
+set_input_delay {*}$dsp_outside -min 0.0 $scan_in_dsp
+set_output_delay {*}$dsp_outside -max 5.0 $scan_out_dsp
+set_output_delay {*}$dsp_outside -min 0.0 $scan_out_dsp
+set_input_delay {*}$ring_outside -max 5.0 [get_ports {scan_in[15]}]
+set_input_delay {*}$ring_outside -min 0.0 [get_ports {scan_in[15]}]
+set_output_delay {*}$ring_outside -max 5.0 [get_ports {scan_out[15]}]
+set_output_delay {*}$ring_outside -min 0.0 [get_ports {scan_out[15]}]
 
 source [file join $constraints_dir hulun_iboc_crossings.sdc]

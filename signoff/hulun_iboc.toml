@@ -66,3 +66,9 @@ reason = "The ring-side transfer set is loaded only while no copy is in flight a
 scheme = "qualified"
 from = ["u_ring_node.snapshot_status"]
 reason = "The status snapshot holds until its acknowledge returns. The ring side loads it on the synchronized snapshot toggle."
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]

@@ -130,6 +130,7 @@ module hulun_tb;
   // failures
   int failures = 0;
   longint dsp_reset_cycle = 0;
+  bit     brought_up = 0;
   int     dsp_resets = 0;
   int     dropped_loads = 0;
   int     sb_entry_loads [2] = '{0, 0};
@@ -501,7 +502,8 @@ module hulun_tb;
                          t, out_mpx_valid[t], dsp_cycle - dsp_reset_cycle));
       end
 
-    for (int t = 0; t < 2; t++) begin
+    // outputs count only after the first bring-up, because the flops start from any state
+    for (int t = 0; t < 2 && brought_up; t++) begin
       if (out_sb_valid[t] === 1'b1) begin
         dut_sb[t].push_back(int'(out_sb[t]));
         sb_total[t]++;
@@ -896,6 +898,7 @@ module hulun_tb;
       mpx_seen[t] = 0;
       enable_tracking(t);
     end
+    brought_up = 1;
   endtask
 
   // assert at a given time, hold the minimum length, then probe the first cycle
