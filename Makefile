@@ -85,7 +85,7 @@ check-floorplan-faults: place
 clock-report: route
 	@status=0; for corner in ss tt ff; do \
 	  CORNER=$$corner $(call pnr_stage,scripts/clock_report.tcl) > $(REPORT_DIR)/clock_$$corner.log 2>&1 || status=1; \
-	  if [ -f $(REPORT_DIR)/clock_$$corner.rpt ]; then head -3 $(REPORT_DIR)/clock_$$corner.rpt; tail -1 $(REPORT_DIR)/clock_$$corner.rpt; \
+	  if [ -f $(REPORT_DIR)/clock_$$corner.rpt ]; then head -3 $(REPORT_DIR)/clock_$$corner.rpt; grep "CLOCK REPORT" $(REPORT_DIR)/clock_$$corner.rpt; \
 	  else tail -20 $(REPORT_DIR)/clock_$$corner.log; fi; \
 	done; exit $$status
 

@@ -11,7 +11,7 @@ proc add_buffer {name x y input_net} {
   $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
   $inst setPlacementStatus PLACED
   [$inst findITerm A] connect $input_net
-  set output_net [odb::dbNet_create $block $name]
+  set output_net [odb::dbNet_create $block ${name}_net]
   $output_net setSigType CLOCK
   [$inst findITerm X] connect $output_net
   return $output_net
@@ -116,15 +116,35 @@ proc hang_on_taps {net sinks prefix} {
   }
 }
 
+# clock gates at their registers
+# Each gate is moved to the centre of the clock pins that it drives, so that
+# the tree behind it starts among its registers.
+set clock_net [$block findNet clk_dsp]
+foreach iterm [$clock_net getITerms] {
+  set inst [$iterm getInst]
+  if {![string match *sdlclkp* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set gated [sinks_of [[$inst findITerm GCLK] getNet]]
+  set x_sum 0.0
+  set y_sum 0.0
+  foreach sink $gated {
+    set x_sum [expr {$x_sum + [lindex $sink 1]}]
+    set y_sum [expr {$y_sum + [lindex $sink 2]}]
+  }
+  set count [llength $gated]
+  $inst setLocation [expr {round($x_sum / $count * $dbu)}] [expr {round($y_sum / $count * $dbu)}]
+}
+detailed_placement
+
 # trunk
 # clk_dsp is rebuilt before the tree builder runs. A root buffer beside the
-# south pin drives the met4 run up the spine to a buffer at the centre of the
-# die, which drives a buffer at each quarter height, and these drive two
-# buffers in the middle of every band of their half, one for the west and one
-# for the east half of the die. The band buffers drive the taps of their half
-# band. No run is longer than about a millimetre, and the long ones are
-# driven from their middle, which keeps the trunk slew under the clock limit.
-set clock_net [$block findNet clk_dsp]
+# south pin drives the met4 run up the spine to a buffer at each quarter
+# height. Each of these drives two buffers in the middle of every band of its
+# half, one for the west and one for the east half of the die, which drive
+# the taps of their half band, and two gate buffers beside it, which drive
+# the clock gates of its quarter. Gates thus take the clock one level before
+# the taps, because the tree behind a gate is deeper than a tap's.
 set gates {}
 set sinks {}
 foreach sink [sinks_of $clock_net] {
@@ -137,13 +157,10 @@ foreach sink [sinks_of $clock_net] {
 
 set leaf_roots {}
 set root_net [add_buffer clk_dsp_root $middle [expr {$core_y0 + 4}] $clock_net]
-set centre_y [expr {($core_y0 + $core_y1) / 2}]
-set centre_net [add_buffer clk_dsp_centre $middle $centre_y $root_net]
-set gate_centre_net [add_buffer clk_dsp_gates_centre [expr {$middle + 20}] $centre_y $root_net]
 set half_bands [expr {($band_count + 1) / 2}]
 foreach quarter {south north} first [list 0 $half_bands] last [list [expr {$half_bands - 1}] [expr {$band_count - 1}]] {
   set quarter_y($quarter) [expr {([lindex $band_bottom $first] + [lindex $band_top $last]) / 2}]
-  set quarter_net($quarter) [add_buffer clk_dsp_$quarter $middle $quarter_y($quarter) $centre_net]
+  set quarter_net($quarter) [add_buffer clk_dsp_$quarter $middle $quarter_y($quarter) $root_net]
 }
 for {set k 0} {$k < $band_count} {incr k} {
   set band_y [expr {([lindex $band_bottom $k] + [lindex $band_top $k]) / 2}]
@@ -160,11 +177,8 @@ for {set k 0} {$k < $band_count} {incr k} {
   }
 }
 
-# clock gates
-# The tree behind a gate is a level deeper than a tap's, so the gates take
-# the clock two levels earlier: a second centre buffer drives a buffer for
-# each half of each quarter, beside the quarter buffer, and these drive the
-# gates. The tree builder makes the whole tree behind each gate.
+# gate buffers
+# The tree builder makes the whole tree behind each gate.
 set groups {}
 foreach gate $gates {
   lassign $gate iterm x y band
@@ -175,7 +189,7 @@ foreach gate $gates {
 dict for {group members} $groups {
   lassign [split $group _] quarter half
   set gate_x [expr {$middle + ($half eq "west" ? -30 : 30)}]
-  set gate_net [add_buffer clk_dsp_gates_$group $gate_x $quarter_y($quarter) $gate_centre_net]
+  set gate_net [add_buffer clk_dsp_gates_$group $gate_x $quarter_y($quarter) $quarter_net($quarter)]
   foreach gate $members {
     set iterm [lindex $gate 0]
     $iterm disconnect
@@ -191,7 +205,7 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 clock_tree_synthesis -clk_nets $leaf_roots \
   -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
   -root_buf sky130_fd_sc_hd__clkbuf_16 \
-  -sink_clustering_enable -sink_clustering_size 16 -balance_levels -apply_ndr none
+  -sink_clustering_enable -sink_clustering_size 16 -apply_ndr none
 repair_clock_nets
 global_connect
 
@@ -202,7 +216,7 @@ set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 0.1
+repair_hold 0.1
 detailed_placement
 check_placement -verbose
 

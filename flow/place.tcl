@@ -15,10 +15,13 @@ global_placement -skip_io -density $density
 source flow/scan_stitch.tcl
 source flow/pins.tcl
 
+# a buffer on every port, between the pin and its register
+buffer_ports -inputs -outputs
+
 # placement
 global_placement -timing_driven -routability_driven -density $density
 estimate_parasitics -placement
-repair_design -max_wire_length 800
+repair_design_free -max_wire_length 800
 detailed_placement
 improve_placement
 
@@ -26,7 +29,7 @@ improve_placement
 # 200 um, and the improvement swaps cells, so the nets are repaired once more
 # from their final places.
 estimate_parasitics -placement
-repair_design -max_wire_length 800
+repair_design_free -max_wire_length 800
 detailed_placement
 check_placement -verbose
 

@@ -15,9 +15,9 @@ global_route -congestion_iterations 50 \
 # timing after global route
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 800
+repair_design_free -slew_margin 20 -cap_margin 20 -max_wire_length 800
 repair_timing -setup -repair_tns 100 -setup_margin 0.1
-repair_timing -hold -hold_margin 0.05
+repair_hold 0.05
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $report_dir/4_congestion_repair.rpt
@@ -75,13 +75,18 @@ detailed_route -bottom_routing_layer met1 -top_routing_layer met5 \
 # repair on the routed design
 # Slew and setup move once the real wires are known, so the routed design is
 # repaired on extracted parasitics of the slow corner's rules and routed
-# again where it changed.
+# again where it changed. The parasitics reach timing through a SPEF.
 set slow_rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
-extract_parasitics -ext_model_file $slow_rules
+proc extract_for_timing {} {
+  extract_parasitics -ext_model_file $::slow_rules
+  write_spef $::flow_dir/4_route.spef
+  read_spef $::flow_dir/4_route.spef
+}
+extract_for_timing
 global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10 -max_wire_length 800
+repair_design_free -slew_margin 10 -cap_margin 10 -max_wire_length 800
 repair_timing -setup -repair_tns 100 -setup_margin 0.05
-repair_timing -hold -hold_margin 0.05
+repair_hold 0.05
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $report_dir/4_congestion_routed.rpt
@@ -98,7 +103,7 @@ check_placement -verbose
 # Timed on extracted parasitics of the slow corner's rules. The SDC is read
 # again after extraction, since its port budgets take the mean clock arrival
 # at the time they are read.
-extract_parasitics -ext_model_file $slow_rules
+extract_for_timing
 read_constraints
 set report $report_dir/4_route.rpt
 report_wns -max > $report

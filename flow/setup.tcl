@@ -44,14 +44,27 @@ proc read_timing_views {} {
     sky130_fd_sc_hd__lpflow_*}
 }
 
-# The mode SDC holds scan_en and test_mode at 0. The layout leaves both
-# free: the shift paths from each flop to the next one's scan input then get
-# hold repair, and both nets get buffer trees, which repair skips on a
-# constant net.
 proc read_constraints {} {
   read_sdc $::sdc_file
-  unset_case_analysis [get_ports {scan_en test_mode}]
   source $::platform/setRC.tcl
+}
+
+# test pins in repair
+# The mode SDC holds scan_en and test_mode at 0, and repair leaves a constant
+# net alone. Design repair therefore runs with both free, so that both get
+# buffer trees, and hold repair runs a second time with scan_en at 1, so that
+# the shift path from each flop to the next scan input meets hold too.
+proc repair_design_free {args} {
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  repair_design {*}$args
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+}
+
+proc repair_hold {margin} {
+  repair_timing -hold -hold_margin $margin
+  set_case_analysis 1 [get_ports scan_en]
+  repair_timing -hold -hold_margin $margin
+  set_case_analysis 0 [get_ports scan_en]
 }
 
 # routing layers

@@ -36,6 +36,9 @@ read_db $odb_file
 set ::clock_tree_built 1
 read_sdc $sdc_file
 extract_parasitics -ext_model_file $rules_dir/rules.openrcx.sky130A.$rc.calibre
+write_spef $report_dir/clock_$corner.spef
+read_spef $report_dir/clock_$corner.spef
+read_sdc $sdc_file
 
 # insertion delay
 # Latest and earliest clock arrival at every register and macro clock pin
