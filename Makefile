@@ -1,4 +1,5 @@
 include tools/tools.mk
+include tools/sim.mk tools/equiv.mk
 
 FLOW_DIR := build/flow
 REPORT_DIR := $(FLOW_DIR)/reports
@@ -31,7 +32,8 @@ define stage
 endef
 
 .PHONY: all grade views synth floorplan place cts route final picture \
-	check-floorplan check-floorplan-faults clock-report signoff-early signoff ci
+	check-floorplan check-floorplan-faults clock-report signoff-early signoff ci \
+	fresh-hold check-route checks
 
 all: final picture check-floorplan clock-report
 
@@ -95,6 +97,18 @@ signoff-early: place
 signoff: final
 	signoff run $(SIGNOFF_CONFIG)
 
+fresh-hold: final
+	mkdir -p build/checks/fresh_hold
+	FRESH_DEF=$(FLOW_DIR)/5_final.def FRESH_REPORT=build/checks/fresh_hold/func.txt $(call pnr_stage,scripts/fresh_hold.tcl)
+	FRESH_DEF=$(FLOW_DIR)/5_final.def FRESH_SDC=constraints/hulun_iboc_shift.sdc FRESH_REPORT=build/checks/fresh_hold/shift.txt $(call pnr_stage,scripts/fresh_hold.tcl)
+
+# routed slack and router violations against the pending list
+check-route: route
+	python3 scripts/check_route.py $(REPORT_DIR) signoff/pending
+
+# own checks that the sign-off command does not make
+checks: check-floorplan check-floorplan-faults check-route clock-report scan-shift four-state fresh-hold equiv
+
 # continuous integration
-ci: route check-floorplan signoff-early
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+ci: route check-floorplan check-floorplan-faults check-route signoff-early scan-shift four-state equiv
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci

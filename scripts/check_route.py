@@ -1,0 +1,48 @@
+#!/usr/bin/env python3
+import re
+import sys
+from pathlib import Path
+
+report_dir = Path(sys.argv[1])
+pending_path = Path(sys.argv[2])
+
+pending = set()
+if pending_path.exists():
+    for line in pending_path.read_text().splitlines():
+        words = line.split()
+        if words and not line.startswith("#"):
+            pending.add(words[0])
+
+failures = []
+
+# routed slack
+route_report = report_dir / "4_route.rpt"
+if not route_report.exists():
+    sys.exit(f"CHECK ROUTE FAIL: {route_report} is missing")
+figures = {}
+for line in route_report.read_text().splitlines():
+    match = re.match(r"^(wns|tns) (max|min) (\S+)$", line)
+    if match:
+        figures[match.group(1) + "_" + match.group(2)] = float(match.group(3))
+for key in ("wns_max", "tns_max", "wns_min", "tns_min"):
+    if key not in figures:
+        sys.exit(f"CHECK ROUTE FAIL: {key.replace('_', ' ')} not found in {route_report}")
+print(f"routed setup wns {figures['wns_max']:.3f} ns, hold wns {figures['wns_min']:.3f} ns")
+if figures["wns_max"] < 0 and "hulun_iboc:flow:setup" not in pending:
+    failures.append(f"setup slack {figures['wns_max']:.3f} ns is negative and not pending")
+if figures["wns_min"] < 0 and "hulun_iboc:flow:hold" not in pending:
+    failures.append(f"hold slack {figures['wns_min']:.3f} ns is negative and not pending")
+
+# router violations
+drc_report = report_dir / "4_route_drc.rpt"
+if not drc_report.exists():
+    sys.exit(f"CHECK ROUTE FAIL: {drc_report} is missing")
+violations = sum(1 for line in drc_report.read_text().splitlines() if line.startswith("violation type:"))
+print(f"router violations {violations}")
+if violations and "hulun_iboc:flow:router_drc" not in pending:
+    failures.append(f"{violations} router violations are not pending")
+
+for failure in failures:
+    print(f"fail: {failure}")
+print("CHECK ROUTE FAIL" if failures else "CHECK ROUTE PASS")
+sys.exit(1 if failures else 0)
