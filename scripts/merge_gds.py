@@ -43,6 +43,19 @@ for gds in [os.path.join(platform, "gds", "sky130_fd_sc_hd.gds"),
             os.path.join(sram_dir, "gds", sram + ".gds")]:
     layout.read(gds, merge)
 
+# The DEF reader places a mirrored macro before its layout is known, so it
+# mirrors about the placement point instead of the macro's own extent. Each
+# such instance is moved back by the macro's size, so that its lower left
+# corner is the DEF's location again.
+mirrored = [inst for inst in top.each_inst()
+            if layout.cell(inst.cell_index).name == sram and inst.trans.is_mirror()]
+for inst in mirrored:
+    box = layout.cell(inst.cell_index).bbox()
+    if inst.trans.rot == pya.Trans.M90.rot:
+        inst.transform(pya.Trans(pya.Vector(box.width(), 0)))
+    else:
+        inst.transform(pya.Trans(pya.Vector(0, box.height())))
+
 # every placed master must now hold a layout
 empty = sorted({layout.cell(inst.cell_index).name for inst in top.each_inst()
                 if layout.cell(inst.cell_index).is_empty()})
