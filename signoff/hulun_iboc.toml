@@ -72,3 +72,7 @@ name = "scan_*"
 modes = ["func"]
 input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
+
+[[retimed]]
+registers = ["u_pass_sequencer.*", "u_ring_node.snapshot_status*"]
+reason = "Synthesis re-encodes the sequencer's per-tuner copy state and merges snapshot bits that are constant or equal from reset on, which the register match cannot follow. The equivalence checker proves the synthesized netlist equal to the RTL (Hulun-IBOC checks, section Equivalence)."
