@@ -11,7 +11,9 @@ import pya
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "sky130hd")
 sram = "sky130_sram_1kbyte_1rw1r_32x256_8"
 sram_dir = os.path.join(os.environ["PDK_ROOT"], "sky130A", "libs.ref", "sky130_sram_macros")
-view_dir = os.environ.get("VIEW_DIR", "build/views")
+# The LEF reader takes relative paths from the DEF's folder, and without the SRAM
+# LEF a mirrored SRAM is placed about its origin, so the path is made absolute.
+view_dir = os.path.abspath(os.environ.get("VIEW_DIR", "build/views"))
 sram_lef = os.path.join(view_dir, sram + ".lef")
 if not os.path.exists(sram_lef):
     sram_lef = os.path.join(sram_dir, "lef", sram + ".lef")
@@ -42,19 +44,6 @@ merge.cell_conflict_resolution = pya.LoadLayoutOptions.CellConflictResolution.Ad
 for gds in [os.path.join(platform, "gds", "sky130_fd_sc_hd.gds"),
             os.path.join(sram_dir, "gds", sram + ".gds")]:
     layout.read(gds, merge)
-
-# The DEF reader places a mirrored macro before its layout is known, so it
-# mirrors about the placement point instead of the macro's own extent. Each
-# such instance is moved back by the macro's size, so that its lower left
-# corner is the DEF's location again.
-mirrored = [inst for inst in top.each_inst()
-            if layout.cell(inst.cell_index).name == sram and inst.trans.is_mirror()]
-for inst in mirrored:
-    box = layout.cell(inst.cell_index).bbox()
-    if inst.trans.rot == pya.Trans.M90.rot:
-        inst.transform(pya.Trans(pya.Vector(box.width(), 0)))
-    else:
-        inst.transform(pya.Trans(pya.Vector(0, box.height())))
 
 # every placed master must now hold a layout
 empty = sorted({layout.cell(inst.cell_index).name for inst in top.each_inst()
