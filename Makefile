@@ -33,9 +33,9 @@ endef
 
 .PHONY: all grade views synth floorplan place cts route final picture \
 	check-floorplan check-floorplan-faults clock-report signoff-early signoff ci \
-	fresh-hold check-route checks
+	fresh-hold check-route checks handoff
 
-all: final picture check-floorplan clock-report
+all: final picture handoff check-floorplan clock-report
 
 # grade set-up and sram views
 grade:
@@ -66,6 +66,15 @@ final: route
 
 picture: final
 	$(call stage,picture,$(FLOW_DIR)/5_final.def scripts/picture.tcl,$(FLOW_DIR)/hulun_iboc.png,QT_QPA_PLATFORM=offscreen openroad -exit scripts/picture.tcl)
+
+# hand-off views: GDS, LEF, Liberty and SPEF for each corner, netlist, SDC and grade set-up
+handoff: final
+	@for corner in ss tt ff; do \
+	  CORNER=$$corner $(call pnr_stage,flow/views.tcl) > $(FLOW_DIR)/views_$$corner.log 2>&1 \
+	    || { tail -20 $(FLOW_DIR)/views_$$corner.log; exit 1; }; \
+	done
+	cp constraints/*.sdc build/grade/grade.sdc scripts/grade.tcl build/handoff/
+	ls build/handoff
 
 # checks
 check-floorplan: place
