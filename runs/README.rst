@@ -1,0 +1,74 @@
+====
+Runs
+====
+
+Each row is one layout of the full design (six lanes, twelve macros) or one sign-off run on it. Layout runs give the flow's own slack at ss with max extraction rules. Area is standard cells after the scan swap, taps and macros over the core at placement. Sign-off runs read a saved copy of the layout (``build/snapN``) through the configuration's ``flow`` and ``synth`` variables, so that the flow could go on meanwhile. A layout built from a working tree is named by the commit it started from.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - source
+     - stage reached
+     - WNS / TNS setup (ns)
+     - hold WNS (ns)
+     - global route overflow
+     - router DRC
+     - utilization
+     - record
+   * - synthesis 1
+     - dd08118
+     - synthesis, 74,607 cells
+     - +0.17 (estimate)
+     -
+     -
+     -
+     -
+     - ``01_first_synthesis.rst``
+   * - L0 (snapshot S1)
+     - 9025017 and working tree
+     - GDS
+     - -0.74 / -0.75
+     - 0.00
+     - not kept
+     - 0
+     - 55.0%
+     - ``02_signoff_s1_s2.rst``
+   * - L1 (snapshot S2)
+     - 430d105 and working tree
+     - GDS
+     - 0.00 / 0.00
+     - 0.00
+     - not kept
+     - 0
+     - 55.0%
+     - ``02_signoff_s1_s2.rst``
+   * - L2 (snapshot S3)
+     - bf6439c and working tree
+     - GDS
+     - 0.00 / 0.00
+     - 0.00
+     - 572 gcell edges after the first global route, 0 after detailed routing
+     - 0
+     - 55.0% (57.6% routed)
+     - ``03_signoff_s3.rst``, floorplan and clocking reference
+
+.. list-table:: Sign-off runs
+   :header-rows: 1
+
+   * - run
+     - layout
+     - verdict
+     - failed checks
+   * - S1
+     - L0
+     - SIGNOFF FAIL, stopped during DRC
+     - rtl, structure, equiv, crossings, power, ir (netlist not readable), lvs, gatesim, parasitics, electrical, slack, clocks, sdc
+   * - S2
+     - L1
+     - stopped during DRC
+     - slack (recovery in shift), lvs (SRAM positions in the GDS), clocks (port skew, clock pin slew), rtl (re-encoded sequencer registers)
+   * - S3
+     - L2
+     - see ``03_signoff_s3.rst``
+     - see ``03_signoff_s3.rst``
