@@ -47,12 +47,6 @@ modes = ["func"]
 reason = "Asynchronous reset pins, each taken through a reset_sync into both clock domains."
 
 [[crossing]]
-scheme = "other"
-from = ["rst_dsp_n", "rst_ring_n"]
-modes = ["shift"]
-reason = "In test_mode each reset passes around its reset_sync to the clear pins, so that a value shifted through a synchronizer never resets a domain."
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["u_ring_node.request_toggle", "u_ring_node.request_seen", "u_ring_node.snapshot_toggle", "u_ring_node.snapshot_seen"]
 reason = "Request and acknowledge toggles of the configuration copy and of the status snapshot, each into a two-flop sync_cell."
