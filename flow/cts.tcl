@@ -155,6 +155,85 @@ foreach sink [sinks_of $clock_net] {
   }
 }
 
+# sample registers
+# The registers that the sample and scan input ports reach, and the last
+# flop of each chain, stand in the southern bands close to the root, and
+# would take the clock well before the output registers at the east edge.
+# They get a tap of their own two buffers further down, which keeps all port
+# registers near their mean arrival.
+proc port_registers {patterns} {
+  set found {}
+  set seen {}
+  set work {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    foreach pattern $patterns {
+      if {[string match $pattern [$bterm getName]] && [$bterm getNet] ne "NULL"} {
+        lappend work [$bterm getNet]
+      }
+    }
+  }
+  while {[llength $work]} {
+    set net [lindex $work 0]
+    set work [lrange $work 1 end]
+    if {[dict exists $seen $net]} {
+      continue
+    }
+    dict set seen $net 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isSequential]} {
+        if {[$inst findITerm CLK] ne "NULL"} {
+          dict set found [$inst findITerm CLK] 1
+        }
+      } elseif {![$master isBlock]} {
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+            lappend work [$out getNet]
+          }
+        }
+      }
+    }
+  }
+  return $found
+}
+set sample_clocks [port_registers {bb* scan_in*}]
+foreach bterm [$block getBTerms] {
+  if {![string match scan_out* [$bterm getName]]} {
+    continue
+  }
+  set net [$bterm getNet]
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    if {[[$driver getMaster] isSequential]} {
+      dict set sample_clocks [$driver findITerm CLK] 1
+      break
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+set sample_sinks {}
+set other_sinks {}
+foreach sink $sinks {
+  if {[dict exists $sample_clocks [lindex $sink 0]]} {
+    lappend sample_sinks $sink
+  } else {
+    lappend other_sinks $sink
+  }
+}
+set sinks $other_sinks
+
 set leaf_roots {}
 set root_net [add_buffer clk_dsp_root $middle [expr {$core_y0 + 4}] $clock_net]
 set half_bands [expr {($band_count + 1) / 2}]
@@ -174,6 +253,22 @@ for {set k 0} {$k < $band_count} {incr k} {
       }
     }
     hang_on_taps $band_net $own_sinks clk_dsp_band${k}_$half
+    set own_samples {}
+    foreach sink $sample_sinks {
+      if {[lindex $sink 3] == $k && (([lindex $sink 1] < $middle) == ($half eq "west"))} {
+        lappend own_samples $sink
+      }
+    }
+    if {[llength $own_samples]} {
+      set x_sum 0.0
+      foreach sink $own_samples {
+        set x_sum [expr {$x_sum + [lindex $sink 1]}]
+      }
+      set sample_x [expr {$x_sum / [llength $own_samples]}]
+      set delay_net [add_buffer clk_dsp_band${k}_${half}_sample_delay0 $sample_x $band_y $band_net]
+      set delay_net [add_buffer clk_dsp_band${k}_${half}_sample_delay1 $sample_x $band_y $delay_net]
+      hang_on_taps $delay_net $own_samples clk_dsp_band${k}_${half}_sample
+    }
   }
 }
 
@@ -205,7 +300,7 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 clock_tree_synthesis -clk_nets $leaf_roots \
   -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
   -root_buf sky130_fd_sc_hd__clkbuf_16 \
-  -sink_clustering_enable -sink_clustering_size 16 -apply_ndr none
+  -sink_clustering_enable -sink_clustering_size 12 -sink_clustering_max_diameter 40 -apply_ndr none
 repair_clock_nets
 global_connect
 
@@ -215,7 +310,7 @@ global_connect
 set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
-repair_timing -setup -repair_tns 100
+repair_setup -repair_tns 100
 repair_hold 0.1
 detailed_placement
 check_placement -verbose

@@ -16,8 +16,9 @@ global_route -congestion_iterations 50 \
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design_free -slew_margin 20 -cap_margin 20 -max_wire_length 800
-repair_timing -setup -repair_tns 100 -setup_margin 0.1
+repair_setup -repair_tns 100 -setup_margin 0.1
 repair_hold 0.05
+repair_design_free -slew_margin 20 -cap_margin 20 -max_wire_length 800
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $report_dir/4_congestion_repair.rpt
@@ -85,8 +86,9 @@ proc extract_for_timing {} {
 extract_for_timing
 global_route -start_incremental
 repair_design_free -slew_margin 10 -cap_margin 10 -max_wire_length 800
-repair_timing -setup -repair_tns 100 -setup_margin 0.05
+repair_setup -repair_tns 100 -setup_margin 0.05
 repair_hold 0.05
+repair_design_free -slew_margin 10 -cap_margin 10 -max_wire_length 800
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $report_dir/4_congestion_routed.rpt

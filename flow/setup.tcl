@@ -52,8 +52,10 @@ proc read_constraints {} {
 # test pins in repair
 # The mode SDC holds scan_en and test_mode at 0, and repair leaves a constant
 # net alone. Design repair therefore runs with both free, so that both get
-# buffer trees, and hold repair runs a second time with scan_en at 1, so that
-# the shift path from each flop to the next scan input meets hold too.
+# buffer trees. Hold repair runs a second time with scan_en at 1, so that the
+# shift path from each flop to the next scan input meets hold too, and setup
+# repair a second time with test_mode at 1, so that the resets that bypass
+# their synchronizers in shift reach every flop within their bound.
 proc repair_design_free {args} {
   unset_case_analysis [get_ports {scan_en test_mode}]
   repair_design {*}$args
@@ -65,6 +67,13 @@ proc repair_hold {margin} {
   set_case_analysis 1 [get_ports scan_en]
   repair_timing -hold -hold_margin $margin
   set_case_analysis 0 [get_ports scan_en]
+}
+
+proc repair_setup {args} {
+  repair_timing -setup {*}$args
+  set_case_analysis 1 [get_ports test_mode]
+  repair_timing -setup {*}$args
+  set_case_analysis 0 [get_ports test_mode]
 }
 
 # routing layers
