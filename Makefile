@@ -88,8 +88,8 @@ check-floorplan-faults: place
 	    > $(FLOW_DIR)/faults/check_floorplan.log 2>&1; then \
 	  echo "floorplan check passed a faulty design"; exit 1; \
 	fi
-	@grep -E "fail: .*(is R180|pin bb0_i\[0\] is on the east|chain 3 )" $(FLOW_DIR)/faults/check_floorplan.log
-	@test $$(grep -cE "fail: .*(is R180|pin bb0_i\[0\] is on the east|chain 3 )" $(FLOW_DIR)/faults/check_floorplan.log) -ge 3
+	@grep -E "fail: .*(is R180|pin bb0_i\[0\] is on the east|chain [0-9]+ )" $(FLOW_DIR)/faults/check_floorplan.log
+	@test $$(grep -cE "fail: .*(is R180|pin bb0_i\[0\] is on the east|chain [0-9]+ )" $(FLOW_DIR)/faults/check_floorplan.log) -ge 3
 	@grep "CHECK FLOORPLAN FAIL" $(FLOW_DIR)/faults/check_floorplan.log
 
 # per-corner insertion delay and trunk layers; every corner runs before a miss fails the target

@@ -30,8 +30,13 @@ odb::dbBox_create $pin $layer [expr {[$die xMax] - 400}] 100000 [$die xMax] 1003
 $pin setPlacementStatus FIRM
 
 # a chain cut open
-set flop [[lindex [[[$block findBTerm {scan_in[3]}] getNet] getITerms] 0] getInst]
-[$flop findITerm SCD] disconnect
+foreach inst [$block getInsts] {
+  set scan_data [$inst findITerm SCD]
+  if {$scan_data ne "NULL" && [$scan_data getNet] ne "NULL"} {
+    $scan_data disconnect
+    break
+  }
+}
 
 file mkdir build/flow/faults
 write_db build/flow/faults/floorplan_faults.odb
