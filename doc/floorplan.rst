@@ -2,7 +2,7 @@
 Floorplan and clocking
 ========================
 
-Hulun-IBOC is laid out as one flat block on sky130hd. The twelve memory banks stand in three rows on each side of a central spine, a lane's two banks side by side in one row, with horizontal bands of logic between the rows and along the north and south edges. The spine holds the sequencer, sum trees, error unit, demodulator, lowpass, remodulator, canceller and output registers, with the ring node at its north end. The clock enters at the middle of the south edge and climbs the spine. Every figure below comes from one run of ``make final`` at revision 9025017 on the synthesized netlist of 74,657 cells (run L1), with four threads.
+Hulun-IBOC is laid out as one flat block on sky130hd. The twelve memory banks stand in three rows on each side of a central spine, a lane's two banks side by side in one row, with horizontal bands of logic between the rows and along the north and south edges. The spine holds the sequencer, sum trees, error unit, demodulator, lowpass, remodulator, canceller and output registers, with the ring node at its north end. The clock enters at the middle of the south edge and climbs the spine. Every figure below comes from one run of ``make final`` and ``make clock-report`` on the synthesized netlist of 74,657 cells, with four threads (run L2, 22 December 2026), and the sign-off figures from ``signoff run --only slack,clocks,electrical`` and ``--only routing,antenna,placement,macros,grid`` on its layout.
 
 The layout scripts are in ``flow/``, one for each stage, and every object they place is found by query: macros by master name, with lane and bank taken from the instance name, pins by port name, flops by master and clock.
 
@@ -130,59 +130,32 @@ Every flop but the first stage of a ``sync_cell`` is swapped for its scan twin b
      - 1
      - 353
 
-The placement is timing driven at a target density of 0.6, followed by design repair, legalization, detailed improvement and a second repair from the final places. The mode constraints hold ``scan_en`` and ``test_mode`` at 0. The layout leaves both free, so that both get buffer trees and the shift paths from each flop to the next scan input are repaired for hold.
+The placement is timing driven at a target density of 0.6, followed by design repair, legalization, detailed improvement and a second repair from the final places. A buffer stands on every port, between the pin and its register. The mode constraints hold ``scan_en`` and ``test_mode`` at 0, and repair leaves a constant net alone. Design repair therefore runs with both free, so that both get buffer trees. Hold repair runs a second time with ``scan_en`` at 1, for the shift path from each flop to the next scan input, and setup repair a second time with ``test_mode`` at 1, for the resets that pass around their synchronizers in shift.
 
 Clock
 =====
 
 ``clk_dsp`` is built as a fishbone before the tree builder runs. The levels are:
 
-#. a root buffer beside the south pin, whose met4 run climbs the spine to the centre of the die;
-#. two buffers at the centre: one for the logic, one for the clock gates;
-#. a buffer at each quarter height of the spine, and beside it one gate buffer for each half of the die;
-#. two band buffers in the middle of every band, one for each half of the die;
+#. a root buffer beside the south pin, whose met4 run climbs the spine;
+#. a buffer at each quarter height of the spine;
+#. two band buffers in the middle of every band, one for each half of the die, and beside each quarter buffer one gate buffer for each half of its quarter;
 #. taps in the bands, each serving a tile of at most 200 clock pins, cut by x along the band;
-#. the leaf trees under each tap, made by the tree builder at a cluster size of 16.
+#. the leaf trees under each tap, made by the tree builder with clusters of at most 12 pins within 40 um.
 
-Each clock pin belongs to the band nearest in height. The nine clock gates (six lanes, the demodulator, the lowpass and the remodulator) take the clock from the gate buffers, two levels earlier than the taps, because the tree behind a gate is deeper, and the tree builder makes the whole tree behind each gate. ``clk_ring`` gets a tree of its own from its north pin. Every buffer of the trunk is ``clkbuf_16``, and no trunk run is longer than about a millimetre.
+Each clock pin belongs to the band nearest in height. The registers that the sample and scan input ports reach, and the last flop of each chain, stand in the southern bands close to the root, and would take the clock well before the output registers at the east edge. They hang on taps of their own two buffers below their band buffer, to bring the port registers near their mean arrival, which the sign-off's port skew check asks; in run L2 the input stage still arrives early. The nine clock gates (six lanes, the demodulator, the lowpass and the remodulator) are first moved to the centre of the registers that they drive. They take the clock from the gate buffers, one level before the taps, because the tree behind a gate is deeper, and the tree builder makes the whole tree behind each gate. ``clk_ring`` gets a tree of its own from its north pin. Every buffer of the trunk is ``clkbuf_16``.
 
-A trunk net is a clock net that drives no register or macro clock pin. The global router keeps trunk nets on met4 and met5. The grade rule of twice the minimum width and spacing (0.60 um on met4, 3.20 um on met5) is then given to them for detailed routing. The router moves every met5 wire wider than 2.0 um down to met3, with or without the met5 straps and at the kit's track pitch or twice it, so the trunks take the met4 part of the rule alone and run on met5 at its minimum width of 1.6 um. This misses the specification's double width on met5, and ``scripts/clock_report.tcl`` lists each such net.
-
-.. list-table:: Insertion delay from ``clk_dsp`` to all 11,206 flop and macro clock pins, run L1
-   :header-rows: 1
-
-   * - corner
-     - extraction rules
-     - latest (ns)
-     - earliest (ns)
-     - mean of latest (ns)
-   * - ss, 1.60 V, 100 C, with aging
-     - max
-     - 2.669
-     - 1.430
-     - 2.077
-   * - tt, 1.80 V, 25 C
-     - nominal
-     - 1.478
-     - 0.784
-     - 1.158
-   * - ff, 1.95 V, -40 C
-     - min
-     - 0.998
-     - 0.528
-     - 0.787
-
-The latest arrival at ss meets the 4.0 ns limit of the specification and its 3.5 ns target. At ss nine pins in ten arrive between 1.9 and 2.4 ns; the earliest are the port 1 clocks of the macros and the remodulator's gated registers, the latest the far leaves of the spine's taps. The 456 registers at the ports arrive between 1.94 and 2.29 ns.
+A trunk net is a clock net that drives no register or macro clock pin. The global router keeps trunk nets on met4 and met5. The grade rule of twice the minimum width and spacing (0.60 um on met4, 3.20 um on met5) is then given to them for detailed routing, since a net that carries a rule during global routing is kept off the clock layers. The router moves every met5 wire wider than 2.0 um down to met3, with or without the met5 straps and at the kit's track pitch or twice it, so the trunks take the met4 part of the rule alone and run on met5 at its minimum width of 1.6 um. This misses the specification's double width on met5, and ``scripts/clock_report.tcl`` lists each such net.
 
 Routing
 =======
 
-Signals use met1 to met5 and trunk nets met4 and met5. The global router sees 55% of met1, 65% of met2 and 90% of met3 to met5. After global routing the design is repaired for slew, setup (0.1 ns margin) and hold (0.05 ns margin), and antennas are repaired with diodes. After detailed routing the design is repaired once more on extracted parasitics of the slow corner's rules and routed again where it changed. Filler cells close the rows.
+Signals use met1 to met5 and trunk nets met4 and met5. The global router sees 55% of met1, 65% of met2 and 90% of met3 to met5. After global routing the design is repaired for slew, setup (0.1 ns margin) and hold (0.05 ns margin), and once more for slew, and antennas are repaired with diodes. After detailed routing the design is extracted with the slow corner's rules, the parasitics are read back as SPEF, and it is repaired the same way and routed again where it changed. Filler cells close the rows.
 
 Results
 =======
 
-.. list-table:: Run L1, four threads
+.. list-table:: Run L2, four threads; slack by the flow's own extraction at ss with max rules
    :header-rows: 1
 
    * - stage
@@ -196,31 +169,63 @@ Results
      -
      -
    * - placement (ideal clocks)
-     - 21
+     - 25
      - 56.3%
-     - -1.54 / -46.61
-     - 0.00 / -0.04
-   * - clock tree (estimated wires)
-     - 24
-     -
+     - -0.32 / -2.59
      - 0.00 / 0.00
+   * - clock tree, routing and final views
+     - 238 together
+     - 57.7% after routing
+     - -0.09 / -0.30
      - 0.00 / 0.00
-   * - routing (extracted, max rules)
-     - 118
-     - 57.4%
-     - -0.74 / -0.75
-     - 0.00 / 0.00
-   * - final views and GDS
-     - 40
-     -
-     -
-     -
 
-The first global route ended with 585 gcell edges over capacity (met2 434, met1 90, met3 47, met4 14), which the detailed router resolved with no violation left. The placement's negative slack is on the reset recovery paths, which the flow times because it leaves ``test_mode`` free, and the repairs after the tree remove it. The one setup miss after routing runs from ``scan_in[15]`` to the first flop of the ring chain under the crossing bound, a path that the mode constraints turn off with ``scan_en`` at 0. The routed design still misses the clock slew limit of 0.40 ns at the inputs of some trunk buffers and leaf buffers (at most 0.59 ns) and the data slew limit on a few nets. These figures are the flow's own estimates; the sign-off run judges timing and design rules.
+The placement's negative slack is on reset recovery paths, which the repairs after the tree remove. The first global route ended with 528 gcell edges over capacity, most on met2, which the detailed router resolved with no violation left.
+
+.. list-table:: Insertion delay from ``clk_dsp`` to all 11,206 flop and macro clock pins, run L2
+   :header-rows: 1
+
+   * - corner
+     - extraction rules
+     - latest (ns)
+     - earliest (ns)
+     - mean of latest (ns)
+   * - ss, 1.60 V, 100 C, with aging
+     - max
+     - 5.534
+     - 2.641
+     - 4.005
+   * - tt, 1.80 V, 25 C
+     - nominal
+     - 2.944
+     - 1.457
+     - 2.156
+   * - ff, 1.95 V, -40 C
+     - min
+     - 1.910
+     - 0.968
+     - 1.414
+
+At ss, nine pins in ten arrive within 4.83 ns and half within 3.82 ns. The latest arrival misses the specification's limit of 4.0 ns (target 3.5 ns) by 1.5 ns. At ss, aged and with max wires, each buffer level that drives a run of about a millimetre costs 0.5 to 0.7 ns, and the deepest paths, through the lane clock gates and their trees of about 1,300 registers spread over two bands, have eight such levels. The fishbone was also run with a centre level, with gate buffers of their own at the centre, and with a buffer for each band behind every gate; each was later. The remedies left are a clock gate for each band of a lane, which changes the netlist, or fewer and shorter trunk levels.
+
+.. list-table:: Sign-off checks on the layout of run L2 (``signoff run --only``)
+   :header-rows: 1
+
+   * - check
+     - result
+   * - slack: setup, hold, recovery and removal in func and shift at ss, tt and ff
+     - pass, 42 of 42 items (worst setup 0.095 ns, worst hold 0.060 ns)
+   * - electrical: slew, capacitance, fanout, port buffers
+     - pass, 19 of 19 items
+   * - clocks: tree built, clock pin slew, port skew
+     - fail, 15 of 16 items: port skew at ss is 0.80 ns, over the 0.5 ns allowed with macros, for 35 of 195 port registers (the input stage is early)
+   * - placement, macros, grid, routing, antenna
+     - pass, 24 of 24 items (grid 7, placement 4, macros 7, antenna 1, routing 5)
+
+DRC, LVS, power and IR drop were not run from the layout flow, nor the whole sign-off.
 
 Checks
 ======
 
 ``make check-floorplan`` runs ``scripts/check_floorplan.tcl`` on the floorplan and on the placed design. It checks the starting utilization (55% within one point), the aspect ratio, each macro's lane, bank, row, column, orientation, grid and top edge, the channels, spine and bands, the halos and soft blockages, the edge of every pin and the layer of the supply pins, that every flop but a synchronizer's first stage is a scan flop on ``scan_en``, that the 16 chains trace from ``scan_in`` to ``scan_out`` through every scan flop once without mixing clocks or ending on a first stage, the chain lengths within each clock, and the routing layers that the flow scripts set. ``make check-floorplan-faults`` plants a rotated bank, a sample pin on the east edge and an open chain in a copy of the placed design, and passes only when the check rejects all three.
 
-``make clock-report`` runs ``scripts/clock_report.tcl`` at ss, tt and ff on the routed design with extracted parasitics. It lists the insertion delay to every clock pin, and the layers, lengths and widths of every trunk net. It fails when the latest arrival at ss exceeds 4.0 ns, when a trunk net has wire below met4 longer than a 20 um pin stub, or when a trunk wire on met4 or met5 is under twice the minimum width. In run L1 it fails on the met5 width of the trunk nets and on 22 nets with longer runs below met4 (up to 66 um).
+``make clock-report`` runs ``scripts/clock_report.tcl`` at ss, tt and ff on the routed design with extracted parasitics. It lists the insertion delay to every clock pin, and the layers, lengths and widths of every trunk net. It fails when the latest arrival at ss exceeds 4.0 ns, when a trunk net has wire below met4 longer than a 20 um pin stub, or when a trunk wire on met4 or met5 is under twice the minimum width. In run L2 it fails at ss on the insertion delay, at every corner on the met5 width of 322 trunk nets, and on 66 trunk nets with longer runs below met4 (up to 105 um).
