@@ -119,5 +119,5 @@ check-route: route
 checks: check-floorplan check-floorplan-faults check-route clock-report scan-shift four-state fresh-hold equiv
 
 # continuous integration
-ci: route check-floorplan check-floorplan-faults check-route signoff-early scan-shift four-state equiv
+ci: final check-floorplan check-floorplan-faults check-route signoff-early scan-shift four-state equiv
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci
