@@ -28,9 +28,9 @@ for key in ("wns_max", "tns_max", "wns_min", "tns_min"):
     if key not in figures:
         sys.exit(f"CHECK ROUTE FAIL: {key.replace('_', ' ')} not found in {route_report}")
 print(f"routed setup wns {figures['wns_max']:.3f} ns, hold wns {figures['wns_min']:.3f} ns")
-if figures["wns_max"] < 0 and "hulun_iboc:flow:setup" not in pending:
+if figures["wns_max"] < 0 and "routed_setup" not in pending:
     failures.append(f"setup slack {figures['wns_max']:.3f} ns is negative and not pending")
-if figures["wns_min"] < 0 and "hulun_iboc:flow:hold" not in pending:
+if figures["wns_min"] < 0 and "routed_hold" not in pending:
     failures.append(f"hold slack {figures['wns_min']:.3f} ns is negative and not pending")
 
 # router violations
@@ -39,7 +39,7 @@ if not drc_report.exists():
     sys.exit(f"CHECK ROUTE FAIL: {drc_report} is missing")
 violations = sum(1 for line in drc_report.read_text().splitlines() if line.startswith("violation type:"))
 print(f"router violations {violations}")
-if violations and "hulun_iboc:flow:router_drc" not in pending:
+if violations and "router_drc" not in pending:
     failures.append(f"{violations} router violations are not pending")
 
 for failure in failures:
