@@ -2,7 +2,7 @@
 Hulun-IBOC own checks
 =====================
 
-The sign-off command judges the design as a whole. Four checks of the project cover what it leaves out: a shift simulation through every scan chain of the final netlist, a four-state simulation in which no control output may be unknown after a reset, hold at the fast corner without the aging derate, and the equivalence of the last netlist of the flow with the RTL. Each check ends with a PASS or FAIL line and a non-zero exit status on failure. A check that cannot run (a missing file, a crash, a time-out) fails. The commands of the simulator and of the equivalence checker stand in ``tools/``, and ``tools/README.rst`` says which tool runs each step.
+The sign-off command judges the design as a whole. Five checks of the project cover what it leaves out, besides the floorplan and clock reports of the layout flow: a shift simulation through every scan chain of the final netlist, a four-state simulation in which no control output may be unknown after a reset, hold at the fast corner without the aging derate, the equivalence of the last netlist of the flow with the RTL, and the routed slack and router violations against the pending list. Each check ends with a PASS or FAIL line and a non-zero exit status on failure. A check that cannot run (a missing file, a crash, a time-out) fails. The commands of the simulator and of the equivalence checker stand in ``tools/``, and ``tools/README.rst`` says which tool runs each step.
 
 .. list-table::
    :header-rows: 1
@@ -118,7 +118,36 @@ The four-state failure on the netlist is a fault of the layout, not of the check
 
 The first routed layout also has the first stage of each of the four ``reset_sync`` instances on a chain (chains 7, 8 and 15), although the Hulun-IBOC specification (section Modes, scan and clock gating) keeps every synchronizer first stage off the chains. The shift passes through them. The passing equivalence runs dropped 356,269 instances of the routed netlist, which are exactly its fill and tap cells. The failing equivalence against the current RTL is expected, because the layout predates later RTL changes (the pass sequencer's tuner alternation, the MAC lane's marker registers and the register defaults).
 
-Not yet run: the scan shift, four-state and fresh hold checks on the current flow's layout, and fresh hold on the sign-off's own fast-corner SPEF (no sign-off run has extracted the layout yet). The simulations start from an unknown state only, not from a random one, since a random start cannot show an unknown output.
+On layout L2 (sign-off run S3), the checks gave the results below. The reset synchronizers' first stages are off the chains there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - input
+     - result
+   * - scan shift, resets inactive and active
+     - L2 final netlist
+     - PASS, 16 chains, longest 746 flops
+   * - four-state
+     - RTL
+     - PASS
+   * - four-state
+     - L2 final netlist
+     - FAIL, 424 unknown ``scan_out`` values after reset (listed in ``signoff/pending``)
+   * - fresh hold, func and shift
+     - L2 DEF with S3's fast-corner SPEF
+     - PASS, worst +0.109 ns
+   * - equivalence
+     - L2 final netlist against the RTL at bf6439c
+     - PASS (exit 0)
+
+The simulations start from an unknown state only, not from a random one, since a random start cannot show an unknown output.
+
+Routed slack and router violations
+==================================
+
+``scripts/check_route.py`` reads the flow's routed report (``wns`` and ``tns`` of setup and hold) and its router violation report, and fails on negative setup or hold slack or on any violation unless ``signoff/pending`` lists it under ``routed_setup``, ``routed_hold`` or ``router_drc``. A missing report or a missing figure fails. On the report of layout L0 (setup -0.74 ns, nothing pending) it failed as it should.
 
 Checks of the checks
 ====================
