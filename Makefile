@@ -33,7 +33,7 @@ endef
 
 .PHONY: all grade views synth floorplan place cts route final picture \
 	check-floorplan check-floorplan-faults clock-report signoff-early signoff ci \
-	fresh-hold check-route checks handoff
+	fresh-hold check-route checks handoff eco
 
 all: final picture handoff check-floorplan clock-report
 
@@ -66,6 +66,10 @@ final: route
 
 picture: final
 	$(call stage,picture,$(FLOW_DIR)/5_final.def scripts/picture.tcl,$(FLOW_DIR)/hulun_iboc.png,QT_QPA_PLATFORM=offscreen openroad -exit scripts/picture.tcl)
+
+# ECO on the routed database: clock buffers in front of the sample port registers and below the lane clock gates
+eco: final
+	$(call stage,eco,$(FLOW_DIR)/5_final.odb flow/setup.tcl flow/eco.tcl $(CONSTRAINTS) build/grade/*,$(FLOW_DIR)/6_eco.def,$(call pnr_stage,flow/eco.tcl))
 
 # hand-off views: GDS, LEF, Liberty and SPEF for each corner, netlist, SDC and grade set-up
 handoff: final
