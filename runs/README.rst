@@ -52,6 +52,24 @@ Each row is one layout of the full design (six lanes, twelve macros) or one sign
      - 0
      - 55.0% (57.6% routed)
      - ``03_signoff_s3.rst``, floorplan and clocking reference
+   * - L3 (snapshot S4)
+     - 94b5690
+     - GDS
+     - -0.09 / -0.30 (sign-off: +0.095)
+     - 0.00
+     - 528 gcell edges after the first global route, 0 after detailed routing
+     - 0
+     - 55.0% (57.7% routed)
+     - ``04_eco_port_skew.rst``
+   * - E3 (ECO on L3)
+     - flow/eco.tcl at cab4703, round 3
+     - routed DEF
+     - -0.05 (sign-off: +0.094)
+     - 0.09
+     - incremental
+     - 0
+     - 57.7%
+     - ``04_eco_port_skew.rst``
 
 .. list-table:: Sign-off runs
    :header-rows: 1
@@ -70,5 +88,11 @@ Each row is one layout of the full design (six lanes, twelve macros) or one sign
      - slack (recovery in shift), lvs (SRAM positions in the GDS), clocks (port skew, clock pin slew), rtl (re-encoded sequencer registers)
    * - S3
      - L2
-     - see ``03_signoff_s3.rst``
-     - see ``03_signoff_s3.rst``
+     - SIGNOFF FAIL, 26 passed
+     - crossings (a stale shift-mode entry), electrical (5 clock buffer inputs at 0.781 ns), clocks (port skew 0.764 ns), record (no ``signoff.csv`` yet)
+   * - S4
+     - L3, with ``--record``
+     - SIGNOFF FAIL, 27 passed
+     - electrical (two pending rows for slew that L3 had closed, since removed), clocks open (port skew 0.802 ns)
+
+``signoff.csv`` is written by the sign-off command's ``--record`` option (run S4) and committed as it wrote it.

@@ -2,36 +2,38 @@
 
 Hulun-IBOC is the hybrid FM IBOC equalizer and host canceller of a car radio receiver, serving both of its tuners. For each tuner it takes complex baseband at 1.488375 Msps, restores the multipath-distorted FM host to constant envelope with a fractionally spaced CMA equalizer, demodulates it to MPX, remodulates it and passes it through an LMS estimate of the host channel, and subtracts the result from the delayed composite. The digital sidebands leave at 744.1875 ksps together with MPX. The block is one flat level, `hulun_iboc`, on sky130hd at 100 MHz, with six MAC lanes and twelve `sky130_sram_1kbyte_1rw1r_32x256_8` macros, for AEC-Q100 Grade 2.
 
-![layout of run S3](doc/images/hulun_iboc.png)
+![layout L2 of sign-off run S3](doc/images/hulun_iboc.png)
 
-The picture is the routed layout of sign-off run S3, made by `scripts/picture.tcl` from its DEF and scaled down (generated; remake with `make picture`).
+The picture is routed layout L2 (sign-off run S3), made by `scripts/picture.tcl` from its DEF and scaled down (a generated file; `make picture` remakes it from the current layout).
 
-**The design is not signed off.** The last whole sign-off run (S3) ends in SIGNOFF FAIL; each miss stands in `signoff/pending` with its figure and cause.
+**The design is not signed off.** The last whole sign-off run, S4 on layout L3, passed 27 checks, DRC and LVS among them, and ended in SIGNOFF FAIL on the clock port skew and on two pending rows that the layout had already closed (since removed). Each miss stands in `signoff/pending` with its figure and cause.
 
 ## Targets and results
 
-Figures come from sign-off run S3 (`signoff run signoff/hulun_iboc.toml` on the layout of commit bf6439c, see `runs/`) unless the run column names another. Runs are described in `runs/README.rst`.
+Figures come from sign-off run S4 (`signoff run signoff/hulun_iboc.toml --record` on layout L3, built from commit 94b5690, with the sign-off configuration of commit d4d855e) unless the run column names another. Runs are described in `runs/README.rst`.
 
 | target | specification | measured | run | status |
 |---|---|---|---|---|
-| clk_dsp setup at ss_100C_1v60, 5% OCV and 5% aging | slack ≥ 0 at 10 ns | RUN3_SETUP | S3 | RUN3_SETUP_STATUS |
-| hold at ff_n40C_1v95, aged capture clock | slack ≥ 0 | RUN3_HOLD | S3 | RUN3_HOLD_STATUS |
-| clk_ring 25 MHz, shift 20 MHz | slack ≥ 0 in both modes | RUN3_MODES | S3 | RUN3_MODES_STATUS |
-| insertion delay to every flop and macro clock pin | ≤ 4.0 ns at ss | 5.18 ns latest, 3.99 ns mean | S3 layout, clock report | missed |
-| clock trunks on met4 and met5 at twice minimum width | 0.60 um met4, 3.20 um met5 | met4 0.60 um; met5 at 1.60 um | S3 layout, clock report | missed on met5 |
-| clock pin slew at tt (sign-off) | ≤ 150 ps | RUN3_CLKSLEW | S3 | RUN3_CLKSLEW_STATUS |
-| port registers near the mean clock arrival | within 0.5 ns | RUN3_PORTSKEW | S3 | RUN3_PORTSKEW_STATUS |
-| slew, capacitance, fanout | 0.75 ns data, 0.40 ns clock, fanout 16 | RUN3_ELEC | S3 | RUN3_ELEC_STATUS |
-| static IR drop, 5 mW per macro | ≤ 2% per rail | RUN3_IR | S3 | RUN3_IR_STATUS |
-| outline | aspect ≤ 1.3, 55% starting utilization | 2576.92 x 2227.68 um, 1.158, 55.00% | S3 layout | met |
-| synthesized cells | about 95,000 (ceiling 190,000) | 74,607 (73,871 logic cells) | first synthesis, S3 | under the estimate, LANES kept at 6 (`runs/01_first_synthesis.rst`) |
-| throughput | ≤ 134.38 cycles per output | 134.199 | S3 bench | met |
-| testbench, ten runs on RTL and netlists | BENCH PASS | RUN3_BENCH | S3 | RUN3_BENCH_STATUS |
-| coverage | 90% lines and branches | 100% lines, 99.7% branches | S3 | met |
-| mutants | 26 of 30, 14 of 20 control | 28 of 30, 17 of 20 | S3 | met |
-| equivalence and RTL match | proved | RUN3_EQUIV | S3, own equivalence job | RUN3_EQUIV_STATUS |
-| DRC, LVS | no marker | RUN3_DECKS | S3 | RUN3_DECKS_STATUS |
-| scan shift through every chain | pass | RUN3_SCAN | own check on the S3 netlist | RUN3_SCAN_STATUS |
+| clk_dsp setup at ss_100C_1v60, 5% OCV and 5% aging | slack ≥ 0 at 10 ns | +0.095 ns | S4 | met |
+| hold at ff_n40C_1v95, aged capture clock | slack ≥ 0 | +0.060 ns (fresh hold +0.109 ns on L2) | S4; own check on L2 with S3's parasitics | met |
+| clk_ring 25 MHz, shift 20 MHz | slack ≥ 0 in both modes | 42 of 42 slack items, shift setup +8.06 ns | S4 | met |
+| insertion delay to every flop and macro clock pin | ≤ 4.0 ns at ss | 5.53 ns latest, 4.01 ns mean | L3 clock report | missed |
+| clock trunks on met4 and met5 at twice minimum width | 0.60 um met4, 3.20 um met5 | met4 0.60 um; met5 at 1.60 um | L3 clock report | missed on met5 |
+| clock pin slew at tt (sign-off) | ≤ 150 ps | 84 ps | S4 | met |
+| port registers near the mean clock arrival | within 0.5 ns | 0.802 ns; 0.581 ns after the ECO | S4; ECO round E3 | missed |
+| slew, capacitance, fanout | 0.75 ns data, 0.40 ns clock, fanout 16 | no pin over | S4 | met |
+| static IR drop, 5 mW per macro | ≤ 2% per rail | 0.043% (ideal feeds at every met5 strap pin) | S4 | met, estimate |
+| power of the workload, tt | (recorded) | 220.6 mW, estimate (SRAM views typical only) | S4 | recorded |
+| outline | aspect ≤ 1.3, 55% starting utilization | 2576.92 x 2227.68 um, 1.158, 55.00% | L3 floorplan | met |
+| synthesized cells | about 95,000 (ceiling 190,000) | 74,645 (73,871 logic cells) | S4 | under the estimate, LANES kept at 6 (`runs/01_first_synthesis.rst`) |
+| throughput | ≤ 134.38 cycles per output | 134.199 | S4 bench | met |
+| testbench, ten runs on RTL and netlists | BENCH PASS | 10 of 10 runs on RTL; 20 of 20 on both netlists from random and all-ones starts | S4 | met |
+| coverage | 90% lines and branches | 100% lines, 99.7% branches | S4 | met |
+| mutants | 26 of 30, 14 of 20 control | 28 of 30, 17 of 20 | S4 | met |
+| equivalence and RTL match | proved | equiv 6 of 6; rtl 7 of 7, with 2,793 of 35,447 points resting on 20,000 random cycles; own job exit 0 on L2 | S4, own check | met |
+| DRC, LVS | no marker | 0 DRC markers, LVS 10 of 10 | S4 | met |
+| scan shift through every chain | pass | 16 chains, resets inactive and active | own check on L2 | met |
+| no control output unknown after reset | four-state simulation | RTL passes; netlist has `scan_out` unknown after reset | own check on L2 | missed on the netlist |
 
 ## Building and testing
 
@@ -47,7 +49,7 @@ Needed tools: the machine's `signoff` command (the project's sign-off; only SIGN
 
 ## RTL freeze
 
-The RTL is frozen at commit bf6439c. At that commit the placed design holds 773,589 um2 of standard cells after the scan swap, 52,057 um2 of taps and 2,288,551 um2 of macros, at 55.00% starting utilization in a core of 2560.36 x 2211.36 um (die 2576.92 x 2227.68 um). Later RTL changes need a reason from a report, a review or a failing test.
+The RTL is frozen at commit bf6439c (its RTL has not changed since cfc1be5). At that commit the placed design holds 773,589 um2 of standard cells after the scan swap, 52,057 um2 of taps and 2,288,551 um2 of macros, at 55.00% starting utilization in a core of 2560.36 x 2211.36 um (die 2576.92 x 2227.68 um). Later RTL changes need a reason from a report, a review or a failing test.
 
 ## Documents
 
