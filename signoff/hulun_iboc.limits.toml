@@ -73,3 +73,7 @@ macro_mw.sky130_sram_1kbyte_1rw1r_32x256_8 = 5.0
 [[goal]]
 figure = "bench_cycles_per_output"
 max = 134.38
+
+[[goal]]
+figure = "die_area_um2"
+max = 5770000                    # outline at 55% starting utilization at RTL freeze (2576.92 x 2227.68 um), with 0.5% for late netlist changes
