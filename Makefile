@@ -1,5 +1,6 @@
 include tools/tools.mk
 include tools/sim.mk tools/equiv.mk
+include make/handoff.mk
 
 FLOW_DIR := build/flow
 REPORT_DIR := $(FLOW_DIR)/reports
@@ -31,21 +32,21 @@ define stage
 	fi
 endef
 
-.PHONY: all grade views synth floorplan place cts route final picture \
+.PHONY: all grade sram-views synth floorplan place cts route final picture \
 	check-floorplan check-floorplan-faults clock-report signoff-early signoff ci \
-	fresh-hold check-route checks handoff eco
+	fresh-hold check-route checks eco
 
-all: final picture handoff check-floorplan clock-report
+all: final picture views check-floorplan clock-report
 
 # grade set-up and sram views
 grade:
 	$(call stage,grade,scripts/grade.tcl,build/grade/grade.sdc,tclsh scripts/grade.tcl build/grade)
 
-views:
-	$(call stage,views,scripts/prepare_views.tcl,build/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef,tclsh scripts/prepare_views.tcl build/views)
+sram-views:
+	$(call stage,sram_views,scripts/prepare_views.tcl,build/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef,tclsh scripts/prepare_views.tcl build/views)
 
 # synthesis
-synth: grade views
+synth: grade sram-views
 	$(call stage,synth,$(RTL) $(CONSTRAINTS) $(SYNTH_SCRIPTS) build/grade/* build/views/*,build/synth/hulun_iboc.v,$(call synth_netlist,build/synth,$(FUNC_SDC),$(RTL)))
 
 # layout
@@ -70,15 +71,6 @@ picture: final
 # ECO on the routed database: clock buffers in front of the sample port registers and below the lane clock gates
 eco: final
 	$(call stage,eco,$(FLOW_DIR)/5_final.odb flow/setup.tcl flow/eco.tcl $(CONSTRAINTS) build/grade/*,$(FLOW_DIR)/6_eco.def,$(call pnr_stage,flow/eco.tcl))
-
-# hand-off views: GDS, LEF, Liberty and SPEF for each corner, netlist, SDC and grade set-up
-handoff: final
-	@for corner in ss tt ff; do \
-	  CORNER=$$corner $(call pnr_stage,flow/views.tcl) > $(FLOW_DIR)/views_$$corner.log 2>&1 \
-	    || { tail -20 $(FLOW_DIR)/views_$$corner.log; exit 1; }; \
-	done
-	cp constraints/*.sdc build/grade/grade.sdc scripts/grade.tcl build/handoff/
-	ls build/handoff
 
 # checks
 check-floorplan: place

@@ -7,7 +7,7 @@ Hulun-IBOC is delivered as a hardened block with its own supply grid, pins on al
 Hand-off views
 ==============
 
-``make handoff`` writes the views into ``build/handoff``. Each corner's Liberty and SPEF come from a session with that corner alone, because a model written with several corners loaded takes the slow corner's clock to output at the fast one.
+``make views`` writes the views into ``build/handoff``. Each corner's Liberty and SPEF come from a session with that corner alone, because a model written with several corners loaded takes the slow corner's clock to output at the fast one.
 
 .. list-table::
    :header-rows: 1
