@@ -1,30 +1,56 @@
 source flow/setup.tcl
-set ::clock_tree_built 1
 set corner [env_or CORNER ss]
-set view_dir_out [env_or HANDOFF_DIR build/handoff]
-file mkdir $view_dir_out
+set handoff_dir [env_or HANDOFF_DIR build/handoff]
+set view_sdc [env_or VIEW_SDC $handoff_dir/work/sdc/constraints/hulun_iboc_func.sdc]
+file mkdir $handoff_dir/work
 
 # one corner per session
 # With several corners loaded, a timing model takes the slow corner's clock to output at the fast one.
-array set corner_lib {
-  ss sky130_fd_sc_hd__ss_100C_1v60
-  tt sky130_fd_sc_hd__tt_025C_1v80
-  ff sky130_fd_sc_hd__ff_n40C_1v95
+set rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
+set corners {
+  ss {sky130_fd_sc_hd__ss_100C_1v60 max}
+  tt {sky130_fd_sc_hd__tt_025C_1v80 nom}
+  ff {sky130_fd_sc_hd__ff_n40C_1v95 min}
 }
-read_liberty $cell_lib_dir/$corner_lib($corner).lib
+if {![dict exists $corners $corner]} {
+  error "unknown corner $corner"
+}
+lassign [dict get $corners $corner] cell_lib rc
+read_liberty $cell_lib_dir/$cell_lib.lib
 read_liberty $sram_lib
 read_db $flow_dir/5_final.odb
-read_sdc $sdc_file
-set_propagated_clock [all_clocks]
+set ::clock_tree_built 1
+read_sdc $view_sdc
 
 # parasitics
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $view_dir_out/hulun_iboc_$corner.spef
+# The timer sees the extracted wires only once the SPEF is read back, and the port
+# budgets follow the mean clock arrival, so the constraints are read again after it.
+extract_parasitics -ext_model_file $rules_dir/rules.openrcx.sky130A.$rc.calibre
+write_spef $handoff_dir/hulun_iboc_$corner.spef
+read_spef $handoff_dir/hulun_iboc_$corner.spef
+read_sdc $view_sdc
 
-# timing model and abstract
-write_timing_model -library_name hulun_iboc_$corner $view_dir_out/hulun_iboc_$corner.lib
-if {$corner eq "tt"} {
-  write_abstract_lef -bloat_occupied_layers $view_dir_out/hulun_iboc.lef
-  write_verilog $view_dir_out/hulun_iboc.v
-  file copy -force $flow_dir/5_final.gds $view_dir_out/hulun_iboc.gds
+# timing model
+# scripts/views_liberty.tcl adds the derates that the model leaves out, and the read-back
+# compares the model's output arrivals with those of the flat design.
+write_timing_model -library_name hulun_iboc_$corner $handoff_dir/work/hulun_iboc_$corner.model.lib
+set arrivals [open $handoff_dir/work/arrivals_$corner.txt w]
+puts $arrivals "# port late_rise late_fall early_rise early_fall (ns), flat design at $corner"
+foreach port [get_ports -filter "direction == output"] {
+  set row [list [get_name $port]]
+  foreach delay {max min} {
+    foreach edge {rise fall} {
+      set ends [find_timing_paths -${edge}_to $port -path_delay $delay]
+      lappend row [expr {[llength $ends] ? [format %.5f [get_property [lindex $ends 0] arrival]] : "-"}]
+    }
+  }
+  puts $arrivals [join $row]
 }
+close $arrivals
+
+# abstract
+# The pins come out in database order; scripts/views_lef.tcl puts them in port table order.
+if {$corner eq "tt"} {
+  write_abstract_lef -bloat_occupied_layers $handoff_dir/work/hulun_iboc.abstract.lef
+}
+puts "views_$corner: parasitics, timing model and the flat output arrivals written to $handoff_dir"
