@@ -2,51 +2,272 @@
 Integration notes
 =================
 
-Hulun-IBOC is delivered as a hardened block with its own supply grid, pins on all four edges and the views below. The chip places it next to the front-end decimator (west) and the OFDM demodulator (east), with the register ring on the north side.
+Hulun-IBOC is delivered as one hard block, ``hulun_iboc``, of 2576.92 x 2227.68 um on sky130hd. It carries its own power grid and has pins on all four edges. The chip places it with the front-end decimator on its west side, the OFDM demodulator on its east side and the register ring along its north edge. Every figure below comes from layout L3, the layout of record, and names the run that produced it. The views themselves were written and read back from L3 by ``make views``, which these notes call the view run of L3.
 
 Hand-off views
 ==============
 
-``make views`` writes the views into ``build/handoff``. Each corner's Liberty and SPEF come from a session with that corner alone, because a model written with several corners loaded takes the slow corner's clock to output at the fast one.
+``make views`` writes the views from the routed database of the final stage into ``build/handoff`` (the folder can be moved with ``HANDOFF_DIR``). It then reads every view back once with the kind of tool that will take it, and the target fails if a view cannot be read or disagrees with the routed design. Logs, the layout tool's own outputs and the constraints used for the timing models stay in ``build/handoff/work``. The views are rebuilt when the contents of their inputs change.
 
 .. list-table::
    :header-rows: 1
 
    * - view
-     - file
-     - note
+     - file in ``build/handoff``
+     - made from
+     - read back by, and held to
    * - layout
      - ``hulun_iboc.gds``
-     - cells and SRAMs merged, pins on drawing and pin datatypes
+     - the routed DEF with the cell and SRAM layouts merged in, pin shapes also on the drawing datatype
+     - KLayout: one top cell, one instance for every DEF component of the same master, the twelve SRAMs at their DEF place and orientation
    * - abstract
      - ``hulun_iboc.lef``
-     - pins in the block's own order, occupied layers blocked
+     - the layout tool's abstract, pins put in the order of the port table by ``scripts/views_lef.tcl``
+     - the layout tool's LEF reader: pin order, the layer and place of every pin against the routed design, obstructions over the rest of the block
    * - timing
-     - ``hulun_iboc_ss.lib``, ``_tt.lib``, ``_ff.lib``
-     - one cell each, from the func constraints
+     - ``hulun_iboc_ss.lib``, ``hulun_iboc_tt.lib``, ``hulun_iboc_ff.lib``
+     - one session for each corner, derates completed by ``scripts/views_liberty.tcl``
+     - the timer: one cell, every port with its direction, the checks and arcs of every clocked port, output arrivals against the flat design
    * - parasitics
-     - ``hulun_iboc_ss.spef``, ``_tt.spef``, ``_ff.spef``
-     - the platform's extraction rules
+     - ``hulun_iboc_ss.spef``, ``hulun_iboc_tt.spef``, ``hulun_iboc_ff.spef``
+     - the layout tool's extraction with the kit's RC rules (max, nominal, min)
+     - the timer, with the netlist: every driver that has a load is annotated
    * - netlist
      - ``hulun_iboc.v``
-     - scan inserted and stitched
+     - the final routed netlist, with the scan flops and the stitched chains
+     - the timer: every cell but fill and tap cells has a timing view
    * - constraints
-     - ``hulun_iboc_func.sdc``, ``hulun_iboc_shift.sdc`` and the files they source
-     - with ``grade.sdc``, written by ``grade.tcl`` from the installed kit
+     - ``sdc/constraints/hulun_iboc_func.sdc`` and ``hulun_iboc_shift.sdc``, the boundary and crossing files they source, ``sdc/build/grade/grade.sdc``
+     - the committed constraints and the grade set-up, laid out as the sign-off reads them
+     - the timer, with netlist and SPEF: func at ss, tt and ff, shift at ss, with no warning
+   * - grade set-up
+     - ``grade/grade.tcl``, ``grade/grade.sdc``, ``grade/clock_ndr.tcl``
+     - ``scripts/grade.tcl`` run on the installed kit
+     - (the constraints above source ``grade.sdc``)
 
-The timing models leave out exceptions that name ``-through`` or ``-to`` points, so they may be tighter than the block's own timing. The SRAMs have a typical view only, and every figure that involves them is an estimate.
+The mode constraints source ``/opt/signoff/sdc.tcl`` of the sign-off command, whose ``at_mean_arrival`` sets each port delay against the register whose clock arrival lies nearest the mean. A chip flow without that file replaces the two ``at_mean_arrival`` lines by ``-clock`` and a ``-reference_pin`` of its own choice.
 
-Clocks and resets
-=================
+The view run of L3 took 84 s on four threads, writing and reading back together.
 
-``clk_dsp`` enters at the middle of the south edge and ``clk_ring`` at the middle of the north edge. The port budgets count from the mean arrival of the clock at the block's port registers, so the chip balances the ``clk_dsp`` pin against the decimator and the demodulator by that mean (about 4.0 ns at ss with aging in run S3), not by the latest sink. The two clocks are asynchronous and every path between them inside the block is bounded to 10 ns. Each reset is asynchronous, active low and at least 200 ns long, and the block synchronizes both of its edges in each domain.
+The grade script may only tighten the kit's figures. ``make grade-faults`` runs it on a kit in which one file at a time is replaced by a bad case from ``tests/cases/grade_*``, and passes only when the script stops on each with its own message and writes no ``grade.sdc``. The script stops on a cell library that counts time in ps, an SRAM view without hold checks and a technology LEF without met5. It does not stop on a kit slew limit or fanout limit tighter than the grade's, which it takes in place of the grade's figure without a word, and on a cell library without a slew limit it ends in a Tcl error after writing part of ``grade.sdc``. The target therefore fails on three of its six cases.
 
-Supplies
-========
+Timing models
+=============
 
-``VPWR`` and ``VGND`` are the block's met5 straps, 1.6 um wide at a 27.2 um pitch, which the chip grid must contact from above or along the edge. The SRAMs' ``vccd1`` and ``vssd1`` are joined to them inside the block. The specification's static drop of 2% per rail is measured with the straps fed along their length, with 5 mW taken for each macro.
+Each model is written in a session that has its corner alone, because a model written with several corners loaded takes the slow corner's clock-to-output delay at the fast one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - model
+     - cell library
+     - RC rules
+     - SRAM view
+   * - ``hulun_iboc_ss``
+     - ``ss_100C_1v60``
+     - max
+     - typical, 10% variation
+   * - ``hulun_iboc_tt``
+     - ``tt_025C_1v80``
+     - nominal
+     - typical, 10% variation
+   * - ``hulun_iboc_ff``
+     - ``ff_n40C_1v95``
+     - min
+     - typical, 10% variation
+
+The models are written from the functional constraints with every ``set_driving_cell`` left out, since the timing model counts a port's driving cell into every arc. The output load of 20 fF stays. ``scan_en`` and ``test_mode`` are held at 0, so the models are of func mode only and carry no arcs on those two pins. Shift-mode timing at the chip uses the netlist, the SPEF and the shift constraints.
+
+Every model carries the grade set-up's derates, as the sign-off timing does at every corner: 0.95 early, 1.1025 late on cells (variation and aging) and 1.05 late on wires. The layout tool takes these derates into the setup, hold and pulse-width checks of the model, but writes the clock-to-output and clock tree delays without them. ``scripts/views_liberty.tcl`` therefore scales those tables, the early ones by 0.95 and the late ones by 1.1025. The late factor is that of the cells, so the wire share of those paths is derated by about 5% more than the flat timing does. The read-back times each model in a wrapper with the same load and an ideal clock, and compares its output arrivals with the flat design's in the session that wrote it.
+
+.. list-table:: Output arrivals of the model less those of the flat design, 149 outputs, rise and fall, view run of L3
+   :header-rows: 1
+
+   * - corner
+     - late arrivals (ns)
+     - early arrivals (ns)
+   * - ss
+     - +0.0002 to +0.0132
+     - -0.0048 to 0.0000
+   * - tt
+     - +0.0003 to +0.0052
+     - -0.0028 to -0.0004
+   * - ff
+     - +0.0007 to +0.0040
+     - -0.0014 to 0.0000
+
+Without the scaling, the late arrivals of the ss model lay 0.20 to 0.62 ns before the flat ones and the early arrivals 0.10 to 0.30 ns after them, and the read-back rejects that model. The input checks were taken as the layout tool wrote them and were not compared with flat timing. The layout tool warns that a model leaves out exceptions given with ``-through`` or ``-to``. The resets carry setup arcs against both clocks, from the 10 ns bound of the constraints, and no hold arcs.
+
+Clocks and insertion delay (layout L3)
+======================================
+
+The figures in this section are those of layout L3 and change with the clock tree.
+
+``clk_dsp`` enters at the middle of the south edge and ``clk_ring`` at the middle of the north edge, both on met4 at x = 1289.08 to 1289.68 um. The constraints drive both with ``sky130_fd_sc_hd__clkbuf_8``. The two clocks are asynchronous, and every path between them inside the block is bounded to 10 ns.
+
+.. list-table:: Insertion delay of clk_dsp
+   :header-rows: 1
+
+   * - corner
+     - latest (ns)
+     - earliest (ns)
+     - mean of latest (ns)
+     - mean at the registers (ns)
+     - model, latest / earliest (ns)
+   * - ss, 1.60 V, 100 C, aged
+     - 5.534
+     - 2.641
+     - 4.005
+     - 3.641
+     - 5.480 / 2.587
+   * - tt, 1.80 V, 25 C
+     - 2.944
+     - 1.457
+     - 2.156
+     - 1.991
+     - 2.917 / 1.429
+   * - ff, 1.95 V, -40 C
+     - 1.910
+     - 0.968
+     - 1.414
+     - 1.314
+     - 1.893 / 0.950
+
+The latest, earliest and mean of latest arrivals are taken over all 11,206 flop and macro clock pins of clk_dsp by the clock report of L3 (``make clock-report``), with the clkbuf_8 driver. The mean at the registers is the one that the port budgets count from, midway between early and late arrival at every register that the clock tree drives, from sign-off run S4 on L3. The model columns are the clock tree paths of the Liberty views of the view run of L3, at an ideal clock pin. For clk_ring, sign-off run S4 gives a mean arrival at the registers of 1.244 ns at ss, 0.691 ns at tt and 0.464 ns at ff.
+
+The chip balances ``clk_dsp`` so that the decimator's and the demodulator's registers take the clock when the block's registers take it on average, 3.64 ns after the pin at ss in run S4. Their short trees need that much delay ahead of them. The latest arrival of L3 misses the specification's limit of 4.0 ns at ss by 1.5 ns, and sign-off run S4 found the registers on port paths up to 0.80 ns from the mean at ss, against the 0.5 ns allowed. Both misses stand in the pending list. The ECO stage brings the port registers to 0.58 ns (round E3), but its database is not the one the views are made from.
+
+Port budgets
+============
+
+The budgets count from the mean clock arrival at the block's registers. An input delay is the time from that instant to the data at the pin, and an output delay is the time the outside needs before the next edge. Every input and output is registered at the port, behind one buffer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - ports
+     - edge, layer
+     - clock
+     - delay, max / min (ns)
+   * - samples
+     - ``bb0_*``, ``bb1_*``
+     - west, met3
+     - clk_dsp
+     - input 4.0 / 0.0
+   * - sidebands
+     - ``sb0_*``, ``sb1_*``
+     - east, met3
+     - clk_dsp
+     - output 4.5 / 0.0
+   * - MPX
+     - ``mpx0_*``, ``mpx1_*``
+     - east, met3
+     - clk_dsp
+     - output 5.5 / 0.0
+   * - register ring
+     - ``ring_in_*``, ``ring_out_*``
+     - north, met2
+     - clk_ring
+     - input and output 16.0 / 0.0
+   * - scan, func mode
+     - ``scan_in[14:0]``, ``scan_out[14:0]``; ``scan_in[15]``, ``scan_out[15]``
+     - south, met2
+     - clk_dsp; clk_ring
+     - input and output 5.0 / 0.0
+   * - every data port, shift mode
+     - all but clocks and resets
+     - as above
+     - the chain's or the port's clock, 50 ns
+     - input and output 10.0 / 0.0
+
+Inputs are driven by ``sky130_fd_sc_hd__buf_4`` and outputs load 20 fF in the constraints. The SRAM address and mask pins have a slew limit of 0.04 ns in their view, which no cell of the kit meets. The layout holds them to 0.40 ns, and the sign-off lists them as macro pins.
+
+Resets
+======
+
+``rst_dsp_n`` and ``rst_ring_n`` are asynchronous and active low. Each must stay low for at least 200 ns. They may be asserted and released in either order, alone or together. Each is synchronized in its own domain, and both assertion and release take effect on a clock edge of that domain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - at the ports while it is low
+     - after its release
+   * - ``rst_dsp_n`` alone
+     - ``sb*_valid`` and ``mpx*_valid`` fall on the edge on which the domain enters reset, so a transfer in flight is dropped whole, and the data outputs may take that transfer's value on the same edge; samples are ignored and not counted; status reads 0; the ring keeps forwarding and answering
+     - the banks are initialized, then a whole configuration copy runs, and only then are samples taken again
+   * - ``rst_ring_n`` alone
+     - ``ring_out_valid`` falls on the entry edge; no flit is accepted or forwarded; samples and outputs go on with the last configuration
+     - the registers hold their defaults, and a whole copy loads them into the dsp side
+   * - both
+     - as for each reset alone
+     - as for each reset alone, samples once the copy after both releases has landed
+
+The specification does not bound the time from the release of ``rst_dsp_n`` to the first accepted sample. The testbench waits 2000 clk_dsp cycles for it. A sample that arrives earlier is ignored, so the chip should hold the decimator's stream back for that time. In shift mode both resets are held high.
+
+Supplies and power grid
+=======================
+
+``VPWR`` and ``VGND`` are the block's met5 straps, 1.6 um wide at a pitch of 27.2 um, 81 for each rail. They run across the whole core from x = 8.28 um to 2568.64 um, so each ends 8.28 um inside the west or east edge. Inside the block the grid has met1 rails on the cell rows and met4 straps of 1.6 um at a 27.14 um pitch, and the met5 straps also join the met4 ``vccd1`` and ``vssd1`` rings of the twelve SRAMs.
+
+The specification allows a static drop of 2% on each rail, taking 5 mW for every SRAM macro, and this limit is shared between the block and the chip, whose drops add. Sign-off run S4 on L3 found 0.043% on ``VPWR`` (0.777 mV, at the history bank of lane 4) and 0.042% on ``VGND`` (0.749 mV, at the history bank of lane 0), with the workload's power at tt (220.6 mW, 106.3 mW of it in the macros). That run fed each rail as an ideal supply over the whole length of all its 81 straps. A grid fed only at the strap ends, as the chip can reach them, was not analysed, and its drop along the straps comes on top of the chip's own.
+
+Met5 is the kit's top layer, and the abstract obstructs it everywhere but on the pin shapes, so the chip reaches the straps only at their ends. The 8.28 um between each end and the block edge lies inside that obstruction. The chip's grid therefore cannot join the straps without either straps drawn to the block edge or an opening of the obstruction in line with them. This is open.
+
+Layers
+======
+
+The block uses li1 and met1 to met5 over its whole area: signals on met1 to met5, the clock trunks on met4 and met5, and the grid on met1, met4 and met5. The abstract obstructs the wells, li1 and met1 to met5 over the whole block apart from the pin shapes, so the chip routes nothing across it. Its pins lie on the block edge and reach 0.485 um (met2), 0.8 um (met3) or 2 um (met4) into it.
+
+.. list-table:: Pins by edge and layer, view run of L3
+   :header-rows: 1
+
+   * - edge
+     - layer
+     - pins
+   * - west
+     - met3
+     - 66 (``bb0_*``, ``bb1_*``)
+   * - east
+     - met3
+     - 100 (``sb0_*``, ``sb1_*``, ``mpx0_*``, ``mpx1_*``)
+   * - north
+     - met2
+     - 67 (``ring_in_*``, ``ring_out_*``, ``rst_ring_n``)
+   * - north
+     - met4
+     - 1 (``clk_ring``)
+   * - south
+     - met2
+     - 35 (``scan_en``, ``test_mode``, ``scan_in[15:0]``, ``scan_out[15:0]``, ``rst_dsp_n``)
+   * - south
+     - met4
+     - 1 (``clk_dsp``)
 
 Test
 ====
 
-In shift mode ``test_mode`` and ``scan_en`` are 1, both clocks run at 20 MHz and both resets are held high. Chains 0 to 14 run on ``clk_dsp`` (745 or 746 flops each) and chain 15 on ``clk_ring`` (353 flops). ``scan_in`` is sampled and ``scan_out`` launched on the rising edge of the chain's clock, within 10 ns of it. In func mode ``scan_out`` shows the last flop of each chain and carries no function.
+In shift mode ``test_mode`` and ``scan_en`` are 1, both clocks run at 20 MHz and both resets are held high. ``test_mode`` opens every clock gate and passes each reset around its synchronizer, so that shifting never resets a domain. In func mode both pins must be 0. The 16 chains run from ``scan_in[n]`` to ``scan_out[n]``. Each is sampled and launched on the rising edge of its own clock, and in func mode ``scan_out`` shows the last flop of its chain and carries no function.
+
+.. list-table:: Scan chains of layout L3
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - flops per chain
+   * - 0 to 14
+     - clk_dsp
+     - 745 or 746
+   * - 15
+     - clk_ring
+     - 353
+
+Estimates and open points
+=========================
+
+The SRAM macros have a typical timing view only, which serves every corner with 10% more derate. Every timing figure on a path through an SRAM is therefore an estimate, and so is the power taken for them, 5 mW for each macro as the specification assumes.
+
+The SPEF files and the models come from the layout tool's extraction with the kit's RC rules. On them the netlist read-back of the view run of L3 times func setup at ss at -0.089 ns worst and -0.283 ns total, while the sign-off's own extraction of the same layout gives +0.095 ns (run S4). The hand-off parasitics are thus about 0.18 ns more pessimistic on the worst path than the sign-off's. Hold reads 0.070 ns at ff on them, against 0.060 ns in run S4.
+
+The layout of record is not signed off. Its open items (insertion delay, port skew, the met5 width of the clock trunks, the flow's own setup estimate and the unknown scan outputs in the four-state run) stand in the pending list with their figures.
