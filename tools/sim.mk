@@ -3,6 +3,7 @@
 
 SIM ?= poppy
 SIM_THREADS ?= 4
+SIM_SEED ?= 1
 CHECK_NETLIST ?= build/flow/5_final.v
 CHECK_DIR ?= build/checks
 
@@ -31,15 +32,15 @@ scan-shift:
 
 four-state:
 	mkdir -p $(CHECK_DIR)/four_state
-	$(SIM) sim --threads $(SIM_THREADS) -DFUNCTIONAL -DUNIT_DELAY=\#1 --top four_state_tb --seed 1 \
+	$(SIM) sim --threads $(SIM_THREADS) -DFUNCTIONAL -DUNIT_DELAY=\#1 --top four_state_tb --seed $(SIM_SEED) \
 	  $(addprefix -v ,$(cell_models)) $(rtl_files) $(sram_model) tb/four_state_tb.sv \
 	  > $(CHECK_DIR)/four_state/rtl.log 2>&1; \
-	status=$$?; grep -v warning $(CHECK_DIR)/four_state/rtl.log | tail -3; \
+	status=$$?; grep -v warning $(CHECK_DIR)/four_state/rtl.log | tail -6; \
 	[ $$status -eq 0 ] && grep -q "^FOUR STATE PASS" $(CHECK_DIR)/four_state/rtl.log
 
 four-state-netlist:
 	mkdir -p $(CHECK_DIR)/four_state
-	$(gate_sim) --top four_state_tb --seed 1 $(cell_models) $(sram_model) $(CHECK_NETLIST) tb/four_state_tb.sv \
+	$(gate_sim) --top four_state_tb --seed $(SIM_SEED) $(cell_models) $(sram_model) $(CHECK_NETLIST) tb/four_state_tb.sv \
 	  > $(CHECK_DIR)/four_state/netlist.log 2>&1; \
-	status=$$?; grep -v warning $(CHECK_DIR)/four_state/netlist.log | tail -3; \
+	status=$$?; grep -v warning $(CHECK_DIR)/four_state/netlist.log | tail -6; \
 	[ $$status -eq 0 ] && grep -q "^FOUR STATE PASS" $(CHECK_DIR)/four_state/netlist.log
