@@ -40,16 +40,38 @@ The shift simulation covers finding R3 of the design review: in test_mode every 
 The testbench holds ``test_mode`` and ``scan_en`` at 1, runs both clocks at 20 MHz, changes ``scan_in`` at the falling edge and judges ``scan_out`` at the falling edge after every shift edge. Every chain gets the same 64-bit sequence (0011 repeated over 32 bits, then a single 1), with the single 1 placed differently on each chain so that two crossed chains of equal length are told apart. The sequence must appear at ``scan_out`` exactly after the chain's length in shift edges. The flops start unknown. The run is made twice:
 
 * Both resets held inactive (``+reset=inactive``). Every bit of the sequence is checked on every chain. Because ``u_reset_sync_dsp.stage2_q`` and the other synchronizer stages lie on chains, the 0s of the sequence pass through them, and a bypass that failed would clear the domain and the loaded chains.
-* Both resets held active (``+reset=active``). Flops with a clear or preset pin then hold their reset value, so each chain must show the reset value of its last such flop once the flops behind it have been shifted out. A chain without one must still show the whole sequence.
+* Both resets held active (``+reset=active``). Flops with a clear or preset pin then hold their reset value, so each chain must show the reset value of its last such flop once the flops behind it have been shifted out. A chain without one must still show the whole sequence. Since the layout ends every chain on a flop with a reset (see the four-state simulation below), this run checks the reset value at each ``scan_out`` from the first shift edge on, and the sequence is checked by the first run alone.
 
 The simulation is four-state, on the kit's cell models with ``FUNCTIONAL`` defined and specify blocks off. Flops get one time unit of clock-to-output delay and gates none, so the clock tree settles before any flop output moves, and no race between leaves of the tree can appear.
+
+On the final netlist of a layout built with the chain ends described below (from commit b7aa326, four threads), both runs pass, with 15 clk_dsp chains of 745 or 746 flops and one clk_ring chain of 353.
 
 Four-state simulation
 =====================
 
 ``tb/four_state_tb.sv`` runs ``hulun_iboc`` in func mode from an unknown start. Both resets are held low for 200 ns, the minimum length given in the Hulun-IBOC specification (section Clocks and resets), and are then released. Samples arrive on both tuners every 67 clk_dsp cycles with random data, and random flits arrive on the ring in about one clk_ring cycle in eight. After 20 us of traffic the dsp reset is pulsed alone, then the ring reset alone, then both, each for 200 ns at a random offset within the clock cycle and each followed by 20 us of traffic.
 
-From the end of the first reset on, ``sb0_valid``, ``sb1_valid``, ``mpx0_valid``, ``mpx1_valid`` and ``scan_out`` are judged at every falling edge of clk_dsp and ``ring_out_valid`` at every falling edge of clk_ring. Any x or z fails the run. The run prints the number of valid outputs seen, so a stalled design is visible. The RTL run takes the kit's model of the clock-gate cell and the SRAM model. The netlist run takes the cell models as in the scan shift.
+From the end of the first reset on, ``sb0_valid``, ``sb1_valid``, ``mpx0_valid``, ``mpx1_valid`` and ``scan_out`` are judged at every falling edge of clk_dsp and ``ring_out_valid`` at every falling edge of clk_ring. Any x or z fails the run. The run prints the number of valid outputs seen, so a stalled design is visible, and the number of unknown values counted from each of the four resets on. The RTL run takes the kit's model of the clock-gate cell and the SRAM model. The netlist run takes the cell models as in the scan shift. ``SIM_SEED`` selects the seed of the random data and reset offsets (1 by default).
+
+In func mode each ``scan_out`` carries the last flop of its chain, where the RTL ties it low. The scan stitch therefore ends every chain on the flop nearest the chain's south end that the reset of its own domain clears or sets (``rst_dsp_n`` for the clk_dsp chains, ``rst_ring_n`` for the clk_ring chain) and whose output drives no port. ``scan_out`` then holds a reset value during each reset. After release the flop follows its data input, and this simulation is the check that it stays known. Layouts up to L3 ended the chains on data registers without reset, and ``scan_out`` stayed unknown until data had passed through them.
+
+.. list-table:: Four-state runs
+   :header-rows: 1
+
+   * - design
+     - unknown values from the first, dsp, ring and both resets on
+     - result
+   * - RTL
+     - 0, 0, 0, 0
+     - PASS
+   * - L3 final netlist, chains ending on data registers
+     - 424, 0, 0, 0 (``scan_out`` alone, every valid output known)
+     - FAIL
+   * - final netlist of the layout with reset chain ends, from commit b7aa326
+     - 0, 0, 0, 0 with seeds 1, 2, 3 and 4
+     - PASS
+
+The L3 netlist is the bad input on which the check was seen to fail. Its later resets show no unknown value, because the registers at the chain ends had been loaded by then, so the fault appears only after the first reset from an unknown start. The check is a simulation, not a proof. A chain end such as ``u_mpx_lowpass.history[0][12][7]`` is a data register with a reset, which stays known only while the data loaded into it is known, and a reset of one domain alone is simulated only after a reset of both. A structural search for flops that no unknown value can reach after a reset of both domains found 183 clk_dsp flops that could end a chain, most of them far from the south edge (placement of commit b7aa326). Ending the chains on them needed long scan links between strips, and the layout built that way missed setup by 0.020 ns at sign-off and had 0.93 ns of port skew, so the stitch keeps the nearest reset flop.
 
 Fresh hold
 ==========

@@ -120,6 +120,55 @@ dict for {key members} $groups {
   }
 }
 
+# chain ends
+# scan_out is seen in func mode, where the RTL ties it low. Each chain
+# therefore ends on the member nearest its south end that the reset of its
+# own domain clears or sets and whose output drives no port. A data register
+# without reset there leaves scan_out unknown until data has passed through.
+set domain_reset {clk_dsp rst_dsp_n clk_ring rst_ring_n}
+
+proc ports_behind {net} {
+  global ports_behind_net
+  if {[info exists ports_behind_net($net)]} {
+    return $ports_behind_net($net)
+  }
+  set ports_behind_net($net) {}
+  set ports {}
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      lappend ports [$bterm getName]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isOutputSignal] || [[$inst getMaster] isSequential]} {
+      continue
+    }
+    foreach input [$inst getITerms] {
+      if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+        lappend ports {*}[ports_behind [$input getNet]]
+      }
+    }
+  }
+  set ports_behind_net($net) [lsort -unique $ports]
+  return $ports_behind_net($net)
+}
+
+proc can_end_chain {inst reset_port} {
+  set q_net [[$inst findITerm Q] getNet]
+  if {$q_net ne "NULL" && [llength [$q_net getBTerms]] > 0} {
+    return 0
+  }
+  foreach pin {RESET_B SET_B} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"
+        && $reset_port in [ports_behind [$iterm getNet]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc output_net {block inst} {
   set q [$inst findITerm Q]
   set net [$q getNet]
@@ -136,22 +185,25 @@ set index 0
 foreach chain $chains {
   lassign $chain key order
 
-  # the chain must not end on a flop whose output is already a port
-  set last_position [expr {[llength $order] - 1}]
-  for {set position $last_position} {$position >= 0} {incr position -1} {
-    set q_net [[[lindex $order $position] findITerm Q] getNet]
-    if {$q_net eq "NULL" || [llength [$q_net getBTerms]] == 0} {
-      break
+  set reset_port [dict get $domain_reset [lindex $key 0]]
+  lassign [[lindex $order end] getLocation] south_x south_y
+  set end ""
+  foreach inst $order {
+    if {![can_end_chain $inst $reset_port]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set gap [expr {abs($x - $south_x) + abs($y - $south_y)}]
+    if {$end eq "" || $gap < $end_gap} {
+      set end $inst
+      set end_gap $gap
     }
   }
-  if {$position < 0} {
-    error "chain $index has no flop that can drive scan_out"
+  if {$end eq ""} {
+    error "chain $index has no flop reset by $reset_port that can drive scan_out"
   }
-  if {$position != $last_position} {
-    set swap [lindex $order $position]
-    lset order $position [lindex $order $last_position]
-    lset order $last_position $swap
-  }
+  set order [lsearch -all -inline -not -exact $order $end]
+  lappend order $end
 
   set scan_in [$block findBTerm "scan_in\[$index\]"]
   set scan_out [$block findBTerm "scan_out\[$index\]"]
@@ -191,9 +243,11 @@ foreach chain $chains {
   }
   $scan_out connect $net
 
-  puts $report [format "chain %2d clock %-8s edge %s length %5d first %s last %s" $index \
+  lassign [[lindex $order end] getLocation] end_x end_y
+  puts $report [format "chain %2d clock %-8s edge %s length %5d first %s last %s at (%.1f, %.1f)" $index \
     [lindex $key 0] [lindex $key 1] [llength $order] \
-    [[lindex $order 0] getName] [[lindex $order end] getName]]
+    [[lindex $order 0] getName] [[lindex $order end] getName] \
+    [expr {double($end_x) / $dbu}] [expr {double($end_y) / $dbu}]]
   incr index
 }
 close $report

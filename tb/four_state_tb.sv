@@ -113,8 +113,13 @@ module four_state_tb;
   end
 
   // control outputs must be known once the first reset has acted
+  localparam int PHASES = 4;
+  localparam string PHASE_NAME [PHASES] = '{"first", "dsp", "ring", "both"};
+
   bit judging;
+  int phase;
   int errors;
+  int phase_errors [PHASES];
   int sideband_outputs;
   int mpx_outputs;
   int ring_outputs;
@@ -130,6 +135,7 @@ module four_state_tb;
   always @(negedge clk_dsp) begin
     if (judging && $isunknown({sb0_valid, sb1_valid, mpx0_valid, mpx1_valid, scan_out})) begin
       errors++;
+      phase_errors[phase]++;
       if (errors <= 20)
         $error("four state: unknown dsp control output at %t: sb %b%b mpx %b%b scan_out %b",
                $realtime, sb0_valid, sb1_valid, mpx0_valid, mpx1_valid, scan_out);
@@ -139,26 +145,29 @@ module four_state_tb;
   always @(negedge clk_ring) begin
     if (judging && $isunknown(ring_out_valid)) begin
       errors++;
+      phase_errors[phase]++;
       if (errors <= 20)
         $error("four state: unknown ring_out_valid at %t", $realtime);
     end
   end
 
-  task automatic pulse_resets(bit dsp, bit ring, string name);
+  task automatic pulse_resets(bit dsp, bit ring, int next_phase);
     #($urandom_range(0, 999) * 0.01ns);
     if (dsp)
       rst_dsp_n = 1'b0;
     if (ring)
       rst_ring_n = 1'b0;
+    phase = next_phase;
     #(RESET_LENGTH);
     rst_dsp_n = 1'b1;
     rst_ring_n = 1'b1;
-    $display("four state: %s reset released at %t", name, $realtime);
+    $display("four state: %s reset released at %t", PHASE_NAME[phase], $realtime);
     #(TRAFFIC_TIME);
   endtask
 
   initial begin
     errors = 0;
+    phase = 0;
     judging = 1'b0;
     rst_dsp_n = 1'b0;
     rst_ring_n = 1'b0;
@@ -169,12 +178,15 @@ module four_state_tb;
     $display("four state: first reset released at %t", $realtime);
     #(TRAFFIC_TIME);
 
-    pulse_resets(1'b1, 1'b0, "dsp");
-    pulse_resets(1'b0, 1'b1, "ring");
-    pulse_resets(1'b1, 1'b1, "both");
+    pulse_resets(1'b1, 1'b0, 1);
+    pulse_resets(1'b0, 1'b1, 2);
+    pulse_resets(1'b1, 1'b1, 3);
 
     $display("four state: %0d sideband, %0d mpx and %0d ring outputs seen",
              sideband_outputs, mpx_outputs, ring_outputs);
+    for (int index = 0; index < PHASES; index++)
+      $display("four state: %0d unknown control outputs from the %s reset on",
+               phase_errors[index], PHASE_NAME[index]);
     if (errors == 0)
       $display("FOUR STATE PASS");
     else
