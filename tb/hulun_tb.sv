@@ -18,6 +18,7 @@ module hulun_tb;
   localparam int NODE = 5;
   localparam int RING_LATENCY = 2;
   localparam int CLEAR_SLOTS = 30;
+  localparam int IDLE_CLEAR_SLOTS = 6;
 
   localparam int CONTROL = 0;
   localparam int MODULUS = 1;
@@ -699,7 +700,7 @@ module hulun_tb;
     int t = flit[23:16] / 16;
     if (flit[29:24] != NODE || flit[31:30] < 2 || flit[23:16] >= 32 || flit[19:16] != CONTROL)
       return;
-    if (!restore_pending[t])
+    if (!restore_pending[t] || e.slot <= restore_set_slot[t] + RING_LATENCY)
       return;
     if (flit[10] == 0)
       restore_pending[t] = 0;
@@ -994,6 +995,19 @@ module hulun_tb;
     return 10.0 * $log10(sb_power / comp_power + 1.0e-12);
   endfunction
 
+  // with every modulus below the fade threshold the fade bit holds from the
+  // eighth output on, so the snapshot can be judged while samples flow
+  task automatic check_fade_shown(int t);
+    int value;
+    if (!checked[t])
+      return;
+    reg_read(16 * t + STATUS, value);
+    if (!cands[t][0].model.fade)
+      fail($sformatf("tuner %0d has no fade in the model after %0d passes, so STATUS went unchecked", t, cands[t][0].model.passes()));
+    else if (!value[1])
+      fail($sformatf("STATUS of tuner %0d reads %h without the fade that the model holds after %0d passes", t, value, cands[t][0].model.passes()));
+  endtask
+
   // with tuner 0 stopped, tuner 1 delivers each output a fixed time after its
   // pair, so the entry edge of a reset can be placed on an sb1 output
   task automatic resets_on_sb1_outputs();
@@ -1007,10 +1021,11 @@ module hulun_tb;
     int loads;
     stop_request[0] = 1;
     loads = sb_entry_loads[1];
-    // sideband outputs before index 72 carry no composite and are zero, so
-    // a load on the entry edge shows only after that
+    // sideband outputs before index (DC + 1) / 2 carry no composite and are
+    // zero, so a load on the entry edge shows only after that
     for (int k = 0; k < 3; k++) begin
-      run_outputs(1, 80);
+      run_outputs(1, (DC + 1) / 2 + P + 7);
+      check_fade_shown(1);
       outputs = sb_total[1];
       while (sb_total[1] == outputs)
         @(negedge clk_dsp);
@@ -1175,7 +1190,7 @@ module hulun_tb;
     source[0].gain = 0.15;
     run_outputs(0, 30);
     source[0].gain = 1.0;
-    run_outputs(0, 200);
+    run_outputs(0, LMS_HOLD + 72);
     feed(0, 1);
     compare(0);
     if (cands[0][0].restore_starts.size() == 0) begin
@@ -1224,7 +1239,7 @@ module hulun_tb;
       end
       $display("tuner 0: %0d sideband outputs in the LMS hold checked against the restored estimate, %0d differ",
                hold_checked, mismatched);
-      if (mismatched != 0 || hold_checked < 100)
+      if (mismatched != 0 || hold_checked < LMS_HOLD - 5)
         fail($sformatf("the channel estimate moved during the LMS hold in %0d of %0d outputs", mismatched, hold_checked));
     end
 
@@ -1281,6 +1296,43 @@ module hulun_tb;
     start_stream(1);
     run_outputs(0, 60);
     quiesce();
+  endtask
+
+  // from idle a restore request starts the first copy itself and clears one
+  // handshake after its write. A flit for another node at the same address and
+  // a read of CONTROL go first, because neither may start a copy
+  task automatic restore_request_from_idle(int t);
+    int ids [$];
+    int id;
+    int waited;
+    int cleared;
+    logic [31:0] flit;
+    ring_queue.push_back('{{2'd0, 6'(NODE + 1), 8'(16 * t + CONTROL), 16'h0488}, 0, 0});
+    for (int i = 0; i < 4; i++)
+      ring_queue.push_back('{{2'd0, 6'(NODE + 1), 8'h80 + 8'(i), 16'h0000}, 0, 0});
+    ring_queue.push_back('{{2'd1, 6'(NODE), 8'(16 * t + CONTROL), 16'h0000}, 0, 0});
+    for (int i = 0; i <= IDLE_CLEAR_SLOTS + 3; i++) begin
+      flit = (i == 0) ? {2'd0, 6'(NODE), 8'(16 * t + CONTROL), 16'h0488} : {2'd1, 6'(NODE), 8'(16 * t + CONTROL), 16'h0000};
+      id = ring_next_id++;
+      ids.push_back(id);
+      ring_queue.push_back('{flit, id, 0});
+    end
+
+    waited = 0;
+    while (!ring_result.exists(ids[$]) && !ring_dropped.exists(ids[$]) && waited < 100) begin
+      @(negedge clk_ring);
+      waited++;
+    end
+    cleared = -1;
+    for (int i = 1; i < ids.size() && cleared < 0; i++)
+      if (ring_result.exists(ids[i]) && ring_result[ids[i]][10] == 1'b0)
+        cleared = i;
+    $display("tuner %0d: a restore request from idle read back 0 %0d ring cycles after its write", t, cleared);
+    if (!ring_result.exists(ids[0]) || ring_result[ids[0]][10] != 1'b1)
+      fail($sformatf("the restore request of tuner %0d did not show in the response to its write", t));
+    if (cleared < 0 || cleared > IDLE_CLEAR_SLOTS)
+      fail($sformatf("the restore request of tuner %0d, written from idle, still read 1 %0d ring cycles after its write",
+                     t, IDLE_CLEAR_SLOTS));
   endtask
 
   task automatic test_ring();
@@ -1354,7 +1406,7 @@ module hulun_tb;
     reg_read(CONTROL, value);
     if (value[10])
       fail("the restore request of tuner 0 was not cleared");
-    reg_write(CONTROL, 16'h0488);
+    restore_request_from_idle(0);
     run_outputs(0, 40);
     reg_write(CONTROL, 16'h0087);
     run_outputs(0, 40);
@@ -1378,6 +1430,7 @@ module hulun_tb;
     source[1].add_path(5, 0.3, -1.0);
     reg_write(CONTROL, 16'h0188);
     reg_write(16 + CONTROL, 16'h0088);
+    reg_write(16 + FADE_THRESHOLD, 16'hffff);
     ring_wait(30);
     start_stream(0);
     start_stream(1);
@@ -1385,6 +1438,9 @@ module hulun_tb;
       // two long segments let the far taps of both filters adapt before a reset
       // and be used after it, so that their init is seen at the outputs
       run_outputs(0, (i == 5 || i == 6) ? 130 : 60);
+
+      // the status snapshot must run again after every reset
+      check_fade_shown(1);
 
       // other nodes' flits flow around the reset
       for (int f = 0; f < 12; f++)
@@ -1414,10 +1470,12 @@ module hulun_tb;
       if (ring && !dsp) begin
         reg_write(CONTROL, 16'h0188);
         reg_write(16 + CONTROL, 16'h0088);
+        reg_write(16 + FADE_THRESHOLD, 16'hffff);
       end
       if (ring && dsp) begin
         reg_write(CONTROL, 16'h0188);
         reg_write(16 + CONTROL, 16'h0088);
+        reg_write(16 + FADE_THRESHOLD, 16'hffff);
         quiesce();
         start_stream(0);
         start_stream(1);
