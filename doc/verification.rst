@@ -55,13 +55,13 @@ Runs
      - After 250 outputs, three rounds of ring writes while the inputs are quiesced: eq_freeze on one tuner and ce_freeze on the other, then swapped, then both. Each round runs 120 outputs against the model, and a model without the freeze must differ.
      - R2 (dsp side), R5
    * - ring
-     - Every register written with 0x0000, 0xFFFF, 0xA5A5 and 0x5A5A and read back, writes to the read-only registers, 24 unmapped addresses, 96 back-to-back flits for other nodes and responses. Then 14 steps of the clk_ring phase by 0.73 ns, each with four back-to-back writes in traffic. Then restore requests in traffic: two 40 ns apart inside a handshake, one alone, a step-size write after it, and one for tuner 1, which must give two restores on tuner 0 and one on tuner 1.
+     - Every register written with 0x0000, 0xFFFF, 0xA5A5 and 0x5A5A and read back, writes to the read-only registers, 24 unmapped addresses, 96 back-to-back flits for other nodes and responses. Then 14 steps of the clk_ring phase by 0.73 ns, each with four back-to-back writes in traffic. Then restore requests in traffic: two 40 ns apart inside a handshake, one alone, a step-size write after it, and one for tuner 1, which must give two restores on tuner 0 and one on tuner 1. The lone request is written from idle right after a flit for node 6 at the same address, four other flits for node 6 and a read of ``CONTROL``, and ``CONTROL`` is read in each of the next nine ring cycles. It must read 0 within 6 ring cycles of the write (see below).
      - R5, second-review case 4
    * - reset_dsp
-     - Twelve ``rst_dsp_n`` pulses of 200 ns in mid-traffic, asserted 80 ns plus 13.7 ns · i after a ring write, so that they fall in each part of the transfer and at offsets across the clk_dsp cycle. Tuner 0 has eq_freeze set in the ring. After each: a ``CONTROL`` write in the first ring cycle after the release, a sample in the first clk_dsp cycle, ``STATUS`` and ``OVERRUNS`` at 0 during the init, every register read back, and the outputs up to the next reset against a model that starts from the ring's values. The segments around the sixth reset run 130 outputs, so that the far taps (equalizer taps 160 to 191, channel-estimate taps 80 to 95) adapt before it and are used after it. Then tuner 0 stops and three more resets are aimed so that the entry edge meets an sb1 output, from the latency of tuner 1's last output after its pair, at offsets of 0, −1 and +1 cycles. At least one of them must load the dropped sideband on that edge.
+     - Twelve ``rst_dsp_n`` pulses of 200 ns in mid-traffic, asserted 80 ns plus 13.7 ns · i after a ring write, so that they fall in each part of the transfer and at offsets across the clk_dsp cycle. Tuner 0 has eq_freeze set in the ring, and tuner 1 has ``FADE_THRESHOLD`` at 0xFFFF, so that its fade bit is set from the eighth output after every reset. ``STATUS`` of tuner 1 is read at the end of every segment and must show the fade. After each reset: a ``CONTROL`` write in the first ring cycle after the release, a sample in the first clk_dsp cycle, ``STATUS`` and ``OVERRUNS`` at 0 during the init, every register read back, and the outputs up to the next reset against a model that starts from the ring's values. The segments around the sixth reset run 130 outputs, so that the far taps (equalizer taps 160 to 191, channel-estimate taps 80 to 95) adapt before it and are used after it. Then tuner 0 stops and three more resets are aimed so that the entry edge meets an sb1 output, from the latency of tuner 1's last output after its pair, at offsets of 0, −1 and +1 cycles. At least one of them must load the dropped sideband on that edge.
      - R2, R9
    * - reset_ring
-     - Twelve ``rst_ring_n`` pulses of 200 ns in mid-traffic, asserted 0.01 to 39 ns before a clk_ring edge and 13 to 18 ring cycles after a write, while flits for node 6 and responses pass. Flits in flight may be dropped but never changed, a flit in the first ring cycle after the release must be dropped, the registers read back their defaults, and the dsp side must change from its values to the defaults at one pass. Then two more resets, each 1.6 us after a restore request for tuner 0, the second with one more write before the request, so that its copy falls on the other value of the copy toggle. Each request must restore exactly once.
+     - Twelve ``rst_ring_n`` pulses of 200 ns in mid-traffic, asserted 0.01 to 39 ns before a clk_ring edge and 13 to 18 ring cycles after a write, while flits for node 6 and responses pass. ``FADE_THRESHOLD`` of tuner 1 is written as 0xFFFF again after each reset, and its fade is checked as in reset_dsp. Flits in flight may be dropped but never changed, a flit in the first ring cycle after the release must be dropped, the registers read back their defaults, and the dsp side must change from its values to the defaults at one pass. Then two more resets, each 1.6 us after a restore request for tuner 0, the second with one more write before the request, so that its copy falls on the other value of the copy toggle. Each request must restore exactly once.
      - R2, R9, second-review case 3
    * - reset_both
      - As reset_dsp, with both resets asserted and released together. The dsp side restarts from the register defaults.
@@ -99,7 +99,7 @@ Second-review cases
 Results
 =======
 
-The figures below come from the sign-off bench check of the testbench at commit b70d213 against the RTL at commit 4a516cd, built as that check builds it (``--binary --timing``).
+The figures below come from the sign-off bench check of the testbench at commit 1c3ed27 against the RTL at commit cfc1be5, built as that check builds it (``--binary --timing``).
 
 .. list-table::
    :header-rows: 1
@@ -122,10 +122,10 @@ The figures below come from the sign-off bench check of the testbench at commit 
      - a model without the freeze differs in 119 to 238 outputs per round and tuner
    * - ring
      - pass
-     - two restores on tuner 0, one on tuner 1
+     - two restores on tuner 0, one on tuner 1; the request from idle read 0 five ring cycles after its write
    * - reset_dsp
      - pass
-     - 15 resets; one of the three aimed resets loaded the dropped sb1 output on the entry edge
+     - 15 resets; one of the three aimed resets loaded the dropped sb1 output on the entry edge; the fade of tuner 1 showed in ``STATUS`` after each reset
    * - reset_ring
      - pass
      -
@@ -139,18 +139,37 @@ The figures below come from the sign-off bench check of the testbench at commit 
      - pass
      - y, taps, e, MPX, c, sb and channel-estimate taps saturated in both tuners
 
-The ten runs take 8.6 s together in the sign-off bench check. Before the interface description allowed the data outputs to load on the reset entry edge, reset_dsp failed on exactly that load (``mpx1 data changed while valid was low, 2 cycles after the last dsp reset was asserted``). A scratch copy of the testbench that expects the dropped output plus one on that edge fails reset_dsp with the same message, so the rule still rejects a wrong value.
+The ten runs simulate 1,031,899 clk_dsp cycles together, 0.13% more than the 1,030,571 of the testbench before commit 1c3ed27, and took 3.5 s of simulation in that check. The run before took 6.8 s, so the wall time follows the load of the machine more than the testbench. Before the interface description allowed the data outputs to load on the reset entry edge, reset_dsp failed on exactly that load (``mpx1 data changed while valid was low, 2 cycles after the last dsp reset was asserted``). A scratch copy of the testbench that expects the dropped output plus one on that edge fails reset_dsp with the same message, so the rule still rejects a wrong value.
 
 The ten runs were also built with random initial values (``--x-initial unique``, ``+verilator+rand+reset+2``) against the RTL at commit afc3f46. With seed 1 they passed. With seed 2 every run stopped at 5 ns, before the reset synchronizers had acted, on the RTL assertion ``a_one_job`` of the MPX lowpass (new frequency while the filter is busy), which is not qualified by reset. That build was not repeated for the current testbench.
 
 Mutants
 =======
 
-The sign-off mutant check on the testbench at commit b70d213 and the RTL at commit 4a516cd caught 28 of 30 mutants of the general draw and 17 of 20 of the control draw. One mutant of each draw was proved equivalent, and one of the control draw was set aside by the check's rule. With the testbench before that commit the same draw gave 24 of 30 and 15 of 20. The new checks caught these:
+The sign-off mutant check (``--only bench,mutants``, default draw) was run on the RTL at commit cfc1be5 with the testbench before and after commit 1c3ed27. The draw is the same in both, because it follows the RTL alone. In both, one mutant of each draw was proved equivalent, and one control mutant (``ce_phase`` stuck at 1 in the coefficient read enable) was set aside by the check's rule, because it changes only reads that no output uses.
 
 .. list-table::
    :header-rows: 1
-   :widths: 45 20 35
+   :widths: 16 14 14 56
+
+   * - testbench
+     - all modules
+     - control logic
+     - survivors
+   * - ce209a9
+     - 28 of 30
+     - 17 of 20
+     - snapshot synchronizer stage 2, input-ring base bit 4, lane 3 partial-sum load, register-write decode, lane 2 datapath clock enable
+   * - 1c3ed27
+     - 29 of 30
+     - 18 of 20
+     - input-ring base bit 4, lane 3 partial-sum load, lane 2 datapath clock enable
+
+The check took 399 s before and 353 s after, on four cores (an intermediate run took 448 s). Each check below was added for a mutant that survived an earlier testbench, and each was seen to fail on it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 45
 
    * - mutant
      - run
@@ -173,27 +192,57 @@ The sign-off mutant check on the testbench at commit b70d213 and the RTL at comm
    * - status acknowledge set during a dsp reset (ring node)
      - overrun
      - ``STATUS`` and ``OVERRUNS`` around a dsp reset
+   * - ring side of the status snapshot synchronizer inverted (ring node)
+     - reset_dsp
+     - fade of tuner 1 in ``STATUS`` after every reset
+   * - every flit whose address decodes to a register sets the dirty flag, written or not (ring node)
+     - ring
+     - restore request from idle reads 0 within 6 ring cycles
 
-These survive:
+The inverted snapshot stage leaves two inversions in the loop of the snapshot handshake, so the toggle no longer alternates by itself. Edges left in the loop when a reset ends keep it moving, but after some dsp resets none is left, and the ring side then never takes a snapshot again, so ``STATUS`` and ``OVERRUNS`` read 0. In a scratch build of reset_dsp with this mutation the snapshot stopped after the first dsp reset and after several later ones, while other resets started it again. The runs had expected 0 there, because no status bit is set within a segment after a dsp reset, and the overrun run's single dsp reset happened to leave the loop moving. With the fade of tuner 1 held at 1 the mutant fails reset_dsp at the first check after the first reset (``STATUS of tuner 1 reads 00000000 without the fade that the model holds after 79 passes``).
+
+The register-write mutant lets reads, responses, other nodes' flits and idle data with a register address start copies. The copies carry the values already held, and a write that meets one waits for its acknowledge, which stays within the two handshakes that the specification allows for a write. In the specification (section Configuration and status transfer) a copy is started by the dirty flag, which writes and the ends of resets set, and the interface description gives other nodes' flits and reads no effect. A request written from idle therefore starts its own copy at once and is cleared one handshake later, about 200 ns or five ring cycles. The design reads 0 in the fifth ring cycle after the write (the copy is loaded two cycles after the write and acknowledged three later). The mutant starts a copy on the read of ``CONTROL`` just before the request, which then waits for it and reads 0 only in the eighth cycle. The bound of six cycles leaves one cycle on each side. The mutant fails the ring run with ``the restore request of tuner 0, written from idle, still read 1 6 ring cycles after its write``.
+
+These survive, and each is equivalent by the reasoning given:
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 60
+   :widths: 35 65
 
    * - mutant
      - reason
-   * - ring side of the status snapshot synchronizer inverted
-     - The snapshot still moves with the toggle phase inverted, but the ring side may take it while it changes. A zero-delay simulation cannot show that, so no test at the ports can.
    * - bit 4 of the input-ring base of a pass inverted (pass sequencer)
-     - Every access of a pass to its tuner's 64-word input ring adds a constant to the base modulo 64, so the mutant moves every sample by 32 words. The init zeroes the whole ring, and no output changes. It is equivalent by this reasoning, and the check's proof did not finish.
+     - Every access of a pass to its tuner's 64-word input ring adds a constant to the base modulo 64, and this holds for the filter and update reads, the stores, the hand-off and the composite read alike. The mutant moves every sample by 32 words in every pass, which only renames the words of the ring. The init zeroes the whole ring after each dsp reset, so no output changes. The check's proof did not finish.
    * - partial-sum load enable of lane 3 stuck at 1
-     - The sum tree takes the partial sums in the cycle after they are loaded. The enable only holds them after that cycle, where nothing reads them. Equivalent by reasoning.
-   * - every flit whose address decodes to a register starts a copy, written or not (ring node)
-     - The extra copies carry the values that the registers already hold. They could show only by merging two restore requests that are less than one handshake apart, and the dsp side merges those anyway when both copies land before the same pass (see below).
+     - The sum tree's first stage registers the partial sums in every cycle, and its valid pipeline uses only the cycle after a load of the last tap. In that cycle the mutant holds the value that the design loads. Loads in other cycles change only values that nothing reads.
    * - clock-gate enable of lane 2's datapath stuck at 1
-     - The datapath registers are clocked outside passes and take values that the next pass overwrites before use. Only power changes. Not testable at the ports.
+     - Every register behind the gate is read only in a cycle that follows an edge at which a tap occupies the stage before it. The gate passes that edge in the design too, so each register is reloaded before use, and the accumulator is cleared at the first tap of each phase. The extra edges load values that are overwritten before they are read. Only power changes, which no port shows.
 
 A scratch copy of the ring run sent four pairs of restore requests for tuner 0, two ring cycles apart from idle, among read requests. Each pair gave one restore. The interface description (section Restore request) keeps a request raised when it is written again after the copy's transfer set was loaded and starts one restore for every copy that carries it, which gives two. The specification (section Save and restore) starts a ring restore at the first pass after the dsp side has received it, and both copies land before the same pass, which gives one. The two documents disagree for requests less than one handshake apart. The testbench does not test that case, and it stays an open point.
+
+Lane counts
+===========
+
+The specification accepts three to eight lanes, and the sign-off configuration runs six, since its testbench may not override a parameter. The ten runs were repeated at ``LANES`` = 3 and 8 in scratch builds made as the sign-off bench check builds the testbench (Verilator, ``--binary --timing``, seed 1), from the RTL at commit cfc1be5 and the testbench at commit 1c3ed27. In two copies ``LANES`` was changed: the model's package, and the testbench's instance, which took the model's ``LANES`` as the parameter of ``hulun_iboc``. Commit 1c3ed27 also sized the aimed resets and the LMS hold check from ``DC`` and ``LMS_HOLD``, which had assumed six lanes. Before that, the hold check failed at three lanes on its own bound of 100 outputs, where the hold has 75, and at eight lanes the run after the fade ended before the hold of 160 passes did.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 68
+
+   * - lanes
+     - result
+     - figures
+   * - 3
+     - 10 of 10 pass
+     - ``cycles_per_output`` 134.199; tuner 0 converged at output 149 and saved at 153; tuner 1 −16.7 dB; restore at pass 233 with 75 hold outputs, none differ; two restores on tuner 0 and one on tuner 1; 3.4 s of simulation
+   * - 8
+     - 0 of 10 pass
+     - every run fails in the output comparison, at sideband index 127 or, in fullscale, MPX index 148 (listed miss below)
+   * - 8, model rings deepened
+     - 10 of 10 pass
+     - ``cycles_per_output`` 134.199; tuner 0 converged at output 175 and saved at 179; tuner 1 −14.6 dB; restore at pass 313 with 155 hold outputs, none differ; two restores on tuner 0 and one on tuner 1; 4.4 s of simulation
+
+At eight lanes the model is at fault, not the RTL. Its sample ring holds 256 samples (``X_DEPTH``) and its reference ring 128 (``Q_DEPTH``), which serve at most seven lanes. The equalizer of pass p reads ``x[2p−1−j]`` for j up to ``NT_EQ`` − 1 = 255 and its update ``x[2p−3−j]``, up to 258 samples back, and the channel estimate reads references up to ``NT_CE`` + P + 1 = 131 passes back. The model returns 0 for a sample beyond its ring and reads a newer reference in place of an older one, so that its outputs differ from index 127 on. The first failing case is in workload: ``tuner 1 sb index 127: dut (4205, 1941), model (4209, 1958)``. With the rings at 512 and 256 in a scratch copy of the model, all ten runs pass at eight lanes. The model is frozen, so eight lanes stay a listed miss until both rings are sized from ``LANES``.
 
 Sensitivity
 ===========
@@ -224,4 +273,7 @@ Limits of the testbench
 * The convergence and fade_restore runs use −30 dB sidebands, which were chosen while the default ``CONV_THRESHOLD`` was 0x0200. Convergence at the default of 0x0600 with −20 dB sidebands is not run.
 * The aimed resets of reset_dsp assume that tuner 1, with tuner 0 stopped, delivers each output a fixed number of cycles after its pair. The run fails if none of them meets an output.
 * The exact overrun count assumes that at most one sample is left waiting for its pair after a flood has drained.
+* The restore request from idle is held to 6 ring cycles. The specification gives a handshake as about 200 ns only, and the bound takes the three ring cycles from load to acknowledge that the design shows in zero-delay simulation.
+* The fade check after each reset needs every modulus of tuner 1 below 0xFFFF, which fails only where both halves of y are at −32768. The reset runs do not reach full scale.
+* Lane counts other than six run only in the scratch builds described above, outside the sign-off configuration and CI. Eight lanes are a listed miss of the model.
 * The kit clock-gate cell needs a simulation model outside the sign-off check. Runs outside it used a behavioural latch and gate that is not part of the repository.
