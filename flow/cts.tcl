@@ -3,301 +3,307 @@ load_stage $flow_dir/2_place.odb
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set trunk_buffer [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
+set db [ord::get_db]
 
-proc add_buffer {name x y input_net} {
-  global block dbu trunk_buffer
-  set inst [odb::dbInst_create $block $trunk_buffer $name]
+# A driver is a buffer or an inverter; its output net is named after it.
+proc add_driver {name master x y input_net} {
+  global block dbu db
+  set inst [odb::dbInst_create $block [$db findMaster $master] $name]
   $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
   $inst setPlacementStatus PLACED
-  [$inst findITerm A] connect $input_net
+  if {$input_net ne ""} {
+    [$inst findITerm A] connect $input_net
+  }
   set output_net [odb::dbNet_create $block ${name}_net]
   $output_net setSigType CLOCK
-  [$inst findITerm X] connect $output_net
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      $iterm connect $output_net
+    }
+  }
   return $output_net
 }
 
-# floorplan landmarks
-set core [$block getCoreArea]
-set core_y0 [expr {[$core yMin] / double($dbu)}]
-set core_y1 [expr {[$core yMax] / double($dbu)}]
-set spine_x0 [expr {[$core xMin] / double($dbu)}]
-set spine_x1 [expr {[$core xMax] / double($dbu)}]
-set middle [expr {($spine_x0 + $spine_x1) / 2}]
-set rows {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set box [$inst getBBox]
-    set x0 [expr {[$box xMin] / double($dbu)}]
-    set x1 [expr {[$box xMax] / double($dbu)}]
-    if {$x1 < $middle} {
-      set spine_x0 [expr {max($spine_x0, $x1)}]
-    } else {
-      set spine_x1 [expr {min($spine_x1, $x0)}]
-    }
-    lappend rows [list [expr {[$box yMin] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
-  }
-}
-set rows [lsort -unique -real -index 0 $rows]
-set west_split [expr {([$core xMin] / double($dbu) + $spine_x0) / 2}]
-set east_split [expr {([$core xMax] / double($dbu) + $spine_x1) / 2}]
-set band_bottom [list $core_y0]
-set band_top {}
-foreach row $rows {
-  lappend band_top [lindex $row 0]
-  lappend band_bottom [lindex $row 1]
-}
-lappend band_top $core_y1
-set band_count [llength $band_bottom]
-
-# sinks by band
-# Each clock pin belongs to the nearest band in height, where its tap will
-# stand.
-proc nearest_band {y} {
-  global band_bottom band_top
-  set band 0
-  set best 1e9
-  for {set k 0} {$k < [llength $band_bottom]} {incr k} {
-    set bottom [lindex $band_bottom $k]
-    set top [lindex $band_top $k]
-    set distance [expr {$y < $bottom ? $bottom - $y : ($y > $top ? $y - $top : 0)}]
-    if {$distance < $best} {
-      set best $distance
-      set band $k
-    }
-  }
-  return $band
-}
-
-proc sinks_of {net} {
+proc clock_pins {net} {
   global dbu
-  set sinks {}
+  set pins {}
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal]} {
       lassign [$iterm getAvgXY] found x y
-      set x [expr {$x / double($dbu)}]
-      set y [expr {$y / double($dbu)}]
-      lappend sinks [list $iterm $x $y [nearest_band $y]]
+      lappend pins [list $iterm [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
     }
   }
-  return $sinks
+  return $pins
 }
 
-# taps
-# A group of sinks in one band is cut by x into tiles of at most 200 pins,
-# and each tile gets a tap buffer in the middle of the band, driven by the
-# given net. The tree builder later makes a leaf tree under every tap.
-set tap_limit 200
-proc hang_on_taps {net sinks prefix} {
-  global tap_limit band_bottom band_top leaf_roots
-  set by_band {}
-  foreach sink $sinks {
-    dict lappend by_band [lindex $sink 3] $sink
-  }
-  dict for {band members} $by_band {
-    set band_y [expr {([lindex $band_bottom $band] + [lindex $band_top $band]) / 2}]
-    set members [lsort -real -index 1 $members]
-    set count [llength $members]
-    set tiles [expr {($count + $tap_limit - 1) / $tap_limit}]
-    for {set tile 0} {$tile < $tiles} {incr tile} {
-      set part [lrange $members [expr {$tile * $count / $tiles}] [expr {($tile + 1) * $count / $tiles - 1}]]
-      set x_sum 0.0
-      foreach sink $part {
-        set x_sum [expr {$x_sum + [lindex $sink 1]}]
-      }
-      set tap_net [add_buffer ${prefix}_tap${band}_$tile [expr {$x_sum / [llength $part]}] $band_y $net]
-      foreach sink $part {
-        set iterm [lindex $sink 0]
-        $iterm disconnect
-        $iterm connect $tap_net
-      }
-      lappend leaf_roots [$tap_net getName]
-    }
+proc move_pins {pins net} {
+  foreach pin $pins {
+    set iterm [lindex $pin 0]
+    $iterm disconnect
+    $iterm connect $net
   }
 }
 
-# clock gates at their registers
-# Each gate is moved to the centre of the clock pins that it drives, so that
-# the tree behind it starts among its registers.
-set clock_net [$block findNet clk_dsp]
-foreach iterm [$clock_net getITerms] {
-  set inst [$iterm getInst]
-  if {![string match *sdlclkp* [[$inst getMaster] getName]]} {
-    continue
-  }
-  set gated [sinks_of [[$inst findITerm GCLK] getNet]]
+proc centre_of {pins} {
   set x_sum 0.0
   set y_sum 0.0
-  foreach sink $gated {
-    set x_sum [expr {$x_sum + [lindex $sink 1]}]
-    set y_sum [expr {$y_sum + [lindex $sink 2]}]
+  foreach pin $pins {
+    set x_sum [expr {$x_sum + [lindex $pin 1]}]
+    set y_sum [expr {$y_sum + [lindex $pin 2]}]
   }
-  set count [llength $gated]
-  $inst setLocation [expr {round($x_sum / $count * $dbu)}] [expr {round($y_sum / $count * $dbu)}]
-}
-detailed_placement
-
-# trunk
-# clk_dsp is rebuilt before the tree builder runs. A root buffer beside the
-# south pin drives the met4 run up the spine to a buffer at each quarter
-# height. Each of these drives two buffers in the middle of every band of its
-# half, one for the west and one for the east half of the die, which drive
-# the taps of their half band, and two gate buffers beside it, which drive
-# the clock gates of its quarter. Gates thus take the clock one level before
-# the taps, because the tree behind a gate is deeper than a tap's.
-set gates {}
-set sinks {}
-foreach sink [sinks_of $clock_net] {
-  if {[string match *sdlclkp* [[[[lindex $sink 0] getInst] getMaster] getName]]} {
-    lappend gates $sink
-  } else {
-    lappend sinks $sink
-  }
+  return [list [expr {$x_sum / [llength $pins]}] [expr {$y_sum / [llength $pins]}]]
 }
 
-# sample registers
-# The registers that the sample and scan input ports reach, and the last
-# flop of each chain, stand in the southern bands close to the root, and
-# would take the clock well before the output registers at the east edge.
-# They get a tap of their own two buffers further down, which keeps all port
-# registers near their mean arrival.
-proc port_registers {patterns} {
-  set found {}
-  set seen {}
-  set work {}
-  foreach bterm [[ord::get_db_block] getBTerms] {
-    foreach pattern $patterns {
-      if {[string match $pattern [$bterm getName]] && [$bterm getNet] ne "NULL"} {
-        lappend work [$bterm getNet]
-      }
+# A group of pins is cut in halves across its longer side until no part
+# holds more than the limit, so every part stays compact.
+proc split_pins {pins limit {span 1e9}} {
+  set xs [lsort -real [lmap pin $pins {lindex $pin 1}]]
+  set ys [lsort -real [lmap pin $pins {lindex $pin 2}]]
+  set width [expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]}]
+  if {[llength $pins] <= $limit && ($width <= $span || [llength $pins] == 1)} {
+    return [list $pins]
+  }
+  set index [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
+  set pins [lsort -real -index $index $pins]
+  set half [expr {[llength $pins] / 2}]
+  return [concat [split_pins [lrange $pins 0 [expr {$half - 1}]] $limit $span] \
+    [split_pins [lrange $pins $half end] $limit $span]]
+}
+
+# tile grid
+# Tile rows follow the floorplan: one row for each band of logic, and one
+# for the spine beside each macro row. Band rows are cut into eight columns
+# across the core, and spine rows into the two halves of the spine. A clock
+# pin beside a macro row but outside the spine belongs to the nearest band.
+set core [$block getCoreArea]
+set core_x0 [expr {[$core xMin] / double($dbu)}]
+set core_y0 [expr {[$core yMin] / double($dbu)}]
+set core_x1 [expr {[$core xMax] / double($dbu)}]
+set core_y1 [expr {[$core yMax] / double($dbu)}]
+set middle [expr {($core_x0 + $core_x1) / 2}]
+set centre_y [expr {($core_y0 + $core_y1) / 2}]
+set columns 8
+set tile_w [expr {($core_x1 - $core_x0) / $columns}]
+
+set spine_x0 $core_x0
+set spine_x1 $core_x1
+set macro_rows {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    if {[$box xMax] / double($dbu) < $middle} {
+      set spine_x0 [expr {max($spine_x0, [$box xMax] / double($dbu))}]
+    } else {
+      set spine_x1 [expr {min($spine_x1, [$box xMin] / double($dbu))}]
     }
+    lappend macro_rows [list [expr {[$box yMin] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
   }
-  while {[llength $work]} {
-    set net [lindex $work 0]
-    set work [lrange $work 1 end]
-    if {[dict exists $seen $net]} {
+}
+set macro_rows [lsort -unique -real -index 0 $macro_rows]
+
+set tile_rows {}
+set bottom $core_y0
+foreach macro_row $macro_rows {
+  lassign $macro_row y0 y1
+  lappend tile_rows [list band $bottom $y0] [list spine $y0 $y1]
+  set bottom $y1
+}
+lappend tile_rows [list band $bottom $core_y1]
+
+proc tile_of {x y} {
+  global tile_rows spine_x0 spine_x1 middle core_x0 tile_w columns
+  set best_row 0
+  set best_distance 1e9
+  for {set row 0} {$row < [llength $tile_rows]} {incr row} {
+    lassign [lindex $tile_rows $row] kind y0 y1
+    set distance [expr {$y < $y0 ? $y0 - $y : ($y > $y1 ? $y - $y1 : 0)}]
+    if {$kind eq "spine"} {
+      if {$distance == 0 && $x >= $spine_x0 && $x <= $spine_x1} {
+        return [list [expr {$x < $middle ? 3 : 4}] $row]
+      }
       continue
     }
-    dict set seen $net 1
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      set master [$inst getMaster]
-      if {[$master isSequential]} {
-        if {[$inst findITerm CLK] ne "NULL"} {
-          dict set found [$inst findITerm CLK] 1
-        }
-      } elseif {![$master isBlock]} {
-        foreach out [$inst getITerms] {
-          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
-            lappend work [$out getNet]
-          }
-        }
-      }
+    if {$distance < $best_distance} {
+      set best_row $row
+      set best_distance $distance
     }
   }
-  return $found
+  set column [expr {min($columns - 1, max(0, int(($x - $core_x0) / $tile_w)))}]
+  return [list $column $best_row]
 }
-set sample_clocks [port_registers {bb* scan_in*}]
-foreach bterm [$block getBTerms] {
-  if {![string match scan_out* [$bterm getName]]} {
-    continue
-  }
-  set net [$bterm getNet]
-  while {$net ne "NULL"} {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq ""} {
-      break
-    }
-    if {[[$driver getMaster] isSequential]} {
-      dict set sample_clocks [$driver findITerm CLK] 1
-      break
-    }
-    set net [[$driver findITerm A] getNet]
-  }
-}
-set sample_sinks {}
-set other_sinks {}
-foreach sink $sinks {
-  if {[dict exists $sample_clocks [lindex $sink 0]]} {
-    lappend sample_sinks $sink
+
+set root_cell sky130_fd_sc_hd__clkinv_16
+set centre_cell sky130_fd_sc_hd__clkinv_16
+set trunk_cell sky130_fd_sc_hd__clkbuf_16
+set tap_cell sky130_fd_sc_hd__clkbuf_16
+set leaf_cell sky130_fd_sc_hd__clkbuf_8
+
+# sinks
+set clock_net [$block findNet clk_dsp]
+set gates {}
+set free_pins {}
+foreach pin [clock_pins $clock_net] {
+  set inst [[lindex $pin 0] getInst]
+  if {[string match *sdlclkp* [[$inst getMaster] getName]]} {
+    lappend gates $inst
   } else {
-    lappend other_sinks $sink
-  }
-}
-set sinks $other_sinks
-
-set leaf_roots {}
-set root_net [add_buffer clk_dsp_root $middle [expr {$core_y0 + 4}] $clock_net]
-set half_bands [expr {($band_count + 1) / 2}]
-foreach quarter {south north} first [list 0 $half_bands] last [list [expr {$half_bands - 1}] [expr {$band_count - 1}]] {
-  set quarter_y($quarter) [expr {([lindex $band_bottom $first] + [lindex $band_top $last]) / 2}]
-  set quarter_net($quarter) [add_buffer clk_dsp_$quarter $middle $quarter_y($quarter) $root_net]
-}
-for {set k 0} {$k < $band_count} {incr k} {
-  set band_y [expr {([lindex $band_bottom $k] + [lindex $band_top $k]) / 2}]
-  set quarter [expr {$k < $half_bands ? "south" : "north"}]
-  foreach half {west east} offset {-10 10} {
-    set band_net [add_buffer clk_dsp_band${k}_$half [expr {$middle + $offset}] $band_y $quarter_net($quarter)]
-    set own_sinks {}
-    foreach sink $sinks {
-      if {[lindex $sink 3] == $k && (([lindex $sink 1] < $middle) == ($half eq "west"))} {
-        lappend own_sinks $sink
-      }
-    }
-    hang_on_taps $band_net $own_sinks clk_dsp_band${k}_$half
-    set own_samples {}
-    foreach sink $sample_sinks {
-      if {[lindex $sink 3] == $k && (([lindex $sink 1] < $middle) == ($half eq "west"))} {
-        lappend own_samples $sink
-      }
-    }
-    if {[llength $own_samples]} {
-      set x_sum 0.0
-      foreach sink $own_samples {
-        set x_sum [expr {$x_sum + [lindex $sink 1]}]
-      }
-      set sample_x [expr {$x_sum / [llength $own_samples]}]
-      set delay_net [add_buffer clk_dsp_band${k}_${half}_sample_delay0 $sample_x $band_y $band_net]
-      set delay_net [add_buffer clk_dsp_band${k}_${half}_sample_delay1 $sample_x $band_y $delay_net]
-      hang_on_taps $delay_net $own_samples clk_dsp_band${k}_${half}_sample
-    }
+    lappend free_pins $pin
   }
 }
 
-# gate buffers
-# The tree builder makes the whole tree behind each gate.
-set groups {}
+# leaves
+# Each tap or gate copy feeds leaf buffers, each at the centre of at most
+# leaf_limit clock pins within leaf_span um (half perimeter).
+set leaf_limit 14
+set leaf_span 120
+set leaf_count 0
+proc hang_on_leaves {net pins} {
+  global leaf_limit leaf_span leaf_count leaf_cell
+  foreach share [split_pins $pins $leaf_limit $leaf_span] {
+    lassign [centre_of $share] x y
+    set leaf_net [add_driver clk_dsp_leaf_$leaf_count $leaf_cell $x $y $net]
+    incr leaf_count
+    move_pins $share $leaf_net
+  }
+}
+
+# taps and gate copies
+# Free registers and macros hang on taps of at most tap_limit pins, gated
+# registers on copies of their clock gate of at most gate_limit pins, each
+# within a tile. A copy shares CLK, GATE and SCE with its original, so its
+# registers see the same enable. Gated and free registers thus take the
+# clock at the same depth, and no gate drives a tree across the die. The
+# gate copies drive fewer pins than the taps because the gate cell is the
+# weaker driver.
+set tap_limit 96
+set tap_span 250
+set gate_limit 28
+set gate_span 150
+set tile_loads {}
+set free_by_tile {}
+foreach pin $free_pins {
+  dict lappend free_by_tile [tile_of [lindex $pin 1] [lindex $pin 2]] $pin
+}
+dict for {tile pins} $free_by_tile {
+  lassign $tile column row
+  set part 0
+  foreach share [split_pins $pins $tap_limit $tap_span] {
+    lassign [centre_of $share] x y
+    set name clk_dsp_tap${row}_${column}_$part
+    set net [add_driver $name $tap_cell $x $y ""]
+    move_pins $share $net
+    hang_on_leaves $net $share
+    dict lappend tile_loads $tile [list [[$block findInst $name] findITerm A] $x $y]
+    incr part
+  }
+}
 foreach gate $gates {
-  lassign $gate iterm x y band
-  set quarter [expr {$band < $half_bands ? "south" : "north"}]
-  set half [expr {$x < $middle ? "west" : "east"}]
-  dict lappend groups "${quarter}_$half" $gate
-}
-dict for {group members} $groups {
-  lassign [split $group _] quarter half
-  set gate_x [expr {$middle + ($half eq "west" ? -30 : 30)}]
-  set gate_net [add_buffer clk_dsp_gates_$group $gate_x $quarter_y($quarter) $quarter_net($quarter)]
-  foreach gate $members {
-    set iterm [lindex $gate 0]
-    $iterm disconnect
-    $iterm connect $gate_net
-    lappend leaf_roots [[[[$iterm getInst] findITerm GCLK] getNet] getName]
+  set gated_net [[$gate findITerm GCLK] getNet]
+  set gate_name [$gate getName]
+  set enable_net [[$gate findITerm GATE] getNet]
+  set test_net [[$gate findITerm SCE] getNet]
+  set by_tile {}
+  foreach pin [clock_pins $gated_net] {
+    dict lappend by_tile [tile_of [lindex $pin 1] [lindex $pin 2]] $pin
+  }
+  set copy 0
+  dict for {tile pins} $by_tile {
+    foreach share [split_pins $pins $gate_limit $gate_span] {
+      if {$copy == 0} {
+        set inst $gate
+        set net $gated_net
+      } else {
+        set inst [odb::dbInst_create $block [$gate getMaster] ${gate_name}_copy$copy]
+        [$inst findITerm GATE] connect $enable_net
+        [$inst findITerm SCE] connect $test_net
+        set net [odb::dbNet_create $block ${gate_name}_copy${copy}_gclk]
+        $net setSigType CLOCK
+        [$inst findITerm GCLK] connect $net
+        move_pins $share $net
+      }
+      incr copy
+      lassign [centre_of $share] x y
+      $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+      $inst setPlacementStatus PLACED
+      hang_on_leaves $net $share
+      dict lappend tile_loads $tile [list [$inst findITerm CLK] $x $y]
+    }
   }
 }
+
+# trunk
+# The root beside the south pin drives one run up the middle to the centre
+# of the core. Four centre drivers there each feed two tile rows. In every
+# row, a driver at the middle for each half drives the run halfway to the
+# outermost tile, where the tile drivers of the half stand, each feeding at most
+# load_limit taps and gate copies of one tile. A half row has one row
+# driver for every load_limit tile drivers. Root and centre drivers are
+# inverters, which drive the long runs in about half the time of a buffer,
+# and their two inversions cancel. A run along a row is cut in two at the
+# middle of its half, because a buffer driving a whole half row breaks the
+# 0.40 ns clock slew limit.
+set load_limit 5
+set tile_span 200
+proc connect_loads {loads net} {
+  foreach load $loads {
+    set iterm [lindex $load 0]
+    if {[$iterm getNet] ne "NULL"} {
+      $iterm disconnect
+    }
+    $iterm connect $net
+  }
+}
+
+set root_net [add_driver clk_dsp_root $root_cell $middle [expr {$core_y0 + 4}] $clock_net]
+set groups {}
+for {set row 0} {$row < [llength $tile_rows]} {incr row} {
+  lassign [lindex $tile_rows $row] kind y0 y1
+  set row_y [expr {($y0 + $y1) / 2}]
+  set group [expr {$row_y < $centre_y ? "south" : "north"}]_[expr {abs($row_y - $centre_y) > 600 ? "outer" : "inner"}]
+  dict lappend groups $group [list $row $kind $row_y]
+}
+set group_offset 0
+dict for {group members} $groups {
+  set group_net [add_driver clk_dsp_centre_$group $centre_cell [expr {$middle - 30 + 20 * $group_offset}] $centre_y $root_net]
+  incr group_offset
+  foreach member $members {
+    lassign $member row kind row_y
+    foreach half {west east} offset {-10 10} {
+      if {$kind eq "spine"} {
+        set half_columns [expr {$half eq "west" ? 3 : 4}]
+        set half_x [expr {$half eq "west" ? ($spine_x0 + $middle) / 2 : ($middle + $spine_x1) / 2}]
+      } else {
+        set half_columns [expr {$half eq "west" ? {0 1 2 3} : {4 5 6 7}}]
+        set outer_x [expr {$core_x0 + ([lindex $half_columns [expr {$half eq "west" ? 0 : 3}]] + 0.5) * $tile_w}]
+        set half_x [expr {($middle + $outer_x) / 2}]
+      }
+      set tile_drivers {}
+      foreach column $half_columns {
+        if {![dict exists $tile_loads [list $column $row]]} {
+          continue
+        }
+        set part 0
+        foreach share [split_pins [dict get $tile_loads [list $column $row]] $load_limit $tile_span] {
+          set name clk_dsp_tile${row}_${column}_$part
+          connect_loads $share [add_driver $name $trunk_cell $half_x $row_y ""]
+          lappend tile_drivers [list [[$block findInst $name] findITerm A] $half_x $row_y]
+          incr part
+        }
+      }
+      set parts [expr {([llength $tile_drivers] + $load_limit - 1) / $load_limit}]
+      for {set part 0} {$part < $parts} {incr part} {
+        set share [lrange $tile_drivers [expr {$part * [llength $tile_drivers] / $parts}] [expr {($part + 1) * [llength $tile_drivers] / $parts - 1}]]
+        connect_loads $share [add_driver clk_dsp_row${row}_${half}_$part $trunk_cell [expr {$middle + $offset}] $row_y $group_net]
+      }
+    }
+  }
+}
+$clock_net setSigType CLOCK
 detailed_placement
 
-# leaf trees
-lappend leaf_roots clk_ring
+# clk_ring
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-clock_tree_synthesis -clk_nets $leaf_roots \
+clock_tree_synthesis -clk_nets clk_ring \
   -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
   -root_buf sky130_fd_sc_hd__clkbuf_16 \
   -sink_clustering_enable -sink_clustering_size 12 -sink_clustering_max_diameter 40 -apply_ndr none
