@@ -153,20 +153,52 @@ foreach inst $macros {
     -orientation [lindex $column_orient $column]
 }
 
-# rows, halos and taps
-cut_rows -halo_width_x $halo -halo_width_y $halo -row_min_width 14
-tapcell -distance $tap_distance -tapcell_master sky130_fd_sc_hd__tapvpwrvgnd_1
-
-# soft blockages
-# The narrow channels beside each macro row, and their mouths 20 um into the
-# bands, take no logic in global placement; the placer would otherwise fill
-# them and the router overflow at their ends.
-set mouth 20.0
+# channels
+# The narrow channels between macros side by side, and between an outer macro
+# and the core edge, over the height of each macro row and its halo.
 set channel_edges [list \
   $core_x0 [lindex $column_x 0] \
   [expr {[lindex $column_x 0] + $macro_w}] [lindex $column_x 1] \
   [expr {[lindex $column_x 2] + $macro_w}] [lindex $column_x 3] \
   [expr {[lindex $column_x 3] + $macro_w}] $core_x1]
+proc in_channel {box} {
+  global macro_y channel_edges halo macro_h dbu
+  foreach y $macro_y {
+    foreach {x0 x1} $channel_edges {
+      if {[$box xMin] >= round($x0 * $dbu) && [$box xMax] <= round($x1 * $dbu)
+          && [$box yMin] >= round(($y - $halo) * $dbu)
+          && [$box yMax] <= round(($y + $macro_h + $halo) * $dbu)} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+# rows, halos and taps
+# The rows in the narrow channels are removed, so that the channels carry the
+# wires between the bands alone. Repair and legalization otherwise put buffers
+# there, whose pins take the met1 and met2 tracks that those wires need. The
+# outline above still counts taps on these rows, about 2,700 um2, so the
+# starting utilization comes out a twentieth of a point under 55%.
+cut_rows -halo_width_x $halo -halo_width_y $halo -row_min_width 14
+set channel_rows {}
+foreach row [$block getRows] {
+  if {[in_channel [$row getBBox]]} {
+    lappend channel_rows $row
+  }
+}
+foreach row $channel_rows {
+  odb::dbRow_destroy $row
+}
+puts "[llength $channel_rows] rows removed from the channels"
+tapcell -distance $tap_distance -tapcell_master sky130_fd_sc_hd__tapvpwrvgnd_1
+
+# soft blockages
+# The channels, and their mouths 20 um into the bands, take no logic in
+# global placement; the placer would otherwise fill the mouths and the router
+# overflow there.
+set mouth 20.0
 foreach y $macro_y {
   foreach {x0 x1} $channel_edges {
     set blockage [odb::dbBlockage_create $block \
