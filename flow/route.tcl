@@ -74,26 +74,48 @@ detailed_route -bottom_routing_layer met1 -top_routing_layer met5 \
   -output_drc $report_dir/4_route_drc.rpt -verbose 1
 
 # repair on the routed design
-# Slew and setup move once the real wires are known, so the routed design is
-# repaired on extracted parasitics of the slow corner's rules and routed
-# again where it changed. The parasitics reach timing through a SPEF.
-set slow_rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+# Slew, setup and hold move once the real wires are known, so the routed
+# design is repaired on extracted parasitics and routed again where it
+# changed, until it meets the margins or three rounds have run. Setup is
+# timed at ss on the max rules and hold at ff on the min rules, each corner
+# through a SPEF of its own. The SDC is read again before the parasitics,
+# since its port budgets take the mean clock arrival at the time they are read.
+set rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
 proc extract_for_timing {} {
-  extract_parasitics -ext_model_file $::slow_rules
-  write_spef $::flow_dir/4_route.spef
-  read_spef $::flow_dir/4_route.spef
+  foreach corner {ss ff} rules {max min} {
+    extract_parasitics -ext_model_file $::rules_dir/rules.openrcx.sky130A.$rules.calibre
+    write_spef $::flow_dir/4_route_$corner.spef
+  }
+  read_constraints
+  foreach corner {ss ff} {
+    read_spef -corner $corner $::flow_dir/4_route_$corner.spef
+  }
 }
-extract_for_timing
-global_route -start_incremental
-repair_design_free -slew_margin 10 -cap_margin 10 -max_wire_length 800
-repair_setup -repair_tns 100 -setup_margin 0.05
-repair_hold 0.05
-repair_design_free -slew_margin 10 -cap_margin 10 -max_wire_length 800
-detailed_placement
-check_placement -verbose
-global_route -end_incremental -congestion_report_file $report_dir/4_congestion_routed.rpt
-detailed_route -bottom_routing_layer met1 -top_routing_layer met5 \
-  -output_drc $report_dir/4_route_drc.rpt -verbose 1
+
+# repair rounds
+# The repair aims at 0.1 ns of setup slack and 0.05 ns of hold slack, and the
+# rounds end once both are at least 0.05 ns.
+set setup_margin 0.1
+set hold_margin 0.05
+for {set round 1} {$round <= 3} {incr round} {
+  extract_for_timing
+  set setup_slack [sta::worst_slack -max]
+  set hold_slack [sta::worst_slack -min]
+  puts [format "routed round %d: setup %.3f ns, hold %.3f ns" $round $setup_slack $hold_slack]
+  if {$setup_slack >= 0.05 && $hold_slack >= 0.05} {
+    break
+  }
+  global_route -start_incremental
+  repair_design_free -slew_margin 10 -cap_margin 10 -max_wire_length 800
+  repair_setup -repair_tns 100 -setup_margin $setup_margin
+  repair_hold $hold_margin
+  repair_design_free -slew_margin 10 -cap_margin 10 -max_wire_length 800
+  detailed_placement
+  check_placement -verbose
+  global_route -end_incremental -congestion_report_file $report_dir/4_congestion_routed.rpt
+  detailed_route -bottom_routing_layer met1 -top_routing_layer met5 \
+    -output_drc $report_dir/4_route_drc.rpt -verbose 1
+}
 check_antennas -report_file $report_dir/4_antenna.rpt
 
 # fill
@@ -102,19 +124,39 @@ global_connect
 check_placement -verbose
 
 # report
-# Timed on extracted parasitics of the slow corner's rules. The SDC is read
-# again after extraction, since its port budgets take the mean clock arrival
-# at the time they are read.
 extract_for_timing
-read_constraints
 set report $report_dir/4_route.rpt
 report_wns -max > $report
 report_tns -max >> $report
 report_wns -min >> $report
 report_tns -min >> $report
+set channel [open $report a]
+puts $channel [format "worst_slack max %.3f" [sta::worst_slack -max]]
+puts $channel [format "worst_slack min %.3f" [sta::worst_slack -min]]
+close $channel
 report_checks -path_delay max -group_path_count 5 -format end >> $report
 report_checks -path_delay min -group_path_count 5 -format end >> $report
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+
+# fresh hold
+# The grade set-up multiplies every late cell derate by the aging factor of
+# 1.05, which on a hold check slows only the capture clock. Dividing it back
+# out gives the fresh device.
+set grade [open build/grade/grade.sdc]
+set derates 0
+foreach line [split [read $grade] \n] {
+  if {[regexp {^set_timing_derate -late ([0-9.]+) -cell_delay(.*)$} $line -> aged objects]} {
+    eval set_timing_derate -late [expr {$aged / 1.05}] -cell_delay $objects
+    incr derates
+  }
+}
+close $grade
+if {$derates == 0} {
+  error "no late cell derate in build/grade/grade.sdc"
+}
+set channel [open $report a]
+puts $channel [format "worst_slack min_fresh %.3f" [sta::worst_slack -min]]
+close $channel
 puts [read [open $report]]
 
 write_stage 4_route

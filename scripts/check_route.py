@@ -21,17 +21,22 @@ if not route_report.exists():
     sys.exit(f"CHECK ROUTE FAIL: {route_report} is missing")
 figures = {}
 for line in route_report.read_text().splitlines():
-    match = re.match(r"^(wns|tns) (max|min) (\S+)$", line)
+    match = re.match(r"^worst_slack (max|min|min_fresh) (\S+)$", line)
     if match:
-        figures[match.group(1) + "_" + match.group(2)] = float(match.group(3))
-for key in ("wns_max", "tns_max", "wns_min", "tns_min"):
+        figures[match.group(1)] = float(match.group(2))
+for key in ("max", "min", "min_fresh"):
     if key not in figures:
-        sys.exit(f"CHECK ROUTE FAIL: {key.replace('_', ' ')} not found in {route_report}")
-print(f"routed setup wns {figures['wns_max']:.3f} ns, hold wns {figures['wns_min']:.3f} ns")
-if figures["wns_max"] < 0 and "routed_setup" not in pending:
-    failures.append(f"setup slack {figures['wns_max']:.3f} ns is negative and not pending")
-if figures["wns_min"] < 0 and "routed_hold" not in pending:
-    failures.append(f"hold slack {figures['wns_min']:.3f} ns is negative and not pending")
+        sys.exit(f"CHECK ROUTE FAIL: worst_slack {key} not found in {route_report}")
+print(f"routed setup {figures['max']:.3f} ns, hold {figures['min']:.3f} ns, "
+      f"fresh hold {figures['min_fresh']:.3f} ns")
+if figures["max"] < 0 and "routed_setup" not in pending:
+    failures.append(f"setup slack {figures['max']:.3f} ns is negative and not pending")
+for key, name in (("min", "hold"), ("min_fresh", "fresh hold")):
+    if figures[key] < 0 and "routed_hold" not in pending:
+        failures.append(f"{name} slack {figures[key]:.3f} ns is negative and not pending")
+for key, row in (("max", "routed_setup"), ("min", "routed_hold")):
+    if row in pending and min(figures[key], figures["min_fresh"] if key == "min" else 0) >= 0:
+        print(f"note: {row} is pending, but this layout meets it")
 
 # router violations
 drc_report = report_dir / "4_route_drc.rpt"
