@@ -78,8 +78,15 @@ set kit_fanouts {}
 foreach path $cell_libraries {
     set header [liberty_header $path]
     check_units $path $header
-    lappend kit_slews [header_value $header default_max_transition]
-    lappend kit_fanouts [header_value $header default_max_fanout]
+    set slew [header_value $header default_max_transition]
+    if {$slew eq ""} { fail "$path has no default_max_transition" }
+    foreach {name grade} [list "data slew" $data_slew "clock slew" $clock_slew] {
+        if {$grade > $slew} { fail "the grade's $name of $grade ns is looser than the limit of $slew ns in $path" }
+    }
+    set kit_fanout [header_value $header default_max_fanout]
+    if {$kit_fanout ne "" && $fanout > $kit_fanout} { fail "the grade's fanout of $fanout is looser than the limit of $kit_fanout in $path" }
+    lappend kit_slews $slew
+    lappend kit_fanouts $kit_fanout
 }
 set data_limit [tightest $data_slew $kit_slews]
 set clock_limit [tightest $clock_slew $kit_slews]
