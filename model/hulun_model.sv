@@ -12,8 +12,10 @@ package hulun_model_pkg;
   localparam int LANE_WORDS = 48;
   localparam int STEP_WORDS = LANE_WORDS / 4;
 
-  localparam int X_DEPTH = 256;
-  localparam int Q_DEPTH = 128;
+  // The equalizer reads samples up to NT_EQ + 3 back, and the channel
+  // estimate references up to NT_CE + P + 1 passes back.
+  localparam int X_DEPTH = 2 ** $clog2(NT_EQ + 8);
+  localparam int Q_DEPTH = 2 ** $clog2(NT_CE + P + 8);
   localparam int F_DEPTH = 16;
 
   typedef struct {
