@@ -124,3 +124,76 @@ Open
 ----
 
 The first global route still ends with 73 tracks over the adjusted capacity, every edge with free tracks: 25 at the spine corner of the lane 2 history bank, where the lane's logic in the spine meets its port 0 registers under the bank, and 18 at the lower mouth of the lane 1 channel, which carries 118 nets between the bands and 18 pin nets against about 140 adjusted tracks. Static IR drop, the whole sign-off, the GDS and the equivalence proof were not run on L4, so the drop of the new grid rests on the estimate above. The flow's extraction still shows clock slews up to 0.60 ns on the tree's upper buffers, which the sign-off's extraction passes.
+
+Overflow of layout L5
+---------------------
+
+Layout L5 (the committed scripts at bc5e9ce, with the tiled clock tree) ends its first global route with 85 tracks over the adjusted capacity on 74 gcell edges, all with free tracks. Routing the clock tree database of L5 again (run g0, ``build/hc2``) gives the same figure. The guides of that run were counted per layer on every listed edge, and the nets of each edge were traced to their driver and loads in the clock tree database.
+
+.. list-table:: L5, first global route, by place
+   :header-rows: 1
+
+   * - place
+     - edges
+     - tracks
+     - direction and layers
+   * - lower mouth of the lane 1 channel (x 552 to 600, y 910 to 1041 um)
+     - 22
+     - 23
+     - vertical, met2 and met4
+   * - spine corner of the lane 2 history bank (x 1055 to 1104, y 1504 to 1594 um)
+     - 14
+     - 22
+     - horizontal, mostly met1
+   * - lower mouth of the lane 4 channel and spine corner of its history bank (y 876 to 917 um)
+     - 10
+     - 15
+     - horizontal
+   * - east band between rows 1 and 2, beside the met4 strap at x 1650 um
+     - 11
+     - 12
+     - horizontal, met1 and met3
+   * - single edges elsewhere
+     - 13
+     - 13
+     -
+
+In the lane 1 channel nothing blocks a track. The channel has no rows, and each gcell edge carries 10 met2 and 6 or 7 met4 wires against 15 or 16 adjusted tracks. The edges list 98 nets. Most of them join cells near the channel in the band below row 1 (y 830 to 900 um) to cells in the band above it (y 1325 to 1390 um), and many of those cells are repair buffers of lane 0 and lane 1 (``rebuffer6862`` to ``_091141_``, for example). The others are the 18 nets of the port 0 side pins of both banks of lane 1, which climb only the lower part of the channel. That part is where the overflow lies::
+
+   violation type: Vertical congestion
+   	comment: capacity:16 usage:18 congestion:2
+   	bbox = (586.5000, 917.7000) - (593.4000, 924.6000)
+
+At the lane 2 corner, part of the lane's logic stands in the spine along the bank's east halo (x 1098 um, y 1560 to 1760 um) and part in the top rows of the band under the bank (y 1530 to 1556 um). Its gradient registers (``g_ir_h``, ``g_ri_l``) under the bank feed adders beside it in the spine, and the coefficient write data registers in the spine drive the port 0 pins of the coefficient bank 1000 um further west (``rebuffer3077`` at x 1101 um to ``din0[6]``). Every such net turns the bank's corner and runs along the bank's lower edge, in the 10 um halo strip and the row below it::
+
+   violation type: Horizontal congestion
+   	comment: capacity:11 usage:17 congestion:6
+   	bbox = (1083.3000, 1566.3000) - (1090.2000, 1573.2000)
+
+Many of the cells on both sides are buffers that timing-driven placement inserts on long nets and then pushes out of the macros onto the halo edges (15,050 such buffers in the placed design of L5). Their nets therefore converge on the macro edges and corners. Beside the strap at x 1650 um the load is the local wiring of lane 3 in the east band, against horizontal tracks that the strap's via stacks close. The nets of the lane 4 places were not traced.
+
+Two changes were tried, and neither holds.
+
+.. list-table:: First global route, tracks over the adjusted capacity
+   :header-rows: 1
+
+   * - run
+     - change
+     - overflow (tracks / edges)
+     - lane 1 channel
+   * - g0, L5
+     - committed scripts
+     - 85 / 74
+     - 23
+   * - r1
+     - full met1 and met2 capacity in gcells without rows (channels, halo strips), the usual cuts in the gcells with rows
+     - 343 / 224
+     - worse
+   * - p85
+     - placer aiming at 85% of the router's capacities, through placement, clock tree and global route
+     - 113 / 98
+     - 58
+
+Run r1 was meant to count the rowless channels at their real capacity, since they carry no pins and no rails. It applied the cuts as region adjustments over the gcells with rows and ended with 306 tracks on met2, the tightest area at the lane 1 channel mouth. This contradicts its aim, and the way the router combines a region adjustment with a layer adjustment was not worked out, so the result says nothing about the channels. Run p85 spread the cells more and lengthened the global route by 0.7%, and the lane 1 channel took more nets. The committed scripts are unchanged, and L5 remains the layout of record.
+
+The first global route of L5 therefore still ends with 85 tracks of overflow. A fix has to lower the demand at the lane 1 channel and at the inner bank corners. That means keeping a lane's two halves and the repair buffers of its long nets off the macro edges, or in one band. The full route, final stage and route check were not run on r1 or p85, because neither reached 0.
