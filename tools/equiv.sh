@@ -44,6 +44,13 @@ if head -c 100000 "$work/in/netlist.v" | grep -q "output.*scan_out\|^ *scan_out)
   exit 5
 fi
 
+# clock gate copies
+# The clock stage copies each clock gate for every cluster of its registers. The copies are
+# folded back into their originals after a check that each is driven like its original.
+python3 "$root/scripts/merge_gate_copies.py" "$work/in/netlist.v" "$work/in/netlist.merged.v" \
+  || { echo "equiv: clock gate copies not folded" >&2; exit 5; }
+mv "$work/in/netlist.merged.v" "$work/in/netlist.v"
+
 hint_line=""
 if [ -n "$hints" ]; then
   cp -r "$(realpath "$hints")" "$work/in/hints"
