@@ -34,7 +34,7 @@ endef
 
 .PHONY: all grade sram-views synth floorplan place cts route final picture \
 	check-floorplan check-floorplan-faults clock-report signoff-early signoff ci \
-	fresh-hold check-route checks eco
+	fresh-hold check-route checks eco gate-copy-faults
 
 all: final picture views check-floorplan clock-report
 
@@ -71,6 +71,17 @@ picture: final
 # ECO on the routed database: clock buffers in front of the sample port registers and below the lane clock gates
 eco: final
 	$(call stage,eco,$(FLOW_DIR)/5_final.odb flow/setup.tcl flow/eco.tcl $(CONSTRAINTS) build/grade/*,$(FLOW_DIR)/6_eco.def,$(call pnr_stage,flow/eco.tcl))
+
+# the fold of the clock gate copies must reject a copy with a foreign enable
+gate-copy-faults: final
+	mkdir -p build/checks/gate_copy_faults
+	python3 tests/cases/gate_copy_fault.py $(FLOW_DIR)/5_final.v build/checks/gate_copy_faults/netlist.v
+	@if python3 scripts/merge_gate_copies.py build/checks/gate_copy_faults/netlist.v build/checks/gate_copy_faults/merged.v \
+	    2> build/checks/gate_copy_faults/merge.log; then \
+	  echo "gate copy check passed a faulty netlist"; exit 1; \
+	fi
+	@grep "GATE from test_mode" build/checks/gate_copy_faults/merge.log
+	@echo "GATE COPY FAULTS PASS"
 
 # checks
 check-floorplan: place
@@ -112,8 +123,8 @@ check-route: route
 	python3 scripts/check_route.py $(REPORT_DIR) signoff/pending
 
 # own checks that the sign-off command does not make
-checks: check-floorplan check-floorplan-faults check-route clock-report scan-shift four-state fresh-hold equiv
+checks: check-floorplan check-floorplan-faults check-route clock-report scan-shift four-state four-state-netlist fresh-hold gate-copy-faults grade-faults equiv
 
 # continuous integration
-ci: final check-floorplan check-floorplan-faults check-route signoff-early scan-shift four-state equiv
+ci: final check-floorplan check-floorplan-faults check-route signoff-early scan-shift four-state four-state-netlist gate-copy-faults grade-faults equiv
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci
