@@ -199,6 +199,7 @@ dict for {tile pins} $free_by_tile {
 }
 foreach gate $gates {
   set gated_net [[$gate findITerm GCLK] getNet]
+  $gated_net setSigType CLOCK
   set gate_name [$gate getName]
   set enable_net [[$gate findITerm GATE] getNet]
   set test_net [[$gate findITerm SCE] getNet]

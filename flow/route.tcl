@@ -27,10 +27,62 @@ global_route -end_incremental -congestion_report_file $report_dir/4_congestion_r
 # The sram views carry antenna gate area on their inputs, so long nets into
 # the macros are repaired here as well.
 repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+
+# A net that reaches an sram input from met5 ends in a via4 on the pin's met4,
+# which alone breaks the kit's via4 ratio of 6 against the pin's gate area,
+# and the repair above does not count via4. Each such pin gets a diode 12 um
+# outside the macro edge, beyond the halo.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set diode_master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
+set diodes 0
+global_route -start_incremental
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL"} {
+      continue
+    }
+    set on_met5 0
+    foreach guide [$net getGuides] {
+      if {[[$guide getLayer] getName] eq "met5"} {
+        set on_met5 1
+      }
+    }
+    if {!$on_met5} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    set offset [expr {12 * $dbu}]
+    set edges [list [expr {$x - [$box xMin]}] [expr {[$box xMax] - $x}] [expr {$y - [$box yMin]}] [expr {[$box yMax] - $y}]]
+    set edge [lsearch -exact $edges [tcl::mathfunc::min {*}$edges]]
+    switch $edge {
+      0 { set x [expr {[$box xMin] - $offset}] }
+      1 { set x [expr {[$box xMax] + $offset}] }
+      2 { set y [expr {[$box yMin] - $offset}] }
+      3 { set y [expr {[$box yMax] + $offset}] }
+    }
+    set diode [odb::dbInst_create $block $diode_master sram_pin_diode_$diodes]
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+    [$diode findITerm DIODE] connect $net
+    incr diodes
+  }
+}
+puts "sram input diodes: $diodes"
+global_connect
+detailed_placement
+global_route -end_incremental
 check_placement -verbose
 
 # trunk rule
 # Every clock net that drives no register or macro clock pin is a trunk net.
+# A clock gate's CLK pin is not a register's, so the nets into the gates are
+# trunk nets too.
 # The rule is given only after global routing, because the global router
 # keeps a net with a rule off the clock layers. The router moves every met5
 # wire wider than 2.0 um down to met3, so the trunks take the met4 part of the
@@ -53,7 +105,8 @@ proc trunk_nets {} {
     set leaf 0
     foreach iterm [$net getITerms] {
       set master [[$iterm getInst] getMaster]
-      if {[$iterm isInputSignal] && ([$master isBlock] || [$master isSequential])} {
+      if {[$iterm isInputSignal] && ([$master isBlock]
+          || ([$master isSequential] && ![string match *lclkp* [$master getName]]))} {
         set leaf 1
       }
     }
