@@ -94,36 +94,66 @@ foreach row [lrange $rows 0 9] {
 }
 
 # trunk nets
-# A clock net that drives no register or macro clock pin is a trunk net. Its
-# wires are read from the database, layer by layer; anything below met4 is
-# allowed only as a pin stub of at most 20 um.
-set failures {}
-puts $report ""
-puts $report [format "%-36s %-24s %10s %10s %10s %s" net rule met4_um met5_um lower_um widths_um]
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} {
+# The tree is walked from the clock ports through buffers, inverters and clock
+# gates. A net of the tree that drives no register or macro clock pin is a
+# trunk net. Its wires are read from the database shape by shape: every met4
+# and met5 wire must be at twice the layer's minimum width, and wire below
+# met4 is allowed only as a stub of at most 20 um for each pin of the net.
+proc is_clock_cell {master} {
+  regexp {__(clk)?(buf|inv)_|__clkdlybuf|lclkp_} [$master getName]
+}
+proc is_clock_sink {iterm} {
+  set master [[$iterm getInst] getMaster]
+  expr {[$iterm isInputSignal] && ([$master isBlock] || ([$master isSequential] && ![is_clock_cell $master]))}
+}
+set tree_nets {}
+set work [list [$block findNet clk_dsp] [$block findNet clk_ring]]
+while {[llength $work]} {
+  set net [lindex $work 0]
+  set work [lrange $work 1 end]
+  if {$net eq "NULL" || [dict exists $tree_nets [$net getName]]} {
     continue
   }
-  set leaf 0
+  dict set tree_nets [$net getName] $net
   foreach iterm [$net getITerms] {
-    set master [[$iterm getInst] getMaster]
-    if {[$iterm isInputSignal] && ([$master isBlock] || [$master isSequential])} {
-      set leaf 1
+    if {[$iterm isInputSignal] && [is_clock_cell [[$iterm getInst] getMaster]]
+        && [[$iterm getMTerm] getName] in {A CLK}} {
+      foreach out [[$iterm getInst] getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+          lappend work [$out getNet]
+        }
+      }
     }
   }
-  if {$leaf} {
+}
+
+set failures {}
+set trunk_count 0
+puts $report ""
+puts $report [format "%-44s %-18s %9s %9s %9s %s" net rule met4_um met5_um lower_um widths_um]
+dict for {name net} $tree_nets {
+  set sinks 0
+  set pins 0
+  foreach iterm [$net getITerms] {
+    incr pins
+    if {[is_clock_sink $iterm]} {
+      incr sinks
+    }
+  }
+  if {$sinks || [$net getBTerms] ne "" && $pins <= 1} {
     continue
   }
+  incr pins [llength [$net getBTerms]]
+  incr trunk_count
   set wire [$net getWire]
   if {$wire eq "NULL"} {
-    lappend failures "[$net getName] is not routed"
+    lappend failures "$name is not routed"
     continue
   }
   set rule [$net getNonDefaultRule]
   set rule_name [expr {$rule eq "NULL" ? "default" : [$rule getName]}]
   set length [dict create met4 0.0 met5 0.0 lower 0.0]
-  set widths {}
-  set longest_stub 0.0
+  set narrowest {}
   set shapes [odb::dbWireShapeItr]
   $shapes begin $wire
   set shape [odb::dbShape]
@@ -137,26 +167,28 @@ foreach net [$block getNets] {
     set wide [expr {min([$shape getDX], [$shape getDY]) / double($dbu)}]
     if {$layer in {met4 met5}} {
       dict set length $layer [expr {[dict get $length $layer] + $long}]
-      dict set widths $layer $wide
+      if {$long > 2 * $wide && (![dict exists $narrowest $layer] || $wide < [dict get $narrowest $layer])} {
+        dict set narrowest $layer $wide
+      }
     } else {
       dict set length lower [expr {[dict get $length lower] + $long}]
-      set longest_stub [expr {max($longest_stub, $long)}]
     }
   }
   set width_text {}
-  dict for {layer wide} $widths {
+  dict for {layer wide} $narrowest {
     lappend width_text "$layer=[format %.2f $wide]"
     set minimum [expr {[[[ord::get_db_tech] findLayer $layer] getWidth] / double($dbu)}]
     if {$wide < 2 * $minimum - 0.001} {
-      lappend failures "[$net getName] has $layer at $wide um"
+      lappend failures "$name has $layer at $wide um"
     }
   }
-  if {$longest_stub > $stub_limit} {
-    lappend failures [format "%s runs %.1f um below met4" [$net getName] $longest_stub]
+  if {[dict get $length lower] > $stub_limit * $pins} {
+    lappend failures [format "%s runs %.1f um below met4 for %d pins" $name [dict get $length lower] $pins]
   }
-  puts $report [format "%-36s %-24s %10.1f %10.1f %10.1f %s" [$net getName] $rule_name \
+  puts $report [format "%-44s %-18s %9.1f %9.1f %9.1f %s" $name $rule_name \
     [dict get $length met4] [dict get $length met5] [dict get $length lower] [join $width_text]]
 }
+puts $report "trunk nets: $trunk_count of [dict size $tree_nets] clock tree nets"
 
 if {$corner eq "ss" && $latest > $latency_limit} {
   lappend failures [format "insertion delay %.3f ns is over %.1f ns" $latest $latency_limit]
