@@ -104,3 +104,45 @@ Second review
      - moderate
      - The request is held in the ring domain until the copy that carries it is acknowledged, and the dsp side starts one restore for every copy that carries it (interface description, section Restore request).
      - ``ring``: a step-size write after a request causes no second restore, and each request causes exactly one.
+
+Clock structure review
+======================
+
+The tiled clock tree of ``clk_dsp`` (Hulun-IBOC floorplan and clocking, section Clock) replaced the fishbone of layouts L2 and L3 and was reviewed on its own, against the statement of work and the plan, on clock trial C12 (routed on the placement of L3). The hunts covered the balance of gated against free registers at each corner, the macro clock pins, the shift clock, the copies' enables, clock slew and fanout, the inverters of the trunk, and the trunk width rule.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - The trunk test took a net into a clock gate's CLK pin for a leaf net, since the gate cell is sequential, so 163 tile nets got no trunk rule and were left out of the clock report (``clk_dsp_tile4_0_0_net``: 537 um of met3, no met4 or met5). The nine original gate outputs stayed signal nets.
+     - serious
+     - Only a register's or macro's clock pin makes a leaf net, in the routing stage and in the clock report. The clock stage marks the original gate outputs as clock nets. The clock report walks the tree from the clock ports and counts its trunk nets.
+     - ``make clock-report`` (trunk count of the walk), routing stage rule count.
+   * - C2
+     - The clock report judged only the longest shape below met4 of each net, so a tap net with 162 um of met1 to met3 in pieces under 20 um passed.
+     - moderate
+     - Wire below met4 is allowed up to 20 um for each pin of the net, in total.
+     - ``make clock-report``.
+   * - C3
+     - The clock report kept only the last met4 or met5 shape of each net for its width check, so a narrow piece elsewhere on the net passed (planted 30 um at 0.30 um on met4).
+     - minor
+     - Every met4 and met5 wire longer than twice its width is judged, and the narrowest is listed.
+     - ``make clock-report``.
+   * - C4
+     - The equivalence proof of the routed netlist found no partner for the 384 gate copies and ended undecided after 34 minutes; the sign-off's own equiv and structure checks passed.
+     - serious
+     - Before the proof, each copy is checked to take CLK, GATE and SCE from the same nets as its original (through buffers and inverters of the same parity) and is folded into it. The fold rejects a planted copy whose enable is the test enable.
+     - ``make equiv`` (L5 proved equivalent), ``make gate-copy-faults``.
+   * - C5
+     - The plan said no level drives more than five trunk loads, but the centre inverters drive up to 14 row buffers; it said the copies share CLK with the original, but each copy takes it from its own tile driver; and the gated-minus-free mean arrival is +0.03 ns at ss and −0.02 ns at ff, not a fixed lead of the free registers.
+     - minor
+     - Plan corrected.
+     - This section and the clock report.
+
+The hunts that found nothing: every clock pin lies exactly six cells from the clock port; hold at ff is +0.093 ns aged and +0.113 ns fresh in func and shift; the macro clock pins arrive at 2.48 to 2.69 ns at ss, and the worst falling-edge read keeps 2.30 ns of setup slack; SCE of all 393 gates traces to ``test_mode``; every gated register hangs on its own gate or a copy of it, GATE setup is 2.33 ns at ss and hold 0.46 ns at ff; clock slew stays at or under 0.367 ns and fanout at or under 14; the latest pin arrives at 2.90 ns at ss.

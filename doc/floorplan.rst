@@ -135,17 +135,100 @@ The placement is timing driven at a target density of 0.6, followed by design re
 Clock
 =====
 
-``clk_dsp`` is built as a fishbone before the tree builder runs. The levels are:
+``clk_dsp`` is built by ``flow/cts.tcl`` as a tiled tree before any other clock step, and the tree builder makes only the tree of ``clk_ring`` from its north pin. Every clock pin of ``clk_dsp``, gated or free, flop or macro, is reached through the same six levels:
 
-#. a root buffer beside the south pin, whose met4 run climbs the spine;
-#. a buffer at each quarter height of the spine;
-#. two band buffers in the middle of every band, one for each half of the die, and beside each quarter buffer one gate buffer for each half of its quarter;
-#. taps in the bands, each serving a tile of at most 200 clock pins, cut by x along the band;
-#. the leaf trees under each tap, made by the tree builder with clusters of at most 12 pins within 40 um.
+.. list-table::
+   :header-rows: 1
 
-Each clock pin belongs to the band nearest in height. The registers that the sample and scan input ports reach, and the last flop of each chain, stand in the southern bands close to the root, and would take the clock well before the output registers at the east edge. They hang on taps of their own two buffers below their band buffer, to bring the port registers near their mean arrival, which the sign-off's port skew check asks; in run L2 the input stage still arrives early. The nine clock gates (six lanes, the demodulator, the lowpass and the remodulator) are first moved to the centre of the registers that they drive. They take the clock from the gate buffers, one level before the taps, because the tree behind a gate is deeper, and the tree builder makes the whole tree behind each gate. ``clk_ring`` gets a tree of its own from its north pin. Every buffer of the trunk is ``clkbuf_16``.
+   * - level
+     - cell
+     - placed
+     - drives
+   * - root
+     - ``clkinv_16``
+     - beside the south pin
+     - one met4 run up the middle to the centre of the core (1.1 mm), four centre drivers
+   * - centre
+     - ``clkinv_16``
+     - centre of the core, one for each group of tile rows (south and north, inner and outer)
+     - a run along the spine to its rows (at most 1.0 mm), the row drivers of those rows
+   * - row
+     - ``clkbuf_16``
+     - middle of the core at the height of its tile row, one for every five tile drivers of a half row
+     - a run halfway to the outermost tile of the half (about 560 um)
+   * - tile
+     - ``clkbuf_16``
+     - halfway between the middle and the outermost tile of the half row
+     - at most five taps or gate copies of one tile within 200 um (half perimeter)
+   * - tap or gate copy
+     - ``clkbuf_16`` tap, or a copy of the ``sdlclkp_4`` clock gate
+     - at the centre of its pins
+     - a tap feeds at most 96 pins within 250 um, a gate copy at most 28 gated pins within 150 um, through leaf buffers
+   * - leaf
+     - ``clkbuf_8``
+     - at the centre of its pins
+     - at most 14 clock pins within 120 um
 
-A trunk net is a clock net that drives no register or macro clock pin. The global router keeps trunk nets on met4 and met5. The grade rule of twice the minimum width and spacing (0.60 um on met4, 3.20 um on met5) is then given to them for detailed routing, since a net that carries a rule during global routing is kept off the clock layers. The router moves every met5 wire wider than 2.0 um down to met3, with or without the met5 straps and at the kit's track pitch or twice it, so the trunks take the met4 part of the rule alone and run on met5 at its minimum width of 1.6 um. This misses the specification's double width on met5, and ``scripts/clock_report.tcl`` lists each such net.
+Tile rows follow the floorplan: one for each band of logic, cut into eight columns of 320 um across the core, and one for the spine beside each macro row, cut into its two halves. A pin beside a macro row but outside the spine belongs to the nearest band. The tile drivers of a band stand in the band, so no trunk driver is pushed into a channel by legalization.
+
+A copy of a clock gate takes GATE and SCE from the nets of its original (or from repair buffers on them), and CLK from the tile driver of its own cluster. The copies of one gate drive disjoint sets of its registers, so each register sees the same enable as in the netlist. Each gate is copied once for every cluster of at most 28 of its registers, 384 copies of the nine gates in all. The gates thus stand one level above the leaves, where the free registers have their taps, and no gate drives a tree across the die. Root and centre drivers are inverters, which drive the long runs in about half the time of a buffer, and their two inversions cancel. Row and tile buffers drive at most five trunk loads, and the centre inverters up to 14 row buffers. No run is longer than about 1.1 mm, since a ``clkbuf_16`` at the end of a longer run breaks the 0.40 ns clock slew limit.
+
+Level budget
+------------
+
+The budget is taken at ss, 1.60 V, 100 C, with the 5% aging and 5% variation derates of the grade set-up (cell delays late by 1.1025, nets by 1.05) and the kit's max extraction rules. Wires of the trunk are 0.60 um met4 (0.078 ohm/um) and 3.20 um met5 (0.009 ohm/um), each about 0.19 fF/um with its neighbours. A millimetre of met4 adds about 7 ps of wire delay to its far end, and a millimetre of met5 about 1 ps, so the trunk's delay is set by the capacitance that each driver sees: about 0.23 ns per millimetre of run for a ``clkbuf_16`` and 0.15 ns for a ``clkinv_16``. The budget gives each level its load and its delay at that load from the kit's tables, and the measured figures come from the deepest path of clock trial C12 (routed, extracted with max rules, see the clock report below).
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - load (pF)
+     - budget (ns)
+     - measured on the latest path (ns)
+   * - clock pin to the root
+     - 0.04
+     - 0.11
+     - 0.11
+   * - root, 1.1 mm and four inverters
+     - 0.35
+     - 0.40
+     - 0.40 (including the run to the centre)
+   * - centre, up to 1.0 mm and up to 13 row drivers
+     - 0.28
+     - 0.45
+     - 0.46
+   * - row, about 560 um and up to five tile drivers
+     - 0.17
+     - 0.55
+     - 0.56
+   * - tile, up to 560 um and up to five taps or gates
+     - 0.11
+     - 0.50
+     - 0.47
+   * - gate copy, two leaf buffers within 150 um
+     - 0.06
+     - 0.60
+     - 0.57
+   * - leaf, up to 14 pins within 120 um
+     - 0.03
+     - 0.40
+     - 0.35
+   * - total to the latest pin
+     -
+     - 3.01
+     - 2.90
+
+The sum stays 0.5 ns under the specification's target of 3.5 ns, and 1.1 ns under its limit of 4.0 ns. The mean arrival of gated registers lies 0.03 ns after that of free ones at ss and 0.02 ns before it at ff, so neither kind leads at every corner. Every clock slew stays under 0.37 ns (tile 0.34, row 0.36, root 0.37 ns), against the limit of 0.40 ns.
+
+Trunk nets
+----------
+
+A trunk net is a clock net that drives no register or macro clock pin: the root, centre, row and tile nets, and the nets of taps and gate copies, which drive leaf buffers. The global router keeps trunk nets on met4 and met5. The grade rule of twice the minimum width and spacing (0.60 um on met4, 3.20 um on met5) is then given to them for detailed routing, since a net that carries a rule during global routing is kept off the clock layers. The router moves every met5 wire wider than 2.0 um down to met3, with or without the met5 straps and at the kit's track pitch or twice it, so the trunks take the met4 part of the rule alone and run on met5 at its minimum width of 1.6 um. This misses the specification's double width on met5, and ``scripts/clock_report.tcl`` lists each such net.
+
+Earlier structures
+------------------
+
+Layouts L2 and L3 used a fishbone with one clock gate per lane. Each lane gate drove about 760 registers spread over two bands through a tree of four levels that the tree builder made, eight levels in all, and the latest pin arrived at 5.53 ns at ss. The trials that led to the tiled tree are recorded in the Hulun-IBOC run records, section Clock tree rebuild.
 
 Routing
 =======
