@@ -34,7 +34,7 @@ endef
 
 .PHONY: all grade sram-views synth floorplan place cts route final picture \
 	check-floorplan check-floorplan-faults clock-report signoff-early signoff ci \
-	fresh-hold check-route checks eco gate-copy-faults
+	fresh-hold check-route checks gate-copy-faults
 
 all: final picture views check-floorplan clock-report
 
@@ -67,10 +67,6 @@ final: route
 
 picture: final
 	$(call stage,picture,$(FLOW_DIR)/5_final.def scripts/picture.tcl,$(FLOW_DIR)/hulun_iboc.png,QT_QPA_PLATFORM=offscreen openroad -exit scripts/picture.tcl)
-
-# ECO on the routed database: clock buffers in front of the sample port registers and below the lane clock gates
-eco: final
-	$(call stage,eco,$(FLOW_DIR)/5_final.odb flow/setup.tcl flow/eco.tcl $(CONSTRAINTS) build/grade/*,$(FLOW_DIR)/6_eco.def,$(call pnr_stage,flow/eco.tcl))
 
 # the fold of the clock gate copies must reject a copy with a foreign enable
 gate-copy-faults: final
@@ -110,8 +106,10 @@ clock-report: route
 signoff-early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/2_place.def
 
-signoff: final
-	signoff run $(SIGNOFF_CONFIG)
+# the whole sign-off with its figures recorded, then the project's own checks, which read its parasitics
+signoff: final picture views
+	@status=0; signoff run $(SIGNOFF_CONFIG) --record || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; exit $$status
 
 fresh-hold: final
 	mkdir -p build/checks/fresh_hold
