@@ -2,7 +2,7 @@
 Floorplan and clocking
 ========================
 
-Hulun-IBOC is laid out as one flat block on sky130hd. The twelve memory banks stand in three rows on each side of a central spine, a lane's two banks side by side in one row, with horizontal bands of logic between the rows and along the north and south edges. The spine holds the sequencer, sum trees, error unit, demodulator, lowpass, remodulator, canceller and output registers, with the ring node at its north end. The clock enters at the middle of the south edge and climbs the spine. Every figure below comes from one run of ``make final`` and ``make clock-report`` on the synthesized netlist of 74,657 cells, with four threads (run L2, 22 December 2026), and the sign-off figures from ``signoff run --only slack,clocks,electrical`` and ``--only routing,antenna,placement,macros,grid`` on its layout.
+Hulun-IBOC is laid out as one flat block on sky130hd. The twelve memory banks stand in three rows on each side of a central spine, a lane's two banks side by side in one row, with horizontal bands of logic between the rows and along the north and south edges. The spine holds the sequencer, sum trees, error unit, demodulator, lowpass, remodulator, canceller and output registers, with the ring node at its north end. The clock enters at the middle of the south edge and climbs the spine. Figures below name their layout run (runs L2 of 22 December 2026 and L6 of 23 December 2026, each from ``make final`` and ``make clock-report`` on the synthesized netlist of 74,657 cells).
 
 The layout scripts are in ``flow/``, one for each stage, and every object they place is found by query: macros by master name, with lane and bank taken from the instance name, pins by port name, flops by master and clock.
 
@@ -64,7 +64,7 @@ Each macro has pins on all four edges: port 0 data, mask and clock on the bottom
 
 The rows start at y = 266.05, 914.65 and 1570.15 um. Each row is moved by less than 3.5 um from its nominal place so that its top edge lies 1.15 um above a multiple of 6.9 um, inside the 0.8 to 1.5 um window in which columns of these macros route. Every position is on the 5 nm grid.
 
-Every channel between macros, and between an outer macro and the core edge, is 60.26 um wide, so its rows keep taps (a row under 14 um beside a macro gets none). The spine is 400.2 um wide. A hard halo of 10 um keeps cells off the macro edges, and soft blockages cover each narrow channel beside a macro row and its mouth 20 um into the bands, so that global placement leaves them to the wires.
+Every channel between macros, and between an outer macro and the core edge, is 60.26 um wide. The narrow channels carry no cell rows, so that repair buffers cannot be legalized into them and their tracks stay with the wires that cross them (Hulun-IBOC run records, section Global route overflow). The spine is 400.2 um wide. A hard halo of 10 um keeps cells off the macro edges, and soft blockages cover each narrow channel beside a macro row and its mouth 20 um into the bands, so that global placement leaves them to the wires.
 
 Pins
 ====
@@ -110,7 +110,7 @@ Pins are placed by interface, and within its region each pin is placed where its
 Power grid
 ==========
 
-The grid has met1 rails on the cell rows, met4 straps of 1.6 um at a 27.14 um pitch and met5 straps of 1.6 um at a 27.2 um pitch. The met5 straps are the block's supply pins (``VPWR``, ``VGND``) and run on over the macros, where each of them drops vias onto the vccd1 and vssd1 rings of the macro, which are met4 on its left and right edges. Cell pins VPWR and VPB join ``VPWR``, VGND and VNB join ``VGND``, and the macros' vccd1 and vssd1 join them too. The static drop limit of the specification is 2% on each rail, with 5 mW taken for every macro. The drop is measured by the sign-off run and was not measured by the layout flow.
+The grid has met1 rails on the cell rows, met4 straps of 1.6 um every 217.12 um for each net and met5 straps of 1.6 um at a 27.2 um pitch. The met5 straps are the block's supply pins (``VPWR``, ``VGND``) and run on over the macros, where each of them drops vias onto the vccd1 and vssd1 rings of the macro, which are met4 on its left and right edges. Cell pins VPWR and VPB join ``VPWR``, VGND and VNB join ``VGND``, and the macros' vccd1 and vssd1 join them too. The static drop limit of the specification is 2% on each rail, with 5 mW taken for every macro. Each met4 strap drops a stack of vias onto every rail it crosses, which closes four met2 tracks and a met3 track in each row, so the met4 straps stand far apart. The drop is measured by the sign-off run (0.04% with ideal feeds at the met5 strap pins on layout L5, run S5) and is not measured by the layout flow.
 
 Placement and scan
 ==================
@@ -130,7 +130,7 @@ Every flop but the first stage of a ``sync_cell`` is swapped for its scan twin b
      - 1
      - 353
 
-The placement is timing driven at a target density of 0.6, followed by design repair, legalization, detailed improvement and a second repair from the final places. A buffer stands on every port, between the pin and its register. The mode constraints hold ``scan_en`` and ``test_mode`` at 0, and repair leaves a constant net alone. Design repair therefore runs with both free, so that both get buffer trees. Hold repair runs a second time with ``scan_en`` at 1, for the shift path from each flop to the next scan input, and setup repair a second time with ``test_mode`` at 1, for the resets that pass around their synchronizers in shift.
+The placement is timing driven and routability driven at a target density of 0.6, and its congestion estimate is given the router's layer capacities and aimed at 90% of them, followed by design repair, legalization, detailed improvement and a second repair from the final places. A buffer stands on every port, between the pin and its register. The mode constraints hold ``scan_en`` and ``test_mode`` at 0, and repair leaves a constant net alone. Design repair therefore runs with both free, so that both get buffer trees. Hold repair runs a second time with ``scan_en`` at 1, for the shift path from each flop to the next scan input, and setup repair a second time with ``test_mode`` at 1, for the resets that pass around their synchronizers in shift.
 
 Clock
 =====
@@ -233,7 +233,7 @@ Layouts L2 and L3 used a fishbone with one clock gate per lane. Each lane gate d
 Routing
 =======
 
-Signals use met1 to met5 and trunk nets met4 and met5. The global router sees 55% of met1, 65% of met2 and 90% of met3 to met5. After global routing the design is repaired for slew, setup (0.1 ns margin) and hold (0.05 ns margin), and once more for slew, and antennas are repaired with diodes. After detailed routing the design is extracted with the slow corner's rules, the parasitics are read back as SPEF, and it is repaired the same way and routed again where it changed. Filler cells close the rows.
+Signals use met1 to met5 and trunk nets met4 and met5. The global router sees 55% of met1, 65% of met2 and 90% of met3 to met5. After global routing the design is repaired for slew, setup (0.1 ns margin) and hold (0.05 ns margin), and once more for slew, and antennas are repaired with diodes. An sram input that a net reaches from met5 gets a diode beyond the halo, because the via4 on the pin alone breaks the kit's via4 antenna ratio. After detailed routing the design is extracted with the max rules for setup at ss and the min rules for hold at ff, the parasitics are read back as SPEF, and it is repaired and routed again where it changed, in up to three rounds until setup and hold each keep 0.05 ns. Filler cells close the rows. On layout L6 the first global route still ends with 86 tracks over capacity on 78 gcell edges, at the lower mouth of lane 1's channel and the inner corners of the history banks, which the detailed router resolves with no violation left.
 
 Results
 =======

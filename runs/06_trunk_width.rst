@@ -158,3 +158,8 @@ Open items
 - T5 ran with the working copy of ``flow/route.tcl`` of 23 December 2026 (three repair rounds), with the trunk hook in place of its trunk rule. It has to be rerun on the rebuilt clock tree, whose trunk nets differ.
 - The clock report judges each net's width by the last met4 and met5 shape it reads, so a net with a narrow shape earlier in its wiring passes. The per-shape figures above come from a scratch count, not from a project check.
 - The trunk diodes put three trunk drivers at 17 loads in the flow's own fanout report, which sign-off does not count.
+
+Approach A on the tiled clock tree
+==================================
+
+The tiled clock tree of layout L6 has 856 trunk nets, about twice as many as L3, since the nets into the clock gate copies and the tap nets count among them. Approach A was run on the clock tree database of L6 (commit aefffc8, with ``flow/trunk_wires.tcl`` hooked into a scratch copy of the routing stage as above, eight threads, run T7). The trunk pass itself closed: all 856 trunk nets on met4 and met5 at double width, none with a run below met4 over 20 um. The routing of the signals beside the held trunks then stopped with 1,222 violations after ten rounds, and extraction refused the layout (322 shorts). Approach A therefore does not serve the tiled tree as it stands, and it was taken out of the flow (its script stands at commit 4a15681). Layout L6 routes its trunks with the router's rule, and its clock report at ss shows 247 of 855 trunk nets with met5 at 1.60 um and 177 with more than 20 um per pin below met4. The row stays in the pending list with this figure.

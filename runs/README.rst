@@ -70,6 +70,51 @@ Each row is one layout of the full design (six lanes, twelve macros) or one sign
      - 0
      - 57.7%
      - ``04_eco_port_skew.rst``
+   * - L4
+     - 06eaa64 (old clock tree)
+     - GDS
+     - +0.119 (sign-off: +0.210)
+     - +0.095
+     - 73 tracks on 62 edges after the first global route
+     - 0
+     - 54.95%
+     - ``05_congestion.rst``
+   * - T5 (trunk wiring trial on L3)
+     - f9a5ff8 on L3's clock tree
+     - routed DEF
+     - -0.09 (sign-off: +0.112)
+     - +0.093
+     - as L3
+     - 0
+     - 55.0%
+     - ``06_trunk_width.rst``
+   * - C2 to C12 (clock trials on L3's placement)
+     - 626847d and its trials
+     - routed DEF
+     - 0.00 (C12 sign-off: +0.323)
+     - 0.00
+     - 957 to 1,682 edges
+     - 0
+     - 55.0%
+     - ``07_clock_tree.rst``
+   * - L5 (snapshot S5)
+     - bc5e9ce
+     - GDS
+     - +0.262 (sign-off: +0.437)
+     - +0.098
+     - 85 tracks on 74 edges after the first global route
+     - 0
+     - 54.95%
+     - ``07_clock_tree.rst``
+   * - L6
+     - aefffc8
+     - GDS
+     - +0.106
+     - +0.097
+     - 86 tracks on 78 edges after the first global route
+     - 0
+     - 54.95%
+     - ``07_clock_tree.rst``
 
 .. list-table:: Sign-off runs
    :header-rows: 1
