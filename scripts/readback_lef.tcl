@@ -132,6 +132,36 @@ proc area {boxes} {
     }
     return $total
 }
+# a pin may be drawn as overlapping rectangles, such as a strap and its end
+proc union_area {boxes} {
+    set xs {}
+    foreach box $boxes {
+        lappend xs [lindex $box 0] [lindex $box 2]
+    }
+    set xs [lsort -integer -unique $xs]
+    set total 0
+    for {set i 0} {$i < [llength $xs] - 1} {incr i} {
+        set x1 [lindex $xs $i]
+        set x2 [lindex $xs [expr {$i + 1}]]
+        set spans {}
+        foreach box $boxes {
+            lassign $box bx1 by1 bx2 by2
+            if {$bx1 <= $x1 && $bx2 >= $x2} {
+                lappend spans [list $by1 $by2]
+            }
+        }
+        set top -1
+        set height 0
+        foreach span [lsort -integer -index 0 $spans] {
+            lassign $span y1 y2
+            if {$y2 <= $top} { continue }
+            incr height [expr {$y2 - max($y1, $top)}]
+            set top $y2
+        }
+        incr total [expr {wide($x2 - $x1) * $height}]
+    }
+    return $total
+}
 proc overlap {a b} {
     lassign $a ax1 ay1 ax2 ay2
     lassign $b bx1 by1 bx2 by2
@@ -160,7 +190,7 @@ foreach layer $routing_layers {
             if {[overlap $a [lindex $sorted $j]]} { fail "obstructions on $layer overlap: $a and [lindex $sorted $j]" }
         }
     }
-    set covered [expr {[area $boxes] + [area $pins]}]
+    set covered [expr {[area $boxes] + [union_area $pins]}]
     if {$covered != $block_area} {
         fail "obstructions and pins on $layer cover [expr {$covered / 1e6}] um2 of the block's [expr {$block_area / 1e6}] um2"
     }
