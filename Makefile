@@ -109,7 +109,7 @@ signoff-early: place
 # the whole sign-off with its figures recorded, then the project's own checks, which read its parasitics
 signoff: final picture views
 	@status=0; signoff run $(SIGNOFF_CONFIG) --record || status=1; \
-	$(MAKE) --no-print-directory checks || status=1; exit $$status
+	$(MAKE) --no-print-directory -k checks || status=1; exit $$status
 
 fresh-hold: final
 	mkdir -p build/checks/fresh_hold
