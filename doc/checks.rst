@@ -138,9 +138,9 @@ The runs below are on the first routed layout, whose netlist was synthesized fro
 
 The four-state failure on the netlist is a fault of the layout, not of the check. The stitch ends most chains on data registers that have no reset (for example ``u_input_stage.slot[1][9]`` on chain 0 and ``u_mpx_lowpass.product[26]`` on chain 10), so ``scan_out`` carries their unknown value in func mode until data has passed through them (484 clk_dsp cycles in all). The RTL ties ``scan_out`` low. Gating each ``scan_out`` with ``scan_en``, or ending each chain on a flop with a reset, would make the two agree. The equivalence check does not see this, because ``scan_out`` is removed from both designs.
 
-The first routed layout also has the first stage of each of the four ``reset_sync`` instances on a chain (chains 7, 8 and 15), although the Hulun-IBOC specification (section Modes, scan and clock gating) keeps every synchronizer first stage off the chains. The shift passes through them. The passing equivalence runs dropped 356,269 instances of the routed netlist, which are exactly its fill and tap cells. The failing equivalence against the current RTL is expected, because the layout predates later RTL changes (the pass sequencer's tuner alternation, the MAC lane's marker registers and the register defaults).
+The first routed layout also has the first stage of each of the four ``reset_sync`` instances on a chain (chains 7, 8 and 15), as the Hulun-IBOC specification (section Modes, scan and clock gating) asks, since the test_mode bypass keeps a shifted value from resetting a domain. The shift passes through them. The passing equivalence runs dropped 356,269 instances of the routed netlist, which are exactly its fill and tap cells. The failing equivalence against the current RTL is expected, because the layout predates later RTL changes (the pass sequencer's tuner alternation, the MAC lane's marker registers and the register defaults).
 
-On layout L2 (sign-off run S3), the checks gave the results below. The reset synchronizers' first stages are off the chains there.
+On layout L2 (sign-off run S3), the checks gave the results below.
 
 .. list-table::
    :header-rows: 1
@@ -165,6 +165,42 @@ On layout L2 (sign-off run S3), the checks gave the results below. The reset syn
      - PASS (exit 0)
 
 The simulations start from an unknown state only, not from a random one, since a random start cannot show an unknown output.
+
+On layout L7 (run S6, ``make signoff`` in a clean checkout of commit 633a642, then ``make -k checks`` on its build), the checks gave the results below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - input
+     - result
+   * - floorplan, and its planted faults
+     - L7 floorplan and placed design
+     - PASS on both; the faulty copy fails with 129 faults, as it must
+   * - routed slack and router violations
+     - L7 routed report
+     - PASS, setup +0.120 ns, hold +0.095 ns, fresh hold +0.115 ns, no router violation
+   * - scan shift, resets inactive and active
+     - L7 final netlist
+     - PASS, 16 chains, longest 746 flops
+   * - four-state
+     - RTL and L7 final netlist
+     - PASS, no unknown control output after the first, dsp, ring and both resets
+   * - fresh hold, func and shift
+     - L7 DEF with S6's fast-corner SPEF
+     - PASS, worst +0.115 ns
+   * - clock gate fold and its planted fault
+     - L7 final netlist
+     - PASS, 384 copies folded; a copy whose GATE takes ``test_mode`` is rejected
+   * - grade script planted faults
+     - six bad kit files
+     - PASS, each rejected
+   * - equivalence
+     - L7 final netlist against the RTL
+     - PASS (exit 0), 27 s
+   * - clock report, ss, tt and ff
+     - L7 routed design
+     - FAIL on the trunk width only (listed in ``signoff/pending``): 252 of 857 trunk nets with met5 at 1.60 um, 174 with more than 20 um per pin below met4, 3 with a met4 piece under 0.60 um; insertion delay 2.810 ns latest at ss
 
 Routed slack and router violations
 ==================================

@@ -110,7 +110,7 @@ Pins are placed by interface, and within its region each pin is placed where its
 Power grid
 ==========
 
-The grid has met1 rails on the cell rows, met4 straps of 1.6 um every 217.12 um for each net and met5 straps of 1.6 um at a 27.2 um pitch. The met5 straps are the block's supply pins (``VPWR``, ``VGND``) and run on over the macros, where each of them drops vias onto the vccd1 and vssd1 rings of the macro, which are met4 on its left and right edges. Cell pins VPWR and VPB join ``VPWR``, VGND and VNB join ``VGND``, and the macros' vccd1 and vssd1 join them too. The static drop limit of the specification is 2% on each rail, with 5 mW taken for every macro. Each met4 strap drops a stack of vias onto every rail it crosses, which closes four met2 tracks and a met3 track in each row, so the met4 straps stand far apart. The drop is measured by the sign-off run (0.04% with ideal feeds at the met5 strap pins on layout L5, run S5) and is not measured by the layout flow.
+The grid has met1 rails on the cell rows, met4 straps of 1.6 um every 217.12 um for each net and met5 straps of 1.6 um at a 27.2 um pitch. The met5 straps are the block's supply pins (``VPWR``, ``VGND``) and run on over the macros, where each of them drops vias onto the vccd1 and vssd1 rings of the macro, which are met4 on its left and right edges. Cell pins VPWR and VPB join ``VPWR``, VGND and VNB join ``VGND``, and the macros' vccd1 and vssd1 join them too. The static drop limit of the specification is 2% on each rail, with 5 mW taken for every macro. Each met4 strap drops a stack of vias onto every rail it crosses, which closes four met2 tracks and a met3 track in each row, so the met4 straps stand far apart. The grid script's estimate of 0.2 mV for a rail between two met4 straps left out the current that the straps and vias carry; the sign-off measures 0.19% (3.5 mV) on layout L5 (run S5) and 0.18% (3.2 mV) on layout L7, with ideal feeds at the met5 strap pins, against the 2% limit. The layout flow does not measure the drop. The met5 straps run to the west and east die edges, where the chip's grid joins them.
 
 Placement and scan
 ==================

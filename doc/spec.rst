@@ -245,6 +245,6 @@ Registers written from the ring live in the clk_ring domain. A toggle handshake 
 Modes, scan and clock gating
 ============================
 
-Modes are ``func`` and ``shift``. Shift runs both clocks at 20 MHz with ``scan_en`` and ``test_mode`` at 1. In test_mode each ``reset_sync`` passes its reset pin straight through, so that a value shifted through a reset synchronizer never resets a domain during shift. Every flop but the first stage of a synchronizer is a scan flop, on 16 chains (``scan_in[15:0]`` to ``scan_out[15:0]``), none mixing clocks and none ending on a synchronizer's first stage. The scan ports stand in the RTL with the outputs tied low, and the chains are stitched in the layout.
+Modes are ``func`` and ``shift``. Shift runs both clocks at 20 MHz with ``scan_en`` and ``test_mode`` at 1. In test_mode each ``reset_sync`` passes its reset pin straight through, so that a value shifted through a reset synchronizer never resets a domain during shift. Both stages of each ``reset_sync`` are therefore scan flops. Every flop but the first stage of a data synchronizer (``sync_cell``) is a scan flop, on 16 chains (``scan_in[15:0]`` to ``scan_out[15:0]``), none mixing clocks and none ending on a synchronizer's first stage. The scan ports stand in the RTL with the outputs tied low, and the chains are stitched in the layout.
 
 Clock gates are ``sky130_fd_sc_hd__sdlclkp`` cells behind ``clock_gate``, with test_mode on the test enable: one at the root of each lane's datapath (off outside passes) and one each in the demodulator, the lowpass and the remodulator. The SRAM clocks are not gated.

@@ -115,6 +115,15 @@ Each row is one layout of the full design (six lanes, twelve macros) or one sign
      - 0
      - 54.95%
      - ``07_clock_tree.rst``
+   * - L7 (runs S6, S7)
+     - 6ac2a92, 633a642
+     - GDS
+     - +0.120 (sign-off: +0.234)
+     - +0.095
+     - 79 tracks on 70 edges after the first global route
+     - 0
+     - 54.95%
+     - ``08_signoff_s5_s6.rst``
 
 .. list-table:: Sign-off runs
    :header-rows: 1
@@ -139,5 +148,17 @@ Each row is one layout of the full design (six lanes, twelve macros) or one sign
      - L3, with ``--record``
      - SIGNOFF FAIL, 27 passed
      - electrical (two pending rows for slew that L3 had closed, since removed), clocks open (port skew 0.802 ns)
+   * - S5
+     - L5 (snapshot ``build/snap8``)
+     - SIGNOFF FAIL, 28 passed
+     - antenna (one SRAM input net, via4 ratio 10.67 against 6), record (figures moved since S4)
+   * - S6
+     - L7, ``make signoff`` in a clean checkout of 633a642, with ``--record``
+     - SIGNOFF PASS, 28 passed
+     - none; the project's clock report fails on the pending trunk width
+   * - S7
+     - L7, the build of S6, with ``--release``
+     - S7_VERDICT
+     - S7_FAILED
 
-``signoff.csv`` is written by the sign-off command's ``--record`` option (run S4) and committed as it wrote it.
+``signoff.csv`` is written by the sign-off command's ``--record`` option (run S6) and committed as it wrote it.
