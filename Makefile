@@ -34,7 +34,7 @@ endef
 
 .PHONY: all grade sram-views synth floorplan place cts route final picture \
 	check-floorplan check-floorplan-faults clock-report signoff-early signoff ci \
-	fresh-hold check-route checks gate-copy-faults
+	fresh-hold check-route checks gate-copy-faults doc-picture
 
 all: final picture views check-floorplan clock-report
 
@@ -67,6 +67,10 @@ final: route
 
 picture: final
 	$(call stage,picture,$(FLOW_DIR)/5_final.def scripts/picture.tcl,$(FLOW_DIR)/hulun_iboc.png,QT_QPA_PLATFORM=offscreen openroad -exit scripts/picture.tcl)
+
+# the README's picture, the layout picture scaled down
+doc-picture: picture
+	convert $(FLOW_DIR)/hulun_iboc.png -resize 640x560 -colors 256 -strip doc/images/hulun_iboc.png
 
 # the fold of the clock gate copies must reject a copy with a foreign enable
 gate-copy-faults: final
