@@ -37,7 +37,13 @@ S6 took about 38 minutes from the empty build folder to the end of the sign-off:
 
 The project's own checks then stopped at the first failing one, the clock report, whose width and stub failures are the pending trunk width miss (252 of 857 trunk nets with met5 at 1.60 um, 174 with more than 20 um per pin below met4, 3 with a met4 piece under 0.60 um). ``make signoff`` now runs the checks with ``-k``, and the remaining checks were run with ``make -k checks`` on the same build: the floorplan check on the floorplan and the placed design, its planted faults (129 faults found), the routed slack check (setup +0.120 ns, hold +0.095 ns by the flow's own extraction), the scan shift through all 16 chains with the resets inactive and active, the four-state simulation of the RTL and of the final netlist (no unknown control output after any reset), fresh hold at ff on S6's parasitics (+0.115 ns in func and shift), the planted faults of the clock gate fold and of the grade script, and the equivalence proof of the final netlist (exit 0 after 27 s) all passed. The clock report failed at ss, tt and ff on the trunk width alone; its insertion delay is 2.810 ns latest at ss, 1.521 ns at tt and 1.033 ns at ff.
 
-S7_RESULT
+S7, ``signoff run --release`` on the build of S6, passed every check as well, the comparison of the figures with ``runs/signoff.csv`` among them::
+
+    PASS  drc          3 of 3 items passed, 1548 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS hulun_iboc: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+DRC ran without density checks (``note: density was not checked``), and the SRAMs were black boxes in DRC and LVS. Neither run judged the trunk width, which the statement of work asks of the project's clock report.
 
 .. list-table:: Figures before and after
    :header-rows: 1

@@ -158,7 +158,7 @@ Each row is one layout of the full design (six lanes, twelve macros) or one sign
      - none; the project's clock report fails on the pending trunk width
    * - S7
      - L7, the build of S6, with ``--release``
-     - S7_VERDICT
-     - S7_FAILED
+     - SIGNOFF PASS, 29 passed
+     - none
 
 ``signoff.csv`` is written by the sign-off command's ``--record`` option (run S6) and committed as it wrote it.
