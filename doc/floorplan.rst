@@ -233,82 +233,34 @@ Layouts L2 and L3 used a fishbone with one clock gate per lane. Each lane gate d
 Routing
 =======
 
-Signals use met1 to met5 and trunk nets met4 and met5. The global router sees 55% of met1, 65% of met2 and 90% of met3 to met5. After global routing the design is repaired for slew, setup (0.1 ns margin) and hold (0.05 ns margin), and once more for slew, and antennas are repaired with diodes. An sram input that a net reaches from met5 gets a diode beyond the halo, because the via4 on the pin alone breaks the kit's via4 antenna ratio. After detailed routing the design is extracted with the max rules for setup at ss and the min rules for hold at ff, the parasitics are read back as SPEF, and it is repaired and routed again where it changed, in up to three rounds until setup and hold each keep 0.05 ns. Filler cells close the rows. On layout L6 the first global route still ends with 86 tracks over capacity on 78 gcell edges, at the lower mouth of lane 1's channel and the inner corners of the history banks, which the detailed router resolves with no violation left.
+Signals use met1 to met5 and trunk nets met4 and met5. The global router sees 55% of met1, 65% of met2 and 90% of met3 to met5. After global routing the design is repaired for slew, setup (0.1 ns margin) and hold (0.05 ns margin), and once more for slew, and antennas are repaired with diodes. An sram input that a net reaches from met5 gets a diode beyond the halo, because the via4 on the pin alone breaks the kit's via4 antenna ratio. After detailed routing the design is extracted with the max rules for setup at ss and the min rules for hold at ff, the parasitics are read back as SPEF, and it is repaired and routed again where it changed, in up to three rounds until setup and hold each keep 0.05 ns. Filler cells close the rows. On layout L7 the first global route still ends with 79 tracks over capacity on 70 gcell edges, at the lower mouth of lane 1's channel and the inner corners of the history banks, which the detailed router resolves with no violation left.
 
 Results
 =======
 
-.. list-table:: Run L2, four threads; slack by the flow's own extraction at ss with max rules
+The figures are those of layout L7 in run S6 (``make signoff`` in a clean checkout of commit 633a642, eight threads).
+
+.. list-table:: Layout L7, run S6
    :header-rows: 1
 
-   * - stage
-     - run time (s)
-     - utilization
-     - setup WNS / TNS (ns)
-     - hold WNS / TNS (ns)
-   * - floorplan
-     - 2
-     - 55.00%
-     -
-     -
-   * - placement (ideal clocks)
-     - 25
-     - 56.3%
-     - -0.32 / -2.59
-     - 0.00 / 0.00
-   * - clock tree, routing and final views
-     - 238 together
-     - 57.7% after routing
-     - -0.09 / -0.30
-     - 0.00 / 0.00
-
-The placement's negative slack is on reset recovery paths, which the repairs after the tree remove. The first global route ended with 528 gcell edges over capacity, most on met2, which the detailed router resolved with no violation left.
-
-.. list-table:: Insertion delay from ``clk_dsp`` to all 11,206 flop and macro clock pins, run L2
-   :header-rows: 1
-
-   * - corner
-     - extraction rules
-     - latest (ns)
-     - earliest (ns)
-     - mean of latest (ns)
-   * - ss, 1.60 V, 100 C, with aging
-     - max
-     - 5.534
-     - 2.641
-     - 4.005
-   * - tt, 1.80 V, 25 C
-     - nominal
-     - 2.944
-     - 1.457
-     - 2.156
-   * - ff, 1.95 V, -40 C
-     - min
-     - 1.910
-     - 0.968
-     - 1.414
-
-At ss, nine pins in ten arrive within 4.83 ns and half within 3.82 ns. The latest arrival misses the specification's limit of 4.0 ns (target 3.5 ns) by 1.5 ns. At ss, aged and with max wires, each buffer level that drives a run of about a millimetre costs 0.5 to 0.7 ns, and the deepest paths, through the lane clock gates and their trees of about 1,300 registers spread over two bands, have eight such levels. The fishbone was also run with a centre level, with gate buffers of their own at the centre, and with a buffer for each band behind every gate; each was later. The remedies left are a clock gate for each band of a lane, which changes the netlist, or fewer and shorter trunk levels.
-
-.. list-table:: Sign-off checks on the layout of run L2 (``signoff run --only``)
-   :header-rows: 1
-
-   * - check
+   * - stage or check
      - result
-   * - slack: setup, hold, recovery and removal in func and shift at ss, tt and ff
-     - pass, 42 of 42 items (worst setup 0.095 ns, worst hold 0.060 ns)
-   * - electrical: slew, capacitance, fanout, port buffers
-     - pass, 19 of 19 items
-   * - clocks: tree built, clock pin slew, port skew
-     - fail, 15 of 16 items: port skew at ss is 0.80 ns, over the 0.5 ns allowed with macros, for 35 of 195 port registers (the input stage is early)
-   * - placement, macros, grid, routing, antenna
-     - pass, 24 of 24 items (grid 7, placement 4, macros 7, antenna 1, routing 5)
+   * - placement to final views
+     - about 3 minutes in all; routed setup +0.120 ns and hold +0.095 ns by the flow's own extraction, no router violation
+   * - clock report, latest / earliest / mean of latest arrival at ss, tt and ff (ns)
+     - 2.810 / 1.805 / 2.467, 1.521 / 1.009 / 1.364, 1.033 / 0.685 / 0.923
+   * - sign-off slack, electrical, clocks
+     - pass: setup +0.234 ns at ss, hold +0.094 ns at ff, port skew 0.214 ns, clock pin slew 104 ps at tt
+   * - sign-off placement, macros, grid, routing, antenna, IR, DRC, LVS
+     - pass: IR drop 0.18%, DRC 0 markers, LVS 10 of 10
+   * - trunk nets
+     - 857; 252 with met5 at 1.60 um, 174 with more than 20 um per pin below met4, 3 with a met4 piece under 0.60 um
 
-DRC, LVS, power and IR drop were not run from the layout flow, nor the whole sign-off.
+Layout L2, with the fishbone, gave 5.534 ns latest at ss, and the sign-off found its port skew at 0.80 ns (run records Sign-off run S3 and Clock tree rebuild).
 
 Checks
 ======
 
 ``make check-floorplan`` runs ``scripts/check_floorplan.tcl`` on the floorplan and on the placed design. It checks the starting utilization (55% within one point), the aspect ratio, each macro's lane, bank, row, column, orientation, grid and top edge, the channels, spine and bands, the halos and soft blockages, the edge of every pin and the layer of the supply pins, that every flop but a synchronizer's first stage is a scan flop on ``scan_en``, that the 16 chains trace from ``scan_in`` to ``scan_out`` through every scan flop once without mixing clocks or ending on a first stage, the chain lengths within each clock, and the routing layers that the flow scripts set. ``make check-floorplan-faults`` plants a rotated bank, a sample pin on the east edge and an open chain in a copy of the placed design, and passes only when the check rejects all three.
 
-``make clock-report`` runs ``scripts/clock_report.tcl`` at ss, tt and ff on the routed design with extracted parasitics. It lists the insertion delay to every clock pin, and the layers, lengths and widths of every trunk net. It fails when the latest arrival at ss exceeds 4.0 ns, when a trunk net has wire below met4 longer than a 20 um pin stub, or when a trunk wire on met4 or met5 is under twice the minimum width. In run L2 it fails at ss on the insertion delay, at every corner on the met5 width of 322 trunk nets, and on 66 trunk nets with longer runs below met4 (up to 105 um).
+``make clock-report`` runs ``scripts/clock_report.tcl`` at ss, tt and ff on the routed design with extracted parasitics. It lists the insertion delay to every clock pin, and the layers, lengths and widths of every trunk net. It walks the tree from the clock ports, and fails when the latest arrival at ss exceeds 4.0 ns, when a trunk net has more wire below met4 than 20 um for each of its pins, or when any met4 or met5 wire of a trunk net is under twice the minimum width. In run S6 it fails at every corner on the trunk width alone.
