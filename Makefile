@@ -33,7 +33,7 @@ define stage
 endef
 
 .PHONY: all grade sram-views synth floorplan place cts route final picture \
-	check-floorplan check-floorplan-faults clock-report signoff-early signoff ci \
+	check-floorplan check-floorplan-faults clock-report clock-report-faults signoff-early signoff ci \
 	fresh-hold check-route checks gate-copy-faults doc-picture
 
 all: final picture views check-floorplan clock-report
@@ -107,6 +107,32 @@ clock-report: route
 	  else tail -20 $(REPORT_DIR)/clock_$$corner.log; fi; \
 	done; exit $$status
 
+# the clock report must reject each planted fault on its own: a trunk net's met5
+# at 1.60 um, a trunk run below met4 over its allowance, an arrival over 4.0 ns at ss
+CLOCK_FAULT_DIR := build/checks/clock_report_faults
+clock-report-faults: route
+	mkdir -p $(CLOCK_FAULT_DIR)
+	@for fault in narrow_met5 long_stub late_arrival; do \
+	  dir=$(CLOCK_FAULT_DIR)/$$fault; mkdir -p $$dir; \
+	  FAULT=$$fault FAULT_DIR=$(CLOCK_FAULT_DIR) $(call pnr_stage,tests/cases/clock_report_faults.tcl) > $$dir/fault.log 2>&1 \
+	    || { tail -5 $$dir/fault.log; exit 1; }; \
+	  sdc=constraints/hulun_iboc_func.sdc; [ $$fault = late_arrival ] && sdc=tests/cases/clock_late.sdc; \
+	  if CORNER=ss CLOCK_ODB=$(CLOCK_FAULT_DIR)/$$fault.odb SDC_FILE=$$sdc REPORT_DIR=$$dir $(call pnr_stage,scripts/clock_report.tcl) > $$dir/clock.log 2>&1; then \
+	    echo "clock report passed the fault $$fault"; exit 1; fi; \
+	  net=$$(awk '{print $$2}' $(CLOCK_FAULT_DIR)/$$fault.txt); \
+	  case $$fault in \
+	    narrow_met5) pattern="^  $$net has met5 at 1.60 um$$";; \
+	    long_stub) pattern="^  $$net runs [0-9.]+ um below met4 for [0-9]+ pins$$";; \
+	    late_arrival) pattern="^  clk_dsp insertion delay [0-9.]+ ns is over 4.0 ns$$";; \
+	  esac; \
+	  failures=$$(sed -n '/^CLOCK REPORT FAIL/,$$p' $$dir/clock_ss.rpt | grep -c '^  '); \
+	  if ! grep -qE "$$pattern" $$dir/clock_ss.rpt || [ "$$failures" != 1 ]; then \
+	    echo "clock report on the fault $$fault: expected one failure matching '$$pattern', found $$failures"; \
+	    sed -n '/^CLOCK REPORT/,$$p' $$dir/clock_ss.rpt; exit 1; fi; \
+	  grep -E "$$pattern" $$dir/clock_ss.rpt; \
+	done
+	@echo "CLOCK REPORT FAULTS PASS"
+
 signoff-early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/2_place.def
 
@@ -125,8 +151,8 @@ check-route: route
 	python3 scripts/check_route.py $(REPORT_DIR) signoff/pending
 
 # own checks that the sign-off command does not make
-checks: check-floorplan check-floorplan-faults check-route clock-report scan-shift four-state four-state-netlist fresh-hold gate-copy-faults grade-faults equiv
+checks: check-floorplan check-floorplan-faults check-route clock-report clock-report-faults scan-shift four-state four-state-netlist fresh-hold gate-copy-faults grade-faults equiv
 
 # continuous integration
-ci: final check-floorplan check-floorplan-faults check-route signoff-early scan-shift four-state four-state-netlist gate-copy-faults grade-faults equiv
+ci: final check-floorplan check-floorplan-faults check-route clock-report-faults signoff-early scan-shift four-state four-state-netlist gate-copy-faults grade-faults equiv
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci

@@ -42,63 +42,144 @@ read_sdc $sdc_file
 
 # insertion delay
 # Latest and earliest clock arrival at every register and macro clock pin
-# of clk_dsp, with the SDC's derates.
+# of both clocks, with the SDC's derates. Each pin is listed with its kind:
+# gated (behind a clock gate copy), free (behind a leaf buffer) or macro,
+# and whether its register starts or ends a path at a port.
 set block [ord::get_db_block]
-set pins {}
-foreach pin [all_registers -clock clk_dsp -clock_pins] {
-  dict set pins [get_full_name $pin] $pin
+set dbu [$block getDbUnitsPerMicron]
+set inputs [lsearch -all -inline -not -regexp [lmap port [all_inputs] {get_full_name $port}] {^(clk_|rst_|scan_|test_mode)}]
+set port_registers {}
+foreach path [find_timing_paths -from [get_ports $inputs] -path_delay max -group_path_count 1000000 -endpoint_path_count 1] {
+  dict set port_registers [regsub {/[^/]+$} [get_full_name [get_property $path endpoint]] {}] 1
 }
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    foreach name {clk0 clk1} {
-      set pin [sta::find_pin "[sta::get_full_name [sta::find_instance [$inst getName]]]/$name"]
-      dict set pins [get_full_name $pin] $pin
+foreach path [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 1000000 -endpoint_path_count 1] {
+  dict set port_registers [regsub {/[^/]+$} [get_full_name [get_property $path startpoint]] {}] 1
+}
+if {[dict size $port_registers] == 0} {
+  error "no registers on port paths found"
+}
+set figures {}
+set rows {}
+foreach clock {clk_dsp clk_ring} {
+  set pins {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    dict set pins [get_full_name $pin] $pin
+  }
+  # the macros all run on clk_dsp
+  if {$clock eq "clk_dsp"} {
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] isBlock]} {
+        foreach name {clk0 clk1} {
+          set pin [sta::find_pin "[sta::get_full_name [sta::find_instance [$inst getName]]]/$name"]
+          dict set pins [get_full_name $pin] $pin
+        }
+      }
     }
   }
-}
-set pins [dict values $pins]
-if {[llength $pins] == 0} {
-  error "no clock pins of clk_dsp found"
-}
-set rows {}
-foreach pin $pins {
-  set late [get_property $pin arrival_max_rise]
-  set early [get_property $pin arrival_min_rise]
-  if {![string is double -strict $late] || ![string is double -strict $early]} {
-    error "no clock arrival at [get_full_name $pin]"
+  if {[dict size $pins] == 0} {
+    error "no clock pins of $clock found"
   }
-  lappend rows [list [get_full_name $pin] $late $early]
+  dict for {name pin} $pins {
+    set late [get_property $pin arrival_max_rise]
+    set early [get_property $pin arrival_min_rise]
+    set slew [get_property $pin slew_max]
+    if {![string is double -strict $late] || ![string is double -strict $early] || ![string is double -strict $slew]} {
+      error "no clock arrival or slew at $name"
+    }
+    set inst_name [regsub {/[^/]+$} $name {}]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      error "no instance $inst_name in the database"
+    }
+    set kind free
+    if {[[$inst getMaster] isBlock]} {
+      set kind macro
+    } else {
+      foreach iterm [[[$inst findITerm [lindex [split $name /] end]] getNet] getITerms] {
+        if {[$iterm isOutputSignal] && [string match *lclkp* [[[$iterm getInst] getMaster] getName]]} {
+          set kind gated
+        }
+      }
+    }
+    set at_port [dict exists $port_registers $inst_name]
+    lappend rows [list $name $clock $late $early $slew $kind $at_port]
+  }
 }
-set rows [lsort -real -decreasing -index 1 $rows]
+set rows [lsort -real -decreasing -index 2 $rows]
 set list_file [open $report_dir/clock_${corner}_pins.txt w]
-puts $list_file "# pin latest_ns earliest_ns, corner $corner"
+puts $list_file "# corner $corner: clock pin, clock, latest and earliest arrival (ns), slew (ns), kind, register on a port path"
 foreach row $rows {
-  puts $list_file [format "%s %.3f %.3f" {*}$row]
+  puts $list_file [format "%s %s %.3f %.3f %.3f %s %s" {*}$row]
 }
 close $list_file
 
-set latest [lindex $rows 0 1]
-set earliest [lindex [lsort -real -index 2 $rows] 0 2]
-set sum 0.0
-foreach row $rows {
-  set sum [expr {$sum + [lindex $row 1]}]
+proc clock_figures {rows clock} {
+  set latest 0.0
+  set earliest 1e9
+  set slew 0.0
+  set sums {}
+  foreach row $rows {
+    lassign $row name row_clock late early pin_slew kind at_port
+    if {$row_clock ne $clock} {
+      continue
+    }
+    set latest [expr {max($latest, $late)}]
+    set earliest [expr {min($earliest, $early)}]
+    set slew [expr {max($slew, $pin_slew)}]
+    foreach group [list all $kind] {
+      dict incr sums ${group}_count
+      dict set sums ${group}_sum [expr {([dict exists $sums ${group}_sum] ? [dict get $sums ${group}_sum] : 0.0) + $late}]
+    }
+  }
+  set mean [expr {[dict get $sums all_sum] / [dict get $sums all_count]}]
+  set port_spread 0.0
+  set port_count 0
+  foreach row $rows {
+    lassign $row name row_clock late early pin_slew kind at_port
+    if {$row_clock eq $clock && $at_port} {
+      incr port_count
+      set port_spread [expr {max($port_spread, abs($late - $mean))}]
+    }
+  }
+  set means {}
+  foreach group {gated free macro} {
+    if {[dict exists $sums ${group}_count]} {
+      lappend means $group [expr {[dict get $sums ${group}_sum] / [dict get $sums ${group}_count]}] [dict get $sums ${group}_count]
+    }
+  }
+  return [list [dict get $sums all_count] $latest $earliest $mean $slew $port_count $port_spread $means]
 }
+
 set report [open $report_dir/clock_$corner.rpt w]
 puts $report "corner $corner, [file tail $cell_lib], $rc extraction rules, [file tail $odb_file]"
-puts $report [format "clock pins of clk_dsp: %d" [llength $rows]]
-puts $report [format "insertion delay latest %.3f ns, earliest %.3f ns, mean of latest %.3f ns" \
-  $latest $earliest [expr {$sum / [llength $rows]}]]
+set failures {}
+foreach clock {clk_dsp clk_ring} {
+  lassign [clock_figures $rows $clock] count latest earliest mean slew port_count port_spread means
+  puts $report [format "%s: %d clock pins, insertion delay latest %.3f ns, earliest %.3f ns, mean of latest %.3f ns" \
+    $clock $count $latest $earliest $mean]
+  foreach {group group_mean group_count} $means {
+    puts $report [format "  %-6s %5d pins, mean of latest %.3f ns" $group $group_count $group_mean]
+  }
+  puts $report [format "  registers on port paths: %d, farthest %.3f ns from the mean; clock pin slew at most %.3f ns" \
+    $port_count $port_spread $slew]
+  if {$corner eq "ss" && $latest > $latency_limit} {
+    lappend failures [format "%s insertion delay %.3f ns is over %.1f ns" $clock $latest $latency_limit]
+  }
+}
+puts $report "  (port registers and clock slew are figures only here; the sign-off's clocks and electrical checks judge them)"
 puts $report "latest pins:"
 foreach row [lrange $rows 0 9] {
-  puts $report [format "  %-70s %.3f" [lindex $row 0] [lindex $row 1]]
+  puts $report [format "  %-70s %.3f" [lindex $row 0] [lindex $row 2]]
 }
 
 # trunk nets
 # The tree is walked from the clock ports through buffers, inverters and clock
 # gates. A net of the tree that drives no register or macro clock pin is a
-# trunk net. Its wires are read from the database shape by shape: every met4
-# and met5 wire must be at twice the layer's minimum width, and wire below
-# met4 is allowed only as a stub of at most 20 um for each pin of the net.
+# trunk net, the port nets among them. Its met4 and met5 wires and via
+# enclosures are merged net by net and layer by layer, and the narrowest width
+# of the merged shape must be at least twice the layer's minimum width
+# (scripts/trunk_widths.py); wire below met4 is allowed only as a stub of at
+# most 20 um for each pin of the net.
 proc is_clock_cell {master} {
   regexp {__(clk)?(buf|inv)_|__clkdlybuf|lclkp_} [$master getName]
 }
@@ -127,10 +208,35 @@ while {[llength $work]} {
   }
 }
 
-set failures {}
-set trunk_count 0
-puts $report ""
-puts $report [format "%-44s %-18s %9s %9s %9s %s" net rule met4_um met5_um lower_um widths_um]
+# via enclosures on met4 and met5
+proc via_boxes {shape} {
+  set via [$shape getTechVia]
+  if {$via eq "NULL"} {
+    set via [$shape getVia]
+  }
+  set boxes [$via getBoxes]
+  set x0 1e18
+  set y0 1e18
+  foreach box $boxes {
+    set x0 [expr {min($x0, [$box xMin])}]
+    set y0 [expr {min($y0, [$box yMin])}]
+  }
+  set dx [expr {[$shape xMin] - $x0}]
+  set dy [expr {[$shape yMin] - $y0}]
+  set out {}
+  foreach box $boxes {
+    set layer [$box getTechLayer]
+    if {$layer ne "NULL" && [$layer getName] in {met4 met5}} {
+      lappend out [list [$layer getName] [expr {[$box xMin] + $dx}] [expr {[$box yMin] + $dy}] \
+        [expr {[$box xMax] + $dx}] [expr {[$box yMax] + $dy}]]
+    }
+  }
+  return $out
+}
+
+set shapes_file $report_dir/clock_${corner}_trunk_shapes.txt
+set shapes_out [open $shapes_file w]
+set trunk_rows {}
 dict for {name net} $tree_nets {
   set sinks 0
   set pins 0
@@ -140,11 +246,10 @@ dict for {name net} $tree_nets {
       incr sinks
     }
   }
-  if {$sinks || [$net getBTerms] ne "" && $pins <= 1} {
+  incr pins [llength [$net getBTerms]]
+  if {$sinks || $pins <= 1} {
     continue
   }
-  incr pins [llength [$net getBTerms]]
-  incr trunk_count
   set wire [$net getWire]
   if {$wire eq "NULL"} {
     lappend failures "$name is not routed"
@@ -153,46 +258,75 @@ dict for {name net} $tree_nets {
   set rule [$net getNonDefaultRule]
   set rule_name [expr {$rule eq "NULL" ? "default" : [$rule getName]}]
   set length [dict create met4 0.0 met5 0.0 lower 0.0]
-  set narrowest {}
   set shapes [odb::dbWireShapeItr]
   $shapes begin $wire
   set shape [odb::dbShape]
-  set dbu [$block getDbUnitsPerMicron]
   while {[$shapes next $shape]} {
     if {[$shape isVia]} {
+      foreach box [via_boxes $shape] {
+        puts $shapes_out "$name [join $box]"
+      }
       continue
     }
     set layer [[$shape getTechLayer] getName]
     set long [expr {max([$shape getDX], [$shape getDY]) / double($dbu)}]
-    set wide [expr {min([$shape getDX], [$shape getDY]) / double($dbu)}]
     if {$layer in {met4 met5}} {
       dict set length $layer [expr {[dict get $length $layer] + $long}]
-      if {$long > 2 * $wide && (![dict exists $narrowest $layer] || $wide < [dict get $narrowest $layer])} {
-        dict set narrowest $layer $wide
-      }
+      puts $shapes_out "$name $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]"
     } else {
       dict set length lower [expr {[dict get $length lower] + $long}]
     }
   }
+  lappend trunk_rows [list $name $rule_name $pins [dict get $length met4] [dict get $length met5] [dict get $length lower]]
+}
+close $shapes_out
+
+set widths_file $report_dir/clock_${corner}_trunk_widths.txt
+file delete $widths_file
+exec klayout -zz -r scripts/trunk_widths.py -rd shapes_file=$shapes_file -rd out_file=$widths_file
+set widths {}
+set width_file [open $widths_file]
+foreach line [split [string trim [read $width_file]] \n] {
+  if {[llength $line] != 3} {
+    error "cannot read '$line' in $widths_file"
+  }
+  lassign $line name layer wide
+  dict set widths $name $layer $wide
+}
+close $width_file
+
+puts $report ""
+puts $report [format "%-44s %-20s %4s %9s %9s %9s %9s %9s" net rule pins met4_um met5_um lower_um met4_w_um met5_w_um]
+foreach row $trunk_rows {
+  lassign $row name rule_name pins met4 met5 lower
   set width_text {}
-  dict for {layer wide} $narrowest {
-    lappend width_text "$layer=[format %.2f $wide]"
+  foreach layer {met4 met5} {
     set minimum [expr {[[[ord::get_db_tech] findLayer $layer] getWidth] / double($dbu)}]
-    if {$wide < 2 * $minimum - 0.001} {
-      lappend failures "$name has $layer at $wide um"
+    if {![dict exists $widths $name $layer]} {
+      if {[set $layer] > 0} {
+        error "no width of $name on $layer in $widths_file"
+      }
+      lappend width_text -
+      continue
+    }
+    set wide [dict get $widths $name $layer]
+    if {$wide eq "none"} {
+      lappend width_text wide
+      continue
+    }
+    set wide [expr {$wide / double($dbu)}]
+    lappend width_text [format %.2f $wide]
+    if {$wide < 2 * $minimum - 0.0005} {
+      lappend failures [format "%s has %s at %.2f um" $name $layer $wide]
     }
   }
-  if {[dict get $length lower] > $stub_limit * $pins} {
-    lappend failures [format "%s runs %.1f um below met4 for %d pins" $name [dict get $length lower] $pins]
+  if {$lower > $stub_limit * $pins} {
+    lappend failures [format "%s runs %.1f um below met4 for %d pins" $name $lower $pins]
   }
-  puts $report [format "%-44s %-18s %9.1f %9.1f %9.1f %s" $name $rule_name \
-    [dict get $length met4] [dict get $length met5] [dict get $length lower] [join $width_text]]
+  puts $report [format "%-44s %-20s %4d %9.1f %9.1f %9.1f %9s %9s" $name $rule_name $pins $met4 $met5 $lower {*}$width_text]
 }
-puts $report "trunk nets: $trunk_count of [dict size $tree_nets] clock tree nets"
+puts $report "trunk nets: [llength $trunk_rows] of [dict size $tree_nets] clock tree nets"
 
-if {$corner eq "ss" && $latest > $latency_limit} {
-  lappend failures [format "insertion delay %.3f ns is over %.1f ns" $latest $latency_limit]
-}
 puts $report ""
 if {[llength $failures]} {
   puts $report "CLOCK REPORT FAIL"
