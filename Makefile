@@ -60,7 +60,7 @@ cts: place
 	$(call stage,cts,$(FLOW_DIR)/2_place.odb flow/setup.tcl flow/cts.tcl $(CONSTRAINTS) build/grade/grade.sdc,$(FLOW_DIR)/3_cts.odb,$(call pnr_stage,flow/cts.tcl))
 
 route: cts
-	$(call stage,route,$(FLOW_DIR)/3_cts.odb flow/setup.tcl flow/route.tcl $(CONSTRAINTS) build/grade/*,$(FLOW_DIR)/4_route.odb,$(call pnr_stage,flow/route.tcl))
+	$(call stage,route,$(FLOW_DIR)/3_cts.odb flow/setup.tcl flow/route.tcl flow/trunk_wires.tcl $(CONSTRAINTS) build/grade/*,$(FLOW_DIR)/4_route.odb,$(call pnr_stage,flow/route.tcl))
 
 final: route
 	$(call stage,final,$(FLOW_DIR)/4_route.odb flow/setup.tcl flow/final.tcl scripts/merge_gds.py,$(FLOW_DIR)/5_final.gds,$(call pnr_stage,flow/final.tcl) && klayout -zz -r scripts/merge_gds.py -rd def_file=$(FLOW_DIR)/5_final.def -rd gds_file=$(FLOW_DIR)/5_final.gds)

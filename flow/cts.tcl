@@ -135,7 +135,6 @@ proc tile_of {x y} {
 set root_cell sky130_fd_sc_hd__clkinv_16
 set centre_cell sky130_fd_sc_hd__clkinv_16
 set trunk_cell sky130_fd_sc_hd__clkbuf_16
-set tap_cell sky130_fd_sc_hd__clkbuf_16
 set leaf_cell sky130_fd_sc_hd__clkbuf_8
 
 # sinks
@@ -151,52 +150,50 @@ foreach pin [clock_pins $clock_net] {
   }
 }
 
-# leaves
-# Each tap or gate copy feeds leaf buffers, each at the centre of at most
-# leaf_limit clock pins within leaf_span um (half perimeter).
-set leaf_limit 14
+# leaf cells
+# The last cell before a register or macro clock pin is a leaf cell: a leaf
+# buffer for the free registers and the macros, a copy of the clock gate for
+# gated registers. Each drives at most leaf_limit clock pins, the grade's
+# fanout, within leaf_span um (half perimeter) of one tile. Every net above
+# the leaf cells is a trunk net, routed on met4 and met5 at double width, so
+# the tree keeps these nets few and their pins apart: a leaf cell hangs
+# directly on a tile driver, and no buffer stands between a tile driver and
+# a leaf cell.
+set leaf_limit 16
 set leaf_span 120
 set leaf_count 0
-proc hang_on_leaves {net pins} {
-  global leaf_limit leaf_span leaf_count leaf_cell
-  foreach share [split_pins $pins $leaf_limit $leaf_span] {
-    lassign [centre_of $share] x y
-    set leaf_net [add_driver clk_dsp_leaf_$leaf_count $leaf_cell $x $y $net]
-    incr leaf_count
-    move_pins $share $leaf_net
-  }
-}
-
-# taps and gate copies
-# Free registers and macros hang on taps of at most tap_limit pins, gated
-# registers on copies of their clock gate of at most gate_limit pins, each
-# within a tile. A copy shares CLK, GATE and SCE with its original, so its
-# registers see the same enable. Gated and free registers thus take the
-# clock at the same depth, and no gate drives a tree across the die. The
-# gate copies drive fewer pins than the taps because the gate cell is the
-# weaker driver.
-set tap_limit 96
-set tap_span 250
-set gate_limit 28
-set gate_span 150
 set tile_loads {}
 set free_by_tile {}
 foreach pin $free_pins {
   dict lappend free_by_tile [tile_of [lindex $pin 1] [lindex $pin 2]] $pin
 }
+# A leaf with a macro clock pin is the larger buffer: the pin takes as much
+# as four register pins and stands at the macro edge, away from the others.
+set macro_leaf_cell sky130_fd_sc_hd__clkbuf_16
 dict for {tile pins} $free_by_tile {
-  lassign $tile column row
-  set part 0
-  foreach share [split_pins $pins $tap_limit $tap_span] {
+  foreach share [split_pins $pins $leaf_limit $leaf_span] {
     lassign [centre_of $share] x y
-    set name clk_dsp_tap${row}_${column}_$part
-    set net [add_driver $name $tap_cell $x $y ""]
-    move_pins $share $net
-    hang_on_leaves $net $share
+    set name clk_dsp_leaf_$leaf_count
+    incr leaf_count
+    set cell $leaf_cell
+    foreach pin $share {
+      if {[[[[lindex $pin 0] getInst] getMaster] isBlock]} {
+        set cell $macro_leaf_cell
+      }
+    }
+    move_pins $share [add_driver $name $cell $x $y ""]
     dict lappend tile_loads $tile [list [[$block findInst $name] findITerm A] $x $y]
-    incr part
   }
 }
+
+# gate copies
+# A copy shares CLK, GATE and SCE with its original, so its registers see
+# the same enable, and gated and free registers take the clock at the same
+# depth. A copy drives at most gate_limit clock pins, fewer than a leaf
+# buffer, because the gate cell is the weaker driver: at 16 pins its edge at
+# tt took about 0.2 ns, and at 10 pins 0.15 ns, against the 150 ps that the
+# clock pins allow.
+set gate_limit 8
 foreach gate $gates {
   set gated_net [[$gate findITerm GCLK] getNet]
   $gated_net setSigType CLOCK
@@ -209,10 +206,9 @@ foreach gate $gates {
   }
   set copy 0
   dict for {tile pins} $by_tile {
-    foreach share [split_pins $pins $gate_limit $gate_span] {
+    foreach share [split_pins $pins $gate_limit $leaf_span] {
       if {$copy == 0} {
         set inst $gate
-        set net $gated_net
       } else {
         set inst [odb::dbInst_create $block [$gate getMaster] ${gate_name}_copy$copy]
         [$inst findITerm GATE] connect $enable_net
@@ -226,7 +222,6 @@ foreach gate $gates {
       lassign [centre_of $share] x y
       $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
       $inst setPlacementStatus PLACED
-      hang_on_leaves $net $share
       dict lappend tile_loads $tile [list [$inst findITerm CLK] $x $y]
     }
   }
@@ -236,15 +231,19 @@ foreach gate $gates {
 # The root beside the south pin drives one run up the middle to the centre
 # of the core. Four centre drivers there each feed two tile rows. In every
 # row, a driver at the middle for each half drives the run halfway to the
-# outermost tile, where the tile drivers of the half stand, each feeding at most
-# load_limit taps and gate copies of one tile. A half row has one row
-# driver for every load_limit tile drivers. Root and centre drivers are
-# inverters, which drive the long runs in about half the time of a buffer,
-# and their two inversions cancel. A run along a row is cut in two at the
-# middle of its half, because a buffer driving a whole half row breaks the
-# 0.40 ns clock slew limit.
-set load_limit 5
+# outermost tile, where the tile drivers of the half stand, each feeding at
+# most load_limit leaf cells of one tile. A half row has one row driver for
+# every load_limit tile drivers. Root and centre drivers are inverters,
+# which drive the long runs in about half the time of a buffer, and their
+# two inversions cancel. A run along a row is cut in two at the middle of
+# its half, because a buffer driving a whole half row breaks the 0.40 ns
+# clock slew limit.
+# Drivers that share a spot stand driver_pitch um apart along their row, so
+# that the met4 drops of their input and output nets, at twice the minimum
+# width and spacing, do not meet.
+set load_limit 8
 set tile_span 200
+set driver_pitch 14.0
 proc connect_loads {loads net} {
   foreach load $loads {
     set iterm [lindex $load 0]
@@ -278,23 +277,30 @@ dict for {group members} $groups {
         set outer_x [expr {$core_x0 + ([lindex $half_columns [expr {$half eq "west" ? 0 : 3}]] + 0.5) * $tile_w}]
         set half_x [expr {($middle + $outer_x) / 2}]
       }
-      set tile_drivers {}
+      set shares {}
       foreach column $half_columns {
         if {![dict exists $tile_loads [list $column $row]]} {
           continue
         }
         set part 0
         foreach share [split_pins [dict get $tile_loads [list $column $row]] $load_limit $tile_span] {
-          set name clk_dsp_tile${row}_${column}_$part
-          connect_loads $share [add_driver $name $trunk_cell $half_x $row_y ""]
-          lappend tile_drivers [list [[$block findInst $name] findITerm A] $half_x $row_y]
+          lappend shares [list clk_dsp_tile${row}_${column}_$part $share]
           incr part
         }
+      }
+      set tile_drivers {}
+      set first [expr {$half_x - ([llength $shares] - 1) * $driver_pitch / 2}]
+      foreach entry $shares {
+        lassign $entry name share
+        set x [expr {$first + [llength $tile_drivers] * $driver_pitch}]
+        connect_loads $share [add_driver $name $trunk_cell $x $row_y ""]
+        lappend tile_drivers [list [[$block findInst $name] findITerm A] $x $row_y]
       }
       set parts [expr {([llength $tile_drivers] + $load_limit - 1) / $load_limit}]
       for {set part 0} {$part < $parts} {incr part} {
         set share [lrange $tile_drivers [expr {$part * [llength $tile_drivers] / $parts}] [expr {($part + 1) * [llength $tile_drivers] / $parts - 1}]]
-        connect_loads $share [add_driver clk_dsp_row${row}_${half}_$part $trunk_cell [expr {$middle + $offset}] $row_y $group_net]
+        set x [expr {$middle + $offset * (1 + 1.4 * $part)}]
+        connect_loads $share [add_driver clk_dsp_row${row}_${half}_$part $trunk_cell $x $row_y $group_net]
       }
     }
   }

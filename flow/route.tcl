@@ -79,51 +79,11 @@ detailed_placement
 global_route -end_incremental
 check_placement -verbose
 
-# trunk rule
-# Every clock net that drives no register or macro clock pin is a trunk net.
-# A clock gate's CLK pin is not a register's, so the nets into the gates are
-# trunk nets too.
-# The rule is given only after global routing, because the global router
-# keeps a net with a rule off the clock layers. The router moves every met5
-# wire wider than 2.0 um down to met3, so the trunks take the met4 part of the
-# grade rule alone and run on met5 at its minimum width; the clock report
-# lists this as a miss.
-source build/grade/clock_ndr.tcl
-set tech [ord::get_db_tech]
-set grade_rule [[ord::get_db_block] findNonDefaultRule $clock_trunk_rule]
-set met4_rule [$grade_rule getLayerRule [$tech findLayer met4]]
-set dbu [$tech getDbUnitsPerMicron]
-create_ndr -name clock_trunk_met4 \
-  -width [list met4 [expr {[$met4_rule getWidth] / double($dbu)}]] \
-  -spacing [list met4 [expr {[$met4_rule getSpacing] / double($dbu)}]]
-proc trunk_nets {} {
-  set nets {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] ne "CLOCK"} {
-      continue
-    }
-    set leaf 0
-    foreach iterm [$net getITerms] {
-      set master [[$iterm getInst] getMaster]
-      if {[$iterm isInputSignal] && ([$master isBlock]
-          || ([$master isSequential] && ![string match *lclkp* [$master getName]]))} {
-        set leaf 1
-      }
-    }
-    if {!$leaf} {
-      lappend nets $net
-    }
-  }
-  return $nets
-}
-set trunks [trunk_nets]
-foreach net $trunks {
-  assign_ndr -ndr clock_trunk_met4 -net [$net getName]
-}
-puts "trunk rule on [llength $trunks] clock nets"
-
-# detailed route
-detailed_route -bottom_routing_layer met1 -top_routing_layer met5 \
+# trunk wiring and detailed route
+# The trunk nets are routed first and alone at the grade rule's width, and
+# the signals then around them (flow/trunk_wires.tcl).
+source flow/trunk_wires.tcl
+route_beside_trunks -bottom_routing_layer met1 -top_routing_layer met5 \
   -output_drc $report_dir/4_route_drc.rpt -verbose 1
 
 # repair on the routed design
@@ -166,7 +126,14 @@ for {set round 1} {$round <= 3} {incr round} {
   detailed_placement
   check_placement -verbose
   global_route -end_incremental -congestion_report_file $report_dir/4_congestion_routed.rpt
-  detailed_route -bottom_routing_layer met1 -top_routing_layer met5 \
+  route_beside_trunks -bottom_routing_layer met1 -top_routing_layer met5 \
+    -output_drc $report_dir/4_route_drc.rpt -verbose 1
+}
+
+# trunk nets that repair left faulty are routed again, and the signals after them
+if {[llength [faulty_trunks $trunks]]} {
+  close_trunk_nets
+  route_beside_trunks -bottom_routing_layer met1 -top_routing_layer met5 \
     -output_drc $report_dir/4_route_drc.rpt -verbose 1
 }
 check_antennas -report_file $report_dir/4_antenna.rpt
