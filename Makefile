@@ -33,7 +33,7 @@ define stage
 endef
 
 .PHONY: all grade sram-views synth floorplan place cts route final picture \
-	check-floorplan check-floorplan-faults clock-report clock-report-faults signoff-early signoff ci \
+	check-floorplan check-floorplan-faults clock-report clock-report-faults trunk-map signoff-early signoff ci \
 	fresh-hold check-route checks gate-copy-faults doc-picture
 
 all: final picture views check-floorplan clock-report
@@ -132,6 +132,12 @@ clock-report-faults: route
 	  grep -E "$$pattern" $$dir/clock_ss.rpt; \
 	done
 	@echo "CLOCK REPORT FAULTS PASS"
+
+# map and figures of the trunk wiring, its pins and the router's violations
+trunk-map: route
+	DUMP_ODB=$(FLOW_DIR)/4_route.odb DUMP_OUT=$(REPORT_DIR)/trunk_dump.txt $(call pnr_stage,scripts/dump_trunks.tcl) > $(REPORT_DIR)/trunk_dump.log 2>&1
+	python3 scripts/trunk_map.py $(REPORT_DIR)/trunk_dump.txt --drc $(REPORT_DIR)/4_route_drc.rpt \
+	  --congestion $(REPORT_DIR)/4_congestion.rpt --png $(REPORT_DIR)/trunk_map.png | tee $(REPORT_DIR)/trunk_map.txt
 
 signoff-early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/2_place.def
