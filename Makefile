@@ -33,7 +33,7 @@ define stage
 endef
 
 .PHONY: all grade sram-views synth floorplan place cts route final picture \
-	check-floorplan check-floorplan-faults clock-report clock-report-faults trunk-map signoff-early signoff ci \
+	check-floorplan check-floorplan-faults clock-report clock-levels clock-report-faults trunk-map signoff-early signoff ci \
 	fresh-hold check-route checks gate-copy-faults doc-picture
 
 all: final picture views check-floorplan clock-report
@@ -106,6 +106,14 @@ clock-report: route
 	  if [ -f $(REPORT_DIR)/clock_$$corner.rpt ]; then head -3 $(REPORT_DIR)/clock_$$corner.rpt; grep "CLOCK REPORT" $(REPORT_DIR)/clock_$$corner.rpt; \
 	  else tail -20 $(REPORT_DIR)/clock_$$corner.log; fi; \
 	done; exit $$status
+
+# level figures of the clk_dsp tree per corner, for the level budget
+clock-levels: clock-report
+	@for corner in ss tt ff; do \
+	  CORNER=$$corner $(call pnr_stage,scripts/clock_levels.tcl) > $(REPORT_DIR)/clock_levels_$$corner.log 2>&1 \
+	    || { tail -20 $(REPORT_DIR)/clock_levels_$$corner.log; exit 1; }; \
+	  cat $(REPORT_DIR)/clock_levels_$$corner.rpt; \
+	done
 
 # the clock report must reject each planted fault on its own: a trunk net's met5
 # at 1.60 um, a trunk run below met4 over its allowance, an arrival over 4.0 ns at ss

@@ -101,14 +101,21 @@ foreach inst [$block getInsts] {
 }
 set macro_rows [lsort -unique -real -index 0 $macro_rows]
 
+# Each band is cut into a lower and an upper tile row, so that the tile
+# drivers of a half row stay few enough for their trunk nets to pass one
+# another on met4.
+proc band_rows {y0 y1} {
+  set y [expr {($y0 + $y1) / 2}]
+  return [list [list band $y0 $y] [list band $y $y1]]
+}
 set tile_rows {}
 set bottom $core_y0
 foreach macro_row $macro_rows {
   lassign $macro_row y0 y1
-  lappend tile_rows [list band $bottom $y0] [list spine $y0 $y1]
+  lappend tile_rows {*}[band_rows $bottom $y0] [list spine $y0 $y1]
   set bottom $y1
 }
-lappend tile_rows [list band $bottom $core_y1]
+lappend tile_rows {*}[band_rows $bottom $core_y1]
 
 proc tile_of {x y} {
   global tile_rows spine_x0 spine_x1 middle core_x0 tile_w columns
@@ -229,21 +236,30 @@ foreach gate $gates {
 
 # trunk
 # The root beside the south pin drives one run up the middle to the centre
-# of the core. Four centre drivers there each feed two tile rows. In every
-# row, a driver at the middle for each half drives the run halfway to the
-# outermost tile, where the tile drivers of the half stand, each feeding at
-# most load_limit leaf cells of one tile. A half row has one row driver for
-# every load_limit tile drivers. Root and centre drivers are inverters,
-# which drive the long runs in about half the time of a buffer, and their
-# two inversions cancel. A run along a row is cut in two at the middle of
-# its half, because a buffer driving a whole half row breaks the 0.40 ns
-# clock slew limit.
-# Drivers that share a spot stand driver_pitch um apart along their row, so
-# that the met4 drops of their input and output nets, at twice the minimum
-# width and spacing, do not meet.
-set load_limit 8
-set tile_span 200
+# of the core, where four centre drivers each feed the tile rows of one
+# group (south or north of the centre, inner or outer). In every tile row,
+# the tile drivers of each half stand halfway between the middle and the
+# outermost tile of the half, each feeding at most tile_limit leaf cells of
+# one tile within tile_span um (half perimeter). Row drivers stand beside
+# them, each feeding at most row_limit of them, and half-row drivers at the
+# middle drive the runs out to the row drivers, each at most half_limit of
+# them. Root and centre drivers are inverters, which drive the long runs in
+# about half the time of a buffer, and their two inversions cancel.
+# The trunk nets run on met4 at twice its width and spacing, and two of them
+# can cross only through met3 or met5, so the tree keeps its long runs few:
+# one to a few half-row runs along each half row, in place of a run for every
+# row driver, which left row nets with more than 20 um per pin below met4
+# where ten of them ran side by side. Drivers that share a spot stand in two
+# lines, line_gap um apart and driver_pitch um along the row, offset by half
+# a pitch, so that the drops of their input and output nets do not meet. A
+# half-row driver with ten row drivers spread along its run reached 0.53 ns
+# of slew, hence half_limit.
+set tile_limit 8
+set row_limit 3
+set half_limit 5
+set tile_span 300
 set driver_pitch 14.0
+set line_gap 16.32
 proc connect_loads {loads net} {
   foreach load $loads {
     set iterm [lindex $load 0]
@@ -255,6 +271,7 @@ proc connect_loads {loads net} {
 }
 
 set root_net [add_driver clk_dsp_root $root_cell $middle [expr {$core_y0 + 4}] $clock_net]
+# Centre groups: rows south and north of the centre, inner and outer.
 set groups {}
 for {set row 0} {$row < [llength $tile_rows]} {incr row} {
   lassign [lindex $tile_rows $row] kind y0 y1
@@ -263,8 +280,10 @@ for {set row 0} {$row < [llength $tile_rows]} {incr row} {
   dict lappend groups $group [list $row $kind $row_y]
 }
 set group_offset 0
+set group_first [expr {$middle - 20 * ([dict size $groups] - 1) / 2.0}]
+set row_count 0
 dict for {group members} $groups {
-  set group_net [add_driver clk_dsp_centre_$group $centre_cell [expr {$middle - 30 + 20 * $group_offset}] $centre_y $root_net]
+  set group_net [add_driver clk_dsp_centre_$group $centre_cell [expr {$group_first + 20 * $group_offset}] [expr {$centre_y + 20}] $root_net]
   incr group_offset
   foreach member $members {
     lassign $member row kind row_y
@@ -283,28 +302,56 @@ dict for {group members} $groups {
           continue
         }
         set part 0
-        foreach share [split_pins [dict get $tile_loads [list $column $row]] $load_limit $tile_span] {
+        foreach share [split_pins [dict get $tile_loads [list $column $row]] $tile_limit $tile_span] {
           lappend shares [list clk_dsp_tile${row}_${column}_$part $share]
           incr part
         }
       }
+      if {![llength $shares]} {
+        continue
+      }
+      # The tile drivers of a half row stand in two lines, above and below
+      # the row's middle height, offset by half a pitch, so that no two drops
+      # share a track and the line is half as long.
       set tile_drivers {}
-      set first [expr {$half_x - ([llength $shares] - 1) * $driver_pitch / 2}]
+      set per_line [expr {([llength $shares] + 1) / 2}]
+      set first [expr {$half_x - ($per_line - 1) * $driver_pitch / 2}]
       foreach entry $shares {
         lassign $entry name share
-        set x [expr {$first + [llength $tile_drivers] * $driver_pitch}]
-        connect_loads $share [add_driver $name $trunk_cell $x $row_y ""]
-        lappend tile_drivers [list [[$block findInst $name] findITerm A] $x $row_y]
+        set index [llength $tile_drivers]
+        set line [expr {$index % 2}]
+        set x [expr {$first + ($index / 2 + 0.5 * $line) * $driver_pitch}]
+        set y [expr {$row_y + ($line ? $line_gap : -$line_gap) / 2}]
+        connect_loads $share [add_driver $name $trunk_cell $x $y ""]
+        lappend tile_drivers [list [[$block findInst $name] findITerm A] $x $y]
       }
-      set parts [expr {([llength $tile_drivers] + $load_limit - 1) / $load_limit}]
+      # Row drivers stand beside the tile drivers that they feed, in two
+      # outer lines, so that each row net stays short.
+      set parts [expr {([llength $tile_drivers] + $row_limit - 1) / $row_limit}]
+      set row_drivers {}
       for {set part 0} {$part < $parts} {incr part} {
         set share [lrange $tile_drivers [expr {$part * [llength $tile_drivers] / $parts}] [expr {($part + 1) * [llength $tile_drivers] / $parts - 1}]]
-        set x [expr {$middle + $offset * (1 + 1.4 * $part)}]
-        connect_loads $share [add_driver clk_dsp_row${row}_${half}_$part $trunk_cell $x $row_y $group_net]
+        lassign [centre_of $share] x -
+        set y [expr {$row_y + ($part % 2 ? 1.5 : -1.5) * $line_gap}]
+        set name clk_dsp_row${row}_${half}_$part
+        connect_loads $share [add_driver $name $trunk_cell $x $y ""]
+        lappend row_drivers [list [[$block findInst $name] findITerm A] $x $y]
+        incr row_count
+      }
+      # Half-row drivers at the middle drive the runs to them, each to at
+      # most half_limit row drivers.
+      set parts [expr {([llength $row_drivers] + $half_limit - 1) / $half_limit}]
+      for {set part 0} {$part < $parts} {incr part} {
+        set share [lrange $row_drivers [expr {$part * [llength $row_drivers] / $parts}] [expr {($part + 1) * [llength $row_drivers] / $parts - 1}]]
+        set line [expr {$part % 2}]
+        set x [expr {$middle + $offset * (1 + 1.4 * ($part / 2 + 0.5 * $line))}]
+        set y [expr {$row_y + ($line ? $line_gap : -$line_gap) / 2}]
+        connect_loads $share [add_driver clk_dsp_half${row}_${half}_$part $trunk_cell $x $y $group_net]
       }
     }
   }
 }
+puts "clk_dsp tree: $row_count row drivers under [dict size $groups] centre drivers, $leaf_count leaf buffers"
 $clock_net setSigType CLOCK
 detailed_placement
 

@@ -107,15 +107,19 @@ proc extract_for_timing {} {
 
 # repair rounds
 # The repair aims at 0.1 ns of setup slack and 0.05 ns of hold slack, and the
-# rounds end once both are at least 0.05 ns.
+# rounds end once both are at least 0.05 ns and no pin breaks a slew or
+# capacitance limit.
 set setup_margin 0.1
 set hold_margin 0.05
 for {set round 1} {$round <= 3} {incr round} {
   extract_for_timing
   set setup_slack [sta::worst_slack -max]
   set hold_slack [sta::worst_slack -min]
-  puts [format "routed round %d: setup %.3f ns, hold %.3f ns" $round $setup_slack $hold_slack]
-  if {$setup_slack >= 0.05 && $hold_slack >= 0.05} {
+  set slew_misses [sta::max_slew_violation_count]
+  set cap_misses [sta::max_capacitance_violation_count]
+  puts [format "routed round %d: setup %.3f ns, hold %.3f ns, %d slew and %d capacitance violations" \
+    $round $setup_slack $hold_slack $slew_misses $cap_misses]
+  if {$setup_slack >= 0.05 && $hold_slack >= 0.05 && $slew_misses == 0 && $cap_misses == 0} {
     break
   }
   global_route -start_incremental

@@ -49,8 +49,9 @@ foreach net $trunks {
 }
 
 # wire faults
-# Returns the longest wire of the net below met4 in um and the number of its
-# met4 and met5 shapes under the rule's width; an unrouted net has no length.
+# Returns by how much the net's wire below met4 exceeds its allowance of
+# stub_limit um for each pin (0 when within it), in um, and the number of its
+# met4 and met5 shapes under the rule's width; an unrouted net has no wire.
 proc trunk_faults {net} {
   global met4_rule met5_rule
   set wire [$net getWire]
@@ -60,7 +61,7 @@ proc trunk_faults {net} {
   set shapes [odb::dbWireShapeItr]
   $shapes begin $wire
   set shape [odb::dbShape]
-  set longest 0.0
+  set lower 0.0
   set narrow 0
   while {[$shapes next $shape]} {
     if {[$shape isVia]} {
@@ -77,10 +78,11 @@ proc trunk_faults {net} {
         incr narrow
       }
     } else {
-      set longest [expr {max($longest, max([$shape getDX], [$shape getDY]) / 1000.0)}]
+      set lower [expr {$lower + max([$shape getDX], [$shape getDY]) / 1000.0}]
     }
   }
-  return [list $longest $narrow]
+  set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+  return [list [expr {max(0.0, $lower - $::stub_limit * $pins)}] $narrow]
 }
 
 # router violations
@@ -114,9 +116,9 @@ proc check_trunks {} {
 }
 
 proc trunk_score {net} {
-  lassign [trunk_faults $net] longest narrow
+  lassign [trunk_faults $net] excess narrow
   set violations [expr {[dict exists $::trunk_violations [$net getName]] ? [dict get $::trunk_violations [$net getName]] : 0}]
-  return [expr {100000 * $violations + ($longest > $::stub_limit ? 1000 + $longest : 0) + 10 * $narrow}]
+  return [expr {100000 * $violations + ($excess > 0 ? 1000 + $excess : 0) + 10 * $narrow}]
 }
 
 proc faulty_trunks {nets} {
@@ -139,17 +141,17 @@ proc trunk_summary {nets step} {
     if {[dict exists $::trunk_violations [$net getName]]} {
       incr violating
     }
-    lassign [trunk_faults $net] run shapes
-    if {$run > $::stub_limit} {
+    lassign [trunk_faults $net] excess shapes
+    if {$excess > 0} {
       incr long
-      set longest [expr {max($longest, $run)}]
+      set longest [expr {max($longest, $excess)}]
     }
     if {$shapes} {
       incr narrow_nets
       incr narrow $shapes
     }
   }
-  puts [format "trunk wires after %s: %d nets, %d with a run below met4 over %.0f um (longest %.1f um),\
+  puts [format "trunk wires after %s: %d nets, %d with more than %.0f um per pin below met4 (largest excess %.1f um),\
     %d narrow met4 or met5 shapes on %d nets, %d named in router violations" $step [llength $nets] $long $::stub_limit \
     $longest $narrow $narrow_nets $violating]
 }
@@ -259,6 +261,10 @@ proc hold_all_but {nets} {
   return $held
 }
 
+# A pass over many nets gets time_limit seconds, within which the router
+# starts again while a start gains; without a limit it gave up after its first
+# round with hundreds of violations left on some trees.
+set time_limit 300
 proc route_trunks {nets layers {height median}} {
   foreach net $nets {
     draw_comb $net $height
@@ -271,7 +277,8 @@ proc route_trunks {nets layers {height median}} {
   }
   set held [hold_all_but $nets]
   suppress_message DRT 9828
-  detailed_route -bottom_routing_layer met1 -top_routing_layer met5 -skip_antennas \
+  set limit [expr {[llength $nets] > 1 ? [list -droute_time_limit $::time_limit] : {}}]
+  detailed_route -bottom_routing_layer met1 -top_routing_layer met5 -skip_antennas {*}$limit \
     -output_drc $::report_dir/trunk_drc.rpt -verbose 0
   unsuppress_message DRT 9828
   foreach net $held {
@@ -410,6 +417,11 @@ proc route_each {nets tries} {
 }
 
 proc route_trunk_nets {nets} {
+  # A net that ends these passes worse than it came in takes its wiring back.
+  set start [dict create]
+  foreach net $nets {
+    dict set start $net [list [trunk_score $net] [wire_steps $net]]
+  }
   route_trunks $nets ""
   widen_tapers $nets
   trunk_summary $nets "the first pass"
@@ -441,6 +453,18 @@ proc route_trunk_nets {nets} {
   if {[llength $faulty]} {
     route_each $faulty {{met4-met5 median} {met4-met5 driver} {{} median} {met3-met5 median} {met3-met5 driver}}
     trunk_summary $nets "single nets"
+  }
+  set undone 0
+  dict for {net entry} $start {
+    lassign $entry score steps
+    if {[llength $steps] && [trunk_score $net] > $score} {
+      put_wire $net $steps
+      incr undone
+    }
+  }
+  if {$undone} {
+    check_trunks
+    puts "trunk passes: $undone of [llength $nets] nets took their starting wiring back"
   }
 }
 

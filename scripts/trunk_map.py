@@ -20,9 +20,11 @@ into the PNG.
 """
 import argparse
 import math
+import os
 import re
 import subprocess
 import sys
+import tempfile
 from collections import Counter, defaultdict
 
 
@@ -182,10 +184,13 @@ def main():
             body.append(f'<rect x="{X(x) - 2.5:.1f}" y="{Y(y) - 2.5:.1f}" width="5" height="5" fill="red"/>')
         svg = (f'<svg xmlns="http://www.w3.org/2000/svg" width="1000" height="{height:.0f}">'
                + "".join(body) + "</svg>")
-        svg_path = args.png.rsplit(".", 1)[0] + ".svg"
-        with open(svg_path, "w") as out:
-            out.write(svg)
-        subprocess.run(["convert", svg_path, "-strip", args.png], check=True)
+        with tempfile.TemporaryDirectory() as folder:
+            svg_path = os.path.join(folder, "trunk_map.svg")
+            with open(svg_path, "w") as out:
+                out.write(svg)
+            subprocess.run(["convert", svg_path, "-strip", args.png], check=True)
+        # a palette of 16 colours keeps the committed pictures small
+        subprocess.run(["convert", args.png, "-colors", "16", "-strip", args.png], check=True)
         print(f"picture {args.png}")
 
 
