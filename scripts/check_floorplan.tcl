@@ -458,7 +458,23 @@ if {![regexp {set_routing_layers -signal met1-met5 -clock met4-met5} $setup_text
   fail "$flow_setup does not set signals to met1-met5 and clocks to met4-met5"
 }
 set route_text [read [open $flow_route]]
-if {![regexp {detailed_route -bottom_routing_layer met1 -top_routing_layer met5} $route_text]} {
+# The signals are routed through route_beside_trunks (flow/trunk_wires.tcl),
+# which passes its options to the router; every such call must route on met1
+# to met5.
+set route_calls [regexp -all -inline {(?:detailed_route|route_beside_trunks)(?: -[a-z_]+(?: [^ \\
+-][^ \\
+]*)?)*} $route_text]
+set signal_routes 0
+foreach call $route_calls {
+  if {[string match *-check_only* $call]} {
+    continue
+  }
+  incr signal_routes
+  if {![string match "* -bottom_routing_layer met1 -top_routing_layer met5*" $call]} {
+    fail "$flow_route routes with '$call', not on met1 to met5"
+  }
+}
+if {$signal_routes == 0} {
   fail "$flow_route does not route on met1 to met5"
 }
 
