@@ -233,3 +233,15 @@ Each check was run once on a bad input and failed.
    * - equivalence
      - routed netlist older than the RTL
      - FAIL (exit 1), as in the results above
+   * - floorplan check, routing layers
+     - a copy of ``flow/route.tcl`` whose signal routes stop at met4 (``CHECK_ROUTE`` set to it, run by hand on layout L9)
+     - FAIL, each of the three ``route_beside_trunks`` calls named as not routing on met1 to met5
+   * - clock report (``make clock-report-faults``, each case alone, layout L9)
+     - routed database with one tile net's met5 wire rewritten at the layer's default width (``tests/cases/clock_report_faults.tcl``)
+     - FAIL, ``clk_dsp_tile0_3_0_net has met5 at 1.60 um``, the only failure
+   * - clock report
+     - routed database with a via from the clk_dsp port wire down to met3 and a met3 run of 60 um along the south edge (allowance 40 um for its two pins)
+     - FAIL, ``clk_dsp runs 61.6 um below met4 for 2 pins``, the only failure
+   * - clock report
+     - routed database timed with ``tests/cases/clock_late.sdc``, the func SDC with 1.5 ns of source latency on clk_dsp
+     - FAIL, ``clk_dsp insertion delay 4.283 ns is over 4.0 ns``, the only failure

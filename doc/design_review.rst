@@ -146,3 +146,65 @@ The tiled clock tree of ``clk_dsp`` (Hulun-IBOC floorplan and clocking, section 
      - This section and the clock report.
 
 The hunts that found nothing: every clock pin lies exactly six cells from the clock port; hold at ff is +0.093 ns aged and +0.113 ns fresh in func and shift; the macro clock pins arrive at 2.48 to 2.69 ns at ss, and the worst falling-edge read keeps 2.30 ns of setup slack; SCE of all 393 gates traces to ``test_mode``; every gated register hangs on its own gate or a copy of it, GATE setup is 2.33 ns at ss and hold 0.46 ns at ff; clock slew stays at or under 0.367 ns and fanout at or under 14; the latest pin arrives at 2.90 ns at ss.
+
+Trunk tree review
+=================
+
+The clock tree of layout L9 (Hulun-IBOC floorplan and clocking, section Clock) makes the gate copies and leaf buffers the leaf cells, so that every net above them is a trunk net at double width, and routes the trunk nets first and alone. It changes the clock structure, and was reviewed on its trials (Hulun-IBOC run records, sections Cause of T7's failure and Approach D) and on layout L9, against the statement of work and the plan. The hunts covered the trunk pass's own judgement, the clock report's measures, slew and fanout at every level, clock pin slew, the balance of gated and free registers, the depth of every clock pin, and the layers that the trunks take.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - The trunk pass judged its nets by layer and width alone. In trial T8 its pass on met4 and met5 left 1,191 router violations between trunk nets, which it took for a closed pass, and the signal route then failed with 1,150 violations, 1,148 of them between trunk nets.
+     - serious
+     - A net named in a router violation after a pass is faulty, and a pass that leaves a net worse gives it its earlier wiring back.
+     - Routing stage log (trunk summary lines, "named in router violations"), ``make check-route`` (router violations 0).
+   * - D2
+     - The trunk pass measured the longest piece of a net below met4, the clock report the whole length against 20 um per pin, so five row nets that the pass passed failed the report (trial T13).
+     - moderate
+     - The pass takes the report's measure.
+     - ``make clock-report``.
+   * - D3
+     - Routing faulty trunk nets again after repair began from a fresh comb and kept no copy, and left a row net at 273 um below met4 that had been 6.7 um over before (trial T14).
+     - moderate
+     - Each call keeps every net's starting wiring and gives it back where the net came out worse.
+     - Routing stage log ("took their starting wiring back").
+   * - D4
+     - A gate copy of 16 registers left their clock pins at 195.6 ps of slew at tt, against the sign-off's 150 ps (trial T9, 941 pins).
+     - serious
+     - A gate copy drives at most 8 registers; a leaf buffer with a macro pin is a ``clkbuf_16``.
+     - Sign-off clocks check; clock report (clock pin slew figure per corner).
+   * - D5
+     - A row driver whose seven tile drivers stood spread along 300 um of its row reached 0.42 ns of slew, against 0.40 ns (trial T11); a half-row driver with ten row drivers reached 0.53 ns (T21); the root with seven centre inverters 0.51 ns (T13).
+     - serious
+     - Half-row drivers of at most five row drivers, row drivers of at most three tile drivers beside them, four centre inverters.
+     - Sign-off electrical check; routed report (slew violators); ``make clock-levels``.
+   * - D6
+     - The routed repair rounds ended once setup and hold kept 0.05 ns, and left three data pins at 0.78 ns of slew against 0.75 ns (trial T23).
+     - moderate
+     - The rounds end only with no slew or capacitance violation as well.
+     - Routing stage log ("routed round"), sign-off electrical check.
+   * - D7
+     - The clock report read each shape on its own, so a via enclosure that stood 0.03 um out of a wire counted as a narrow trunk wire, and a narrow piece covered by a wider shape was not told apart from one that was not.
+     - minor
+     - Each trunk net's met4 and met5 wires and via enclosures are merged and the narrowest width of the merged shape is judged.
+     - ``make clock-report-faults`` (a trunk net's met5 at 1.60 um is rejected).
+   * - D8
+     - The routed rounds counted slew misses with the mode constraints' case analysis, which holds scan_en and test_mode constant, so the test_mode buffer tree counted no slew; the sign-off judges those nets too and failed layout L8 on two of their pins at 0.760 and 0.756 ns (run S9), where the flow's extraction read 0.67 ns.
+     - serious
+     - The rounds count misses with both pins free, against 85% of the grade's data slew limit.
+     - Sign-off electrical check (runs S11 and S12); routing stage log.
+   * - D9
+     - The plan runs the trunk's branches on met5 over the macros, but the router holds no met5 run at 3.2 um, and the trunks of L9 run on met4 in both directions (830 um of met5 in hops).
+     - minor
+     - Plan corrected (floorplan and clocking, section Trunk nets); the double width holds on met4 and wherever a trunk uses met5.
+     - ``make clock-report`` (per-net layers and widths).
+
+The hunts that found nothing, on layout L9: every one of the 11,206 register and macro clock pins of clk_dsp lies six cells from the port, and every gate cell's CLK five; the mean arrival of gated registers lies 0.081 ns after that of free ones at ss, 0.019 ns at tt and 0.004 ns at ff; fanout is at most 16 at a leaf buffer, 8 at a gate copy and a tile driver, 5 at a half-row driver and 3 at a row driver; every clock slew stays at or under 0.377 ns at ss; no 20 um square holds more than 9 trunk pins.

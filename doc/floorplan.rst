@@ -2,7 +2,7 @@
 Floorplan and clocking
 ========================
 
-Hulun-IBOC is laid out as one flat block on sky130hd. The twelve memory banks stand in three rows on each side of a central spine, a lane's two banks side by side in one row, with horizontal bands of logic between the rows and along the north and south edges. The spine holds the sequencer, sum trees, error unit, demodulator, lowpass, remodulator, canceller and output registers, with the ring node at its north end. The clock enters at the middle of the south edge and climbs the spine. Figures below name their layout run (runs L2 of 22 December 2026 and L6 of 23 December 2026, each from ``make final`` and ``make clock-report`` on the synthesized netlist of 74,657 cells).
+Hulun-IBOC is laid out as one flat block on sky130hd. The twelve memory banks stand in three rows on each side of a central spine, a lane's two banks side by side in one row, with horizontal bands of logic between the rows and along the north and south edges. The spine holds the sequencer, sum trees, error unit, demodulator, lowpass, remodulator, canceller and output registers, with the ring node at its north end. The clock enters at the middle of the south edge and climbs the spine. Figures below name their layout run (runs L2 of 22 December 2026, L6, L7 and L9 of 23 December 2026, each from ``make final`` and ``make clock-report`` on the synthesized netlist of 74,657 cells; L9 is the layout of record, built from commit 06de035).
 
 The layout scripts are in ``flow/``, one for each stage, and every object they place is found by query: macros by master name, with lane and bank taken from the instance name, pins by port name, flops by master and clock.
 
@@ -135,7 +135,7 @@ The placement is timing driven and routability driven at a target density of 0.6
 Clock
 =====
 
-``clk_dsp`` is built by ``flow/cts.tcl`` as a tiled tree before any other clock step, and the tree builder makes only the tree of ``clk_ring`` from its north pin. Every clock pin of ``clk_dsp``, gated or free, flop or macro, is reached through the same six levels:
+``clk_dsp`` is built by ``flow/cts.tcl`` as a tiled tree before any other clock step, and the tree builder makes only the tree of ``clk_ring`` from its north pin. Every clock pin of ``clk_dsp``, gated or free, flop or macro, is reached through the same six cells:
 
 .. list-table::
    :header-rows: 1
@@ -150,117 +150,135 @@ Clock
      - one met4 run up the middle to the centre of the core (1.1 mm), four centre drivers
    * - centre
      - ``clkinv_16``
-     - centre of the core, one for each group of tile rows (south and north, inner and outer)
-     - a run along the spine to its rows (at most 1.0 mm), the row drivers of those rows
+     - in a line 20 um above the centre of the core, one for each group of tile rows (south and north, inner and outer)
+     - a run along the spine to its rows, the half-row drivers of those rows
+   * - half row
+     - ``clkbuf_16``
+     - at the middle of the core at the height of its tile row, in two staggered lines
+     - one run out to at most five row drivers, halfway to the outermost tile of the half (about 560 um)
    * - row
      - ``clkbuf_16``
-     - middle of the core at the height of its tile row, one for every five tile drivers of a half row
-     - a run halfway to the outermost tile of the half (about 560 um)
+     - beside the tile drivers that it feeds, in the two outer lines of its half row
+     - at most three tile drivers, a few tens of microns away
    * - tile
      - ``clkbuf_16``
-     - halfway between the middle and the outermost tile of the half row
-     - at most five taps or gate copies of one tile within 200 um (half perimeter)
-   * - tap or gate copy
-     - ``clkbuf_16`` tap, or a copy of the ``sdlclkp_4`` clock gate
-     - at the centre of its pins
-     - a tap feeds at most 96 pins within 250 um, a gate copy at most 28 gated pins within 150 um, through leaf buffers
+     - halfway between the middle and the outermost tile of the half row, in two lines 16.32 um apart, 14 um along the row, offset by half that
+     - at most eight leaf cells of one tile within 300 um (half perimeter)
    * - leaf
-     - ``clkbuf_8``
+     - ``clkbuf_8`` leaf buffer (``clkbuf_16`` where it drives a macro pin), or a copy of the ``sdlclkp_4`` clock gate
      - at the centre of its pins
-     - at most 14 clock pins within 120 um
+     - a leaf buffer at most 16 clock pins within 120 um, a gate copy at most 8 gated pins within 120 um
 
-Tile rows follow the floorplan: one for each band of logic, cut into eight columns of 320 um across the core, and one for the spine beside each macro row, cut into its two halves. A pin beside a macro row but outside the spine belongs to the nearest band. The tile drivers of a band stand in the band, so no trunk driver is pushed into a channel by legalization.
+Tile rows follow the floorplan: two for each band of logic, its lower and upper half, cut into eight columns of 320 um across the core, and one for the spine beside each macro row, cut into its two halves. A pin beside a macro row but outside the spine belongs to the nearest band row. The tile drivers of a band stand in the band, so no trunk driver is pushed into a channel by legalization.
 
-A copy of a clock gate takes GATE and SCE from the nets of its original (or from repair buffers on them), and CLK from the tile driver of its own cluster. The copies of one gate drive disjoint sets of its registers, so each register sees the same enable as in the netlist. Each gate is copied once for every cluster of at most 28 of its registers, 384 copies of the nine gates in all. The gates thus stand one level above the leaves, where the free registers have their taps, and no gate drives a tree across the die. Root and centre drivers are inverters, which drive the long runs in about half the time of a buffer, and their two inversions cancel. Row and tile buffers drive at most five trunk loads, and the centre inverters up to 14 row buffers. No run is longer than about 1.1 mm, since a ``clkbuf_16`` at the end of a longer run breaks the 0.40 ns clock slew limit.
+A copy of a clock gate takes GATE and SCE from the nets of its original (or from repair buffers on them), and CLK from the tile driver of its own tile. The copies of one gate drive disjoint sets of its registers, so each register sees the same enable as in the netlist. Each gate is copied once for every cluster of at most 8 of its registers, 990 gate cells of the nine gates in all (layout L9). The gate copies and the leaf buffers are the leaf cells: every net above them is a trunk net, and every net below them is a leaf net that reaches only register and macro clock pins. A gate copy drives fewer pins than a leaf buffer because the gate cell is the weaker driver; at 16 pins its edge at tt reached 0.2 ns, against the sign-off's 150 ps at a clock pin (trial T9). Root and centre drivers are inverters, which drive the long runs in about half the time of a buffer, and their two inversions cancel.
+
+The number of cells at each level follows from the limits: 664 leaf buffers and 990 gate cells under 287 tile drivers, 103 row drivers, 33 half-row drivers and 4 centre drivers (layout L9). Each limit comes from a measured miss: a row driver with seven tile drivers spread along its row reached 0.42 ns of slew (trial T11), a half-row driver with ten row drivers 0.53 ns (T21), the root with seven centre inverters 0.51 ns (T13), and ten runs side by side along a half row could not pass one another on met4 (T20); the trials are recorded in the Hulun-IBOC run records, section Approach D.
 
 Level budget
 ------------
 
-The budget is taken at ss, 1.60 V, 100 C, with the 5% aging and 5% variation derates of the grade set-up (cell delays late by 1.1025, nets by 1.05) and the kit's max extraction rules. Wires of the trunk are 0.60 um met4 (0.078 ohm/um) and 3.20 um met5 (0.009 ohm/um), each about 0.19 fF/um with its neighbours. A millimetre of met4 adds about 7 ps of wire delay to its far end, and a millimetre of met5 about 1 ps, so the trunk's delay is set by the capacitance that each driver sees: about 0.23 ns per millimetre of run for a ``clkbuf_16`` and 0.15 ns for a ``clkinv_16``. The budget gives each level its load and its delay at that load from the kit's tables, and the measured figures come from the deepest path of clock trial C12 (routed, extracted with max rules, see the clock report below).
+The budget is taken at ss, 1.60 V, 100 C, with the 5% aging and 5% variation derates of the grade set-up (cell delays late by 1.1025, nets by 1.05) and the kit's max extraction rules. A level's delay is the latest arrival at the inputs of a cell's loads less the arrival at its own input, so it holds the cell and the wire that it drives. ``make clock-levels`` (``scripts/clock_levels.tcl``) gives, for layout L9 (commit 06de035), the largest load and delay of each level over all its cells, and the levels of the path to the latest pin:
 
 .. list-table::
    :header-rows: 1
 
    * - level
-     - load (pF)
-     - budget (ns)
-     - measured on the latest path (ns)
+     - largest load (pF)
+     - largest delay (ns)
+     - on the latest path: load (pF) / delay (ns)
+     - largest slew at its loads (ns)
    * - clock pin to the root
-     - 0.04
-     - 0.11
-     - 0.11
-   * - root, 1.1 mm and four inverters
-     - 0.35
-     - 0.40
-     - 0.40 (including the run to the centre)
-   * - centre, up to 1.0 mm and up to 13 row drivers
-     - 0.28
-     - 0.45
-     - 0.46
-   * - row, about 560 um and up to five tile drivers
-     - 0.17
-     - 0.55
-     - 0.56
-   * - tile, up to 560 um and up to five taps or gates
-     - 0.11
-     - 0.50
-     - 0.47
-   * - gate copy, two leaf buffers within 150 um
-     - 0.06
-     - 0.60
-     - 0.57
-   * - leaf, up to 14 pins within 120 um
-     - 0.03
-     - 0.40
-     - 0.35
-   * - total to the latest pin
      -
-     - 3.01
-     - 2.90
+     - 0.106
+     - - / 0.106
+     -
+   * - root
+     - 0.363
+     - 0.405
+     - 0.363 / 0.405
+     - 0.377
+   * - centre
+     - 0.291
+     - 0.459
+     - 0.264 / 0.440
+     - 0.323
+   * - half row
+     - 0.215
+     - 0.574
+     - 0.169 / 0.543
+     - 0.340
+   * - row
+     - 0.042
+     - 0.410
+     - 0.033 / 0.367
+     - 0.099
+   * - tile
+     - 0.198
+     - 0.479
+     - 0.139 / 0.408
+     - 0.314
+   * - leaf buffer
+     - 0.066
+     - 0.477
+     - 
+     - 0.193
+   * - gate copy
+     - 0.045
+     - 0.545
+     - 0.036 / 0.517
+     - 0.233
+   * - total
+     -
+     - 2.978 (the largest of every level, gate before leaf)
+     - 2.786 (latest pin 2.783 by the clock report)
+     -
 
-The sum stays 0.5 ns under the specification's target of 3.5 ns, and 1.1 ns under its limit of 4.0 ns. The mean arrival of gated registers lies 0.03 ns after that of free ones at ss and 0.02 ns before it at ff, so neither kind leads at every corner. Every clock slew stays under 0.37 ns (tile 0.34, row 0.36, root 0.37 ns), against the limit of 0.40 ns.
+No path can be longer than the sum of each level's largest delay, 2.98 ns, which stays 0.52 ns under the specification's target of 3.5 ns and 1.02 ns under its limit of 4.0 ns; the latest pin arrives at 2.78 ns. The row level costs 0.37 to 0.41 ns for a short hop; it stands there so that each half-row run reaches at most five loads. The mean arrival of gated registers lies after that of free ones at every corner, by 0.081 ns at ss, 0.019 ns at tt and 0.004 ns at ff (clock report of L9). Every clock slew stays under 0.38 ns (root 0.377, half row 0.340, centre 0.323 ns) against the limit of 0.40 ns.
 
 Trunk nets
 ----------
 
-A trunk net is a clock net that drives no register or macro clock pin: the root, centre, row and tile nets, and the nets of taps and gate copies, which drive leaf buffers. The global router keeps trunk nets on met4 and met5. The grade rule of twice the minimum width and spacing (0.60 um on met4, 3.20 um on met5) is then given to them for detailed routing, since a net that carries a rule during global routing is kept off the clock layers. The router moves every met5 wire wider than 2.0 um down to met3, with or without the met5 straps and at the kit's track pitch or twice it, so the trunks take the met4 part of the rule alone and run on met5 at its minimum width of 1.6 um. This misses the specification's double width on met5, and ``scripts/clock_report.tcl`` lists each such net.
+A trunk net is a clock net that drives no register or macro clock pin: the port nets, the root, centre, half-row, row and tile nets, and the nets of the ``clk_ring`` tree above its leaves, 438 nets on layout L9. The grade rule asks for them on met4 and met5 at twice the minimum width, 0.60 um on met4 and 3.20 um on met5. The router moves a met5 wire whose half width plus spacing exceeds 2.6 um down to met3, and a trunk net routed among the signals with the grade rule ends below met4 (Hulun-IBOC run records, section Clock trunk nets at double width). ``flow/trunk_wires.tcl`` therefore routes the trunk nets first and alone, with every other net held: each gets a comb at rule width, a first pass on all layers gives it a starting route, a pass on met4 and met5 alone then takes it off the lower layers, and nets still faulty are routed one at a time with five layer ranges and comb heights. A pass is judged by the router's check as well as by layers and widths, and a net that comes out of a pass worse takes its wiring back. The signals are then routed around the held trunk wiring, in the first detailed route and in every repair round.
+
+The trunks run on met4, the horizontal runs against its preferred direction, and reach met5 only where they hop over the met4 straps (830 um of met5 on six trunk nets of L9, at 3.20 um). Two trunk nets on met4 cross only through met5 or through met3 within the stub allowance, so the tree keeps its long runs few and its drivers apart, as above. This departs from the plan's met5 branches over the macros; the double width holds on both layers. ``scripts/clock_report.tcl`` merges each trunk net's met4 and met5 wires and via enclosures and judges the narrowest width of the merged shape, and allows wire below met4 up to 20 um for each pin of the net.
 
 Earlier structures
 ------------------
 
-Layouts L2 and L3 used a fishbone with one clock gate per lane. Each lane gate drove about 760 registers spread over two bands through a tree of four levels that the tree builder made, eight levels in all, and the latest pin arrived at 5.53 ns at ss. The trials that led to the tiled tree are recorded in the Hulun-IBOC run records, section Clock tree rebuild.
+Layouts L2 and L3 used a fishbone with one clock gate per lane. Each lane gate drove about 760 registers spread over two bands through a tree of four levels that the tree builder made, eight levels in all, and the latest pin arrived at 5.53 ns at ss. Layouts L5 to L7 used a tiled tree with taps and gate copies of 28 registers above leaf buffers, 857 trunk nets, whose drops met one another where tile drivers, taps and gate copies stood together (trial T8). The trials are recorded in the Hulun-IBOC run records, sections Clock tree rebuild, Cause of T7's failure and Approach D.
 
 Routing
 =======
 
-Signals use met1 to met5 and trunk nets met4 and met5. The global router sees 55% of met1, 65% of met2 and 90% of met3 to met5. After global routing the design is repaired for slew, setup (0.1 ns margin) and hold (0.05 ns margin), and once more for slew, and antennas are repaired with diodes. An sram input that a net reaches from met5 gets a diode beyond the halo, because the via4 on the pin alone breaks the kit's via4 antenna ratio. After detailed routing the design is extracted with the max rules for setup at ss and the min rules for hold at ff, the parasitics are read back as SPEF, and it is repaired and routed again where it changed, in up to three rounds until setup and hold each keep 0.05 ns. Filler cells close the rows. On layout L7 the first global route still ends with 79 tracks over capacity on 70 gcell edges, at the lower mouth of lane 1's channel and the inner corners of the history banks, which the detailed router resolves with no violation left.
+Signals use met1 to met5 and trunk nets met4 and met5, apart from their pin stubs. The global router sees 55% of met1, 65% of met2 and 90% of met3 to met5. After global routing the design is repaired for slew, setup (0.1 ns margin) and hold (0.05 ns margin), and once more for slew, and antennas are repaired with diodes. An sram input that a net reaches from met5 gets a diode beyond the halo, because the via4 on the pin alone breaks the kit's via4 antenna ratio. After detailed routing the design is extracted with the max rules for setup at ss and the min rules for hold at ff, the parasitics are read back as SPEF, and it is repaired and routed again where it changed, in up to three rounds until setup and hold each keep 0.05 ns. Filler cells close the rows. The trunk nets are routed before the signals (section Trunk nets above), and the signals' detailed route and every repair round route around their held wiring; the rounds end only with no slew or capacitance violation left as well. On layout L9 the first global route still ends with 78 tracks over capacity on 64 gcell edges (L7: 79 on 70), at the lower mouth of lane 1's channel and the inner corners of the history banks, which the detailed router resolves with no violation left.
 
 Results
 =======
 
-The figures are those of layout L7 in run S6 (``make signoff`` in a clean checkout of commit 633a642, eight threads).
+The figures are those of layout L9 in run S11 (``make signoff`` in a clean checkout of commit 06de035, eight threads); the layout is the one that commit 06de035 builds, to the byte.
 
-.. list-table:: Layout L7, run S6
+.. list-table:: Layout L9, run S11
    :header-rows: 1
 
    * - stage or check
      - result
    * - placement to final views
-     - about 3 minutes in all; routed setup +0.120 ns and hold +0.095 ns by the flow's own extraction, no router violation
+     - about 5 minutes in all, the routing stage 135 s of it; routed setup +0.100 ns and hold +0.091 ns by the flow's own extraction, no router violation
    * - clock report, latest / earliest / mean of latest arrival at ss, tt and ff (ns)
-     - 2.810 / 1.805 / 2.467, 1.521 / 1.009 / 1.364, 1.033 / 0.685 / 0.923
-   * - sign-off slack, electrical, clocks
-     - pass: setup +0.234 ns at ss, hold +0.094 ns at ff, port skew 0.214 ns, clock pin slew 104 ps at tt
-   * - sign-off placement, macros, grid, routing, antenna, IR, DRC, LVS
-     - pass: IR drop 0.18%, DRC 0 markers, LVS 10 of 10
+     - 2.783 / 1.791 / 2.503, 1.533 / 1.010 / 1.387, 1.035 / 0.687 / 0.936; PASS at each corner
    * - trunk nets
-     - 857; 252 with met5 at 1.60 um, 174 with more than 20 um per pin below met4, 3 with a met4 piece under 0.60 um
+     - 438, every one at 0.60 um or wider on met4 and 3.20 um or wider on met5 (merged), at most 19.9 um per pin below met4
+   * - sign-off slack, electrical, clocks
+     - pass: setup +0.261 ns at ss, hold +0.076 ns at ff, port skew 0.245 ns, clock pin slew 125 ps at tt
+   * - sign-off placement, macros, grid, routing, antenna, IR, DRC, LVS
+     - pass: IR drop 0.23% (4.07 mV), DRC 0 markers (3 of 3), LVS 10 of 10
 
-Layout L2, with the fishbone, gave 5.534 ns latest at ss, and the sign-off found its port skew at 0.80 ns (run records Sign-off run S3 and Clock tree rebuild).
+Layout L7 (run S6) gave 2.810 ns latest at ss and left 252 of its 857 trunk nets with met5 at 1.60 um; layout L2, with the fishbone, gave 5.534 ns latest at ss, and the sign-off found its port skew at 0.80 ns (run records Sign-off run S3, Clock tree rebuild and Approach D).
 
 Checks
 ======
 
 ``make check-floorplan`` runs ``scripts/check_floorplan.tcl`` on the floorplan and on the placed design. It checks the starting utilization (55% within one point), the aspect ratio, each macro's lane, bank, row, column, orientation, grid and top edge, the channels, spine and bands, the halos and soft blockages, the edge of every pin and the layer of the supply pins, that every flop but a synchronizer's first stage is a scan flop on ``scan_en``, that the 16 chains trace from ``scan_in`` to ``scan_out`` through every scan flop once without mixing clocks or ending on a first stage, the chain lengths within each clock, and the routing layers that the flow scripts set. ``make check-floorplan-faults`` plants a rotated bank, a sample pin on the east edge and an open chain in a copy of the placed design, and passes only when the check rejects all three.
 
-``make clock-report`` runs ``scripts/clock_report.tcl`` at ss, tt and ff on the routed design with extracted parasitics. It lists the insertion delay to every clock pin, and the layers, lengths and widths of every trunk net. It walks the tree from the clock ports, and fails when the latest arrival at ss exceeds 4.0 ns, when a trunk net has more wire below met4 than 20 um for each of its pins, or when any met4 or met5 wire of a trunk net is under twice the minimum width. In run S6 it fails at every corner on the trunk width alone.
+``make clock-report`` runs ``scripts/clock_report.tcl`` at ss, tt and ff on the routed design with extracted parasitics. It lists every register and macro clock pin of both clocks with its latest and earliest arrival, slew, kind (gated, free or macro) and whether its register lies on a port path, and for every trunk net its rule, pins, lengths on met4, met5 and below, and the narrowest width of its merged met4 and met5 shapes (``scripts/trunk_widths.py``). It walks the tree from the clock ports, and fails when the latest arrival at ss exceeds 4.0 ns, when a trunk net has more wire below met4 than 20 um for each of its pins, when the merged met4 or met5 of a trunk net is anywhere narrower than twice the layer's minimum width, or when a trunk net is not routed. The spread of the port registers about the mean and the clock pin slew are printed as figures; the sign-off's clocks and electrical checks judge them. ``make clock-report-faults`` plants a trunk net's met5 at 1.60 um, a met3 run over the stub allowance and a clock 1.5 ns late, one at a time, and passes only when the report rejects each alone. ``make clock-levels`` gives the level figures of the budget above, and ``make trunk-map`` the map of the trunk wiring and its figures.

@@ -124,6 +124,42 @@ Each row is one layout of the full design (six lanes, twelve macros) or one sign
      - 0
      - 54.95%
      - ``08_signoff_s5_s6.rst``
+   * - T8 (trunk wiring of T7 on L7's tree)
+     - dbe6e34 with ``flow/trunk_wires.tcl`` of 4a15681
+     - first signal route
+     - not timed
+     -
+     - 79 tracks on 68 gcell edges (the signals' global route)
+     - 1,150 (1,148 between trunk nets)
+     - 54.95%
+     - ``06_trunk_width.rst``, section Cause of T7's failure
+   * - T9 to T25 (approach D)
+     - 5d601c3 to 4d5da93 and working trees
+     - routed DEF (T9 to T11, T13, T14, T20 to T23); trunk pass (T12, T15 to T17); scratch stages (T18, T19)
+     - +0.076 to +0.285 where routed
+     - +0.041 to +0.097
+     - as L7
+     - 0 where routed
+     - 54.95%
+     - ``06_trunk_width.rst``, section Approach D
+   * - L8 (T24; run S9)
+     - 4d5da93, e112c47
+     - GDS
+     - +0.100 (sign-off: +0.258)
+     - +0.091
+     - 78 tracks on 64 gcell edges after the first global route
+     - 0
+     - 54.95%
+     - ``06_trunk_width.rst``, ``09_signoff_s8_s12.rst``
+   * - L9 (T26; runs S11, S12)
+     - 06de035
+     - GDS
+     - +0.102 (sign-off: +0.261)
+     - +0.091
+     - 78 tracks on 64 gcell edges after the first global route
+     - 0
+     - 54.95%
+     - ``06_trunk_width.rst``, ``09_signoff_s8_s12.rst``
 
 .. list-table:: Sign-off runs
    :header-rows: 1
@@ -160,5 +196,21 @@ Each row is one layout of the full design (six lanes, twelve macros) or one sign
      - L7, the build of S6, with ``--release``
      - SIGNOFF PASS, 29 passed
      - none
+   * - S8
+     - L7's successors T11 and L8, three starts
+     - stopped: in placement on 5d601c3 (row slew found in T11); during the sign-off on 4d5da93 (checkout not beside the locked limits); replaced after CI found the floorplan check's route test failing
+     - none judged
+   * - S9
+     - L8, ``make signoff`` in a clean checkout of e112c47 beside the locked limits, with ``--record``
+     - SIGNOFF FAIL, 28 passed
+     - electrical (two test_mode buffer pins at 0.760 and 0.756 ns of slew); own checks not run
+   * - S11
+     - L9, ``make signoff`` in a clean checkout of 06de035 beside the locked limits, with ``--record``
+     - SIGNOFF PASS, 29 passed
+     - none; every own check passed, the clock report at ss, tt and ff among them
+   * - S12
+     - L9, the build of S11, with ``--release``
+     - SIGNOFF PASS, 30 passed
+     - none; the recorded figures within their bounds
 
 ``signoff.csv`` is written by the sign-off command's ``--record`` option (run S6) and committed as it wrote it.
