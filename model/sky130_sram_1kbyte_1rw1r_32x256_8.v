@@ -34,7 +34,14 @@ module sky130_sram_1kbyte_1rw1r_32x256_8 (
 
   integer b;
 
+  // Time of each port's last clock edge: the ports have clocks of their own,
+  // and a port whose clock stops keeps its sampled pins, so a write and a read
+  // meet only when both clocks rose at the same time.
+  time edge0;
+  time edge1;
+
   always @(posedge clk0) begin
+    edge0 = $time;
     csb0_q <= csb0;
     web0_q <= web0;
     wmask0_q <= wmask0;
@@ -43,6 +50,7 @@ module sky130_sram_1kbyte_1rw1r_32x256_8 (
   end
 
   always @(posedge clk1) begin
+    edge1 = $time;
     csb1_q <= csb1;
     addr1_q <= addr1;
   end
@@ -61,7 +69,7 @@ module sky130_sram_1kbyte_1rw1r_32x256_8 (
   // a read of the word that port 0 writes in the same cycle is undefined in the macro
   always @(negedge clk1) begin
     if (read1) begin
-      if (write0 && addr0_q == addr1_q)
+      if (write0 && addr0_q == addr1_q && edge0 == edge1)
         dout1_q <= 32'bx;
       else
         dout1_q <= mem[addr1_q];

@@ -119,6 +119,7 @@ module hulun_iboc
   input_stage u_input_stage (
     .clk          (clk_dsp),
     .rst_n        (rst_n),
+    .test_mode    (test_mode),
     .bb0_valid    (bb0_valid),
     .bb0_i        (bb0_i),
     .bb0_q        (bb0_q),
@@ -241,12 +242,22 @@ module hulun_iboc
   logic [15:0] q_q;
   logic [31:0] reference [2];
 
-  always_ff @(posedge clk_dsp or negedge rst_n) begin
-    if (!rst_n) begin
-      reference[0] <= '0;
-      reference[1] <= '0;
-    end else if (q_valid) begin
-      reference[q_tuner] <= {q_i, q_q};
+  // each reference register takes a clock edge only when it loads
+  for (genvar t = 0; t < 2; t++) begin : g_reference
+    logic reference_clk;
+
+    clock_gate u_clock_gate (
+      .clk         (clk_dsp),
+      .enable      (q_valid && q_tuner == 1'(t)),
+      .test_enable (test_mode),
+      .gated_clk   (reference_clk)
+    );
+
+    always_ff @(posedge reference_clk or negedge rst_n) begin
+      if (!rst_n)
+        reference[t] <= '0;
+      else
+        reference[t] <= {q_i, q_q};
     end
   end
 
@@ -277,10 +288,34 @@ module hulun_iboc
     end
   end
 
-  always_ff @(posedge clk_dsp) begin
+  // The lanes read an error and its tuner only with its valid, so these
+  // registers take a clock edge only when the valid is set.
+  logic cma_bcast_clk;
+  logic lms_bcast_clk;
+
+  clock_gate u_cma_bcast_gate (
+    .clk         (clk_dsp),
+    .enable      (err_valid),
+    .test_enable (test_mode),
+    .gated_clk   (cma_bcast_clk)
+  );
+
+  clock_gate u_lms_bcast_gate (
+    .clk         (clk_dsp),
+    .enable      (lms_valid),
+    .test_enable (test_mode),
+    .gated_clk   (lms_bcast_clk)
+  );
+
+  always_ff @(posedge cma_bcast_clk) begin
     for (int l = 0; l < LANES; l++) begin
       cma_bcast_tuner[l] <= err_tuner;
       cma_bcast[l] <= {err_i, err_q};
+    end
+  end
+
+  always_ff @(posedge lms_bcast_clk) begin
+    for (int l = 0; l < LANES; l++) begin
       lms_bcast_tuner[l] <= lms_tuner;
       lms_bcast[l] <= {lms_i, lms_q};
     end

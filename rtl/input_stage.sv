@@ -1,6 +1,7 @@
 module input_stage (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
 
   input  logic        bb0_valid,
   input  logic [15:0] bb0_i,
@@ -80,9 +81,19 @@ module input_stage (
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (push[t])
-        slot[t][write_ptr[t]] <= sample_q[t];
+    // each slot takes a clock edge only when a sample is pushed into it
+    for (genvar k = 0; k < 4; k++) begin : g_slot
+      logic slot_clk;
+
+      clock_gate u_clock_gate (
+        .clk         (clk),
+        .enable      (push[t] && write_ptr[t] == 2'(k)),
+        .test_enable (test_mode),
+        .gated_clk   (slot_clk)
+      );
+
+      always_ff @(posedge slot_clk)
+        slot[t][k] <= sample_q[t];
     end
   end
 

@@ -219,6 +219,7 @@ module mac_lane #(
 
   sram_256x32 u_coef_bank (
     .clk   (clk),
+    .test_mode (test_mode),
     .csb0  (coef_csb0),
     .web0  (coef_web0),
     .addr0 (coef_addr0),
@@ -231,6 +232,7 @@ module mac_lane #(
 
   sram_256x32 u_hist_bank (
     .clk   (clk),
+    .test_mode (test_mode),
     .csb0  (hist_csb0),
     .web0  (hist_web0),
     .addr0 (hist_addr0),
@@ -242,15 +244,27 @@ module mac_lane #(
   );
 
   // delay-line hand-off to the next lane
+  // Each hand-off register takes a clock edge only when it loads.
   if (LANE < LANES - 1) begin : g_handoff
-    always_ff @(posedge clk) begin
-      if (p_mac[2] && p_handoff[2] == HANDOFF_X0)
-        x_out0 <= hist_dout1;
-      if (p_mac[2] && p_handoff[2] == HANDOFF_X1)
-        x_out1 <= hist_dout1;
-      if (p_mac[2] && p_handoff[2] == HANDOFF_R)
-        r_out <= hist_dout1;
+    logic [2:0] handoff_load;
+    logic [2:0] handoff_clk;
+
+    assign handoff_load[0] = p_mac[2] && p_handoff[2] == HANDOFF_X0;
+    assign handoff_load[1] = p_mac[2] && p_handoff[2] == HANDOFF_X1;
+    assign handoff_load[2] = p_mac[2] && p_handoff[2] == HANDOFF_R;
+
+    for (genvar h = 0; h < 3; h++) begin : g_gate
+      clock_gate u_clock_gate (
+        .clk         (clk),
+        .enable      (handoff_load[h]),
+        .test_enable (test_mode),
+        .gated_clk   (handoff_clk[h])
+      );
     end
+
+    always_ff @(posedge handoff_clk[0]) x_out0 <= hist_dout1;
+    always_ff @(posedge handoff_clk[1]) x_out1 <= hist_dout1;
+    always_ff @(posedge handoff_clk[2]) r_out <= hist_dout1;
   end else begin : g_no_handoff
     assign x_out0 = '0;
     assign x_out1 = '0;
@@ -271,30 +285,57 @@ module mac_lane #(
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (comp_pipe[3])
-        comp_data <= hist_dout1;
-    end
+    logic comp_clk;
+
+    clock_gate u_comp_gate (
+      .clk         (clk),
+      .enable      (comp_pipe[3]),
+      .test_enable (test_mode),
+      .gated_clk   (comp_clk)
+    );
+
+    always_ff @(posedge comp_clk)
+      comp_data <= hist_dout1;
   end else begin : g_no_comp
     assign comp_valid = 1'b0;
     assign comp_data = '0;
   end
 
   // error registers per tuner
+  // Each loads once for its tuner in a sample period, and takes a clock edge
+  // only then.
   logic [31:0] cma_err_q [2];
   logic [31:0] lms_err_q [2];
+  logic [1:0]  cma_err_clk;
+  logic [1:0]  lms_err_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      cma_err_q[0] <= '0;
-      cma_err_q[1] <= '0;
-      lms_err_q[0] <= '0;
-      lms_err_q[1] <= '0;
-    end else begin
-      if (cma_err_valid)
-        cma_err_q[cma_err_tuner] <= cma_err;
-      if (lms_err_valid)
-        lms_err_q[lms_err_tuner] <= lms_err;
+  for (genvar t = 0; t < 2; t++) begin : g_err
+    clock_gate u_cma_gate (
+      .clk         (clk),
+      .enable      (cma_err_valid && cma_err_tuner == 1'(t)),
+      .test_enable (test_mode),
+      .gated_clk   (cma_err_clk[t])
+    );
+
+    clock_gate u_lms_gate (
+      .clk         (clk),
+      .enable      (lms_err_valid && lms_err_tuner == 1'(t)),
+      .test_enable (test_mode),
+      .gated_clk   (lms_err_clk[t])
+    );
+
+    always_ff @(posedge cma_err_clk[t] or negedge rst_n) begin
+      if (!rst_n)
+        cma_err_q[t] <= '0;
+      else
+        cma_err_q[t] <= cma_err;
+    end
+
+    always_ff @(posedge lms_err_clk[t] or negedge rst_n) begin
+      if (!rst_n)
+        lms_err_q[t] <= '0;
+      else
+        lms_err_q[t] <= lms_err;
     end
   end
 
@@ -402,10 +443,21 @@ module mac_lane #(
   always_ff @(posedge datapath_clk) begin
     acc_i <= acc_i_next;
     acc_q <= acc_q_next;
-    if (p_mac[4] && p_last[4]) begin
-      psum_i <= acc_i_next;
-      psum_q <= acc_q_next;
-    end
+  end
+
+  // the partial sum registers take a clock edge only at the last tap
+  logic psum_clk;
+
+  clock_gate u_psum_gate (
+    .clk         (clk),
+    .enable      (p_mac[4] && p_last[4]),
+    .test_enable (test_mode),
+    .gated_clk   (psum_clk)
+  );
+
+  always_ff @(posedge psum_clk) begin
+    psum_i <= acc_i_next;
+    psum_q <= acc_q_next;
   end
 
   // lane 0 marks the partial sums for the sum tree
