@@ -34,7 +34,7 @@ endef
 
 .PHONY: all grade sram-views synth floorplan place cts route final picture \
 	check-floorplan check-floorplan-faults clock-report clock-levels clock-report-faults trunk-map signoff-early signoff ci \
-	fresh-hold check-route checks gate-copy-faults doc-picture
+	fresh-hold check-route checks gate-copy-faults doc-picture feed-points feed-points-faults power-breakdown
 
 all: final picture views check-floorplan clock-report
 
@@ -155,6 +155,19 @@ signoff: final picture views
 	@status=0; signoff run $(SIGNOFF_CONFIG) --record || status=1; \
 	$(MAKE) --no-print-directory -k checks || status=1; exit $$status
 
+# the committed feed points of the sign-off's IR check are those of the routed layout
+feed-points: final
+	python3 scripts/feed_points.py $(FLOW_DIR)/5_final.def signoff/feed_points.toml --check
+
+# the feed point check must reject a strap that misses the east edge and a table with a point dropped
+feed-points-faults: final
+	python3 tests/cases/feed_points_faults.py $(FLOW_DIR)/5_final.def signoff/feed_points.toml build/checks/feed_points_faults
+
+# power by group from the sign-off's per-instance power of this build (a report, not a check)
+power-breakdown: final
+	mkdir -p build/checks
+	python3 scripts/power_breakdown.py build/signoff/hulun_iboc/power/instances.tsv $(FLOW_DIR)/5_final.v | tee build/checks/power_breakdown.txt
+
 fresh-hold: final
 	mkdir -p build/checks/fresh_hold
 	FRESH_DEF=$(FLOW_DIR)/5_final.def FRESH_REPORT=build/checks/fresh_hold/func.txt $(call pnr_stage,scripts/fresh_hold.tcl)
@@ -165,8 +178,8 @@ check-route: route
 	python3 scripts/check_route.py $(REPORT_DIR) signoff/pending
 
 # own checks that the sign-off command does not make
-checks: check-floorplan check-floorplan-faults check-route clock-report clock-report-faults scan-shift four-state four-state-netlist fresh-hold gate-copy-faults grade-faults equiv
+checks: check-floorplan check-floorplan-faults check-route clock-report clock-report-faults feed-points feed-points-faults scan-shift four-state four-state-netlist fresh-hold gate-copy-faults grade-faults equiv
 
 # continuous integration
-ci: final check-floorplan check-floorplan-faults check-route clock-report-faults signoff-early scan-shift four-state four-state-netlist gate-copy-faults grade-faults equiv
+ci: final check-floorplan check-floorplan-faults check-route clock-report-faults feed-points feed-points-faults signoff-early scan-shift four-state four-state-netlist gate-copy-faults grade-faults equiv
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci

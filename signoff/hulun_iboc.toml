@@ -1,4 +1,4 @@
-include = "signoff/hulun_iboc.limits.toml"
+include = ["signoff/hulun_iboc.limits.toml", "signoff/feed_points.toml"]
 design = "design.json"
 patience = 3
 
