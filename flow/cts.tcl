@@ -55,19 +55,20 @@ proc centre_of {pins} {
 }
 
 # A group of pins is cut in halves across its longer side until no part
-# holds more than the limit, so every part stays compact.
-proc split_pins {pins limit {span 1e9}} {
+# holds more than the limit, so every part stays compact. A group is cut for
+# its span only while both halves keep at least smallest pins.
+proc split_pins {pins limit {span 1e9} {smallest 1}} {
   set xs [lsort -real [lmap pin $pins {lindex $pin 1}]]
   set ys [lsort -real [lmap pin $pins {lindex $pin 2}]]
   set width [expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]}]
-  if {[llength $pins] <= $limit && ($width <= $span || [llength $pins] == 1)} {
+  if {[llength $pins] <= $limit && ($width <= $span || [llength $pins] < 2 * $smallest)} {
     return [list $pins]
   }
   set index [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
   set pins [lsort -real -index $index $pins]
   set half [expr {[llength $pins] / 2}]
-  return [concat [split_pins [lrange $pins 0 [expr {$half - 1}]] $limit $span] \
-    [split_pins [lrange $pins $half end] $limit $span]]
+  return [concat [split_pins [lrange $pins 0 [expr {$half - 1}]] $limit $span $smallest] \
+    [split_pins [lrange $pins $half end] $limit $span $smallest]]
 }
 
 # tile grid
@@ -240,23 +241,29 @@ foreach gate $gates {
 # group (south or north of the centre, inner or outer). In every tile row,
 # the tile drivers of each half stand halfway between the middle and the
 # outermost tile of the half, each feeding at most tile_limit leaf cells of
-# one tile within tile_span um (half perimeter). Row drivers stand beside
-# them, each feeding at most row_limit of them, and half-row drivers at the
-# middle drive the runs out to the row drivers, each at most half_limit of
-# them. Root and centre drivers are inverters, which drive the long runs in
-# about half the time of a buffer, and their two inversions cancel.
+# one tile within tile_span um (half perimeter), and half-row drivers at the
+# middle drive the runs out to them, each to at most half_limit of them.
+# Root and centre drivers are inverters, which drive the long runs in about
+# half the time of a buffer, and their two inversions cancel.
 # The trunk nets run on met4 at twice its width and spacing, and two of them
 # can cross only through met3 or met5, so the tree keeps its long runs few:
-# one to a few half-row runs along each half row, in place of a run for every
-# row driver, which left row nets with more than 20 um per pin below met4
-# where ten of them ran side by side. Drivers that share a spot stand in two
-# lines, line_gap um apart and driver_pitch um along the row, offset by half
-# a pitch, so that the drops of their input and output nets do not meet. A
-# half-row driver with ten row drivers spread along its run reached 0.53 ns
-# of slew, hence half_limit.
+# one to a few half-row runs along each half row, each ending at a cluster of
+# tile drivers. Drivers that share a spot stand in two lines, line_gap um
+# apart and driver_pitch um along the row, offset by half a pitch, so that
+# the drops of their input and output nets do not meet.
+# A horizontal run on met4 crosses a met4 supply strap every 108.56 um
+# through a met3 hop of 4 to 6 um, which counts against the trunk's stub
+# allowance of 20 um for each pin, so a run that serves few pins uses the
+# allowance up (tile nets of two or three pins reached 20.5 to 38 um per pin).
+# Three rules keep the pins per run up: a tile with fewer than tile_min leaf
+# cells joins the next tile inward in its half row, a tile is cut for its
+# span only into parts of at least tile_min leaf cells, and the half-row nets
+# drive the tile drivers directly, with no row level between them. The row
+# level had cost 0.37 to 0.41 ns and about 3 mW for hops of a few tens of
+# microns.
 set tile_limit 8
-set row_limit 3
-set half_limit 5
+set tile_min 4
+set half_limit 8
 set tile_span 300
 set driver_pitch 14.0
 set line_gap 16.32
@@ -281,7 +288,7 @@ for {set row 0} {$row < [llength $tile_rows]} {incr row} {
 }
 set group_offset 0
 set group_first [expr {$middle - 20 * ([dict size $groups] - 1) / 2.0}]
-set row_count 0
+set half_count 0
 dict for {group members} $groups {
   set group_net [add_driver clk_dsp_centre_$group $centre_cell [expr {$group_first + 20 * $group_offset}] [expr {$centre_y + 20}] $root_net]
   incr group_offset
@@ -297,18 +304,27 @@ dict for {group members} $groups {
         set half_x [expr {($middle + $outer_x) / 2}]
       }
       set shares {}
-      foreach column $half_columns {
-        if {![dict exists $tile_loads [list $column $row]]} {
+      # Outermost tile first, so that a small tile joins the one inward of it.
+      set carried {}
+      set order [expr {$half eq "west" ? $half_columns : [lreverse $half_columns]}]
+      foreach column $order {
+        set loads $carried
+        if {[dict exists $tile_loads [list $column $row]]} {
+          lappend loads {*}[dict get $tile_loads [list $column $row]]
+        }
+        if {[llength $loads] < $tile_min && $column ne [lindex $order end]} {
+          set carried $loads
+          continue
+        }
+        set carried {}
+        if {![llength $loads]} {
           continue
         }
         set part 0
-        foreach share [split_pins [dict get $tile_loads [list $column $row]] $tile_limit $tile_span] {
+        foreach share [split_pins $loads $tile_limit $tile_span $tile_min] {
           lappend shares [list clk_dsp_tile${row}_${column}_$part $share]
           incr part
         }
-      }
-      if {![llength $shares]} {
-        continue
       }
       # The tile drivers of a half row stand in two lines, above and below
       # the row's middle height, offset by half a pitch, so that no two drops
@@ -325,33 +341,21 @@ dict for {group members} $groups {
         connect_loads $share [add_driver $name $trunk_cell $x $y ""]
         lappend tile_drivers [list [[$block findInst $name] findITerm A] $x $y]
       }
-      # Row drivers stand beside the tile drivers that they feed, in two
-      # outer lines, so that each row net stays short.
-      set parts [expr {([llength $tile_drivers] + $row_limit - 1) / $row_limit}]
-      set row_drivers {}
+      # Half-row drivers at the middle drive the runs to the tile drivers,
+      # each to at most half_limit of them that stand side by side.
+      set parts [expr {([llength $tile_drivers] + $half_limit - 1) / $half_limit}]
       for {set part 0} {$part < $parts} {incr part} {
         set share [lrange $tile_drivers [expr {$part * [llength $tile_drivers] / $parts}] [expr {($part + 1) * [llength $tile_drivers] / $parts - 1}]]
-        lassign [centre_of $share] x -
-        set y [expr {$row_y + ($part % 2 ? 1.5 : -1.5) * $line_gap}]
-        set name clk_dsp_row${row}_${half}_$part
-        connect_loads $share [add_driver $name $trunk_cell $x $y ""]
-        lappend row_drivers [list [[$block findInst $name] findITerm A] $x $y]
-        incr row_count
-      }
-      # Half-row drivers at the middle drive the runs to them, each to at
-      # most half_limit row drivers.
-      set parts [expr {([llength $row_drivers] + $half_limit - 1) / $half_limit}]
-      for {set part 0} {$part < $parts} {incr part} {
-        set share [lrange $row_drivers [expr {$part * [llength $row_drivers] / $parts}] [expr {($part + 1) * [llength $row_drivers] / $parts - 1}]]
         set line [expr {$part % 2}]
         set x [expr {$middle + $offset * (1 + 1.4 * ($part / 2 + 0.5 * $line))}]
         set y [expr {$row_y + ($line ? $line_gap : -$line_gap) / 2}]
         connect_loads $share [add_driver clk_dsp_half${row}_${half}_$part $trunk_cell $x $y $group_net]
+        incr half_count
       }
     }
   }
 }
-puts "clk_dsp tree: $row_count row drivers under [dict size $groups] centre drivers, $leaf_count leaf buffers"
+puts "clk_dsp tree: $half_count half-row drivers under [dict size $groups] centre drivers, $leaf_count leaf buffers"
 $clock_net setSigType CLOCK
 detailed_placement
 
