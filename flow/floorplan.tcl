@@ -9,17 +9,14 @@ read_constraints
 # scan flops are swapped in before sizing, so the outline counts their area
 source flow/scan_swap.tcl
 
-# cell and macro area
+# macros
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set cell_area 0.0
 set macros {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} {
     lappend macros $inst
-  } else {
-    set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
   }
 }
 set sram [[ord::get_db] findMaster $sram_name]
@@ -47,6 +44,10 @@ set macro_rows [expr {($lanes + 1) / 2}]
 # 400 um, the width takes that minimum and the bands shrink instead. Taps are
 # counted at one unithd site every 28 um of the rows left beside the macros
 # and their halos (tap distance 14 um).
+# The outline is sized from the cell area at the RTL freeze (773,589 um2
+# after the scan swap) and held, so that a later netlist change moves the
+# starting utilization and not the outline.
+set freeze_cell_area 773589.0
 set site_w 0.46
 set row_h 2.72
 set utilization 0.55
@@ -58,14 +59,14 @@ set channel_min 60.0
 set macro_keepout [expr {[llength $macros] * ($macro_w + 2 * $halo) * ($macro_h + 2 * $halo)}]
 
 proc needed_area {core_w core_h} {
-  global cell_area macro_area macro_keepout row_h tap_distance site_w
+  global freeze_cell_area macro_area macro_keepout row_h tap_distance site_w
   set row_length [expr {($core_w * $core_h - $macro_keepout) / $row_h}]
   set tap_area [expr {$row_length / (2 * $tap_distance) * $site_w * $row_h}]
-  return [expr {$cell_area + $macro_area + $tap_area}]
+  return [expr {$freeze_cell_area + $macro_area + $tap_area}]
 }
 
 set core_h [expr {$macro_rows * $macro_h + ($macro_rows + 1) * $band}]
-set core_w [expr {($cell_area + $macro_area) / $utilization / $core_h}]
+set core_w [expr {($freeze_cell_area + $macro_area) / $utilization / $core_h}]
 for {set i 0} {$i < 5} {incr i} {
   set core_w [expr {[needed_area $core_w $core_h] / $utilization / $core_h}]
 }

@@ -179,6 +179,57 @@ proc output_net {block inst} {
   return $net
 }
 
+proc chain_enders {order reset_port} {
+  set enders {}
+  foreach inst $order {
+    if {[can_end_chain $inst $reset_port]} {
+      lappend enders $inst
+    }
+  }
+  return $enders
+}
+
+# A strip that holds data registers alone has no member that can end its
+# chain. It takes the nearest such member of another chain of its clock group
+# that keeps one of its own.
+set chain_total [llength $chains]
+for {set i 0} {$i < $chain_total} {incr i} {
+  lassign [lindex $chains $i] key order
+  set reset_port [dict get $domain_reset [lindex $key 0]]
+  if {[llength [chain_enders $order $reset_port]]} {
+    continue
+  }
+  lassign [[lindex $order end] getLocation] south_x south_y
+  set borrowed ""
+  for {set j 0} {$j < $chain_total} {incr j} {
+    lassign [lindex $chains $j] other_key other_order
+    if {$j == $i || $other_key ne $key} {
+      continue
+    }
+    set enders [chain_enders $other_order $reset_port]
+    if {[llength $enders] < 2} {
+      continue
+    }
+    foreach inst $enders {
+      lassign [$inst getLocation] x y
+      set gap [expr {abs($x - $south_x) + abs($y - $south_y)}]
+      if {$borrowed eq "" || $gap < $borrowed_gap} {
+        set borrowed $inst
+        set borrowed_gap $gap
+        set lender $j
+      }
+    }
+  }
+  if {$borrowed eq ""} {
+    continue
+  }
+  lassign [lindex $chains $lender] other_key other_order
+  lset chains $lender [list $other_key [lsearch -all -inline -not -exact $other_order $borrowed]]
+  lset chains $i [list $key [concat $order [list $borrowed]]]
+  puts [format "chain %d takes its end %s from chain %d, %.1f um from its south end" $i \
+    [$borrowed getName] $lender [expr {double($borrowed_gap) / $dbu}]]
+}
+
 # stitch
 set report [open $report_dir/scan_chains.rpt w]
 set index 0
