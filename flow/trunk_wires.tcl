@@ -505,7 +505,26 @@ proc close_trunk_nets {} {
   if {[llength $grown]} {
     route_trunk_nets $grown
   }
+  margin_trunk_nets $trunks
   trunk_summary $trunks "trunk routing"
+}
+
+# margin
+# A net within the allowance but above stub_target um per pin is routed alone
+# again on met4 and met5 and keeps the better wiring. Rerouting all such nets
+# together left 1,100 violations between them, since they crowd the same
+# met4 tracks.
+set stub_target 18.0
+proc margin_trunk_nets {nets} {
+  set allowance $::stub_limit
+  set ::stub_limit $::stub_target
+  set tight [faulty_trunks $nets]
+  puts "[llength $tight] trunk nets above $::stub_target um per pin below met4"
+  if {[llength $tight]} {
+    route_each $tight {{met4-met5 median} {met4-met5 driver}}
+    trunk_summary $nets "the margin pass"
+  }
+  set ::stub_limit $allowance
 }
 
 # signal routing beside the trunks
