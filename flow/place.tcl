@@ -20,13 +20,13 @@ buffer_ports -inputs -outputs
 
 # placement
 # The placer judges congestion by a global route of its own, so it gets the
-# router's layer capacities, and aims at 90% of them to leave room for the
-# 2,800 cells that the clock tree and its repairs add.
+# router's layer capacities, and aims at 85% of them to leave room for the
+# 3,200 cells that the clock tree, its gate copies and the repairs add.
 set_global_routing_layer_adjustment met1 0.45
 set_global_routing_layer_adjustment met2 0.35
 set_global_routing_layer_adjustment met3-met5 0.1
 global_placement -timing_driven -routability_driven -density $density \
-  -routability_target_rc_metric 0.9
+  -routability_target_rc_metric 0.85
 estimate_parasitics -placement
 repair_design_free -max_wire_length 800
 detailed_placement
