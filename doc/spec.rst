@@ -247,4 +247,25 @@ Modes, scan and clock gating
 
 Modes are ``func`` and ``shift``. Shift runs both clocks at 20 MHz with ``scan_en`` and ``test_mode`` at 1. In test_mode each ``reset_sync`` passes its reset pin straight through, so that a value shifted through a reset synchronizer never resets a domain during shift. Both stages of each ``reset_sync`` are therefore scan flops. Every flop but the first stage of a data synchronizer (``sync_cell``) is a scan flop, on 16 chains (``scan_in[15:0]`` to ``scan_out[15:0]``), none mixing clocks and none ending on a synchronizer's first stage. The scan ports stand in the RTL with the outputs tied low, and the chains are stitched in the layout.
 
-Clock gates are ``sky130_fd_sc_hd__sdlclkp`` cells behind ``clock_gate``, with test_mode on the test enable: one at the root of each lane's datapath (off outside passes) and one each in the demodulator, the lowpass and the remodulator. The SRAM clocks are not gated.
+Clock gates are ``sky130_fd_sc_hd__sdlclkp`` cells behind ``clock_gate``, with test_mode on the test enable, so that every register takes every edge in shift. They stand at these places:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - gated clock
+     - enable
+   * - each lane's datapath
+     - a pass in progress
+   * - the demodulator, the lowpass, the remodulator
+     - a sample to process
+   * - each port of each SRAM (``clk0``, ``clk1``)
+     - the port selected (``csb0`` or ``csb1`` low)
+   * - each lane's hand-off registers (``x_out0``, ``x_out1``, ``r_out``), one gate each
+     - the hand-off read of that register
+   * - the composite register, partial sums and error registers of each lane (one per tuner for the errors)
+     - their load
+   * - each slot of the input stage, the reference registers (one per tuner), the error broadcasts
+     - their load
+
+The read data registers at the SRAM pins stay on the free clock. A port whose clock is gated keeps its sampled pins, so the macro's undefined read and write of one word can only arise in a cycle in which both ports are clocked.
