@@ -220,6 +220,30 @@ These survive, and each is equivalent by the reasoning given:
 
 A scratch copy of the ring run sent four pairs of restore requests for tuner 0, two ring cycles apart from idle, among read requests. Each pair gave one restore. The interface description (section Restore request) keeps a request raised when it is written again after the copy's transfer set was loaded and starts one restore for every copy that carries it, which gives two. The specification (section Save and restore) starts a ring restore at the first pass after the dsp side has received it, and both copies land before the same pass, which gives one. The two documents disagree for requests less than one handshake apart. The testbench does not test that case, and it stays an open point.
 
+Mutants after the clock gates
+-----------------------------
+
+The RTL of commit ec41a49 puts clock gates on the SRAM ports and on the registers that load on an enable. With the locked testbench the sign-off mutant check (``--only lock,design,bench,coverage,mutants``, default draw, which changed with the RTL) caught 27 of 30 mutants of the whole design and 18 of 20 of the control logic, against bars of 26 and 14. Coverage stayed at 100% of lines and 99.7% of branches. The check's proof step decided none of the five survivors, because its prover could not model the netlist (a ``$mem_v2`` cell). The verdicts below come from reading the RTL, the specification and the testbench, and for survivors 14 and 92 also from scratch builds of the bench with assertions compiled in (fullscale, reset_dsp and overrun, each run unmutated and mutated).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - mutant
+     - reason
+   * - 0: bit 10 of ``mpx_data`` cleared on the hold path of the lowpass output register
+     - Equivalent. The mutated input is the value that the register keeps while ``sum_done`` is low, so bit 10 is cleared only at a later edge, never at the load. ``mpx_valid`` follows ``sum_done`` by one cycle, and the output stage and the remodulator read ``mpx_data`` only with ``mpx_valid``, at the edge that follows the load.
+   * - 14: clock inverted at the CLK pin of lane 4's partial-sum clock gate
+     - Equivalent at zero delay, not in the cell. The registers load at the falling edge of the last-tap cycle instead of the next rising edge, with the same value, and the sum tree takes the pair sum only at the rising edge after. In the scratch runs every change of lane 4's partial sum came exactly 5 ns earlier with the same value. In the routed design the path into these registers takes about 8.5 ns at ss, so with half a cycle lane 4 would load a sum that is still settling. Static timing and the equivalence check see the inversion (on a small module of the same structure the equivalence checker failed with the registers' clock pins named). No RTL stimulus can kill it.
+   * - 27: bit 4 of the input-ring base of a pass inverted
+     - Equivalent, as recorded above for the same mutant before the clock gates.
+   * - 92 (control): ``ce_phase`` stuck at 1 in the coefficient read enable
+     - Equivalent at the ports under the project's macro model only. Port 1 of every coefficient bank then reads in every cycle, and during each init its idle address 32 meets the init write of word 32, which the specification (section Memories) calls undefined in the macro. The model makes only that read unknown, and nothing uses it. The lanes' bank assertion stops every scratch run at 715 ns (``read and write of word 32 in one cycle``), but the sign-off bench is built without assertions. This is a weakness of the bench, which is locked.
+   * - 107 (control): ``tuner`` of the MPX lowpass never reset
+     - Equivalent. The register is loaded by the first ``f_valid`` after reset, and until then the valid flags of the pipeline are low, so the values that it selects are never accumulated or sent out.
+
+Survivors 0, 27 and 107 were reasoned only. For survivor 14 no gate-level simulation with delays was run, and no mutated netlist was timed or checked for equivalence. With assertions compiled in and a random start, the unmutated design fails ``a_one_job`` of the remodulator at 5 ns, because in two-state simulation the synchronized reset can start at 1, so a bench with assertions would also need a defined start for that reset.
+
 Lane counts
 ===========
 
