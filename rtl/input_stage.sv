@@ -41,7 +41,7 @@ module input_stage (
   end
 
   // four-sample queue per tuner
-  logic [31:0] slot [2][4];
+  logic [1:0][3:0][31:0] slot;
   logic [1:0]  read_ptr [2];
   logic [1:0]  write_ptr [2];
   logic [2:0]  count [2];
