@@ -191,7 +191,8 @@ proc chain_enders {order reset_port} {
 
 # A strip that holds data registers alone has no member that can end its
 # chain. It takes the nearest such member of another chain of its clock group
-# that keeps one of its own.
+# that keeps one of its own, and gives that chain its own member nearest the
+# one taken, so that the chain lengths stay within one flop.
 set chain_total [llength $chains]
 for {set i 0} {$i < $chain_total} {incr i} {
   lassign [lindex $chains $i] key order
@@ -223,11 +224,22 @@ for {set i 0} {$i < $chain_total} {incr i} {
   if {$borrowed eq ""} {
     continue
   }
+  lassign [$borrowed getLocation] borrowed_x borrowed_y
+  set given ""
+  foreach inst $order {
+    lassign [$inst getLocation] x y
+    set gap [expr {abs($x - $borrowed_x) + abs($y - $borrowed_y)}]
+    if {$given eq "" || $gap < $given_gap} {
+      set given $inst
+      set given_gap $gap
+    }
+  }
   lassign [lindex $chains $lender] other_key other_order
-  lset chains $lender [list $other_key [lsearch -all -inline -not -exact $other_order $borrowed]]
-  lset chains $i [list $key [concat $order [list $borrowed]]]
-  puts [format "chain %d takes its end %s from chain %d, %.1f um from its south end" $i \
-    [$borrowed getName] $lender [expr {double($borrowed_gap) / $dbu}]]
+  lset other_order [lsearch -exact $other_order $borrowed] $given
+  lset chains $lender [list $other_key $other_order]
+  lset chains $i [list $key [concat [lsearch -all -inline -not -exact $order $given] [list $borrowed]]]
+  puts [format "chain %d takes its end %s from chain %d, %.1f um from its south end, and gives it %s" $i \
+    [$borrowed getName] $lender [expr {double($borrowed_gap) / $dbu}] [$given getName]]
 }
 
 # stitch
