@@ -93,13 +93,19 @@ proc has_met5 {net} {
   return 0
 }
 
-proc first_point {net} {
+# the point of the wire nearest the south edge, which on the clock port net
+# is the port pin
+proc lowest_point {net} {
+  set lowest {}
   foreach step [wire_steps $net] {
-    if {[lindex $step 0] eq "point"} {
-      return [lrange $step 1 2]
+    if {[lindex $step 0] eq "point" && (![llength $lowest] || [lindex $step 2] < [lindex $lowest 1])} {
+      set lowest [lrange $step 1 2]
     }
   }
-  error "[$net getName] has no point"
+  if {![llength $lowest]} {
+    error "[$net getName] has no point"
+  }
+  return $lowest
 }
 
 # narrow met5 on the first tile net that has met5
@@ -118,14 +124,14 @@ put_wire $target [wire_steps $target] met5
 puts $names "narrow_met5 [$target getName]"
 }
 
-# long met3 run on the clock port net: a via down from the first point of its
+# long met3 run on the clock port net: a via down from the lowest point of its
 # wire, at the port pin, and a met3 run of 30 um for each pin of the net
 # along the south edge, below the core, where no other net has met3, so that the extraction sees no short
 if {$fault eq "long_stub"} {
 set target [$block findNet clk_dsp]
 set pins [expr {[llength [$target getITerms]] + [llength [$target getBTerms]]}]
 set dbu [$block getDbUnitsPerMicron]
-lassign [first_point $target] x y
+lassign [lowest_point $target] x y
 set run [expr {30 * $pins * $dbu}]
 put_wire $target [wire_steps $target] "" [list [list $x $y] [list [expr {$x + $run}] $y]]
 puts $names "long_stub [$target getName]"
