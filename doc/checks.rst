@@ -2,7 +2,7 @@
 Hulun-IBOC own checks
 =====================
 
-The sign-off command judges the design as a whole. Five checks of the project cover what it leaves out, besides the floorplan and clock reports of the layout flow: a shift simulation through every scan chain of the final netlist, a four-state simulation in which no control output may be unknown after a reset, hold at the fast corner without the aging derate, the equivalence of the last netlist of the flow with the RTL, and the routed slack and router violations against the pending list. Each check ends with a PASS or FAIL line and a non-zero exit status on failure. A check that cannot run (a missing file, a crash, a time-out) fails. The commands of the simulator and of the equivalence checker stand in ``tools/``, and ``tools/README.rst`` says which tool runs each step.
+The sign-off command judges the design as a whole. Six checks of the project cover what it leaves out, besides the floorplan and clock reports of the layout flow: a shift simulation through every scan chain of the final netlist, a four-state simulation in which no control output may be unknown after a reset, hold at the fast corner without the aging derate, the equivalence of the last netlist of the flow with the RTL, the supply feed points of the IR check, and the routed slack and router violations against the pending list. Each check ends with a PASS or FAIL line and a non-zero exit status on failure. A check that cannot run (a missing file, a crash, a time-out) fails. The commands of the simulator and of the equivalence checker stand in ``tools/``, and ``tools/README.rst`` says which tool runs each step.
 
 .. list-table::
    :header-rows: 1
@@ -27,6 +27,10 @@ The sign-off command judges the design as a whole. Five checks of the project co
      - ``equiv``
      - final netlist, RTL, synthesis stages
      - ``tools/equiv.sh``
+   * - supply feed points
+     - ``feed-points``, ``feed-points-faults``
+     - final DEF, ``signoff/feed_points.toml``
+     - ``scripts/feed_points.py``, ``tests/cases/feed_points_faults.py``
 
 The netlist defaults to ``build/flow/5_final.v`` and can be changed with ``CHECK_NETLIST`` and ``EQUIV_NETLIST``. Results go to ``build/checks/`` and ``build/equiv/``.
 
@@ -207,6 +211,11 @@ Routed slack and router violations
 
 ``scripts/check_route.py`` reads the flow's routed report (``wns`` and ``tns`` of setup and hold) and its router violation report, and fails on negative setup or hold slack or on any violation unless ``signoff/pending`` lists it under ``routed_setup``, ``routed_hold`` or ``router_drc``. A missing report or a missing figure fails. On the report of layout L0 (setup -0.74 ns, nothing pending) it failed as it should.
 
+Supply feed points
+==================
+
+The sign-off's IR check takes its sources from ``signoff/feed_points.toml``, which ``scripts/feed_points.py`` writes from the routed DEF: one met5 point at each end of each west-to-east met5 strap of ``VPWR`` and ``VGND``, half a strap width in from the die edge, where the chip joins the straps (Hulun-IBOC integration notes, section Supplies and power grid). The script stops when a rail has no such strap, when a strap misses either die edge, or when a met5 line of the special nets cannot be read. ``make feed-points`` fails unless the committed table equals what the current layout gives. On layouts L9 and L10 the table holds 162 points for each rail.
+
 Checks of the checks
 ====================
 
@@ -245,3 +254,9 @@ Each check was run once on a bad input and failed.
    * - clock report
      - routed database timed with ``tests/cases/clock_late.sdc``, the func SDC with 1.5 ns of source latency on clk_dsp
      - FAIL, ``clk_dsp insertion delay 4.283 ns is over 4.0 ns``, the only failure
+   * - supply feed points (``make feed-points-faults``, layout L9)
+     - DEF copy whose first ``VPWR`` met5 strap ends 100 um short of the east edge
+     - FAIL, the strap named as missing a die edge
+   * - supply feed points
+     - table copy without its first point
+     - FAIL, the table named as differing from the layout's

@@ -223,7 +223,7 @@ A scratch copy of the ring run sent four pairs of restore requests for tuner 0, 
 Mutants after the clock gates
 -----------------------------
 
-The RTL of commit ec41a49 puts clock gates on the SRAM ports and on the registers that load on an enable. With the locked testbench the sign-off mutant check (``--only lock,design,bench,coverage,mutants``, default draw, which changed with the RTL) caught 27 of 30 mutants of the whole design and 18 of 20 of the control logic, against bars of 26 and 14. Coverage stayed at 100% of lines and 99.7% of branches. The check's proof step decided none of the five survivors, because its prover could not model the netlist (a ``$mem_v2`` cell). The verdicts below come from reading the RTL, the specification and the testbench, and for survivors 14 and 92 also from scratch builds of the bench with assertions compiled in (fullscale, reset_dsp and overrun, each run unmutated and mutated).
+The RTL of commit ec41a49 puts clock gates on the SRAM ports and on the registers that load on an enable. With the locked testbench the sign-off mutant check (``--only lock,design,bench,coverage,mutants``, default draw, which changed with the RTL) caught 27 of 30 mutants of the whole design and 18 of 20 of the control logic, against bars of 26 and 14. Coverage stayed at 100% of lines and 99.7% of branches. The check's proof step decided none of the five survivors, because its prover could not model the netlist: the input stage's slot queue, one gate for each slot, had become a memory with write ports on different clocks (a ``$mem_v2`` cell). The verdicts below come from reading the RTL, the specification and the testbench, and for survivors 14 and 92 also from scratch builds of the bench with assertions compiled in (fullscale, reset_dsp and overrun, each run unmutated and mutated). With the queue as a packed register array (commit fa3c624, run S14) the draw is the same, and the check's prover proved survivors 0 and 107 equivalent, which agrees with the reasoning below, so 14, 27 and 92 remain.
 
 .. list-table::
    :header-rows: 1
