@@ -214,7 +214,7 @@ Routed slack and router violations
 Supply feed points
 ==================
 
-The sign-off's IR check takes its sources from ``signoff/feed_points.toml``, which ``scripts/feed_points.py`` writes from the routed DEF: one met5 point at each end of each west-to-east met5 strap of ``VPWR`` and ``VGND``, half a strap width in from the die edge, where the chip joins the straps (Hulun-IBOC integration notes, section Supplies and power grid). The script stops when a rail has no such strap, when a strap misses either die edge, or when a met5 line of the special nets cannot be read. ``make feed-points`` fails unless the committed table equals what the current layout gives. On layouts L9 and L10 the table holds 162 points for each rail.
+The sign-off's IR check takes its sources from ``signoff/feed_points.toml``, which ``scripts/feed_points.py`` writes from the routed DEF: one met5 point at each end of each west-to-east met5 strap of ``VPWR`` and ``VGND``, half a strap width in from the die edge, where the chip joins the straps (Hulun-IBOC integration notes, section Supplies and power grid). The script stops when a rail has no such strap, when a strap misses either die edge, or when a met5 line of the special nets cannot be read. ``make feed-points`` fails unless the committed table equals what the current layout gives. On layouts L9 to L11 the table holds 162 points for each rail.
 
 Checks of the checks
 ====================

@@ -2,14 +2,14 @@
 Floorplan and clocking
 ========================
 
-Hulun-IBOC is laid out as one flat block on sky130hd. The twelve memory banks stand in three rows on each side of a central spine, a lane's two banks side by side in one row, with horizontal bands of logic between the rows and along the north and south edges. The spine holds the sequencer, sum trees, error unit, demodulator, lowpass, remodulator, canceller and output registers, with the ring node at its north end. The clock enters at the middle of the south edge and climbs the spine. Figures below name their layout run (runs L2 of 22 December 2026, L6, L7 and L9 of 23 December 2026, each from ``make final`` and ``make clock-report`` on the synthesized netlist of 74,657 cells; L9 is the layout of record, built from commit 06de035).
+Hulun-IBOC is laid out as one flat block on sky130hd. The twelve memory banks stand in three rows on each side of a central spine, a lane's two banks side by side in one row, with horizontal bands of logic between the rows and along the north and south edges. The spine holds the sequencer, sum trees, error unit, demodulator, lowpass, remodulator, canceller and output registers, with the ring node at its north end. The clock enters at the middle of the south edge and climbs the spine. Figures below name their layout run (runs L2 of 22 December 2026, L6, L7 and L9 of 23 December 2026, each from ``make final`` and ``make clock-report`` on the synthesized netlist of 74,657 cells, and L10 and L11 of 23 December 2026 on the clock-gated netlist; L11 is the layout of record of release 1.2, built from commit f943707, and L9 that of release 1.1, built from commit 06de035).
 
 The layout scripts are in ``flow/``, one for each stage, and every object they place is found by query: macros by master name, with lane and bank taken from the instance name, pins by port name, flops by master and clock.
 
 Outline
 =======
 
-The core is sized for 55% starting utilization, counted as standard cells, taps and macros over the core. The scan flops are swapped in before sizing, so their area is part of the count.
+The core is sized for 55% starting utilization at the RTL freeze, counted as standard cells, taps and macros over the core. The scan flops are swapped in before sizing, so their area is part of the count. The outline is held since: the floorplan sizes it from the freeze's cell area, not from the current netlist's.
 
 .. list-table::
    :header-rows: 1
@@ -31,7 +31,9 @@ The core is sized for 55% starting utilization, counted as standard cells, taps 
    * - aspect ratio
      - 1.158
 
-The height is first fixed by the three macro rows and four bands of 270 um, and the width then follows from the utilization. At this cell area that width (about 2490 um) is less than the least width that the columns need: four macros, four channels of 60 um and a spine of 400 um, 2560.36 um after rounding to the site grid. The width therefore takes that least value, and the bands shrink to 254.8 um so that the utilization stays at 55%. The specification's plan of 2.70 x 2.26 mm assumed 1.05 mm2 of cells; the netlist has 0.77 mm2.
+The height is first fixed by the three macro rows and four bands of 270 um, and the width then follows from the utilization. At this cell area that width (about 2490 um) is less than the least width that the columns need: four macros, four channels of 60 um and a spine of 400 um, 2560.36 um after rounding to the site grid. The width therefore takes that least value, and the bands shrink to 254.8 um so that the utilization stays at 55%. The specification's plan of 2.70 x 2.26 mm assumed 1.05 mm2 of cells; the netlist had 0.77 mm2.
+
+The clock gates of release 1.2 removed enable muxes, and its netlist has 749,951 um2 of cells after the scan swap, which gives 54.54% starting utilization in the same outline (layouts L10 and L11). Sized from that area, the core would have come out 16.32 um lower, with bands of 250.4 um, and the first global route overflowed there by 356 tracks (Hulun-IBOC run records, section Outline, trunk margin and overflow).
 
 Macros
 ======
@@ -110,12 +112,12 @@ Pins are placed by interface, and within its region each pin is placed where its
 Power grid
 ==========
 
-The grid has met1 rails on the cell rows, met4 straps of 1.6 um every 217.12 um for each net and met5 straps of 1.6 um at a 27.2 um pitch. The met5 straps are the block's supply pins (``VPWR``, ``VGND``) and run on over the macros, where each of them drops vias onto the vccd1 and vssd1 rings of the macro, which are met4 on its left and right edges. Cell pins VPWR and VPB join ``VPWR``, VGND and VNB join ``VGND``, and the macros' vccd1 and vssd1 join them too. The static drop limit of the specification is 2% on each rail, with 5 mW taken for every macro. Each met4 strap drops a stack of vias onto every rail it crosses, which closes four met2 tracks and a met3 track in each row, so the met4 straps stand far apart. The grid script's estimate of 0.2 mV for a rail between two met4 straps left out the current that the straps and vias carry; the sign-off measures 0.19% (3.5 mV) on layout L5 (run S5) and 0.18% (3.2 mV) on layout L7, with ideal feeds at the met5 strap pins, against the 2% limit. The layout flow does not measure the drop. The met5 straps run to the west and east die edges, where the chip's grid joins them.
+The grid has met1 rails on the cell rows, met4 straps of 1.6 um every 217.12 um for each net and met5 straps of 1.6 um at a 27.2 um pitch. The met5 straps are the block's supply pins (``VPWR``, ``VGND``) and run on over the macros, where each of them drops vias onto the vccd1 and vssd1 rings of the macro, which are met4 on its left and right edges. Cell pins VPWR and VPB join ``VPWR``, VGND and VNB join ``VGND``, and the macros' vccd1 and vssd1 join them too. The static drop limit of the specification is 2% on each rail, with 5 mW taken for every macro. Each met4 strap drops a stack of vias onto every rail it crosses, which closes four met2 tracks and a met3 track in each row, so the met4 straps stand far apart. The grid script's estimate of 0.2 mV for a rail between two met4 straps left out the current that the straps and vias carry; the sign-off measured 0.19% (3.5 mV) on layout L5 (run S5) and 0.18% (3.2 mV) on layout L7 with ideal feeds along the met5 strap pins. The met5 straps run to the west and east die edges, where the chip's grid joins them, and since release 1.2 the sign-off feeds each rail there alone, at both ends of each strap (``signoff/feed_points.toml``, written by ``scripts/feed_points.py``). Fed so, the drop is 0.669% on VGND and 0.599% on VPWR on layout L9 at 222.2 mW (run IR1), and 0.616% and 0.567% on layout L11 at 194.84 mW (run S14), against the 2% limit. The worst points lie in the east band below the middle macro row, farthest from both edges. The layout flow does not measure the drop.
 
 Placement and scan
 ==================
 
-Every flop but the first stage of a ``sync_cell`` is swapped for its scan twin before the outline is sized (11,533 flops, 4 first stages kept), with its scan enable on ``scan_en``. After a first global placement the flops are stitched by location into 16 chains. Flops are grouped by the clock port behind them (a gated clock belongs to its master) and the chains are shared between the groups in proportion to their flops. Within a group, each chain takes a vertical strip of equal count and runs north up its west half and back south down its east half, so that both ends lie at the south edge. The tie that holds each ``scan_out`` low in the netlist is removed, and a chain never ends on a flop whose output already drives a port.
+Every flop but the first stage of a ``sync_cell`` is swapped for its scan twin before the outline is sized (11,533 flops, 4 first stages kept), with its scan enable on ``scan_en``. After a first global placement the flops are stitched by location into 16 chains. Flops are grouped by the clock port behind them (a gated clock belongs to its master) and the chains are shared between the groups in proportion to their flops. Within a group, each chain takes a vertical strip of equal count and runs north up its west half and back south down its east half, so that both ends lie at the south edge. The tie that holds each ``scan_out`` low in the netlist is removed, and a chain never ends on a flop whose output already drives a port. A chain ends on a flop that the reset of its domain clears or sets. Where a strip holds no such flop, its chain takes the nearest one from another chain of its clock group and gives that chain its own member nearest the one taken, so that the lengths stay within one flop (on layout L10 chain 12 took its end from chain 13, 85.9 um from its south end; layout L11 needs no such exchange).
 
 .. list-table::
    :header-rows: 1
@@ -130,12 +132,12 @@ Every flop but the first stage of a ``sync_cell`` is swapped for its scan twin b
      - 1
      - 353
 
-The placement is timing driven and routability driven at a target density of 0.6, and its congestion estimate is given the router's layer capacities and aimed at 90% of them, followed by design repair, legalization, detailed improvement and a second repair from the final places. A buffer stands on every port, between the pin and its register. The mode constraints hold ``scan_en`` and ``test_mode`` at 0, and repair leaves a constant net alone. Design repair therefore runs with both free, so that both get buffer trees. Hold repair runs a second time with ``scan_en`` at 1, for the shift path from each flop to the next scan input, and setup repair a second time with ``test_mode`` at 1, for the resets that pass around their synchronizers in shift.
+The placement is timing driven and routability driven at a target density of 0.6, and its congestion estimate is given the router's layer capacities and aimed at 85% of them, followed by design repair, legalization, detailed improvement and a second repair from the final places. A buffer stands on every port, between the pin and its register. The mode constraints hold ``scan_en`` and ``test_mode`` at 0, and repair leaves a constant net alone. Design repair therefore runs with both free, so that both get buffer trees. Hold repair runs a second time with ``scan_en`` at 1, for the shift path from each flop to the next scan input, and setup repair a second time with ``test_mode`` at 1, for the resets that pass around their synchronizers in shift.
 
 Clock
 =====
 
-``clk_dsp`` is built by ``flow/cts.tcl`` as a tiled tree before any other clock step, and the tree builder makes only the tree of ``clk_ring`` from its north pin. Every clock pin of ``clk_dsp``, gated or free, flop or macro, is reached through the same six cells:
+``clk_dsp`` is built by ``flow/cts.tcl`` as a tiled tree before any other clock step, and the tree builder makes only the tree of ``clk_ring`` from its north pin. Every clock pin of ``clk_dsp``, gated or free, flop or macro, is reached through the same five cells:
 
 .. list-table::
    :header-rows: 1
@@ -155,30 +157,26 @@ Clock
    * - half row
      - ``clkbuf_16``
      - at the middle of the core at the height of its tile row, in two staggered lines
-     - one run out to at most five row drivers, halfway to the outermost tile of the half (about 560 um)
-   * - row
-     - ``clkbuf_16``
-     - beside the tile drivers that it feeds, in the two outer lines of its half row
-     - at most three tile drivers, a few tens of microns away
+     - one run out to at most eight tile drivers that stand together, halfway to the outermost tile of the half (about 560 um)
    * - tile
      - ``clkbuf_16``
      - halfway between the middle and the outermost tile of the half row, in two lines 16.32 um apart, 14 um along the row, offset by half that
-     - at most eight leaf cells of one tile within 300 um (half perimeter)
+     - at most eight and at least four leaf cells of one tile within 300 um (half perimeter)
    * - leaf
      - ``clkbuf_8`` leaf buffer (``clkbuf_16`` where it drives a macro pin), or a copy of the ``sdlclkp_4`` clock gate
      - at the centre of its pins
      - a leaf buffer at most 16 clock pins within 120 um, a gate copy at most 8 gated pins within 120 um
 
-Tile rows follow the floorplan: two for each band of logic, its lower and upper half, cut into eight columns of 320 um across the core, and one for the spine beside each macro row, cut into its two halves. A pin beside a macro row but outside the spine belongs to the nearest band row. The tile drivers of a band stand in the band, so no trunk driver is pushed into a channel by legalization.
+Tile rows follow the floorplan: two for each band of logic, its lower and upper half, cut into eight columns of 320 um across the core, and one for the spine beside each macro row, cut into its two halves. A pin beside a macro row but outside the spine belongs to the nearest band row. A tile with fewer than four leaf cells joins the next tile inward in its half row, and a tile is cut for its span only into parts of at least four, because a trunk net of two or three pins uses up the stub allowance with the met3 hops over the met4 straps alone (up to 38.1 um per pin on trial P5). The tile drivers of a band stand in the band, so no trunk driver is pushed into a channel by legalization.
 
-A copy of a clock gate takes GATE and SCE from the nets of its original (or from repair buffers on them), and CLK from the tile driver of its own tile. The copies of one gate drive disjoint sets of its registers, so each register sees the same enable as in the netlist. Each gate is copied once for every cluster of at most 8 of its registers, 990 gate cells of the nine gates in all (layout L9). The gate copies and the leaf buffers are the leaf cells: every net above them is a trunk net, and every net below them is a leaf net that reaches only register and macro clock pins. A gate copy drives fewer pins than a leaf buffer because the gate cell is the weaker driver; at 16 pins its edge at tt reached 0.2 ns, against the sign-off's 150 ps at a clock pin (trial T9). Root and centre drivers are inverters, which drive the long runs in about half the time of a buffer, and their two inversions cancel.
+A copy of a clock gate takes GATE and SCE from the nets of its original (or from repair buffers on them), and CLK from the tile driver of its own tile. The copies of one gate drive disjoint sets of its registers, so each register sees the same enable as in the netlist. Each gate is copied once for every cluster of at most 8 of its registers, 1,343 gate cells of the 91 gates in all (layout L11; L9 had 990 of nine). The gate copies and the leaf buffers are the leaf cells: every net above them is a trunk net, and every net below them is a leaf net that reaches only register and macro clock pins. A gate copy drives fewer pins than a leaf buffer because the gate cell is the weaker driver; at 16 pins its edge at tt reached 0.2 ns, against the sign-off's 150 ps at a clock pin (trial T9). Root and centre drivers are inverters, which drive the long runs in about half the time of a buffer, and their two inversions cancel.
 
-The number of cells at each level follows from the limits: 664 leaf buffers and 990 gate cells under 287 tile drivers, 103 row drivers, 33 half-row drivers and 4 centre drivers (layout L9). Each limit comes from a measured miss: a row driver with seven tile drivers spread along its row reached 0.42 ns of slew (trial T11), a half-row driver with ten row drivers 0.53 ns (T21), the root with seven centre inverters 0.51 ns (T13), and ten runs side by side along a half row could not pass one another on met4 (T20); the trials are recorded in the Hulun-IBOC run records, section Approach D.
+The number of cells at each level follows from the limits: 496 leaf buffers and 1,343 gate cells under 303 tile drivers, 47 half-row drivers and 4 centre drivers (layout L11). Each limit comes from a measured miss: a half-row driver with ten loads spread along its run reached 0.53 ns of slew (trial T21), the root with seven centre inverters 0.51 ns (T13), and ten runs side by side along a half row could not pass one another on met4 (T20); the trials are recorded in the Hulun-IBOC run records, section Approach D. Release 1.1 had a row level between the half-row and the tile drivers, 103 ``clkbuf_16`` of at most three tile drivers each (a row driver with seven tile drivers spread along its row reached 0.42 ns, T11). Each cost 0.37 to 0.41 ns for a hop of a few tens of microns, and the level drew 2.8 mW, so release 1.2 drives the tile drivers from the half-row drivers, up to eight that stand together (Hulun-IBOC run records, section Levers).
 
 Level budget
 ------------
 
-The budget is taken at ss, 1.60 V, 100 C, with the 5% aging and 5% variation derates of the grade set-up (cell delays late by 1.1025, nets by 1.05) and the kit's max extraction rules. A level's delay is the latest arrival at the inputs of a cell's loads less the arrival at its own input, so it holds the cell and the wire that it drives. ``make clock-levels`` (``scripts/clock_levels.tcl``) gives, for layout L9 (commit 06de035), the largest load and delay of each level over all its cells, and the levels of the path to the latest pin:
+The budget is taken at ss, 1.60 V, 100 C, with the 5% aging and 5% variation derates of the grade set-up (cell delays late by 1.1025, nets by 1.05) and the kit's max extraction rules. A level's delay is the latest arrival at the inputs of a cell's loads less the arrival at its own input, so it holds the cell and the wire that it drives. ``make clock-levels`` (``scripts/clock_levels.tcl``) gives, for layout L11 (commit f943707), the largest load and delay of each level over all its cells, and the levels of the path to the latest pin:
 
 .. list-table::
    :header-rows: 1
@@ -190,58 +188,53 @@ The budget is taken at ss, 1.60 V, 100 C, with the 5% aging and 5% variation der
      - largest slew at its loads (ns)
    * - clock pin to the root
      -
-     - 0.106
-     - - / 0.106
+     - 0.107
+     - - / 0.107
      -
    * - root
-     - 0.363
-     - 0.405
-     - 0.363 / 0.405
      - 0.377
+     - 0.416
+     - 0.377 / 0.416
+     - 0.392
    * - centre
-     - 0.291
-     - 0.459
-     - 0.264 / 0.440
-     - 0.323
-   * - half row
-     - 0.215
-     - 0.574
-     - 0.169 / 0.543
-     - 0.340
-   * - row
-     - 0.042
-     - 0.410
-     - 0.033 / 0.367
-     - 0.099
-   * - tile
-     - 0.198
+     - 0.305
      - 0.479
-     - 0.139 / 0.408
-     - 0.314
+     - 0.230 / 0.414
+     - 0.336
+   * - half row
+     - 0.228
+     - 0.598
+     - 0.227 / 0.598
+     - 0.358
+   * - tile
+     - 0.237
+     - 0.633
+     - 0.202 / 0.615
+     - 0.372
    * - leaf buffer
-     - 0.066
-     - 0.477
-     - 
-     - 0.193
+     - 0.061
+     - 0.457
+     -
+     - 0.181
    * - gate copy
-     - 0.045
-     - 0.545
-     - 0.036 / 0.517
-     - 0.233
+     - 0.051
+     - 0.574
+     - 0.033 / 0.540
+     - 0.260
    * - total
      -
-     - 2.978 (the largest of every level, gate before leaf)
-     - 2.786 (latest pin 2.783 by the clock report)
+     - 2.807 (the largest of every level, gate before leaf)
+     - 2.690 (latest pin 2.689 by the clock report)
      -
 
-No path can be longer than the sum of each level's largest delay, 2.98 ns, which stays 0.52 ns under the specification's target of 3.5 ns and 1.02 ns under its limit of 4.0 ns; the latest pin arrives at 2.78 ns. The row level costs 0.37 to 0.41 ns for a short hop; it stands there so that each half-row run reaches at most five loads. The mean arrival of gated registers lies after that of free ones at every corner, by 0.081 ns at ss, 0.019 ns at tt and 0.004 ns at ff (clock report of L9). Every clock slew stays under 0.38 ns (root 0.377, half row 0.340, centre 0.323 ns) against the limit of 0.40 ns.
+No path can be longer than the sum of each level's largest delay, 2.81 ns, which stays 0.69 ns under the specification's target of 3.5 ns and 1.19 ns under its limit of 4.0 ns; the latest pin, a partial-sum register of lane 5, arrives at 2.69 ns (L9: 2.78 ns with the row level). The half-row drivers now drive the tile drivers directly, and their runs and the tile runs take longer than before (0.60 and 0.63 ns at most), but the row level's 0.37 to 0.41 ns are gone. The mean arrival of gated registers lies after that of free ones at every corner, by 0.087 ns at ss, 0.024 ns at tt and 0.009 ns at ff (clock report of L11; L9: 0.081, 0.019 and 0.004 ns). Every clock slew stays under 0.40 ns, the root's highest at 0.392 ns, so the root's load has little room left.
 
 Trunk nets
 ----------
 
-A trunk net is a clock net that drives no register or macro clock pin: the port nets, the root, centre, half-row, row and tile nets, and the nets of the ``clk_ring`` tree above its leaves, 438 nets on layout L9. The grade rule asks for them on met4 and met5 at twice the minimum width, 0.60 um on met4 and 3.20 um on met5. The router moves a met5 wire whose half width plus spacing exceeds 2.6 um down to met3, and a trunk net routed among the signals with the grade rule ends below met4 (Hulun-IBOC run records, section Clock trunk nets at double width). ``flow/trunk_wires.tcl`` therefore routes the trunk nets first and alone, with every other net held: each gets a comb at rule width, a first pass on all layers gives it a starting route, a pass on met4 and met5 alone then takes it off the lower layers, and nets still faulty are routed one at a time with five layer ranges and comb heights. A pass is judged by the router's check as well as by layers and widths, and a net that comes out of a pass worse takes its wiring back. The signals are then routed around the held trunk wiring, in the first detailed route and in every repair round.
+A trunk net is a clock net that drives no register or macro clock pin: the port nets, the root, centre, half-row and tile nets, and the nets of the ``clk_ring`` tree above its leaves, 364 nets on layout L11 (438 on L9). The grade rule asks for them on met4 and met5 at twice the minimum width, 0.60 um on met4 and 3.20 um on met5. The router moves a met5 wire whose half width plus spacing exceeds 2.6 um down to met3, and a trunk net routed among the signals with the grade rule ends below met4 (Hulun-IBOC run records, section Clock trunk nets at double width). ``flow/trunk_wires.tcl`` therefore routes the trunk nets first and alone, with every other net held: each gets a comb at rule width, a first pass on all layers gives it a starting route, a pass on met4 and met5 alone then takes it off the lower layers, and nets still faulty are routed one at a time with five layer ranges and comb heights. A margin pass then routes each net above 18 um per pin below met4 alone once more on met4 and met5, so that the tree keeps some of the allowance for a later change of placement. A pass is judged by the router's check as well as by layers and widths, and a net that comes out of a pass worse takes its wiring back. The signals are then routed around the held trunk wiring, in the first detailed route and in every repair round.
 
-The trunks run on met4, the horizontal runs against its preferred direction, and reach met5 only where they hop over the met4 straps (830 um of met5 on six trunk nets of L9, at 3.20 um). Two trunk nets on met4 cross only through met5 or through met3 within the stub allowance, so the tree keeps its long runs few and its drivers apart, as above. This departs from the plan's met5 branches over the macros; the double width holds on both layers. ``scripts/clock_report.tcl`` merges each trunk net's met4 and met5 wires and via enclosures and judges the narrowest width of the merged shape, and allows wire below met4 up to 20 um for each pin of the net.
+The trunks run on met4, the horizontal runs against its preferred direction, and reach met5 only where they hop over the met4 straps (2,599 um of met5 on four trunk nets of L11, at 3.20 um; 830 um on six of L9). Two trunk nets on met4 cross only through met5 or through met3 within the stub allowance, so the tree keeps its long runs few and its drivers apart, as above. This departs from the plan's met5 branches over the macros; the double width holds on both layers. ``scripts/clock_report.tcl`` merges each trunk net's met4 and met5 wires and via enclosures and judges the narrowest width of the merged shape, and allows wire below met4 up to 20 um for each pin of the net.
 
 Earlier structures
 ------------------
@@ -251,7 +244,7 @@ Layouts L2 and L3 used a fishbone with one clock gate per lane. Each lane gate d
 Routing
 =======
 
-Signals use met1 to met5 and trunk nets met4 and met5, apart from their pin stubs. The global router sees 55% of met1, 65% of met2 and 90% of met3 to met5. After global routing the design is repaired for slew, setup (0.1 ns margin) and hold (0.05 ns margin), and once more for slew, and antennas are repaired with diodes. An sram input that a net reaches from met5 gets a diode beyond the halo, because the via4 on the pin alone breaks the kit's via4 antenna ratio. After detailed routing the design is extracted with the max rules for setup at ss and the min rules for hold at ff, the parasitics are read back as SPEF, and it is repaired and routed again where it changed, in up to three rounds until setup and hold each keep 0.05 ns. Filler cells close the rows. The trunk nets are routed before the signals (section Trunk nets above), and the signals' detailed route and every repair round route around their held wiring; the rounds end only with no slew or capacitance violation left as well. On layout L9 the first global route still ends with 78 tracks over capacity on 64 gcell edges (L7: 79 on 70), at the lower mouth of lane 1's channel and the inner corners of the history banks, which the detailed router resolves with no violation left.
+Signals use met1 to met5 and trunk nets met4 and met5, apart from their pin stubs. The global router sees 55% of met1, 65% of met2 and 90% of met3 to met5. After global routing the design is repaired for slew, setup (0.1 ns margin) and hold (0.05 ns margin), and once more for slew, and antennas are repaired with diodes. An sram input that a net reaches from met5 gets a diode beyond the halo, because the via4 on the pin alone breaks the kit's via4 antenna ratio. After detailed routing the design is extracted with the max rules for setup at ss and the min rules for hold at ff, the parasitics are read back as SPEF, and it is repaired and routed again where it changed, in up to three rounds until setup and hold each keep 0.05 ns. Filler cells close the rows. The trunk nets are routed before the signals (section Trunk nets above), and the signals' detailed route and every repair round route around their held wiring; the rounds end only with no slew or capacitance violation left as well. On layout L11 the first global route ends with 150 tracks over capacity on 137 gcell edges (L9: 78 on 67), in lane 1's channel, at the lower inner corner of lane 2's history bank and in the east bands between x = 1400 and 2100 um, which the detailed router resolves with no violation left. The placer aims at 85% of the router's capacities, since the clock tree, its gate copies and the repairs add about 3,200 cells after placement (Hulun-IBOC run records, section Outline, trunk margin and overflow).
 
 Results
 =======

@@ -2,7 +2,7 @@
 Integration notes
 =================
 
-Hulun-IBOC is delivered as one hard block, ``hulun_iboc``, of 2576.92 x 2227.68 um on sky130hd. It carries its own power grid and has pins on all four edges. The chip places it with the front-end decimator on its west side, the OFDM demodulator on its east side and the register ring along its north edge. Every figure below comes from layout L9, the layout of record, and names the run that produced it. Run S11 is ``make signoff`` in a clean checkout of commit 06de035 (release 1.1), which rebuilt L9 from the RTL, wrote and read back the views, and ran the sign-off and the project's own checks.
+Hulun-IBOC is delivered as one hard block, ``hulun_iboc``, of 2576.92 x 2227.68 um on sky130hd. It carries its own power grid and has pins on all four edges. The chip places it with the front-end decimator on its west side, the OFDM demodulator on its east side and the register ring along its north edge. Every figure below comes from layout L11, the layout of record, and names the run that produced it. Run S14 is ``make signoff`` in a clean checkout of commit f943707 (release 1.2), which rebuilt L11 from the RTL, wrote and read back the views, and ran the sign-off and the project's own checks. Release 1.1 (layout L9, run S11) had the same outline, pins and clocks.
 
 Hand-off views
 ==============
@@ -47,7 +47,7 @@ Hand-off views
 
 The mode constraints source ``/opt/signoff/sdc.tcl`` of the sign-off command, whose ``at_mean_arrival`` sets each port delay against the register whose clock arrival lies nearest the mean. A chip flow without that file replaces the two ``at_mean_arrival`` lines by ``-clock`` and a ``-reference_pin`` of its own choice.
 
-In run S11 the views took 57 s on eight threads, writing and reading back together.
+In run S14 the views took 170 s on eight threads, writing and reading back together, while other runs shared the machine (run S11: 57 s).
 
 The grade script may only tighten the kit's figures. ``make grade-faults`` runs it on a kit in which one file at a time is replaced by a bad case from ``tests/cases/grade_*``, and passes only when the script stops on each with its own message and writes no ``grade.sdc``. The script stops on a cell library that counts time in ps or has no slew limit, on a kit slew or fanout limit tighter than the grade's figure, on an SRAM view without hold checks and on a technology LEF without met5, and the target passes on all six cases.
 
@@ -80,21 +80,21 @@ The models are written from the functional constraints with every ``set_driving_
 
 Every model carries the grade set-up's derates, as the sign-off timing does at every corner: 0.95 early, 1.1025 late on cells (variation and aging) and 1.05 late on wires. The layout tool takes these derates into the setup, hold and pulse-width checks of the model, but writes the clock-to-output and clock tree delays without them. ``scripts/views_liberty.tcl`` therefore scales those tables, the early ones by 0.95 and the late ones by 1.1025. The late factor is that of the cells, so the wire share of those paths is derated by about 5% more than the flat timing does. The read-back times each model in a wrapper with the same load and an ideal clock, and compares its output arrivals with the flat design's in the session that wrote it.
 
-.. list-table:: Output arrivals of the model less those of the flat design, 149 outputs, rise and fall, run S11
+.. list-table:: Output arrivals of the model less those of the flat design, 149 outputs, rise and fall, run S14
    :header-rows: 1
 
    * - corner
      - late arrivals (ns)
      - early arrivals (ns)
    * - ss
-     - +0.0002 to +0.0119
-     - -0.0045 to -0.0003
+     - +0.0002 to +0.0170
+     - -0.0035 to -0.0001
    * - tt
-     - -0.0012 to +0.0048
-     - -0.0051 to -0.0005
+     - +0.0003 to +0.0093
+     - -0.0035 to -0.0005
    * - ff
-     - +0.0006 to +0.0053
-     - -0.0015 to -0.0001
+     - +0.0006 to +0.0084
+     - -0.0015 to +0.0003
 
 Without the scaling, the late arrivals of the ss model lay 0.20 to 0.62 ns before the flat ones and the early arrivals 0.10 to 0.30 ns after them, and the read-back rejects that model. The input checks were taken as the layout tool wrote them and were not compared with flat timing. The layout tool warns that a model leaves out exceptions given with ``-through`` or ``-to``. The resets carry setup arcs against both clocks, from the 10 ns bound of the constraints, and no hold arcs.
 
@@ -103,7 +103,7 @@ Clocks and insertion delay
 
 ``clk_dsp`` enters at the middle of the south edge and ``clk_ring`` at the middle of the north edge, both on met4 at x = 1289.08 to 1289.68 um. The constraints drive both with ``sky130_fd_sc_hd__clkbuf_8``. The clk_dsp pin sees 0.043 pF, the input of the root inverter and its short stub. The two clocks are asynchronous, and every path between them inside the block is bounded to 10 ns.
 
-.. list-table:: Insertion delay of clk_dsp, layout L9, run S11
+.. list-table:: Insertion delay of clk_dsp, layout L11, run S14
    :header-rows: 1
 
    * - corner
@@ -114,30 +114,30 @@ Clocks and insertion delay
      - mean at the registers (ns)
      - model, latest / earliest (ns)
    * - ss, 1.60 V, 100 C, aged
-     - 2.783
-     - 1.791
-     - 2.503
-     - 2.545 / 2.464 / 2.501
-     - 2.335
-     - 2.615 / 1.638
+     - 2.689
+     - 1.676
+     - 2.366
+     - 2.395 / 2.308 / 2.426
+     - 2.188
+     - 2.520 / 1.521
    * - tt, 1.80 V, 25 C
-     - 1.533
-     - 1.010
-     - 1.387
-     - 1.397 / 1.378 / 1.396
-     - 1.339
-     - 1.442 / 0.925
+     - 1.462
+     - 0.946
+     - 1.307
+     - 1.315 / 1.291 / 1.325
+     - 1.252
+     - 1.370 / 0.861
    * - ff, 1.95 V, -40 C
-     - 1.035
-     - 0.687
-     - 0.936
-     - 0.938 / 0.934 / 0.944
-     - 0.909
-     - 0.973 / 0.629
+     - 0.976
+     - 0.645
+     - 0.881
+     - 0.884 / 0.875 / 0.888
+     - 0.851
+     - 0.914 / 0.587
 
-The latest, earliest and mean of latest arrivals are taken over all 11,206 flop and macro clock pins of clk_dsp by the clock report of L9 (``make clock-report``, run S11), with the clkbuf_8 driver; the report lists every pin with its arrival, slew and kind, and every trunk net with its layers, lengths and widths. The mean at the registers is the one that the port budgets count from, midway between early and late arrival at every register that the clock tree drives, from sign-off run S11. The model columns are the clock tree paths of the Liberty views of run S11, at an ideal clock pin. For clk_ring, the clock report gives 1.217 / 1.018 ns latest / earliest at ss, and run S11 a mean arrival at the registers of 1.098 ns at ss, 0.625 ns at tt and 0.425 ns at ff.
+The latest, earliest and mean of latest arrivals are taken over all 11,205 flop and macro clock pins of clk_dsp by the clock report of L11 (``make clock-report``, run S14), with the clkbuf_8 driver; the report lists every pin with its arrival, slew and kind, and every trunk net with its layers, lengths and widths. The mean at the registers is the one that the port budgets count from, midway between early and late arrival at every register that the clock tree drives, from sign-off run S14. The model columns are the clock tree paths of the Liberty views of run S14, at an ideal clock pin. For clk_ring, the clock report gives 1.221 / 1.033 ns latest / earliest at ss, and run S14 a mean arrival at the registers of 1.106 ns at ss, 0.629 ns at tt and 0.425 ns at ff. Release 1.1 had its mean at the clk_dsp registers at 2.335 ns at ss, 0.15 ns later, because its tree had a row level more.
 
-The chip balances ``clk_dsp`` so that the decimator's and the demodulator's registers take the clock when the block's registers take it on average, 2.34 ns after the pin at ss in run S11. Their short trees need that much delay ahead of them. Every clock pin lies six cells from the port (Hulun-IBOC floorplan and clocking, section Clock), the latest at 2.78 ns at ss against the specification's limit of 4.0 ns, and the registers on port paths lie within 0.245 ns of their mean (run S11, limit 0.5 ns). The clock trunks run on met4 at 0.60 um, with short met5 hops at 3.20 um; the clock pin slew at tt is 125 ps at most (run S11).
+The chip balances ``clk_dsp`` so that the decimator's and the demodulator's registers take the clock when the block's registers take it on average, 2.19 ns after the pin at ss in run S14. Their short trees need that much delay ahead of them. Every clock pin lies five cells from the port (Hulun-IBOC floorplan and clocking, section Clock), the latest at 2.69 ns at ss against the specification's limit of 4.0 ns, and the registers on port paths lie within 0.268 ns of their mean (run S14, limit 0.5 ns). The clock trunks run on met4 at 0.60 um, with short met5 hops at 3.20 um; the clock pin slew at tt is 144 ps at most (run S14, limit 150 ps).
 
 Port budgets
 ============
@@ -213,7 +213,25 @@ Supplies and power grid
 
 ``VPWR`` and ``VGND`` are the block's met5 straps, 1.6 um wide at a pitch of 27.2 um, 81 for each rail. They run across the whole block from the west edge to the east edge, where the chip's grid joins them. Inside the block the grid has met1 rails on the cell rows and met4 straps of 1.6 um, one of each net every 217.12 um, and the met5 straps also join the met4 ``vccd1`` and ``vssd1`` rings of the twelve SRAMs.
 
-The specification allows a static drop of 2% on each rail, taking 5 mW for every SRAM macro, and this limit is shared between the block and the chip, whose drops add. Run S11 found a worst static drop of 0.23% (4.07 mV), with the workload's power at tt (222.2 mW). That run fed each rail as an ideal supply over all of its met5 strap pins, which the chip joins at the west and east edges. A grid fed only at the strap ends was not analysed, and its drop along the straps comes on top of the chip's own.
+The specification allows a static drop of 2% on each rail, taking 5 mW for every SRAM macro, and this limit is shared between the block and the chip, whose drops add. The sign-off feeds each rail at one met5 point at each end of each of its straps, 162 points for each rail on the west and east edges (``signoff/feed_points.toml``, written from the layout by ``scripts/feed_points.py``), which is where the chip joins them. The chip must hold those points at the supply within its own share of the 2%.
+
+.. list-table:: Static drop with the strap-end feeds
+   :header-rows: 1
+
+   * - run
+     - layout and power at tt
+     - VGND
+     - VPWR
+   * - S14 (release 1.2)
+     - L11, 194.84 mW
+     - 0.616% (11.1 mV)
+     - 0.567% (10.2 mV)
+   * - IR1 (release 1.1)
+     - L9, 222.2 mW
+     - 0.669% (12.0 mV)
+     - 0.599% (10.8 mV)
+
+The worst points lie in the east band below the middle macro row, where the straps are farthest from both edges. Run S11, which fed the rails along the whole length of every strap, found 0.23% (4.07 mV) on L9.
 
 Met5 is the kit's top layer, and the abstract obstructs it everywhere but on the pin shapes, so the chip joins the straps at their ends on the west and east edges.
 
@@ -222,7 +240,7 @@ Layers
 
 The block uses li1 and met1 to met5 over its whole area: signals on met1 to met5, the clock trunks on met4 and met5, and the grid on met1, met4 and met5. The abstract obstructs the wells, li1 and met1 to met5 over the whole block apart from the pin shapes, so the chip routes nothing across it. Its pins lie on the block edge and reach 0.485 um (met2), 0.8 um (met3) or 2 um (met4) into it.
 
-.. list-table:: Pins by edge and layer, run S11
+.. list-table:: Pins by edge and layer, runs S11 and S14
    :header-rows: 1
 
    * - edge
@@ -252,7 +270,7 @@ Test
 
 In shift mode ``test_mode`` and ``scan_en`` are 1, both clocks run at 20 MHz and both resets are held high. ``test_mode`` opens every clock gate and passes each reset around its synchronizer, so that shifting never resets a domain. In func mode both pins must be 0. The 16 chains run from ``scan_in[n]`` to ``scan_out[n]``. Each is sampled and launched on the rising edge of its own clock, and in func mode ``scan_out`` shows the last flop of its chain and carries no function.
 
-.. list-table:: Scan chains of layout L9
+.. list-table:: Scan chains of layout L11
    :header-rows: 1
 
    * - chains
@@ -270,6 +288,6 @@ Estimates and open points
 
 The SRAM macros have a typical timing view only, which serves every corner with 10% more derate. Every timing figure on a path through an SRAM is therefore an estimate, and so is the power taken for them, 5 mW for each macro as the specification assumes.
 
-The SPEF files and the models come from the layout tool's extraction with the kit's RC rules. On them the netlist read-back of run S11 times func setup at ss at +0.103 ns worst, while the sign-off's own extraction of the same layout gives +0.261 ns. The hand-off parasitics are thus about 0.16 ns more pessimistic on the worst path than the sign-off's, since the layout tool's extractor reads more wire capacitance. Hold reads 0.091 ns at ff on them, against +0.076 ns in run S11.
+The SPEF files and the models come from the layout tool's extraction with the kit's RC rules. On them the netlist read-back of run S14 times func setup at ss at +0.121 ns worst, while the sign-off's own extraction of the same layout gives +0.230 ns. The hand-off parasitics are thus about 0.11 ns more pessimistic on the worst path than the sign-off's, since the layout tool's extractor reads more wire capacitance. Hold reads 0.091 ns at ff on them, against +0.076 ns in run S14.
 
-The sign-off command passed layout L9 in runs S11 and S12 (SIGNOFF PASS), and the clock report passes at ss, tt and ff: every trunk net at 0.60 um on met4 and 3.20 um on met5, with at most 20 um per pin below met4. The trunks run on met4 in both directions and reach met5 only in hops over the met4 straps (Hulun-IBOC floorplan and clocking, section Trunk nets).
+The sign-off command passed layout L11 in runs S14 and S15 (SIGNOFF PASS), and the clock report passes at ss, tt and ff: every trunk net at 0.60 um on met4 and 3.20 um on met5, with at most 18.1 um per pin below met4 against the allowance of 20. The trunks run on met4 in both directions and reach met5 only in hops over the met4 straps (Hulun-IBOC floorplan and clocking, section Trunk nets).

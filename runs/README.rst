@@ -160,6 +160,78 @@ Each row is one layout of the full design (six lanes, twelve macros) or one sign
      - 0
      - 54.95%
      - ``06_trunk_width.rst``, ``09_signoff_s8_s12.rst``
+   * - P1
+     - 06de035 and working tree (SRAM port gates), six threads
+     - GDS
+     - +0.138 (power 206.88 mW)
+     - +0.091
+     - 126 tracks after the first global route
+     - 0
+     - 54.95%
+     - ``10_power.rst``
+   * - P2
+     - as P1, with register gates and gated capture registers
+     - GDS
+     - +0.096 (power 195.58 mW)
+     -
+     - 1,399 tracks
+     - 0
+     - 54.95%
+     - ``10_power.rst``; clock report failed
+   * - P3 to P5
+     - P2 with tree sizing (P3), capture registers free (P4), no row level (P5)
+     - P3 stopped in trunk routing, P4 failed routing, P5 GDS
+     -
+     -
+     - P3: 339 tracks
+     -
+     -
+     - ``10_power.rst``; P5 clock report failed
+   * - P6
+     - ec41a49 with the tree of afe0795
+     - GDS
+     - +0.082 (power 194.53 mW)
+     - +0.092
+     - 356 tracks on 304 gcell edges
+     - 0
+     - 54.5% (die 16.32 um lower)
+     - ``10_power.rst``
+   * - P7
+     - P6 with the outline and scan stitch of 73a55df
+     - GDS
+     - +0.097 (power 193.68 mW)
+     - +0.096
+     - 166 tracks on 145 gcell edges
+     - 0
+     - 54.5%
+     - ``10_power.rst``
+   * - P8 to P10
+     - P7 with stub target 16 (P8), margin pass (P9), placer at 85% (P10)
+     - P8 stopped in trunk routing, P9 and P10 GDS
+     - P9 +0.101, P10 +0.103
+     - P10 +0.099
+     - P10: 128 tracks on 115 gcell edges
+     - 0
+     - 54.5%
+     - ``10_power.rst``
+   * - L10 (P11; run S13)
+     - 0b283a7
+     - GDS
+     - +0.103 (sign-off: +0.215; power 193.17 mW)
+     - +0.098
+     - 128 tracks on 115 gcell edges after the first global route
+     - 0
+     - 54.54%
+     - ``10_power.rst``, ``11_signoff_s13_s15.rst``
+   * - L11 (runs S14, S15)
+     - f943707
+     - GDS
+     - +0.120 (sign-off: +0.230; power 194.84 mW)
+     - +0.091
+     - 150 tracks on 137 gcell edges after the first global route
+     - 0
+     - 54.54%
+     - ``10_power.rst``, ``11_signoff_s13_s15.rst``
 
 .. list-table:: Sign-off runs
    :header-rows: 1
@@ -212,5 +284,21 @@ Each row is one layout of the full design (six lanes, twelve macros) or one sign
      - L9, the build of S11, with ``--release``
      - SIGNOFF PASS, 30 passed
      - none; the recorded figures within their bounds
+   * - IR1
+     - L9, ``--only ir`` in a checkout of 06de035 with the strap-end feed table
+     - 1 passed
+     - none; VGND 0.669%, VPWR 0.599%
+   * - S13
+     - L10, ``make signoff`` in a clean checkout of 0b283a7 beside the locked limits, with ``--record``
+     - SIGNOFF FAIL, 28 passed
+     - rtl (an unmapped memory cell in the RTL reading); own checks: floorplan (chain lengths 744 to 746) and the clock report's planted faults failed
+   * - S14
+     - L11, ``make signoff`` in a clean checkout of f943707 beside the locked limits, with ``--record``
+     - SIGNOFF PASS, 29 passed
+     - none; every own check passed, the clock report at ss, tt and ff among them
+   * - S15
+     - L11, the build of S14, with ``--release``
+     - SIGNOFF PASS, 30 passed
+     - none; the recorded figures within their bounds
 
-``signoff.csv`` is written by the sign-off command's ``--record`` option (run S6) and committed as it wrote it.
+``signoff.csv`` is written by the sign-off command's ``--record`` option and committed as it wrote it (run S14's figures).
