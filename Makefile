@@ -54,7 +54,7 @@ floorplan: synth
 	$(call stage,floorplan,build/synth/hulun_iboc.v flow/setup.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl flow/pins.tcl $(CONSTRAINTS) build/grade/* build/views/*,$(FLOW_DIR)/1_floorplan.odb,$(call pnr_stage,flow/floorplan.tcl))
 
 place: floorplan
-	$(call stage,place,$(FLOW_DIR)/1_floorplan.odb flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl flow/pins.tcl $(CONSTRAINTS) build/grade/grade.sdc,$(FLOW_DIR)/2_place.def,$(call pnr_stage,flow/place.tcl))
+	$(call stage,place,$(FLOW_DIR)/1_floorplan.odb flow/setup.tcl flow/place.tcl flow/spares.tcl flow/spare_keepout.txt flow/scan_stitch.tcl flow/pins.tcl $(CONSTRAINTS) build/grade/grade.sdc,$(FLOW_DIR)/2_place.def,$(call pnr_stage,flow/place.tcl))
 
 cts: place
 	$(call stage,cts,$(FLOW_DIR)/2_place.odb flow/setup.tcl flow/cts.tcl $(CONSTRAINTS) build/grade/grade.sdc,$(FLOW_DIR)/3_cts.odb,$(call pnr_stage,flow/cts.tcl))
@@ -95,8 +95,8 @@ check-floorplan-faults: place
 	    > $(FLOW_DIR)/faults/check_floorplan.log 2>&1; then \
 	  echo "floorplan check passed a faulty design"; exit 1; \
 	fi
-	@grep -E "fail: .*(is R180|pin bb0_i\[0\] is on the east|chain [0-9]+ )" $(FLOW_DIR)/faults/check_floorplan.log
-	@test $$(grep -cE "fail: .*(is R180|pin bb0_i\[0\] is on the east|chain [0-9]+ )" $(FLOW_DIR)/faults/check_floorplan.log) -ge 3
+	@grep -E "fail: .*(is R180|pin bb0_i\[0\] is on the east|chain [0-9]+ |spare spare_c00_flop pin CLK )" $(FLOW_DIR)/faults/check_floorplan.log
+	@test $$(grep -cE "fail: .*(is R180|pin bb0_i\[0\] is on the east|chain [0-9]+ |spare spare_c00_flop pin CLK )" $(FLOW_DIR)/faults/check_floorplan.log) -ge 4
 	@grep "CHECK FLOORPLAN FAIL" $(FLOW_DIR)/faults/check_floorplan.log
 
 # per-corner insertion delay and trunk layers; every corner runs before a miss fails the target

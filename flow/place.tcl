@@ -27,9 +27,13 @@ set_global_routing_layer_adjustment met2 0.35
 set_global_routing_layer_adjustment met3-met5 0.1
 global_placement -timing_driven -routability_driven -density $density \
   -routability_target_rc_metric 0.85
+source flow/spares.tcl
 estimate_parasitics -placement
 repair_design_free -max_wire_length 800
 detailed_placement
+foreach inst $spare_insts {
+  $inst setPlacementStatus FIRM
+}
 improve_placement
 
 # Legalizing moves some repair buffers out of the macro halos by up to

@@ -302,6 +302,8 @@ foreach bterm [$block getBTerms] {
 # scan flop sits on exactly one of the 16 chains, found by tracing scan_in to
 # scan_out through buffers. No chain mixes clocks or ends on a synchronizer's
 # first stage, and the chains of one clock differ in length by at most one.
+# A spare cell has every input on its cluster's tie net, so a spare flop is
+# on no chain and no clock.
 set sync_first_stage {(^|\.)u_sync[^.]*\.stage1_q([$\[]|$)}
 proc is_buffer {inst} {
   return [regexp {__(buf|clkbuf|inv|clkinv|dlygate|dlymetal|clkdlybuf)} [[$inst getMaster] getName]]
@@ -375,6 +377,17 @@ if {$placed} {
   set scan_flops {}
   foreach inst [$block getInsts] {
     set master_name [[$inst getMaster] getName]
+    if {[regexp {^(spare_c[0-9]+)_} [$inst getName] -> cluster]} {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+          set net [$iterm getNet]
+          if {$net eq "NULL" || ![regexp "^${cluster}_(lo|hi)\$" [$net getName]]} {
+            fail "spare [$inst getName] pin [[$iterm getMTerm] getName] is not on its cluster's tie net"
+          }
+        }
+      }
+      continue
+    }
     if {[is_scan_flop $inst]} {
       dict set scan_flops $inst 0
       if {[regexp $sync_first_stage [$inst getName]]} {

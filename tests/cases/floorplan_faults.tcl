@@ -32,11 +32,20 @@ $pin setPlacementStatus FIRM
 # a chain cut open
 foreach inst [$block getInsts] {
   set scan_data [$inst findITerm SCD]
-  if {$scan_data ne "NULL" && [$scan_data getNet] ne "NULL"} {
+  if {$scan_data ne "NULL" && [$scan_data getNet] ne "NULL" && ![string match spare_* [$inst getName]]} {
     $scan_data disconnect
     break
   }
 }
+
+# a spare flop clocked from a live clock net
+set clock_net [[$inst findITerm CLK] getNet]
+set spare_flop [$block findInst spare_c00_flop]
+$spare_flop setDoNotTouch 0
+set spare_clock [$spare_flop findITerm CLK]
+[$spare_clock getNet] setDoNotTouch 0
+$spare_clock disconnect
+$spare_clock connect $clock_net
 
 file mkdir build/flow/faults
 write_db build/flow/faults/floorplan_faults.odb
