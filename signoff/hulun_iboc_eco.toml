@@ -1,0 +1,19 @@
+include = ["signoff/hulun_iboc.limits.toml", "signoff/feed_points.toml", "signoff/common.toml"]
+name = "hulun_iboc"
+design = "design.json"
+patience = 3
+
+[vars]
+base = "build/flow"
+eco = "build/eco"
+synth = "build/synth"
+
+[files]
+synth = "$synth/hulun_iboc.v"
+def = "$eco/5_final.def"
+gds = "$eco/5_final.gds"
+
+[frozen]
+start = "$base/5_final.def"
+keep = ["base_layers", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
+layers = ["met1", "via", "met2", "via2", "met3", "via3", "met4", "via4", "met5"]
