@@ -200,8 +200,10 @@ dict for {tile pins} $free_by_tile {
 # depth. A copy drives at most gate_limit clock pins, fewer than a leaf
 # buffer, because the gate cell is the weaker driver: at 16 pins its edge at
 # tt took about 0.2 ns, and at 10 pins 0.15 ns, against the 150 ps that the
-# clock pins allow.
+# clock pins allow. Its pins also lie within a tighter span than a leaf
+# buffer's, because at 8 pins over 119 um a copy reached 152 ps at tt.
 set gate_limit 8
+set gate_span 90
 foreach gate $gates {
   set gated_net [[$gate findITerm GCLK] getNet]
   $gated_net setSigType CLOCK
@@ -214,7 +216,7 @@ foreach gate $gates {
   }
   set copy 0
   dict for {tile pins} $by_tile {
-    foreach share [split_pins $pins $gate_limit $leaf_span] {
+    foreach share [split_pins $pins $gate_limit $gate_span] {
       if {$copy == 0} {
         set inst $gate
       } else {
