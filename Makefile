@@ -1,6 +1,6 @@
 include tools/tools.mk
 include tools/sim.mk tools/equiv.mk
-include make/handoff.mk
+include make/handoff.mk make/spares.mk make/eco.mk
 
 FLOW_DIR := build/flow
 REPORT_DIR := $(FLOW_DIR)/reports
@@ -178,8 +178,8 @@ check-route: route
 	python3 scripts/check_route.py $(REPORT_DIR) signoff/pending
 
 # own checks that the sign-off command does not make
-checks: check-floorplan check-floorplan-faults check-route clock-report clock-report-faults feed-points feed-points-faults scan-shift four-state four-state-netlist fresh-hold gate-copy-faults grade-faults equiv
+checks: check-floorplan check-floorplan-faults check-route clock-report clock-report-faults feed-points feed-points-faults spares spares-faults scan-shift four-state four-state-netlist fresh-hold gate-copy-faults grade-faults equiv
 
 # continuous integration
-ci: final check-floorplan check-floorplan-faults check-route clock-report-faults feed-points feed-points-faults signoff-early scan-shift four-state four-state-netlist gate-copy-faults grade-faults equiv
+ci: final check-floorplan check-floorplan-faults check-route clock-report-faults feed-points feed-points-faults spares spares-faults signoff-early scan-shift four-state four-state-netlist gate-copy-faults grade-faults equiv
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci

@@ -8,7 +8,7 @@ PORT_TABLE := doc/interface.rst
 STA ?= sta
 
 VIEW_INPUTS = $(FLOW_DIR)/5_final.odb $(FLOW_DIR)/5_final.def $(FLOW_DIR)/5_final.gds $(FLOW_DIR)/5_final.v \
-	flow/setup.tcl flow/views.tcl $(sort $(wildcard scripts/views_*.tcl scripts/readback_*)) scripts/merge_gds.py \
+	flow/setup.tcl flow/views.tcl $(sort $(wildcard scripts/views_*.tcl scripts/readback_*)) scripts/merge_gds.py scripts/spares.py \
 	scripts/grade.tcl $(CONSTRAINTS) build/grade/grade.sdc build/grade/clock_ndr.tcl build/views/* $(PORT_TABLE) make/handoff.mk
 
 # $(call logged,NAME,COMMAND) keeps the command's output in the work folder and shows
@@ -18,6 +18,7 @@ logged = { $(2) > $(HANDOFF_WORK)/$(1).log 2>&1 && { grep -hE '^(readback|views_
 
 define write_views
 	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_WORK) $(HANDOFF_DIR)/sdc $(HANDOFF_DIR)/grade
+	$(call logged,views_spares,python3 scripts/spares.py $(FLOW_DIR)/5_final.def --list $(HANDOFF_DIR)/hulun_iboc_spares.csv)
 	$(call logged,views_sdc,tclsh scripts/views_sdc.tcl $(HANDOFF_WORK)/sdc)
 	for corner in $(VIEW_CORNERS); do \
 	  $(call logged,views_$$corner,CORNER=$$corner FLOW_DIR=$(FLOW_DIR) HANDOFF_DIR=$(HANDOFF_DIR) $(call pnr_stage,flow/views.tcl)); \
@@ -36,6 +37,7 @@ endef
 define read_views
 	$(call logged,readback_gds,klayout -zz -r scripts/readback_gds.py -rd gds_file=$(HANDOFF_DIR)/hulun_iboc.gds -rd def_file=$(FLOW_DIR)/5_final.def)
 	$(call logged,readback_lef,LEF=$(HANDOFF_DIR)/hulun_iboc.lef FLOW_DIR=$(FLOW_DIR) PORT_TABLE=$(PORT_TABLE) $(call pnr_stage,scripts/readback_lef.tcl))
+	$(call logged,readback_spares,SPARE_LIST=$(HANDOFF_DIR)/hulun_iboc_spares.csv FLOW_DIR=$(FLOW_DIR) $(call pnr_stage,scripts/readback_spares.tcl))
 	for corner in $(VIEW_CORNERS); do \
 	  $(call logged,readback_liberty_$$corner,LIBERTY=$(HANDOFF_DIR)/hulun_iboc_$$corner.lib CORNER=$$corner WORK_DIR=$(HANDOFF_WORK) PORT_TABLE=$(PORT_TABLE) $(STA) -no_splash -exit scripts/readback_liberty.tcl); \
 	done

@@ -1,0 +1,125 @@
+# metal-only change
+# The change list's pin edits are made on the routed base in a scratch session
+# from its DEF, the changed nets alone are routed there, and their entries are
+# spliced into the base DEF, so that every other line stays as it was.
+ECO_BASE ?= $(FLOW_DIR)
+ECO_LIST ?= eco/rehearsal.eco
+ECO_DIR ?= build/eco
+ECO_BASE_SHA ?= eco/base.sha256
+ECO_FAULT_DIR ?= build/checks/eco_faults
+
+.PHONY: eco eco-views eco-clock-report eco-faults
+
+# $(call eco_step,NAME,COMMAND) keeps the command's output in ECO_DIR/NAME.log and its run time.
+eco_step = start=$$(date +%s); \
+	if ! ( $(2) ) > $(ECO_DIR)/$(1).log 2>&1; then tail -30 $(ECO_DIR)/$(1).log; echo "eco: $(1) FAILED"; exit 1; fi; \
+	echo "$(1): $$(( $$(date +%s) - start )) s" | tee -a $(ECO_DIR)/eco_times.txt
+
+# base check
+# The base must be the release build whose sha256 the release committed.
+define eco_base_check
+	hash=$$(sha256sum $(1)/5_final.def | cut -d' ' -f1); \
+	echo "base: $(1)/5_final.def, sha256 $$hash"; \
+	if [ -f $(2) ]; then \
+	  release=$$(cut -d' ' -f1 $(2)); \
+	  if [ "$$hash" != "$$release" ]; then echo "base sha256 differs from $(2) ($$release)"; exit 1; fi; \
+	  echo "base sha256 matches $(2)"; \
+	else \
+	  echo "base sha256 not checked: no $(2)"; \
+	fi
+endef
+
+eco:
+	@if [ "$(ECO_BASE)" = "$(FLOW_DIR)" ]; then $(MAKE) --no-print-directory final; else $(MAKE) --no-print-directory sram-views; fi
+	@for input in $(ECO_BASE)/5_final.def $(ECO_BASE)/5_final.gds $(ECO_LIST); do \
+	  [ -f $$input ] || { echo "eco: missing input $$input"; exit 1; }; done
+	@if [ "$(abspath $(ECO_DIR))" = "$(abspath $(ECO_BASE))" ] || [ "$(abspath $(ECO_DIR))" = "$(abspath $(FLOW_DIR))" ]; then \
+	  echo "eco: ECO_DIR must be a folder of its own"; exit 1; fi
+	@rm -rf $(ECO_DIR) && mkdir -p $(ECO_DIR)
+	@( $(call eco_base_check,$(ECO_BASE),$(ECO_BASE_SHA)) ) > $(ECO_DIR)/eco_base.txt; status=$$?; cat $(ECO_DIR)/eco_base.txt; exit $$status
+	@$(call eco_step,eco_route,ECO_BASE=$(ECO_BASE) ECO_LIST=$(ECO_LIST) ECO_DIR=$(ECO_DIR) $(call pnr_stage,flow/eco.tcl))
+	@$(call eco_step,eco_splice,python3 scripts/eco_splice.py splice $(ECO_BASE)/5_final.def $(ECO_DIR)/eco_routed.def \
+	  $(ECO_DIR)/eco_nets.txt $(ECO_DIR)/5_final.def $(ECO_DIR)/eco_splice.txt)
+	@$(call eco_step,eco_check,ECO_DIR=$(ECO_DIR) $(call pnr_stage,flow/eco_check.tcl))
+	@$(call eco_step,eco_gds,klayout -zz -r scripts/merge_gds.py -rd def_file=$(ECO_DIR)/5_final.def -rd gds_file=$(ECO_DIR)/5_final.gds \
+	  && python3 scripts/eco_vias.py $(ECO_BASE)/5_final.def $(ECO_BASE)/5_final.gds $(ECO_DIR)/5_final.def $(ECO_DIR)/5_final.gds $(ECO_DIR)/eco_vias.txt)
+	@cp $(ECO_BASE)/5_final.sdc $(ECO_DIR)/5_final.sdc
+	@cat $(ECO_DIR)/eco_base.txt $(ECO_DIR)/eco_changes.txt $(ECO_DIR)/eco_check.txt $(ECO_DIR)/eco_splice.txt \
+	  $(ECO_DIR)/eco_vias.txt $(ECO_DIR)/eco_times.txt > $(ECO_DIR)/eco.rpt
+	@echo "ECO PASS: report in $(ECO_DIR)/eco.rpt"
+
+# hand-off views of the changed layout
+eco-views:
+	@for input in 5_final.odb 5_final.def 5_final.gds 5_final.v; do \
+	  [ -f $(ECO_DIR)/$$input ] || { echo "eco-views: missing $(ECO_DIR)/$$input, run make eco"; exit 1; }; done
+	mkdir -p $(ECO_DIR)/reports
+	$(MAKE) --no-print-directory views-build FLOW_DIR=$(ECO_DIR) HANDOFF_DIR=$(ECO_DIR)/handoff
+
+# insertion delay and trunk wiring of the changed layout at each corner
+eco-clock-report:
+	@mkdir -p $(ECO_DIR)/reports
+	@status=0; for corner in ss tt ff; do \
+	  CORNER=$$corner CLOCK_ODB=$(ECO_DIR)/5_final.odb REPORT_DIR=$(ECO_DIR)/reports $(call pnr_stage,scripts/clock_report.tcl) \
+	    > $(ECO_DIR)/reports/clock_$$corner.log 2>&1 || status=1; \
+	  if [ -f $(ECO_DIR)/reports/clock_$$corner.rpt ]; then head -3 $(ECO_DIR)/reports/clock_$$corner.rpt; grep "CLOCK REPORT" $(ECO_DIR)/reports/clock_$$corner.rpt; \
+	  else tail -20 $(ECO_DIR)/reports/clock_$$corner.log; fi; \
+	done; exit $$status
+
+# The checks of the change must each reject a bad input: a base of another
+# sha256; change lists that add a cell, join a live cell's output to a net,
+# join a spare flop's clock to a trunk net, leave an input open or hold a
+# live input at a spare's tie level; spares that the base already uses (the
+# changed layout as the base); another net's wiring changed in the spliced
+# DEF; a short planted on a changed net; and a GDS without the change's vias.
+# The lists name cells of the rehearsal.
+ECO_FAULT_LISTS := \
+	add_cell:base:'changes a cell':'create_inst eco_extra sky130_fd_sc_hd__buf_2' \
+	live_output:base:'is an output of a cell that is not spare':'connect _085883_ Y net14907_inverted' \
+	trunk:base:'is a clock trunk net':'disconnect spare_c01_flop CLK\nconnect spare_c01_flop CLK clk_dsp' \
+	open_input:base:'is left open':'disconnect rebuffer14936 A' \
+	used_spares:eco:'is not spare in the base':'' \
+	tied_spare:base:'still on its tie net':'create_net eco_tied\nconnect spare_c01_inv_0 Y eco_tied\ndisconnect rebuffer14936 A\nconnect rebuffer14936 A eco_tied'
+
+eco-faults:
+	@for input in 5_final.def eco_nets.txt eco_base_checks.txt; do \
+	  [ -f $(ECO_DIR)/$$input ] || { echo "eco-faults: missing $(ECO_DIR)/$$input, run make eco"; exit 1; }; done
+	@rm -rf $(ECO_FAULT_DIR) && mkdir -p $(ECO_FAULT_DIR)
+	@echo 0000000000000000000000000000000000000000000000000000000000000000 > $(ECO_FAULT_DIR)/base.sha256
+	@if ( $(call eco_base_check,$(ECO_BASE),$(ECO_FAULT_DIR)/base.sha256) ) > $(ECO_FAULT_DIR)/base.log 2>&1; then \
+	  echo "eco-faults: a base of another sha256 passed"; exit 1; fi
+	@grep "base sha256 differs" $(ECO_FAULT_DIR)/base.log
+	@for fault in $(ECO_FAULT_LISTS); do \
+	  name=$${fault%%:*}; rest=$${fault#*:}; base=$${rest%%:*}; rest=$${rest#*:}; message=$${rest%%:*}; lines=$${rest#*:}; \
+	  list=$(ECO_FAULT_DIR)/$$name.eco; \
+	  if [ $$base = eco ]; then base=$(ECO_DIR); printf "$$lines\n" > $$list; [ -n "$$lines" ] || cp $(ECO_LIST) $$list; \
+	  else base=$(ECO_BASE); { cat $(ECO_LIST); printf "$$lines\n"; } > $$list; fi; \
+	  mkdir -p $(ECO_FAULT_DIR)/$$name; \
+	  if ECO_BASE=$$base ECO_LIST=$$list ECO_DIR=$(ECO_FAULT_DIR)/$$name ECO_CHECK_ONLY=1 $(call pnr_stage,flow/eco.tcl) \
+	      > $(ECO_FAULT_DIR)/$$name.log 2>&1; then echo "eco-faults: $$name passed"; exit 1; fi; \
+	  grep -m1 "^reject: .*$$message" $(ECO_FAULT_DIR)/$$name.log || { echo "eco-faults: $$name failed for another reason"; tail -5 $(ECO_FAULT_DIR)/$$name.log; exit 1; }; \
+	done
+	@line=$$(awk 'NR == FNR {changed[$$1] = 1; next} /^NETS /{inside = 1; next} inside && /^    - / && !($$2 in changed) {print FNR + 1; exit}' \
+	  $(ECO_DIR)/eco_nets.txt $(ECO_DIR)/5_final.def); \
+	awk -v line=$$line 'NR == line {$$0 = $$0 " "} {print}' $(ECO_DIR)/5_final.def > $(ECO_FAULT_DIR)/other_net.def; \
+	if python3 scripts/eco_splice.py check $(ECO_BASE)/5_final.def $(ECO_FAULT_DIR)/other_net.def $(ECO_DIR)/eco_nets.txt \
+	    $(ECO_FAULT_DIR)/other_net.txt > /dev/null; then echo "eco-faults: a DEF with another net changed passed"; exit 1; fi; \
+	grep "differs, and is not a changed net" $(ECO_FAULT_DIR)/other_net.txt
+	@mkdir -p $(ECO_FAULT_DIR)/short && cp $(ECO_DIR)/eco_nets.txt $(ECO_DIR)/eco_base_checks.txt $(ECO_FAULT_DIR)/short/; \
+	segment=$$(awk 'NR == FNR {changed[$$1] = 1; next} /^NETS /{inside = 1; next} inside && /^    - /{name = $$2} \
+	  inside && !(name in changed) && /^      NEW met[1-4] \( [0-9]+ [0-9]+ \) \( [0-9*]+ [0-9*]+ \)$$/ {print; exit}' \
+	  $(ECO_DIR)/eco_nets.txt $(ECO_DIR)/5_final.def); \
+	net=$$(awk '{print $$1; exit}' $(ECO_DIR)/eco_nets.txt); \
+	NET="$$net" SEGMENT="$$segment" awk '{print} /^    - /{inside = ($$2 == ENVIRON["NET"])} inside && /^      \+ ROUTED/ && !done {print ENVIRON["SEGMENT"]; done = 1}' \
+	  $(ECO_DIR)/5_final.def > $(ECO_FAULT_DIR)/short/5_final.def; \
+	if ECO_DIR=$(ECO_FAULT_DIR)/short $(call pnr_stage,flow/eco_check.tcl) > $(ECO_FAULT_DIR)/short.log 2>&1; then \
+	  echo "eco-faults: a short on $$net passed"; exit 1; fi; \
+	grep "ECO ROUTE CHECK FAIL" $(ECO_FAULT_DIR)/short/eco_check.txt && grep -m1 "Short" $(ECO_FAULT_DIR)/short/eco_drc.rpt
+	@if python3 scripts/eco_vias.py $(ECO_BASE)/5_final.def $(ECO_BASE)/5_final.gds $(ECO_DIR)/5_final.def $(ECO_BASE)/5_final.gds \
+	    $(ECO_FAULT_DIR)/vias.txt > /dev/null; then echo "eco-faults: a GDS without the change's vias passed"; exit 1; fi; \
+	grep -m1 "in the new DEF" $(ECO_FAULT_DIR)/vias.txt
+	@echo "ECO FAULTS PASS"
+
+# the whole sign-off of the changed layout against its base, its figures recorded under its own name
+.PHONY: eco-signoff
+eco-signoff: eco eco-clock-report
+	signoff run signoff/hulun_iboc_eco.toml --record
