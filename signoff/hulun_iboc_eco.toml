@@ -1,5 +1,5 @@
 include = ["signoff/hulun_iboc.limits.toml", "signoff/feed_points.toml", "signoff/common.toml"]
-name = "hulun_iboc"
+name = "hulun_iboc-eco"
 design = "design.json"
 patience = 3
 
@@ -16,4 +16,4 @@ gds = "$eco/5_final.gds"
 [frozen]
 start = "$base/5_final.def"
 keep = ["base_layers", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
-layers = ["met1", "via", "met2", "via2", "met3", "via3", "met4", "via4", "met5"]
+layers = ["mcon", "met1", "via", "met2", "via2", "met3", "via3", "met4", "via4", "met5"]
