@@ -221,11 +221,31 @@ def unescape(name):
     return name.replace("\\", "")
 
 
+def read_keepout(path):
+    boxes = []
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            text = line.strip()
+            if not text or text.startswith("#"):
+                continue
+            try:
+                values = [float(value) for value in text.split()]
+            except ValueError:
+                values = []
+            if len(values) != 4:
+                raise ParseError(f"{path}:{number}: cannot read: {text}")
+            boxes.append(tuple(values))
+    if not boxes:
+        raise ParseError(f"{path}: no keepout gcell")
+    return boxes
+
+
 def main():
     parser = argparse.ArgumentParser(description="spare cell report of a routed DEF")
     parser.add_argument("def_file")
     parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--congestion")
+    parser.add_argument("--keepout")
     parser.add_argument("--max-distance", type=float, default=200.0)
     parser.add_argument("--list")
     options = parser.parse_args()
@@ -521,26 +541,44 @@ def report(options, failures):
             print(f"  largest after the loss of one cluster {value:7.1f} um, without {cluster}")
 
     # spares over congested gcells
+    # The sites keep clear of the gcells in the keepout list, those that
+    # overflowed in earlier first global routes, and a spare on one fails. The
+    # build's own first global route comes after the sites are chosen, so its
+    # overflowed gcells under spares are a figure only.
+    def overlaps(hot, label, fail):
+        nearest_gap = None
+        hits = []
+        for instance in spares:
+            cx0, cy0, cx1, cy1 = box(instance)
+            for gx0, gy0, gx1, gy1 in hot:
+                gap = max(gx0 - cx1, cx0 - gx1, 0.0) + max(gy0 - cy1, cy0 - gy1, 0.0)
+                if cx0 < gx1 and gx0 < cx1 and cy0 < gy1 and gy0 < cy1:
+                    text = f"{instance} overlaps the {label} ({gx0:.2f}, {gy0:.2f}) - ({gx1:.2f}, {gy1:.2f})"
+                    hits.append(text)
+                    if fail:
+                        failures.append(text)
+                    gap = 0.0
+                if nearest_gap is None or gap < nearest_gap[0]:
+                    nearest_gap = (gap, instance, (gx0, gy0, gx1, gy1))
+        if nearest_gap:
+            gap, instance, (gx0, gy0, gx1, gy1) = nearest_gap
+            print(f"nearest spare to a {label}: {instance}, {gap:.1f} um (Manhattan, edge to edge) "
+                  f"from ({gx0:.2f}, {gy0:.2f}) - ({gx1:.2f}, {gy1:.2f})")
+        return hits
+
+    if options.keepout:
+        hot = read_keepout(options.keepout)
+        print()
+        print(f"read {len(hot)} keepout gcells from {options.keepout}")
+        overlaps(hot, "keepout gcell", True)
     if options.congestion:
         hot = read_congestion(options.congestion)
         print()
         print(f"read {len(hot)} gcells over capacity from {options.congestion}")
-        if hot:
-            nearest_gap = None
-            for instance in spares:
-                cx0, cy0, cx1, cy1 = box(instance)
-                for gx0, gy0, gx1, gy1 in hot:
-                    gap = max(gx0 - cx1, cx0 - gx1, 0.0) + max(gy0 - cy1, cy0 - gy1, 0.0)
-                    overlap = cx0 < gx1 and gx0 < cx1 and cy0 < gy1 and gy0 < cy1
-                    if overlap:
-                        failures.append(f"{instance} overlaps the gcell over capacity "
-                                        f"({gx0:.2f}, {gy0:.2f}) - ({gx1:.2f}, {gy1:.2f})")
-                        gap = 0.0
-                    if nearest_gap is None or gap < nearest_gap[0]:
-                        nearest_gap = (gap, instance, (gx0, gy0, gx1, gy1))
-            gap, instance, (gx0, gy0, gx1, gy1) = nearest_gap
-            print(f"nearest spare to a gcell over capacity: {instance}, {gap:.1f} um (Manhattan, edge to edge) "
-                  f"from ({gx0:.2f}, {gy0:.2f}) - ({gx1:.2f}, {gy1:.2f})")
+        hits = overlaps(hot, "gcell over capacity", False)
+        print(f"spare cells on a gcell over capacity in this route (a figure): {len(hits)}")
+        for text in hits:
+            print(f"  {text}")
 
     # spare list
     if options.list:

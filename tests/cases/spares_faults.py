@@ -144,18 +144,16 @@ def main():
         sys.exit(f"spares_faults: {first_cluster} is not reported whole with the moved input")
     os.remove(faulty)
 
-    # one gcell over capacity inside the flop of that cluster and over no other cell
+    # one keepout gcell inside the flop of that cluster and over no other cell
     units = int(next(line for line in lines if line.startswith("UNITS DISTANCE MICRONS")).split()[3])
     flop = next(line for line in lines if line.startswith(f"    - {first_cluster}_flop "))
     x, y = (int(value) / units for value in re.search(r"\( (\d+) (\d+) \)", flop).groups())
-    congestion = os.path.join(out, "hot_gcell.rpt")
-    with open(congestion, "w") as handle:
-        handle.write("violation type: Horizontal congestion\n"
-                     "\tsrcs: net:spares_faults\n"
-                     "\tcomment: capacity:12 usage:14 congestion:2\n"
-                     f"\tbbox = ({x + 1:.4f}, {y + 0.5:.4f}) - ({x + 3:.4f}, {y + 2.2:.4f}) on Layer -\n")
-    code, report, failures = run(def_file, os.path.join(out, "hot_gcell.log"), "--congestion", congestion)
-    rejected("hot_gcell", code, failures, rf"{first_cluster}_flop overlaps the gcell over capacity \(.*\)")
+    keepout = os.path.join(out, "hot_gcell.txt")
+    with open(keepout, "w") as handle:
+        handle.write("# a planted keepout gcell\n")
+        handle.write(f"{x + 1:.2f} {y + 0.5:.2f} {x + 3:.2f} {y + 2.2:.2f}\n")
+    code, report, failures = run(def_file, os.path.join(out, "hot_gcell.log"), "--keepout", keepout)
+    rejected("hot_gcell", code, failures, rf"{first_cluster}_flop overlaps the keepout gcell \(.*\)")
     print("SPARES FAULTS PASS")
 
 
