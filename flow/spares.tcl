@@ -23,7 +23,6 @@ set spare_kinds {
   {nor2_1 nor2_2  hi 1}
   {aoi21 a21oi_2  hi 1}
   {oai21 o21ai_2  hi 1}
-  {diode diode_2  lo 1}
   {tie   conb_1   -  1}
 }
 
@@ -119,8 +118,7 @@ proc spare_clear {x0 y0 x1 y1} {
   return [expr {$x0 >= $::core_x0 && $x1 <= $::core_x1}]
 }
 
-# each site moves to the nearest offset whose cluster box is clear, 30 x 12 um
-# for the spread that legalization gives a cluster
+# each site moves to the nearest offset whose cluster box, 26 x 6 um, is clear
 set offsets {}
 foreach dx {0 -15 15 -30 30 -45 45 -60 60} {
   foreach dy {0 -15 15 -30 30 -45 45} {
@@ -135,10 +133,10 @@ foreach site $sites {
   foreach offset $offsets {
     set cx [expr {$x + [lindex $offset 1]}]
     set cy [expr {$y + [lindex $offset 2]}]
-    if {$cy - 6 < $low || $cy + 6 > $high} {
+    if {$cy - 3 < $low || $cy + 3 > $high} {
       continue
     }
-    if {[spare_clear [expr {$cx - 15}] [expr {$cy - 6}] [expr {$cx + 15}] [expr {$cy + 6}]]} {
+    if {[spare_clear [expr {$cx - 13}] [expr {$cy - 3}] [expr {$cx + 13}] [expr {$cy + 3}]]} {
       lappend clusters [list $cx $cy]
       set placed 1
       break

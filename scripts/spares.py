@@ -21,7 +21,6 @@ KINDS = {
     "nor2_1": ("nor2_2", "hi"),
     "aoi21": ("a21oi_2", "hi"),
     "oai21": ("o21ai_2", "hi"),
-    "diode": ("diode_2", "lo"),
     "tie": ("conb_1", None),
 }
 CELL_PREFIX = "sky130_fd_sc_hd__"

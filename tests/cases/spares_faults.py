@@ -56,7 +56,7 @@ def without_cluster(lines, cluster):
         if lines[first].split()[1] in (f"{cluster}_lo", f"{cluster}_hi"):
             removed.update(range(first, last + 1))
             net_count += 1
-    if component_count != 14 or net_count != 2:
+    if component_count != 13 or net_count != 2:
         sys.exit(f"spares_faults: {cluster} has {component_count} cells and {net_count} tie nets in the DEF")
     output = []
     for index, line in enumerate(lines):
@@ -140,7 +140,7 @@ def main():
     live = re.escape(live_net.replace("\\", ""))
     rejected("input_moved", code, failures,
              rf"{instance} input A is on net {live}, not its tie net {first_cluster}_hi")
-    if not any(re.match(rf"^  {first_cluster} at .* 14 spare, whole$", line) for line in report):
+    if not any(re.match(rf"^  {first_cluster} at .* 13 spare, whole$", line) for line in report):
         sys.exit(f"spares_faults: {first_cluster} is not reported whole with the moved input")
     os.remove(faulty)
 
