@@ -208,3 +208,75 @@ The clock tree of layout L9 (Hulun-IBOC floorplan and clocking, section Clock) m
      - ``make clock-report`` (per-net layers and widths).
 
 The hunts that found nothing, on layout L9: every one of the 11,206 register and macro clock pins of clk_dsp lies six cells from the port, and every gate cell's CLK five; the mean arrival of gated registers lies 0.081 ns after that of free ones at ss, 0.019 ns at tt and 0.004 ns at ff; fanout is at most 16 at a leaf buffer, 8 at a gate copy and a tile driver, 5 at a half-row driver and 3 at a row driver; every clock slew stays at or under 0.377 ns at ss; no 20 um square holds more than 9 trunk pins.
+
+Spare cell review
+=================
+
+The spare cells and the metal-only change stage of release 1.3 (Hulun-IBOC floorplan and clocking, section Spare cells, and Hulun-IBOC integration notes, section Metal-only changes) were reviewed before the release layout, on the plan, the placement scripts and trial layout P1, the first with spares. The hunts covered the cluster mix against the likely fixes, the distance from every logic cell to a cluster, the tie cells, the spare flop's clock and scan, repair and the clock tree, equivalence, the congestion, the frozen comparison and the held wiring of the change route. Findings marked as reasoning were not run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - Two thirds of the clk_dsp registers hang on gate copies, so a spare flop's nearest leaf buffer with room can lie far away: on P1, 19 of the 94 spare flops lay more than 150 um from one, the farthest 656 um. Tapped at that distance (placement estimate), the leaf's slew at its registers rose from 0.063 to 0.340 ns at ss, and a metal-only change has no buffer to mend it.
+     - serious
+     - Clocking every spare flop in the base was not adopted, because a spare adds no load to any clock net. The specification (section Spare flops) limits the tap to a leaf cell within 100 um that has room, a leaf buffer under 16 pins or a gate copy under 8, and the spare report gives each spare flop's nearest such leaf buffer and gate copy, so that a change takes its flop from a cluster within reach.
+     - ``make spares`` (clock reach of the spare flops); the clock report and the sign-off's clocks check on the changed layout.
+   * - S2
+     - A spare flop moved onto a leaf net fails the frozen check's ``clock_tree`` item ("1 changes: spare_c28_flop"), which was seen on a probe of P1. Every change that uses a spare flop fails with the rehearsal's frozen table.
+     - serious
+     - A change that uses a spare flop lists it under ``except`` of its frozen table, with the reason. The rehearsal uses no flop and keeps ``clock_tree`` whole.
+     - Integration notes, section Metal-only changes; rehearsal E1.
+   * - S3
+     - On P1 every spare flop's CLK was open, because the script tied only pins of signal use and CLK is a clock pin. The sign-off failed it ("94 register clock pins have no clock"). The planted fault of the floorplan check then stopped on the dont_touch tie net.
+     - moderate
+     - Every pin but the supplies is tied. The floorplan check requires every spare input on its cluster's tie net, and its fault case clears the tie net's dont_touch first.
+     - ``make check-floorplan``, ``make check-floorplan-faults`` (spare flop on a live clock); the sign-off's structure and constrained checks.
+   * - S4
+     - The cell pins are on li1 and are reached through mcon, so a used spare pin adds mcon cuts. A frozen layer list of met1 to met5 and their vias would fail a true metal-only change (reasoning).
+     - moderate
+     - mcon is among the frozen layers of the change's sign-off.
+     - Rehearsal E1, frozen check.
+   * - S5
+     - A rerouted net can break an antenna rule, and a metal-only change can add no diode (reasoning, from the 122 to 144 diodes that the base flow inserts).
+     - moderate
+     - The change route bridges antennas by a change of layer and adds no cell, and the stage fails on any antenna left on a changed net. A ``diode_2`` in each cluster was tried (trial P4) but is not in the release layout, because P4 missed the clock report on one trunk net and the release keeps trial P3's layout (Hulun-IBOC run records, section Spare cells). A change that needs a diode is thus limited to jumpers, which is listed open.
+     - ``make eco`` (antenna check of the changed nets); the sign-off's antenna check on the rehearsal.
+   * - S6
+     - A spare flop put on a chain makes that chain one longer, and the new shift hops get no hold repair. A live scan flop replaced with its output open would cut its chain.
+     - moderate
+     - The specification joins a spare flop to a chain between neighbours on the same leaf net, and a replaced flop keeps its Q on the chain. Scan shift and fresh hold in shift mode are to be run on any such change.
+     - Not run: the rehearsal uses no flop. Listed open.
+   * - S7
+     - The rehearsal (an inverter pair and a NOR2) uses no flop, no leaf net and no chain, so S1, S2 and S6 stay untried.
+     - moderate
+     - Kept as the rehearsal. The untried steps are listed open in the integration notes.
+     - Integration notes, section Metal-only changes.
+   * - S8
+     - A change sign-off named like the release empties the release's report folder and shares its record row. Its RTL and synthesized netlist are those of the release, which suit a change that keeps the function only.
+     - moderate
+     - The change's configuration is named ``hulun_iboc-eco``, with its own report folder and record row. A functional change needs its own RTL and synthesis, as the integration notes say.
+     - Rehearsal E1 under its own name.
+   * - S9
+     - The keepout came from the release 1.2 route, and on P1 55 of the 101 overflowed gcells were new. A cluster sat on one.
+     - minor
+     - The keepout adds the overflowed gcells of trial P2, and the spare report fails a spare on a keepout gcell and gives those that sit on an overflowed gcell of the build's own first route as a figure. A clearance box of 30 x 12 um, the spread that legalization gives a cluster, was tried with P4 and is not in the release layout, for the reason under S5.
+     - ``make spares``.
+   * - S10
+     - A cluster has one flop, no flop that resets to 1 and no delay cell.
+     - minor
+     - Not adopted. A register that resets to 1 is a spare ``sdfrtp_1`` between the cluster's two inverters. Delay for a hold fix comes from the buffer and the inverters. More cells would need a second tie cell in every cluster.
+     - Floorplan and clocking, section Spare cells.
+   * - S11
+     - A splice that replaces only a net's wiring keeps its old pins, and a change list that leaves an input without a net leaves a floating input (reasoning).
+     - minor
+     - The splice replaces each changed net's whole statement and adds new nets with the count. The change list is refused when any input is left open.
+     - ``make eco-faults`` (open input, another net changed in the splice); LVS of the rehearsal.
+
+The hunts that found nothing, on P1: no logic cell lies more than 200 um from a cluster (the farthest 193.7 um); the low tie holds 13 inputs and the high tie 14, within the fanout limit of 16; every spare keeps every input on its tie net through all repair rounds; both clock trees were built with the dont_touch spares in place; the final netlist, with the spare clocks tied, is equivalent to the synthesized one; the routed DEF is the same at two threads and at eight.

@@ -134,6 +134,57 @@ Every flop but the first stage of a ``sync_cell`` is swapped for its scan twin b
 
 The placement is timing driven and routability driven at a target density of 0.6, and its congestion estimate is given the router's layer capacities and aimed at 85% of them, followed by design repair, legalization, detailed improvement and a second repair from the final places. A buffer stands on every port, between the pin and its register. The mode constraints hold ``scan_en`` and ``test_mode`` at 0, and repair leaves a constant net alone. Design repair therefore runs with both free, so that both get buffer trees. Hold repair runs a second time with ``scan_en`` at 1, for the shift path from each flop to the next scan input, and setup repair a second time with ``test_mode`` at 1, for the resets that pass around their synchronizers in shift.
 
+Spare cells
+===========
+
+Spare cells stand in every standard-cell area so that a fix found after the base layers are made needs new metal and via masks only. They are grouped in clusters of thirteen cells, two rows of about 23 um, one above the other, and every cluster holds every kind:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - count
+     - inputs tied
+     - kept for
+   * - ``sdfrtp_1``
+     - 1
+     - low
+     - a register bit, with or without reset (a counter bit of the input stage, a state bit of the sequencer, a ring node register). A scan flop, so that a later change can put it on a chain, and with a reset pin, held low while it is spare, so that its state is known from power-up.
+   * - ``inv_2``
+     - 2
+     - low
+     - a changed polarity, or, as a pair, a repeater on a net that a change lengthens
+   * - ``nand2_2``, ``nor2_2``
+     - 2 each
+     - high
+     - a term added to or taken from an enable or a condition, the most common control fix
+   * - ``a21oi_2``, ``o21ai_2``
+     - 1 each
+     - high
+     - an AND-OR term of next-state logic in one cell
+   * - ``mux2_2``
+     - 1
+     - low
+     - a select or a load enable added in front of a register
+   * - ``xor2_2``
+     - 1
+     - low
+     - a counter or compare bit, or a conditional inversion
+   * - ``buf_4``
+     - 1
+     - low
+     - a buffer for a net whose load a change raises
+   * - ``conb_1``
+     - 1
+     -
+     - the cluster's tie cell. Its LO output holds 13 inputs and its HI output 14, both within the fanout limit of 16.
+
+The inputs that are held high are those of the NAND, NOR and AND-OR cells, so that each cell's output rests at a static level, and those held low are the rest. Every output is left open. No spare input reaches a clock net or a scan chain: the flop's CLK, SCE, SCD, D and RESET_B all lie on the tie net, so it adds no load to any clock, is clocked by no edge and stays at 0.
+
+Clusters stand on one line along the middle of each of the four bands, 140 um apart or less (19 per band), and in three rows of two in the spine beside each macro row, 100 um in from the spine's edges. Along a band a logic cell lies at most 70 um across and 125 um up or down from a cluster (195 um), and in the spine at most 100 um across and 66 um up or down (166 um), against the aim of 200 um (Manhattan) from any logic cell to the nearest whole cluster. The north band's line covers the ring node's corner. A site moves by up to 60 um across and 45 um up or down until a box of 26 x 6 um around it stays 20 um clear of the macros' halos, the soft blockages at the channel mouths and every gcell that was over capacity in the first global route of layout L11 or of trial P2, the first layout with spares (``flow/spare_keepout.txt``, written by ``scripts/congestion_boxes.py`` from those routes' congestion reports). That keeps the clusters out of lane 1's channel, the lower inner corner of lane 2's history bank and the hot spots of the east bands, where routing is already short of tracks.
+
+``flow/spares.tcl`` adds the clusters after the timing-driven global placement, ahead of design repair and legalization. The cells and their tie nets are dont_touch, so repair never sizes, buffers or removes them, and after the first legalization they are FIRM, so later legalizations move other cells around them. The scan chains are stitched before the spares exist, so no chain passes through a spare flop. The clock tree reaches no spare.
+
 Clock
 =====
 

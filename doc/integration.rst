@@ -283,6 +283,31 @@ In shift mode ``test_mode`` and ``scan_en`` are 1, both clocks run at 20 MHz and
      - clk_ring
      - 353
 
+Metal-only changes
+==================
+
+The block carries spare cells in its base layers, so that a fix found after the base masks are made needs new mcon, metal and via masks only. The 94 clusters of 13 cells stand along the middle of every band and in the spine (Hulun-IBOC floorplan and clocking, section Spare cells), and the hand-off views list every spare in ``hulun_iboc_spares.csv`` with its instance, cell, place, orientation, cluster and state (spare or used). While spare, a cell has every input on its cluster's tie net and its output open, and no spare is on a clock net or a scan chain.
+
+A change holds the base fixed: every cell and its place (fill, taps and diodes too), the clock tree's cells, places and sinks, the ports, pin shapes and pin order, and the outline. Only connections change, and only the nets whose pins change are routed again, on met1 to met5 with their mcon and vias. Every other wire stays as in the base, the clock trunks on met4 and met5 at double width among them. A live gate that a spare replaces keeps its place with its output open.
+
+A change is written as a list of pin edits, one a line, with ``#`` comments:
+
+.. list-table::
+   :header-rows: 1
+
+   * - line
+     - effect
+   * - ``create_net NET``
+     - a new net
+   * - ``disconnect INST PIN``
+     - takes the pin off its net
+   * - ``connect INST PIN NET``
+     - puts the pin on a net
+
+``make eco ECO_LIST=eco/NAME.eco`` runs the change on the routed base in ``build/flow``, or on the one that ``ECO_BASE`` names, and writes the changed layout into ``build/eco``. The base DEF's sha256 must equal the one in ``eco/base.sha256``, that of the release build, so a change always starts from the layout that went to masks. The stage refuses a list that adds, removes, moves or resizes a cell, connects a live cell's output, touches a trunk net, uses a spare that is not spare in the base, or leaves any input without a net. It applies the edits in a scratch session read from the base DEF, holds every other net as special wiring, routes the changed nets alone, splices their statements into the base DEF and checks that every other line is unchanged. It then checks the changed nets for router and antenna violations, times the layout at ss and ff, compares the vias of DEF and GDS, and writes the DEF, GDS and netlist. ``make eco-views`` writes the hand-off views of the changed layout, ``make eco-clock-report`` runs the clock report at ss, tt and ff on it, and ``make eco-signoff`` runs the whole sign-off under the configuration ``hulun_iboc-eco``. That configuration has a frozen table whose start is the base DEF and which keeps the base layers, placement, clock tree, ports, pins, pin order and outline, with the changed wiring allowed on mcon and the metal and via layers only.
+
+A change that keeps the function, such as a repeater or a spare gate standing in for a live one, is judged against the release's RTL and synthesized netlist. A functional change needs its RTL change and a new synthesis, which the configuration's ``design`` and ``files.synth`` then name, so that equivalence compares the changed layout with the new netlist. A change that uses a spare flop clocks it from a leaf cell within 100 um that has room (Hulun-IBOC specification, section Spare flops) and lists it under the frozen table's ``except``, because the clock tree then gains a sink. A flop that joins a scan chain changes the chain's length and the test patterns.
+
 Estimates and open points
 =========================
 

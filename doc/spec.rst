@@ -269,3 +269,14 @@ Clock gates are ``sky130_fd_sc_hd__sdlclkp`` cells behind ``clock_gate``, with t
      - their load
 
 The read data registers at the SRAM pins stay on the free clock. A port whose clock is gated keeps its sampled pins, so the macro's undefined read and write of one word can only arise in a cycle in which both ports are clocked.
+
+Spare flops
+-----------
+
+Each spare cluster holds one ``sdfrtp_1`` (Hulun-IBOC floorplan and clocking, section Spare cells). While spare it has every input on its cluster's low tie, so it is held in reset, adds no load to any clock and lies on no scan chain. A metal-only change that puts it into use clocks it as follows:
+
+- CLK is cut from the tie and joined, on met1 to met3, to the leaf net of the registers that the new bit belongs to: a ``clk_dsp`` leaf buffer under 16 pins for a free register, the gate copy of its enable under 8 pins for a gated one, or a ``clk_ring`` leaf near the ring node. The leaf cell must lie within 100 um of the flop, since a change can add no buffer, and the spare report gives each spare flop's nearest leaf buffer and gate copy with room. A trunk net is never tapped, because trunk nets keep met4 and met5 at double width. The new pin adds one load and its wire to that leaf net, so the clock report and the sign-off's clock checks are run again on the changed layout.
+- RESET_B goes to the synchronized reset of the flop's domain, as the nearby registers have it, or to the cluster's high tie for a register without reset. A register that resets to 1 is the spare flop between the cluster's two inverters.
+- Left off the chains, SCE and SCD stay on the low tie. The flop is then neither loaded nor observed in shift, and the logic that only it feeds or observes is not covered by scan. In shift mode it still takes the capture edge of its clock.
+- To join a chain, SCE goes to ``scan_en`` and the flop is inserted between two neighbouring flops of one of the shorter chains on the same leaf net (SCD from the previous Q, its Q to the next SCD), so the chain lengths of ``clk_dsp`` stay within one flop. The test patterns must then be generated again, and scan shift and hold in shift mode are checked on the changed layout.
+- A live scan flop that a spare replaces keeps its Q on its chain, and only its functional loads move.
