@@ -74,11 +74,11 @@ eco-clock-report:
 # The lists name cells of the rehearsal.
 ECO_FAULT_LISTS := \
 	add_cell:base:'changes a cell':'create_inst eco_extra sky130_fd_sc_hd__buf_2' \
-	live_output:base:'is an output of a cell that is not spare':'connect _085883_ Y net14907_inverted' \
+	live_output:base:'is an output of a cell that is not spare':'connect _085881_ Y net6675_inverted' \
 	trunk:base:'is a clock trunk net':'disconnect spare_c01_flop CLK\nconnect spare_c01_flop CLK clk_dsp' \
-	open_input:base:'is left open':'disconnect rebuffer14936 A' \
+	open_input:base:'is left open':'disconnect rebuffer21786 A' \
 	used_spares:eco:'is not spare in the base':'' \
-	tied_spare:base:'still on its tie net':'create_net eco_tied\nconnect spare_c01_inv_0 Y eco_tied\ndisconnect rebuffer14936 A\nconnect rebuffer14936 A eco_tied'
+	tied_spare:base:'still on its tie net':'create_net eco_tied\nconnect spare_c01_inv_0 Y eco_tied\ndisconnect rebuffer21786 A\nconnect rebuffer21786 A eco_tied'
 
 eco-faults:
 	@for input in 5_final.def eco_nets.txt eco_base_checks.txt; do \
@@ -123,3 +123,8 @@ eco-faults:
 .PHONY: eco-signoff
 eco-signoff: eco eco-clock-report
 	signoff run signoff/hulun_iboc_eco.toml --record
+
+# pictures of the changed layout around each group of changed nets, highlighted
+.PHONY: eco-picture
+eco-picture:
+	QT_QPA_PLATFORM=offscreen openroad -exit scripts/eco_picture.tcl

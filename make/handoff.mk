@@ -18,7 +18,7 @@ logged = { $(2) > $(HANDOFF_WORK)/$(1).log 2>&1 && { grep -hE '^(readback|views_
 
 define write_views
 	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_WORK) $(HANDOFF_DIR)/sdc $(HANDOFF_DIR)/grade
-	$(call logged,views_spares,python3 scripts/spares.py $(FLOW_DIR)/5_final.def --list $(HANDOFF_DIR)/hulun_iboc_spares.csv)
+	$(call logged,views_spares,python3 scripts/spares.py $(FLOW_DIR)/5_final.def --no-bound --list $(HANDOFF_DIR)/hulun_iboc_spares.csv)
 	$(call logged,views_sdc,tclsh scripts/views_sdc.tcl $(HANDOFF_WORK)/sdc)
 	for corner in $(VIEW_CORNERS); do \
 	  $(call logged,views_$$corner,CORNER=$$corner FLOW_DIR=$(FLOW_DIR) HANDOFF_DIR=$(HANDOFF_DIR) $(call pnr_stage,flow/views.tcl)); \

@@ -246,6 +246,8 @@ def main():
     parser.add_argument("--congestion")
     parser.add_argument("--keepout")
     parser.add_argument("--max-distance", type=float, default=200.0)
+    parser.add_argument("--no-bound", action="store_true",
+                        help="report the distance without failing on it, for the list of a changed layout")
     parser.add_argument("--list")
     options = parser.parse_args()
 
@@ -523,7 +525,7 @@ def report(options, failures):
             print(f"  {percent}th percentile {numpy.percentile(nearest_distance, percent):7.1f} um")
         print(f"  largest {largest:7.1f} um, {unescape(logic[worst])} ({components[logic[worst]][0]}) "
               f"at ({x:.2f}, {y:.2f}), nearest {whole[nearest[worst]]}")
-        if largest > options.max_distance:
+        if largest > options.max_distance and not options.no_bound:
             failures.append(f"largest distance {largest:.1f} um from {unescape(logic[worst])} to "
                             f"{whole[nearest[worst]]} is over {options.max_distance:.1f} um")
 
