@@ -2,7 +2,7 @@
 Hulun-IBOC own checks
 =====================
 
-The sign-off command judges the design as a whole. Six checks of the project cover what it leaves out, besides the floorplan and clock reports of the layout flow: a shift simulation through every scan chain of the final netlist, a four-state simulation in which no control output may be unknown after a reset, hold at the fast corner without the aging derate, the equivalence of the last netlist of the flow with the RTL, the supply feed points of the IR check, and the routed slack and router violations against the pending list. Each check ends with a PASS or FAIL line and a non-zero exit status on failure. A check that cannot run (a missing file, a crash, a time-out) fails. The commands of the simulator and of the equivalence checker stand in ``tools/``, and ``tools/README.rst`` says which tool runs each step.
+The sign-off command judges the design as a whole. Eight checks of the project cover what it leaves out, besides the floorplan and clock reports of the layout flow: a shift simulation through every scan chain of the final netlist, a four-state simulation in which no control output may be unknown after a reset, hold at the fast corner without the aging derate, the equivalence of the last netlist of the flow with the RTL, the supply feed points of the IR check, the routed slack and router violations against the pending list, the spare cells, and the checks of a metal-only change. Each check ends with a PASS or FAIL line and a non-zero exit status on failure. A check that cannot run (a missing file, a crash, a time-out) fails. The commands of the simulator and of the equivalence checker stand in ``tools/``, and ``tools/README.rst`` says which tool runs each step.
 
 .. list-table::
    :header-rows: 1
@@ -31,6 +31,14 @@ The sign-off command judges the design as a whole. Six checks of the project cov
      - ``feed-points``, ``feed-points-faults``
      - final DEF, ``signoff/feed_points.toml``
      - ``scripts/feed_points.py``, ``tests/cases/feed_points_faults.py``
+   * - spare cells
+     - ``spares``, ``spares-faults``
+     - final DEF, ``flow/spare_keepout.txt``, first global route's congestion report
+     - ``scripts/spares.py``, ``tests/cases/spares_faults.py``
+   * - metal-only change
+     - ``eco``, ``eco-faults``, ``eco-clock-report``
+     - base DEF and GDS, ``eco/base.sha256``, change list
+     - ``flow/eco.tcl``, ``flow/eco_check.tcl``, ``scripts/eco_splice.py``, ``scripts/eco_vias.py``
 
 The netlist defaults to ``build/flow/5_final.v`` and can be changed with ``CHECK_NETLIST`` and ``EQUIV_NETLIST``. Results go to ``build/checks/`` and ``build/equiv/``.
 
@@ -216,6 +224,16 @@ Supply feed points
 
 The sign-off's IR check takes its sources from ``signoff/feed_points.toml``, which ``scripts/feed_points.py`` writes from the routed DEF: one met5 point at each end of each west-to-east met5 strap of ``VPWR`` and ``VGND``, half a strap width in from the die edge, where the chip joins the straps (Hulun-IBOC integration notes, section Supplies and power grid). The script stops when a rail has no such strap, when a strap misses either die edge, or when a met5 line of the special nets cannot be read. ``make feed-points`` fails unless the committed table equals what the current layout gives. On layouts L9 to L11 the table holds 162 points for each rail.
 
+Spare cells
+===========
+
+``scripts/spares.py`` reads the routed DEF and the cell views. It counts the spare cells by kind and by cluster and calls a cell spare while every input lies on its own cluster's tie net and its output drives nothing, and in use otherwise. A cluster is whole when all thirteen of its cells are spare. For every logic cell (fill, decap, taps, antenna diodes, macros, spares and the cells that drive clock nets left out) it takes the Manhattan distance from the cell's centre to the centre of the nearest whole cluster, and fails above 200 um. It also fails on a partial cluster, a spare input on another net, a tie net with more than 16 loads, a spare on a gcell of ``flow/spare_keepout.txt``, or any line it cannot read. It reports the distance after the loss of each single cluster, the spares on gcells that overflowed in the build's own first global route, and, for each spare flop, the nearest leaf buffer under 16 pins and gate copy under 8. The hand-off's spare list is written by the same script, without the distance bound, because a changed layout uses clusters up.
+
+Metal-only change
+=================
+
+``make eco`` checks the base DEF's sha256 against ``eco/base.sha256`` and refuses a change list that would add, remove, move or resize a cell, connect a live cell's output, touch a trunk net, use a cell that is not spare in the base, or leave an input without a net. After the change route it checks that every held net kept its shapes and the layout its cells, that every line of the new DEF outside the changed nets' statements equals the base's, that the router's check and the antenna check find nothing on the changed nets and no more than the base elsewhere, that setup and hold at ss and ff are not negative with no slew or capacitance miss, and that every via kind has the same count in the DEF and the GDS. ``make eco-faults`` runs each of these checks on a bad input and passes only when each fails for its own reason.
+
 Checks of the checks
 ====================
 
@@ -260,3 +278,18 @@ Each check was run once on a bad input and failed.
    * - supply feed points
      - table copy without its first point
      - FAIL, the table named as differing from the layout's
+   * - spare cells (``make spares-faults``, layout L12)
+     - DEF copy without cluster 37, whose loss moves the largest distance most
+     - FAIL, ``largest distance 316.4 um from output289 to spare_c36 is over 200.0 um``, the only failure
+   * - spare cells
+     - DEF copy in which input A of ``spare_c00_nand2_0`` lies on a live net
+     - FAIL, that input named as off its tie net, the only failure
+   * - spare cells
+     - a keepout gcell planted under ``spare_c00_flop``
+     - FAIL, the flop named as on the keepout gcell, the only failure
+   * - floorplan check (``make check-floorplan-faults``)
+     - placed database in which ``spare_c00_flop``'s CLK lies on a live clock net
+     - FAIL, ``spare spare_c00_flop pin CLK is not on its cluster's tie net``, beside the other planted faults
+   * - metal-only change (``make eco-faults``, rehearsal E1 on L12)
+     - a base of another sha256; change lists that add a cell, connect a live output, join a spare flop's CLK to ``clk_dsp``, leave an input open or hold a live input at a spare's tie; the changed layout given as the base; a spliced DEF with another net's line changed; a short planted on a changed net; the base GDS given as the changed one
+     - FAIL on each, with its own message

@@ -254,7 +254,7 @@ The spare cells and the metal-only change stage of release 1.3 (Hulun-IBOC floor
      - The specification joins a spare flop to a chain between neighbours on the same leaf net, and a replaced flop keeps its Q on the chain. Scan shift and fresh hold in shift mode are to be run on any such change.
      - Not run: the rehearsal uses no flop. Listed open.
    * - S7
-     - The rehearsal (an inverter pair and a NOR2) uses no flop, no leaf net and no chain, so S1, S2 and S6 stay untried.
+     - The rehearsal (an inverter pair and a NAND2) uses no flop, no leaf net and no chain, so S1, S2 and S6 stay untried.
      - moderate
      - Kept as the rehearsal. The untried steps are listed open in the integration notes.
      - Integration notes, section Metal-only changes.

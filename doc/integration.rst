@@ -44,6 +44,10 @@ Hand-off views
      - ``grade/grade.tcl``, ``grade/grade.sdc``, ``grade/clock_ndr.tcl``
      - ``scripts/grade.tcl`` run on the installed kit
      - (the constraints above source ``grade.sdc``)
+   * - spare cells
+     - ``hulun_iboc_spares.csv``
+     - ``scripts/spares.py`` on the routed DEF: instance, cell, place (um), orientation, cluster and state of every spare
+     - the layout tool, on the routed database: every row's instance with its cell, place and orientation, and every spare of the database in the list
 
 The mode constraints source ``/opt/signoff/sdc.tcl`` of the sign-off command, whose ``at_mean_arrival`` sets each port delay against the register whose clock arrival lies nearest the mean. A chip flow without that file replaces the two ``at_mean_arrival`` lines by ``-clock`` and a ``-reference_pin`` of its own choice.
 
