@@ -44,6 +44,7 @@ grade:
 
 sram-views:
 	$(call stage,sram_views,scripts/prepare_views.tcl,build/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef,tclsh scripts/prepare_views.tcl build/views)
+	$(call stage,cell_views,scripts/cell_lef.py,build/views/sky130_fd_sc_hd_merged.lef,mkdir -p build/views && klayout -zz -r scripts/cell_lef.py -rd lef_out=build/views/sky130_fd_sc_hd_merged.lef)
 
 # synthesis
 synth: grade sram-views

@@ -25,9 +25,14 @@ set sram_lef [lindex [concat [glob -nocomplain $view_dir/$sram_name*.lef] \
 set sram_lib [lindex [concat [glob -nocomplain $view_dir/$sram_name*.lib] \
   [glob $kit_sram/lib/$sram_name*.lib]] 0]
 
+# The run-time copy of the cell LEF leaves out the li1 pin ports whose mcon
+# only the GDS holds (scripts/cell_lef.py).
+set cell_lef [lindex [concat [glob -nocomplain $view_dir/sky130_fd_sc_hd_merged.lef] \
+  $platform/lef/sky130_fd_sc_hd_merged.lef] 0]
+
 proc read_physical_views {} {
   read_lef $::platform/lef/sky130_fd_sc_hd.tlef
-  read_lef $::platform/lef/sky130_fd_sc_hd_merged.lef
+  read_lef $::cell_lef
   read_lef $::sram_lef
 }
 
