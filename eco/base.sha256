@@ -1,1 +1,1 @@
-9f55982ba2efd3eeb9e5f3a8c53eda62bf0dd63fab9cdda27025420fdeee10f9  build/flow/5_final.def
+1410cf89618ad47081a9784174888ef93fab53c3c2be5d86114657e9a475fc91  build/flow/5_final.def

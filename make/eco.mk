@@ -74,11 +74,11 @@ eco-clock-report:
 # The lists name cells of the rehearsal.
 ECO_FAULT_LISTS := \
 	add_cell:base:'changes a cell':'create_inst eco_extra sky130_fd_sc_hd__buf_2' \
-	live_output:base:'is an output of a cell that is not spare':'connect _085881_ Y net6675_inverted' \
+	live_output:base:'is an output of a cell that is not spare':'connect _085881_ Y net6719_inverted' \
 	trunk:base:'is a clock trunk net':'disconnect spare_c01_flop CLK\nconnect spare_c01_flop CLK clk_dsp' \
-	open_input:base:'is left open':'disconnect rebuffer21786 A' \
+	open_input:base:'is left open':'disconnect _086004_ A' \
 	used_spares:eco:'is not spare in the base':'' \
-	tied_spare:base:'still on its tie net':'create_net eco_tied\nconnect spare_c01_inv_0 Y eco_tied\ndisconnect rebuffer21786 A\nconnect rebuffer21786 A eco_tied'
+	tied_spare:base:'still on its tie net':'create_net eco_tied\nconnect spare_c01_inv_0 Y eco_tied\ndisconnect _086004_ A\nconnect _086004_ A eco_tied'
 
 eco-faults:
 	@for input in 5_final.def eco_nets.txt eco_base_checks.txt; do \
