@@ -295,7 +295,7 @@ Layouts L2 and L3 used a fishbone with one clock gate per lane. Each lane gate d
 Routing
 =======
 
-Signals use met1 to met5 and trunk nets met4 and met5, apart from their pin stubs. The global router sees 55% of met1, 65% of met2 and 90% of met3 to met5. After global routing the design is repaired for slew, setup (0.1 ns margin) and hold (0.05 ns margin), and once more for slew, and antennas are repaired with diodes. An sram input that a net reaches from met5 gets a diode beyond the halo, because the via4 on the pin alone breaks the kit's via4 antenna ratio. After detailed routing the design is extracted with the max rules for setup at ss and the min rules for hold at ff, the parasitics are read back as SPEF, and it is repaired and routed again where it changed, in up to three rounds until setup and hold each keep 0.05 ns. Filler cells close the rows. The trunk nets are routed before the signals (section Trunk nets above), and the signals' detailed route and every repair round route around their held wiring; the rounds end only with no slew or capacitance violation left as well. On layout L11 the first global route ends with 150 tracks over capacity on 137 gcell edges (L9: 78 on 67), in lane 1's channel, at the lower inner corner of lane 2's history bank and in the east bands between x = 1400 and 2100 um, which the detailed router resolves with no violation left. The placer aims at 85% of the router's capacities, since the clock tree, its gate copies and the repairs add about 3,200 cells after placement (Hulun-IBOC run records, section Outline, trunk margin and overflow).
+Signals use met1 to met5 and trunk nets met4 and met5, apart from their pin stubs. The flow reads a run-time copy of the cell LEF (``scripts/cell_lef.py``) without the li1 pin ports that hold an mcon of the cell's GDS which the LEF leaves out, SET_B of the ``sdfstp`` and ``sdfsbp`` cells among them, because a via that the router drops on such a port merges with that mcon into a cut longer than the kit allows (run S16, rule ct.1_b). Those pins are reached on their met1 straps. The global router sees 55% of met1, 65% of met2 and 90% of met3 to met5. After global routing the design is repaired for slew, setup (0.1 ns margin) and hold (0.05 ns margin), and once more for slew, and antennas are repaired with diodes. An sram input that a net reaches from met5 gets a diode beyond the halo, because the via4 on the pin alone breaks the kit's via4 antenna ratio. After detailed routing the design is extracted with the max rules for setup at ss and the min rules for hold at ff, the parasitics are read back as SPEF, and it is repaired and routed again where it changed, in up to three rounds until setup and hold each keep 0.05 ns. Filler cells close the rows. The trunk nets are routed before the signals (section Trunk nets above), and the signals' detailed route and every repair round route around their held wiring; the rounds end only with no slew or capacitance violation left as well. On layout L11 the first global route ends with 150 tracks over capacity on 137 gcell edges (L9: 78 on 67), in lane 1's channel, at the lower inner corner of lane 2's history bank and in the east bands between x = 1400 and 2100 um, which the detailed router resolves with no violation left. The placer aims at 85% of the router's capacities, since the clock tree, its gate copies and the repairs add about 3,200 cells after placement (Hulun-IBOC run records, section Outline, trunk margin and overflow).
 
 Results
 =======

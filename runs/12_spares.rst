@@ -1,0 +1,65 @@
+===========
+Spare cells
+===========
+
+Release 1.3 adds 94 clusters of spare cells to layout L11's flow and a metal-only change stage (Hulun-IBOC floorplan and clocking, section Spare cells, and Hulun-IBOC integration notes, section Metal-only changes). The RTL, outline, pins and clocks are those of release 1.2. The trials below were built with ``make final`` at eight threads in copies of the working tree, each from the synthesis and floorplan of layout L11, and judged by the clock report, the spare report and ``signoff run --only`` on their own ``--out``.
+
+Trials
+======
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - source
+     - change
+     - first global route
+     - result
+   * - P1
+     - cef4959 before the pin fix
+     - clusters of 13 cells after the timing-driven placement, sites clear of L11's overflowed gcells
+     - 122 tracks
+     - routed setup +0.101 ns, hold +0.090 ns. The whole sign-off failed structure and constrained (every spare flop's CLK open, "94 register clock pins have no clock") and clocks (clock pin slew 151.77 ps at tt on a gate copy of lane 2's CMA error registers, against 150). DRC and LVS passed. The clock report failed on ``clk_dsp_half10_east_0_net``, 69.4 um below met4 for 3 pins.
+   * - P2
+     - cef4959
+     - every spare pin but the supplies tied
+     - 89 tracks
+     - routed setup +0.114 ns, hold +0.092 ns, structure passes. Three spares of cluster 92 sat on a gcell that overflowed in P2's own first route.
+   * - P3
+     - f1c7d94 without the cluster diode and box
+     - gate copies within 90 um, keepout adds P2's overflowed gcells
+     - 134 tracks
+     - routed setup +0.158 ns, hold +0.095 ns. Clock report passes at ss, tt and ff (latest 2.642 ns at ss, worst trunk net 18.1 um per pin below met4). Sign-off clocks, electrical, slack, structure, constrained and power pass: clock pin slew 118.34 ps at tt, 195.91 mW. Rebuilt as layout L12 by run S16, which failed DRC (below).
+   * - P4
+     - f1c7d94
+     - P3 with a ``diode_2`` in each cluster and a 30 x 12 um clearance box
+     - 150 tracks
+     - routed setup +0.116 ns, hold +0.097 ns, equivalence passes. The clock report failed on ``clk_dsp_half4_east_3_net``, 161.1 um below met4 for 8 pins against 160.
+   * - P5
+     - f1c7d94 and working tree
+     - P4 with every cell on a trunk net moved clear of the met4 straps
+     - 124 tracks
+     - stopped: the first detailed route left 1,493 violations, 1,472 of them shorts of long buffered signals on met5 across the supply straps, and extraction refused the layout.
+
+Cause and fix
+=============
+
+P1's open CLK pins came from tying only the pins of signal use: CLK is a clock pin in the cell views. The floorplan check now requires every spare input on its cluster's tie net, and it failed on P1's placement with 94 such lines before the fix.
+
+The clock pin slew of P1 rose from L11's 143.6 ps to 151.77 ps on a gate copy that drives 8 registers spread over 119 um (half perimeter, a wire of 176 um). The flow's own extraction read 0.16 ns there. The copies now drive pins within 90 um, which took the worst clock pin to 118.34 ps at tt on P3.
+
+P4's trunk miss lies at a half-row driver that stands under a VGND met4 strap (x = 1323.77 um), a place that the tree gives the fourth half-row driver of a half row in every layout. Its drop to met4 takes a met3 jog, and with the seven tile drivers of its run the net came out 1.1 um over the allowance. Moving every trunk cell clear of the straps (P5) shifted the leaf and tile drivers beside the straps, and the signal route then failed, so the release keeps P3, whose trunk nets all stay within 18.1 um per pin. The diode and the larger clearance box of P4 are therefore not in the release layout.
+
+The spare report judges the sites against the keepout gcells, those that overflowed in the first global route of L11 or P2, because the build's own first route is made after the sites are chosen. Spares on a gcell that overflowed in the build's own route are a figure: 0 on P3, 1 on P4.
+
+Run S16 and the cell views
+==========================
+
+Run S16 was ``make signoff`` in a clean checkout of commit 41dc479 beside the locked limits, with an empty build folder. It rebuilt P3's layout as L12, with the same DEF to the byte (sha256 9f55982b...), and every check passed but DRC, 28 of 29::
+
+    FAIL  drc          3 of 4 items passed, 3872 s
+            fail rule/ct.1_b: 2 of 'ct.1_b : maximum length of mcon : 0.17um' at (543.15, 1546.23) in hulun_iboc, (543.15, 1546.07) in hulun_iboc
+
+Both markers are the two ends of one mcon of 0.295 x 0.17 um on the SET_B pin of ``g_lane[2].u_mac_lane.coef_web0`` (``sdfstp_2``). The cell's GDS joins the first li1 shape of SET_B to its met1 strap through an mcon at 6.64 to 6.81 um, which the LEF does not list. The router reached the pin on that li1 shape with a via of its own at 6.85 um, and the two cuts merged. A merge of the mcon layer of L12's GDS found this one cut alone over 0.17 um. The own checks of S16 passed, the sign-off's figures were 195.91 mW, setup +0.421 ns and hold +0.079 ns.
+
+``scripts/cell_lef.py`` now writes a run-time copy of the cell LEF into ``build/views`` that leaves out every signal pin port of li1 alone that holds an mcon of the GDS, where the pin also has a met1 port. Six ports go: SET_B of ``sdfstp_1``, ``_2``, ``_4`` and ``sdfsbp_1``, ``_2``, and CLK of ``dlclkp_2``. The flow reads the copy at every stage. The copy changes the pin shapes that placement and routing see, so the layout after it is a new one, L13.
