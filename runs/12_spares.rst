@@ -63,3 +63,73 @@ Run S16 was ``make signoff`` in a clean checkout of commit 41dc479 beside the lo
 Both markers are the two ends of one mcon of 0.295 x 0.17 um on the SET_B pin of ``g_lane[2].u_mac_lane.coef_web0`` (``sdfstp_2``). The cell's GDS joins the first li1 shape of SET_B to its met1 strap through an mcon at 6.64 to 6.81 um, which the LEF does not list. The router reached the pin on that li1 shape with a via of its own at 6.85 um, and the two cuts merged. A merge of the mcon layer of L12's GDS found this one cut alone over 0.17 um. The own checks of S16 passed, the sign-off's figures were 195.91 mW, setup +0.421 ns and hold +0.079 ns.
 
 ``scripts/cell_lef.py`` now writes a run-time copy of the cell LEF into ``build/views`` that leaves out every signal pin port of li1 alone that holds an mcon of the GDS, where the pin also has a met1 port. Six ports go: SET_B of ``sdfstp_1``, ``_2``, ``_4`` and ``sdfsbp_1``, ``_2``, and CLK of ``dlclkp_2``. The flow reads the copy at every stage. The copy changes the pin shapes that placement and routing see, so the layout after it is a new one, L13.
+
+Release build and runs S18, S19
+===============================
+
+Run S18 was ``make signoff`` in a clean checkout of commit 4303518 beside the locked files, with an empty build folder. It rebuilt the trial layout with the cell LEF copy as layout L13, with the same DEF to the byte (sha256 1410cf89...c91, which ``eco/base.sha256`` holds). It wrote and read back every hand-off view and gave SIGNOFF FAIL, 28 of 29 checks passed, DRC among them (3 of 3, 3,404 s), so the cell LEF copy cured ct.1_b::
+
+    FAIL  electrical   18 of 19 items passed, 520 s
+            fail port_buffers: 1 ports meet logic with no buffer or pad between: rst_ring_n
+
+On L13 the port net of ``rst_ring_n`` drives a repair buffer (``load_slew20912``) and, beside it, the D pin of ``u_reset_sync_ring_in_dsp.stage1_q``. After placement the net drove the buffer alone, so a routed repair round put the register on the port net. Trial P7 (from L13's clock tree) tried a fix in the routed rounds: a buffer before every non-buffer load of an input port's net, with the rounds going on until none was left. Its test counted 93 such loads in round 1 and 72 after each later round, most of them pins that the sign-off does not count (it names ``rst_ring_n`` alone), and the inserted buffers did not clear them, so the trial was stopped and the change withdrawn. The fix stays open: it must match the sign-off's rule, then needs a new build, the whole sign-off and the ``--release`` run. The ``--release`` run S19 on S18's build was stopped, since it judges the same build. Every own check passed on S18's build: floorplan and its faults, routed slack, clock report at ss, tt and ff (latest 2.675 ns at ss), its faults, feed points and their faults, spare report (194.3 um largest distance, 0 spares on gcells that overflowed in L13's own first route, 99 tracks on 82 entries of its congestion report) and its faults, scan shift, four-state on RTL and netlist, fresh hold, gate copy faults, grade faults and the own equivalence proof (exit 0).
+
+.. list-table:: Run S18, layout L13
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - power at tt, workload
+     - 195.78 mW
+   * - setup at ss, hold at ff
+     - +0.364 ns, +0.069 ns
+   * - clock pin slew at tt
+     - 119.17 ps
+   * - port skew at ss
+     - 0.228 ns
+   * - IR drop, strap-end feeds
+     - VGND 0.574%, VPWR 0.540%
+   * - cells, wire
+     - 70,181 (cells check), 4.309e6 um
+
+Rehearsal E4
+============
+
+E4 is ``make eco`` on L13 with ``eco/rehearsal.eco``, then ``make eco-faults``, ``make eco-clock-report``, ``make eco-picture`` and ``signoff run signoff/hulun_iboc_eco.toml --record``, in a checkout of commit 04ca9f3 beside the locked files whose build folder held a copy of the trial build that S18 rebuilt to the byte. The change list has 24 edits:
+
+- The inverter pair of cluster 77 taps ``net6719``, the FM demodulator's start from the sum tree, 545 um south of its driver ``rebuffer6735``, and drives its five loads beside the spine's south macro row (452 to 480 um from the driver, 65 to 92 um from the repeater).
+- The NAND2 of cluster 78 stands in for ``_085881_`` (``nand2_1``), 93 um away, in the next state of ``u_input_stage.count[0][1]``. The live gate keeps its place with its output open and its inputs on their nets.
+
+.. list-table:: Change stage of E4
+   :header-rows: 1
+
+   * - net
+     - pins before / after
+     - wire before / after (um)
+     - setup / hold at its driver (ns)
+   * - ``net6719`` and its repeated and inverted nets
+     - 6 / 2, 0 / 6, 0 / 2
+     - 509.7 / 562.9, 118.9, 0.9
+     - +2.834 / +0.567
+   * - ``_022469_``, ``_022470_``, ``_022471_``
+     - 3 / 4, 3 / 4, 2 / 2
+     - 4.7 / 94.5, 5.2 / 90.1, 2.2 / 87.0
+     - +4.616 / +0.500 at worst
+   * - tie nets ``spare_c77_lo``, ``spare_c78_hi``
+     - 14 / 12, 15 / 13
+     - 44.5 / 43.8, 32.0 / 33.5
+     -
+
+The stage held 96,467 nets as special wiring (1,498,112 shapes, at the same coordinates after the route), routed the eight changed nets in 14 s, and found no router or antenna violation on them and none elsewhere, as in the base. The spliced DEF keeps its COMPONENTS and every other net's statement byte-equal, and DEF and GDS agree on every via kind. The flow's timing of the changed layout is setup +0.193 ns at ss and hold +0.093 ns at ff. The clock report passes at ss, tt and ff on it (latest arrival 2.675 ns at ss). ``make eco-faults`` passed, each planted case rejected for its own reason. The whole stage took under three minutes.
+
+The whole sign-off of E4 passed every check up to LVS but electrical, which failed on the base's port buffer item alone, and passed frozen 18 of 18::
+
+    PASS  frozen       18 of 18 items passed, 874 s
+
+Its figures in the report were cells_added 0, cells_removed 0, cells_resized 0, cells_moved 0 and nets_rerouted 8, the eight nets whose pins the change list changes.
+
+The run was stopped by the machine's memory limit during DRC, while S18 and S19 ran beside it, so E4 has no verdict. A first configuration that froze mcon and the metal and via layers without exceptions failed on the changed nets' own wires (probe on L12), and the configuration now excepts the eight changed nets by name.
+
+.. image:: images/eco_e4.png
+
+The picture (``make eco-picture``) shows only the changed nets' wiring over the cells: the long run of ``net6719`` down the spine to the repeater of cluster 77 at the bottom, the repeated net to the five loads, and the NAND2 of cluster 78 with its three nets near the middle.

@@ -232,6 +232,42 @@ Each row is one layout of the full design (six lanes, twelve macros) or one sign
      - 0
      - 54.54%
      - ``10_power.rst``, ``11_signoff_s13_s15.rst``
+   * - P1 to P5 (spare trials)
+     - cef4959 to f1c7d94 and working trees
+     - GDS (P5 stopped in detailed routing)
+     - +0.101 to +0.158
+     - +0.090 to +0.097
+     - 89 to 150 tracks after the first global route
+     - 0 (P5: 1,493)
+     - 54.54%
+     - ``12_spares.rst``
+   * - L12 (run S16)
+     - 41dc479
+     - GDS
+     - +0.158 (sign-off: +0.421; power 195.91 mW)
+     - +0.095
+     - 134 tracks on 112 entries of the congestion report
+     - 0 (sign-off DRC: one merged mcon, ct.1_b)
+     - 54.54%
+     - ``12_spares.rst``
+   * - L13 (runs S18, S19)
+     - 4303518
+     - GDS
+     - +0.194 (sign-off: +0.364; power 195.78 mW)
+     - +0.093
+     - 99 tracks on 82 entries of the congestion report
+     - 0
+     - 54.54%
+     - ``12_spares.rst``
+   * - E4 (metal-only change on L13)
+     - 04ca9f3, ``make eco`` with ``eco/rehearsal.eco``
+     - changed DEF, GDS and netlist
+     - +0.193
+     - +0.093
+     - (change route only)
+     - 0
+     - 54.54%
+     - ``12_spares.rst``
 
 .. list-table:: Sign-off runs
    :header-rows: 1
@@ -300,5 +336,21 @@ Each row is one layout of the full design (six lanes, twelve macros) or one sign
      - L11, the build of S14, with ``--release``
      - SIGNOFF PASS, 30 passed
      - none; the recorded figures within their bounds
+   * - S16
+     - L12, ``make signoff`` in a clean checkout of 41dc479 beside the locked files, with ``--record``
+     - SIGNOFF FAIL, 28 passed
+     - drc (rule ct.1_b, one merged mcon on an ``sdfstp_2`` SET_B pin); every own check passed
+   * - S18
+     - L13, ``make signoff`` in a clean checkout of 4303518 beside the locked files, with ``--record``
+     - SIGNOFF FAIL, 28 passed
+     - electrical (port_buffers: ``rst_ring_n`` meets a register beside its buffer); DRC passed; every own check passed, the clock report at ss, tt and ff among them
+   * - S19
+     - L13, the build of S18, with ``--release``
+     - stopped
+     - none judged; it judges the build that S18 failed
+   * - E4
+     - the changed layout of E4 against L13, ``signoff run signoff/hulun_iboc_eco.toml --record`` in a checkout of 04ca9f3 beside the locked files
+     - stopped by the memory limit during DRC
+     - electrical (the same port buffer item as the base); frozen 18 of 18, cells_added 0, nets_rerouted 8; every other check up to LVS passed
 
-``signoff.csv`` is written by the sign-off command's ``--record`` option and committed as it wrote it (run S14's figures).
+``signoff.csv`` is written by the sign-off command's ``--record`` option and committed as it wrote it (run S14's figures; runs S16 and S18 failed and their figures are in the run records).

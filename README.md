@@ -2,11 +2,11 @@
 
 Hulun-IBOC is the hybrid FM IBOC equalizer and host canceller of a car radio receiver, serving both of its tuners. For each tuner it takes complex baseband at 1.488375 Msps, restores the multipath-distorted FM host to constant envelope with a fractionally spaced CMA equalizer, demodulates it to MPX, remodulates it and passes it through an LMS estimate of the host channel, and subtracts the result from the delayed composite. The digital sidebands leave at 744.1875 ksps together with MPX. The block is one flat level, `hulun_iboc`, on sky130hd at 100 MHz, with six MAC lanes and twelve `sky130_sram_1kbyte_1rw1r_32x256_8` macros, for AEC-Q100 Grade 2.
 
-![routed layout L11](doc/images/hulun_iboc.png)
+![routed layout L13](doc/images/hulun_iboc.png)
 
-The picture is routed layout L11, made by `scripts/picture.tcl` from its DEF and scaled to 640 x 560 pixels by `make doc-picture`, which remakes it from the current layout (a generated file).
+The picture is routed layout L13, the layout of release 1.3, made by `scripts/picture.tcl` from its DEF and scaled to 640 x 560 pixels by `make doc-picture`, which remakes it from the current layout (a generated file).
 
-**Sign-off: SIGNOFF PASS in runs S14 and S15, and the clock report passes: release 1.2 meets the acceptance of the statement of work, with the workload power at 194.84 mW against the target of 200 mW.** The whole sign-off (`signoff run signoff/hulun_iboc.toml --record`) passed all 29 of its checks on layout L11, the lock, DRC and LVS among them, and the `--release` run S15 gave SIGNOFF PASS, 30 checks passed, the recorded figures within their bounds among them. The project's clock report, which the statement of work names for acceptance, passes at ss, tt and ff: every one of the 364 trunk nets runs at 0.60 um on met4 and at 3.20 um wherever it uses met5, with no more than 18.1 um per pin below met4 against the allowance of 20. Release 1.2 gates the clocks of the SRAM ports and of the registers that load on an enable, and drops the clock tree's row level (`runs/10_power.rst`). The first global route still ends with some overflow, more than release 1.1's, which the detailed router resolves. Every other own check passes on run S14's build.
+**Sign-off: release 1.2 (runs S14 and S15) remains the signed-off release. Release 1.3, which adds 94 clusters of spare cells and a metal-only change stage, is not signed off yet: its build run S18 gave SIGNOFF FAIL with 28 of 29 checks passed, the lock, DRC and LVS among them, and one item open, a register beside the port buffer of `rst_ring_n`.** Its fix is not made yet. Every own check passed on S18's build, the clock report at ss, tt and ff and the spare report among them, and the rehearsal of the change stage (E4) passed every check of the change stage and the frozen check (cells_added 0, nets_rerouted 8 for the 8 changed nets), but its whole sign-off was stopped by the machine's memory limit during DRC. Release 1.3 keeps the function, outline, pins and clocks of release 1.2 (Hulun-IBOC floorplan and clocking, section Spare cells; Hulun-IBOC integration notes, section Metal-only changes).
 
 ## Targets and results
 
@@ -35,16 +35,21 @@ Figures come from run S14 unless the run column names another: `make signoff` in
 | scan shift through every chain | pass | 16 chains, resets inactive and active | S14 own check | met |
 | no control output unknown after reset | four-state simulation | RTL and final netlist, 0 unknown after each reset | S14 own check | met |
 | global route without overflow | 0 before detailed routing | 150 tracks on 137 gcell edges (1.1, L9: 78 on 67), resolved by the detailed router (0 violations) | L11 route log | open |
+| spare cells in every standard-cell area (release 1.3) | every cluster: inverters, NAND2, NOR2, a multiplexer, an XOR, an AOI/OAI, a buffer, a flop, a tie cell | 94 clusters, 1,222 cells: 188 each of `inv_2`, `nand2_2`, `nor2_2`; 94 each of `sdfrtp_1`, `mux2_2`, `xor2_2`, `a21oi_2`, `o21ai_2`, `buf_4`, `conb_1` | S18 own check (`make spares`) | met on L13 |
+| largest distance from a logic cell to a whole cluster (release 1.3) | ≤ 200 um, Manhattan | 194.3 um; 316.4 um once cluster 37 is used | S18 own check | met on L13 |
+| first global route of release 1.3 | not above L11's 150 tracks | 99 tracks on 82 entries (L11: 150 on 131) | S18 route log | met |
+| release 1.3 sign-off | SIGNOFF PASS in `make signoff` and `--release` | S18: 28 of 29, electrical port_buffers on `rst_ring_n`; S19 stopped | S18 | open |
+| metal-only change rehearsal (release 1.3) | SIGNOFF PASS with frozen, cells_added 0, nets_rerouted ≤ nets whose pins change | frozen 18 of 18, cells_added 0, nets_rerouted 8 of 8; electrical failed on the base's port buffer item; DRC not reached (memory limit) | E4 | open |
 
 ## Building and testing
 
-`make` rebuilds every result from committed files: the grade set-up, the SRAM view copies, synthesis, the layout stages, the GDS, the picture, the hand-off views and the clock report. Each stage is redone when the content of its inputs changes. `make views` writes the hand-off views into `build/handoff` and reads each back. `make signoff` rebuilds everything, runs the whole sign-off with its figures recorded in `runs/signoff.csv`, and then runs `make checks`, the project's own checks (scan shift, four-state simulation of RTL and netlist, fresh hold on the sign-off's parasitics, equivalence, floorplan, routed slack and clock reports, the supply feed points of the IR check, and the planted-fault cases of the floorplan check, the clock report, the feed points, the grade script and the clock gate fold). `make clock-levels` and `make trunk-map` report the clock tree's levels and draw its trunk wiring, and `make power-breakdown` groups the sign-off's per-instance power.
+`make` rebuilds every result from committed files: the grade set-up, the SRAM view copies, synthesis, the layout stages, the GDS, the picture, the hand-off views and the clock report. Each stage is redone when the content of its inputs changes. `make views` writes the hand-off views into `build/handoff` and reads each back. `make signoff` rebuilds everything, runs the whole sign-off with its figures recorded in `runs/signoff.csv`, and then runs `make checks`, the project's own checks (scan shift, four-state simulation of RTL and netlist, fresh hold on the sign-off's parasitics, equivalence, floorplan, routed slack and clock reports, the supply feed points of the IR check, the spare cells, and the planted-fault cases of the floorplan check, the clock report, the feed points, the spare report, the grade script and the clock gate fold). `make eco` makes the metal-only change of `eco/rehearsal.eco`, or of the list that `ECO_LIST` names, on the routed base, and `make eco-faults`, `make eco-clock-report`, `make eco-views`, `make eco-picture` and `make eco-signoff` check, view and sign it off (Hulun-IBOC integration notes, section Metal-only changes). `make clock-levels` and `make trunk-map` report the clock tree's levels and draw its trunk wiring, and `make power-breakdown` groups the sign-off's per-instance power.
 
 The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs the flow at full size through detailed routing and the final netlist and GDS, the floorplan and scan check (and its planted-fault test), the routed slack and router violation check against `signoff/pending`, the planted faults of the clock report, the feed point table against the routed DEF and its planted faults, `signoff run --early` on the placed DEF, the scan shift and four-state simulations, the planted faults of the grade script and the clock gate fold, the equivalence of the routed netlist with the RTL, and `signoff run signoff/hulun_iboc.toml --only lock,design,bench,coverage,mutants`. On a clean clone of f943707 with an empty HOME it passed in 1,513 s, while a sign-off ran beside it.
+It runs the flow at full size through detailed routing and the final netlist and GDS, the floorplan and scan check (and its planted-fault test), the routed slack and router violation check against `signoff/pending`, the planted faults of the clock report, the feed point table against the routed DEF and its planted faults, the spare report and its planted faults, `signoff run --early` on the placed DEF, the scan shift and four-state simulations, the planted faults of the grade script and the clock gate fold, the equivalence of the routed netlist with the RTL, and `signoff run signoff/hulun_iboc.toml --only lock,design,bench,coverage,mutants`. On a clean clone of f943707 with an empty HOME it passed in 1,513 s, while a sign-off ran beside it.
 
 Needed tools: the machine's `signoff` command (the project's sign-off; only SIGNOFF PASS counts), the synthesis, layout, simulation and equivalence tools named in `tools/README.rst`, OpenROAD, OpenSTA, KLayout, Verilator, ImageMagick's `convert` for the README picture and the trunk map, and the sky130A PDK with OpenROAD-flow-scripts' sky130hd platform files. Everything that names the synthesis, layout, simulation or equivalence tool is in `tools/`.
 
@@ -63,6 +68,31 @@ Release 1.2 changes the RTL after the freeze to bring the workload power under 2
 | the macro model flags a read of the word written in the same cycle only when both port clocks rose together | `model/sky130_sram_1kbyte_1rw1r_32x256_8.v` (the project's model, not the locked reference model) | a port whose clock stops keeps its sampled pins, and the old rule flagged stale samples (the freeze run of the testbench failed on it) |
 
 The outline stays that of the freeze: the floorplan sizes it from the freeze's cell area, and the gated netlist's 749,951 um2 give 54.54% starting utilization in it. The specification (section Modes, scan and clock gating) lists the gate sites.
+
+## Release 1.3 (not signed off)
+
+Release 1.3 was built from commit 4303518. In a clean checkout of that commit beside the locked files, with an empty build folder, `make signoff` (run S18) rebuilt layout L13 from the RTL, with the same DEF to the byte as its trial (sha256 1410cf89...c91, held in `eco/base.sha256`), wrote and read back every hand-off view, the spare list among them, and gave SIGNOFF FAIL, 28 of 29 checks passed:
+
+    FAIL  electrical   18 of 19 items passed, 520 s
+            fail port_buffers: 1 ports meet logic with no buffer or pad between: rst_ring_n
+    PASS  drc          3 of 3 items passed, 3404 s
+
+Every own check then passed on its build. The figures of S18 are 195.78 mW at tt, setup +0.364 ns, hold +0.069 ns, clock pin slew 119.17 ps at tt, port skew 0.228 ns at ss, IR drop 0.574% on VGND and 0.540% on VPWR, 70,181 cells. The `--release` run S19 on the same build was stopped, since it judges the build that S18 failed. The RTL, testbench, reference model and limits are those of release 1.2, and the lock check passed.
+
+Release 1.3 adds 94 clusters of 13 spare cells to the base layers: a scan flop with reset, two inverters, two NAND2, two NOR2, an AOI21, an OAI21, a MUX2, an XOR2, a BUF4 and the cluster's tie cell, every input tied and every output open, off the clock nets and the scan chains. On L13 the largest distance from a logic cell to a whole cluster is 194.3 um against the aim of 200 um (`make spares`). The specification (section Spare flops) says how a spare flop is clocked and scanned after a change. `make eco` makes a metal-only change from a committed list of pin edits on the routed release database: it edits connections of spare and live cells only, routes the changed nets alone with every other wire held, and writes the DEF, GDS, netlist and views. Its rehearsal E4 on L13 (the inverter pair of cluster 77 repeating a net 545 um from its driver, and the NAND2 of cluster 78 standing in for a live NAND2 93 um away) passed the change stage's own checks, the clock report at ss, tt and ff, and, in the whole sign-off, every check up to LVS but the same port buffer item, with frozen 18 of 18 (cells_added 0, nets_rerouted 8). Its DRC was not reached, because the sign-off process was stopped by the memory limit while two other sign-offs ran. The trials, runs and rehearsal are in the Hulun-IBOC run records, section Spare cells.
+
+Two flow changes came with the spares: clock gate copies drive pins within 90 um, since a spread copy reached 152 ps of clock pin slew at tt on the first spare layout; the flow reads a run-time copy of the cell LEF without the li1 pin ports whose mcon only the GDS holds, since run S16 (layout L12, commit 41dc479) failed DRC rule ct.1_b on one such pin. A third change, buffering any register that repair leaves on an input port's net in the routed rounds, was tried on trial P7 after S18 and withdrawn: its test took 93 port loads, most of which the sign-off does not count (it names `rst_ring_n` alone), and its buffers did not clear them.
+
+Open items of release 1.3:
+
+| open item | figure | cause |
+|---|---|---|
+| SIGNOFF PASS of the release build and `--release` | S18: 28 of 29, electrical port_buffers on `rst_ring_n` | a repair round put `u_reset_sync_ring_in_dsp.stage1_q` on the port net beside the port's buffer; the fix must put a buffer on that load in the routed repair, matching the sign-off's rule; trial P7's broader test was withdrawn. It then needs a new build and both sign-off runs |
+| rehearsal E4 under the whole sign-off | every check up to LVS passed but the port buffer item; DRC not reached | memory limit with three sign-offs at once; to be run again on the fixed base |
+| first global route without overflow | 99 tracks on 82 entries of the congestion report (L11: 150 on 131), cleared by the detailed router with no violation | the same places as on L11; no spare sits on a gcell that overflowed in L13's own first route |
+| antenna fix by a metal-only change | no spare diode; the change route cures antennas by layer change only | a cluster diode was in trial P4, whose trunk net missed the clock report by 1.1 um |
+| spare flop clock reach | 63 of 94 spare flops within 100 um of a leaf buffer under 16 pins, 62 of a gate copy under 8; farthest 649 um | two thirds of the registers hang on gate copies; a change takes its flop from a cluster within 100 um of a leaf cell with room |
+| rehearsal coverage | E4 uses no spare flop, leaf net or scan chain | such a change lists the flop under the frozen table's except and reruns scan shift (design review S2, S6, S7) |
 
 ## Release 1.2
 
@@ -86,6 +116,7 @@ Release 1.1 is built from commit 06de035. In a clean checkout of that commit bes
 
 | release | built commit | runs | verdict | open items |
 |---|---|---|---|---|
+| 1.3 (not signed off) | 4303518 | S18 (`make signoff`, clean checkout, lock compared); S19 stopped; rehearsal E4 | S18 SIGNOFF FAIL, 28 of 29 (port buffer of `rst_ring_n`); every own check and the clock report pass; E4 frozen 18 of 18, DRC not reached | port buffer, E4 sign-off, first global route overflow, no spare diode, spare flop clock reach |
 | 1.2 | f943707 | S14 (`make signoff`, clean checkout, lock compared), S15 (`--release`) | SIGNOFF PASS in both; clock report passes; 194.84 mW | first global route overflow, above 1.1's |
 | 1.1 | 06de035 | S11 (`make signoff`, clean checkout, lock compared), S12 (`--release`) | SIGNOFF PASS in both; clock report passes | first global route overflow |
 | 1.0 | 633a642 | S6 (`make signoff`, clean checkout, no lock beside it), S7 (`--release`) | SIGNOFF PASS in both; clock report failed on the trunk width (252 of 857 trunk nets with met5 at 1.60 um, 174 with more than 20 um per pin below met4) | trunk width, first global route overflow |
@@ -98,10 +129,10 @@ Commits after 633a642 that change files the build or the sign-off reads: bfd9e13
 |---|---|
 | `doc/spec.rst` | the specification: function, number formats, schedule, memories, clocks, resets, modes |
 | `doc/interface.rst` | ports, ring flits, registers and the outcome where requests meet |
-| `doc/floorplan.rst` | outline, macros, pins, power grid, scan, clock tree with its level budget, and routing |
+| `doc/floorplan.rst` | outline, macros, pins, power grid, scan, spare cells, clock tree with its level budget, and routing |
 | `doc/design_review.rst` | review findings and the test or run that covers each |
 | `doc/verification.rst` | the test plan and its results |
 | `doc/checks.rst` | the project's own checks beside the sign-off |
-| `doc/integration.rst` | hand-off views and what the chip integration must provide |
+| `doc/integration.rst` | hand-off views, what the chip integration must provide, and metal-only changes |
 | `runs/` | run table and records |
 | `tools/README.rst` | tool versions and which tool runs each step |
