@@ -87,7 +87,7 @@ Open items of release 1.3:
 
 | open item | figure | cause |
 |---|---|---|
-| SIGNOFF PASS of the release build and `--release` | S18: 28 of 29, electrical port_buffers on `rst_ring_n` | a repair round put `u_reset_sync_ring_in_dsp.stage1_q` on the port net beside the port's buffer; the fix must put a buffer on that load in the routed repair, matching the sign-off's rule; trial P7's broader test was withdrawn. It then needs a new build and both sign-off runs |
+| SIGNOFF PASS of the release build and `--release` | S18: 28 of 29, electrical port_buffers on `rst_ring_n` | the design repair of the tree stage replaced the port net's repair buffer (`load_slew20563`, the only load after placement) by `load_slew20912`, which took only part of the loads and left `u_reset_sync_ring_in_dsp.stage1_q` on the port net (read from L13's stage databases); the fix must put a buffer on that load in the routed repair, matching the sign-off's rule; trial P7's broader test was withdrawn. It then needs a new build and both sign-off runs |
 | rehearsal E4 under the whole sign-off | every check up to LVS passed but the port buffer item; DRC not reached | memory limit with three sign-offs at once; to be run again on the fixed base |
 | first global route without overflow | 99 tracks on 82 entries of the congestion report (L11: 150 on 131), cleared by the detailed router with no violation | the same places as on L11; no spare sits on a gcell that overflowed in L13's own first route |
 | antenna fix by a metal-only change | no spare diode; the change route cures antennas by layer change only | a cluster diode was in trial P4, whose trunk net missed the clock report by 1.1 um |
