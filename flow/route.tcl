@@ -124,6 +124,35 @@ proc limit_misses {} {
   set_case_analysis 0 [get_ports {scan_en test_mode}]
   return $misses
 }
+# The tree stage's design repair can leave a register on an input port's
+# net beside the port's buffer (run S18: the first stage of the ring reset
+# synchronizer on rst_ring_n), and the sign-off wants a buffer between every
+# port and its logic. Such a load gets a buffer of its own in each round, and
+# the rounds go on until none is left. Scan and test ports, diodes and the
+# buffer and inverter trees of the test pins are left as they are.
+proc unbuffered_port_loads {} {
+  set loads {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] eq "CLOCK"
+        || [regexp {^(scan_|test_mode)} [$bterm getName]]} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]
+          && ![regexp {__(buf|clkbuf|clkdlybuf|dlygate|dlymetal|inv|clkinv|diode)} [[[$iterm getInst] getMaster] getName]]} {
+        lappend loads [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+      }
+    }
+  }
+  return $loads
+}
+proc buffer_port_loads {} {
+  foreach pin [unbuffered_port_loads] {
+    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -load_pins [get_pins $pin] -buffer_name port_load
+  }
+}
+
 set setup_margin 0.1
 set hold_margin 0.05
 for {set round 1} {$round <= 3} {incr round} {
@@ -134,7 +163,9 @@ for {set round 1} {$round <= 3} {incr round} {
   lassign [limit_misses] slew_misses cap_misses
   puts [format "routed round %d: setup %.3f ns, hold %.3f ns, %d slew and %d capacitance violations" \
     $round $setup_slack $hold_slack $slew_misses $cap_misses]
-  if {$setup_slack >= 0.05 && $hold_slack >= 0.05 && $slew_misses == 0 && $cap_misses == 0} {
+  set port_loads [llength [unbuffered_port_loads]]
+  puts "routed round $round: $port_loads port loads without a buffer"
+  if {$setup_slack >= 0.05 && $hold_slack >= 0.05 && $slew_misses == 0 && $cap_misses == 0 && $port_loads == 0} {
     break
   }
   global_route -start_incremental
@@ -142,6 +173,7 @@ for {set round 1} {$round <= 3} {incr round} {
   repair_setup -repair_tns 100 -setup_margin $setup_margin
   repair_hold $hold_margin
   repair_design_free -slew_margin 10 -cap_margin 10 -max_wire_length 800
+  buffer_port_loads
   detailed_placement
   check_placement -verbose
   global_route -end_incremental -congestion_report_file $report_dir/4_congestion_routed.rpt
