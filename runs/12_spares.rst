@@ -72,7 +72,7 @@ Run S18 was ``make signoff`` in a clean checkout of commit 4303518 beside the lo
     FAIL  electrical   18 of 19 items passed, 520 s
             fail port_buffers: 1 ports meet logic with no buffer or pad between: rst_ring_n
 
-On L13 the port net of ``rst_ring_n`` drives a repair buffer (``load_slew20912``) and, beside it, the D pin of ``u_reset_sync_ring_in_dsp.stage1_q``. After placement the net drove one repair buffer alone (``load_slew20563``). The design repair of the tree stage replaced it by ``load_slew20912``, which took only part of the loads, and the register stayed on the port net through routing (read from the stage databases of S18's build). Trial P7 (from L13's clock tree) tried a fix in the routed rounds: a buffer before every non-buffer load of an input port's net, with the rounds going on until none was left. Its test counted 93 such loads in round 1 and 72 after each later round, most of them pins that the sign-off does not count (it names ``rst_ring_n`` alone), and the inserted buffers did not clear them, so the trial was stopped and the change withdrawn. The fix stays open: it must match the sign-off's rule, then needs a new build, the whole sign-off and the ``--release`` run. The ``--release`` run S19 on S18's build was stopped, since it judges the same build. Every own check passed on S18's build: floorplan and its faults, routed slack, clock report at ss, tt and ff (latest 2.675 ns at ss), its faults, feed points and their faults, spare report (194.3 um largest distance, 0 spares on gcells that overflowed in L13's own first route, 99 tracks on 82 entries of its congestion report) and its faults, scan shift, four-state on RTL and netlist, fresh hold, gate copy faults, grade faults and the own equivalence proof (exit 0).
+On L13 the port net of ``rst_ring_n`` drives a repair buffer (``load_slew20912``) and, beside it, the D pin of ``u_reset_sync_ring_in_dsp.stage1_q``. After placement the net drove one repair buffer alone (``load_slew20563``). The design repair of the tree stage replaced it by ``load_slew20912``, which took only part of the loads, and the register stayed on the port net through routing (read from the stage databases of S18's build). Trial P7 (from L13's clock tree) tried a fix in the routed rounds: a buffer before every non-buffer load of an input port's net, with the rounds going on until none was left. Its test counted 93 such loads in round 1 and 72 after each later round, most of them pins that the sign-off does not count (it names ``rst_ring_n`` alone), and the inserted buffers did not clear them, so the trial was stopped. The loads it counted were antenna diodes, the inverter and delay trees of ``test_mode`` and ``scan_en``, scan ports, and the register on ``rst_ring_n``. Commit 9243cd0 leaves out scan and test ports, diodes, inverters and delay buffers. Trial P8, routed from L13's clock tree with it, had one such load after round 1 and none after round 2 (setup +0.194 ns, hold +0.093 ns), its ``rst_ring_n`` net drives ``load_slew20912`` and ``port_load44634`` alone, and ``signoff run --only electrical`` passed on it, 19 of 19. A clean build with the fix, the whole sign-off and the ``--release`` run were not made in this session. The ``--release`` run S19 on S18's build was stopped, since it judges the same build. Every own check passed on S18's build: floorplan and its faults, routed slack, clock report at ss, tt and ff (latest 2.675 ns at ss), its faults, feed points and their faults, spare report (194.3 um largest distance, 0 spares on gcells that overflowed in L13's own first route, 99 tracks on 82 entries of its congestion report) and its faults, scan shift, four-state on RTL and netlist, fresh hold, gate copy faults, grade faults and the own equivalence proof (exit 0).
 
 .. list-table:: Run S18, layout L13
    :header-rows: 1

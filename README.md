@@ -6,7 +6,7 @@ Hulun-IBOC is the hybrid FM IBOC equalizer and host canceller of a car radio rec
 
 The picture is routed layout L13, the layout of release 1.3, made by `scripts/picture.tcl` from its DEF and scaled to 640 x 560 pixels by `make doc-picture`, which remakes it from the current layout (a generated file).
 
-**Sign-off: release 1.2 (runs S14 and S15) remains the signed-off release. Release 1.3, which adds 94 clusters of spare cells and a metal-only change stage, is not signed off yet: its build run S18 gave SIGNOFF FAIL with 28 of 29 checks passed, the lock, DRC and LVS among them, and one item open, a register beside the port buffer of `rst_ring_n`.** Its fix is not made yet. Every own check passed on S18's build, the clock report at ss, tt and ff and the spare report among them, and the rehearsal of the change stage (E4) passed every check of the change stage and the frozen check (cells_added 0, nets_rerouted 8 for the 8 changed nets), but its whole sign-off was stopped by the machine's memory limit during DRC. Release 1.3 keeps the function, outline, pins and clocks of release 1.2 (Hulun-IBOC floorplan and clocking, section Spare cells; Hulun-IBOC integration notes, section Metal-only changes).
+**Sign-off: release 1.2 (runs S14 and S15) remains the signed-off release. Release 1.3, which adds 94 clusters of spare cells and a metal-only change stage, is not signed off yet: its build run S18 gave SIGNOFF FAIL with 28 of 29 checks passed, the lock, DRC and LVS among them, and one item open, a register beside the port buffer of `rst_ring_n`.** Its fix is committed as 9243cd0: trial P8, routed from L13's clock tree with it, passes the sign-off's electrical check (19 of 19, `--only electrical`), and the whole sign-off of a build with it was not run in this session. Every own check passed on S18's build, the clock report at ss, tt and ff and the spare report among them, and the rehearsal of the change stage (E4) passed every check of the change stage and the frozen check (cells_added 0, nets_rerouted 8 for the 8 changed nets), but its whole sign-off was stopped by the machine's memory limit during DRC. Release 1.3 keeps the function, outline, pins and clocks of release 1.2 (Hulun-IBOC floorplan and clocking, section Spare cells; Hulun-IBOC integration notes, section Metal-only changes).
 
 ## Targets and results
 
@@ -81,13 +81,13 @@ Every own check then passed on its build. The figures of S18 are 195.78 mW at tt
 
 Release 1.3 adds 94 clusters of 13 spare cells to the base layers: a scan flop with reset, two inverters, two NAND2, two NOR2, an AOI21, an OAI21, a MUX2, an XOR2, a BUF4 and the cluster's tie cell, every input tied and every output open, off the clock nets and the scan chains. On L13 the largest distance from a logic cell to a whole cluster is 194.3 um against the aim of 200 um (`make spares`). The specification (section Spare flops) says how a spare flop is clocked and scanned after a change. `make eco` makes a metal-only change from a committed list of pin edits on the routed release database: it edits connections of spare and live cells only, routes the changed nets alone with every other wire held, and writes the DEF, GDS, netlist and views. Its rehearsal E4 on L13 (the inverter pair of cluster 77 repeating a net 545 um from its driver, and the NAND2 of cluster 78 standing in for a live NAND2 93 um away) passed the change stage's own checks, the clock report at ss, tt and ff, and, in the whole sign-off, every check up to LVS but the same port buffer item, with frozen 18 of 18 (cells_added 0, nets_rerouted 8). Its DRC was not reached, because the sign-off process was stopped by the memory limit while two other sign-offs ran. The trials, runs and rehearsal are in the Hulun-IBOC run records, section Spare cells.
 
-Two flow changes came with the spares: clock gate copies drive pins within 90 um, since a spread copy reached 152 ps of clock pin slew at tt on the first spare layout; the flow reads a run-time copy of the cell LEF without the li1 pin ports whose mcon only the GDS holds, since run S16 (layout L12, commit 41dc479) failed DRC rule ct.1_b on one such pin. A third change, buffering any register that repair leaves on an input port's net in the routed rounds, was tried on trial P7 after S18 and withdrawn: its test took 93 port loads, most of which the sign-off does not count (it names `rst_ring_n` alone), and its buffers did not clear them.
+Two flow changes came with the spares: clock gate copies drive pins within 90 um, since a spread copy reached 152 ps of clock pin slew at tt on the first spare layout; the flow reads a run-time copy of the cell LEF without the li1 pin ports whose mcon only the GDS holds, since run S16 (layout L12, commit 41dc479) failed DRC rule ct.1_b on one such pin. After S18 the routed repair rounds buffer any register that repair leaves on an input port's net (commit 9243cd0). Its first form (trial P7) counted diodes, inverters and scan ports as such loads and was withdrawn; the committed form left none on trial P8, whose port net of `rst_ring_n` drives two buffers alone, and P8 passes the electrical check.
 
 Open items of release 1.3:
 
 | open item | figure | cause |
 |---|---|---|
-| SIGNOFF PASS of the release build and `--release` | S18: 28 of 29, electrical port_buffers on `rst_ring_n` | the design repair of the tree stage replaced the port net's repair buffer (`load_slew20563`, the only load after placement) by `load_slew20912`, which took only part of the loads and left `u_reset_sync_ring_in_dsp.stage1_q` on the port net (read from L13's stage databases); the fix must put a buffer on that load in the routed repair, matching the sign-off's rule; trial P7's broader test was withdrawn. It then needs a new build and both sign-off runs |
+| SIGNOFF PASS of the release build and `--release` | S18: 28 of 29, electrical port_buffers on `rst_ring_n` | the design repair of the tree stage replaced the port net's repair buffer (`load_slew20563`, the only load after placement) by `load_slew20912`, which took only part of the loads and left `u_reset_sync_ring_in_dsp.stage1_q` on the port net (read from L13's stage databases); fixed in 9243cd0 and passed by the electrical check on trial P8; the fixed layout needs a clean build, the whole sign-off, `--release` and a new rehearsal base |
 | rehearsal E4 under the whole sign-off | every check up to LVS passed but the port buffer item; DRC not reached | memory limit with three sign-offs at once; to be run again on the fixed base |
 | first global route without overflow | 99 tracks on 82 entries of the congestion report (L11: 150 on 131), cleared by the detailed router with no violation | the same places as on L11; no spare sits on a gcell that overflowed in L13's own first route |
 | antenna fix by a metal-only change | no spare diode; the change route cures antennas by layer change only | a cluster diode was in trial P4, whose trunk net missed the clock report by 1.1 um |
