@@ -1,1 +1,1 @@
-1410cf89618ad47081a9784174888ef93fab53c3c2be5d86114657e9a475fc91  build/flow/5_final.def
+79625cb20fff1b890dff26a12764dbcab4005112747bae5a70e560b130467fed  build/flow/5_final.def
