@@ -290,6 +290,6 @@ Each check was run once on a bad input and failed.
    * - floorplan check (``make check-floorplan-faults``)
      - placed database in which ``spare_c00_flop``'s CLK lies on a live clock net
      - FAIL, ``spare spare_c00_flop pin CLK is not on its cluster's tie net``, beside the other planted faults
-   * - metal-only change (``make eco-faults``, rehearsal E4 on L12)
+   * - metal-only change (``make eco-faults``, rehearsals E4 on L13 and E5 on L14)
      - a base of another sha256; change lists that add a cell, connect a live output, join a spare flop's CLK to ``clk_dsp``, leave an input open or hold a live input at a spare's tie; the changed layout given as the base; a spliced DEF with another net's line changed; a short planted on a changed net; the base GDS given as the changed one
      - FAIL on each, with its own message

@@ -232,7 +232,7 @@ The spare cells and the metal-only change stage of release 1.3 (Hulun-IBOC floor
      - A spare flop moved onto a leaf net fails the frozen check's ``clock_tree`` item ("1 changes: spare_c28_flop"), which was seen on a probe of P1. Every change that uses a spare flop fails with the rehearsal's frozen table.
      - serious
      - A change that uses a spare flop lists it under ``except`` of its frozen table, with the reason. The rehearsal uses no flop and keeps ``clock_tree`` whole.
-     - Integration notes, section Metal-only changes; rehearsal E4.
+     - Integration notes, section Metal-only changes; rehearsals E4 and E5.
    * - S3
      - On P1 every spare flop's CLK was open, because the script tied only pins of signal use and CLK is a clock pin. The sign-off failed it ("94 register clock pins have no clock"). The planted fault of the floorplan check then stopped on the dont_touch tie net.
      - moderate
@@ -242,7 +242,7 @@ The spare cells and the metal-only change stage of release 1.3 (Hulun-IBOC floor
      - The cell pins are on li1 and are reached through mcon, so a used spare pin adds mcon cuts. A frozen layer list of met1 to met5 and their vias would fail a true metal-only change (reasoning).
      - moderate
      - mcon is among the frozen layers of the change's sign-off.
-     - Rehearsal E4, frozen check.
+     - Rehearsals E4 and E5, frozen check (E5: SIGNOFF PASS, frozen 18 of 18).
    * - S5
      - A rerouted net can break an antenna rule, and a metal-only change can add no diode (reasoning, from the 122 to 144 diodes that the base flow inserts).
      - moderate
@@ -262,7 +262,7 @@ The spare cells and the metal-only change stage of release 1.3 (Hulun-IBOC floor
      - A change sign-off named like the release empties the release's report folder and shares its record row. Its RTL and synthesized netlist are those of the release, which suit a change that keeps the function only.
      - moderate
      - The change's configuration is named ``hulun_iboc-eco``, with its own report folder and record row. A functional change needs its own RTL and synthesis, as the integration notes say.
-     - Rehearsal E4 under its own name.
+     - Rehearsals E4 and E5 under their own name.
    * - S9
      - The keepout came from the release 1.2 route, and on P1 55 of the 101 overflowed gcells were new. A cluster sat on one.
      - minor

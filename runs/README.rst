@@ -268,6 +268,24 @@ Each row is one layout of the full design (six lanes, twelve macros) or one sign
      - 0
      - 54.54%
      - ``12_spares.rst``
+   * - L14 (runs S20, S21)
+     - 248c063
+     - GDS
+     - +0.193 (sign-off: +0.364; power 195.78 mW)
+     - +0.093
+     - 99 tracks on 88 gcell edges after the first global route
+     - 0
+     - 54.54%
+     - ``12_spares.rst``
+   * - E5 (metal-only change on L14)
+     - 8e8893c, ``make eco`` with ``eco/rehearsal.eco``
+     - changed DEF, GDS and netlist
+     - +0.193
+     - +0.093
+     - (change route only)
+     - 0
+     - 54.54%
+     - ``12_spares.rst``
 
 .. list-table:: Sign-off runs
    :header-rows: 1
@@ -352,5 +370,17 @@ Each row is one layout of the full design (six lanes, twelve macros) or one sign
      - the changed layout of E4 against L13, ``signoff run signoff/hulun_iboc_eco.toml --record`` in a checkout of 04ca9f3 beside the locked files
      - stopped by the memory limit during DRC
      - electrical (the same port buffer item as the base); frozen 18 of 18, cells_added 0, nets_rerouted 8; every other check up to LVS passed
+   * - S20
+     - L14, ``make signoff`` in a clean checkout of 248c063 beside the locked files, with ``--record``
+     - SIGNOFF PASS, 29 passed
+     - none; every own check passed, the clock report at ss, tt and ff and the spare report among them
+   * - S21
+     - L14, the build of S20, with ``--release``
+     - SIGNOFF PASS, 30 passed
+     - none; the recorded figures within their bounds (record 16 of 16)
+   * - E5
+     - the changed layout of E5 against L14, ``signoff run signoff/hulun_iboc_eco.toml --record`` in a checkout of 8e8893c beside the locked files
+     - SIGNOFF PASS, 30 passed
+     - none; frozen 18 of 18, cells_added 0, nets_rerouted 8
 
-``signoff.csv`` is written by the sign-off command's ``--record`` option and committed as it wrote it (run S14's figures; runs S16 and S18 failed and their figures are in the run records).
+``signoff.csv`` is written by the sign-off command's ``--record`` option and committed as it wrote it: the rows of ``hulun_iboc`` are run S20's figures (before them, S14's; runs S16 and S18 failed and their figures are in the run records), and the rows of ``hulun_iboc-eco`` are run E5's, recorded under the change configuration's own name.

@@ -2,44 +2,45 @@
 
 Hulun-IBOC is the hybrid FM IBOC equalizer and host canceller of a car radio receiver, serving both of its tuners. For each tuner it takes complex baseband at 1.488375 Msps, restores the multipath-distorted FM host to constant envelope with a fractionally spaced CMA equalizer, demodulates it to MPX, remodulates it and passes it through an LMS estimate of the host channel, and subtracts the result from the delayed composite. The digital sidebands leave at 744.1875 ksps together with MPX. The block is one flat level, `hulun_iboc`, on sky130hd at 100 MHz, with six MAC lanes and twelve `sky130_sram_1kbyte_1rw1r_32x256_8` macros, for AEC-Q100 Grade 2.
 
-![routed layout L13](doc/images/hulun_iboc.png)
+![routed layout L14](doc/images/hulun_iboc.png)
 
-The picture is routed layout L13, the layout of release 1.3, made by `scripts/picture.tcl` from its DEF and scaled to 640 x 560 pixels by `make doc-picture`, which remakes it from the current layout (a generated file).
+The picture is routed layout L14, the layout of release 1.3 (run S20), made by `scripts/picture.tcl` from its DEF and scaled to 640 x 560 pixels by `make doc-picture`, which remakes it from the current layout (a generated file).
 
-**Sign-off: release 1.2 (runs S14 and S15) remains the signed-off release. Release 1.3, which adds 94 clusters of spare cells and a metal-only change stage, is not signed off yet: its build run S18 gave SIGNOFF FAIL with 28 of 29 checks passed, the lock, DRC and LVS among them, and one item open, a register beside the port buffer of `rst_ring_n`.** Its fix is committed as 9243cd0: trial P8, routed from L13's clock tree with it, passes the sign-off's electrical check (19 of 19, `--only electrical`), and the whole sign-off of a build with it was not run in this session. Every own check passed on S18's build, the clock report at ss, tt and ff and the spare report among them, and the rehearsal of the change stage (E4) passed every check of the change stage and the frozen check (cells_added 0, nets_rerouted 8 for the 8 changed nets), but its whole sign-off was stopped by the machine's memory limit during DRC. Release 1.3 keeps the function, outline, pins and clocks of release 1.2 (Hulun-IBOC floorplan and clocking, section Spare cells; Hulun-IBOC integration notes, section Metal-only changes).
+**Sign-off: release 1.3 is signed off. `make signoff` in a clean checkout of commit 248c063 (run S20, layout L14) gave SIGNOFF PASS with 29 checks passed, the lock, DRC and LVS among them, and `signoff run --release` on that build (run S21) gave SIGNOFF PASS with 30 checks passed, the recorded figures within their bounds among them.** Every own check passed on S20's build, the clock report at ss, tt and ff and the spare report among them. The rehearsal of the metal-only change on the same base (run E5) gave SIGNOFF PASS with 30 checks passed, frozen among them (cells_added 0, nets_rerouted 8 for the 8 changed nets). Release 1.3 adds 94 clusters of spare cells and a metal-only change stage, and keeps the function, outline, pins and clocks of release 1.2 (Hulun-IBOC floorplan and clocking, section Spare cells; Hulun-IBOC integration notes, section Metal-only changes).
 
 ## Targets and results
 
-Figures come from run S14 unless the run column names another: `make signoff` in a clean checkout of commit f943707 with an empty build folder and the locked limits beside it, which rebuilt layout L11 from the RTL and ran `signoff run signoff/hulun_iboc.toml --record` and the project's own checks. Release 1.1's figures (run S11, layout L9) stand beside them where they moved. Runs are described in `runs/README.rst`.
+Figures come from run S20 unless the run column names another: `make signoff` in a clean checkout of commit 248c063 with an empty build folder and the locked files beside it, which rebuilt layout L14 from the RTL and ran `signoff run signoff/hulun_iboc.toml --record` and the project's own checks. Release 1.2's figures (run S14, layout L11) stand beside them where they moved. Runs are described in `runs/README.rst`.
 
 | target | specification | measured | run | status |
 |---|---|---|---|---|
-| clk_dsp setup at ss_100C_1v60, 5% OCV and 5% aging | slack ≥ 0 at 10 ns | +0.230 ns (1.1: +0.261 ns) | S14 | met |
-| hold at ff_n40C_1v95, aged capture clock | slack ≥ 0 | +0.076 ns; fresh hold +0.108 ns | S14; own check on S14's parasitics | met |
-| clk_ring 25 MHz, shift 20 MHz | slack ≥ 0 in both modes | 42 of 42 slack items, shift setup +8.07 ns | S14 | met |
-| insertion delay to every flop and macro clock pin | ≤ 4.0 ns at ss (target 3.5 ns) | 2.69 ns latest, 2.37 ns mean; tt 1.46 ns, ff 0.98 ns (1.1: 2.78 ns at ss) | S14 clock report | met |
-| clock trunks on met4 and met5 at twice minimum width | 0.60 um met4, 3.20 um met5 | all 364 trunk nets: merged met4 no narrower than 0.60 um, met5 (2,599 um, hops over the straps) no narrower than 3.20 um, at most 18.1 um per pin below met4 (allowance 20; 1.1: 19.9) | S14 clock report, ss, tt and ff | met |
-| clock pin slew at tt (sign-off) | ≤ 150 ps | 144 ps (1.1: 125 ps) | S14 | met |
-| port registers near the mean clock arrival | within 0.5 ns | 0.268 ns | S14 | met |
-| slew, capacitance, fanout | 0.75 ns data, 0.40 ns clock, fanout 16 | no pin over | S14 | met |
-| static IR drop, 5 mW per macro | ≤ 2% per rail | fed at the 162 met5 strap ends of each rail: 1.2 VGND 0.616% (11.1 mV), VPWR 0.567% (10.2 mV); at 1.1's power on L9 VGND 0.669%, VPWR 0.599% (1.1 with ideal feeds over the straps: 0.23%) | S14; IR1 | met, estimate |
-| power of the workload, tt | ≤ 200 mW (release 1.2) | 1.2: 194.84 mW; 1.1: 222.2 mW; estimate (SRAM views typical only, no glitch power) | S14; S11 | met |
-| outline | aspect ≤ 1.3, 55% starting utilization, die ≤ 5,770,000 um2 | 2576.92 x 2227.68 um (5,740,560 um2), 1.158, 55% at the RTL freeze, 54.54% for the gated netlist | S14 | met |
-| synthesized cells | about 95,000 (ceiling 190,000) | 70,627 (70,181 logic cells; 1.1: 74,645) | S14 | under the estimate, LANES kept at 6 (`runs/01_first_synthesis.rst`) |
-| throughput | ≤ 134.38 cycles per output | 134.2 | S14 bench | met |
-| testbench, ten runs on RTL and netlists | BENCH PASS | 10 of 10 on RTL; 20 of 20 on both netlists from random and all-ones starts | S14 | met |
-| coverage | 90% lines and branches | 100% lines, 99.7% branches | S14 | met |
-| mutants | 26 of 30, 14 of 20 control | 28 of 30, 19 of 20, one of each draw proved equivalent (the survivors, `doc/verification.rst`) | S14 | met |
-| equivalence and RTL match | proved | equiv 6 of 6; rtl 7 of 7; own proof exit 0, 1,252 clock gate copies folded | S14 | met |
-| DRC, LVS | no marker | 0 markers (3 of 3); LVS 10 of 10 | S14 | met |
-| scan shift through every chain | pass | 16 chains, resets inactive and active | S14 own check | met |
-| no control output unknown after reset | four-state simulation | RTL and final netlist, 0 unknown after each reset | S14 own check | met |
-| global route without overflow | 0 before detailed routing | 150 tracks on 137 gcell edges (1.1, L9: 78 on 67), resolved by the detailed router (0 violations) | L11 route log | open |
-| spare cells in every standard-cell area (release 1.3) | every cluster: inverters, NAND2, NOR2, a multiplexer, an XOR, an AOI/OAI, a buffer, a flop, a tie cell | 94 clusters, 1,222 cells: 188 each of `inv_2`, `nand2_2`, `nor2_2`; 94 each of `sdfrtp_1`, `mux2_2`, `xor2_2`, `a21oi_2`, `o21ai_2`, `buf_4`, `conb_1` | S18 own check (`make spares`) | met on L13 |
-| largest distance from a logic cell to a whole cluster (release 1.3) | ≤ 200 um, Manhattan | 194.3 um; 316.4 um once cluster 37 is used | S18 own check | met on L13 |
-| first global route of release 1.3 | not above L11's 150 tracks | 99 tracks on 82 entries (L11: 150 on 131) | S18 route log | met |
-| release 1.3 sign-off | SIGNOFF PASS in `make signoff` and `--release` | S18: 28 of 29, electrical port_buffers on `rst_ring_n`; S19 stopped | S18 | open |
-| metal-only change rehearsal (release 1.3) | SIGNOFF PASS with frozen, cells_added 0, nets_rerouted ≤ nets whose pins change | frozen 18 of 18, cells_added 0, nets_rerouted 8 of 8; electrical failed on the base's port buffer item; DRC not reached (memory limit) | E4 | open |
+| clk_dsp setup at ss_100C_1v60, 5% OCV and 5% aging | slack ≥ 0 at 10 ns | +0.364 ns (1.2: +0.230 ns) | S20 | met |
+| hold at ff_n40C_1v95, aged capture clock | slack ≥ 0 | +0.069 ns (1.2: +0.076 ns); fresh hold +0.097 ns | S20; own check on S20's parasitics | met |
+| clk_ring 25 MHz, shift 20 MHz | slack ≥ 0 in both modes | 42 of 42 slack items, shift setup +7.76 ns | S20 | met |
+| insertion delay to every flop and macro clock pin | ≤ 4.0 ns at ss (target 3.5 ns) | 2.66 ns latest, 2.38 ns mean; tt 1.45 ns, ff 0.97 ns (1.2: 2.69 ns at ss); 2.675 ns at ss with the layout read back from its DEF | S20 clock report | met |
+| clock trunks on met4 and met5 at twice minimum width | 0.60 um met4, 3.20 um met5 | all 368 trunk nets: merged met4 no narrower than 0.60 um, met5 (1,651 um) no narrower than 3.20 um, at most 18.6 um per pin below met4 (allowance 20; 1.2: 18.1) | S20 clock report, ss, tt and ff | met |
+| clock pin slew at tt (sign-off) | ≤ 150 ps | 119 ps (1.2: 144 ps) | S20 | met |
+| port registers near the mean clock arrival | within 0.5 ns | 0.228 ns | S20 | met |
+| slew, capacitance, fanout, port buffers | 0.75 ns data, 0.40 ns clock, fanout 16; a buffer between each port and logic | no pin over; 0 ports meet logic | S20 | met |
+| static IR drop, 5 mW per macro | ≤ 2% per rail | fed at the 162 met5 strap ends of each rail: VGND 0.574% (10.3 mV), VPWR 0.540% (9.7 mV) (1.2: 0.616%, 0.567%) | S20 | met, estimate |
+| power of the workload, tt | ≤ 200 mW (release 1.2) | 195.78 mW (1.2: 194.84 mW; 1.1: 222.2 mW); estimate (SRAM views typical only, no glitch power) | S20 | met |
+| outline | aspect ≤ 1.3, 55% starting utilization, die ≤ 5,770,000 um2 | 2576.92 x 2227.68 um (5,740,560 um2), 1.158, 55% at the RTL freeze, 54.54% for the gated netlist | S20 | met |
+| synthesized cells | about 95,000 (ceiling 190,000) | 70,627 (70,181 logic cells) | S20 | under the estimate, LANES kept at 6 (`runs/01_first_synthesis.rst`) |
+| throughput | ≤ 134.38 cycles per output | 134.2 | S20 bench | met |
+| testbench, ten runs on RTL and netlists | BENCH PASS | 14 of 14 bench items on RTL; 20 of 20 gate-level runs on both netlists from random and all-ones starts | S20 | met |
+| coverage | 90% lines and branches | 100% lines, 99.7% branches | S20 | met |
+| mutants | 26 of 30, 14 of 20 control | 28 of 30, 19 of 20, one of each draw proved equivalent (the survivors, `doc/verification.rst`) | S20 | met |
+| equivalence and RTL match | proved | equiv 6 of 6; rtl 7 of 7; own proof exit 0, 1,331 clock gate copies folded | S20 | met |
+| DRC, LVS | no marker | 0 markers (3 of 3); LVS 10 of 10 | S20 | met |
+| scan shift through every chain | pass | 16 chains, resets inactive and active; the 94 spare flops on no chain | S20 own check | met |
+| no control output unknown after reset | four-state simulation | RTL and final netlist, 0 unknown after each reset | S20 own check | met |
+| global route without overflow | 0 before detailed routing | 99 tracks on 88 gcell edges (1.2, L11: 150 on 137), resolved by the detailed router (0 violations) | L14 route log | open |
+| spare cells in every standard-cell area (release 1.3) | every cluster: inverters, NAND2, NOR2, a multiplexer, an XOR, an AOI/OAI, a buffer, a flop, a tie cell | 94 clusters, 1,222 cells: 188 each of `inv_2`, `nand2_2`, `nor2_2`; 94 each of `sdfrtp_1`, `mux2_2`, `xor2_2`, `a21oi_2`, `o21ai_2`, `buf_4`, `conb_1`; none in use | S20 own check (`make spares`) | met |
+| largest distance from a logic cell to a whole cluster (release 1.3) | ≤ 200 um, Manhattan | 194.3 um; 316.4 um once cluster 37 is used | S20 own check | met |
+| spares clear of the first global route's short places (release 1.3) | no spare where the first route is short of tracks | 0 spares on the 81 gcells over capacity of L14's own first route, and 0 on the 163 keepout gcells of L11 and trial P2 | S20 own check | met |
+| first global route of release 1.3 | not above L11's 150 tracks | 99 tracks on 88 gcell edges | L14 route log | met |
+| release 1.3 sign-off | SIGNOFF PASS in `make signoff` and `--release` | S20: SIGNOFF PASS, 29 passed; S21 (`--release`): SIGNOFF PASS, 30 passed, record 16 of 16 | S20, S21 | met |
+| metal-only change rehearsal (release 1.3) | SIGNOFF PASS with frozen, cells_added 0, nets_rerouted ≤ nets whose pins change, clock report at ss, tt and ff | SIGNOFF PASS, 30 passed; frozen 18 of 18, cells_added 0, nets_rerouted 8 of 8; clock report passes at ss, tt and ff (2.675 ns at ss) | E5 | met |
 
 ## Building and testing
 
@@ -49,7 +50,7 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs the flow at full size through detailed routing and the final netlist and GDS, the floorplan and scan check (and its planted-fault test), the routed slack and router violation check against `signoff/pending`, the planted faults of the clock report, the feed point table against the routed DEF and its planted faults, the spare report and its planted faults, `signoff run --early` on the placed DEF, the scan shift and four-state simulations, the planted faults of the grade script and the clock gate fold, the equivalence of the routed netlist with the RTL, and `signoff run signoff/hulun_iboc.toml --only lock,design,bench,coverage,mutants`. On a clean clone of ef8eca3 (release 1.3's flow, before the port buffer fix) with an empty HOME it passed in 1,546 s, while layout trials ran beside it; on f943707 (release 1.2) it passed in 1,513 s.
+It runs the flow at full size through detailed routing and the final netlist and GDS, the floorplan and scan check (and its planted-fault test), the routed slack and router violation check against `signoff/pending`, the planted faults of the clock report, the feed point table against the routed DEF and its planted faults, the spare report and its planted faults, `signoff run --early` on the placed DEF, the scan shift and four-state simulations, the planted faults of the grade script and the clock gate fold, the equivalence of the routed netlist with the RTL, and `signoff run signoff/hulun_iboc.toml --only lock,design,bench,coverage,mutants`. On a clean clone of 8e8893c (release 1.3's build files, with L14's base sha256) with an empty HOME it passed in 1,440 s, while the sign-offs S21 and E5 ran beside it; on ef8eca3 (before the port buffer fix) it passed in 1,546 s, and on f943707 (release 1.2) in 1,513 s.
 
 Needed tools: the machine's `signoff` command (the project's sign-off; only SIGNOFF PASS counts), the synthesis, layout, simulation and equivalence tools named in `tools/README.rst`, OpenROAD, OpenSTA, KLayout, Verilator, ImageMagick's `convert` for the README picture and the trunk map, and the sky130A PDK with OpenROAD-flow-scripts' sky130hd platform files. Everything that names the synthesis, layout, simulation or equivalence tool is in `tools/`.
 
@@ -69,30 +70,42 @@ Release 1.2 changes the RTL after the freeze to bring the workload power under 2
 
 The outline stays that of the freeze: the floorplan sizes it from the freeze's cell area, and the gated netlist's 749,951 um2 give 54.54% starting utilization in it. The specification (section Modes, scan and clock gating) lists the gate sites.
 
-## Release 1.3 (not signed off)
+## Release 1.3
 
-Release 1.3 was built from commit 4303518. In a clean checkout of that commit beside the locked files, with an empty build folder, `make signoff` (run S18) rebuilt layout L13 from the RTL, with the same DEF to the byte as its trial (sha256 1410cf89...c91, held in `eco/base.sha256`), wrote and read back every hand-off view, the spare list among them, and gave SIGNOFF FAIL, 28 of 29 checks passed:
+Release 1.3 is built from commit 248c063. In a clean checkout of that commit beside the locked files, with an empty build folder, `make signoff` (run S20) rebuilt layout L14 from the RTL, with the same DEF to the byte as its trial P8 (sha256 79625cb2...7fed, held in `eco/base.sha256`), wrote and read back every hand-off view, the spare list among them, gave SIGNOFF PASS (29 checks passed, the lock, electrical, DRC and LVS among them, figures recorded in `runs/signoff.csv`) and then passed every own check, the clock report at ss, tt and ff and the spare report among them:
 
-    FAIL  electrical   18 of 19 items passed, 520 s
-            fail port_buffers: 1 ports meet logic with no buffer or pad between: rst_ring_n
-    PASS  drc          3 of 3 items passed, 3404 s
+    PASS  electrical   19 of 19 items passed, 572 s
+    PASS  lvs          10 of 10 items passed, 1812 s
+    PASS  drc          3 of 3 items passed, 3203 s
+    SIGNOFF PASS hulun_iboc: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
-Every own check then passed on its build. The figures of S18 are 195.78 mW at tt, setup +0.364 ns, hold +0.069 ns, clock pin slew 119.17 ps at tt, port skew 0.228 ns at ss, IR drop 0.574% on VGND and 0.540% on VPWR, 70,181 cells. The `--release` run S19 on the same build was stopped, since it judges the build that S18 failed. The RTL, testbench, reference model and limits are those of release 1.2, and the lock check passed.
+`signoff run signoff/hulun_iboc.toml --release --out build/signoff/release` on that build (run S21) gave SIGNOFF PASS with 30 checks passed, the recorded figures within their bounds among them (record 16 of 16):
 
-Release 1.3 adds 94 clusters of 13 spare cells to the base layers: a scan flop with reset, two inverters, two NAND2, two NOR2, an AOI21, an OAI21, a MUX2, an XOR2, a BUF4 and the cluster's tie cell, every input tied and every output open, off the clock nets and the scan chains. On L13 the largest distance from a logic cell to a whole cluster is 194.3 um against the aim of 200 um (`make spares`). The specification (section Spare flops) says how a spare flop is clocked and scanned after a change. `make eco` makes a metal-only change from a committed list of pin edits on the routed release database: it edits connections of spare and live cells only, routes the changed nets alone with every other wire held, and writes the DEF, GDS, netlist and views. Its rehearsal E4 on L13 (the inverter pair of cluster 77 repeating a net 545 um from its driver, and the NAND2 of cluster 78 standing in for a live NAND2 93 um away) passed the change stage's own checks, the clock report at ss, tt and ff, and, in the whole sign-off, every check up to LVS but the same port buffer item, with frozen 18 of 18 (cells_added 0, nets_rerouted 8). Its DRC was not reached, because the sign-off process was stopped by the memory limit while two other sign-offs ran. The trials, runs and rehearsal are in the Hulun-IBOC run records, section Spare cells.
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS hulun_iboc: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-Two flow changes came with the spares: clock gate copies drive pins within 90 um, since a spread copy reached 152 ps of clock pin slew at tt on the first spare layout; the flow reads a run-time copy of the cell LEF without the li1 pin ports whose mcon only the GDS holds, since run S16 (layout L12, commit 41dc479) failed DRC rule ct.1_b on one such pin. After S18 the routed repair rounds buffer any register that repair leaves on an input port's net (commit 9243cd0). Its first form (trial P7) counted diodes, inverters and scan ports as such loads and was withdrawn; the committed form left none on trial P8, whose port net of `rst_ring_n` drives two buffers alone, and P8 passes the electrical check.
+The RTL, testbench, reference model and limits are those of release 1.2, and the lock check passed in both runs.
+
+Release 1.3 adds 94 clusters of 13 spare cells to the base layers: a scan flop with reset, two inverters, two NAND2, two NOR2, an AOI21, an OAI21, a MUX2, an XOR2, a BUF4 and the cluster's tie cell, every input tied and every output open, off the clock nets and the scan chains. On L14 the largest distance from a logic cell to a whole cluster is 194.3 um against the aim of 200 um (`make spares`). The specification (section Spare flops) says how a spare flop is clocked and scanned after a change. `make eco` makes a metal-only change from a committed list of pin edits on the routed release database: it edits connections of spare and live cells only, routes the changed nets alone with every other wire held, and writes the DEF, GDS, netlist and views. Its rehearsal E5 on L14 (the inverter pair of cluster 77 repeating a net 545 um from its driver, and the NAND2 of cluster 78 standing in for a live NAND2 93 um away) passed the change stage's own checks and planted faults, the clock report at ss, tt and ff, and the whole sign-off with the change configuration:
+
+    PASS  frozen       18 of 18 items passed, 754 s
+    SIGNOFF PASS hulun_iboc-eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+with cells_added 0, cells_removed 0, cells_moved 0 and nets_rerouted 8, the eight nets whose pins the change list changes. The rehearsal is not a release. The trials, runs and rehearsal are in the Hulun-IBOC run records, section Spare cells, with a picture of the change.
+
+Three flow changes came with the spares: clock gate copies drive pins within 90 um, since a spread copy reached 152 ps of clock pin slew at tt on the first spare layout; the flow reads a run-time copy of the cell LEF without the li1 pin ports whose mcon only the GDS holds, since run S16 (layout L12, commit 41dc479) failed DRC rule ct.1_b on one such pin; and the routed repair rounds buffer any register that repair leaves on an input port's net (commit 9243cd0), since run S18 (layout L13, commit 4303518) failed the sign-off's port buffer rule on `rst_ring_n`, whose only buffer the tree stage's design repair had replaced by one that took part of the loads. On L14 that port drives two buffers alone.
+
+Commits after 248c063 change no file that the build or the sign-off of `signoff/hulun_iboc.toml` reads but `runs/signoff.csv`, which carries the figures that S20 and E5 recorded in their checkouts; `eco/base.sha256` (read by `make eco`) holds L14's DEF sha256, and the other later commits carry records, documents and the pictures.
 
 Open items of release 1.3:
 
 | open item | figure | cause |
 |---|---|---|
-| SIGNOFF PASS of the release build and `--release` | S18: 28 of 29, electrical port_buffers on `rst_ring_n` | the design repair of the tree stage replaced the port net's repair buffer (`load_slew20563`, the only load after placement) by `load_slew20912`, which took only part of the loads and left `u_reset_sync_ring_in_dsp.stage1_q` on the port net (read from L13's stage databases); fixed in 9243cd0 and passed by the electrical check on trial P8; the fixed layout needs a clean build, the whole sign-off, `--release` and a new rehearsal base |
-| rehearsal E4 under the whole sign-off | every check up to LVS passed but the port buffer item; DRC not reached | memory limit with three sign-offs at once; to be run again on the fixed base |
-| first global route without overflow | 99 tracks on 82 entries of the congestion report (L11: 150 on 131), cleared by the detailed router with no violation | the same places as on L11; no spare sits on a gcell that overflowed in L13's own first route |
-| antenna fix by a metal-only change | no spare diode; the change route cures antennas by layer change only | a cluster diode was in trial P4, whose trunk net missed the clock report by 1.1 um |
-| spare flop clock reach | 63 of 94 spare flops within 100 um of a leaf buffer under 16 pins, 62 of a gate copy under 8; farthest 649 um | two thirds of the registers hang on gate copies; a change takes its flop from a cluster within 100 um of a leaf cell with room |
-| rehearsal coverage | E4 uses no spare flop, leaf net or scan chain | such a change lists the flop under the frozen table's except and reruns scan shift (design review S2, S6, S7) |
+| first global route without overflow | 99 tracks on 88 gcell edges (L11: 150 on 137), cleared by the detailed router with no violation | the same places as on L11; no spare sits on a gcell that overflowed in L14's own first route |
+| antenna fix by a metal-only change | no spare diode; the change route cures antennas by layer change only | a cluster diode was in trial P4, whose trunk net missed the clock report by 1.1 um, and moving trunk cells off the straps (P5) left 1,493 shorts |
+| spare flop clock reach | 63 of 94 spare flops within 100 um of a leaf buffer under 16 pins, 62 of a gate copy under 8; farthest 649 um (S20's spare report) | two thirds of the registers hang on gate copies; a change takes its flop from a cluster within 100 um of a leaf cell with room |
+| rehearsal coverage | E5 uses no spare flop, leaf net or scan chain | such a change lists the flop under the frozen table's except and reruns scan shift (design review S2, S6, S7) |
+| clock report read from the flow's database | 2.658 ns at ss from the flow's database, 2.675 ns from the same layout read back from its DEF; equal capacitance, other resistance per net | cause not found; both within the 3.5 ns budget, and the sign-off reads the DEF |
 
 ## Release 1.2
 
@@ -100,7 +113,7 @@ Release 1.2 is built from commit f943707. In a clean checkout of that commit bes
 
 Run S13, the same command on commit 0b283a7 (layout L10, 193.17 mW), failed the sign-off's RTL check on an unmapped memory cell and two own checks (chain lengths, and a planted fault of the clock report that shorted on the new layout). Commits fa3c624, 30c9bce and f943707 fix the three.
 
-Commits after f943707 change no file that the build or the sign-off reads but `runs/signoff.csv`, which carries the figures that run S14 recorded in its checkout, as `--record` wrote them; the other later commits carry records, documents and the picture.
+Commits after f943707 up to release 1.3 change no file that the build or the sign-off reads but `runs/signoff.csv`, which carried the figures that run S14 recorded in its checkout, as `--record` wrote them, until release 1.3's records replaced them with S20's; the other later commits carry records, documents and the picture.
 
 Open items of release 1.2:
 
@@ -116,7 +129,8 @@ Release 1.1 is built from commit 06de035. In a clean checkout of that commit bes
 
 | release | built commit | runs | verdict | open items |
 |---|---|---|---|---|
-| 1.3 (not signed off) | 4303518 | S18 (`make signoff`, clean checkout, lock compared); S19 stopped; rehearsal E4 | S18 SIGNOFF FAIL, 28 of 29 (port buffer of `rst_ring_n`); every own check and the clock report pass; E4 frozen 18 of 18, DRC not reached | port buffer, E4 sign-off, first global route overflow, no spare diode, spare flop clock reach |
+| 1.3 | 248c063 | S20 (`make signoff`, clean checkout, lock compared), S21 (`--release`); rehearsal E5 | S20 SIGNOFF PASS, 29; S21 SIGNOFF PASS, 30; every own check and the clock report pass; E5 SIGNOFF PASS, 30, frozen 18 of 18 | first global route overflow, no spare diode, spare flop clock reach, rehearsal coverage |
+| 1.3 build L13 (not released) | 4303518 | S18 (`make signoff`, clean checkout, lock compared); S19 stopped; rehearsal E4 | S18 SIGNOFF FAIL, 28 of 29 (port buffer of `rst_ring_n`); E4 frozen 18 of 18, DRC not reached | port buffer, fixed in 9243cd0 |
 | 1.2 | f943707 | S14 (`make signoff`, clean checkout, lock compared), S15 (`--release`) | SIGNOFF PASS in both; clock report passes; 194.84 mW | first global route overflow, above 1.1's |
 | 1.1 | 06de035 | S11 (`make signoff`, clean checkout, lock compared), S12 (`--release`) | SIGNOFF PASS in both; clock report passes | first global route overflow |
 | 1.0 | 633a642 | S6 (`make signoff`, clean checkout, no lock beside it), S7 (`--release`) | SIGNOFF PASS in both; clock report failed on the trunk width (252 of 857 trunk nets with met5 at 1.60 um, 174 with more than 20 um per pin below met4) | trunk width, first global route overflow |
