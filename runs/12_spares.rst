@@ -179,7 +179,7 @@ The clock report reads the flow's database. Read back from the routed DEF into a
 Rehearsal E5
 ============
 
-E5 is the rehearsal of E4 on L14: ``make eco`` with ``eco/rehearsal.eco``, then ``make eco-clock-report``, ``make eco-faults`` and ``make eco-picture``, in a copy of commit 8e8893c's files whose build folder held a copy of trial P8's build (the layout that S20 rebuilt to the byte; the base check compares the DEF's sha256 with ``eco/base.sha256``), and then ``signoff run signoff/hulun_iboc_eco.toml --record`` in a checkout of 8e8893c beside the locked files with that build folder. A first start of the sign-off from the copy, which does not stand beside the locked files and so gave N/A for lock, was stopped in DRC and run again from the checkout. The change list is that of E4; every instance it names keeps its name on L14.
+E5 is the rehearsal of E4 on L14: ``make eco`` with ``eco/rehearsal.eco``, then ``make eco-clock-report``, ``make eco-faults`` and ``make eco-picture``, in a copy of commit 8e8893c's files whose build folder held a copy of trial P8's build (the layout that S20 rebuilt to the byte; the base check compares the DEF's sha256 with ``eco/base.sha256``), and then ``signoff run signoff/hulun_iboc_eco.toml --record`` in a checkout of 8e8893c beside the locked files with that build folder. A first start of the sign-off from the copy, which does not stand beside the locked files and so gave N/A for lock, was stopped in DRC and run again from the checkout. The change list is that of E4; every instance it names keeps its name on L14. Run again afterwards from the same checkout on S20's own build folder (``make eco ECO_BASE=`` that checkout's ``build/flow``, into a folder of its own), the change stage passed its base check and wrote the same changed DEF (sha256 c41b162f...) and netlist to the byte as E5, and a GDS equal but for the time stamps of its library and structure records.
 
 .. list-table:: Change stage of E5
    :header-rows: 1
