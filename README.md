@@ -50,7 +50,7 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs the flow at full size through detailed routing and the final netlist and GDS, the floorplan and scan check (and its planted-fault test), the routed slack and router violation check against `signoff/pending`, the planted faults of the clock report, the feed point table against the routed DEF and its planted faults, the spare report and its planted faults, `signoff run --early` on the placed DEF, the scan shift and four-state simulations, the planted faults of the grade script and the clock gate fold, the equivalence of the routed netlist with the RTL, and `signoff run signoff/hulun_iboc.toml --only lock,design,bench,coverage,mutants`. On a clean clone of 8e8893c (release 1.3's build files, with L14's base sha256) with an empty HOME it passed in 1,440 s, while the sign-offs S21 and E5 ran beside it; on ef8eca3 (before the port buffer fix) it passed in 1,546 s, and on f943707 (release 1.2) in 1,513 s.
+It runs the flow at full size through detailed routing and the final netlist and GDS, the floorplan and scan check (and its planted-fault test), the routed slack and router violation check against `signoff/pending`, the planted faults of the clock report, the feed point table against the routed DEF and its planted faults, the spare report and its planted faults, `signoff run --early` on the placed DEF, the scan shift and four-state simulations, the planted faults of the grade script and the clock gate fold, the equivalence of the routed netlist with the RTL, and `signoff run signoff/hulun_iboc.toml --only lock,design,bench,coverage,mutants`. On a clean clone of 44c8e3b (release 1.3's records) with an empty HOME it passed in 1,449 s; on 8e8893c (release 1.3's build files, with L14's base sha256) in 1,440 s, while the sign-offs S21 and E5 ran beside it; on ef8eca3 (before the port buffer fix) it passed in 1,546 s, and on f943707 (release 1.2) in 1,513 s.
 
 Needed tools: the machine's `signoff` command (the project's sign-off; only SIGNOFF PASS counts), the synthesis, layout, simulation and equivalence tools named in `tools/README.rst`, OpenROAD, OpenSTA, KLayout, Verilator, ImageMagick's `convert` for the README picture and the trunk map, and the sky130A PDK with OpenROAD-flow-scripts' sky130hd platform files. Everything that names the synthesis, layout, simulation or equivalence tool is in `tools/`.
 
