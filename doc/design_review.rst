@@ -280,3 +280,90 @@ The spare cells and the metal-only change stage of release 1.3 (Hulun-IBOC floor
      - ``make eco-faults`` (open input, another net changed in the splice); LVS of the rehearsal.
 
 The hunts that found nothing, on P1: no logic cell lies more than 200 um from a cluster (the farthest 193.7 um); the low tie holds 13 inputs and the high tie 14, within the fanout limit of 16; every spare keeps every input on its tie net through all repair rounds; both clock trees were built with the dont_touch spares in place; the final netlist, with the spare clocks tied, is equivalent to the synthesized one; the routed DEF is the same at two threads and at eight.
+
+Saturating count review
+=======================
+
+From release 1.4 the overrun count (``OVERRUNS`` [7:0]) and the restore count (``STATUS`` [15:8]) of each tuner stop at 255 until the dsp domain is reset (Hulun-IBOC interface description, section Registers). The RTL adds the test of 255 to each counter's increment, and layout L14 takes the change in metal only. The change was reviewed before its change list, on the RTL change, the netlist and DEF of L14, and the first change trial on L14, which gave each counter a cluster of its own (c67, c66, c68, c93). The hunts covered a count of 255 meeting an event in the cycle of a dsp reset or of a status snapshot, the restore request at a full count, the counters' own carry logic, setup and hold of the new paths at ss and ff, the reach of the spares in the input stage's corner and in the spine, equivalence, scan and the four-state runs. Findings marked as reasoning were not run. The netlist figures come from evaluating each counter's next-state logic in the netlist of L14 for every count and enable value. Distances are Manhattan, from a cell's origin to a cluster's centre.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - K1
+     - The first change trial left 72 max-slew violations at ss, although the router reported none. The counter flop outputs taken 290 to 330 um to c93 reached 0.88 to 1.07 ns, and those taken about 200 to 270 um to c66 and c68 reached 0.55 to 0.79 ns, against the specification's 0.75 ns. The 32 counter flops are ``sdfrtp_1``, the weakest flop drive. They lie within 40 x 92 um at the north end of the spine (x 1409 to 1448 um, y 2108 to 2200 um), and a metal-only change can neither resize them nor add a buffer.
+     - serious
+     - No counter flop output is taken to c93 or farther. The gates that take counter bits sit in c67 (16 bits), c66 (5) and c68 (11), each bit in the nearest cluster that has a cell left, and a bit that finds no two-input gate in reach goes through a spare inverter or buffer there. The further gates take only outputs of spare cells. The NOR, AND-OR, OR-AND and XOR spares, whose outputs reached 0.78 ns over 155 um in a later trial, drive only into the neighbouring cluster; longer hops start at a NAND, inverter, buffer or mux.
+     - Change stage timing with slew at ss (no max-slew violation), the sign-off's electrical check on the changed layout.
+   * - K2
+     - Every count from 0 to 255 is reached, so the test of 255 needs all eight bits of each counter: 32 flop outputs and about nine spare cells per counter, 36 or more in all. The three clusters nearest the flops (c67, c68 and c66, 18, 123 and 143 um from the nearest flop) hold 33 cells besides their flops and ties. The next ones start at 239 um (c93), 258 um (c69) and 277 um (c65). A list within K1 therefore takes at least a fourth cluster on the enables' routes and leaves the north end of the spine almost without spare logic. A later fix near the ring node or the restore logic then has no gate in reach (reasoning, counted from the netlist and DEF of L14).
+     - moderate
+     - Accepted for release 1.4, because the change cannot be made with fewer cells. The change uses 48 cells of c65 to c69, and the north end of the spine keeps c93 and the rest of those five clusters. What is left spare after the change stands in the spare report and the spare list of the changed layout.
+     - ``make spares`` and the hand-off spare list on the changed layout.
+   * - K3
+     - The restore enables are made by two ``nor2_2`` (``_096050_``, ``_096051_``) about 50 um from the centre of c67 and 181 um from c93, from the inverted restore flag (``net5532``) and an inverted per-tuner condition that arrives about 5.9 ns after the clock edge at ss. In the trial the enable of tuner 0 went to c93 and back to its two pins (237 to 240 um), and the setup slack of the restore counters fell to +0.19 ns at ss in the flow's timing. The sign-off extracts its own parasitics, and the integration notes (section Estimates and open points) show the two extractions 0.11 ns apart on the worst path. Gating ``net5532`` itself would also change its four other loads, among them the D pin of ``cmd_copy_addr[7]``.
+     - serious
+     - The full-count term of each restore counter is ORed into the early input of its own NOR alone: pin A of ``_096050_`` and ``_096051_`` leaves ``net5532`` for ``net5532`` OR (count = 255), and every other load stays on ``net5532``. The late inputs (``net9713``, ``net22950``) and the enable nets then keep their paths and pins. The overrun enables have over 1 ns of setup slack, and their gates sit in c66 and c65 beside the counters.
+     - Change stage timing at ss and ff, the sign-off's timing check on the changed layout.
+   * - K4
+     - The cheapest test of 255 would reuse the counter's carry into bit 7 and bit 7 itself (one spare gate). In the netlist of L14 each counter's next state depends only on its eight bits and one enable net, which reaches exactly two pins (the bit 0 gate and the first carry gate), and equals the count plus the enable for all 512 cases, so every carry holds the enable. With the gated enable on those two pins, the carry is a function of the gated enable. At 255 with the enable high the gated enable is its own inverse, a combinational loop that oscillates.
+     - serious
+     - The full-count term takes the eight flop outputs directly, and no carry net of a counter feeds the change.
+     - Loop item of the sign-off's equiv and rtl checks, ``make equiv`` on the changed netlist, bench run ``saturate`` in gatesim.
+   * - K5
+     - The sign-off's equiv and rtl checks match registers by name, and the sign-off configuration lists ``u_pass_sequencer.*`` as retimed, so the restore counters rest on random runs of 20,000 cycles. A restore takes four passes of its tuner, at least 268 cycles, so no such run reaches 75 restores, let alone 255. A change list that leaves a restore count wrapping, or misses one of its enable pins, passes both checks (reasoning). The overrun counters are matched by name and proved.
+     - serious
+     - The project's own proof is run on the changed netlist against the new RTL, and only exit status 0 passes. Its hints come from the synthesis of the new RTL.
+     - ``make equiv``, which proves the changed netlist against the current RTL, and bench run ``saturate`` on RTL and in the sign-off's gatesim.
+   * - K6
+     - The RTL change is an edit of ``rtl/input_stage.sv`` and ``rtl/pass_sequencer.sv`` in the working tree. ``make eco`` first runs ``make final`` on the base, and the synthesis stage runs again whenever an RTL file changes, so the base becomes a new synthesis and layout. Its DEF then fails the base sha256 (``eco/base.sha256``), the change list's cells (``_085996_``, ``_102677_`` and the others) do not exist in it, and release 1.3's database no longer builds from the checkout (reasoning, from the stage rule of the Makefile).
+     - serious
+     - Release 1.3's two files are kept in ``eco/base_rtl/``, and the base synthesis reads them in place of the current ones, so the base rebuilds to the byte. The current RTL in ``rtl/`` is synthesized apart with the release flow's settings (``make synth-rtl``), and the sign-off configuration names it in ``design`` and that netlist in ``files.synth``.
+     - ``make eco`` (base sha256 check), the sign-off's frozen and equiv checks on the changed layout.
+   * - K7
+     - The bench expects the 1.3 counts. Run ``overrun`` floods until at least 256 samples were dropped and requires ``OVERRUNS`` to equal the dropped count modulo 256, and the model counts restores modulo 256. On the new RTL the ``overrun`` run fails at its first read past 255.
+     - serious
+     - The model stops both counts at 255, and ``overrun`` expects the dropped count limited to 255.
+     - Bench runs ``overrun`` and ``saturate`` (sign-off bench and gatesim).
+   * - K8
+     - The RTL keeps the restore running at a full count, and in the netlist the restore enables reach only the counter pins, so the gating touches no copy logic. Software that confirms a ring restore request by watching ``STATUS`` [15:8] change waits forever after the 255th restore, because the restore runs but the count stays.
+     - moderate
+     - The interface description states that the counts stop, and that a restore request still causes its restore at a full count.
+     - Bench run ``saturate``, which makes ring restore requests past a count of 255 and compares the tuner's outputs after them with the model, not only the count.
+   * - K9
+     - ``STATUS`` and ``OVERRUNS`` show a snapshot up to two handshakes (about 400 ns) old. A read taken sooner after the 256th event still shows 255 from the snapshot before it, so a count that wraps to 0 passes such a read.
+     - moderate
+     - Every read of ``saturate`` after an event waits at least two handshakes, and the read after 255 follows several more events.
+     - Bench run ``saturate``.
+   * - K10
+     - The change configuration still excepts only the rehearsal's eight nets in its frozen table. The saturating list changes about 90 nets: the new ones, the 32 counter bits, the enable inputs and the tie nets of every cluster that it uses. The frozen check then fails on the first changed wire.
+     - moderate
+     - The frozen table's ``except`` lists every net of the change list, with the reason, and ``make eco`` fails when the list differs from the nets that the change stage changed.
+     - ``make eco`` and ``make eco-faults`` (an except list short of a net), the sign-off's frozen check on the changed layout.
+   * - K11
+     - The new paths run from a counter flop through at least three spare gates and the counter's own gates to the same flops, longer than the existing path through the counter's own XNOR, so hold at ff is no worse (reasoning). The shift path from each counter flop to the next flop's SCD takes the new branches' load, and a hold miss could not be mended with a buffer. ``make fresh-hold`` takes its DEF from ``FLOW_DIR`` and depends on ``final``, so it has no way to judge the changed DEF alone (reasoning, from the Makefile).
+     - moderate
+     - Hold is judged on the changed layout at ff, fresh and aged, in func and shift. ``make fresh-hold`` now reads the changed DEF.
+     - The sign-off's timing check on the changed layout, ``make fresh-hold``.
+   * - K12
+     - The counter flops are on scan chains, and the change moves none of their SCD or SCE pins, so the chains keep their order and length. The scan shift simulation runs without delays and cannot see the slower SCD slew of K1. The own checks use the base netlist unless ``CHECK_NETLIST`` names the changed one.
+     - minor
+     - Scan shift on the changed netlist. Shift timing and slew come from the sign-off.
+     - ``make scan-shift``, which now reads the changed netlist, and the sign-off's timing and electrical checks in shift mode.
+   * - K13
+     - The four-state runs judge only the valid outputs, ``ring_out_valid`` and ``scan_out``. The counts leave only through ``ring_out_data``, so these runs say nothing about the new logic. Every input of the new gates comes from a register with reset or a tie, so no unknown can reach a count after reset (reasoning).
+     - minor
+     - None needed. The gatesim runs from random starts and from all ones cover the counts after reset.
+     - ``make four-state-netlist`` on the changed netlist, bench run ``saturate`` in gatesim.
+   * - K14
+     - The interface description gave ``OVERRUNS`` as wrapping and nothing for the restore count at 255. Software that forms the overruns since its last read as a difference modulo 256 reads 0 once the count has stopped.
+     - minor
+     - Both documents state that the counts stop at 255 and hold until a dsp reset.
+     - Hulun-IBOC interface description, section Registers.
+
+The hunts that found nothing: a dsp reset enters on a clock edge, so an event at 255 in that cycle leaves 255 for the edge and the reset then clears the count to 0, and the first event after the release gives 1. A status snapshot loads whole counts in one clk_dsp cycle, so an event at 255 in the snapshot cycle leaves 255 in that snapshot and in every later one. In both modules the test of 255 gates only the count. An overrun still drops its sample, and the last step of a save still sets the saved flag. The input stage's corner holds the sources of both overrun enables (``_085994_`` and ``_085811_`` near x 1120 um, y 575 um, with c78 76 um away), but their counters lie about 1,550 um north by the ring node, so no spare of that corner can serve the change.

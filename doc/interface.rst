@@ -73,7 +73,7 @@ Ports
 
 Every input is registered at the port and every output comes from a register. The streams are valid-only: there is no back-pressure, a sample is taken in every cycle whose valid is high, and the outputs leave in index order of their tuner. Data outputs hold their last value while valid is low, except on the edge on which the dsp domain enters reset, where they may take the value of the transfer that the reset drops. The two tuners' outputs are independent, and their order against each other is free.
 
-Samples are not accepted while the dsp domain is in reset, during the init sequence that follows it, or before the first configuration copy after it. A sample that arrives then is ignored and not counted. A sample that arrives while its tuner's input FIFO holds four samples is dropped and counted as an overrun. The input stream of that tuner continues with the next sample, so its later pairs are shifted by one.
+Samples are not accepted while the dsp domain is in reset, during the init sequence that follows it, or before the first configuration copy after it. A sample that arrives then is ignored and not counted. A sample that arrives while its tuner's input FIFO holds four samples is dropped and counted as an overrun (``OVERRUNS``, which stops at 255). The input stream of that tuner continues with the next sample, so its later pairs are shifted by one.
 
 Ring flits
 ==========
@@ -136,14 +136,16 @@ Tuner t has its registers at 16t + offset.
      - ``STATUS``
      - ro
      - 0x0000
-     - [0] converged, [1] fade, [2] saved set valid, [15:8] restores
+     - [0] converged, [1] fade, [2] saved set valid, [15:8] restores, stopping at 255
    * - 5
      - ``OVERRUNS``
      - ro
      - 0x0000
-     - [7:0] input overruns, wrapping
+     - [7:0] input overruns, stopping at 255
 
 The status registers show a snapshot of the dsp side that is at most two handshakes (about 400 ns) old. They read 0 while the dsp domain is in reset or before its first snapshot.
+
+The restore count and the overrun count of a tuner each count up by one and stop at 255, where they hold until the dsp domain is reset, which clears them to 0. A count at 255 no longer shows later events, although an overrun still drops its sample and a restore still runs.
 
 Where requests meet
 ===================
@@ -165,8 +167,12 @@ Where requests meet
      - the tuner that did not run the last pass runs first
    * - input overrun
      - the new sample is dropped and counted; samples already held are kept
+   * - overrun or restore at a count of 255
+     - the sample is dropped and the restore runs, and the count stays at 255
+   * - dsp reset in the cycle of an overrun or restore
+     - the reset clears the count, and the first event after the release counts 1
 
 Restore request
 ---------------
 
-Writing ``CONTROL`` with bit 10 set raises the tuner's restore request in the ring domain. The request stays raised, and reads back as 1, until a configuration copy that carries it has been acknowledged. It is then cleared, unless it was written again after that copy's transfer set was loaded. Writing bit 10 as 0 does not clear it. The dsp side starts exactly one restore for every copy that carries the request, so each request causes one restore, and writes that merge within one handshake cause one. Two requests written from idle more than one handshake apart cause two, provided the first has started its restore before the second lands on the dsp side (specification, section Save and restore). One case repeats a restore: when the dsp domain is reset after a copy carrying the request has landed but before its acknowledge reaches the ring side, the request stays raised and the next copy carries it again.
+Writing ``CONTROL`` with bit 10 set raises the tuner's restore request in the ring domain. The request stays raised, and reads back as 1, until a configuration copy that carries it has been acknowledged. It is then cleared, unless it was written again after that copy's transfer set was loaded. Writing bit 10 as 0 does not clear it. The dsp side starts exactly one restore for every copy that carries the request, so each request causes one restore, and writes that merge within one handshake cause one. A request causes its restore also when the restore count stands at 255, but the count no longer shows it. Two requests written from idle more than one handshake apart cause two, provided the first has started its restore before the second lands on the dsp side (specification, section Save and restore). One case repeats a restore: when the dsp domain is reset after a copy carrying the request has landed but before its acknowledge reaches the ring side, the request stays raised and the next copy carries it again.

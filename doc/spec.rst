@@ -150,7 +150,7 @@ Save and restore
 The coefficient bank holds a converged set beside the active taps. A copy moves all of one tuner's active taps (equalizer and channel estimate) to the converged set (save) or back (restore). It runs in the housekeeping of four consecutive passes of that tuner, s to s + 3, a quarter of the words in each, after the pass's own write-backs have drained.
 
 * A save starts when ``converged`` rises at output p, with s = p + 1. At its last step the saved set becomes valid.
-* A restore starts when ``fade`` rises at output p while a saved set is valid, with s = p + 1. It also starts for a restore request from the ring (interface description, section Restore request), with s the first pass of the tuner after the dsp side has received it. At its last step the tuner's restore count increments.
+* A restore starts when ``fade`` rises at output p while a saved set is valid, with s = p + 1. It also starts for a restore request from the ring (interface description, section Restore request), with s the first pass of the tuner after the dsp side has received it. At its last step the tuner's restore count increments, unless it holds 255, where it stays until a dsp reset clears it. The restore runs in either case.
 * A trigger that falls in passes s to s + 3 of a running copy is dropped, except a ring request, which waits and starts at pass s + 4. A restore wins over a save at the same output. The dsp side holds one waiting ring request per tuner, which starts only at a pass where no fade or save trigger starts a copy, so ring requests that land before it starts cause one restore.
 * Both updates are skipped in passes s to s + 4 (the freeze window), so a saved set is one snapshot and errors formed from partly restored taps are discarded. Pass s + 4 filters with the whole restored set.
 * After a restore the channel-estimate update is skipped further, through pass s + LMS_HOLD − 1. The reference line of 96 samples, the lowpass and the lag must first hold only samples made with the restored equalizer (s + 4 + 14 + 96 + P + 1 < s + 128), otherwise the restored estimate adapts on faded references.
@@ -174,7 +174,7 @@ At 100 MHz an output period is 134.37 cycles, and a tuner delivers two samples i
    * - 48 to 66
      - housekeeping: write-backs drain, new pair into lane 0, delay-line hand-off between lanes, reference sample into the reference line, composite read, copy step
 
-Two passes and their housekeeping take at most 134 cycles, the shortest time between two requests of one tuner, so the engine keeps up with both tuners at any relative phase. A pair waits in its tuner's input FIFO (4 samples) until the housekeeping of its own pass writes it to the history. From the cycle the last partial sum of a pass is registered in the lanes to the cycle its error is at every lane's update multipliers, at most 12 cycles pass, for both the CMA and the LMS error. Each lane holds both errors for each tuner.
+Two passes and their housekeeping take at most 134 cycles, the shortest time between two requests of one tuner, so the engine keeps up with both tuners at any relative phase. A pair waits in its tuner's input FIFO (4 samples) until the housekeeping of its own pass writes it to the history. A sample that finds the FIFO full is dropped and adds one to the tuner's overrun count, which stops at 255 and holds until a dsp reset clears it. From the cycle the last partial sum of a pass is registered in the lanes to the cycle its error is at every lane's update multipliers, at most 12 cycles pass, for both the CMA and the LMS error. Each lane holds both errors for each tuner.
 
 Memories
 ========

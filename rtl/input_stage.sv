@@ -76,7 +76,8 @@ module input_stage (
           count[t] <= count[t] - 3'd2;
         else if (push[t] && pop[t])
           count[t] <= count[t] - 3'd1;
-        if (drop[t])
+        // the count stops at 255 until the dsp reset clears it
+        if (drop[t] && overruns[t] != 8'hff)
           overruns[t] <= overruns[t] + 8'd1;
       end
     end

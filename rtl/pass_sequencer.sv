@@ -264,8 +264,11 @@ module pass_sequencer
           ring_pending[t] <= 1'b1;
 
         if (ending && copy && step == 2'd3) begin
-          if (restore)
-            restores[t] <= restores[t] + 8'd1;
+          // the restore runs as before; only its count stops at 255 until the dsp reset clears it
+          if (restore) begin
+            if (restores[t] != 8'hff)
+              restores[t] <= restores[t] + 8'd1;
+          end
           else
             saved[t] <= 1'b1;
         end
