@@ -66,7 +66,8 @@
       "+test=reset_ring",
       "+test=reset_both",
       "+test=overrun",
-      "+test=fullscale"
+      "+test=fullscale",
+      "+test=saturate"
     ]
   },
   "spec": "doc/spec.rst",

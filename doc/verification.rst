@@ -67,11 +67,14 @@ Runs
      - As reset_dsp, with both resets asserted and released together. The dsp side restarts from the register defaults.
      - R2, R9
    * - overrun
-     - Tuner 0 floods while tuner 1 is compared with the model, then, after a dsp reset, tuner 1 floods while tuner 0 is compared. A flood sends 150 samples 9 cycles apart, 13 more in each later round. After each round ``OVERRUNS`` must equal the dropped samples exactly: the samples sent, less twice the outputs, less a sample left waiting for its pair, which one probe sample shows. Rounds go on until the count has passed 255 and one read was odd, at most eight. The flooded tuner must go on delivering outputs.
+     - Tuner 0 floods while tuner 1 is compared with the model, then, after a dsp reset, tuner 1 floods while tuner 0 is compared. A flood sends 150 samples 9 cycles apart, 13 more in each later round. After each round ``OVERRUNS`` must equal the dropped samples exactly, or 255 once they pass it: the samples sent, less twice the outputs, less a sample left waiting for its pair, which one probe sample shows. Rounds go on until the count has passed 255 and one read was odd, at most eight. The flooded tuner must go on delivering outputs.
      - R7
    * - fullscale
      - First a pattern of almost half-turn phase steps, seven forward and eight back, with the equalizer frozen. Then ``eq_shift`` and ``ce_shift`` at 0, ``MODULUS`` at 0xFFFF and 0x0000, thresholds at 0xFFFF, and inputs clipped at 1.4, constant −32768, alternating full scale and random full scale. The saturation of y, the equalizer taps, e, MPX, the estimate c, sb and the channel-estimate taps must each occur at least once.
      - none
+   * - saturate
+     - Both counts of each tuner are driven past 255 with ``CONV_THRESHOLD`` at 0, so that no save starts a copy. Each tuner in turn, while the other streams and is compared, gets twelve bursts of 5 to 36 samples in consecutive cycles into its empty input FIFO. The first four samples are taken and the rest dropped, so the outputs stay compared with the model. ``OVERRUNS`` is read after each burst, at 31 to 238 dropped samples and then at 254, 255, 256 and 288, and must equal the count up to 255 and read 255 after. Then both tuners take ring restore requests. The first is written from idle and each later one in the middle of the copy before it, so that it waits and the copies follow every four passes. ``STATUS`` is compared with the model after 254 restores, after one more from idle, and after two more requests, the first from idle, whose restores must still run: a model without them must differ at the outputs, and ``STATUS`` must show 255. A dsp reset then clears both counts, which read 0 during the init and after traffic, and three more overruns and one restore read 3 and 1.
+     - K7, K8, K9
 
 Second-review cases
 ===================
@@ -138,8 +141,15 @@ The figures below come from the sign-off bench check of the testbench at commit 
    * - fullscale
      - pass
      - y, taps, e, MPX, c, sb and channel-estimate taps saturated in both tuners
+   * - saturate
+     - pass
+     - in both tuners ``OVERRUNS`` 254, 255, 255 and 255 after 254, 255, 256 and 288 dropped samples, ``STATUS`` [15:8] 254, 255 and 255 after 254, 255 and 257 restores; a model without the last two restores differs in 48 and 47 outputs; after the dsp reset 0 and 0, then 3 and 1; 180,978 clk_dsp cycles
 
 The ten runs simulate 1,031,899 clk_dsp cycles together, 0.13% more than the 1,030,571 of the testbench before commit 1c3ed27, and took 3.5 s of simulation in that check. The run before took 6.8 s, so the wall time follows the load of the machine more than the testbench. Before the interface description allowed the data outputs to load on the reset entry edge, reset_dsp failed on exactly that load (``mpx1 data changed while valid was low, 2 cycles after the last dsp reset was asserted``). A scratch copy of the testbench that expects the dropped output plus one on that edge fails reset_dsp with the same message, so the rule still rejects a wrong value.
+
+The saturate row comes from the sign-off bench check (``--only bench,coverage,mutants``) of the release 1.4 RTL, in which both counts stop at 255, with the testbench that added the run. There the run took 2.8 s of simulation, and the ten earlier runs 1,031,811 cycles in 12.6 s together, so the run adds 17.5% to the cycles of the testbench. Most of its cycles are the 257 restores of each tuner, since a copy takes four passes of its tuner and both tuners together fill the schedule.
+
+Against the RTL of release 1.3 (commit 945ebd8), whose counts wrap, the saturate run fails at the first read past the top (``OVERRUNS of tuner 0 reads 0 after 256 dropped samples``). With the pass sequencer of release 1.3 alone it fails on the restore count (``STATUS of tuner 0 reads 00000100, the model gives 0000ff00 after 1194 passes``). The overrun run of release 1.3 expected the dropped count modulo 256 and failed on the new RTL (``OVERRUNS of tuner 0 reads 255 after 267 dropped samples``), so it now expects 255 past the top. Its only odd reads then lie above 255, and it no longer catches the mutant with bit 5 of the overrun increment inverted (section Mutants). The saturate run reads odd counts below 255 and fails on that mutant at its first read (``OVERRUNS of tuner 0 reads 63 after 31 dropped samples``).
 
 The ten runs were also built with random initial values (``--x-initial unique``, ``+verilator+rand+reset+2``) against the RTL at commit afc3f46. With seed 1 they passed. With seed 2 every run stopped at 5 ns, before the reset synchronizers had acted, on the RTL assertion ``a_one_job`` of the MPX lowpass (new frequency while the filter is busy), which is not qualified by reset. That build was not repeated for the current testbench.
 
@@ -297,6 +307,7 @@ Limits of the testbench
 * The convergence and fade_restore runs use −30 dB sidebands, which were chosen while the default ``CONV_THRESHOLD`` was 0x0200. Convergence at the default of 0x0600 with −20 dB sidebands is not run.
 * The aimed resets of reset_dsp assume that tuner 1, with tuner 0 stopped, delivers each output a fixed number of cycles after its pair. The run fails if none of them meets an output.
 * The exact overrun count assumes that at most one sample is left waiting for its pair after a flood has drained.
+* The bursts of the saturate run assume that the first pair of a burst leaves the input FIFO in the housekeeping of its pass (pass cycles 48 to 66), so that a burst of at most 36 samples into an empty FIFO drops all but the first four. Its chained restore requests assume that each lands on the dsp side within the copy before it. A request is written 30 cycles after the pair of the copy's third pass, about 240 cycles before the pass that starts the next copy, and a write reaches the dsp side within two handshakes (about 400 ns).
 * The restore request from idle is held to 6 ring cycles. The specification gives a handshake as about 200 ns only, and the bound takes the three ring cycles from load to acknowledge that the design shows in zero-delay simulation.
 * The fade check after each reset needs every modulus of tuner 1 below 0xFFFF, which fails only where both halves of y are at −32768. The reset runs do not reach full scale.
 * Lane counts other than six run only in the scratch builds described above, outside the sign-off configuration and CI. Eight lanes are a listed miss of the model.

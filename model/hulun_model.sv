@@ -578,7 +578,7 @@ package hulun_model_pkg;
         copy_step(p - copy_start);
         if (p == copy_start + 3) begin
           if (copy_is_restore)
-            restores = (restores + 1) & 255;
+            restores = (restores < 255) ? restores + 1 : 255;
           else
             saved_valid = 1;
         end

@@ -1517,7 +1517,7 @@ module hulun_tb;
     dropped = accepted[t] + probes - 1 - 2 * (outputs_before - mpx_base) - leftover;
     $display("tuner %0d: %0d samples, %0d mpx outputs, %0d dropped, OVERRUNS reads %0d", t,
              accepted[t] + probes - 1, outputs_before - mpx_base, dropped, value);
-    if (value != (dropped & 255))
+    if (value != ((dropped > 255) ? 255 : dropped))
       fail($sformatf("OVERRUNS of tuner %0d reads %0d after %0d dropped samples", t, value, dropped));
     start_stream(0);
     start_stream(1);
@@ -1525,7 +1525,7 @@ module hulun_tb;
   endtask
 
   // each tuner floods while the other is compared, with reads at odd and even
-  // counts and past the wrap of the counter
+  // counts and past the top of the counter
   task automatic test_overrun();
     int value;
     int dropped;
@@ -1614,6 +1614,167 @@ module hulun_tb;
     check_registers(1);
   endtask
 
+  // a burst into an empty FIFO: the first four samples are taken, and every
+  // later one arrives before the first pair can leave in the housekeeping of
+  // its pass, so it is dropped
+  task automatic overrun_burst(int t, int samples);
+    int si;
+    int sq;
+    for (int i = 0; i < samples; i++) begin
+      @(posedge clk_dsp);
+      source[t].next(si, sq);
+      inject[t] = 1;
+      inject_i[t] = si;
+      inject_q[t] = sq;
+      sent[t]++;
+      if (i < 4) begin
+        accepted[t]++;
+        accepted_cycle[t].push_back(dsp_cycle);
+        accepted_i[t].push_back(si);
+        accepted_q[t].push_back(sq);
+        if (accepted[t] % 2 == 0) begin
+          pairs[t]++;
+          pair_cycle[t].push_back(dsp_cycle);
+          if (pair_cycle[t].size() > 8)
+            void'(pair_cycle[t].pop_front());
+        end
+        pend_cycle[t].push_back(dsp_cycle);
+        pend_i[t].push_back(si);
+        pend_q[t].push_back(sq);
+      end
+    end
+  endtask
+
+  // bursts of tuner t with OVERRUNS read after each, while the other tuner streams
+  task automatic overrun_bursts(int t, int drops [$], inout int dropped);
+    int value;
+    stop_request[t] = stream_on[t];
+    while (stream_on[t])
+      @(negedge clk_dsp);
+    dsp_wait(600);
+    foreach (drops[i]) begin
+      overrun_burst(t, 4 + drops[i]);
+      dropped += drops[i];
+      dsp_wait(400);
+      reg_read(16 * t + OVERRUNS, value);
+      $display("tuner %0d: %0d dropped, OVERRUNS reads %0d", t, dropped, value);
+      if (value != ((dropped > 255) ? 255 : dropped))
+        fail($sformatf("OVERRUNS of tuner %0d reads %0d after %0d dropped samples", t, value, dropped));
+    end
+    start_stream(t);
+  endtask
+
+  // ring restore requests, the first from idle and each later one written in
+  // the middle of the copy before it, so that it waits and starts four passes on
+  task automatic restore_chain(int requests);
+    int base [2];
+    int written [2];
+    longint due [2];
+    for (int t = 0; t < 2; t++) begin
+      reg_write(16 * t + CONTROL, 16'h0488);
+      base[t] = pairs[t];
+      written[t] = 1;
+      due[t] = -1;
+    end
+    ring_wait(40);
+    start_stream(0);
+    start_stream(1);
+    while (pairs[0] < base[0] + 4 * requests + 2 || pairs[1] < base[1] + 4 * requests + 2) begin
+      @(negedge clk_dsp);
+      for (int t = 0; t < 2; t++) begin
+        if (written[t] < requests && due[t] < 0 && pairs[t] >= base[t] + 4 * written[t] - 1)
+          due[t] = dsp_cycle + 30;
+        if (due[t] >= 0 && dsp_cycle >= due[t]) begin
+          ring_queue.push_back('{{2'd0, 6'(NODE), 8'(16 * t + CONTROL), 16'h0488}, 0, 0});
+          written[t]++;
+          due[t] = -1;
+        end
+      end
+    end
+  endtask
+
+  // STATUS against the model, which must hold the expected restore count, and OVERRUNS
+  task automatic check_counts(int restores, int overruns [2]);
+    int value;
+    for (int t = 0; t < 2; t++) begin
+      if (cands[t][0].model.restores != restores)
+        fail($sformatf("tuner %0d: the model holds %0d restores, the requests ask for %0d", t, cands[t][0].model.restores, restores));
+      reg_read(16 * t + OVERRUNS, value);
+      if (value != overruns[t])
+        fail($sformatf("OVERRUNS of tuner %0d reads %0d, expected %0d", t, value, overruns[t]));
+    end
+    check_registers(1);
+    $display("STATUS %h and %h as the model gives it, OVERRUNS %0d and %0d", expected_status(0), expected_status(1), overruns[0], overruns[1]);
+  endtask
+
+  // both counts of each tuner up to 254, 255 and on, then cleared by a dsp reset
+  task automatic test_saturate();
+    int drops [$] = '{31, 29, 32, 27, 32, 30, 32, 25, 16, 1, 1, 32};
+    int dropped [2] = '{0, 0};
+    logic [31:0] response;
+    bit first_dropped;
+
+    source[0].add_path(3, 0.3, 1.0);
+    source[1].add_path(5, 0.3, -1.0);
+    reg_write(CONTROL, 16'h0088);
+    reg_write(CONV_THRESHOLD, 16'h0000);
+    reg_write(16 + CONTROL, 16'h0088);
+    reg_write(16 + CONV_THRESHOLD, 16'h0000);
+    ring_wait(30);
+    start_stream(0);
+    start_stream(1);
+    run_outputs(0, 40);
+
+    // overruns
+    for (int t = 0; t < 2; t++)
+      overrun_bursts(t, drops, dropped[t]);
+    run_outputs(0, 10);
+    quiesce();
+    check_counts(0, '{255, 255});
+
+    // restores
+    restore_chain(254);
+    quiesce();
+    check_counts(254, '{255, 255});
+    restore_chain(1);
+    quiesce();
+    check_counts(255, '{255, 255});
+
+    // restores past the top still run, which a model without them must show
+    for (int t = 0; t < 2; t++) begin
+      shadow[t] = cands[t][0].copy();
+      shadow_differs[t] = 0;
+    end
+    restore_chain(2);
+    run_outputs(0, 40);
+    quiesce();
+    for (int t = 0; t < 2; t++) begin
+      $display("tuner %0d: a model without the restores past the top differs in %0d outputs", t, shadow_differs[t]);
+      if (shadow_differs[t] == 0)
+        fail($sformatf("the restores of tuner %0d past the top made no difference to the outputs", t));
+      shadow[t] = null;
+    end
+    check_counts(255, '{255, 255});
+
+    // a dsp reset clears both, and they count again from zero
+    pulse_reset(1, 0, {2'd1, 6'(NODE), 8'(OVERRUNS), 16'h0000}, response, first_dropped);
+    ring_wait(4);
+    check_registers(0);
+    start_stream(0);
+    start_stream(1);
+    run_outputs(0, 20);
+    quiesce();
+    check_counts(0, '{0, 0});
+    dropped = '{0, 0};
+    for (int t = 0; t < 2; t++)
+      overrun_bursts(t, '{3}, dropped[t]);
+    quiesce();
+    restore_chain(1);
+    quiesce();
+    check_counts(1, '{3, 3});
+    $display("saturate: %0d clk_dsp cycles", dsp_cycle);
+  endtask
+
   // watchdog
   initial begin
     #(20.0e6);
@@ -1656,6 +1817,7 @@ module hulun_tb;
       "reset_both": test_resets(1, 1);
       "overrun": test_overrun();
       "fullscale": test_fullscale();
+      "saturate": test_saturate();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
