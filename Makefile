@@ -5,9 +5,19 @@ include make/handoff.mk make/spares.mk make/eco.mk
 FLOW_DIR := build/flow
 REPORT_DIR := $(FLOW_DIR)/reports
 RTL := rtl/hulun_pkg.sv $(filter-out rtl/hulun_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+# The layout is release 1.3's, built from its RTL: release 1.4 changes it by a
+# metal-only change, so the two files that release 1.4 changed are kept there.
+BASE_RTL := $(foreach file,$(RTL),$(or $(wildcard eco/base_rtl/$(notdir $(file))),$(file)))
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
 FUNC_SDC := constraints/hulun_iboc_func.sdc
 SIGNOFF_CONFIG := signoff/hulun_iboc.toml
+
+# the layout of record: release 1.3's layout with the metal-only change of
+# eco/saturate.eco, judged against the current RTL
+RELEASE_DIR := $(ECO_DIR)
+CHECK_NETLIST := $(RELEASE_DIR)/5_final.v
+EQUIV_NETLIST := $(RELEASE_DIR)/5_final.v
+EQUIV_HINTS := build/synth_rtl/stages
 
 # layout scripts read their thread count from THREADS
 export THREADS := $(PNR_THREADS)
@@ -32,11 +42,19 @@ define stage
 	fi
 endef
 
-.PHONY: all grade sram-views synth floorplan place cts route final picture \
+.PHONY: all release release-views lef-order lef-order-faults grade sram-views synth synth-rtl floorplan place cts route final picture \
 	check-floorplan check-floorplan-faults clock-report clock-levels clock-report-faults trunk-map signoff-early signoff ci \
 	fresh-hold check-route checks gate-copy-faults doc-picture feed-points feed-points-faults power-breakdown
 
-all: final picture views check-floorplan clock-report
+all: final picture views check-floorplan clock-report release release-views eco-clock-report
+
+# the changed layout and the reference netlist of its RTL
+release: eco synth-rtl
+
+# hand-off views of the changed layout, and the LEF pin order against the base's
+release-views: release views
+	$(MAKE) --no-print-directory eco-views
+	$(MAKE) --no-print-directory lef-order
 
 # grade set-up and sram views
 grade:
@@ -48,7 +66,11 @@ sram-views:
 
 # synthesis
 synth: grade sram-views
-	$(call stage,synth,$(RTL) $(CONSTRAINTS) $(SYNTH_SCRIPTS) build/grade/* build/views/*,build/synth/hulun_iboc.v,$(call synth_netlist,build/synth,$(FUNC_SDC),$(RTL)))
+	$(call stage,synth,$(BASE_RTL) $(CONSTRAINTS) $(SYNTH_SCRIPTS) build/grade/* build/views/*,build/synth/hulun_iboc.v,$(call synth_netlist,build/synth,$(FUNC_SDC),$(BASE_RTL)))
+
+# the current RTL with the release flow's settings, the reference netlist of the change
+synth-rtl: grade sram-views
+	$(call stage,synth_rtl,$(RTL) $(CONSTRAINTS) $(SYNTH_SCRIPTS) build/grade/* build/views/*,build/synth_rtl/hulun_iboc.v,$(call synth_netlist,build/synth_rtl,$(FUNC_SDC),$(RTL)))
 
 # layout
 floorplan: synth
@@ -74,9 +96,9 @@ doc-picture: picture
 	convert $(FLOW_DIR)/hulun_iboc.png -resize 640x560 -colors 256 -strip doc/images/hulun_iboc.png
 
 # the fold of the clock gate copies must reject a copy with a foreign enable
-gate-copy-faults: final
+gate-copy-faults: release
 	mkdir -p build/checks/gate_copy_faults
-	python3 tests/cases/gate_copy_fault.py $(FLOW_DIR)/5_final.v build/checks/gate_copy_faults/netlist.v
+	python3 tests/cases/gate_copy_fault.py $(RELEASE_DIR)/5_final.v build/checks/gate_copy_faults/netlist.v
 	@if python3 scripts/merge_gate_copies.py build/checks/gate_copy_faults/netlist.v build/checks/gate_copy_faults/merged.v \
 	    2> build/checks/gate_copy_faults/merge.log; then \
 	  echo "gate copy check passed a faulty netlist"; exit 1; \
@@ -152,35 +174,62 @@ signoff-early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/2_place.def
 
 # the whole sign-off with its figures recorded, then the project's own checks, which read its parasitics
-signoff: final picture views
+signoff: final picture views release-views eco-picture
 	@status=0; signoff run $(SIGNOFF_CONFIG) --record || status=1; \
 	$(MAKE) --no-print-directory -k checks || status=1; exit $$status
 
 # the committed feed points of the sign-off's IR check are those of the routed layout
-feed-points: final
-	python3 scripts/feed_points.py $(FLOW_DIR)/5_final.def signoff/feed_points.toml --check
+feed-points: release
+	python3 scripts/feed_points.py $(RELEASE_DIR)/5_final.def signoff/feed_points.toml --check
 
 # the feed point check must reject a strap that misses the east edge and a table with a point dropped
-feed-points-faults: final
-	python3 tests/cases/feed_points_faults.py $(FLOW_DIR)/5_final.def signoff/feed_points.toml build/checks/feed_points_faults
+feed-points-faults: release
+	python3 tests/cases/feed_points_faults.py $(RELEASE_DIR)/5_final.def signoff/feed_points.toml build/checks/feed_points_faults
 
 # power by group from the sign-off's per-instance power of this build (a report, not a check)
 power-breakdown: final
 	mkdir -p build/checks
 	python3 scripts/power_breakdown.py build/signoff/hulun_iboc/power/instances.tsv $(FLOW_DIR)/5_final.v | tee build/checks/power_breakdown.txt
 
-fresh-hold: final
+fresh-hold: release
 	mkdir -p build/checks/fresh_hold
-	FRESH_DEF=$(FLOW_DIR)/5_final.def FRESH_REPORT=build/checks/fresh_hold/func.txt $(call pnr_stage,scripts/fresh_hold.tcl)
-	FRESH_DEF=$(FLOW_DIR)/5_final.def FRESH_SDC=constraints/hulun_iboc_shift.sdc FRESH_REPORT=build/checks/fresh_hold/shift.txt $(call pnr_stage,scripts/fresh_hold.tcl)
+	FRESH_DEF=$(RELEASE_DIR)/5_final.def FRESH_REPORT=build/checks/fresh_hold/func.txt $(call pnr_stage,scripts/fresh_hold.tcl)
+	FRESH_DEF=$(RELEASE_DIR)/5_final.def FRESH_SDC=constraints/hulun_iboc_shift.sdc FRESH_REPORT=build/checks/fresh_hold/shift.txt $(call pnr_stage,scripts/fresh_hold.tcl)
 
 # routed slack and router violations against the pending list
 check-route: route
 	python3 scripts/check_route.py $(REPORT_DIR) signoff/pending
 
 # own checks that the sign-off command does not make
-checks: check-floorplan check-floorplan-faults check-route clock-report clock-report-faults feed-points feed-points-faults spares spares-faults scan-shift four-state four-state-netlist fresh-hold gate-copy-faults grade-faults equiv
+checks: check-floorplan check-floorplan-faults check-route eco-clock-report clock-report-faults feed-points feed-points-faults spares spares-faults scan-shift four-state four-state-netlist fresh-hold gate-copy-faults grade-faults equiv eco-faults lef-order lef-order-faults
 
 # continuous integration
-ci: final check-floorplan check-floorplan-faults check-route clock-report-faults feed-points feed-points-faults spares spares-faults signoff-early scan-shift four-state four-state-netlist gate-copy-faults grade-faults equiv
+ci: final check-floorplan check-floorplan-faults check-route clock-report-faults release eco-faults feed-points feed-points-faults spares spares-faults signoff-early scan-shift four-state four-state-netlist gate-copy-faults grade-faults equiv
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci
+
+# The changed layout must keep release 1.3's pins in their order, since the
+# change may touch no pin: its LEF lists them exactly as the base's does.
+LEF_BASE ?= $(HANDOFF_DIR)/hulun_iboc.lef
+LEF_RELEASE ?= $(RELEASE_DIR)/handoff/hulun_iboc.lef
+LEF_ORDER_DIR ?= build/checks/lef_order
+lef_pins = awk '/^ *PIN / {print $$2}' $(1)
+lef-order:
+	@for lef in $(LEF_BASE) $(LEF_RELEASE); do [ -f $$lef ] || { echo "lef-order: missing $$lef"; exit 1; }; done
+	@mkdir -p $(LEF_ORDER_DIR)
+	@$(call lef_pins,$(LEF_BASE)) > $(LEF_ORDER_DIR)/base.txt
+	@$(call lef_pins,$(LEF_RELEASE)) > $(LEF_ORDER_DIR)/release.txt
+	@[ -s $(LEF_ORDER_DIR)/base.txt ] || { echo "lef-order: no PIN in $(LEF_BASE)"; exit 1; }
+	@if cmp -s $(LEF_ORDER_DIR)/base.txt $(LEF_ORDER_DIR)/release.txt; then \
+	  echo "LEF ORDER PASS: $$(wc -l < $(LEF_ORDER_DIR)/base.txt) pins in the base's order"; \
+	else diff $(LEF_ORDER_DIR)/base.txt $(LEF_ORDER_DIR)/release.txt | head; echo "LEF ORDER FAIL"; exit 1; fi
+
+# the order check must reject a LEF with two pins swapped
+lef-order-faults:
+	@mkdir -p build/checks/lef_order_faults
+	@awk '/^ *PIN / && !first {first = $$0; next} /^ *PIN / && first && !done {print; print first; done = 1; next} {print}' \
+	  $(LEF_RELEASE) > build/checks/lef_order_faults/swapped.lef
+	@if $(MAKE) --no-print-directory lef-order LEF_RELEASE=build/checks/lef_order_faults/swapped.lef \
+	    LEF_ORDER_DIR=build/checks/lef_order_faults > build/checks/lef_order_faults/check.log 2>&1; then \
+	  echo "lef-order passed a LEF with two pins swapped"; exit 1; fi
+	@grep "LEF ORDER FAIL" build/checks/lef_order_faults/check.log
+	@echo "LEF ORDER FAULTS PASS"

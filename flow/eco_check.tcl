@@ -5,6 +5,9 @@ set eco_dir [env_or ECO_DIR build/eco]
 read_timing_views
 read_physical_views
 read_def $eco_dir/5_final.def
+# The DEF holds no resistance and the tech LEF no via resistance, so the
+# platform's values go into the database as in every flow stage.
+source $::platform/setRC.tcl
 write_db $eco_dir/5_final.odb
 write_verilog $eco_dir/5_final.v
 set block [ord::get_db_block]

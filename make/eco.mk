@@ -3,12 +3,13 @@
 # from its DEF, the changed nets alone are routed there, and their entries are
 # spliced into the base DEF, so that every other line stays as it was.
 ECO_BASE ?= $(FLOW_DIR)
-ECO_LIST ?= eco/rehearsal.eco
+ECO_LIST ?= eco/saturate.eco
+ECO_CONFIG ?= signoff/hulun_iboc.toml
 ECO_DIR ?= build/eco
 ECO_BASE_SHA ?= eco/base.sha256
 ECO_FAULT_DIR ?= build/checks/eco_faults
 
-.PHONY: eco eco-views eco-clock-report eco-faults
+.PHONY: eco eco-build eco-views eco-clock-report eco-faults
 
 # $(call eco_step,NAME,COMMAND) keeps the command's output in ECO_DIR/NAME.log and its run time.
 eco_step = start=$$(date +%s); \
@@ -16,21 +17,31 @@ eco_step = start=$$(date +%s); \
 	echo "$(1): $$(( $$(date +%s) - start )) s" | tee -a $(ECO_DIR)/eco_times.txt
 
 # base check
-# The base must be the release build whose sha256 the release committed.
+# The base must be the release build whose DEF and GDS sha256 the release
+# committed: the change keeps its placement from the DEF and its base masks
+# from the GDS.
 define eco_base_check
-	hash=$$(sha256sum $(1)/5_final.def | cut -d' ' -f1); \
-	echo "base: $(1)/5_final.def, sha256 $$hash"; \
-	if [ -f $(2) ]; then \
-	  release=$$(cut -d' ' -f1 $(2)); \
-	  if [ "$$hash" != "$$release" ]; then echo "base sha256 differs from $(2) ($$release)"; exit 1; fi; \
-	  echo "base sha256 matches $(2)"; \
-	else \
-	  echo "base sha256 not checked: no $(2)"; \
-	fi
+	status=0; \
+	for kind in def gds; do \
+	  hash=$$(sha256sum $(1)/5_final.$$kind | cut -d' ' -f1); \
+	  echo "base: $(1)/5_final.$$kind, sha256 $$hash"; \
+	  release=$$(awk -v kind=$$kind '$$2 ~ "\\." kind "$$" {print $$1}' $(2) 2>/dev/null); \
+	  if [ -z "$$release" ]; then echo "base sha256 not checked: no $$kind line in $(2)"; status=1; \
+	  elif [ "$$hash" != "$$release" ]; then echo "base sha256 differs from $(2) ($$release)"; status=1; \
+	  else echo "base sha256 matches $(2)"; fi; \
+	done; exit $$status
 endef
 
+ECO_INPUTS = $(ECO_BASE)/5_final.def $(ECO_BASE)/5_final.gds $(ECO_LIST) $(ECO_BASE_SHA) $(ECO_CONFIG) flow/setup.tcl flow/eco.tcl \
+	flow/eco_check.tcl scripts/eco_splice.py scripts/eco_except.py scripts/eco_vias.py scripts/merge_gds.py make/eco.mk
+
+# The change is made again when the content of its inputs changes.
 eco:
 	@if [ "$(ECO_BASE)" = "$(FLOW_DIR)" ]; then $(MAKE) --no-print-directory final; else $(MAKE) --no-print-directory sram-views; fi
+	$(call stage,eco_$(notdir $(ECO_DIR)),$(ECO_INPUTS),$(ECO_DIR)/eco.rpt,$(MAKE) --no-print-directory eco-build)
+	@grep -E "^base sha256|^ECO|^timing of|^router check" $(ECO_DIR)/eco.rpt
+
+eco-build:
 	@for input in $(ECO_BASE)/5_final.def $(ECO_BASE)/5_final.gds $(ECO_LIST); do \
 	  [ -f $$input ] || { echo "eco: missing input $$input"; exit 1; }; done
 	@if [ "$(abspath $(ECO_DIR))" = "$(abspath $(ECO_BASE))" ] || [ "$(abspath $(ECO_DIR))" = "$(abspath $(FLOW_DIR))" ]; then \
@@ -40,11 +51,12 @@ eco:
 	@$(call eco_step,eco_route,ECO_BASE=$(ECO_BASE) ECO_LIST=$(ECO_LIST) ECO_DIR=$(ECO_DIR) $(call pnr_stage,flow/eco.tcl))
 	@$(call eco_step,eco_splice,python3 scripts/eco_splice.py splice $(ECO_BASE)/5_final.def $(ECO_DIR)/eco_routed.def \
 	  $(ECO_DIR)/eco_nets.txt $(ECO_DIR)/5_final.def $(ECO_DIR)/eco_splice.txt)
+	@$(call eco_step,eco_except,python3 scripts/eco_except.py $(ECO_CONFIG) $(ECO_DIR)/eco_nets.txt)
 	@$(call eco_step,eco_check,ECO_DIR=$(ECO_DIR) $(call pnr_stage,flow/eco_check.tcl))
 	@$(call eco_step,eco_gds,klayout -zz -r scripts/merge_gds.py -rd def_file=$(ECO_DIR)/5_final.def -rd gds_file=$(ECO_DIR)/5_final.gds \
 	  && python3 scripts/eco_vias.py $(ECO_BASE)/5_final.def $(ECO_BASE)/5_final.gds $(ECO_DIR)/5_final.def $(ECO_DIR)/5_final.gds $(ECO_DIR)/eco_vias.txt)
 	@cp $(ECO_BASE)/5_final.sdc $(ECO_DIR)/5_final.sdc
-	@cat $(ECO_DIR)/eco_base.txt $(ECO_DIR)/eco_changes.txt $(ECO_DIR)/eco_check.txt $(ECO_DIR)/eco_splice.txt \
+	@cat $(ECO_DIR)/eco_base.txt $(ECO_DIR)/eco_changes.txt $(ECO_DIR)/eco_except.log $(ECO_DIR)/eco_check.txt $(ECO_DIR)/eco_splice.txt \
 	  $(ECO_DIR)/eco_vias.txt $(ECO_DIR)/eco_times.txt > $(ECO_DIR)/eco.rpt
 	@echo "ECO PASS: report in $(ECO_DIR)/eco.rpt"
 
@@ -65,16 +77,17 @@ eco-clock-report:
 	  else tail -20 $(ECO_DIR)/reports/clock_$$corner.log; fi; \
 	done; exit $$status
 
-# The checks of the change must each reject a bad input: a base of another
-# sha256; change lists that add a cell, join a live cell's output to a net,
+# The checks of the change must each reject a bad input: a base whose GDS
+# has another sha256; change lists that add a cell, join a live cell's output to a net,
 # join a spare flop's clock to a trunk net, leave an input open or hold a
 # live input at a spare's tie level; spares that the base already uses (the
 # changed layout as the base); another net's wiring changed in the spliced
-# DEF; a short planted on a changed net; and a GDS without the change's vias.
-# The lists name cells of the rehearsal.
+# DEF; a short planted on a changed net; a GDS without the change's vias; and a
+# frozen except list that misses a changed net or names another.
+# The lists name cells and nets of the base and of the change list.
 ECO_FAULT_LISTS := \
 	add_cell:base:'changes a cell':'create_inst eco_extra sky130_fd_sc_hd__buf_2' \
-	live_output:base:'is an output of a cell that is not spare':'connect _085881_ Y net6719_inverted' \
+	live_output:base:'is an output of a cell that is not spare':'disconnect _085881_ Y\nconnect _085881_ Y hold_rs0_full' \
 	trunk:base:'is a clock trunk net':'disconnect spare_c01_flop CLK\nconnect spare_c01_flop CLK clk_dsp' \
 	open_input:base:'is left open':'disconnect _086004_ A' \
 	used_spares:eco:'is not spare in the base':'' \
@@ -84,7 +97,7 @@ eco-faults:
 	@for input in 5_final.def eco_nets.txt eco_base_checks.txt; do \
 	  [ -f $(ECO_DIR)/$$input ] || { echo "eco-faults: missing $(ECO_DIR)/$$input, run make eco"; exit 1; }; done
 	@rm -rf $(ECO_FAULT_DIR) && mkdir -p $(ECO_FAULT_DIR)
-	@echo 0000000000000000000000000000000000000000000000000000000000000000 > $(ECO_FAULT_DIR)/base.sha256
+	@awk '$$2 ~ /\.gds$$/ {$$1 = "0000000000000000000000000000000000000000000000000000000000000000"} {print}' $(ECO_BASE_SHA) > $(ECO_FAULT_DIR)/base.sha256
 	@if ( $(call eco_base_check,$(ECO_BASE),$(ECO_FAULT_DIR)/base.sha256) ) > $(ECO_FAULT_DIR)/base.log 2>&1; then \
 	  echo "eco-faults: a base of another sha256 passed"; exit 1; fi
 	@grep "base sha256 differs" $(ECO_FAULT_DIR)/base.log
@@ -117,12 +130,11 @@ eco-faults:
 	@if python3 scripts/eco_vias.py $(ECO_BASE)/5_final.def $(ECO_BASE)/5_final.gds $(ECO_DIR)/5_final.def $(ECO_BASE)/5_final.gds \
 	    $(ECO_FAULT_DIR)/vias.txt > /dev/null; then echo "eco-faults: a GDS without the change's vias passed"; exit 1; fi; \
 	grep -m1 "in the new DEF" $(ECO_FAULT_DIR)/vias.txt
+	@awk 'NR > 1' $(ECO_DIR)/eco_nets.txt > $(ECO_FAULT_DIR)/except_nets.txt; echo "eco_unlisted new 0 2 0.0" >> $(ECO_FAULT_DIR)/except_nets.txt; \
+	if python3 scripts/eco_except.py $(ECO_CONFIG) $(ECO_FAULT_DIR)/except_nets.txt > $(ECO_FAULT_DIR)/except.log; then \
+	  echo "eco-faults: an except list that misses a changed net passed"; exit 1; fi; \
+	grep "changed net eco_unlisted is not excepted" $(ECO_FAULT_DIR)/except.log && grep -m1 "is not a changed net" $(ECO_FAULT_DIR)/except.log
 	@echo "ECO FAULTS PASS"
-
-# the whole sign-off of the changed layout against its base, its figures recorded under its own name
-.PHONY: eco-signoff
-eco-signoff: eco eco-clock-report
-	signoff run signoff/hulun_iboc_eco.toml --record
 
 # pictures of the changed layout around each group of changed nets, highlighted
 .PHONY: eco-picture

@@ -3,11 +3,14 @@
 
 SPARES_FAULTS_DIR := build/checks/spares_faults
 
-# census, distance to the nearest whole cluster, spares on keepout gcells, and
-# spares on the gcells that overflowed in this build's first global route (a figure)
-spares: final
-	@python3 scripts/spares.py $(FLOW_DIR)/5_final.def --keepout flow/spare_keepout.txt --congestion $(REPORT_DIR)/4_congestion.rpt \
-	  > $(REPORT_DIR)/spares.rpt 2>&1; status=$$?; cat $(REPORT_DIR)/spares.rpt; exit $$status
+# census of the changed layout, spares used and left by kind, distance to the
+# nearest whole cluster (a figure once a change has used clusters), spares on
+# keepout gcells, and spares on the gcells that overflowed in the base's first
+# global route (a figure)
+spares: release
+	@mkdir -p $(RELEASE_DIR)/reports
+	@python3 scripts/spares.py $(RELEASE_DIR)/5_final.def --no-bound --keepout flow/spare_keepout.txt --congestion $(REPORT_DIR)/4_congestion.rpt \
+	  > $(RELEASE_DIR)/reports/spares.rpt 2>&1; status=$$?; cat $(RELEASE_DIR)/reports/spares.rpt; exit $$status
 
 # the spare check must reject a layout without its most needed cluster, a spare
 # input moved onto a live net and a keepout gcell under a spare

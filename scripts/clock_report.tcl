@@ -33,6 +33,10 @@ set sram_lib [lindex [concat [glob -nocomplain build/views/sky130_sram_1kbyte_1r
 read_liberty $cell_lib_dir/$cell_lib
 read_liberty $sram_lib
 read_db $odb_file
+# A database read back from a DEF holds the tech LEF's resistances, which give
+# no via resistance, so the platform's values are set again. This must follow
+# read_liberty, whose units set_layer_rc takes.
+source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
 set ::clock_tree_built 1
 read_sdc $sdc_file
 extract_parasitics -ext_model_file $rules_dir/rules.openrcx.sky130A.$rc.calibre

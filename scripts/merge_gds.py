@@ -64,5 +64,9 @@ for cell in layout.top_cells():
     if cell.cell_index() != top.cell_index():
         layout.prune_cell(cell.cell_index(), -1)
 
-layout.write(gds_file)
+# without time stamps, two builds of one layout give the same bytes
+save = pya.SaveLayoutOptions()
+save.format = "GDS2"
+save.gds2_write_timestamps = False
+layout.write(gds_file, save)
 print("wrote %s, top cell %s" % (gds_file, top.name))

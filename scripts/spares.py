@@ -434,9 +434,10 @@ def report(options, failures):
     print()
     print(f"spares: {len(spares)} cells in {len(clusters)} clusters, {len(spares) - len(used_cells)} spare, "
           f"{len(used_cells)} in use")
-    print("by kind:")
+    print("by kind:               all   in use    spare")
     for master, count in sorted(by_master.items()):
-        print(f"  {master:<28} {count:5d}")
+        used = sum(1 for i in used_cells if components[i][0] == master)
+        print(f"  {master:<28} {count:5d} {used:8d} {count - used:8d}")
     print(f"clusters: {len(whole)} whole, {len(in_use)} with cells in use, {len(partial)} partial")
     if tie_sinks:
         print(f"tie net fanout: {min(tie_sinks.values())} to {max(tie_sinks.values())} (limit {TIE_FANOUT_LIMIT})")

@@ -64,8 +64,11 @@ proc to_microns {value} {
 }
 set die [list 0 0 [to_dbu $width] [to_dbu $height]]
 
-# pin order: signals as in the port table, then supplies as written
-set supplies {}
+# pin order: signals as in the port table, then power and ground supplies
+# A layout read back from its DEF lists the supply pins in another order, so
+# they are sorted here.
+set power_pins {}
+set ground_pins {}
 set shapes {}
 foreach name $pin_names {
     set use SIGNAL
@@ -78,12 +81,15 @@ foreach name $pin_names {
             dict lappend shapes $layer [list [to_dbu $x1] [to_dbu $y1] [to_dbu $x2] [to_dbu $y2]]
         }
     }
-    if {$use in {POWER GROUND}} {
-        lappend supplies $name
+    if {$use eq "POWER"} {
+        lappend power_pins $name
+    } elseif {$use eq "GROUND"} {
+        lappend ground_pins $name
     } elseif {$use ne "SIGNAL" && $use ne "CLOCK"} {
         fail "pin $name has USE $use"
     }
 }
+set supplies [concat [lsort $power_pins] [lsort $ground_pins]]
 set order [lmap port $ports {lindex $port 0}]
 set signals {}
 foreach name $pin_names {

@@ -2,11 +2,115 @@ include = ["signoff/hulun_iboc.limits.toml", "signoff/feed_points.toml", "signof
 design = "design.json"
 patience = 3
 
+# Release 1.4 is release 1.3's layout with a metal-only change (eco/saturate.eco),
+# judged against the current RTL and its synthesized netlist.
 [vars]
-flow = "build/flow"
-synth = "build/synth"
+base = "build/flow"
+eco = "build/eco"
+synth = "build/synth_rtl"
 
 [files]
 synth = "$synth/hulun_iboc.v"
-def = "$flow/5_final.def"
-gds = "$flow/5_final.gds"
+def = "$eco/5_final.def"
+gds = "$eco/5_final.gds"
+
+[frozen]
+start = "$base/5_final.def"
+keep = ["base_layers", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
+layers = ["mcon", "met1", "via", "met2", "via2", "met3", "via3", "met4", "via4", "met5"]
+except = [
+  "hold_ov0_n01",
+  "hold_ov0_q2_n",
+  "hold_ov0_q3_n",
+  "hold_ov0_n45",
+  "hold_ov0_n67",
+  "hold_ov0_a23",
+  "hold_ov0_a03",
+  "hold_ov0_a47",
+  "hold_ov0_enable_n",
+  "hold_ov0_enable_held",
+  "spare_c66_hi",
+  "u_input_stage.overruns[0][0]",
+  "u_input_stage.overruns[0][1]",
+  "spare_c66_lo",
+  "u_input_stage.overruns[0][2]",
+  "spare_c67_hi",
+  "u_input_stage.overruns[0][3]",
+  "spare_c67_lo",
+  "u_input_stage.overruns[0][4]",
+  "u_input_stage.overruns[0][5]",
+  "u_input_stage.overruns[0][6]",
+  "u_input_stage.overruns[0][7]",
+  "net27396",
+  "hold_ov1_n01",
+  "hold_ov1_q2_n",
+  "hold_ov1_q3_n",
+  "hold_ov1_q3_n_repeated",
+  "hold_ov1_q4_n",
+  "hold_ov1_q5",
+  "hold_ov1_a67",
+  "hold_ov1_a23",
+  "hold_ov1_a45",
+  "hold_ov1_n47",
+  "hold_ov1_a0147",
+  "hold_ov1_enable_n",
+  "hold_ov1_enable_gated",
+  "hold_ov1_enable_held",
+  "u_input_stage.overruns[1][0]",
+  "u_input_stage.overruns[1][1]",
+  "u_input_stage.overruns[1][2]",
+  "u_input_stage.overruns[1][3]",
+  "u_input_stage.overruns[1][4]",
+  "u_input_stage.overruns[1][5]",
+  "u_input_stage.overruns[1][7]",
+  "u_input_stage.overruns[1][6]",
+  "spare_c65_hi",
+  "spare_c65_lo",
+  "net18675",
+  "hold_rs0_n01",
+  "hold_rs0_n23",
+  "hold_rs0_q5",
+  "hold_rs0_n45",
+  "hold_rs0_n67",
+  "hold_rs0_a03",
+  "hold_rs0_a47",
+  "hold_rs0_full",
+  "hold_rs0_stop",
+  "spare_c68_hi",
+  "u_pass_sequencer.restores[0][0]",
+  "spare_c68_lo",
+  "u_pass_sequencer.restores[0][1]",
+  "u_pass_sequencer.restores[0][2]",
+  "u_pass_sequencer.restores[0][3]",
+  "u_pass_sequencer.restores[0][5]",
+  "u_pass_sequencer.restores[0][4]",
+  "u_pass_sequencer.restores[0][6]",
+  "u_pass_sequencer.restores[0][7]",
+  "spare_c69_lo",
+  "net5532",
+  "spare_c69_hi",
+  "hold_rs1_q0_n",
+  "hold_rs1_q1_n",
+  "hold_rs1_q2_n",
+  "hold_rs1_q3_n",
+  "hold_rs1_n45_local",
+  "hold_rs1_n45",
+  "hold_rs1_n67",
+  "hold_rs1_a01",
+  "hold_rs1_a23",
+  "hold_rs1_a47",
+  "hold_rs1_n03",
+  "hold_rs1_n47",
+  "hold_rs1_restore",
+  "hold_rs1_stop_local",
+  "hold_rs1_stop",
+  "u_pass_sequencer.restores[1][0]",
+  "u_pass_sequencer.restores[1][1]",
+  "u_pass_sequencer.restores[1][2]",
+  "u_pass_sequencer.restores[1][3]",
+  "u_pass_sequencer.restores[1][4]",
+  "u_pass_sequencer.restores[1][5]",
+  "u_pass_sequencer.restores[1][6]",
+  "u_pass_sequencer.restores[1][7]",
+]
+reason = "These are the nets whose pins the change list eco/saturate.eco changes, the only nets that the change stage routes again: the spares' new nets, the counter bits and enables that they tap, the enable pins and NOR inputs that move, and the tie nets that the used spares leave. make eco checks that this list equals the changed nets of the change list. Every other wire on mcon and the metal and via layers must equal the base."
