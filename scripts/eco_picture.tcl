@@ -14,8 +14,10 @@ set dbu [$block getDbUnitsPerMicron]
 set names {}
 set channel [open $eco_dir/eco_nets.txt]
 foreach line [split [read $channel] \n] {
-  if {[llength $line]} {
-    lappend names [lindex $line 0]
+  # split on blanks, since a list read would drop the escapes of bus names
+  set words [regexp -all -inline {\S+} $line]
+  if {[llength $words]} {
+    lappend names [lindex $words 0]
   }
 }
 close $channel
@@ -31,6 +33,10 @@ foreach name $names {
     error "changed net $name is not in the layout"
   }
   if {[$net getWire] eq "NULL"} {
+    # a tie net whose spares all left it keeps only its driver
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+      continue
+    }
     error "changed net $name has no wiring"
   }
   set xs {}
