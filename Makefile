@@ -44,7 +44,7 @@ endef
 
 .PHONY: all release release-views lef-order lef-order-faults grade sram-views synth synth-rtl floorplan place cts route final picture \
 	check-floorplan check-floorplan-faults clock-report clock-levels clock-report-faults trunk-map signoff-early signoff ci \
-	fresh-hold check-route checks gate-copy-faults doc-picture feed-points feed-points-faults power-breakdown
+	fresh-hold check-route checks ci ci-layout ci-bench gate-copy-faults doc-picture feed-points feed-points-faults power-breakdown
 
 all: final picture views check-floorplan clock-report release release-views eco-clock-report
 
@@ -204,7 +204,16 @@ check-route: route
 checks: check-floorplan check-floorplan-faults check-route eco-clock-report clock-report-faults feed-points feed-points-faults spares spares-faults scan-shift four-state four-state-netlist fresh-hold gate-copy-faults grade-faults equiv eco-faults lef-order lef-order-faults
 
 # continuous integration
-ci: final check-floorplan check-floorplan-faults check-route clock-report-faults release eco-faults feed-points feed-points-faults spares spares-faults signoff-early scan-shift four-state four-state-netlist gate-copy-faults grade-faults equiv
+# The bench, coverage and mutant runs read no layout, so they run beside the flow.
+ci:
+	@mkdir -p build
+	@$(MAKE) --no-print-directory ci-bench > build/ci_bench.log 2>&1 & bench=$$!; \
+	status=0; $(MAKE) --no-print-directory ci-layout || status=1; \
+	wait $$bench || status=1; cat build/ci_bench.log; exit $$status
+
+ci-layout: final check-floorplan check-floorplan-faults check-route clock-report-faults release eco-faults feed-points feed-points-faults spares spares-faults signoff-early scan-shift four-state four-state-netlist gate-copy-faults grade-faults equiv
+
+ci-bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci
 
 # The changed layout must keep release 1.3's pins in their order, since the
