@@ -87,7 +87,7 @@ eco-clock-report:
 # The lists name cells and nets of the base and of the change list.
 ECO_FAULT_LISTS := \
 	add_cell:base:'changes a cell':'create_inst eco_extra sky130_fd_sc_hd__buf_2' \
-	live_output:base:'is an output of a cell that is not spare':'disconnect _085881_ Y\nconnect _085881_ Y hold_rs0_full' \
+	live_output:base:'is an output of a cell that is not spare':'disconnect _085881_ Y\nconnect _085881_ Y _022469_' \
 	trunk:base:'is a clock trunk net':'disconnect spare_c01_flop CLK\nconnect spare_c01_flop CLK clk_dsp' \
 	open_input:base:'is left open':'disconnect _086004_ A' \
 	used_spares:eco:'is not spare in the base':'' \

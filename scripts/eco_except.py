@@ -4,6 +4,7 @@
 Run as: eco_except.py CONFIG.toml ECO_NETS.txt
 """
 
+import os
 import sys
 import tomllib
 
@@ -21,8 +22,21 @@ with open(sys.argv[2]) as handle:
         if len(words) != 5:
             sys.exit(f"ECO EXCEPT FAIL: {sys.argv[2]} line {number} cannot be read")
         changed.append(words[0].replace("\\", ""))
+
+# A spare flop on a leaf net is a new sink of the clock tree, so the list may
+# also name the instances that the change list edits.
+instances = set()
+edits = os.path.join(os.path.dirname(sys.argv[2]), "eco_changes.txt")
+if os.path.exists(edits):
+    with open(edits) as handle:
+        for line in handle:
+            words = line.split()
+            if len(words) >= 3 and words[0] in ("connect", "disconnect"):
+                instances.add(words[1].replace("\\", ""))
 missing = sorted(set(changed) - set(excepted))
-extra = sorted(set(excepted) - set(changed))
+extra = sorted(set(excepted) - set(changed) - instances)
+for name in sorted(set(excepted) & instances - set(changed)):
+    print(f"excepted instance {name} is a cell of the change list")
 for name in missing:
     print(f"changed net {name} is not excepted in {sys.argv[1]}")
 for name in extra:
