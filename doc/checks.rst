@@ -37,10 +37,14 @@ The sign-off command judges the design as a whole. Eight checks of the project c
      - ``scripts/spares.py``, ``tests/cases/spares_faults.py``
    * - metal-only change
      - ``eco``, ``eco-faults``, ``eco-clock-report``
-     - base DEF and GDS, ``eco/base.sha256``, change list
-     - ``flow/eco.tcl``, ``flow/eco_check.tcl``, ``scripts/eco_splice.py``, ``scripts/eco_vias.py``
+     - base DEF and GDS, ``eco/base.sha256``, change list, the frozen exceptions of ``signoff/hulun_iboc.toml``
+     - ``flow/eco.tcl``, ``flow/eco_check.tcl``, ``scripts/eco_splice.py``, ``scripts/eco_vias.py``, ``scripts/eco_except.py``
+   * - LEF pin order
+     - ``lef-order``, ``lef-order-faults``
+     - the hand-off LEF of the base and of the changed layout
+     - ``Makefile``
 
-The netlist defaults to ``build/flow/5_final.v`` and can be changed with ``CHECK_NETLIST`` and ``EQUIV_NETLIST``. Results go to ``build/checks/`` and ``build/equiv/``.
+Since release 1.4 the checks judge the changed layout in ``build/eco``: the netlist defaults to ``build/eco/5_final.v`` (``CHECK_NETLIST``, ``EQUIV_NETLIST``), the equivalence proof takes the current RTL with the stages of ``make synth-rtl`` as hints, and the fresh hold, feed point and spare checks read the changed DEF. The floorplan check, the routed slack check and the clock report's planted faults read the base layout, which the change leaves in place. Results go to ``build/checks/`` and ``build/equiv/``.
 
 Scan shift
 ==========
@@ -293,3 +297,12 @@ Each check was run once on a bad input and failed.
    * - metal-only change (``make eco-faults``, rehearsals E4 on L13 and E5 on L14)
      - a base of another sha256; change lists that add a cell, connect a live output, join a spare flop's CLK to ``clk_dsp``, leave an input open or hold a live input at a spare's tie; the changed layout given as the base; a spliced DEF with another net's line changed; a short planted on a changed net; the base GDS given as the changed one
      - FAIL on each, with its own message
+   * - metal-only change (``make eco-faults``, release 1.4's change on L14)
+     - the cases above on ``eco/saturate.eco``, the base's GDS line of ``eco/base.sha256`` set to zeros, and a changed net list that lacks one net and holds one that the frozen table does not except
+     - FAIL on each: ``base sha256 differs``, and ``changed net eco_unlisted is not excepted`` with ``excepted net hold_ov0_n01 is not a changed net``
+   * - LEF pin order (``make lef-order-faults``, layout L15)
+     - the changed layout's hand-off LEF with its first two pins swapped
+     - FAIL, ``LEF ORDER FAIL``; the first build of the views of L15 failed the check on the order of ``VPWR`` and ``VGND``, which the LEF writer now sorts
+   * - equivalence (layout L14 against release 1.4's RTL)
+     - the unchanged L14 netlist, proved against the current RTL
+     - FAIL (exit 2, no proof: registers differed in the checker's runs and no relation was found)

@@ -232,7 +232,7 @@ The spare cells and the metal-only change stage of release 1.3 (Hulun-IBOC floor
      - A spare flop moved onto a leaf net fails the frozen check's ``clock_tree`` item ("1 changes: spare_c28_flop"), which was seen on a probe of P1. Every change that uses a spare flop fails with the rehearsal's frozen table.
      - serious
      - A change that uses a spare flop lists it under ``except`` of its frozen table, with the reason. The rehearsal uses no flop and keeps ``clock_tree`` whole.
-     - Integration notes, section Metal-only changes; rehearsals E4 and E5.
+     - Integration notes, section Metal-only changes; rehearsals E4 and E5; rehearsal E6, whose frozen table excepts its spare flop (frozen 18 of 18, clock_tree allows the one sink).
    * - S3
      - On P1 every spare flop's CLK was open, because the script tied only pins of signal use and CLK is a clock pin. The sign-off failed it ("94 register clock pins have no clock"). The planted fault of the floorplan check then stopped on the dont_touch tie net.
      - moderate
@@ -252,12 +252,12 @@ The spare cells and the metal-only change stage of release 1.3 (Hulun-IBOC floor
      - A spare flop put on a chain makes that chain one longer, and the new shift hops get no hold repair. A live scan flop replaced with its output open would cut its chain.
      - moderate
      - The specification joins a spare flop to a chain between neighbours on the same leaf net, and a replaced flop keeps its Q on the chain. Scan shift and fresh hold in shift mode are to be run on any such change.
-     - Not run: the rehearsal uses no flop. Listed open.
+     - Rehearsal E6 (Hulun-IBOC run records, section Rehearsal E6): the spare takes a live register's place on chain 6 with the live Q open, so the chain keeps its length, and scan shift and fresh hold in shift mode pass. That is the other way than the specification's, which is listed open.
    * - S7
      - The rehearsal (an inverter pair and a NAND2) uses no flop, no leaf net and no chain, so S1, S2 and S6 stay untried.
      - moderate
-     - Kept as the rehearsal. The untried steps are listed open in the integration notes.
-     - Integration notes, section Metal-only changes.
+     - Kept as the rehearsal of release 1.3. Rehearsal E6, after release 1.4, uses a spare flop, a leaf net and a chain.
+     - Rehearsal E6: SIGNOFF PASS; its own equivalence proof undecided and its leaf net routed on met4 and met5, both listed open.
    * - S8
      - A change sign-off named like the release empties the release's report folder and shares its record row. Its RTL and synthesized netlist are those of the release, which suit a change that keeps the function only.
      - moderate

@@ -2,12 +2,12 @@
 Integration notes
 =================
 
-Hulun-IBOC is delivered as one hard block, ``hulun_iboc``, of 2576.92 x 2227.68 um on sky130hd. It carries its own power grid and has pins on all four edges. The chip places it with the front-end decimator on its west side, the OFDM demodulator on its east side and the register ring along its north edge. Every figure below comes from layout L11, the layout of record, and names the run that produced it. Run S14 is ``make signoff`` in a clean checkout of commit f943707 (release 1.2), which rebuilt L11 from the RTL, wrote and read back the views, and ran the sign-off and the project's own checks. Release 1.1 (layout L9, run S11) had the same outline, pins and clocks.
+Hulun-IBOC is delivered as one hard block, ``hulun_iboc``, of 2576.92 x 2227.68 um on sky130hd. It carries its own power grid and has pins on all four edges. The chip places it with the front-end decimator on its west side, the OFDM demodulator on its east side and the register ring along its north edge. Every figure below comes from layout L15, the layout of record of release 1.4, and names the run that produced it. L15 is release 1.3's layout L14 with the metal-only change of ``eco/saturate.eco`` (section Metal-only changes). Run S23 is ``make signoff`` in a clean checkout of commit 08fccef, which rebuilt L14, made the change, wrote and read back the views of L15, and ran the sign-off and the project's own checks on L15. Layout L14 (release 1.3) had the same outline, pins and clocks, as had L11 (release 1.2, run S14) and L9 (release 1.1, run S11).
 
 Hand-off views
 ==============
 
-``make views`` writes the views from the routed database of the final stage into ``build/handoff`` (the folder can be moved with ``HANDOFF_DIR``). It then reads every view back once with the kind of tool that will take it, and the target fails if a view cannot be read or disagrees with the routed design. Logs, the layout tool's own outputs and the constraints used for the timing models stay in ``build/handoff/work``. The views are rebuilt when the contents of their inputs change.
+``make views`` writes the views from the routed database of the final stage into ``build/handoff`` (the folder can be moved with ``HANDOFF_DIR``). It then reads every view back once with the kind of tool that will take it, and the target fails if a view cannot be read or disagrees with the routed design. Logs, the layout tool's own outputs and the constraints used for the timing models stay in ``build/handoff/work``. The views are rebuilt when the contents of their inputs change. The views of release 1.4 are those of the changed layout, which ``make release-views`` writes and reads back in the same way into ``build/eco/handoff``. It then checks that the LEF lists the 272 pins in the order of the base's LEF.
 
 .. list-table::
    :header-rows: 1
@@ -51,7 +51,7 @@ Hand-off views
 
 The mode constraints source ``/opt/signoff/sdc.tcl`` of the sign-off command, whose ``at_mean_arrival`` sets each port delay against the register whose clock arrival lies nearest the mean. A chip flow without that file replaces the two ``at_mean_arrival`` lines by ``-clock`` and a ``-reference_pin`` of its own choice.
 
-In run S14 the views took 170 s on eight threads, writing and reading back together, while other runs shared the machine (run S11: 57 s).
+In run S23 the views of L15 took about 120 s on eight threads, writing and reading back together, and those of the base L14 took 118 s (run S14: 170 s while other runs shared the machine, run S11: 57 s).
 
 The grade script may only tighten the kit's figures. ``make grade-faults`` runs it on a kit in which one file at a time is replaced by a bad case from ``tests/cases/grade_*``, and passes only when the script stops on each with its own message and writes no ``grade.sdc``. The script stops on a cell library that counts time in ps or has no slew limit, on a kit slew or fanout limit tighter than the grade's figure, on an SRAM view without hold checks and on a technology LEF without met5, and the target passes on all six cases.
 
@@ -84,21 +84,21 @@ The models are written from the functional constraints with every ``set_driving_
 
 Every model carries the grade set-up's derates, as the sign-off timing does at every corner: 0.95 early, 1.1025 late on cells (variation and aging) and 1.05 late on wires. The layout tool takes these derates into the setup, hold and pulse-width checks of the model, but writes the clock-to-output and clock tree delays without them. ``scripts/views_liberty.tcl`` therefore scales those tables, the early ones by 0.95 and the late ones by 1.1025. The late factor is that of the cells, so the wire share of those paths is derated by about 5% more than the flat timing does. The read-back times each model in a wrapper with the same load and an ideal clock, and compares its output arrivals with the flat design's in the session that wrote it.
 
-.. list-table:: Output arrivals of the model less those of the flat design, 149 outputs, rise and fall, run S14
+.. list-table:: Output arrivals of the model less those of the flat design, 149 outputs, rise and fall, layout L15, run S23
    :header-rows: 1
 
    * - corner
      - late arrivals (ns)
      - early arrivals (ns)
    * - ss
-     - +0.0002 to +0.0170
-     - -0.0035 to -0.0001
+     - +0.0002 to +0.0155
+     - -0.0033 to -0.0002
    * - tt
-     - +0.0003 to +0.0093
-     - -0.0035 to -0.0005
+     - +0.0002 to +0.0074
+     - -0.0029 to -0.0005
    * - ff
-     - +0.0006 to +0.0084
-     - -0.0015 to +0.0003
+     - +0.0006 to +0.0070
+     - -0.0013 to -0.0001
 
 Without the scaling, the late arrivals of the ss model lay 0.20 to 0.62 ns before the flat ones and the early arrivals 0.10 to 0.30 ns after them, and the read-back rejects that model. The input checks were taken as the layout tool wrote them and were not compared with flat timing. The layout tool warns that a model leaves out exceptions given with ``-through`` or ``-to``. The resets carry setup arcs against both clocks, from the 10 ns bound of the constraints, and no hold arcs.
 
@@ -107,7 +107,7 @@ Clocks and insertion delay
 
 ``clk_dsp`` enters at the middle of the south edge and ``clk_ring`` at the middle of the north edge, both on met4 at x = 1289.08 to 1289.68 um. The constraints drive both with ``sky130_fd_sc_hd__clkbuf_8``. The clk_dsp pin sees 0.043 pF, the input of the root inverter and its short stub. The two clocks are asynchronous, and every path between them inside the block is bounded to 10 ns.
 
-.. list-table:: Insertion delay of clk_dsp, layout L11, run S14
+.. list-table:: Insertion delay of clk_dsp, layout L15, run S23
    :header-rows: 1
 
    * - corner
@@ -118,30 +118,30 @@ Clocks and insertion delay
      - mean at the registers (ns)
      - model, latest / earliest (ns)
    * - ss, 1.60 V, 100 C, aged
-     - 2.689
-     - 1.676
-     - 2.366
-     - 2.395 / 2.308 / 2.426
-     - 2.188
-     - 2.520 / 1.521
+     - 2.658
+     - 1.696
+     - 2.378
+     - 2.403 / 2.329 / 2.429
+     - 2.201
+     - 2.490 / 1.543
    * - tt, 1.80 V, 25 C
-     - 1.462
-     - 0.946
-     - 1.307
-     - 1.315 / 1.291 / 1.325
-     - 1.252
-     - 1.370 / 0.861
+     - 1.448
+     - 0.960
+     - 1.315
+     - 1.320 / 1.305 / 1.330
+     - 1.258
+     - 1.356 / 0.875
    * - ff, 1.95 V, -40 C
-     - 0.976
-     - 0.645
-     - 0.881
-     - 0.884 / 0.875 / 0.888
-     - 0.851
-     - 0.914 / 0.587
+     - 0.972
+     - 0.653
+     - 0.884
+     - 0.885 / 0.882 / 0.889
+     - 0.855
+     - 0.909 / 0.595
 
-The latest, earliest and mean of latest arrivals are taken over all 11,205 flop and macro clock pins of clk_dsp by the clock report of L11 (``make clock-report``, run S14), with the clkbuf_8 driver; the report lists every pin with its arrival, slew and kind, and every trunk net with its layers, lengths and widths. The mean at the registers is the one that the port budgets count from, midway between early and late arrival at every register that the clock tree drives, from sign-off run S14. The model columns are the clock tree paths of the Liberty views of run S14, at an ideal clock pin. For clk_ring, the clock report gives 1.221 / 1.033 ns latest / earliest at ss, and run S14 a mean arrival at the registers of 1.106 ns at ss, 0.629 ns at tt and 0.425 ns at ff. Release 1.1 had its mean at the clk_dsp registers at 2.335 ns at ss, 0.15 ns later, because its tree had a row level more.
+The latest, earliest and mean of latest arrivals are taken over all 11,205 flop and macro clock pins of clk_dsp by the clock report of L15 (``make eco-clock-report``, run S23), with the clkbuf_8 driver; the report lists every pin with its arrival, slew and kind, and every trunk net with its layers, lengths and widths. The mean at the registers is the one that the port budgets count from, midway between early and late arrival at every register that the clock tree drives, from sign-off run S23. The model columns are the clock tree paths of the Liberty views of run S23, at an ideal clock pin. The change leaves the clock tree of L14 as it is, and the clock report of L14 gives the same latest arrivals (Hulun-IBOC run records, section Clock report on the DEF). For clk_ring, the clock report gives 1.295 / 1.099 ns latest / earliest at ss, and run S23 a mean arrival at the registers of 1.183 ns at ss, 0.672 ns at tt and 0.455 ns at ff. Release 1.1 had its mean at the clk_dsp registers at 2.335 ns at ss, 0.13 ns later, because its tree had a row level more.
 
-The chip balances ``clk_dsp`` so that the decimator's and the demodulator's registers take the clock when the block's registers take it on average, 2.19 ns after the pin at ss in run S14. Their short trees need that much delay ahead of them. Every clock pin lies five cells from the port (Hulun-IBOC floorplan and clocking, section Clock), the latest at 2.69 ns at ss against the specification's limit of 4.0 ns, and the registers on port paths lie within 0.268 ns of their mean (run S14, limit 0.5 ns). The clock trunks run on met4 at 0.60 um, with short met5 hops at 3.20 um; the clock pin slew at tt is 144 ps at most (run S14, limit 150 ps).
+The chip balances ``clk_dsp`` so that the decimator's and the demodulator's registers take the clock when the block's registers take it on average, 2.20 ns after the pin at ss in run S23. Their short trees need that much delay ahead of them. Every clock pin lies five cells from the port (Hulun-IBOC floorplan and clocking, section Clock), the latest at 2.66 ns at ss against the specification's limit of 4.0 ns, and the registers on port paths lie within 0.229 ns of their mean (run S23, limit 0.5 ns). The clock trunks run on met4 at 0.60 um, with short met5 hops at 3.20 um; the clock pin slew at tt is 119 ps at most (run S23, limit 150 ps).
 
 Port budgets
 ============
@@ -226,6 +226,10 @@ The specification allows a static drop of 2% on each rail, taking 5 mW for every
      - layout and power at tt
      - VGND
      - VPWR
+   * - S23 (release 1.4)
+     - L15, 195.80 mW
+     - 0.574% (10.3 mV)
+     - 0.540% (9.7 mV)
    * - S14 (release 1.2)
      - L11, 194.84 mW
      - 0.616% (11.1 mV)
@@ -235,7 +239,7 @@ The specification allows a static drop of 2% on each rail, taking 5 mW for every
      - 0.669% (12.0 mV)
      - 0.599% (10.8 mV)
 
-The worst points lie in the east band below the middle macro row, where the straps are farthest from both edges. Run S11, which fed the rails along the whole length of every strap, found 0.23% (4.07 mV) on L9.
+In run S23 the worst points lie in the band between the middle and the north macro rows, on VGND in its east half (1862, 1499 um) and on VPWR in the spine (1283, 1371 um). On L11 (run S14) they lay in the east band below the middle macro row. Run S11, which fed the rails along the whole length of every strap, found 0.23% (4.07 mV) on L9.
 
 Met5 is the kit's top layer, and the abstract obstructs it everywhere but on the pin shapes, so the chip joins the straps at their ends on the west and east edges.
 
@@ -244,7 +248,7 @@ Layers
 
 The block uses li1 and met1 to met5 over its whole area: signals on met1 to met5, the clock trunks on met4 and met5, and the grid on met1, met4 and met5. The abstract obstructs the wells, li1 and met1 to met5 over the whole block apart from the pin shapes, so the chip routes nothing across it. Its pins lie on the block edge and reach 0.485 um (met2), 0.8 um (met3) or 2 um (met4) into it.
 
-.. list-table:: Pins by edge and layer, runs S11 and S14
+.. list-table:: Pins by edge and layer, runs S11, S14 and S23
    :header-rows: 1
 
    * - edge
@@ -274,7 +278,7 @@ Test
 
 In shift mode ``test_mode`` and ``scan_en`` are 1, both clocks run at 20 MHz and both resets are held high. ``test_mode`` opens every clock gate and passes each reset around its synchronizer, so that shifting never resets a domain. In func mode both pins must be 0. The 16 chains run from ``scan_in[n]`` to ``scan_out[n]``. Each is sampled and launched on the rising edge of its own clock, and in func mode ``scan_out`` shows the last flop of its chain and carries no function.
 
-.. list-table:: Scan chains of layout L11
+.. list-table:: Scan chains of layout L15, scan shift check of run S23
    :header-rows: 1
 
    * - chains
@@ -286,6 +290,8 @@ In shift mode ``test_mode`` and ``scan_en`` are 1, both clocks run at 20 MHz and
    * - 15
      - clk_ring
      - 353
+
+The chains hold 11,532 flops. The 94 spare flops are on no chain, and the change of release 1.4 uses none of them, so the chains are those of L14.
 
 Metal-only changes
 ==================
@@ -308,15 +314,19 @@ A change is written as a list of pin edits, one a line, with ``#`` comments:
    * - ``connect INST PIN NET``
      - puts the pin on a net
 
-``make eco ECO_LIST=eco/NAME.eco`` runs the change on the routed base in ``build/flow``, or on the one that ``ECO_BASE`` names, and writes the changed layout into ``build/eco``. The base DEF's sha256 must equal the one in ``eco/base.sha256``, that of the release build, so a change always starts from the layout that went to masks. The stage refuses a list that adds, removes, moves or resizes a cell, connects a live cell's output, touches a trunk net, uses a spare that is not spare in the base, or leaves any input without a net. It applies the edits in a scratch session read from the base DEF, holds every other net as special wiring, routes the changed nets alone, splices their statements into the base DEF and checks that every other line is unchanged. It then checks the changed nets for router and antenna violations, times the layout at ss and ff, compares the vias of DEF and GDS, and writes the DEF, GDS and netlist. ``make eco-views`` writes the hand-off views of the changed layout, ``make eco-clock-report`` runs the clock report at ss, tt and ff on it, and ``make eco-signoff`` runs the whole sign-off under the configuration ``hulun_iboc-eco``. That configuration has a frozen table whose start is the base DEF and which keeps the base layers, placement, clock tree, ports, pins, pin order and outline, with the changed wiring allowed on mcon and the metal and via layers only.
+``make eco`` runs the change of ``eco/saturate.eco``, or of the list that ``ECO_LIST`` names, on the routed base in ``build/flow``, or on the one that ``ECO_BASE`` names, and writes the changed layout into ``build/eco``. The sha256 of the base DEF and of the base GDS must equal those in ``eco/base.sha256``, those of the release build, so a change always starts from the layout that went to masks. The GDS is written without time stamps, so that two builds of one layout give the same bytes. The stage refuses a list that adds, removes, moves or resizes a cell, connects a live cell's output, touches a trunk net, uses a spare that is not spare in the base, or leaves any input without a net. It applies the edits in a scratch session read from the base DEF, holds every other net as special wiring, routes the changed nets alone, splices their statements into the base DEF and checks that every other line is unchanged. It then checks the changed nets for router and antenna violations, times the layout at ss and ff, compares the vias of DEF and GDS, and writes the DEF, GDS and netlist. ``make eco-views`` writes the hand-off views of the changed layout, and ``make eco-clock-report`` runs the clock report at ss, tt and ff on it. The sign-off configuration of the release (``signoff/hulun_iboc.toml``) judges the changed layout and has a frozen table whose start is the base DEF and which keeps the base layers, placement, clock tree, ports, pins, pin order and outline, with the changed wiring allowed on mcon and the metal and via layers only. Its ``except`` names the nets whose pins the change list changes, and the change stage fails when that list differs from the nets that it changed.
 
-A change that keeps the function, such as a repeater or a spare gate standing in for a live one, is judged against the release's RTL and synthesized netlist. A functional change needs its RTL change and a new synthesis, which the configuration's ``design`` and ``files.synth`` then name, so that equivalence compares the changed layout with the new netlist. A change that uses a spare flop clocks it from a leaf cell within 100 um that has room (Hulun-IBOC specification, section Spare flops) and lists it under the frozen table's ``except``, because the clock tree then gains a sink. A flop that joins a scan chain changes the chain's length and the test patterns.
+A change that keeps the function, such as a repeater or a spare gate standing in for a live one, is judged against the release's RTL and synthesized netlist. A functional change needs its RTL change and a new synthesis, which the configuration's ``design`` and ``files.synth`` then name, so that equivalence compares the changed layout with the new netlist. Release 1.4 is such a change: ``rtl/`` holds its RTL, ``make synth-rtl`` synthesizes it with the release flow's settings into ``build/synth_rtl``, and the base is built from release 1.3's two changed files, kept in ``eco/base_rtl/``.
+
+Release 1.4 changes the masks of mcon, met1, via, met2, via2, met3, via3, met4, via4 and met5. Every other mask is that of release 1.3: the wells, diffusions, implants, poly, licon and li1, with every cell, tap, fill cell and diode in its place. The changed wiring is that of the 93 nets of the change list, 1,222 spare cells less the 48 that it uses stay spare, and the pins, their order and the outline are unchanged. A change that uses a spare flop clocks it from a leaf cell within 100 um that has room (Hulun-IBOC specification, section Spare flops) and lists it under the frozen table's ``except``, because the clock tree then gains a sink. A flop that joins a scan chain changes the chain's length and the test patterns.
 
 Estimates and open points
 =========================
 
 The SRAM macros have a typical timing view only, which serves every corner with 10% more derate. Every timing figure on a path through an SRAM is therefore an estimate, and so is the power taken for them, 5 mW for each macro as the specification assumes.
 
-The SPEF files and the models come from the layout tool's extraction with the kit's RC rules. On them the netlist read-back of run S14 times func setup at ss at +0.121 ns worst, while the sign-off's own extraction of the same layout gives +0.230 ns. The hand-off parasitics are thus about 0.11 ns more pessimistic on the worst path than the sign-off's, since the layout tool's extractor reads more wire capacitance. Hold reads 0.091 ns at ff on them, against +0.076 ns in run S14.
+The SPEF files and the models come from the layout tool's extraction with the kit's RC rules. On them the netlist read-back of run S23 times func setup at ss at +0.193 ns worst, while the sign-off's own extraction of the same layout gives +0.364 ns. The hand-off parasitics are thus about 0.17 ns more pessimistic on the worst path than the sign-off's, since the layout tool's extractor reads more wire capacitance (875.7 pF over all nets at ss, against 816.6 pF). Hold reads +0.093 ns at ff on them, against +0.069 ns in the sign-off of run S23.
 
-The sign-off command passed layout L11 in runs S14 and S15 (SIGNOFF PASS), and the clock report passes at ss, tt and ff: every trunk net at 0.60 um on met4 and 3.20 um on met5, with at most 18.1 um per pin below met4 against the allowance of 20. The trunks run on met4 in both directions and reach met5 only in hops over the met4 straps (Hulun-IBOC floorplan and clocking, section Trunk nets).
+The sign-off command passed layout L15 in run S23 (SIGNOFF PASS, 30 checks passed, the record check not applicable since ``--record`` wrote the figures), the frozen check against L14 among them (18 of 18, no cell added, removed, resized or moved, 93 nets rerouted). The clock report passes at ss, tt and ff on L15: all 368 trunk nets at 0.60 um on met4 and 3.20 um on met5, with at most 18.6 um per pin below met4 (``clk_dsp_half4_east_2_net``) against the allowance of 20. The trunks run on met4 in both directions and reach met5 only in hops over the met4 straps (Hulun-IBOC floorplan and clocking, section Trunk nets). Earlier layouts passed in runs S20 and S21 (L14) and S14 and S15 (L11).
+
+The change uses 48 spares of clusters c65 to c69 by the ring node. Of the 1,222 spare cells 1,174 stay spare, in 89 whole clusters, and the farthest logic cell (``input161``, by the ring node at the north edge) now lies 435.3 um from a whole cluster, against 194.3 um on L14 (spare report of run S23). A later change near the ring node therefore has further to reach.

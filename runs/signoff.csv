@@ -8,11 +8,11 @@ hulun_iboc,exceptions,11
 hulun_iboc,hold_slack_ns,0.069415
 hulun_iboc,max_delays_ns,10
 hulun_iboc,period_ns,10
-hulun_iboc,power_mw,195.784
+hulun_iboc,power_mw,195.799
 hulun_iboc,setup_slack_ns,0.364438
-hulun_iboc,synth_cells,70627
+hulun_iboc,synth_cells,70866
 hulun_iboc,timed_endpoints,52623
-hulun_iboc,wire_length_um,4.30914e+06
+hulun_iboc,wire_length_um,4.31849e+06
 hulun_iboc-eco,bench_cycles_per_output,134.199
 hulun_iboc-eco,cell_area_um2,917042
 hulun_iboc-eco,core_area_um2,5.66188e+06
@@ -27,3 +27,17 @@ hulun_iboc-eco,setup_slack_ns,0.364438
 hulun_iboc-eco,synth_cells,70627
 hulun_iboc-eco,timed_endpoints,52623
 hulun_iboc-eco,wire_length_um,4.30957e+06
+hulun_iboc-rehearsal,bench_cycles_per_output,134.199
+hulun_iboc-rehearsal,cell_area_um2,917042
+hulun_iboc-rehearsal,core_area_um2,5.66188e+06
+hulun_iboc-rehearsal,die_area_um2,5.74055e+06
+hulun_iboc-rehearsal,excepted_endpoints,656
+hulun_iboc-rehearsal,exceptions,11
+hulun_iboc-rehearsal,hold_slack_ns,0.069415
+hulun_iboc-rehearsal,max_delays_ns,10
+hulun_iboc-rehearsal,period_ns,10
+hulun_iboc-rehearsal,power_mw,195.794
+hulun_iboc-rehearsal,setup_slack_ns,0.364438
+hulun_iboc-rehearsal,synth_cells,70627
+hulun_iboc-rehearsal,timed_endpoints,52628
+hulun_iboc-rehearsal,wire_length_um,4.30929e+06
