@@ -286,6 +286,51 @@ Each row is one layout of the full design (six lanes, twelve macros) or one sign
      - 0
      - 54.54%
      - ``12_spares.rst``
+   * - X1 (change trial on L14)
+     - working tree of 945ebd8, ``make eco`` with a first saturating list
+     - changed DEF, GDS and netlist; change check failed
+     - +0.188
+     - +0.093
+     - (change route only)
+     - 0
+     - 54.54%
+     - ``13_saturate.rst``
+   * - X2 (change trial on L14)
+     - working tree of 945ebd8, second list
+     - changed DEF, GDS and netlist; change check failed
+     - -0.897
+     - +0.092
+     - (change route only)
+     - 0
+     - 54.54%
+     - ``13_saturate.rst``
+   * - X3 (change trial on L14)
+     - working tree of 945ebd8, third list
+     - changed DEF, GDS and netlist; change check failed (8 slew misses)
+     - +0.193
+     - +0.092
+     - (change route only)
+     - 0
+     - 54.54%
+     - ``13_saturate.rst``
+   * - X4, L15 (runs S22, S23, S24)
+     - 2c9c965 and 08fccef, ``make eco`` with ``eco/saturate.eco``
+     - changed DEF, GDS and netlist
+     - +0.193 (sign-off: +0.364; power 195.80 mW)
+     - +0.092
+     - (change route only)
+     - 0
+     - 54.54%
+     - ``13_saturate.rst``
+   * - E6 (spare flop rehearsal on L14)
+     - 4881c7c with the rehearsal's files, ``make eco`` with ``eco/rehearsal_flop.eco``
+     - changed DEF, GDS and netlist
+     - +0.193
+     - +0.093
+     - (change route only)
+     - 0
+     - 54.54%
+     - ``13_saturate.rst``
 
 .. list-table:: Sign-off runs
    :header-rows: 1
@@ -382,5 +427,21 @@ Each row is one layout of the full design (six lanes, twelve macros) or one sign
      - the changed layout of E5 against L14, ``signoff run signoff/hulun_iboc_eco.toml --record`` in a checkout of 8e8893c beside the locked files
      - SIGNOFF PASS, 30 passed
      - none; frozen 18 of 18, cells_added 0, nets_rerouted 8
+   * - S22
+     - L15, trial: ``signoff run signoff/hulun_iboc.toml`` in a checkout of 2c9c965 beside the locked files, on a trial build of the same files
+     - SIGNOFF PASS, 31 passed
+     - none; frozen 18 of 18, cells_added 0, nets_rerouted 93; every own check passed
+   * - S23
+     - L15, ``make signoff`` in a clean checkout of 08fccef beside the locked files, with ``--record``
+     - SIGNOFF PASS, 30 passed
+     - none; frozen 18 of 18, cells_added 0, nets_rerouted 93; every own check passed on L15, the clock report at ss, tt and ff, the spare report and the equivalence proof against the current RTL among them
+   * - E6
+     - the changed layout of rehearsal E6 against L14, ``signoff run signoff/hulun_iboc_rehearsal.toml --record`` in a checkout of 4881c7c with the rehearsal's files, beside the locked files
+     - SIGNOFF PASS, 30 passed
+     - none; frozen 18 of 18, cells_added 0, nets_rerouted 7; the own equivalence proof undecided (``13_saturate.rst``)
+   * - S24
+     - L15, the build of S23, with ``--release``
+     - SIGNOFF PASS, 31 passed
+     - none; the recorded figures within their bounds (record 16 of 16)
 
-``signoff.csv`` is written by the sign-off command's ``--record`` option and committed as it wrote it: the rows of ``hulun_iboc`` are run S20's figures (before them, S14's; runs S16 and S18 failed and their figures are in the run records), and the rows of ``hulun_iboc-eco`` are run E5's, recorded under the change configuration's own name.
+``signoff.csv`` is written by the sign-off command's ``--record`` option and committed as it wrote it: the rows of ``hulun_iboc`` are run S20's figures (before them, S14's; runs S16 and S18 failed and their figures are in the run records), and the rows of ``hulun_iboc-eco`` are run E5's, recorded under the change configuration's own name. Since release 1.4 the rows of ``hulun_iboc`` are run S23's figures of L15, and the rows of ``hulun_iboc-rehearsal`` run E6's.

@@ -2,55 +2,59 @@
 
 Hulun-IBOC is the hybrid FM IBOC equalizer and host canceller of a car radio receiver, serving both of its tuners. For each tuner it takes complex baseband at 1.488375 Msps, restores the multipath-distorted FM host to constant envelope with a fractionally spaced CMA equalizer, demodulates it to MPX, remodulates it and passes it through an LMS estimate of the host channel, and subtracts the result from the delayed composite. The digital sidebands leave at 744.1875 ksps together with MPX. The block is one flat level, `hulun_iboc`, on sky130hd at 100 MHz, with six MAC lanes and twelve `sky130_sram_1kbyte_1rw1r_32x256_8` macros, for AEC-Q100 Grade 2.
 
-![routed layout L14](doc/images/hulun_iboc.png)
+![routed layout L15](doc/images/hulun_iboc.png)
 
-The picture is routed layout L14, the layout of release 1.3 (run S20), made by `scripts/picture.tcl` from its DEF and scaled to 640 x 560 pixels by `make doc-picture`, which remakes it from the current layout (a generated file).
+The picture is routed layout L15, the layout of release 1.4 (run S23): release 1.3's layout L14 with the metal-only change of `eco/saturate.eco`. It is made by `scripts/picture.tcl` from the changed DEF and scaled to 640 x 560 pixels (a generated file; `make doc-picture` remakes the picture of the base layout).
 
-**Sign-off: release 1.3 is signed off. `make signoff` in a clean checkout of commit 248c063 (run S20, layout L14) gave SIGNOFF PASS with 29 checks passed, the lock, DRC and LVS among them, and `signoff run --release` on that build (run S21) gave SIGNOFF PASS with 30 checks passed, the recorded figures within their bounds among them.** Every own check passed on S20's build, the clock report at ss, tt and ff and the spare report among them. The rehearsal of the metal-only change on the same base (run E5) gave SIGNOFF PASS with 30 checks passed, frozen among them (cells_added 0, nets_rerouted 8 for the 8 changed nets). Release 1.3 adds 94 clusters of spare cells and a metal-only change stage, and keeps the function, outline, pins and clocks of release 1.2 (Hulun-IBOC floorplan and clocking, section Spare cells; Hulun-IBOC integration notes, section Metal-only changes).
+**Sign-off: release 1.4 is signed off. `make signoff` in a clean checkout of commit 08fccef (run S23, layout L15) rebuilt release 1.3's layout L14 to the byte, made the change, and gave SIGNOFF PASS on the changed layout with 30 checks passed, the lock, frozen, equiv, rtl, bench, gatesim, DRC and LVS among them, and `signoff run --release` on that build (run S24) gave SIGNOFF PASS with 31 checks passed, record 16 of 16 among them.** Every own check passed on S23's build, the clock report at ss, tt and ff, the spare report and the equivalence proof against the current RTL among them. From release 1.4 the overrun and restore counts of each tuner stop at 255 until a dsp reset (Hulun-IBOC interface description, section Registers). The change uses 48 spare cells and the base's own nets, changes the masks from mcon to met5 only, and adds, removes, moves or resizes no cell (Hulun-IBOC integration notes, section Metal-only changes).
 
 ## Targets and results
 
-Figures come from run S20 unless the run column names another: `make signoff` in a clean checkout of commit 248c063 with an empty build folder and the locked files beside it, which rebuilt layout L14 from the RTL and ran `signoff run signoff/hulun_iboc.toml --record` and the project's own checks. Release 1.2's figures (run S14, layout L11) stand beside them where they moved. Runs are described in `runs/README.rst`.
+Figures come from run S23 unless the run column names another: `make signoff` in a clean checkout of commit 08fccef with an empty build folder and the locked files beside it, which rebuilt layout L14 from release 1.3's sources, made the change into layout L15, and ran `signoff run signoff/hulun_iboc.toml --record` and the project's own checks on L15. Release 1.3's figures (run S20, layout L14) stand beside them where they moved. Runs are described in `runs/README.rst`.
 
 | target | specification | measured | run | status |
 |---|---|---|---|---|
-| clk_dsp setup at ss_100C_1v60, 5% OCV and 5% aging | slack ≥ 0 at 10 ns | +0.364 ns (1.2: +0.230 ns) | S20 | met |
-| hold at ff_n40C_1v95, aged capture clock | slack ≥ 0 | +0.069 ns (1.2: +0.076 ns); fresh hold +0.097 ns | S20; own check on S20's parasitics | met |
-| clk_ring 25 MHz, shift 20 MHz | slack ≥ 0 in both modes | 42 of 42 slack items, shift setup +7.76 ns | S20 | met |
-| insertion delay to every flop and macro clock pin | ≤ 4.0 ns at ss (target 3.5 ns) | 2.66 ns latest, 2.38 ns mean; tt 1.45 ns, ff 0.97 ns (1.2: 2.69 ns at ss); 2.675 ns at ss with the layout read back from its DEF | S20 clock report | met |
-| clock trunks on met4 and met5 at twice minimum width | 0.60 um met4, 3.20 um met5 | all 368 trunk nets: merged met4 no narrower than 0.60 um, met5 (1,651 um) no narrower than 3.20 um, at most 18.6 um per pin below met4 (allowance 20; 1.2: 18.1) | S20 clock report, ss, tt and ff | met |
-| clock pin slew at tt (sign-off) | ≤ 150 ps | 119 ps (1.2: 144 ps) | S20 | met |
-| port registers near the mean clock arrival | within 0.5 ns | 0.228 ns | S20 | met |
-| slew, capacitance, fanout, port buffers | 0.75 ns data, 0.40 ns clock, fanout 16; a buffer between each port and logic | no pin over; 0 ports meet logic | S20 | met |
-| static IR drop, 5 mW per macro | ≤ 2% per rail | fed at the 162 met5 strap ends of each rail: VGND 0.574% (10.3 mV), VPWR 0.540% (9.7 mV) (1.2: 0.616%, 0.567%) | S20 | met, estimate |
-| power of the workload, tt | ≤ 200 mW (release 1.2) | 195.78 mW (1.2: 194.84 mW; 1.1: 222.2 mW); estimate (SRAM views typical only, no glitch power) | S20 | met |
-| outline | aspect ≤ 1.3, 55% starting utilization, die ≤ 5,770,000 um2 | 2576.92 x 2227.68 um (5,740,560 um2), 1.158, 55% at the RTL freeze, 54.54% for the gated netlist | S20 | met |
-| synthesized cells | about 95,000 (ceiling 190,000) | 70,627 (70,181 logic cells) | S20 | under the estimate, LANES kept at 6 (`runs/01_first_synthesis.rst`) |
-| throughput | ≤ 134.38 cycles per output | 134.2 | S20 bench | met |
-| testbench, ten runs on RTL and netlists | BENCH PASS | 14 of 14 bench items on RTL; 20 of 20 gate-level runs on both netlists from random and all-ones starts | S20 | met |
-| coverage | 90% lines and branches | 100% lines, 99.7% branches | S20 | met |
-| mutants | 26 of 30, 14 of 20 control | 28 of 30, 19 of 20, one of each draw proved equivalent (the survivors, `doc/verification.rst`) | S20 | met |
-| equivalence and RTL match | proved | equiv 6 of 6; rtl 7 of 7; own proof exit 0, 1,331 clock gate copies folded | S20 | met |
-| DRC, LVS | no marker | 0 markers (3 of 3); LVS 10 of 10 | S20 | met |
-| scan shift through every chain | pass | 16 chains, resets inactive and active; the 94 spare flops on no chain | S20 own check | met |
-| no control output unknown after reset | four-state simulation | RTL and final netlist, 0 unknown after each reset | S20 own check | met |
-| global route without overflow | 0 before detailed routing | 99 tracks on 88 gcell edges (1.2, L11: 150 on 137), resolved by the detailed router (0 violations) | L14 route log | open |
-| spare cells in every standard-cell area (release 1.3) | every cluster: inverters, NAND2, NOR2, a multiplexer, an XOR, an AOI/OAI, a buffer, a flop, a tie cell | 94 clusters, 1,222 cells: 188 each of `inv_2`, `nand2_2`, `nor2_2`; 94 each of `sdfrtp_1`, `mux2_2`, `xor2_2`, `a21oi_2`, `o21ai_2`, `buf_4`, `conb_1`; none in use | S20 own check (`make spares`) | met |
-| largest distance from a logic cell to a whole cluster (release 1.3) | ≤ 200 um, Manhattan | 194.3 um; 316.4 um once cluster 37 is used | S20 own check | met |
-| spares clear of the first global route's short places (release 1.3) | no spare where the first route is short of tracks | 0 spares on the 81 gcells over capacity of L14's own first route, and 0 on the 163 keepout gcells of L11 and trial P2 | S20 own check | met |
-| first global route of release 1.3 | not above L11's 150 tracks | 99 tracks on 88 gcell edges | L14 route log | met |
+| clk_dsp setup at ss_100C_1v60, 5% OCV and 5% aging | slack ≥ 0 at 10 ns | +0.364 ns (1.3: +0.364 ns) | S23 | met |
+| hold at ff_n40C_1v95, aged capture clock | slack ≥ 0 | +0.069 ns (1.3: +0.069 ns); fresh hold +0.097 ns in func and shift | S23; own check on S23's parasitics | met |
+| clk_ring 25 MHz, shift 20 MHz | slack ≥ 0 in both modes | 42 of 42 slack items, shift setup +7.76 ns | S23 | met |
+| insertion delay to every flop and macro clock pin | ≤ 4.0 ns at ss (target 3.5 ns) | 2.658 ns latest, 2.378 ns mean; tt 1.448 ns, ff 0.972 ns, read from the changed layout's DEF (1.3: 2.658 ns from the flow's database, 2.675 ns from its DEF) | S23 clock report | met |
+| clock trunks on met4 and met5 at twice minimum width | 0.60 um met4, 3.20 um met5 | all 368 trunk nets: merged met4 no narrower than 0.60 um, met5 (1,651 um) no narrower than 3.20 um, at most 18.6 um per pin below met4 (allowance 20) | S23 clock report, ss, tt and ff | met |
+| clock pin slew at tt (sign-off) | ≤ 150 ps | 119 ps | S23 | met |
+| port registers near the mean clock arrival | within 0.5 ns | 0.229 ns | S23 | met |
+| slew, capacitance, fanout, port buffers | 0.75 ns data, 0.40 ns clock, fanout 16; a buffer between each port and logic | no pin over; 0 ports meet logic; the counter flops that the change taps at most 0.707 ns at ss (change stage) | S23 | met |
+| static IR drop, 5 mW per macro | ≤ 2% per rail | fed at the 162 met5 strap ends of each rail: VGND 0.574% (10.3 mV), VPWR 0.540% (9.7 mV) | S23 | met, estimate |
+| power of the workload, tt | ≤ 200 mW (release 1.2) | 195.80 mW (1.3: 195.78 mW); estimate (SRAM views typical only, no glitch power) | S23 | met |
+| outline | aspect ≤ 1.3, 55% starting utilization, die ≤ 5,770,000 um2 | 2576.92 x 2227.68 um (5,740,560 um2), 1.158, unchanged by the change | S23 | met |
+| synthesized cells | about 95,000 (ceiling 190,000) | 70,866 for the current RTL (70,362 logic cells; 1.3: 70,627) | S23 | under the estimate, LANES kept at 6 (`runs/01_first_synthesis.rst`) |
+| throughput | ≤ 134.38 cycles per output | 134.2 | S23 bench | met |
+| testbench, eleven runs on RTL and netlists | BENCH PASS | 15 of 15 bench items on RTL; 22 of 22 gate-level runs on the synthesized and the changed netlist from random and all-ones starts | S23 | met |
+| counts stop at 255 (release 1.4) | `OVERRUNS` and `STATUS` [15:8] hold at 255 until a dsp reset | run `saturate` passes on RTL and both netlists; it fails on release 1.3's RTL (`OVERRUNS of tuner 0 reads 0 after 256 dropped samples`) | S23; `doc/verification.rst` | met |
+| coverage | 90% lines and branches | 100% lines, 99.7% branches | S23 | met |
+| mutants | 26 of 30, 14 of 20 control | 28 of 30, 19 of 20 (the survivors, `doc/verification.rst`) | S23 | met |
+| equivalence and RTL match | proved | equiv 6 of 6 against the current RTL's netlist; rtl 7 of 7; own proof of the changed netlist against the current RTL exit 0 (no proof on the unchanged L14 netlist) | S23 | met |
+| DRC, LVS | no marker | 0 markers (3 of 3); LVS 10 of 10 | S23 | met |
+| scan shift through every chain | pass | 16 chains of the changed netlist, resets inactive and active; the change uses no spare flop | S23 own check | met |
+| no control output unknown after reset | four-state simulation | RTL and the changed netlist, 0 unknown after each reset | S23 own check | met |
+| metal-only change (release 1.4) | SIGNOFF PASS with frozen; no cell added, removed, resized or moved; nets rerouted ≤ nets whose pins change | frozen 18 of 18; cells_added 0, cells_removed 0, cells_resized 0, cells_moved 0; nets_rerouted 93 of the 93 changed nets | S23 | met |
+| masks of the change (release 1.4) | mcon and metal and via only | mcon, met1 to met5 and via to via4 change; every other layer equals L14 (frozen base_layers); pins, pin order and outline unchanged, LEF pin order equal to L14's (272 pins) | S23, `make lef-order` | met |
+| spares after the change (release 1.4) | the used spares marked in the hand-off list | 48 in use in clusters c65 to c69 (9 `inv_2`, 8 `nand2_2`, 10 `nor2_2`, 5 `a21oi_2`, 3 `o21ai_2`, 5 `mux2_2`, 3 `xor2_2`, 5 `buf_4`); 1,174 spare, 89 whole clusters; no spare flop used | S23 own check (`make spares`) | met |
+| largest distance from a logic cell to a whole cluster | ≤ 200 um, Manhattan, with every cluster spare (release 1.3) | 435.3 um after the change (a figure: c65 to c69 are in use, so the north end of the spine reaches c93); 194.3 um on L14 | S23 own check | figure |
+| base masks repeat | base DEF and GDS equal to the release build's | DEF sha256 79625cb2...7fed and GDS sha256 21231165...698e, as in `eco/base.sha256` | S23 (`make eco` base check) | met |
+| global route without overflow | 0 before detailed routing | L14's first route: 99 tracks on 88 gcell edges (1.2, L11: 150 on 137), resolved by the detailed router (0 violations); the change routes its nets alone with 0 violations | L14 route log | open |
+| release 1.4 sign-off | SIGNOFF PASS in `make signoff` and `--release` | S23: SIGNOFF PASS, 30 passed; S24 (`--release`): SIGNOFF PASS, 31 passed, record 16 of 16 | S23, S24 | met |
 | release 1.3 sign-off | SIGNOFF PASS in `make signoff` and `--release` | S20: SIGNOFF PASS, 29 passed; S21 (`--release`): SIGNOFF PASS, 30 passed, record 16 of 16 | S20, S21 | met |
-| metal-only change rehearsal (release 1.3) | SIGNOFF PASS with frozen, cells_added 0, nets_rerouted ≤ nets whose pins change, clock report at ss, tt and ff | SIGNOFF PASS, 30 passed; frozen 18 of 18, cells_added 0, nets_rerouted 8 of 8; clock report passes at ss, tt and ff (2.675 ns at ss) | E5 | met |
+| spare flop rehearsal on L14 (after release 1.4) | a spare flop in a live scan register's place on its chain, clocked from a leaf cell within 100 um; SIGNOFF PASS with frozen excepting that flop, the leaf net and the changed nets; scan shift, fresh hold, clock report | SIGNOFF PASS, 30 passed; frozen 18 of 18 (clock tree: one sink added), nets_rerouted 7; scan shift through 16 chains (the spare on chain 6), fresh hold +0.039 ns in func and shift (own extraction), clock report passes at ss, tt and ff; own equivalence proof undecided; the tapped leaf net gained met4 and met5 wire | E6 | partly met, not a release |
+| metal-only change rehearsal (release 1.3) | SIGNOFF PASS with frozen, cells_added 0, nets_rerouted ≤ nets whose pins change, clock report at ss, tt and ff | SIGNOFF PASS, 30 passed; frozen 18 of 18, cells_added 0, nets_rerouted 8 of 8; clock report passes at ss, tt and ff | E5 | met |
 
 ## Building and testing
 
-`make` rebuilds every result from committed files: the grade set-up, the SRAM view copies, synthesis, the layout stages, the GDS, the picture, the hand-off views and the clock report. Each stage is redone when the content of its inputs changes. `make views` writes the hand-off views into `build/handoff` and reads each back. `make signoff` rebuilds everything, runs the whole sign-off with its figures recorded in `runs/signoff.csv`, and then runs `make checks`, the project's own checks (scan shift, four-state simulation of RTL and netlist, fresh hold on the sign-off's parasitics, equivalence, floorplan, routed slack and clock reports, the supply feed points of the IR check, the spare cells, and the planted-fault cases of the floorplan check, the clock report, the feed points, the spare report, the grade script and the clock gate fold). `make eco` makes the metal-only change of `eco/rehearsal.eco`, or of the list that `ECO_LIST` names, on the routed base, and `make eco-faults`, `make eco-clock-report`, `make eco-views`, `make eco-picture` and `make eco-signoff` check, view and sign it off (Hulun-IBOC integration notes, section Metal-only changes). `make clock-levels` and `make trunk-map` report the clock tree's levels and draw its trunk wiring, and `make power-breakdown` groups the sign-off's per-instance power.
+`make` rebuilds every result from committed files: the grade set-up, the SRAM view copies, synthesis, the layout stages, the GDS, the picture, the hand-off views and the clock report. Each stage is redone when the content of its inputs changes. `make views` writes the hand-off views into `build/handoff` and reads each back. `make signoff` rebuilds everything, runs the whole sign-off with its figures recorded in `runs/signoff.csv`, and then runs `make checks`, the project's own checks (scan shift, four-state simulation of RTL and netlist, fresh hold on the sign-off's parasitics, equivalence, floorplan, routed slack and clock reports, the supply feed points of the IR check, the spare cells, and the planted-fault cases of the floorplan check, the clock report, the feed points, the spare report, the grade script and the clock gate fold). The layout of record is the changed layout in `build/eco`: `make release` makes the metal-only change of `eco/saturate.eco` on the routed base in `build/flow` (`make eco`, which first checks the base's DEF and GDS against `eco/base.sha256`) and synthesizes the current RTL into `build/synth_rtl` (`make synth-rtl`), `make release-views` writes and reads back the hand-off views of the changed layout and compares its LEF pin order with the base's (`make lef-order`), and `make eco-faults`, `make eco-clock-report` and `make eco-picture` check and picture the change. The sign-off and the own checks judge the changed layout (Hulun-IBOC integration notes, section Metal-only changes). `make clock-levels` and `make trunk-map` report the clock tree's levels and draw its trunk wiring, and `make power-breakdown` groups the sign-off's per-instance power.
 
 The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs the flow at full size through detailed routing and the final netlist and GDS, the floorplan and scan check (and its planted-fault test), the routed slack and router violation check against `signoff/pending`, the planted faults of the clock report, the feed point table against the routed DEF and its planted faults, the spare report and its planted faults, `signoff run --early` on the placed DEF, the scan shift and four-state simulations, the planted faults of the grade script and the clock gate fold, the equivalence of the routed netlist with the RTL, and `signoff run signoff/hulun_iboc.toml --only lock,design,bench,coverage,mutants`. On a clean clone of 44c8e3b (release 1.3's records) with an empty HOME it passed in 1,449 s; on 8e8893c (release 1.3's build files, with L14's base sha256) in 1,440 s, while the sign-offs S21 and E5 ran beside it; on ef8eca3 (before the port buffer fix) it passed in 1,546 s, and on f943707 (release 1.2) in 1,513 s.
+It runs the flow at full size through detailed routing and the final netlist and GDS, the floorplan and scan check (and its planted-fault test), the routed slack and router violation check against `signoff/pending`, the planted faults of the clock report, the metal-only change of release 1.4 and its planted faults, the feed point table against the changed DEF and its planted faults, the spare report and its planted faults, `signoff run --early` on the placed DEF, the scan shift and four-state simulations of the changed netlist, the planted faults of the grade script and the clock gate fold, the equivalence of the changed netlist with the current RTL, and, beside the flow, `signoff run signoff/hulun_iboc.toml --only lock,design,bench,coverage,mutants`, whose bench holds the run `saturate`. On a clean clone of 2b9cab1 (release 1.4's build files, the rehearsal's and the first records) with an empty HOME it passed in 1,380 s, and on 4881c7c (the build files with the CI target that runs the bench beside the flow) in 1,719 s, while the sign-off S23 ran beside it. On a clean clone of 44c8e3b (release 1.3's records) it passed in 1,449 s; on 8e8893c (release 1.3's build files, with L14's base sha256) in 1,440 s, while the sign-offs S21 and E5 ran beside it; on ef8eca3 (before the port buffer fix) it passed in 1,546 s, and on f943707 (release 1.2) in 1,513 s.
 
 Needed tools: the machine's `signoff` command (the project's sign-off; only SIGNOFF PASS counts), the synthesis, layout, simulation and equivalence tools named in `tools/README.rst`, OpenROAD, OpenSTA, KLayout, Verilator, ImageMagick's `convert` for the README picture and the trunk map, and the sky130A PDK with OpenROAD-flow-scripts' sky130hd platform files. Everything that names the synthesis, layout, simulation or equivalence tool is in `tools/`.
 
@@ -69,6 +73,55 @@ Release 1.2 changes the RTL after the freeze to bring the workload power under 2
 | the macro model flags a read of the word written in the same cycle only when both port clocks rose together | `model/sky130_sram_1kbyte_1rw1r_32x256_8.v` (the project's model, not the locked reference model) | a port whose clock stops keeps its sampled pins, and the old rule flagged stale samples (the freeze run of the testbench failed on it) |
 
 The outline stays that of the freeze: the floorplan sizes it from the freeze's cell area, and the gated netlist's 749,951 um2 give 54.54% starting utilization in it. The specification (section Modes, scan and clock gating) lists the gate sites.
+
+Release 1.4 changes two RTL files, so that a host that reads the counts seldom can tell 256 events from none. The other 15 files are release 1.3's, as the locked files hold them, and release 1.3's two files stay in `eco/base_rtl/`, from which the base layout is built:
+
+| change | where | reason |
+|---|---|---|
+| the overrun count of each tuner adds one only below 255; the sample is still dropped | `rtl/input_stage.sv` | `OVERRUNS` [7:0] wrapped at 256 |
+| the restore count of each tuner adds one only below 255; the restore still runs | `rtl/pass_sequencer.sv` | `STATUS` [15:8] wrapped at 256 |
+
+The reference model stops the restore count at 255, run `overrun` expects the dropped count capped at 255, and the new run `saturate` drives each tuner past 255 overruns and 255 restores (Hulun-IBOC verification plan).
+
+## Release 1.4
+
+Release 1.4 is built from commit 08fccef. In a clean checkout of that commit beside the locked files, with an empty build folder, `make signoff` (run S23) rebuilt layout L14 from release 1.3's sources with its DEF and GDS equal to `eco/base.sha256`, made the change of `eco/saturate.eco` into layout L15, synthesized the current RTL as the reference netlist, wrote and read back every hand-off view of L15 (its LEF pin order equal to L14's), gave SIGNOFF PASS on L15 under the level name `hulun_iboc` (the lock compared in full, figures recorded in `runs/signoff.csv`) and then passed every own check on it:
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  equiv        6 of 6 items passed, 762 s
+    PASS  frozen       18 of 18 items passed, 769 s
+    PASS  gatesim      22 of 22 items passed, 988 s
+    PASS  rtl          7 of 7 items passed, 1679 s
+    PASS  drc          3 of 3 items passed, 3135 s
+    SIGNOFF PASS hulun_iboc: 30 passed; not applicable: rebuilt, levels, faults, record
+
+`signoff run signoff/hulun_iboc.toml --release --out build/signoff/release` on that build (run S24) gave SIGNOFF PASS:
+
+    PASS  frozen       18 of 18 items passed, 766 s
+    PASS  drc          3 of 3 items passed, 3026 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS hulun_iboc: 31 passed; not applicable: rebuilt, levels, faults
+
+The change gates the four counters with 48 spare cells of clusters c65 to c69 and the base's own nets. The counters' flops are `sdfrtp_1` at the north end of the spine, and a flop output reaches only about 190 um within the 0.75 ns slew limit, so the bits are taken in c67, c66 and c68 and the further gates stand in the neighbouring clusters, with hops from the weaker spares kept to about 150 um. The restore counters are gated at the early input of their enable NORs, so the late enable terms keep their paths. Four trials on L14 led to the list (Hulun-IBOC run records, section Saturating counts). The sign-off's frozen table starts from L14's DEF, keeps the base layers, placement, clock tree, ports, pins, pin order and outline, allows wiring only on mcon and the metal and via layers, and excepts the 93 nets whose pins the list changes; `make eco` fails when that list differs from the nets that it changed. The change stage routes those nets alone and holds every other wire, the clock trunks among them. The changed nets are drawn over the cells in `runs/images/eco_l15.png` (the north end of the spine, clusters c65 to c69 and the counters) and, zoomed on cluster c68, below (`runs/images/eco_l15_c68.png`, both from `make eco-picture` on S23's build):
+
+![changed nets of L15 around cluster c68](runs/images/eco_l15_c68.png)
+
+Release 1.4 also writes the GDS without time stamps, so the base GDS repeats to the byte and its sha256 is checked beside the DEF's, and the clock report and the change stage set the platform's layer resistances on a database read from a DEF, whose vias had read at 0 ohm: the clock report of L14 now reads 2.658 ns at ss from either database (release 1.3's open item).
+
+After the release, rehearsal E6 tried a change that keeps the function and uses a spare flop on L14: the spare flop of cluster c08 takes the place of the live register `u_mpx_lowpass.partial_last` on its leaf net `clk_dsp_leaf_468_net` (12.3 um from the spare) and on chain 6, with the live register's output left open (`eco/rehearsal_flop.eco`, judged against release 1.3's RTL through `eco/base_design.json` and `signoff/hulun_iboc_rehearsal.toml`). Its whole sign-off gave SIGNOFF PASS with 30 checks, frozen 18 of 18 with the flop, the leaf net and the changed nets excepted, cells_added 0 and nets_rerouted 7; scan shift through the 16 chains, fresh hold in both modes and the clock report at ss, tt and ff passed on the changed layout. The own equivalence proof of that netlist ended undecided, and the leaf net gained met4 and met5 wire, both listed below (Hulun-IBOC run records, section Rehearsal E6). E6 is not a release.
+
+Commits after 08fccef change no file that the build or the sign-off of `signoff/hulun_iboc.toml` reads but `runs/signoff.csv` (S23's and E6's recorded figures), the Makefile's `ci` target (commit 4881c7c, which runs the bench beside the flow in CI), and, with rehearsal E6, `make/eco.mk` (its planted live-output case joins a net of the base instead of one of `eco/saturate.eco`) and `scripts/eco_except.py` (which also accepts, in the except list, cells that the change list edits); `make eco` and `make eco-faults` pass on the release build with both. The other later commits carry records, documents and pictures.
+
+Open items of release 1.4:
+
+| open item | figure | cause |
+|---|---|---|
+| first global route without overflow | L14's: 99 tracks on 88 gcell edges, cleared by the detailed router with no violation | the same places as on L11; the change routes its 93 nets alone |
+| spare reach at the north end of the spine | 435.3 um from the farthest logic cell (`input161`, by the ring node) to a whole cluster, against the 200 um aim of release 1.3 | the change used c65 to c69, the clusters within reach of the ring node's counters (design review K2) |
+| antenna fix by a metal-only change | no spare diode | as in release 1.3 |
+| spare flop clock reach | 63 of 94 spare flops within 100 um of a leaf buffer with room (release 1.3's figure) | as in release 1.3 |
+| spare flop rehearsal E6 (design review S1, S2, S6) | SIGNOFF PASS, but the own equivalence proof of the changed netlist is undecided after 3,000 s (1,041 compare points), and the tapped leaf net `clk_dsp_leaf_468_net` gained 12 met4 and 3 met5 shapes where the specification (section Spare flops) joins a spare's clock on met1 to met3 | the change stage routes every changed net on met1 to met5, and no layer limit for a tapped leaf net exists yet; the proof's hints pair the replaced register, whose output is now open (reasoning) |
+| spare flop in a live register's chain place | E6 puts the spare in the live register's place on chain 6, as asked of the rehearsal; the specification (section Spare flops) keeps the live flop on its chain and moves only its functional loads | the two ways differ; the specification was not changed after the build |
 
 ## Release 1.3
 
@@ -104,8 +157,8 @@ Open items of release 1.3:
 | first global route without overflow | 99 tracks on 88 gcell edges (L11: 150 on 137), cleared by the detailed router with no violation | the same places as on L11; no spare sits on a gcell that overflowed in L14's own first route |
 | antenna fix by a metal-only change | no spare diode; the change route cures antennas by layer change only | a cluster diode was in trial P4, whose trunk net missed the clock report by 1.1 um, and moving trunk cells off the straps (P5) left 1,493 shorts |
 | spare flop clock reach | 63 of 94 spare flops within 100 um of a leaf buffer under 16 pins, 62 of a gate copy under 8; farthest 649 um (S20's spare report) | two thirds of the registers hang on gate copies; a change takes its flop from a cluster within 100 um of a leaf cell with room |
-| rehearsal coverage | E5 uses no spare flop, leaf net or scan chain | such a change lists the flop under the frozen table's except and reruns scan shift (design review S2, S6, S7) |
-| clock report read from the flow's database | 2.658 ns at ss from the flow's database, 2.675 ns from the same layout read back from its DEF; equal capacitance, other resistance per net | cause not found; both within the 3.5 ns budget, and the sign-off reads the DEF |
+| rehearsal coverage | E5 uses no spare flop, leaf net or scan chain | tried after release 1.4 by rehearsal E6 (section Release 1.4) |
+| clock report read from the flow's database | 2.658 ns at ss from the flow's database, 2.675 ns from the same layout read back from its DEF; equal capacitance, other resistance per net | found and mended in release 1.4: the read-back database had no via resistance |
 
 ## Release 1.2
 
@@ -129,6 +182,7 @@ Release 1.1 is built from commit 06de035. In a clean checkout of that commit bes
 
 | release | built commit | runs | verdict | open items |
 |---|---|---|---|---|
+| 1.4 | 08fccef | S23 (`make signoff`, clean checkout, lock compared), S24 (`--release`); trial S22 on 2c9c965; spare flop rehearsal E6 after the release | S23 SIGNOFF PASS, 30; S24 SIGNOFF PASS, 31; every own check passes on the changed layout | first global route overflow (L14), spare reach by the ring node, no spare diode, spare flop clock reach |
 | 1.3 | 248c063 | S20 (`make signoff`, clean checkout, lock compared), S21 (`--release`); rehearsal E5 | S20 SIGNOFF PASS, 29; S21 SIGNOFF PASS, 30; every own check and the clock report pass; E5 SIGNOFF PASS, 30, frozen 18 of 18 | first global route overflow, no spare diode, spare flop clock reach, rehearsal coverage |
 | 1.3 build L13 (not released) | 4303518 | S18 (`make signoff`, clean checkout, lock compared); S19 stopped; rehearsal E4 | S18 SIGNOFF FAIL, 28 of 29 (port buffer of `rst_ring_n`); E4 frozen 18 of 18, DRC not reached | port buffer, fixed in 9243cd0 |
 | 1.2 | f943707 | S14 (`make signoff`, clean checkout, lock compared), S15 (`--release`) | SIGNOFF PASS in both; clock report passes; 194.84 mW | first global route overflow, above 1.1's |
