@@ -238,8 +238,8 @@ The project's own proof of the changed netlist against release 1.3's RTL (an exp
 
 The proof ended INCONCLUSIVE (exit 2) after 3,000 s, with its budget spent and 1,041 compare points undecided. The same proof of the base netlist ended EQUIVALENT (exit 0) in about one minute. An undecided proof is not a pass, so the equivalence of E6 fails here and is open::
 
-    [eqcheck] diagnosis: 349 registers have no partner
-    [eqcheck] Verdict: INCONCLUSIVE (exit 2): budget-exhausted 1041 compare points are not decided
+    diagnosis: 349 registers have no partner
+    Verdict: INCONCLUSIVE (exit 2): budget-exhausted 1041 compare points are not decided
 
 The likely cause is the register match of the hints, which name ``partial_last``, whose Q is now open, while ``spare_c08_flop`` carries its function (reasoning, not run). A longer budget or a hint that pairs the spare with the RTL register was not tried.
 
