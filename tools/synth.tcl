@@ -4,6 +4,8 @@ if {$output_folder eq "" || ![string is integer -strict $threads] || ![llength $
     error "usage: gatesyn tools/synth.tcl OUTPUT_FOLDER THREADS SDC RTL_FILES.."
 }
 set_thread_count $threads
+# the level's top module: hulun_iboc, or hulun_iboc_l3 for the three-lane derivative
+set top [expr {[info exists env(SYNTH_TOP)] && $env(SYNTH_TOP) ne "" ? $env(SYNTH_TOP) : "hulun_iboc"}]
 
 set kit [file join $env(PDK_ROOT) sky130A libs.ref]
 set macro sky130_sram_1kbyte_1rw1r_32x256_8
@@ -22,7 +24,7 @@ read_lef [file join $kit sky130_fd_sc_hd lef sky130_fd_sc_hd.lef]
 read_lef build/views/$macro.lef
 
 # design
-read_rtl -top hulun_iboc {*}$rtl_files
+read_rtl -top $top {*}$rtl_files
 
 # units kept apart only for the report of cells by unit
 if {[info exists report_units] && $report_units} {
@@ -49,4 +51,4 @@ if {[info exists report_units] && $report_units} {
     report_cell_usage -flat >> [file join $output_folder report.txt]
 }
 report_design_area >> [file join $output_folder report.txt]
-write_netlist [file join $output_folder hulun_iboc.v]
+write_netlist [file join $output_folder $top.v]
