@@ -47,6 +47,7 @@
   "bench": {
     "top": "hulun_tb",
     "files": [
+      "tb/levels/hulun_iboc.sv",
       "model/hulun_model.sv",
       "tb/hulun_stimulus.sv",
       "tb/hulun_track.sv",

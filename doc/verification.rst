@@ -27,10 +27,11 @@ The following checks run throughout every run:
 * ``sb*`` and ``mpx*`` data hold while their valid is low, except on the edge on which the dsp domain enters reset (the second clk_dsp edge after ``rst_dsp_n`` falls), where they may take only the next output of their tuner in index order, as the model gives it;
 * every sample output valid is low from that edge until samples are sent again (review finding R9);
 * every ring flit leaves exactly once, one cycle after the input register took it, as the expected response or unchanged;
+* ``ring_out_data`` holds while ``ring_out_valid`` is low, except on the entry edge of a ring reset, where it may take only the flit that the reset drops;
 * the restore bit of ``CONTROL`` reads 1 in the response to the write that sets it and 0 within 30 ring cycles after;
 * a watchdog at 20 ms of simulated time.
 
-Register values are read back against a shadow of the ring registers. ``STATUS`` is compared with the model only when the inputs are quiesced (streams stopped, outputs drained, 1 us for two handshakes), because the snapshot may be two handshakes old. After a dsp reset the bench waits 2000 cycles for the init sequence and the first copy before it sends samples again, and a sample sent in the first cycle after the release must be ignored.
+Register values are read back against a shadow of the ring registers. ``STATUS`` is compared with the model only when the inputs are quiesced (streams stopped, outputs drained, 1 us for two handshakes), because the snapshot may be two handshakes old. After a dsp reset the bench waits 2000 cycles for the init sequence and the first copy before it sends samples again. A sample sent in the first cycle after the release, and the samples that both tuners send every 40 cycles in the next 150 cycles of the init, must be ignored, so no output may follow them.
 
 Runs
 ====
@@ -58,7 +59,7 @@ Runs
      - Every register written with 0x0000, 0xFFFF, 0xA5A5 and 0x5A5A and read back, writes to the read-only registers, 24 unmapped addresses, 96 back-to-back flits for other nodes and responses. Then 14 steps of the clk_ring phase by 0.73 ns, each with four back-to-back writes in traffic. Then restore requests in traffic: two 40 ns apart inside a handshake, one alone, a step-size write after it, and one for tuner 1, which must give two restores on tuner 0 and one on tuner 1. The lone request is written from idle right after a flit for node 6 at the same address, four other flits for node 6 and a read of ``CONTROL``, and ``CONTROL`` is read in each of the next nine ring cycles. It must read 0 within 6 ring cycles of the write (see below).
      - R5, second-review case 4
    * - reset_dsp
-     - Twelve ``rst_dsp_n`` pulses of 200 ns in mid-traffic, asserted 80 ns plus 13.7 ns · i after a ring write, so that they fall in each part of the transfer and at offsets across the clk_dsp cycle. Tuner 0 has eq_freeze set in the ring, and tuner 1 has ``FADE_THRESHOLD`` at 0xFFFF, so that its fade bit is set from the eighth output after every reset. ``STATUS`` of tuner 1 is read at the end of every segment and must show the fade. After each reset: a ``CONTROL`` write in the first ring cycle after the release, a sample in the first clk_dsp cycle, ``STATUS`` and ``OVERRUNS`` at 0 during the init, every register read back, and the outputs up to the next reset against a model that starts from the ring's values. The segments around the sixth reset run 130 outputs, so that the far taps (equalizer taps 160 to 191, channel-estimate taps 80 to 95) adapt before it and are used after it. Then tuner 0 stops and three more resets are aimed so that the entry edge meets an sb1 output, from the latency of tuner 1's last output after its pair, at offsets of 0, −1 and +1 cycles. At least one of them must load the dropped sideband on that edge.
+     - Twelve ``rst_dsp_n`` pulses of 200 ns in mid-traffic, asserted 80 ns plus 13.7 ns · i after a ring write, so that they fall in each part of the transfer and at offsets across the clk_dsp cycle. Tuner 0 has eq_freeze set in the ring, and tuner 1 has ``FADE_THRESHOLD`` at 0xFFFF, so that its fade bit is set from the eighth output after every reset. ``STATUS`` of tuner 1 is read at the end of every segment and must show the fade. After each reset: a ``CONTROL`` write in the first ring cycle after the release, a sample in the first clk_dsp cycle and more samples during the init, ``STATUS`` and ``OVERRUNS`` at 0 during the init, every register read back, and the outputs up to the next reset against a model that starts from the ring's values. The segments around the sixth reset run 130 outputs, so that the far taps (equalizer taps 160 to 191, channel-estimate taps 80 to 95) adapt before it and are used after it. Then tuner 0 stops and three more resets are aimed so that the entry edge meets an sb1 output, from the latency of tuner 1's last output after its pair, at offsets of 0, −1 and +1 cycles. At least one of them must load the dropped sideband on that edge.
      - R2, R9
    * - reset_ring
      - Twelve ``rst_ring_n`` pulses of 200 ns in mid-traffic, asserted 0.01 to 39 ns before a clk_ring edge and 13 to 18 ring cycles after a write, while flits for node 6 and responses pass. ``FADE_THRESHOLD`` of tuner 1 is written as 0xFFFF again after each reset, and its fade is checked as in reset_dsp. Flits in flight may be dropped but never changed, a flit in the first ring cycle after the release must be dropped, the registers read back their defaults, and the dsp side must change from its values to the defaults at one pass. Then two more resets, each 1.6 us after a restore request for tuner 0, the second with one more write before the request, so that its copy falls on the other value of the copy toggle. Each request must restore exactly once.
@@ -70,7 +71,7 @@ Runs
      - Tuner 0 floods while tuner 1 is compared with the model, then, after a dsp reset, tuner 1 floods while tuner 0 is compared. A flood sends 150 samples 9 cycles apart, 13 more in each later round. After each round ``OVERRUNS`` must equal the dropped samples exactly, or 255 once they pass it: the samples sent, less twice the outputs, less a sample left waiting for its pair, which one probe sample shows. Rounds go on until the count has passed 255 and one read was odd, at most eight. The flooded tuner must go on delivering outputs.
      - R7
    * - fullscale
-     - First a pattern of almost half-turn phase steps, seven forward and eight back, with the equalizer frozen. Then ``eq_shift`` and ``ce_shift`` at 0, ``MODULUS`` at 0xFFFF and 0x0000, thresholds at 0xFFFF, and inputs clipped at 1.4, constant −32768, alternating full scale and random full scale. The saturation of y, the equalizer taps, e, MPX, the estimate c, sb and the channel-estimate taps must each occur at least once.
+     - First a pattern of almost half-turn phase steps, seven forward and eight back, with the equalizer frozen. Then ``eq_shift`` and ``ce_shift`` at 0, ``MODULUS`` at 0xFFFF and 0x0000, thresholds at 0xFFFF, and inputs clipped at 1.4, constant −32768, alternating full scale and random full scale. The saturation of y, the equalizer taps, e, MPX, the estimate c, sb and the channel-estimate taps must each occur at least once. Then, after a dsp reset and with both adaptations frozen at the start taps, each tuner receives a constant sample, (16007, 73) and (16102, −49), whose \|y\|^2 lies only 2 and 5 LSBs above the point at which the rounded modulus steps up. ``FADE_THRESHOLD`` is set to the rounded modulus, so ``STATUS`` must show no fade, and a modulus one LSB low would set it.
      - none
    * - saturate
      - Both counts of each tuner are driven past 255 with ``CONV_THRESHOLD`` at 0, so that no save starts a copy. Each tuner in turn, while the other streams and is compared, gets twelve bursts of 5 to 36 samples in consecutive cycles into its empty input FIFO. The first four samples are taken and the rest dropped, so the outputs stay compared with the model. ``OVERRUNS`` is read after each burst, at 31 to 238 dropped samples and then at 254, 255, 256 and 288, and must equal the count up to 255 and read 255 after. Then both tuners take ring restore requests. The first is written from idle and each later one in the middle of the copy before it, so that it waits and the copies follow every four passes. ``STATUS`` is compared with the model after 254 restores, after one more from idle, and after two more requests, the first from idle, whose restores must still run: a model without them must differ at the outputs, and ``STATUS`` must show 255. A dsp reset then clears both counts, which read 0 during the init and after traffic, and three more overruns and one restore read 3 and 1.
@@ -257,7 +258,7 @@ Survivors 0, 27 and 107 were reasoned only. For survivor 14 no gate-level simula
 Lane counts
 ===========
 
-The specification accepts three to eight lanes, and the sign-off configuration runs six, since its testbench may not override a parameter. The ten runs were repeated at ``LANES`` = 3 and 8 in scratch builds made as the sign-off bench check builds the testbench (Verilator, ``--binary --timing``, seed 1), from the RTL at commit cfc1be5 and the testbench at commit 1c3ed27. In two copies ``LANES`` was changed: the model's package, and the testbench's instance, which took the model's ``LANES`` as the parameter of ``hulun_iboc``. Commit 1c3ed27 also sized the aimed resets and the LMS hold check from ``DC`` and ``LMS_HOLD``, which had assumed six lanes. Before that, the hold check failed at three lanes on its own bound of 100 outputs, where the hold has 75, and at eight lanes the run after the fade ended before the hold of 160 passes did.
+The specification accepts three to eight lanes. A sign-off testbench may not override a parameter, so the configuration of ``hulun_iboc`` runs six lanes and that of the three-lane derivative runs three (section Three-lane derivative). Before the derivative existed, the ten runs were repeated at ``LANES`` = 3 and 8 in scratch builds made as the sign-off bench check builds the testbench (Verilator, ``--binary --timing``, seed 1), from the RTL at commit cfc1be5 and the testbench at commit 1c3ed27. In two copies ``LANES`` was changed: the model's package, and the testbench's instance, which took the model's ``LANES`` as the parameter of ``hulun_iboc``. Commit 1c3ed27 also sized the aimed resets and the LMS hold check from ``DC`` and ``LMS_HOLD``, which had assumed six lanes. Before that, the hold check failed at three lanes on its own bound of 100 outputs, where the hold has 75, and at eight lanes the run after the fade ended before the hold of 160 passes did.
 
 .. list-table::
    :header-rows: 1
@@ -277,6 +278,172 @@ The specification accepts three to eight lanes, and the sign-off configuration r
      - ``cycles_per_output`` 134.199; tuner 0 converged at output 175 and saved at 179; tuner 1 −14.6 dB; restore at pass 313 with 155 hold outputs, none differ; two restores on tuner 0 and one on tuner 1; 4.4 s of simulation
 
 At eight lanes the model is at fault, not the RTL. Its sample ring holds 256 samples (``X_DEPTH``) and its reference ring 128 (``Q_DEPTH``), which serve at most seven lanes. The equalizer of pass p reads ``x[2p−1−j]`` for j up to ``NT_EQ`` − 1 = 255 and its update ``x[2p−3−j]``, up to 258 samples back, and the channel estimate reads references up to ``NT_CE`` + P + 1 = 131 passes back. The model returns 0 for a sample beyond its ring and reads a newer reference in place of an older one, so that its outputs differ from index 127 on. The first failing case is in workload: ``tuner 1 sb index 127: dut (4205, 1941), model (4209, 1958)``. The model now sizes both rings from ``LANES`` (``X_DEPTH`` the power of two at or above ``NT_EQ`` + 8, ``Q_DEPTH`` the one at or above ``NT_CE`` + P + 8), which gives 256 and 128 at six lanes, as before, and 512 and 256 at eight. With the committed model and testbench in a scratch build whose package and instance take ``LANES`` = 8 (Verilator 5.046, kit cell models with ``FUNCTIONAL``), all ten runs pass at eight lanes (23 December 2026). The row with the failing runs is kept as the record of the fault.
+
+Three-lane derivative
+=====================
+
+The derivative ``hulun_iboc_l3`` places the ``hulun_iboc`` RTL with ``LANES`` = 3 under its own top. It is tested by the same testbench, model and own benches as ``hulun_iboc``, with no copy of any of them. What differs between the levels stands in one level file for each level, under ``tb/levels/`` and named after the level's top. Each design file lists its level file first among the testbench files.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level file
+     - design file
+     - ``HULUN_TOP``
+     - ``LANES``
+   * - ``tb/levels/hulun_iboc.sv``
+     - ``design.json``
+     - ``hulun_iboc``
+     - 6
+   * - ``tb/levels/hulun_iboc_l3.sv``
+     - ``design_l3.json``
+     - ``hulun_iboc_l3``
+     - 3
+
+The macro ``HULUN_TOP`` names the module that ``hulun_tb``, ``four_state_tb`` and ``scan_shift_tb`` place as ``dut``, so the design stands as ``hulun_tb.dut`` at both levels and no parameter is overridden. The package ``hulun_level_pkg`` gives ``LANES`` to the model, which derives every lane-dependent size from it. The testbench takes its lane-dependent bounds from the model's constants: the hold window of fade_restore from ``NT_CE`` and ``LMS_HOLD``, the aimed resets of reset_dsp from ``DC`` and ``P``, and the length of the rounding segment of fullscale from ``JC``. Its other counts (outputs per run, the 96 flits for other nodes in the ring run, the bound of 800 outputs in convergence) do not depend on the lane count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - constant
+     - rule
+     - six lanes
+     - three lanes
+   * - ``NT_EQ``, equalizer taps
+     - 32 · LANES
+     - 192
+     - 96
+   * - ``NT_CE``, channel-estimate taps
+     - 16 · LANES
+     - 96
+     - 48
+   * - ``JC``, centre tap
+     - 16 · LANES
+     - 96
+     - 48
+   * - ``DC``, composite delay
+     - JC + 2G + 2S
+     - 142
+     - 94
+   * - ``LMS_HOLD``, passes
+     - 16 · LANES + 32
+     - 128
+     - 80
+   * - ``X_DEPTH``, model sample ring
+     - power of two at or above NT_EQ + 8
+     - 256
+     - 128
+   * - ``Q_DEPTH``, model reference ring
+     - power of two at or above NT_CE + P + 8
+     - 128
+     - 64
+
+The derivative's design file lists the eleven runs of ``hulun_iboc`` with the same arguments. The make targets of the own benches read the RTL files and the top from the design file in ``SIM_DESIGN`` (by default ``DESIGN_JSON`` where the Makefile sets it, else ``design.json``) and add the level file after the RTL, for example ``make four-state SIM_DESIGN=design_l3.json CHECK_DIR=build/l3/checks``.
+
+Results at three lanes
+----------------------
+
+The figures come from the sign-off checks of the derivative's configuration, each run with ``-j 4`` in a copy of the working tree with the RTL of release 1.4 and the testbench of this section: ``signoff run signoff/hulun_iboc_l3.toml --only design,bench --out out/l3_bench4``, ``--only coverage --out out/l3_coverage2`` and ``--only mutants --out out/l3_mutants2``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 72
+
+   * - run
+     - result
+     - figures
+   * - workload
+     - pass
+     - ``cycles_per_output`` 134.199 (762 samples over 51,130 cycles gave 381 of 381 sideband outputs), within the specification's 134.38
+   * - convergence
+     - pass
+     - tuner 0 converged at output 149 and saved at 153, ``STATUS`` showed it by output 200; tuner 1 sideband power −16.7 dB against the composite
+   * - fade_restore
+     - pass
+     - restore at pass 233; 75 hold outputs recomputed, none differ; a model without the hold differs in 143 outputs
+   * - freeze
+     - pass
+     - a model without the freeze differs in 119 to 237 outputs per round and tuner
+   * - ring
+     - pass
+     - two restores on tuner 0, one on tuner 1; the request from idle read 0 five ring cycles after its write
+   * - reset_dsp
+     - pass
+     - 15 resets; one of the three aimed resets loaded the dropped sb1 output on the entry edge
+   * - reset_ring
+     - pass
+     - 12 loads of a dropped flit on the entry edge of a ring reset
+   * - reset_both
+     - pass
+     - 12 resets; 12 loads of a dropped flit on the entry edge of a ring reset
+   * - overrun
+     - pass
+     - tuner 0: two rounds, 267 dropped, ``OVERRUNS`` 255; tuner 1: three rounds, 419 dropped, ``OVERRUNS`` 255
+   * - fullscale
+     - pass
+     - y, taps, e, MPX, c, sb and channel-estimate taps saturated in both tuners; no fade with the modulus on its threshold
+   * - saturate
+     - pass
+     - ``OVERRUNS`` and the restore count as at six lanes; a model without the last two restores differs in 46 and 47 outputs; 180,979 clk_dsp cycles
+
+The eleven runs simulate 1,204,095 clk_dsp cycles in 15.0 s of simulation, against the 40 s that the check allows. Coverage of the RTL is 100% of lines (918 of 918) and 99.7% of branches (348 of 349). The arm not reached is the test-mode bypass of ``reset_sync``, since every run holds ``test_mode`` low.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 13 13 52
+
+   * - testbench
+     - all modules
+     - control logic
+     - survivors
+   * - before the checks below
+     - 26 of 30
+     - 17 of 20
+     - 4, 12, 15, 24, 96, 104, 106
+   * - with them
+     - 28 of 30
+     - 18 of 20
+     - 12, 15, 96, 104
+
+The bars are 26 of 30 and 14 of 20. The draw differs from that of ``hulun_iboc``, because the instance names carry ``u_iboc``. Three checks were added for survivors of the first draw, and each fails the mutant that it was written for:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 14 48
+
+   * - mutant
+     - run
+     - check
+   * - 4: bit 5 of the in-phase square sum stuck at 0 (CMA error unit)
+     - fullscale
+     - modulus on its fade threshold (``STATUS of tuner 0 reads 00000002, the model gives 00000000``)
+   * - 24: bit 19 of ``ring_out_data`` cleared on its hold path (ring node)
+     - ring
+     - ``ring_out_data`` holds while ``ring_out_valid`` is low
+   * - 106: input stage accepts samples during the init (pass sequencer)
+     - reset_dsp, overrun
+     - samples sent during the init reach no output (``mpx0_valid is 1 from the edge on which the dsp domain entered reset``)
+
+These survive, for the reasons given. None of them was proved by the check, and the reasons were not tried in a simulation.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - mutant
+     - reason
+   * - 12: test enable of lane 0's hand-off clock gate stuck at 0
+     - Shows only with ``test_mode`` high, which the interface gives as 0 in func mode, where the gate follows its enable as in the design. In shift the gate would stop the clock of its registers, so a scan shift simulation of a netlist with this fault would see it.
+   * - 15: first stage of the snapshot acknowledge synchronizer never reset
+     - The reset of either domain reaches both halves of the handshake, and a reset of the minimum length lasts 20 clk_dsp cycles, so the first stage has sampled the reset source before the reset ends. At most the acknowledge arrives one cycle earlier after a dsp reset, which no port shows.
+   * - 96 (control): LMS error valid stuck at 1 in the tuner 0 clock-gate enable of lane 2
+     - The broadcast error and its tuner are loaded together, only with the valid, so the register reloads the same error. After a dsp reset it may take a stale error of tuner 0 before the first new one, but lane 2 updates taps 32 to 47 from references that are still zero in the first 32 passes after the init, so the stale error changes no tap.
+   * - 104 (control): history bank port 1 of lane 2 read in every cycle
+     - Adds reads that no output uses. A read of a word in the cycle of its write is undefined in the macro and made unknown by the macro model, and nothing reads that value. The assertion of the lanes would see such a read, but the sign-off bench is built without assertions.
+
+The own benches ran at three lanes as well. The four-state simulation passed on the RTL (``make four-state SIM_DESIGN=design_l3.json CHECK_DIR=out/l3_checks``) and on the synthesized netlist of the derivative (``make four-state-netlist`` with ``CHECK_NETLIST`` set to it), with no unknown control output after any reset. The scan shift simulation was not run, because the derivative has no scan-inserted netlist yet. The gate-level check of the sign-off bench was not run, because the derivative has no routed netlist yet.
+
+With the level files and the added checks, ``hulun_iboc`` gives every line that its runs printed before (``--only design,bench --out out/six_bench4``), and the new lines. The mutant check (``--only mutants --out out/six_mutants``) caught 28 of 30 and 19 of 20 there, with the survivors 14, 27 and 92 of section Mutants after the clock gates, and coverage (``--only coverage --out out/six_coverage``) stayed at 100% of lines and 99.7% of branches.
 
 Sensitivity
 ===========
@@ -310,5 +477,6 @@ Limits of the testbench
 * The bursts of the saturate run assume that the first pair of a burst leaves the input FIFO in the housekeeping of its pass (pass cycles 48 to 66), so that a burst of at most 36 samples into an empty FIFO drops all but the first four. Its chained restore requests assume that each lands on the dsp side within the copy before it. A request is written 30 cycles after the pair of the copy's third pass, about 240 cycles before the pass that starts the next copy, and a write reaches the dsp side within two handshakes (about 400 ns).
 * The restore request from idle is held to 6 ring cycles. The specification gives a handshake as about 200 ns only, and the bound takes the three ring cycles from load to acknowledge that the design shows in zero-delay simulation.
 * The fade check after each reset needs every modulus of tuner 1 below 0xFFFF, which fails only where both halves of y are at −32768. The reset runs do not reach full scale.
-* Lane counts other than six run only in the scratch builds described above, outside the sign-off configuration and CI. Eight lanes are a listed miss of the model.
+* Three lanes run in the sign-off configuration of the derivative. Other lane counts than three and six run only in the scratch builds described above, outside the sign-off configuration and CI. Eight lanes are a listed miss of the model.
+* The interface description allows an output's data to change with its valid low only on the edge on which the dsp domain enters reset. On the entry edge of a ring reset the RTL also loads ``ring_out_data`` with the flit that the reset drops (12 times in each of reset_ring and reset_both, at both levels). The testbench accepts exactly that flit there and nothing else. The interface description does not state this case.
 * The kit clock-gate cell needs a simulation model outside the sign-off check. Runs outside it used a behavioural latch and gate that is not part of the repository.

@@ -1,6 +1,6 @@
 package hulun_model_pkg;
 
-  localparam int LANES = 6;
+  localparam int LANES = hulun_level_pkg::LANES;
   localparam int NT_EQ = 32 * LANES;
   localparam int NT_CE = 16 * LANES;
   localparam int JC = 16 * LANES;

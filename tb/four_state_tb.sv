@@ -34,7 +34,7 @@ module four_state_tb;
   logic [31:0] ring_out_data;
   logic [15:0] scan_out;
 
-  hulun_iboc dut (
+  `HULUN_TOP dut (
     .clk_dsp       (clk_dsp),
     .rst_dsp_n     (rst_dsp_n),
     .clk_ring      (clk_ring),

@@ -40,6 +40,8 @@ package hulun_stimulus_pkg;
     int  count;
     int  pattern;
     real pattern_phase;
+    int  fixed_i;
+    int  fixed_q;
 
     int  path_delay [$];
     real path_re [$];
@@ -60,6 +62,8 @@ package hulun_stimulus_pkg;
       count = 0;
       pattern = 0;
       pattern_phase = 0.0;
+      fixed_i = 0;
+      fixed_q = 0;
       foreach (clean_re[i]) begin
         clean_re[i] = 0.0;
         clean_im[i] = 0.0;
@@ -140,6 +144,9 @@ package hulun_stimulus_pkg;
           pattern_phase += ((count / 2) % 15 < 7 ? 1.0 : -1.0) * PI * 0.995;
         i_out = quantize(0.9 * $cos(pattern_phase));
         q_out = quantize(0.9 * $sin(pattern_phase));
+      end else if (pattern == 5) begin
+        i_out = fixed_i;
+        q_out = fixed_q;
       end
     endfunction
   endclass

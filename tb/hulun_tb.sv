@@ -57,7 +57,7 @@ module hulun_tb;
   logic [15:0] scan_in = 0;
   wire  [15:0] scan_out;
 
-  hulun_iboc dut (
+  `HULUN_TOP dut (
     .clk_dsp        (clk_dsp),
     .rst_dsp_n      (rst_dsp_n),
     .clk_ring       (clk_ring),
@@ -136,6 +136,7 @@ module hulun_tb;
   int     dropped_loads = 0;
   int     sb_entry_loads [2] = '{0, 0};
   bit     dsp_quiet = 0;
+  bit     init_samples = 0;
   string test_name = "workload";
 
   function automatic void fail(string message);
@@ -574,6 +575,7 @@ module hulun_tb;
           end
         end
       end else begin
+        bb_valid[t] = init_samples && dsp_cycle % 40 == 20 * t;
         bb_i[t] = 16'(source[t].random.next());
         bb_q[t] = 16'(source[t].random.next());
       end
@@ -609,6 +611,9 @@ module hulun_tb;
   longint       ring_release_edges = -100;
   bit           ring_pin_low = 1;
   bit           ring_monitor_on = 0;
+  logic [31:0]  ring_out_last;
+  bit           ring_out_seen = 0;
+  int           ring_entry_loads = 0;
   xorshift      ring_random;
 
   function automatic void ring_expect(ring_send_t s);
@@ -749,6 +754,19 @@ module hulun_tb;
     end
     if (!matched && ring_out_valid !== 1'b0 && ring_monitor_on)
       fail($sformatf("ring_out carries %h with no flit sent for that cycle", ring_out_data));
+
+    // data holds while valid is low, except on the entry edge of a ring
+    // reset, where it may take the flit that the reset drops
+    if (ring_monitor_on && ring_out_valid === 1'b1) begin
+      ring_out_last = ring_out_data;
+      ring_out_seen = 1;
+    end else if (ring_out_seen && ring_out_data !== ring_out_last) begin
+      if (matched && e.optional && ((ring_out_data ^ e.flit) & e.mask) == 0)
+        ring_entry_loads++;
+      else
+        fail($sformatf("ring_out_data changed from %h to %h while ring_out_valid was low", ring_out_last, ring_out_data));
+      ring_out_last = ring_out_data;
+    end
 
     if (ring_queue.size() > 0) begin
       s = ring_queue.pop_front();
@@ -959,7 +977,12 @@ module hulun_tb;
 
     if (dsp) begin
       int value;
-      dsp_wait(300);
+
+      // samples in the init are ignored, so none of them may reach an output
+      init_samples = 1;
+      dsp_wait(150);
+      init_samples = 0;
+      dsp_wait(150);
       for (int t = 0; t < 2; t++) begin
         reg_read(16 * t + STATUS, value);
         if (value != 0)
@@ -1490,6 +1513,8 @@ module hulun_tb;
     check_registers(1);
     if (dsp)
       $display("%0d dsp resets, %0d output data loads of a dropped transfer on the entry edge", dsp_resets, dropped_loads);
+    if (ring)
+      $display("%0d ring_out_data loads of a dropped flit on the entry edge of a ring reset", ring_entry_loads);
   endtask
 
   // one flood of tuner t, then OVERRUNS against the exact count of dropped samples
@@ -1570,6 +1595,11 @@ module hulun_tb;
 
   task automatic test_fullscale();
     int missing;
+    int boundary_i [2] = '{16007, 16102};
+    int boundary_q [2] = '{73, -49};
+    int modulus;
+    logic [31:0] response;
+    bit dropped;
 
     // lowpass past full scale with the equalizer held at its start taps
     reg_write(CONTROL, 16'h0100);
@@ -1611,6 +1641,29 @@ module hulun_tb;
               & ~(cands[0][0].clamps_seen | cands[1][0].clamps_seen);
     if (missing != 0)
       fail($sformatf("the full-scale inputs left saturation points %h unreached", missing));
+    check_registers(1);
+
+    // |y|^2 just above a rounding step of the modulus, with the fade threshold
+    // at the rounded value. The start taps pass every sample to y unchanged, so
+    // a modulus one LSB low sets the fade bit
+    pulse_reset(1, 0, {2'd1, 6'(NODE), 8'(CONTROL), 16'h0000}, response, dropped);
+    for (int t = 0; t < 2; t++) begin
+      modulus = (boundary_i[t] * boundary_i[t] + boundary_q[t] * boundary_q[t] + 16384) >> 15;
+      reg_write(16 * t + CONTROL, 16'h0300);
+      reg_write(16 * t + CONV_THRESHOLD, 16'h0000);
+      reg_write(16 * t + FADE_THRESHOLD, modulus);
+      source[t].pattern = 5;
+      source[t].fixed_i = boundary_i[t];
+      source[t].fixed_q = boundary_q[t];
+    end
+    ring_wait(30);
+    start_stream(0);
+    start_stream(1);
+    run_outputs(0, JC / 2 + 24);
+    quiesce();
+    for (int t = 0; t < 2; t++)
+      if (cands[t][0].model.fade)
+        fail($sformatf("tuner %0d shows a fade in the model with the modulus on its threshold, so the rounding went unchecked", t));
     check_registers(1);
   endtask
 

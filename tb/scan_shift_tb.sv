@@ -13,7 +13,7 @@ module scan_shift_tb;
   logic [15:0] scan_out;
 
   // functional inputs rest at 0 in shift
-  hulun_iboc dut (
+  `HULUN_TOP dut (
     .clk_dsp       (clk),
     .rst_dsp_n     (reset_level),
     .clk_ring      (clk),
