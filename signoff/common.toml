@@ -33,27 +33,8 @@ from = ["rst_dsp_n", "rst_ring_n"]
 modes = ["func"]
 reason = "Asynchronous reset pins, each taken through a reset_sync into both clock domains."
 
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_ring_node.request_toggle", "u_ring_node.request_seen", "u_ring_node.snapshot_toggle", "u_ring_node.snapshot_seen"]
-reason = "Request and acknowledge toggles of the configuration copy and of the status snapshot, each into a two-flop sync_cell."
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_ring_node.transfer_config", "u_ring_node.transfer_restore"]
-reason = "The ring-side transfer set is loaded only while no copy is in flight and holds until the acknowledge returns. The dsp shadows load it on the synchronized request toggle."
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_ring_node.snapshot_status"]
-reason = "The status snapshot holds until its acknowledge returns. The ring side loads it on the synchronized snapshot toggle."
-
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
 input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
-
-[[retimed]]
-registers = ["u_pass_sequencer.*", "u_ring_node.snapshot_status*"]
-reason = "Synthesis re-encodes the sequencer's per-tuner copy state and merges snapshot bits that are constant or equal from reset on, which the register match cannot follow. The equivalence checker proves the synthesized netlist equal to the RTL (Hulun-IBOC checks, section Equivalence)."

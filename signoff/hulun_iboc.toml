@@ -114,3 +114,23 @@ except = [
   "u_pass_sequencer.restores[1][7]",
 ]
 reason = "These are the nets whose pins the change list eco/saturate.eco changes, the only nets that the change stage routes again: the spares' new nets, the counter bits and enables that they tap, the enable pins and NOR inputs that move, and the tie nets that the used spares leave. make eco checks that this list equals the changed nets of the change list. Every other wire on mcon and the metal and via layers must equal the base."
+
+# Crossings and retimed registers, by the instance names of this level
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.request_toggle", "u_ring_node.request_seen", "u_ring_node.snapshot_toggle", "u_ring_node.snapshot_seen"]
+reason = "Request and acknowledge toggles of the configuration copy and of the status snapshot, each into a two-flop sync_cell."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.transfer_config", "u_ring_node.transfer_restore"]
+reason = "The ring-side transfer set is loaded only while no copy is in flight and holds until the acknowledge returns. The dsp shadows load it on the synchronized request toggle."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.snapshot_status"]
+reason = "The status snapshot holds until its acknowledge returns. The ring side loads it on the synchronized snapshot toggle."
+
+[[retimed]]
+registers = ["u_pass_sequencer.*", "u_ring_node.snapshot_status*"]
+reason = "Synthesis re-encodes the sequencer's per-tuner copy state and merges snapshot bits that are constant or equal from reset on, which the register match cannot follow. The equivalence checker proves the synthesized netlist equal to the RTL (Hulun-IBOC checks, section Equivalence)."
