@@ -2,25 +2,58 @@ include tools/tools.mk
 include tools/sim.mk tools/equiv.mk
 include make/handoff.mk make/spares.mk make/eco.mk
 
-FLOW_DIR := build/flow
+# level
+# hulun_iboc, the six-lane block, builds in build/; the three-lane derivative
+# hulun_iboc_l3 builds in build/l3 with the same targets (make LEVEL=hulun_iboc_l3 ...,
+# or the l3-* targets below). The layout scripts take the level's floorplan
+# description from flow/levels.
+LEVEL ?= hulun_iboc
+LEVEL_DIR := $(if $(filter hulun_iboc,$(LEVEL)),build,build/$(patsubst hulun_iboc_%,%,$(LEVEL)))
+FLOW_DIR := $(LEVEL_DIR)/flow
 REPORT_DIR := $(FLOW_DIR)/reports
+SYNTH_DIR := $(LEVEL_DIR)/synth
+NETLIST := $(SYNTH_DIR)/$(LEVEL).v
+CHECK_DIR := $(LEVEL_DIR)/checks
+HANDOFF_DIR := $(LEVEL_DIR)/handoff
+EQUIV_DIR := $(LEVEL_DIR)/equiv
+LEVEL_FILES := flow/levels/$(LEVEL).tcl
+DESIGN_JSON := $(if $(filter hulun_iboc,$(LEVEL)),design.json,design_$(patsubst hulun_iboc_%,%,$(LEVEL)).json)
+SIGNOFF_CONFIG := signoff/$(LEVEL).toml
+SIGNOFF_DIR := build/signoff/$(LEVEL)
 RTL := rtl/hulun_pkg.sv $(filter-out rtl/hulun_pkg.sv,$(sort $(wildcard rtl/*.sv)))
-# The layout is release 1.3's, built from its RTL: release 1.4 changes it by a
-# metal-only change, so the two files that release 1.4 changed are kept there.
-BASE_RTL := $(foreach file,$(RTL),$(or $(wildcard eco/base_rtl/$(notdir $(file))),$(file)))
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
 FUNC_SDC := constraints/hulun_iboc_func.sdc
-SIGNOFF_CONFIG := signoff/hulun_iboc.toml
 
+ifeq ($(LEVEL),hulun_iboc)
+# The layout is release 1.3's, built from its RTL: release 1.4 changes it by a
+# metal-only change, so the two files that release 1.4 changed are kept there.
+LEVEL_RTL := $(foreach file,$(RTL),$(or $(wildcard eco/base_rtl/$(notdir $(file))),$(file)))
+SPARE_KEEPOUT := flow/spare_keepout.txt
+FEED_POINTS := signoff/feed_points.toml
 # the layout of record: release 1.3's layout with the metal-only change of
 # eco/saturate.eco, judged against the current RTL
 RELEASE_DIR := $(ECO_DIR)
+EQUIV_HINTS := build/synth_rtl/stages
+PENDING := signoff/pending
+POWER_WITHIN :=
+else
+# the derivative's top around the released RTL
+LEVEL_RTL := $(RTL) rtl/l3/$(LEVEL).sv
+SPARE_KEEPOUT := flow/levels/$(LEVEL)_keepout.txt
+FEED_POINTS := signoff/feed_points_$(patsubst hulun_iboc_%,%,$(LEVEL)).toml
+RELEASE_DIR := $(FLOW_DIR)
+EQUIV_HINTS := $(SYNTH_DIR)/stages
+PENDING := signoff/pending_$(patsubst hulun_iboc_%,%,$(LEVEL))
+# the block stands as one instance in the derivative's top
+POWER_WITHIN := --within u_iboc
+endif
+LEVEL_FILES += $(SPARE_KEEPOUT)
 CHECK_NETLIST := $(RELEASE_DIR)/5_final.v
 EQUIV_NETLIST := $(RELEASE_DIR)/5_final.v
-EQUIV_HINTS := build/synth_rtl/stages
 
-# layout scripts read their thread count from THREADS
+# layout scripts read their thread count from THREADS, their level from LEVEL
 export THREADS := $(PNR_THREADS)
+export LEVEL FLOW_DIR NETLIST
 
 # stage runner
 # $(call stage,NAME,INPUTS,OUTPUT,COMMAND) runs COMMAND when the sha256 of the
@@ -44,12 +77,17 @@ endef
 
 .PHONY: all release release-views lef-order lef-order-faults grade sram-views synth synth-rtl floorplan place cts route final picture \
 	check-floorplan check-floorplan-faults clock-report clock-levels clock-report-faults trunk-map signoff-early signoff ci \
-	fresh-hold check-route checks ci ci-layout ci-bench gate-copy-faults doc-picture feed-points feed-points-faults power-breakdown
+	fresh-hold check-route checks ci ci-layout ci-bench gate-copy-faults doc-picture feed-points feed-points-faults power-breakdown \
+	first-route first-route-faults
 
 all: final picture views check-floorplan clock-report release release-views eco-clock-report
 
+ifeq ($(LEVEL),hulun_iboc)
 # the changed layout and the reference netlist of its RTL
 release: eco synth-rtl
+else
+release: final
+endif
 
 # hand-off views of the changed layout, and the LEF pin order against the base's
 release-views: release views
@@ -57,6 +95,8 @@ release-views: release views
 	$(MAKE) --no-print-directory lef-order
 
 # grade set-up and sram views
+# shared by both levels, with their logs in build/flow
+grade sram-views: FLOW_DIR := build/flow
 grade:
 	$(call stage,grade,scripts/grade.tcl,build/grade/grade.sdc,tclsh scripts/grade.tcl build/grade)
 
@@ -66,7 +106,7 @@ sram-views:
 
 # synthesis
 synth: grade sram-views
-	$(call stage,synth,$(BASE_RTL) $(CONSTRAINTS) $(SYNTH_SCRIPTS) build/grade/* build/views/*,build/synth/hulun_iboc.v,$(call synth_netlist,build/synth,$(FUNC_SDC),$(BASE_RTL)))
+	$(call stage,synth,$(LEVEL_RTL) $(CONSTRAINTS) $(SYNTH_SCRIPTS) build/grade/* build/views/*,$(NETLIST),SYNTH_TOP=$(LEVEL) $(call synth_netlist,$(SYNTH_DIR),$(FUNC_SDC),$(LEVEL_RTL)))
 
 # the current RTL with the release flow's settings, the reference netlist of the change
 synth-rtl: grade sram-views
@@ -74,36 +114,36 @@ synth-rtl: grade sram-views
 
 # layout
 floorplan: synth
-	$(call stage,floorplan,build/synth/hulun_iboc.v flow/setup.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl flow/pins.tcl $(CONSTRAINTS) build/grade/* build/views/*,$(FLOW_DIR)/1_floorplan.odb,$(call pnr_stage,flow/floorplan.tcl))
+	$(call stage,floorplan,$(NETLIST) $(LEVEL_FILES) flow/setup.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl flow/pins.tcl $(CONSTRAINTS) build/grade/* build/views/*,$(FLOW_DIR)/1_floorplan.odb,$(call pnr_stage,flow/floorplan.tcl))
 
 place: floorplan
-	$(call stage,place,$(FLOW_DIR)/1_floorplan.odb flow/setup.tcl flow/place.tcl flow/spares.tcl flow/spare_keepout.txt flow/scan_stitch.tcl flow/pins.tcl $(CONSTRAINTS) build/grade/grade.sdc,$(FLOW_DIR)/2_place.def,$(call pnr_stage,flow/place.tcl))
+	$(call stage,place,$(FLOW_DIR)/1_floorplan.odb flow/setup.tcl flow/place.tcl flow/spares.tcl $(LEVEL_FILES) flow/scan_stitch.tcl flow/pins.tcl $(CONSTRAINTS) build/grade/grade.sdc,$(FLOW_DIR)/2_place.def,$(call pnr_stage,flow/place.tcl))
 
 cts: place
-	$(call stage,cts,$(FLOW_DIR)/2_place.odb flow/setup.tcl flow/cts.tcl $(CONSTRAINTS) build/grade/grade.sdc,$(FLOW_DIR)/3_cts.odb,$(call pnr_stage,flow/cts.tcl))
+	$(call stage,cts,$(FLOW_DIR)/2_place.odb $(LEVEL_FILES) flow/setup.tcl flow/cts.tcl $(CONSTRAINTS) build/grade/grade.sdc,$(FLOW_DIR)/3_cts.odb,$(call pnr_stage,flow/cts.tcl))
 
 route: cts
-	$(call stage,route,$(FLOW_DIR)/3_cts.odb flow/setup.tcl flow/route.tcl flow/trunk_wires.tcl $(CONSTRAINTS) build/grade/*,$(FLOW_DIR)/4_route.odb,$(call pnr_stage,flow/route.tcl))
+	$(call stage,route,$(FLOW_DIR)/3_cts.odb $(LEVEL_FILES) flow/setup.tcl flow/route.tcl flow/trunk_wires.tcl $(CONSTRAINTS) build/grade/*,$(FLOW_DIR)/4_route.odb,$(call pnr_stage,flow/route.tcl))
 
 final: route
-	$(call stage,final,$(FLOW_DIR)/4_route.odb flow/setup.tcl flow/final.tcl scripts/merge_gds.py,$(FLOW_DIR)/5_final.gds,$(call pnr_stage,flow/final.tcl) && klayout -zz -r scripts/merge_gds.py -rd def_file=$(FLOW_DIR)/5_final.def -rd gds_file=$(FLOW_DIR)/5_final.gds)
+	$(call stage,final,$(FLOW_DIR)/4_route.odb $(LEVEL_FILES) flow/setup.tcl flow/final.tcl scripts/merge_gds.py,$(FLOW_DIR)/5_final.gds,$(call pnr_stage,flow/final.tcl) && klayout -zz -r scripts/merge_gds.py -rd def_file=$(FLOW_DIR)/5_final.def -rd gds_file=$(FLOW_DIR)/5_final.gds)
 
 picture: final
-	$(call stage,picture,$(FLOW_DIR)/5_final.def scripts/picture.tcl,$(FLOW_DIR)/hulun_iboc.png,QT_QPA_PLATFORM=offscreen openroad -exit scripts/picture.tcl)
+	$(call stage,picture,$(FLOW_DIR)/5_final.def scripts/picture.tcl,$(FLOW_DIR)/$(LEVEL).png,PICTURE_DEF=$(FLOW_DIR)/5_final.def PICTURE_PNG=$(FLOW_DIR)/$(LEVEL).png QT_QPA_PLATFORM=offscreen openroad -exit scripts/picture.tcl)
 
 # the README's picture, the layout picture scaled down
 doc-picture: picture
-	convert $(FLOW_DIR)/hulun_iboc.png -resize 640x560 -colors 256 -strip doc/images/hulun_iboc.png
+	convert $(FLOW_DIR)/$(LEVEL).png -resize 640x560 -colors 256 -strip doc/images/$(LEVEL).png
 
 # the fold of the clock gate copies must reject a copy with a foreign enable
 gate-copy-faults: release
-	mkdir -p build/checks/gate_copy_faults
-	python3 tests/cases/gate_copy_fault.py $(RELEASE_DIR)/5_final.v build/checks/gate_copy_faults/netlist.v
-	@if python3 scripts/merge_gate_copies.py build/checks/gate_copy_faults/netlist.v build/checks/gate_copy_faults/merged.v \
-	    2> build/checks/gate_copy_faults/merge.log; then \
+	mkdir -p $(CHECK_DIR)/gate_copy_faults
+	python3 tests/cases/gate_copy_fault.py $(RELEASE_DIR)/5_final.v $(CHECK_DIR)/gate_copy_faults/netlist.v
+	@if python3 scripts/merge_gate_copies.py $(CHECK_DIR)/gate_copy_faults/netlist.v $(CHECK_DIR)/gate_copy_faults/merged.v \
+	    2> $(CHECK_DIR)/gate_copy_faults/merge.log; then \
 	  echo "gate copy check passed a faulty netlist"; exit 1; \
 	fi
-	@grep "GATE from test_mode" build/checks/gate_copy_faults/merge.log
+	@grep "GATE from test_mode" $(CHECK_DIR)/gate_copy_faults/merge.log
 	@echo "GATE COPY FAULTS PASS"
 
 # checks
@@ -140,7 +180,7 @@ clock-levels: clock-report
 
 # the clock report must reject each planted fault on its own: a trunk net's met5
 # at 1.60 um, a trunk run below met4 over its allowance, an arrival over 4.0 ns at ss
-CLOCK_FAULT_DIR := build/checks/clock_report_faults
+CLOCK_FAULT_DIR := $(CHECK_DIR)/clock_report_faults
 clock-report-faults: route
 	mkdir -p $(CLOCK_FAULT_DIR)
 	@for fault in narrow_met5 long_stub late_arrival; do \
@@ -174,34 +214,57 @@ signoff-early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/2_place.def
 
 # the whole sign-off with its figures recorded, then the project's own checks, which read its parasitics
+ifeq ($(LEVEL),hulun_iboc)
 signoff: final picture views release-views eco-picture
+else
+signoff: final picture views
+endif
 	@status=0; signoff run $(SIGNOFF_CONFIG) --record || status=1; \
 	$(MAKE) --no-print-directory -k checks || status=1; exit $$status
 
 # the committed feed points of the sign-off's IR check are those of the routed layout
 feed-points: release
-	python3 scripts/feed_points.py $(RELEASE_DIR)/5_final.def signoff/feed_points.toml --check
+	python3 scripts/feed_points.py $(RELEASE_DIR)/5_final.def $(FEED_POINTS) --check
 
 # the feed point check must reject a strap that misses the east edge and a table with a point dropped
 feed-points-faults: release
-	python3 tests/cases/feed_points_faults.py $(RELEASE_DIR)/5_final.def signoff/feed_points.toml build/checks/feed_points_faults
+	python3 tests/cases/feed_points_faults.py $(RELEASE_DIR)/5_final.def $(FEED_POINTS) $(CHECK_DIR)/feed_points_faults
 
 # power by group from the sign-off's per-instance power of this build (a report, not a check)
 power-breakdown: final
-	mkdir -p build/checks
-	python3 scripts/power_breakdown.py build/signoff/hulun_iboc/power/instances.tsv $(FLOW_DIR)/5_final.v | tee build/checks/power_breakdown.txt
+	mkdir -p $(CHECK_DIR)
+	python3 scripts/power_breakdown.py $(POWER_WITHIN) $(SIGNOFF_DIR)/power/instances.tsv $(FLOW_DIR)/5_final.v | tee $(CHECK_DIR)/power_breakdown.txt
 
 fresh-hold: release
-	mkdir -p build/checks/fresh_hold
-	FRESH_DEF=$(RELEASE_DIR)/5_final.def FRESH_REPORT=build/checks/fresh_hold/func.txt $(call pnr_stage,scripts/fresh_hold.tcl)
-	FRESH_DEF=$(RELEASE_DIR)/5_final.def FRESH_SDC=constraints/hulun_iboc_shift.sdc FRESH_REPORT=build/checks/fresh_hold/shift.txt $(call pnr_stage,scripts/fresh_hold.tcl)
+	mkdir -p $(CHECK_DIR)/fresh_hold
+	FRESH_DEF=$(RELEASE_DIR)/5_final.def FRESH_REPORT=$(CHECK_DIR)/fresh_hold/func.txt $(call pnr_stage,scripts/fresh_hold.tcl)
+	FRESH_DEF=$(RELEASE_DIR)/5_final.def FRESH_SDC=constraints/hulun_iboc_shift.sdc FRESH_REPORT=$(CHECK_DIR)/fresh_hold/shift.txt $(call pnr_stage,scripts/fresh_hold.tcl)
 
-# routed slack and router violations against the pending list
+# routed slack and router violations against the level's pending list
 check-route: route
-	python3 scripts/check_route.py $(REPORT_DIR) signoff/pending
+	python3 scripts/check_route.py $(REPORT_DIR) $(PENDING)
+
+# The first global route must end with no overflow. The router writes its
+# congestion report only when a route overflows, so the route log is read.
+first-route: route
+	python3 tools/first_route.py $(FLOW_DIR)/route.log
+
+# the first route check must reject one overflowing gcell in the log's table,
+# in a line of the log or in a congestion report, and a table row it cannot read
+first-route-faults: route
+	python3 tools/first_route_faults.py $(FLOW_DIR)/route.log $(CHECK_DIR)/first_route_faults
 
 # own checks that the sign-off command does not make
+ifeq ($(LEVEL),hulun_iboc)
 checks: check-floorplan check-floorplan-faults check-route eco-clock-report clock-report-faults feed-points feed-points-faults spares spares-faults scan-shift four-state four-state-netlist fresh-hold gate-copy-faults grade-faults equiv eco-faults lef-order lef-order-faults
+else
+# The derivative's LEF pin order is that of the port table, which the LEF's read-back checks in views.
+checks: check-floorplan check-floorplan-faults first-route first-route-faults check-route clock-report clock-report-faults feed-points feed-points-faults spares spares-faults scan-shift four-state four-state-netlist fresh-hold gate-copy-faults equiv
+endif
+
+# the derivative's targets
+l3-%:
+	$(MAKE) --no-print-directory LEVEL=hulun_iboc_l3 $*
 
 # continuous integration
 # The bench, coverage and mutant runs read no layout, so they run beside the flow.
@@ -217,10 +280,17 @@ ci-bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci
 
 # The changed layout must keep release 1.3's pins in their order, since the
-# change may touch no pin: its LEF lists them exactly as the base's does.
-LEF_BASE ?= $(HANDOFF_DIR)/hulun_iboc.lef
-LEF_RELEASE ?= $(RELEASE_DIR)/handoff/hulun_iboc.lef
-LEF_ORDER_DIR ?= build/checks/lef_order
+# change may touch no pin: its LEF lists them exactly as the base's does. The
+# derivative has the released block's ports, and its LEF lists them in the
+# order of the released block's LEF.
+ifeq ($(LEVEL),hulun_iboc)
+LEF_BASE ?= $(HANDOFF_DIR)/$(LEVEL).lef
+LEF_RELEASE ?= $(RELEASE_DIR)/handoff/$(LEVEL).lef
+else
+LEF_BASE ?= $(ECO_DIR)/handoff/hulun_iboc.lef
+LEF_RELEASE ?= $(HANDOFF_DIR)/$(LEVEL).lef
+endif
+LEF_ORDER_DIR ?= $(CHECK_DIR)/lef_order
 lef_pins = awk '/^ *PIN / {print $$2}' $(1)
 lef-order:
 	@for lef in $(LEF_BASE) $(LEF_RELEASE); do [ -f $$lef ] || { echo "lef-order: missing $$lef"; exit 1; }; done
@@ -234,11 +304,11 @@ lef-order:
 
 # the order check must reject a LEF with two pins swapped
 lef-order-faults:
-	@mkdir -p build/checks/lef_order_faults
+	@mkdir -p $(CHECK_DIR)/lef_order_faults
 	@awk '/^ *PIN / && !first {first = $$0; next} /^ *PIN / && first && !done {print; print first; done = 1; next} {print}' \
-	  $(LEF_RELEASE) > build/checks/lef_order_faults/swapped.lef
-	@if $(MAKE) --no-print-directory lef-order LEF_RELEASE=build/checks/lef_order_faults/swapped.lef \
-	    LEF_ORDER_DIR=build/checks/lef_order_faults > build/checks/lef_order_faults/check.log 2>&1; then \
+	  $(LEF_RELEASE) > $(CHECK_DIR)/lef_order_faults/swapped.lef
+	@if $(MAKE) --no-print-directory lef-order LEF_RELEASE=$(CHECK_DIR)/lef_order_faults/swapped.lef \
+	    LEF_ORDER_DIR=$(CHECK_DIR)/lef_order_faults > $(CHECK_DIR)/lef_order_faults/check.log 2>&1; then \
 	  echo "lef-order passed a LEF with two pins swapped"; exit 1; fi
-	@grep "LEF ORDER FAIL" build/checks/lef_order_faults/check.log
+	@grep "LEF ORDER FAIL" $(CHECK_DIR)/lef_order_faults/check.log
 	@echo "LEF ORDER FAULTS PASS"

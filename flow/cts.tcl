@@ -76,6 +76,7 @@ proc split_pins {pins limit {span 1e9} {smallest 1}} {
 # for the spine beside each macro row. Band rows are cut into eight columns
 # across the core, and spine rows into the two halves of the spine. A clock
 # pin beside a macro row but outside the spine belongs to the nearest band.
+# The level's description gives the column count.
 set core [$block getCoreArea]
 set core_x0 [expr {[$core xMin] / double($dbu)}]
 set core_y0 [expr {[$core yMin] / double($dbu)}]
@@ -83,7 +84,16 @@ set core_x1 [expr {[$core xMax] / double($dbu)}]
 set core_y1 [expr {[$core yMax] / double($dbu)}]
 set middle [expr {($core_x0 + $core_x1) / 2}]
 set centre_y [expr {($core_y0 + $core_y1) / 2}]
-set columns 8
+set columns $clock_columns
+set west_columns {}
+set east_columns {}
+for {set column 0} {$column < $columns} {incr column} {
+  if {$column < $columns / 2} {
+    lappend west_columns $column
+  } else {
+    lappend east_columns $column
+  }
+}
 set tile_w [expr {($core_x1 - $core_x0) / $columns}]
 
 set spine_x0 $core_x0
@@ -119,7 +129,7 @@ foreach macro_row $macro_rows {
 lappend tile_rows {*}[band_rows $bottom $core_y1]
 
 proc tile_of {x y} {
-  global tile_rows spine_x0 spine_x1 middle core_x0 tile_w columns
+  global tile_rows spine_x0 spine_x1 middle core_x0 tile_w columns west_columns east_columns
   set best_row 0
   set best_distance 1e9
   for {set row 0} {$row < [llength $tile_rows]} {incr row} {
@@ -127,7 +137,7 @@ proc tile_of {x y} {
     set distance [expr {$y < $y0 ? $y0 - $y : ($y > $y1 ? $y - $y1 : 0)}]
     if {$kind eq "spine"} {
       if {$distance == 0 && $x >= $spine_x0 && $x <= $spine_x1} {
-        return [list [expr {$x < $middle ? 3 : 4}] $row]
+        return [list [expr {$x < $middle ? [lindex $west_columns end] : [lindex $east_columns 0]}] $row]
       }
       continue
     }
@@ -285,7 +295,7 @@ set groups {}
 for {set row 0} {$row < [llength $tile_rows]} {incr row} {
   lassign [lindex $tile_rows $row] kind y0 y1
   set row_y [expr {($y0 + $y1) / 2}]
-  set group [expr {$row_y < $centre_y ? "south" : "north"}]_[expr {abs($row_y - $centre_y) > 600 ? "outer" : "inner"}]
+  set group [expr {$row_y < $centre_y ? "south" : "north"}]_[expr {abs($row_y - $centre_y) > $clock_outer_um ? "outer" : "inner"}]
   dict lappend groups $group [list $row $kind $row_y]
 }
 set group_offset 0
@@ -298,11 +308,11 @@ dict for {group members} $groups {
     lassign $member row kind row_y
     foreach half {west east} offset {-10 10} {
       if {$kind eq "spine"} {
-        set half_columns [expr {$half eq "west" ? 3 : 4}]
+        set half_columns [expr {$half eq "west" ? [lindex $west_columns end] : [lindex $east_columns 0]}]
         set half_x [expr {$half eq "west" ? ($spine_x0 + $middle) / 2 : ($middle + $spine_x1) / 2}]
       } else {
-        set half_columns [expr {$half eq "west" ? {0 1 2 3} : {4 5 6 7}}]
-        set outer_x [expr {$core_x0 + ([lindex $half_columns [expr {$half eq "west" ? 0 : 3}]] + 0.5) * $tile_w}]
+        set half_columns [expr {$half eq "west" ? $west_columns : $east_columns}]
+        set outer_x [expr {$core_x0 + ([lindex $half_columns [expr {$half eq "west" ? 0 : "end"}]] + 0.5) * $tile_w}]
         set half_x [expr {($middle + $outer_x) / 2}]
       }
       set shares {}
@@ -327,6 +337,21 @@ dict for {group members} $groups {
           lappend shares [list clk_dsp_tile${row}_${column}_$part $share]
           incr part
         }
+      }
+      # A last share of fewer than tile_min leaf cells, left over by the
+      # innermost tile, joins the share before it: a trunk net with one or
+      # two leaf cells spent its stub allowance on the met3 hops of its run.
+      if {[llength $shares] > 1 && [llength [lindex $shares end 1]] < $tile_min} {
+        lassign [lindex $shares end-1] previous_name previous_share
+        lassign [lindex $shares end] last_name last_share
+        set joined {}
+        set names [list $previous_name $last_name]
+        foreach share [split_pins [concat $previous_share $last_share] $tile_limit $tile_span $tile_min] {
+          set index [llength $joined]
+          set name [expr {$index < 2 ? [lindex $names $index] : "${last_name}_$index"}]
+          lappend joined [list $name $share]
+        }
+        set shares [concat [lrange $shares 0 end-2] $joined]
       }
       # The tile drivers of a half row stand in two lines, above and below
       # the row's middle height, offset by half a pitch, so that no two drops

@@ -3,7 +3,7 @@ source flow/setup.tcl
 read_physical_views
 read_timing_views
 read_verilog $netlist
-link_design hulun_iboc
+link_design $level_top
 read_constraints
 
 # scan flops are swapped in before sizing, so the outline counts their area
@@ -35,27 +35,23 @@ foreach inst $macros {
 if {[llength $macros] != 2 * $lanes} {
   error "[llength $macros] macros for $lanes lanes"
 }
-set macro_rows [expr {($lanes + 1) / 2}]
+set macro_rows [expr {($lanes + $lanes_per_row - 1) / $lanes_per_row}]
+set columns [llength $column_orient]
+if {$columns != 2 * $lanes_per_row} {
+  error "$columns macro columns for $lanes_per_row lanes in a row"
+}
+set half [expr {$columns / 2}]
 
 # outline
-# Bands of 270 um between the macro rows and along the north and south edges
-# fix the height, and the width follows from the starting utilization. Where
-# that width is less than four macros, four channels of 60 um and a spine of
-# 400 um, the width takes that minimum and the bands shrink instead. Taps are
-# counted at one unithd site every 28 um of the rows left beside the macros
-# and their halos (tap distance 14 um).
-# The outline is sized from the cell area at the RTL freeze (773,589 um2
-# after the scan swap) and held, so that a later netlist change moves the
-# starting utilization and not the outline.
-set freeze_cell_area 773589.0
+# The level's description gives the cell area at its RTL freeze and either
+# the band height or the aspect ratio of the core. Taps are counted at one
+# unithd site every 28 um of the rows left beside the macros and their halos
+# (tap distance 14 um).
 set site_w 0.46
 set row_h 2.72
 set utilization 0.55
-set band 270.0
-set halo 10.0
+set halo [expr {[info exists macro_halo] ? $macro_halo : 10.0}]
 set tap_distance 14.0
-set spine_min 400.0
-set channel_min 60.0
 set macro_keepout [expr {[llength $macros] * ($macro_w + 2 * $halo) * ($macro_h + 2 * $halo)}]
 
 proc needed_area {core_w core_h} {
@@ -65,12 +61,24 @@ proc needed_area {core_w core_h} {
   return [expr {$freeze_cell_area + $macro_area + $tap_area}]
 }
 
-set core_h [expr {$macro_rows * $macro_h + ($macro_rows + 1) * $band}]
-set core_w [expr {($freeze_cell_area + $macro_area) / $utilization / $core_h}]
-for {set i 0} {$i < 5} {incr i} {
-  set core_w [expr {[needed_area $core_w $core_h] / $utilization / $core_h}]
+set core_w_min [expr {$columns * $macro_w + $columns * ceil($channel_min / $site_w) * $site_w + $spine_min}]
+if {[info exists aspect]} {
+  set core_w [expr {sqrt(($freeze_cell_area + $macro_area) / $utilization / $aspect)}]
+  for {set i 0} {$i < 5} {incr i} {
+    set core_w [expr {sqrt([needed_area $core_w [expr {$aspect * $core_w}]] / $utilization / $aspect)}]
+  }
+  set core_h [expr {$aspect * $core_w}]
+  if {$core_w < $core_w_min} {
+    error "core width [expr {$core_w}] is under the macro columns, channels and spine"
+  }
+  set band [expr {($core_h - $macro_rows * $macro_h) / ($macro_rows + 1)}]
+} else {
+  set core_h [expr {$macro_rows * $macro_h + ($macro_rows + 1) * $band}]
+  set core_w [expr {($freeze_cell_area + $macro_area) / $utilization / $core_h}]
+  for {set i 0} {$i < 5} {incr i} {
+    set core_w [expr {[needed_area $core_w $core_h] / $utilization / $core_h}]
+  }
 }
-set core_w_min [expr {4 * $macro_w + 4 * ceil($channel_min / $site_w) * $site_w + $spine_min}]
 if {$core_w < $core_w_min} {
   set core_w $core_w_min
   for {set i 0} {$i < 5} {incr i} {
@@ -85,12 +93,35 @@ if {max($core_w, $core_h) / min($core_w, $core_h) > 1.3} {
 }
 
 # columns
-# Four macro columns with a channel of equal width on each side of every
-# column, and the spine between the two halves. Every channel is at least
-# 60 um, so it keeps rows that take taps.
-set channel [expr {max(floor(($core_w - 4 * $macro_w - $spine_min) / 4 / $site_w),
-  ceil($channel_min / $site_w)) * $site_w}]
-set spine [expr {$core_w - 4 * $macro_w - 4 * $channel}]
+# Half the macro columns on each side of the spine, with a channel on the
+# outer side of every column. Every channel is at least channel_min, so it
+# keeps rows that take taps. With a band height, the channels share the width
+# beyond spine_min; with an aspect ratio, the spine takes it.
+if {[info exists aspect]} {
+  set channel_sites [expr {int(ceil($channel_min / $site_w))}]
+  if {[info exists spine_grid]} {
+    # The macro edges that face the spine stand on the global router's gcell
+    # grid, so that no gcell along the spine is cut by a macro: the cut gcells
+    # kept only half their vertical tracks and overflowed. The channels widen
+    # and the core widens by less than one gcell.
+    set grid_sites [expr {round($spine_grid / $site_w)}]
+    set macro_sites [expr {round($macro_w / $site_w)}]
+    set margin_sites 18
+    set width_sites [expr {round($core_w / $site_w)}]
+    while {($margin_sites + $half * ($channel_sites + $macro_sites)) % $grid_sites != 0} {
+      incr channel_sites
+    }
+    while {($margin_sites + $width_sites - $half * ($channel_sites + $macro_sites)) % $grid_sites != 0} {
+      incr width_sites
+    }
+    set core_w [expr {$width_sites * $site_w}]
+  }
+  set channel [expr {$channel_sites * $site_w}]
+} else {
+  set channel [expr {max(floor(($core_w - $columns * $macro_w - $spine_min) / $columns / $site_w),
+    ceil($channel_min / $site_w)) * $site_w}]
+}
+set spine [expr {$core_w - $columns * $macro_w - $columns * $channel}]
 
 set margin_x [expr {18 * $site_w}]
 set margin_y [expr {3 * $row_h}]
@@ -105,27 +136,30 @@ initialize_floorplan -site unithd \
   -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
 source $platform/make_tracks.tcl
 
-set spine_x0 [expr {$core_x0 + 2 * $macro_w + 2 * $channel}]
+set spine_x0 [expr {$core_x0 + $half * $macro_w + $half * $channel}]
 set spine_x1 [expr {$spine_x0 + $spine}]
 set spine_mid [expr {($spine_x0 + $spine_x1) / 2}]
 
 # macros
-# West column lanes 0 to 2 from the bottom, east column lanes 3 to 5 from the
-# top, each lane's coefficient bank on the outside. Port 0 pins sit on the
-# left edge in N, so the outer columns are mirrored (FN) on the west and the
-# inner one on the east: both banks of a lane then turn their port 0 pins to
-# the channel between them.
+# With two lanes in a row, the west columns take lanes from the bottom and
+# the east columns the rest from the top, each lane's coefficient bank on the
+# outside. Port 0 pins sit on the left edge in N, so the outer columns are
+# mirrored (FN) on the west and the inner one on the east: both banks of a
+# lane then turn their port 0 pins to the channel between them. With one lane
+# in a row, the coefficient bank stands west and the history bank east, both
+# with their port 0 pins to the spine.
 # Each top edge is placed 1.15 um above a multiple of 6.9 um, in the middle of
 # the 0.8 to 1.5 um window in which columns of these macros route on this kit.
 proc snap {value grid} {
   return [expr {round($value / $grid) * $grid}]
 }
-set column_x [list \
-  [expr {$core_x0 + $channel}] \
-  [expr {$core_x0 + 2 * $channel + $macro_w}] \
-  [expr {$core_x1 - 2 * $channel - 2 * $macro_w}] \
-  [expr {$core_x1 - $channel - $macro_w}]]
-set column_orient {MY R0 MY R0}
+set column_x {}
+for {set column 0} {$column < $half} {incr column} {
+  lappend column_x [expr {$core_x0 + ($column + 1) * $channel + $column * $macro_w}]
+}
+for {set column [expr {$half - 1}]} {$column >= 0} {incr column -1} {
+  lappend column_x [expr {$core_x1 - ($column + 1) * $channel - ($column + 1) * $macro_w}]
+}
 set macro_y {}
 for {set row 0} {$row < $macro_rows} {incr row} {
   set y [expr {$core_y0 + $band + $row * ($macro_h + $band)}]
@@ -142,7 +176,10 @@ foreach inst $macros {
   if {![regexp {u_(coef|hist)_bank} $name -> bank]} {
     error "macro $name is neither a coefficient nor a history bank"
   }
-  if {$lane < $macro_rows} {
+  if {$lanes_per_row == 1} {
+    set row $lane
+    set column [expr {$bank eq "coef" ? 0 : 1}]
+  } elseif {$lane < $macro_rows} {
     set row $lane
     set column [expr {$bank eq "coef" ? 0 : 1}]
   } else {
@@ -157,11 +194,14 @@ foreach inst $macros {
 # channels
 # The narrow channels between macros side by side, and between an outer macro
 # and the core edge, over the height of each macro row and its halo.
-set channel_edges [list \
-  $core_x0 [lindex $column_x 0] \
-  [expr {[lindex $column_x 0] + $macro_w}] [lindex $column_x 1] \
-  [expr {[lindex $column_x 2] + $macro_w}] [lindex $column_x 3] \
-  [expr {[lindex $column_x 3] + $macro_w}] $core_x1]
+set channel_edges [list $core_x0 [lindex $column_x 0]]
+for {set column 1} {$column < $half} {incr column} {
+  lappend channel_edges [expr {[lindex $column_x [expr {$column - 1}]] + $macro_w}] [lindex $column_x $column]
+}
+for {set column $half} {$column < $columns - 1} {incr column} {
+  lappend channel_edges [expr {[lindex $column_x $column] + $macro_w}] [lindex $column_x [expr {$column + 1}]]
+}
+lappend channel_edges [expr {[lindex $column_x end] + $macro_w}] $core_x1
 proc in_channel {box} {
   global macro_y channel_edges halo macro_h dbu
   foreach y $macro_y {
@@ -206,6 +246,30 @@ foreach y $macro_y {
       [expr {round($x0 * $dbu)}] [expr {round(($y - $mouth) * $dbu)}] \
       [expr {round($x1 * $dbu)}] [expr {round(($y + $macro_h + $mouth) * $dbu)}]]
     $blockage setSoft
+  }
+}
+
+# spine corners
+# Where the level's description asks for it, the corners of the spine beside
+# each macro's top and bottom take no logic in global placement either, since
+# the wires to the pins on the macro's top and bottom edges turn there.
+if {[info exists corner_keepout]} {
+  lassign $corner_keepout depth reach
+  foreach inst $macros {
+    set box [$inst getBBox]
+    if {[$box xMax] <= round($spine_x0 * $dbu) + 1} {
+      set x0 [$box xMax]
+      set x1 [expr {[$box xMax] + round($depth * $dbu)}]
+    } else {
+      set x0 [expr {[$box xMin] - round($depth * $dbu)}]
+      set x1 [$box xMin]
+    }
+    foreach {y0 y1} [list \
+        [expr {[$box yMin] - round($mouth * $dbu)}] [expr {[$box yMin] + round($reach * $dbu)}] \
+        [expr {[$box yMax] - round($reach * $dbu)}] [expr {[$box yMax] + round($mouth * $dbu)}]] {
+      set blockage [odb::dbBlockage_create $block $x0 $y0 $x1 $y1]
+      $blockage setSoft
+    }
   }
 }
 

@@ -17,7 +17,9 @@ set_voltage_domain -name CORE -power VPWR -ground VGND
 # rail, against 36 mV for the specification's 2%.
 define_pdn_grid -name core -voltage_domains CORE -pins met5
 add_pdn_stripe -grid core -layer met1 -width 0.48 -followpins
-add_pdn_stripe -grid core -layer met4 -width 1.6 -pitch 217.12 -offset 13.57
+# A level's description may set its own strap pitch.
+set met4_pitch [expr {[info exists strap_pitch] ? $strap_pitch : 217.12}]
+add_pdn_stripe -grid core -layer met4 -width 1.6 -pitch $met4_pitch -offset 13.57
 add_pdn_stripe -grid core -layer met5 -width 1.6 -pitch 27.2 -offset 13.6 -extend_to_boundary
 add_pdn_connect -grid core -layers {met1 met4}
 add_pdn_connect -grid core -layers {met4 met5}

@@ -1,7 +1,7 @@
 source flow/setup.tcl
 load_stage $flow_dir/1_floorplan.odb
 
-set density [env_or PLACE_DENSITY 0.60]
+set density [env_or PLACE_DENSITY $place_density]
 
 # ties
 # Each tie load gets its own cell beside it, and conb_1 keeps a site free on
@@ -22,11 +22,18 @@ buffer_ports -inputs -outputs
 # The placer judges congestion by a global route of its own, so it gets the
 # router's layer capacities, and aims at 85% of them to leave room for the
 # 3,200 cells that the clock tree, its gate copies and the repairs add.
+# Where the level's description turns the routability mode off, the placer
+# spreads by density alone: its own route inflated the cells at the macro
+# corners of the derivative and packed the rest.
 set_global_routing_layer_adjustment met1 0.45
 set_global_routing_layer_adjustment met2 0.35
 set_global_routing_layer_adjustment met3-met5 0.1
-global_placement -timing_driven -routability_driven -density $density \
-  -routability_target_rc_metric 0.85
+if {![info exists place_routability] || $place_routability} {
+  global_placement -timing_driven -routability_driven -density $density \
+    -routability_target_rc_metric 0.85
+} else {
+  global_placement -timing_driven -density $density
+}
 source flow/spares.tcl
 estimate_parasitics -placement
 repair_design_free -max_wire_length 800

@@ -8,7 +8,10 @@ proc env_or {name default} {
 set platform $::env(FLOW_HOME)/platforms/sky130hd
 set cell_lib_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 set sram_name sky130_sram_1kbyte_1rw1r_32x256_8
-set netlist [env_or NETLIST build/synth/hulun_iboc.v]
+# the level: its top and floorplan description
+set level [env_or LEVEL hulun_iboc]
+source flow/levels/$level.tcl
+set netlist [env_or NETLIST build/synth/$level_top.v]
 set sdc_file [env_or SDC_FILE constraints/hulun_iboc_func.sdc]
 set flow_dir [env_or FLOW_DIR build/flow]
 set report_dir $flow_dir/reports

@@ -62,16 +62,17 @@ foreach box $macro_boxes {
 # keepouts: macros with their halo, soft blockages, and the gcells that
 # overflowed in the first global route of the release layout
 set keepouts {}
+set spare_halo [expr {[info exists macro_halo] ? $macro_halo : 10}]
 foreach box $macro_boxes {
   lassign $box x0 y0 x1 y1
-  lappend keepouts [list [expr {$x0 - 10}] [expr {$y0 - 10}] [expr {$x1 + 10}] [expr {$y1 + 10}]]
+  lappend keepouts [list [expr {$x0 - $spare_halo}] [expr {$y0 - $spare_halo}] [expr {$x1 + $spare_halo}] [expr {$y1 + $spare_halo}]]
 }
 foreach blockage [$spare_block getBlockages] {
   set box [$blockage getBBox]
   lappend keepouts [list [expr {[$box xMin] / double($spare_dbu)}] [expr {[$box yMin] / double($spare_dbu)}] \
     [expr {[$box xMax] / double($spare_dbu)}] [expr {[$box yMax] / double($spare_dbu)}]]
 }
-set hot_file [open flow/spare_keepout.txt]
+set hot_file [open $spare_keepout]
 foreach line [split [read $hot_file] \n] {
   if {[regexp {^\s*([0-9.]+)\s+([0-9.]+)\s+([0-9.]+)\s+([0-9.]+)\s*$} $line -> x0 y0 x1 y1]} {
     lappend keepouts [list [expr {$x0 - $spare_keepout_margin}] [expr {$y0 - $spare_keepout_margin}] \
@@ -80,8 +81,8 @@ foreach line [split [read $hot_file] \n] {
 }
 close $hot_file
 
-# nominal sites: one line along the middle of each band, three rows of two
-# in the spine beside each macro row
+# nominal sites: one line along the middle of each band, three rows in the
+# spine beside each macro row
 set band_edges [list $core_y0]
 foreach span $row_spans {
   lappend band_edges [lindex $span 0] [lindex $span 1]
@@ -89,8 +90,8 @@ foreach span $row_spans {
 lappend band_edges $core_y1
 set sites {}
 foreach {y0 y1} $band_edges {
-  set low [expr {$y0 == $core_y0 ? $y0 : $y0 + 10}]
-  set high [expr {$y1 == $core_y1 ? $y1 : $y1 - 10}]
+  set low [expr {$y0 == $core_y0 ? $y0 : $y0 + $spare_halo}]
+  set high [expr {$y1 == $core_y1 ? $y1 : $y1 - $spare_halo}]
   set y [expr {($low + $high) / 2}]
   set count [expr {int(ceil(($core_x1 - $core_x0) / $spare_pitch))}]
   set step [expr {($core_x1 - $core_x0) / $count}]
@@ -98,10 +99,20 @@ foreach {y0 y1} $band_edges {
     lappend sites [list [expr {$core_x0 + ($i + 0.5) * $step}] $y $low $high]
   }
 }
+# A spine wider than about 400 um takes as many evenly spaced columns as the
+# level's description gives, so that no cell of it is 200 um from a cluster.
+if {[info exists spine_spare_columns]} {
+  set spine_columns {}
+  for {set i 0} {$i < $spine_spare_columns} {incr i} {
+    lappend spine_columns [expr {$spine_x0 + ($i + 0.5) * ($spine_x1 - $spine_x0) / $spine_spare_columns}]
+  }
+} else {
+  set spine_columns [list [expr {$spine_x0 + 100}] [expr {$spine_x1 - 100}]]
+}
 foreach span $row_spans {
   lassign $span y0 y1
   set height [expr {$y1 - $y0}]
-  foreach x [list [expr {$spine_x0 + 100}] [expr {$spine_x1 - 100}]] {
+  foreach x $spine_columns {
     foreach fraction {0.1667 0.5 0.8333} {
       lappend sites [list $x [expr {$y0 + $fraction * $height}] $y0 $y1]
     }

@@ -1,7 +1,7 @@
 source flow/setup.tcl
 set corner [env_or CORNER ss]
 set handoff_dir [env_or HANDOFF_DIR build/handoff]
-set view_sdc [env_or VIEW_SDC $handoff_dir/work/sdc/constraints/hulun_iboc_func.sdc]
+set view_sdc [env_or VIEW_SDC $handoff_dir/work/sdc/constraints/${level_top}_func.sdc]
 file mkdir $handoff_dir/work
 
 # one corner per session
@@ -26,14 +26,14 @@ read_sdc $view_sdc
 # The timer sees the extracted wires only once the SPEF is read back, and the port
 # budgets follow the mean clock arrival, so the constraints are read again after it.
 extract_parasitics -ext_model_file $rules_dir/rules.openrcx.sky130A.$rc.calibre
-write_spef $handoff_dir/hulun_iboc_$corner.spef
-read_spef $handoff_dir/hulun_iboc_$corner.spef
+write_spef $handoff_dir/${level_top}_$corner.spef
+read_spef $handoff_dir/${level_top}_$corner.spef
 read_sdc $view_sdc
 
 # timing model
 # scripts/views_liberty.tcl adds the derates that the model leaves out, and the read-back
 # compares the model's output arrivals with those of the flat design.
-write_timing_model -library_name hulun_iboc_$corner $handoff_dir/work/hulun_iboc_$corner.model.lib
+write_timing_model -library_name ${level_top}_$corner $handoff_dir/work/${level_top}_$corner.model.lib
 set arrivals [open $handoff_dir/work/arrivals_$corner.txt w]
 puts $arrivals "# port late_rise late_fall early_rise early_fall (ns), flat design at $corner"
 foreach port [get_ports -filter "direction == output"] {
@@ -51,6 +51,6 @@ close $arrivals
 # abstract
 # The pins come out in database order; scripts/views_lef.tcl puts them in port table order.
 if {$corner eq "tt"} {
-  write_abstract_lef -bloat_occupied_layers $handoff_dir/work/hulun_iboc.abstract.lef
+  write_abstract_lef -bloat_occupied_layers $handoff_dir/work/$level_top.abstract.lef
 }
 puts "views_$corner: parasitics, timing model and the flat output arrivals written to $handoff_dir"

@@ -6,9 +6,14 @@ HANDOFF_WORK = $(HANDOFF_DIR)/work
 VIEW_CORNERS := ss tt ff
 PORT_TABLE := doc/interface.rst
 STA ?= sta
+# Every view is named after the level, the top module of its netlist. The
+# level's floorplan description gives its lane count, and two banks per lane
+# give the macro count that the GDS must hold.
+VIEW_NAME = $(LEVEL)
+LEVEL_MACROS = $(shell echo 'source flow/levels/$(LEVEL).tcl; puts [expr {2 * $$lanes}]' | tclsh)
 
 VIEW_INPUTS = $(FLOW_DIR)/5_final.odb $(FLOW_DIR)/5_final.def $(FLOW_DIR)/5_final.gds $(FLOW_DIR)/5_final.v \
-	flow/setup.tcl flow/views.tcl $(sort $(wildcard scripts/views_*.tcl scripts/readback_*)) scripts/merge_gds.py scripts/spares.py \
+	flow/setup.tcl flow/levels/$(LEVEL).tcl flow/views.tcl $(sort $(wildcard scripts/views_*.tcl scripts/readback_*)) scripts/merge_gds.py scripts/spares.py \
 	scripts/grade.tcl $(CONSTRAINTS) build/grade/grade.sdc build/grade/clock_ndr.tcl build/views/* $(PORT_TABLE) make/handoff.mk
 
 # $(call logged,NAME,COMMAND) keeps the command's output in the work folder and shows
@@ -18,28 +23,27 @@ logged = { $(2) > $(HANDOFF_WORK)/$(1).log 2>&1 && { grep -hE '^(readback|views_
 
 define write_views
 	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_WORK) $(HANDOFF_DIR)/sdc $(HANDOFF_DIR)/grade
-	$(call logged,views_spares,python3 scripts/spares.py $(FLOW_DIR)/5_final.def --no-bound --list $(HANDOFF_DIR)/hulun_iboc_spares.csv)
-	$(call logged,views_sdc,tclsh scripts/views_sdc.tcl $(HANDOFF_WORK)/sdc)
+	$(call logged,views_spares,python3 scripts/spares.py $(FLOW_DIR)/5_final.def --no-bound --list $(HANDOFF_DIR)/$(VIEW_NAME)_spares.csv)
+	$(call logged,views_sdc,tclsh scripts/views_sdc.tcl $(HANDOFF_WORK)/sdc $(VIEW_NAME))
 	for corner in $(VIEW_CORNERS); do \
 	  $(call logged,views_$$corner,CORNER=$$corner FLOW_DIR=$(FLOW_DIR) HANDOFF_DIR=$(HANDOFF_DIR) $(call pnr_stage,flow/views.tcl)); \
-	  $(call logged,views_liberty_$$corner,tclsh scripts/views_liberty.tcl $(HANDOFF_WORK)/hulun_iboc_$$corner.model.lib build/grade/grade.sdc $(HANDOFF_DIR)/hulun_iboc_$$corner.lib); \
+	  $(call logged,views_liberty_$$corner,tclsh scripts/views_liberty.tcl $(HANDOFF_WORK)/$(VIEW_NAME)_$$corner.model.lib build/grade/grade.sdc $(HANDOFF_DIR)/$(VIEW_NAME)_$$corner.lib); \
 	done
-	$(call logged,views_lef,tclsh scripts/views_lef.tcl $(HANDOFF_WORK)/hulun_iboc.abstract.lef $(PORT_TABLE) $(HANDOFF_DIR)/hulun_iboc.lef)
-	cp $(FLOW_DIR)/5_final.gds $(HANDOFF_DIR)/hulun_iboc.gds
-	cp $(FLOW_DIR)/5_final.v $(HANDOFF_DIR)/hulun_iboc.v
-	mkdir -p $(HANDOFF_DIR)/sdc/constraints $(HANDOFF_DIR)/sdc/build/grade
-	cp $(CONSTRAINTS) $(HANDOFF_DIR)/sdc/constraints/
-	cp build/grade/grade.sdc $(HANDOFF_DIR)/sdc/build/grade/
+	$(call logged,views_lef,tclsh scripts/views_lef.tcl $(HANDOFF_WORK)/$(VIEW_NAME).abstract.lef $(PORT_TABLE) $(HANDOFF_DIR)/$(VIEW_NAME).lef)
+	cp $(FLOW_DIR)/5_final.gds $(HANDOFF_DIR)/$(VIEW_NAME).gds
+	cp $(FLOW_DIR)/5_final.v $(HANDOFF_DIR)/$(VIEW_NAME).v
+	$(call logged,views_sdc_handoff,tclsh scripts/views_sdc.tcl -keep_drivers $(HANDOFF_DIR)/sdc $(VIEW_NAME))
 	cp scripts/grade.tcl build/grade/grade.sdc build/grade/clock_ndr.tcl $(HANDOFF_DIR)/grade/
 endef
 
 # The four netlist sessions take one thread each and run side by side.
 define read_views
-	$(call logged,readback_gds,klayout -zz -r scripts/readback_gds.py -rd gds_file=$(HANDOFF_DIR)/hulun_iboc.gds -rd def_file=$(FLOW_DIR)/5_final.def)
-	$(call logged,readback_lef,LEF=$(HANDOFF_DIR)/hulun_iboc.lef FLOW_DIR=$(FLOW_DIR) PORT_TABLE=$(PORT_TABLE) $(call pnr_stage,scripts/readback_lef.tcl))
-	$(call logged,readback_spares,SPARE_LIST=$(HANDOFF_DIR)/hulun_iboc_spares.csv FLOW_DIR=$(FLOW_DIR) $(call pnr_stage,scripts/readback_spares.tcl))
+	$(call logged,readback_gds,klayout -zz -r scripts/readback_gds.py -rd gds_file=$(HANDOFF_DIR)/$(VIEW_NAME).gds -rd def_file=$(FLOW_DIR)/5_final.def \
+	  -rd top_name=$(VIEW_NAME) -rd macro_count=$(LEVEL_MACROS))
+	$(call logged,readback_lef,LEF=$(HANDOFF_DIR)/$(VIEW_NAME).lef FLOW_DIR=$(FLOW_DIR) PORT_TABLE=$(PORT_TABLE) $(call pnr_stage,scripts/readback_lef.tcl))
+	$(call logged,readback_spares,SPARE_LIST=$(HANDOFF_DIR)/$(VIEW_NAME)_spares.csv FLOW_DIR=$(FLOW_DIR) $(call pnr_stage,scripts/readback_spares.tcl))
 	for corner in $(VIEW_CORNERS); do \
-	  $(call logged,readback_liberty_$$corner,LIBERTY=$(HANDOFF_DIR)/hulun_iboc_$$corner.lib CORNER=$$corner WORK_DIR=$(HANDOFF_WORK) PORT_TABLE=$(PORT_TABLE) $(STA) -no_splash -exit scripts/readback_liberty.tcl); \
+	  $(call logged,readback_liberty_$$corner,LIBERTY=$(HANDOFF_DIR)/$(VIEW_NAME)_$$corner.lib CORNER=$$corner WORK_DIR=$(HANDOFF_WORK) PORT_TABLE=$(PORT_TABLE) $(STA) -no_splash -exit scripts/readback_liberty.tcl); \
 	done
 	runs=""; for run in ss:func tt:func ff:func ss:shift; do \
 	  corner=$${run%:*}; mode=$${run#*:}; \
@@ -52,7 +56,7 @@ endef
 # The views are rebuilt when the sha256 of their inputs' contents changes.
 views: final
 	@hash=$$(sha256sum $(VIEW_INPUTS) | sha256sum | cut -d' ' -f1); \
-	if [ -f $(HANDOFF_DIR)/hulun_iboc.lef ] && [ "$$(cat $(HANDOFF_WORK)/views.sha256 2>/dev/null)" = "$$hash" ]; then \
+	if [ -f $(HANDOFF_DIR)/$(VIEW_NAME).lef ] && [ "$$(cat $(HANDOFF_WORK)/views.sha256 2>/dev/null)" = "$$hash" ]; then \
 	  echo "views: inputs unchanged"; \
 	else \
 	  start=$$(date +%s); \

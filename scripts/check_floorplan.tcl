@@ -5,6 +5,11 @@ proc env_or {name default} {
   return $default
 }
 
+# the level's floorplan description
+set level [env_or LEVEL hulun_iboc]
+source flow/levels/$level.tcl
+set check_odb [env_or CHECK_ODB [env_or FLOW_DIR build/flow]/2_place.odb]
+
 set flow_setup [env_or CHECK_SETUP flow/setup.tcl]
 set flow_route [env_or CHECK_ROUTE flow/route.tcl]
 
@@ -25,7 +30,7 @@ proc is_macro {inst} {
 # database
 # The check runs on the floorplan, where it judges the starting utilization,
 # and on the placed design, where it judges placement and scan as well.
-read_db [env_or CHECK_ODB build/flow/2_place.odb]
+read_db $check_odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
@@ -73,9 +78,23 @@ if {$aspect > 1.3} {
 }
 
 # macros
-# Each lane's two banks share a row, west lanes 0 to 2 from the bottom and
-# east lanes 3 to 5 from the top, coefficient banks outside, no rotation,
-# and port 0 pins turned to the channel between the banks of a lane.
+# Each lane's two banks share a row. With two lanes in a row (six lanes), west
+# lanes 0 to 2 stand from the bottom and east lanes 3 to 5 from the top, with
+# the coefficient banks outside. With one lane in a row (three lanes), the
+# lanes stand from the bottom, each with its coefficient bank west of the
+# spine and its history bank east of it. No bank is rotated, and the column
+# orientations of the description turn the port 0 pins to the channel
+# between the banks of a lane, or to the spine.
+set columns [llength $column_orient]
+set half [expr {$columns / 2}]
+set rows [expr {($lanes + $lanes_per_row - 1) / $lanes_per_row}]
+proc lane_place {lane bank} {
+  global lanes_per_row rows
+  if {$lanes_per_row == 1 || $lane < $rows} {
+    return [list $lane [expr {$bank eq "coef" ? 0 : 1}]]
+  }
+  return [list [expr {2 * $rows - 1 - $lane}] [expr {$bank eq "coef" ? 3 : 2}]]
+}
 set macros {}
 foreach inst [$block getInsts] {
   if {![is_macro $inst]} {
@@ -88,10 +107,8 @@ foreach inst [$block getInsts] {
   }
   lappend macros [list $inst $lane $bank]
 }
-set lanes [expr {[llength $macros] / 2}]
-set rows [expr {($lanes + 1) / 2}]
-if {[llength $macros] != 12} {
-  fail "[llength $macros] macros, not 12"
+if {[llength $macros] != 2 * $lanes} {
+  fail "[llength $macros] macros, not [expr {2 * $lanes}]"
 }
 set row_of {}
 foreach entry $macros {
@@ -102,9 +119,10 @@ foreach entry $macros {
   set x1 [um [$box xMax]]
   set y1 [um [$box yMax]]
   set name [$inst getName]
-  set west [expr {$lane < $rows}]
+  set column [lindex [lane_place $lane $bank] 1]
+  set west [expr {$column < $half}]
   set orient [$inst getOrient]
-  set wanted [expr {($west == ($bank eq "coef")) ? "MY" : "R0"}]
+  set wanted [lindex $column_orient $column]
   if {$orient ne $wanted} {
     fail "$name is $orient, not $wanted"
   }
@@ -137,10 +155,17 @@ dict for {lane banks} $row_of {
   if {abs($cy0 - $hy0) > 0.01} {
     fail "lane $lane banks are not in one row"
   }
-  if {($lane < $rows) != ($cx0 < $hx0)} {
-    fail "lane $lane coefficient bank is not on the outside"
+  set coef_column [lindex [lane_place $lane coef] 1]
+  set hist_column [lindex [lane_place $lane hist] 1]
+  if {($coef_column < $hist_column) != ($cx0 < $hx0)} {
+    if {($coef_column < $half) == ($hist_column < $half)} {
+      fail "lane $lane coefficient bank is not on the outside"
+    } else {
+      fail "lane $lane coefficient bank is not [expr {$coef_column < $half ? "west" : "east"}] of the spine"
+    }
   }
 }
+set side [expr {$lanes_per_row == 1 ? "" : "west "}]
 for {set lane 1} {$lane < $lanes} {incr lane} {
   if {![dict exists $row_of $lane coef] || ![dict exists $row_of [expr {$lane - 1}] coef]} {
     continue
@@ -148,7 +173,7 @@ for {set lane 1} {$lane < $lanes} {incr lane} {
   set y [lindex [dict get $row_of $lane coef] 1]
   set below [lindex [dict get $row_of [expr {$lane - 1}] coef] 1]
   if {$lane < $rows && $y <= $below} {
-    fail "west lane $lane is not above lane [expr {$lane - 1}]"
+    fail "${side}lane $lane is not above lane [expr {$lane - 1}]"
   }
   if {$lane > $rows && $y >= $below} {
     fail "east lane $lane is not below lane [expr {$lane - 1}]"
@@ -156,9 +181,10 @@ for {set lane 1} {$lane < $lanes} {incr lane} {
 }
 
 # channels and bands
-# Between macros side by side at least 60 um, between each outer macro and
-# the core edge at least 60 um, a spine of at least 400 um, and bands of at
-# least 200 um between rows and along the north and south edges.
+# Between macros side by side and between each outer macro and the core edge
+# at least channel_min, a spine of at least spine_min, and bands of at least
+# band_min between rows and along the north and south edges, all from the
+# level's description.
 set boxes {}
 foreach entry $macros {
   set box [[lindex $entry 0] getBBox]
@@ -185,7 +211,7 @@ foreach y $row_y {
   set spine_index [expr {[llength $gaps] / 2}]
   for {set i 0} {$i < [llength $gaps]} {incr i} {
     set gap [lindex $gaps $i]
-    set least [expr {$i == $spine_index ? 400.0 : 60.0}]
+    set least [expr {$i == $spine_index ? $spine_min : $channel_min}]
     if {$gap < $least - 0.01} {
       fail [format "channel %d of the row at y %.1f is %.1f um, under %.0f um" $i $y $gap $least]
     }
@@ -200,15 +226,15 @@ set top_row [expr {[lindex $row_y end] + [lindex [lindex $boxes 0] 3] - [lindex 
 lappend bands [expr {$core_y1 - $top_row}]
 lappend notes "bands [lmap band $bands {format %.1f $band}] um"
 foreach band $bands {
-  if {$band < 200.0} {
-    fail [format "band of %.1f um is under 200 um" $band]
+  if {$band < $band_min} {
+    fail [format "band of %.1f um is under %.0f um" $band $band_min]
   }
 }
 
 # keep-outs
 # No cell but taps within the 10 um halo of a macro, and soft blockages over
 # every channel beside a macro row.
-set halo 10.0
+set halo [expr {[info exists macro_halo] ? $macro_halo : 10.0}]
 foreach inst [expr {$placed ? [$block getInsts] : {}}] {
   set master [$inst getMaster]
   if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} {
@@ -233,8 +259,8 @@ foreach blockage [$block getBlockages] {
     incr soft
   }
 }
-if {$soft < 4 * [llength $row_y]} {
-  fail "$soft soft blockages, fewer than the [expr {4 * [llength $row_y]}] channels beside the macro rows"
+if {$soft < $columns * [llength $row_y]} {
+  fail "$soft soft blockages, fewer than the [expr {$columns * [llength $row_y]}] channels beside the macro rows"
 }
 
 # pins
@@ -491,7 +517,7 @@ if {$signal_routes == 0} {
   fail "$flow_route does not route on met1 to met5"
 }
 
-puts "floorplan check of [file tail [env_or CHECK_ODB build/flow/2_place.odb]]"
+puts "floorplan check of [file tail $check_odb]"
 foreach note $notes {
   puts "  $note"
 }

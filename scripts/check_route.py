@@ -6,12 +6,14 @@ from pathlib import Path
 report_dir = Path(sys.argv[1])
 pending_path = Path(sys.argv[2])
 
+# Each level keeps its own pending list, which may be empty but must exist.
+if not pending_path.is_file():
+    sys.exit(f"CHECK ROUTE FAIL: the pending list {pending_path} is missing")
 pending = set()
-if pending_path.exists():
-    for line in pending_path.read_text().splitlines():
-        words = line.split()
-        if words and not line.startswith("#"):
-            pending.add(words[0])
+for line in pending_path.read_text().splitlines():
+    words = line.split()
+    if words and not line.startswith("#"):
+        pending.add(words[0])
 
 failures = []
 

@@ -14,8 +14,9 @@ proc env_or {name default} {
   return $default
 }
 set corner [env_or CORNER ss]
-set odb_file [env_or CLOCK_ODB build/flow/4_route.odb]
-set report_dir [env_or REPORT_DIR build/flow/reports]
+set flow_dir [env_or FLOW_DIR build/flow]
+set odb_file [env_or CLOCK_ODB $flow_dir/4_route.odb]
+set report_dir [env_or REPORT_DIR $flow_dir/reports]
 set sdc_file [env_or SDC_FILE constraints/hulun_iboc_func.sdc]
 set libs {ss sky130_fd_sc_hd__ss_100C_1v60.lib tt sky130_fd_sc_hd__tt_025C_1v80.lib ff sky130_fd_sc_hd__ff_n40C_1v95.lib}
 read_liberty $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/[dict get $libs $corner]

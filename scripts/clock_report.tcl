@@ -6,8 +6,9 @@ proc env_or {name default} {
 }
 
 set corner [env_or CORNER ss]
-set odb_file [env_or CLOCK_ODB build/flow/4_route.odb]
-set report_dir [env_or REPORT_DIR build/flow/reports]
+set flow_dir [env_or FLOW_DIR build/flow]
+set odb_file [env_or CLOCK_ODB $flow_dir/4_route.odb]
+set report_dir [env_or REPORT_DIR $flow_dir/reports]
 set sdc_file [env_or SDC_FILE constraints/hulun_iboc_func.sdc]
 # the insertion delay limit holds at the slow corner
 set latency_limit 4.0

@@ -1,7 +1,7 @@
 # openroad -exit -no_init scripts/fresh_hold.tcl
-# Settings come from the environment: FRESH_DEF, FRESH_SPEF, FRESH_SDC, FRESH_REPORT.
-# Without FRESH_SPEF the fast-corner SPEF of the last sign-off run is read, and without that
-# the routed DEF is extracted here with the platform's nominal rules.
+# Settings come from the environment: LEVEL, FRESH_DEF, FRESH_SPEF, FRESH_SDC, FRESH_REPORT.
+# Without FRESH_SPEF the fast-corner SPEF of the level's last sign-off run is read, and without
+# that the routed DEF is extracted here with the platform's nominal rules.
 
 proc env_or {name default} {
     if {[info exists ::env($name)] && $::env($name) ne ""} { return $::env($name) }
@@ -13,12 +13,13 @@ proc fail {message} {
     exit 1
 }
 
+set level [env_or LEVEL hulun_iboc]
 set def_file [env_or FRESH_DEF build/flow/5_final.def]
 set spef_file [env_or FRESH_SPEF ""]
 if {$spef_file eq ""} {
     set spef_file [lindex [lsort [concat \
-        [glob -nocomplain build/signoff/hulun_iboc/parasitics/*ff*.spef] \
-        [glob -nocomplain build/signoff/hulun_iboc/parasitics/*fast*.spef]]] 0]
+        [glob -nocomplain build/signoff/$level/parasitics/*ff*.spef] \
+        [glob -nocomplain build/signoff/$level/parasitics/*fast*.spef]]] 0]
 }
 set sdc_file [env_or FRESH_SDC constraints/hulun_iboc_func.sdc]
 set report_file [env_or FRESH_REPORT build/checks/fresh_hold/report.txt]

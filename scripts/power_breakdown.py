@@ -1,12 +1,14 @@
 #!/usr/bin/env python3
 """Groups the sign-off's per-instance power by kind, unit and cell.
 
-usage: power_breakdown.py INSTANCES.tsv NETLIST.v [MACRO_MW]
+usage: power_breakdown.py [--within INSTANCE] INSTANCES.tsv NETLIST.v [MACRO_MW]
 
 INSTANCES.tsv is the sign-off's power/instances.tsv, NETLIST.v the final
 netlist of the same layout, and MACRO_MW (default 5.0) the power that the
 specification adds for each SRAM macro. A flop counts as gated when a clock
-gate drives its clock pin. Fill and tap cells fall under logic.
+gate drives its clock pin. Fill and tap cells fall under logic. A level that
+holds the block as one instance (u_iboc in the three-lane derivative) names
+it with --within, and the units are then those inside it.
 """
 import collections
 import re
@@ -46,7 +48,11 @@ def read_netlist(path):
     return driver, clock_net
 
 
-def unit_of(name):
+def unit_of(name, within):
+    if within:
+        if not name.startswith(within + "."):
+            return "top level"
+        name = name[len(within) + 1:]
     m = re.match(r"(g_lane\[\d+\]\.u_mac_lane|u_\w+)", name)
     if not m:
         return "top level"
@@ -73,10 +79,17 @@ def kind_of(name, cell, driver, clock_net):
 
 
 def main():
-    if len(sys.argv) not in (3, 4):
+    args = sys.argv[1:]
+    within = ""
+    if args[:1] == ["--within"]:
+        if len(args) < 2:
+            sys.exit(__doc__)
+        within = args[1]
+        args = args[2:]
+    if len(args) not in (2, 3):
         sys.exit(__doc__)
-    table, netlist = sys.argv[1:3]
-    macro_mw = float(sys.argv[3]) if len(sys.argv) == 4 else 5.0
+    table, netlist = args[:2]
+    macro_mw = float(args[2]) if len(args) == 3 else 5.0
     driver, clock_net = read_netlist(netlist)
     by_kind = collections.defaultdict(lambda: [0, 0.0, 0.0, 0.0])
     by_unit = collections.defaultdict(lambda: [0, 0.0])
@@ -100,18 +113,21 @@ def main():
             entry[1] += internal
             entry[2] += switching
             entry[3] += power
-            by_unit[unit_of(name)][0] += 1
-            by_unit[unit_of(name)][1] += power
+            unit = unit_of(name, within)
+            by_unit[unit][0] += 1
+            by_unit[unit][1] += power
             short = cell.replace("sky130_fd_sc_hd__", "")
             by_cell[short][0] += 1
             by_cell[short][1] += power
             if kind.startswith("flop"):
-                f = flops_by_unit[unit_of(name)]
+                f = flops_by_unit[unit]
                 index = 0 if kind == "flop gated" else 2
                 f[index] += 1
                 f[index + 1] += power
             total += power
             macros += kind == "macro"
+    if within and sum(count for unit, (count, _) in by_unit.items() if unit != "top level") == 0:
+        sys.exit(f"power_breakdown: no instance of {table} lies in {within}")
     summed = sum(v[3] for v in by_kind.values())
     if abs(summed - total) > 1e-6:
         sys.exit("power_breakdown: the groups do not add up to the total")

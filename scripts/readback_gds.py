@@ -1,6 +1,6 @@
 """Read the hand-off GDS back and hold it to the routed DEF.
 
-Run as: klayout -zz -r scripts/readback_gds.py -rd gds_file=GDS -rd def_file=DEF
+Run as: klayout -zz -r scripts/readback_gds.py -rd gds_file=GDS -rd def_file=DEF -rd top_name=LEVEL -rd macro_count=COUNT
 """
 
 import collections
@@ -10,7 +10,6 @@ import sys
 
 import pya
 
-top_name = "hulun_iboc"
 sram = "sky130_sram_1kbyte_1rw1r_32x256_8"
 view_dir = os.environ.get("VIEW_DIR", "build/views")
 sram_lef = os.path.join(view_dir, sram + ".lef")
@@ -26,6 +25,16 @@ def finish():
     print("READBACK GDS " + ("FAIL" if failures else "PASS"))
     sys.exit(1 if failures else 0)
 
+
+# the level's top cell and macro count
+try:
+    macro_count = int(macro_count)
+except (NameError, ValueError):
+    failures.append("no macro count of the level given (-rd macro_count=COUNT)")
+    finish()
+if not globals().get("top_name"):
+    failures.append("no top cell of the level given (-rd top_name=LEVEL)")
+    finish()
 
 # macro size and origin from its LEF
 with open(sram_lef) as lef:
@@ -120,8 +129,8 @@ print("readback: %s in the GDS is %.2f x %.2f um, its LEF %.2f x %.2f um" % (sra
                                                                         macro_width, macro_height))
 placed = sorted((inst.trans.angle, inst.trans.is_mirror(), inst.trans.disp.x, inst.trans.disp.y)
                 for inst in instances if inst.cell_index == macro.cell_index())
-if len(expected) != 12:
-    failures.append("the DEF places %d %s, expected 12" % (len(expected), sram))
+if len(expected) != macro_count:
+    failures.append("the DEF places %d %s, expected %d" % (len(expected), sram, macro_count))
 missing = sorted(set(wanted) - set(placed))
 extra = sorted(set(placed) - set(wanted))
 for entry in missing:

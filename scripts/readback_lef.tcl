@@ -1,4 +1,6 @@
 source scripts/views_ports.tcl
+set level [expr {[info exists ::env(LEVEL)] && $::env(LEVEL) ne "" ? $::env(LEVEL) : "hulun_iboc"}]
+source flow/levels/$level.tcl
 set flow_dir [expr {[info exists ::env(FLOW_DIR)] && $::env(FLOW_DIR) ne "" ? $::env(FLOW_DIR) : "build/flow"}]
 set lef_file $::env(LEF)
 set port_table_file [expr {[info exists ::env(PORT_TABLE)] ? $::env(PORT_TABLE) : "doc/interface.rst"}]
@@ -34,11 +36,11 @@ if {[catch {read_lef $lef_file} message]} {
 }
 set master ""
 foreach library [[ord::get_db] getLibs] {
-    set found [$library findMaster hulun_iboc]
+    set found [$library findMaster $level_top]
     if {$found ne "NULL"} { set master $found }
 }
 if {$master eq ""} {
-    fail "no macro hulun_iboc in $lef_file"
+    fail "no macro $level_top in $lef_file"
     finish
 }
 

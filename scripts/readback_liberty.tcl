@@ -1,3 +1,5 @@
+set level [expr {[info exists ::env(LEVEL)] && $::env(LEVEL) ne "" ? $::env(LEVEL) : "hulun_iboc"}]
+source flow/levels/$level.tcl
 set liberty $::env(LIBERTY)
 set corner $::env(CORNER)
 set work_dir $::env(WORK_DIR)
@@ -32,17 +34,17 @@ if {[catch {read_liberty $liberty} message]} {
 
 # library and cell
 set libraries [lmap library [get_libs *] {get_name $library}]
-if {$libraries ne [list hulun_iboc_$corner]} { fail "libraries $libraries, expected hulun_iboc_$corner" }
+if {$libraries ne [list ${level_top}_$corner]} { fail "libraries $libraries, expected ${level_top}_$corner" }
 set cells [get_lib_cells */*]
-if {[llength $cells] != 1 || [get_name [lindex $cells 0]] ne "hulun_iboc"} {
-    fail "cells [lmap cell $cells {get_name $cell}], expected hulun_iboc alone"
+if {[llength $cells] != 1 || [get_name [lindex $cells 0]] ne $level_top} {
+    fail "cells [lmap cell $cells {get_name $cell}], expected $level_top alone"
     finish
 }
 set cell [lindex $cells 0]
 
 # pins against the port table
 set model_pins {}
-foreach pin [get_lib_pins */hulun_iboc/*] {
+foreach pin [get_lib_pins */$level_top/*] {
     if {[$pin is_bus]} { continue }
     dict set model_pins [get_name $pin] $pin
 }
@@ -123,7 +125,7 @@ foreach port $ports {
 }
 set wrapper [file join $work_dir model_check_$corner.v]
 set channel [open $wrapper w]
-puts $channel "module hulun_iboc_model_check ([join [dict keys $buses] {, }]);"
+puts $channel "module ${level_top}_model_check ([join [dict keys $buses] {, }]);"
 dict for {base bits} $buses {
     set direction [dict get {in input out output} [dict get $bus_direction $base]]
     if {[llength $bits]} {
@@ -132,17 +134,17 @@ dict for {base bits} $buses {
         puts $channel "  $direction $base;"
     }
 }
-puts $channel "  hulun_iboc model ([join [lmap base [dict keys $buses] {format ".%s(%s)" $base $base}] {, }]);"
+puts $channel "  $level_top model ([join [lmap base [dict keys $buses] {format ".%s(%s)" $base $base}] {, }]);"
 puts $channel "endmodule"
 close $channel
 read_verilog $wrapper
-link_design hulun_iboc_model_check
+link_design ${level_top}_model_check
 
 foreach clock $clocks period {10 40} {
     create_clock -name $clock -period $period [get_ports $clock]
 }
 set_propagated_clock [all_clocks]
-read_sdc $work_dir/sdc/constraints/hulun_iboc_boundary.sdc
+read_sdc $work_dir/sdc/constraints/${level_top}_boundary.sdc
 dict for {name clock} $output_clock {
     set_output_delay 0 -clock $clock [get_ports $name]
 }

@@ -1,3 +1,5 @@
+set level [expr {[info exists ::env(LEVEL)] && $::env(LEVEL) ne "" ? $::env(LEVEL) : "hulun_iboc"}]
+source flow/levels/$level.tcl
 set corner $::env(CORNER)
 set mode $::env(MODE)
 set handoff_dir $::env(HANDOFF_DIR)
@@ -40,8 +42,8 @@ step "cell library" { read_liberty $kit/sky130_fd_sc_hd/lib/[dict get $cell_libs
 step "macro library" { read_liberty [lindex [glob $kit/sky130_sram_macros/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_*.lib] 0] }
 
 # netlist
-step "netlist" { read_verilog $handoff_dir/hulun_iboc.v }
-step "link" { link_design hulun_iboc }
+step "netlist" { read_verilog $handoff_dir/$level_top.v }
+step "link" { link_design $level_top }
 set references {}
 foreach instance [get_cells *] {
     dict incr references [get_property $instance ref_name]
@@ -64,7 +66,7 @@ puts "readback: [llength [get_cells *]] instances of [dict size $references] cel
 # parasitics
 # A driver that the SPEF leaves out must drive no load, as the unused outputs of tie cells
 # and macros do.
-step "parasitics" { read_spef $handoff_dir/hulun_iboc_$corner.spef }
+step "parasitics" { read_spef $handoff_dir/${level_top}_$corner.spef }
 with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
 set unannotated 0
 set unloaded 0
@@ -92,12 +94,12 @@ foreach line [split $annotation \n] {
 if {![regexp {Found (\d+) unannotated drivers} $annotation -> reported] || $reported != $unannotated} {
     fail "cannot read the annotation report"
 }
-puts "readback: hulun_iboc_$corner.spef read, $unannotated drivers without parasitics, $unloaded of them without a load"
+puts "readback: ${level_top}_$corner.spef read, $unannotated drivers without parasitics, $unloaded of them without a load"
 
 # constraints as the sign-off reads them
 set ::clock_tree_built 1
 with_output_to_variable messages {
-    set ::sdc_status [catch { read_sdc $::handoff_dir/sdc/constraints/hulun_iboc_$::mode.sdc } ::sdc_result]
+    set ::sdc_status [catch { read_sdc $::handoff_dir/sdc/constraints/${::level_top}_$::mode.sdc } ::sdc_result]
 }
 if {$sdc_status} {
     fail "read_sdc: $sdc_result"

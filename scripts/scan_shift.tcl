@@ -8,6 +8,10 @@ if {[llength $argv] != 2} {
 lassign $argv netlist_path output_path
 set chain_count 16
 
+# the level's top module, from its floorplan description
+set level [expr {[info exists ::env(LEVEL)] && $::env(LEVEL) ne "" ? $::env(LEVEL) : "hulun_iboc"}]
+source flow/levels/$level.tcl
+
 proc fail {message} {
     puts stderr "scan chains: $message"
     exit 1
@@ -40,7 +44,7 @@ if {![file readable $netlist_path]} { fail "cannot read $netlist_path" }
 set channel [open $netlist_path]
 set text [read $channel]
 close $channel
-if {![regexp {module hulun_iboc\s*\(} $text]} { fail "no module hulun_iboc in $netlist_path" }
+if {![regexp "module $level_top\\s*\\(" $text]} { fail "no module $level_top in $netlist_path" }
 
 # driver(NET) is {KIND INSTANCE INPUT_NET POLARITY}; flops also go into scan_flops
 set scan_flops {}

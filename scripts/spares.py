@@ -222,9 +222,11 @@ def unescape(name):
 
 def read_keepout(path):
     boxes = []
+    comments = 0
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
             text = line.strip()
+            comments += text.startswith("#")
             if not text or text.startswith("#"):
                 continue
             try:
@@ -234,8 +236,10 @@ def read_keepout(path):
             if len(values) != 4:
                 raise ParseError(f"{path}:{number}: cannot read: {text}")
             boxes.append(tuple(values))
-    if not boxes:
-        raise ParseError(f"{path}: no keepout gcell")
+    # A level whose first global routes never overflowed keeps a list with a
+    # comment that says so; a file with neither is taken as lost.
+    if not boxes and not comments:
+        raise ParseError(f"{path}: no keepout gcell and no comment")
     return boxes
 
 

@@ -1,10 +1,14 @@
 #!/usr/bin/env tclsh
 
-if {[llength $argv] != 1} {
-    puts stderr "usage: tclsh scripts/views_sdc.tcl OUTPUT_FOLDER"
+set keep_drivers [expr {[lindex $argv 0] eq "-keep_drivers"}]
+if {$keep_drivers} {
+    set argv [lrange $argv 1 end]
+}
+if {[llength $argv] != 2} {
+    puts stderr "usage: tclsh scripts/views_sdc.tcl ?-keep_drivers? OUTPUT_FOLDER LEVEL"
     exit 2
 }
-set output_folder [lindex $argv 0]
+lassign $argv output_folder level
 
 proc fail {message} {
     puts stderr "views_sdc: $message"
@@ -21,10 +25,19 @@ proc read_text {path} {
 
 # The timing model counts a port's driving cell into every arc that it writes, so the
 # constraints for the views leave set_driving_cell out and the chip applies its own drivers.
-# The folder keeps the layout of the project, because the mode files source the grade set-up
-# by a path relative to their own.
+# The hand-off copy keeps them (-keep_drivers). The folder keeps the layout of the project,
+# because the mode files source the grade set-up by a path relative to their own.
 set sdc_files [lsort [glob -nocomplain constraints/*.sdc]]
 if {![llength $sdc_files]} { fail "no SDC found in constraints/" }
+
+# file names
+# Both levels share the constraint files, which carry the six-lane block's name. The copies
+# are named after the level, and so are the files that a mode file sources.
+set stem hulun_iboc
+proc level_name {name} {
+    if {![regexp "^${::stem}_(\\w+\\.sdc)\$" $name -> rest]} { fail "constraint file $name does not begin with ${::stem}_" }
+    return ${::level}_$rest
+}
 set grade_sdc [file join build grade grade.sdc]
 if {![file readable $grade_sdc]} { fail "cannot read $grade_sdc; run the grade set-up first" }
 
@@ -36,7 +49,7 @@ foreach path $sdc_files {
     foreach line [split [read_text $path] \n] {
         lappend statement $line
         if {[string index $line end] eq "\\"} { continue }
-        if {[regexp {^\s*set_driving_cell\s} [lindex $statement 0]]} {
+        if {!$keep_drivers && [regexp {^\s*set_driving_cell\s} [lindex $statement 0]]} {
             incr removed
         } else {
             lappend kept {*}$statement
@@ -44,10 +57,20 @@ foreach path $sdc_files {
         set statement {}
     }
     lappend kept {*}$statement
-    set channel [open [file join $output_folder constraints [file tail $path]] w]
+    set kept [lmap line $kept {
+        if {[regexp {^(\s*source\s+\[file join \$constraints_dir )(\S+\.sdc)(\].*)$} $line -> head name tail]} {
+            set line $head[level_name $name]$tail
+        }
+        set line
+    }]
+    set channel [open [file join $output_folder constraints [level_name [file tail $path]]] w]
     puts -nonewline $channel [join $kept \n]
     close $channel
 }
 file copy -force $grade_sdc [file join $output_folder build grade grade.sdc]
 
-puts "views_sdc: [llength $sdc_files] constraint files and grade.sdc in $output_folder, $removed set_driving_cell commands left out"
+if {$keep_drivers} {
+    puts "views_sdc: [llength $sdc_files] constraint files and grade.sdc in $output_folder"
+} else {
+    puts "views_sdc: [llength $sdc_files] constraint files and grade.sdc in $output_folder, $removed set_driving_cell commands left out"
+}

@@ -5,13 +5,14 @@
 #                     of 1.60 um in place of the grade rule's 3.20 um
 #   long_stub.odb     one trunk net with a met3 run longer than its stub
 #                     allowance of 20 um for each pin
-#   late_arrival.odb  the database unchanged, timed with a source latency of
-#                     1.5 ns on clk_dsp, so that the latest clock arrival at
-#                     ss exceeds 4.0 ns
+#   late_arrival.odb  the database unchanged, timed with a source latency on
+#                     clk_dsp (tests/cases/clock_late.sdc), so that the
+#                     latest clock arrival at ss exceeds 4.0 ns
 # FAULT names the one fault that a run writes, as FAULT_DIR/FAULT.odb; the
 # names of its faulty nets and cells go to FAULT_DIR/FAULT.txt, so that the
 # make target can look for them in the report.
-set odb_file build/flow/4_route.odb
+set flow_dir [expr {[info exists ::env(FLOW_DIR)] && $::env(FLOW_DIR) ne "" ? $::env(FLOW_DIR) : "build/flow"}]
+set odb_file $flow_dir/4_route.odb
 set fault $::env(FAULT)
 set fault_dir $::env(FAULT_DIR)
 file mkdir $fault_dir
@@ -108,17 +109,24 @@ proc lowest_point {net} {
   return $lowest
 }
 
-# narrow met5 on the first tile net that has met5
+# narrow met5 on the first tile net that has met5, or where no tile net has
+# any, as in the derivative, on the first other trunk net with met5
 if {$fault eq "narrow_met5"} {
 set target ""
-foreach net [$block getNets] {
-  if {[string match clk_dsp_tile* [$net getName]] && [$net getWire] ne "NULL" && [has_met5 $net]} {
-    set target $net
+foreach pattern {clk_dsp_tile* clk*} {
+  foreach net [$block getNets] {
+    if {[string match $pattern [$net getName]] && [$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL"
+        && [has_met5 $net]} {
+      set target $net
+      break
+    }
+  }
+  if {$target ne ""} {
     break
   }
 }
 if {$target eq ""} {
-  error "no tile net with met5 found"
+  error "no trunk net with met5 found"
 }
 put_wire $target [wire_steps $target] met5
 puts $names "narrow_met5 [$target getName]"

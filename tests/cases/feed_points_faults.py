@@ -6,7 +6,8 @@ usage: feed_points_faults.py DEF TABLE OUT_DIR
 1. short_strap: the first VPWR met5 strap of DEF ends 100 um short of the east
    die edge; the script must stop and name the strap.
 2. dropped_point: TABLE loses its first feed point; the check must fail on it.
-Passes only when each fault is rejected with its own message.
+Passes only when TABLE passes the check on DEF and each fault is rejected
+with its own message.
 """
 import os
 import re
@@ -19,6 +20,10 @@ def run(args):
 def main():
     def_path, table, out = sys.argv[1:4]
     os.makedirs(out, exist_ok=True)
+    # a table that already differs would hide the dropped point
+    result = run([def_path, table, "--check"])
+    if result.returncode != 0:
+        sys.exit(f"feed_points_faults: the unmodified table does not pass: {result.stdout}{result.stderr}")
     text = open(def_path).read()
     start = text.index("\n    - VPWR (", text.index("\nSPECIALNETS"))
     m = re.compile(r"met5 (\d+) \+ SHAPE STRIPE \( (-?\d+) (-?\d+) \) \( (\d+) (-?\d+) \)").search(text, start)

@@ -1,6 +1,7 @@
 # Plants one fault of each kind that the floorplan check judges into a copy
 # of the placed design. The check must reject the copy.
-read_db build/flow/2_place.odb
+set flow_dir [expr {[info exists ::env(FLOW_DIR)] && $::env(FLOW_DIR) ne "" ? $::env(FLOW_DIR) : "build/flow"}]
+read_db $flow_dir/2_place.odb
 set block [ord::get_db_block]
 
 # a bank turned upside down
@@ -47,5 +48,5 @@ set spare_clock [$spare_flop findITerm CLK]
 $spare_clock disconnect
 $spare_clock connect $clock_net
 
-file mkdir build/flow/faults
-write_db build/flow/faults/floorplan_faults.odb
+file mkdir $flow_dir/faults
+write_db $flow_dir/faults/floorplan_faults.odb
