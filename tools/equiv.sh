@@ -28,15 +28,18 @@ macro_lib="$work/in/$(basename "$macro_lib")"
 # reference from the RTL, without the scan outputs
 # RTL_ROOT can name an exported older tree, for a netlist synthesized before the last RTL change.
 rtl_root="$(realpath "${RTL_ROOT:-$root}")"
-rtl_files=$(cd "$rtl_root" && python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-(cd "$rtl_root" && ${SYNTH:-gatesyn} ref --top hulun_iboc --lib "$cell_lib" --lib "$macro_lib" \
+# EQUIV_DESIGN names the level's design file, which gives the RTL files and the top.
+design="${EQUIV_DESIGN:-design.json}"
+rtl_files=$(cd "$rtl_root" && python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$design")
+top=$(cd "$rtl_root" && python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["top"])' "$design")
+(cd "$rtl_root" && ${SYNTH:-gatesyn} ref --top "$top" --lib "$cell_lib" --lib "$macro_lib" \
   --remove-port scan_out --findings "$work/in/ref.findings" -o "$work/in/ref.v" $rtl_files) \
   > "$work/ref.log" 2>&1 || { echo "equiv: reference not written, see $work/ref.log" >&2; exit 5; }
 
 # netlist copy without the scan outputs
 # scan_out stays as an internal wire, so the chain ends that drive it are left in place.
-perl -0777 -pe '
-  s{^(module hulun_iboc\s*\([^;]*?)\);}{my $h = $1; $h =~ s/,\s*scan_out\b//; $h =~ s/\bscan_out\s*,\s*//; "$h);"}me;
+TOP="$top" perl -0777 -pe '
+  s{^(module \Q$ENV{TOP}\E\s*\([^;]*?)\);}{my $h = $1; $h =~ s/,\s*scan_out\b//; $h =~ s/\bscan_out\s*,\s*//; "$h);"}me;
   s{^(\s*)output(\s*\[15:0\]\s*scan_out\s*;)}{$1wire$2}m or exit 3;
 ' "$netlist" > "$work/in/netlist.v" || { echo "equiv: no scan_out output in $netlist" >&2; exit 5; }
 if head -c 100000 "$work/in/netlist.v" | grep -q "output.*scan_out\|^ *scan_out)\|scan_out,"; then
@@ -62,8 +65,8 @@ cat > "$work/job.yaml" <<EOF
 input_paths:
   - ['in/ref.v', 'in/ref.v.boxes']
   - ['in/netlist.v', 'in/ref.v.boxes']
-verilog_design1_top: 'hulun_iboc'
-verilog_design2_top: 'hulun_iboc'
+verilog_design1_top: '$top'
+verilog_design2_top: '$top'
 liberty_files: ['in/$(basename "$cell_lib")', 'in/$(basename "$macro_lib")']
 mode: replace
 golden_x: free
