@@ -75,12 +75,16 @@ define stage
 	fi
 endef
 
-.PHONY: all release release-views lef-order lef-order-faults grade sram-views synth synth-rtl floorplan place cts route final picture \
+.PHONY: all derivative release release-views lef-order lef-order-faults grade sram-views synth synth-rtl floorplan place cts route final picture \
 	check-floorplan check-floorplan-faults clock-report clock-levels clock-report-faults trunk-map signoff-early signoff ci \
-	fresh-hold check-route checks ci ci-layout ci-bench gate-copy-faults doc-picture feed-points feed-points-faults power-breakdown \
+	fresh-hold check-route checks ci ci-layout ci-bench ci-l3 gate-copy-faults doc-picture feed-points feed-points-faults power-breakdown \
 	first-route first-route-faults
 
-all: final picture views check-floorplan clock-report release release-views eco-clock-report
+all: final picture views check-floorplan clock-report release release-views eco-clock-report derivative
+
+# the three-lane derivative's layout, picture, hand-off views and clock report
+derivative:
+	$(MAKE) --no-print-directory LEVEL=hulun_iboc_l3 final picture views check-floorplan clock-report
 
 ifeq ($(LEVEL),hulun_iboc)
 # the changed layout and the reference netlist of its RTL
@@ -267,12 +271,21 @@ l3-%:
 	$(MAKE) --no-print-directory LEVEL=hulun_iboc_l3 $*
 
 # continuous integration
-# The bench, coverage and mutant runs read no layout, so they run beside the flow.
+# The bench, coverage and mutant runs read no layout, so they run beside the
+# flow, and so does the derivative's flow on four threads. The grade set-up and
+# view copies that both levels read are made first.
 ci:
 	@mkdir -p build
+	@$(MAKE) --no-print-directory grade sram-views
 	@$(MAKE) --no-print-directory ci-bench > build/ci_bench.log 2>&1 & bench=$$!; \
+	$(MAKE) --no-print-directory LEVEL=hulun_iboc_l3 PNR_THREADS=4 SYNTH_THREADS=4 ci-l3 > build/ci_l3.log 2>&1 & derivative=$$!; \
 	status=0; $(MAKE) --no-print-directory ci-layout || status=1; \
-	wait $$bench || status=1; cat build/ci_bench.log; exit $$status
+	wait $$bench || status=1; wait $$derivative || status=1; \
+	cat build/ci_bench.log build/ci_l3.log; exit $$status
+
+# the derivative's flow through detailed routing and its routed checks, and its bench at three lanes
+ci-l3: final check-floorplan first-route first-route-faults check-route
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/ci_l3
 
 ci-layout: final check-floorplan check-floorplan-faults check-route clock-report-faults release eco-faults feed-points feed-points-faults spares spares-faults signoff-early scan-shift four-state four-state-netlist gate-copy-faults grade-faults equiv
 
