@@ -54,6 +54,8 @@ EQUIV_NETLIST := $(RELEASE_DIR)/5_final.v
 # layout scripts read their thread count from THREADS, their level from LEVEL
 export THREADS := $(PNR_THREADS)
 export LEVEL FLOW_DIR NETLIST
+# synthesis reads its top from SYNTH_TOP
+export SYNTH_TOP := $(LEVEL)
 
 # stage runner
 # $(call stage,NAME,INPUTS,OUTPUT,COMMAND) runs COMMAND when the sha256 of the
@@ -110,7 +112,7 @@ sram-views:
 
 # synthesis
 synth: grade sram-views
-	$(call stage,synth,$(LEVEL_RTL) $(CONSTRAINTS) $(SYNTH_SCRIPTS) build/grade/* build/views/*,$(NETLIST),SYNTH_TOP=$(LEVEL) $(call synth_netlist,$(SYNTH_DIR),$(FUNC_SDC),$(LEVEL_RTL)))
+	$(call stage,synth,$(LEVEL_RTL) $(CONSTRAINTS) $(SYNTH_SCRIPTS) build/grade/* build/views/*,$(NETLIST),$(call synth_netlist,$(SYNTH_DIR),$(FUNC_SDC),$(LEVEL_RTL)))
 
 # the current RTL with the release flow's settings, the reference netlist of the change
 synth-rtl: grade sram-views
