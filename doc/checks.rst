@@ -43,6 +43,10 @@ The sign-off command judges the design as a whole. Eight checks of the project c
      - ``lef-order``, ``lef-order-faults``
      - the hand-off LEF of the base and of the changed layout
      - ``Makefile``
+   * - first global route
+     - ``first-route``, ``first-route-faults`` (the derivative)
+     - the route stage's log
+     - ``tools/first_route.py``, ``tools/first_route_faults.py``
 
 Since release 1.4 the checks judge the changed layout in ``build/eco``: the netlist defaults to ``build/eco/5_final.v`` (``CHECK_NETLIST``, ``EQUIV_NETLIST``), the equivalence proof takes the current RTL with the stages of ``make synth-rtl`` as hints, and the fresh hold, feed point and spare checks read the changed DEF. The floorplan check, the routed slack check and the clock report's planted faults read the base layout, which the change leaves in place. Results go to ``build/checks/`` and ``build/equiv/``.
 
@@ -218,6 +222,16 @@ On layout L7 (run S6, ``make signoff`` in a clean checkout of commit 633a642, th
      - L7 routed design
      - FAIL on the trunk width only (listed in ``signoff/pending``): 252 of 857 trunk nets with met5 at 1.60 um, 174 with more than 20 um per pin below met4, 3 with a met4 piece under 0.60 um; insertion delay 2.810 ns latest at ss
 
+Three-lane derivative
+=====================
+
+The same targets judge the derivative with ``LEVEL=hulun_iboc_l3`` (or ``make l3-TARGET``) on its layout of record in ``build/l3/flow``, which no change stage follows. Their results go to ``build/l3/checks/`` and ``build/l3/equiv/``. The floorplan check takes its rules from the level's floorplan description (six macros, each lane's coefficient bank west in MY and history bank east in R0 in one row, lanes from the bottom, bands of at least 150 um). The spare check holds the distance to a whole cluster to 200 um, and reads no congestion report, since the derivative's first global route writes none. The routed slack check reads ``signoff/pending_l3``. The late-arrival fault of the clock report adds 2.0 ns of source latency instead of 1.5 ns, because the derivative's tree is shorter. The derivative's LEF lists its pins in the port table's order, as the six-lane LEF does, and the LEF read-back of ``make l3-views`` checks that order; ``lef-order`` compares two LEFs of one level and does not apply.
+
+First global route
+==================
+
+The derivative's first global route must end with no overflow against the router's adjusted capacity (Hulun-IBOC design review, V4 and V5). ``tools/first_route.py`` reads the route stage's log up to its first final congestion report and fails on any overflow in that table, on a line of the router that reports gcell edges over capacity, on any gcell listed in a congestion report given to it, and on a missing log, a missing table or a line it cannot read. The router writes the congestion report only for a route that overflows, so the log is the input. The six-lane block's first route overflows (its open item), and the check is not among its targets.
+
 Routed slack and router violations
 ==================================
 
@@ -306,3 +320,12 @@ Each check was run once on a bad input and failed.
    * - equivalence (layout L14 against release 1.4's RTL)
      - the unchanged L14 netlist, proved against the current RTL
      - FAIL (exit 2, no proof: registers differed in the checker's runs and no relation was found)
+   * - first global route (``make l3-first-route-faults``, layout D2)
+     - copies of D2's route log cleared of any overflow (must pass), then with one gcell edge of overflow in the met2 row of the table, with a router line of one edge over capacity, with a congestion report of one gcell, and with a table row that cannot be read
+     - the cleared copy passes; each fault FAIL with its own message, for example ``the first global route ends with 1 tracks of overflow (met2 1)``; on D1's log (1 track on met3) ``make l3-first-route`` failed as well
+   * - clock report, late arrival (derivative, layout D2)
+     - D2's routed database timed with 2.0 ns of source latency on clk_dsp
+     - FAIL, ``clk_dsp insertion delay 4.444 ns is over 4.0 ns``, the only failure
+   * - spare cells (derivative)
+     - a routed copy of trial F1, with two spare columns in the spine
+     - FAIL, largest distance 227.4 um over 200 um (design review V7)

@@ -367,3 +367,70 @@ From release 1.4 the overrun count (``OVERRUNS`` [7:0]) and the restore count (`
      - Hulun-IBOC interface description, section Registers.
 
 The hunts that found nothing: a dsp reset enters on a clock edge, so an event at 255 in that cycle leaves 255 for the edge and the reset then clears the count to 0, and the first event after the release gives 1. A status snapshot loads whole counts in one clk_dsp cycle, so an event at 255 in the snapshot cycle leaves 255 in that snapshot and in every later one. In both modules the test of 255 gates only the count. An overrun still drops its sample, and the last step of a save still sets the saved flag. The input stage's corner holds the sources of both overrun enables (``_085994_`` and ``_085811_`` near x 1120 um, y 575 um, with c78 76 um away), but their counters lie about 1,550 um north by the ring node, so no spare of that corner can serve the change.
+
+Derivative review
+=================
+
+The three-lane derivative ``hulun_iboc_l3`` (Hulun-IBOC specification, section Three-lane derivative) was reviewed before its first layout of record, on the plan, the floorplan description of each level, the flow's scripts and the floorplan trials F1 to F13 (Hulun-IBOC run records, section Derivative floorplan trials), each taken from the derivative's first synthesis (42,093 cells) through placement, the clock tree and a first global route, and F2 also through detailed routing. The hunts covered the floorplan against the data flow at three lanes, macro pin sides and orientation, channel and spine widths against the first global route, clock tiles and trunks in the new rows and bands, insertion delay and port register skew, IR drop with strap-end feeds at six macros, spare reach, scan chain count and balance, and everything in the flow that was fixed to twelve macros. Findings marked as reasoning were not run. Overflow is counted against the router's adjusted capacity, as the first global route reports it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - V1
+     - The six-lane outline rule fixes bands of 270 um and four macro columns with channels of 60 um and a spine of at least 400 um, 2,560 um in all. Three lanes need about 3.0 mm2 of core, so the rule shrinks the height to about 1,170 um and stops on an aspect ratio of 2.19 against the specification's 1.3 (reasoning, from the rule and the macro size of 479.78 x 397.5 um).
+     - serious
+     - The description of each level gives its outline rule. The derivative's core is 1.15 times as high as it is wide, with two macro columns, and the bands share the height that three macro rows leave (162.5 um).
+     - ``make l3-check-floorplan`` (aspect at most 1.3, starting utilization 55% within a point, bands of at least 150 um), ``check-floorplan-faults``.
+   * - V2
+     - The six-lane lane order at three lanes puts lanes 0 and 1 in the west columns of two rows and lane 2 in the east columns of the top row, so the east bottom slot stays empty and lane 2's banks lie a full spine and a macro row away from the sum tree's south end (reasoning).
+     - serious
+     - One lane in each row, from the bottom: the coefficient bank west of the spine (MY) and the history bank east of it (R0), both with their port 0 pins to the spine, where the lane's logic stands between its banks. Samples enter on the west edge of the south band, the sum tree and CMA error unit sit in the spine's middle, and the error reaches each lane's row within 570 um.
+     - ``make l3-check-floorplan`` (bank column, orientation and lane order of every macro), the layout picture.
+   * - V3
+     - At aspect 1.0 (trial F3) the south band is 133 um high and holds 60 pin slots on the west edge for the 66 ``bb*`` pins, so pin placement stops (PPL-0111).
+     - moderate
+     - Aspect 1.15, which gives bands of 162 um and 70 slots more than the pins need. The floorplan check holds every band to 150 um.
+     - ``make l3-check-floorplan``.
+   * - V4
+     - At the six-lane density of 0.60 the placer packs the spine and leaves the bands almost empty. The first global route of trial F1 ends with 37 tracks of overflow on 22 gcell edges, most of them at a corner where the spine meets a macro's top or bottom edge, whose met4 pins (``dout1`` on the top, ``din0`` and ``dout0`` on the bottom) turn their wires into the spine there. The gcells cut by a macro edge along the spine kept half their vertical tracks (capacity 8 against 15).
+     - serious
+     - Density 0.45 (F2: 12 tracks), the macro edges along the spine on the 6.9 um gcell grid (F6), soft blockages 40 um into the spine and 80 um along each macro at those corners (F7: 10 tracks), and a macro halo of 20 um (F10: 3 tracks, all in gcells beside a met4 strap). The density alone (F4, F5 at 0.40 and 0.42) and the placer without its routability mode (F8, F9, F11, F13) did no better.
+     - ``make l3-first-route`` on the first global route of the layout of record, and its planted faults.
+   * - V5
+     - With the corners cleared, the last gcell edges over capacity (layout D1: 1 track, met3, at x 883 um in the spine) stand beside a met4 supply strap, whose via stacks close met2 and met3 tracks in every row they cross.
+     - serious
+     - A met4 strap of each net every 434.24 um instead of 217.12 um, so the worst point of a rail lies 217 um from a strap. Trial F14 ended its first global route with no overflow. The static drop rises with the longer rails: the sign-off of layout D2 (run S25) read 1.34% (24.1 mV) on VPWR and 0.76% on VGND, against the specification's 2% and the six-lane block's 0.57%. The met4 straps stop at the macro halos, so beside the macro rows the spine's rails are fed by one strap of each net, and the worst points lie in the spine beside lane 1, about 340 um from their strap.
+     - ``make l3-first-route``, the sign-off's IR drop check with 5 mW per macro.
+   * - V6
+     - Routed trial F2 left one trunk net, ``clk_dsp_tile10_4_0_net``, with 2 pins and 48.5 um below met4, over the allowance of 20 um a pin. The innermost tile of the east half of band row 10 held one leaf cell, which the rule of at least four leaf cells a tile cannot pass further inward.
+     - serious
+     - A last share of fewer than four leaf cells in a half row joins the share before it, which is split again if it then holds more than eight. In the six-lane block no half row ends on such a share, so its tree is unchanged.
+     - ``make l3-clock-report`` at ss, tt and ff on the layout of record, ``clock-report-faults``.
+   * - V7
+     - The spine's spare clusters stand 100 um inside each spine edge. In the derivative's 518 um spine they are 318 um apart, and a cell in the spine's middle lies 160 um across and up to 66 um along from the nearest, 226 um in all against the rule's 200 um. A routed copy of trial F1 measured 227.4 um.
+     - serious
+     - Three evenly spaced columns of clusters across the derivative's spine, from its description.
+     - ``make l3-spares`` (largest distance held to 200 um), ``spares-faults``.
+   * - V8
+     - The flow had the twelve-macro block in its scripts: the outline and column rule, the lane order, the channel and mouth blockages, the clock tile columns (3 and 4 in the spine, 0 to 7 across), the outer group distance of 600 um, the spare keepout file, the placement density, the checks' macro count and band rule, and the names of the top, its views and its parasitics.
+     - serious
+     - Every such value comes from the level's description or is derived from the placed macros. The six-lane build with the same scripts gave DEF and GDS equal to release 1.3's to the byte (``eco/base.sha256``).
+     - ``make eco`` (base sha256 check) in the six-lane sign-off run, ``make l3-check-floorplan``.
+   * - V9
+     - The derivative's instances sit under ``u_iboc``, so the sign-off configuration's crossings and retimed registers, which name ``u_ring_node`` and ``u_pass_sequencer``, match nothing at the derivative's top.
+     - moderate
+     - The entries that name instances move from the shared configuration into each level's own, with the derivative's under ``u_iboc.``.
+     - The sign-off's crossings and rtl checks on the derivative.
+   * - V10
+     - The derivative's LEF could not be compared with the six-lane LEF in a build of the derivative alone, since the six-lane hand-off views are not made there.
+     - minor
+     - The derivative's LEF lists its pins in the port table's order, as the six-lane LEF does, and the LEF read-back checks that order.
+     - ``make l3-views`` (LEF read-back).
+
+The hunts that found nothing: the 16 scan ports give 16 chains, and trial F1 stitched 15 chains of 465 flops on clk_dsp and one of 353 on clk_ring, as balanced as the six-lane block's; routed trial F2 had its latest clk_dsp clock pin at 2.417 ns at ss against the design target of 3.5 ns, and its port registers within 0.226 ns of the mean arrival; setup +0.428 ns and hold +0.088 ns in the flow's timing with no router violation; the met5 straps of a 1,621 um die are fed at both ends, about 60% of the six-lane block's run.

@@ -2,7 +2,7 @@
 Integration notes
 =================
 
-Hulun-IBOC is delivered as one hard block, ``hulun_iboc``, of 2576.92 x 2227.68 um on sky130hd. It carries its own power grid and has pins on all four edges. The chip places it with the front-end decimator on its west side, the OFDM demodulator on its east side and the register ring along its north edge. Every figure below comes from layout L15, the layout of record of release 1.4, and names the run that produced it. L15 is release 1.3's layout L14 with the metal-only change of ``eco/saturate.eco`` (section Metal-only changes). Run S23 is ``make signoff`` in a clean checkout of commit 08fccef, which rebuilt L14, made the change, wrote and read back the views of L15, and ran the sign-off and the project's own checks on L15. Layout L14 (release 1.3) had the same outline, pins and clocks, as had L11 (release 1.2, run S14) and L9 (release 1.1, run S11).
+Hulun-IBOC is delivered as a hard block, ``hulun_iboc``, of 2576.92 x 2227.68 um on sky130hd, and its three-lane derivative, ``hulun_iboc_l3``, as a second one (section Three-lane derivative). It carries its own power grid and has pins on all four edges. The chip places it with the front-end decimator on its west side, the OFDM demodulator on its east side and the register ring along its north edge. Every figure below, apart from those of section Three-lane derivative, comes from layout L15, the layout of record of release 1.4, and names the run that produced it. L15 is release 1.3's layout L14 with the metal-only change of ``eco/saturate.eco`` (section Metal-only changes). Run S23 is ``make signoff`` in a clean checkout of commit 08fccef, which rebuilt L14, made the change, wrote and read back the views of L15, and ran the sign-off and the project's own checks on L15. Layout L14 (release 1.3) had the same outline, pins and clocks, as had L11 (release 1.2, run S14) and L9 (release 1.1, run S11).
 
 Hand-off views
 ==============
@@ -330,3 +330,187 @@ The SPEF files and the models come from the layout tool's extraction with the ki
 The sign-off command passed layout L15 in run S23 (SIGNOFF PASS, 30 checks passed, the record check not applicable since ``--record`` wrote the figures), the frozen check against L14 among them (18 of 18, no cell added, removed, resized or moved, 93 nets rerouted). The clock report passes at ss, tt and ff on L15: all 368 trunk nets at 0.60 um on met4 and 3.20 um on met5, with at most 18.6 um per pin below met4 (``clk_dsp_half4_east_2_net``) against the allowance of 20. The trunks run on met4 in both directions and reach met5 only in hops over the met4 straps (Hulun-IBOC floorplan and clocking, section Trunk nets). Earlier layouts passed in runs S20 and S21 (L14) and S14 and S15 (L11).
 
 The change uses 48 spares of clusters c65 to c69 by the ring node. Of the 1,222 spare cells 1,174 stay spare, in 89 whole clusters, and the farthest logic cell (``input161``, by the ring node at the north edge) now lies 435.3 um from a whole cluster, against 194.3 um on L14 (spare report of run S23). A later change near the ring node therefore has further to reach.
+
+Three-lane derivative
+=====================
+
+``hulun_iboc_l3`` is delivered as a second hard block, with three MAC lanes and six SRAM macros (Hulun-IBOC specification, section Three-lane derivative). Its ports, port budgets, clocks, resets, test modes and supplies are those of ``hulun_iboc``, and its LEF macro carries the level's name, so both blocks can stand on one chip. Everything said above about the views, timing models, port budgets, resets, layers and test holds for the derivative under its own names, unless this section says otherwise. The derivative has had no metal-only change.
+
+Its layout of record is D2, built by ``make l3-final`` from the flow of commit 87aa148 into ``build/l3/flow``. Run S25 is ``signoff run signoff/hulun_iboc_l3.toml`` on a snapshot of D2, its synthesized netlist and its layout. It gave SIGNOFF FAIL: 29 checks passed, slack, clocks, electrical, power, IR, DRC (0 markers), LVS, equivalence, bench and goals among them, and the record check failed because ``runs/signoff.csv`` has no row for ``hulun_iboc_l3``, which only a run with ``--record`` writes. The derivative is therefore not signed off. The frozen, rebuilt, levels and faults checks did not apply.
+
+Outline and macros
+------------------
+
+The die is 1621.50 x 1857.76 um (3,012,358 um2, against the specification's 3,250,000 um2) and the core 8.28, 8.16 to 1613.22, 1849.60 um, 1604.94 x 1841.44 um, with an aspect ratio of 1.147 and 54.88% starting utilization (``build/l3/flow/reports/1_floorplan.rpt``). The six macros stand in three rows of two, one lane a row from the bottom, with the logic spine between the columns from x = 552.00 to 1069.50 um:
+
+.. list-table:: Macros of layout D2
+   :header-rows: 1
+
+   * - lane
+     - coefficient bank, lower left (um), MY
+     - history bank, lower left (um), R0
+   * - 0
+     - 72.22, 169.45
+     - 1069.50, 169.45
+   * - 1
+     - 72.22, 728.35
+     - 1069.50, 728.35
+   * - 2
+     - 72.22, 1287.25
+     - 1069.50, 1287.25
+
+Pins
+----
+
+The pins stand on the edges of ``hulun_iboc``: 66 ``bb*`` pins on met3 at the south end of the west edge, 100 ``sb*`` and ``mpx*`` pins on met3 at the south end of the east edge, 67 ring and ``rst_ring_n`` pins on met2 and ``clk_ring`` on met4 at the middle of the north edge, and 35 reset, scan and test pins on met2 and ``clk_dsp`` on met4 along the south edge, with the clock at its middle. The interface description gives the span of each group (Hulun-IBOC interface description, section Three-lane derivative). The LEF read-back found these edges and layers and the 272 pins in port table order.
+
+Supplies and power grid
+-----------------------
+
+``VPWR`` and ``VGND`` are the block's met5 straps, 1.6 um wide at a pitch of 27.2 um, 67 for VPWR and 68 for VGND, running across the block from the west edge to the east edge. The met4 straps are 1.6 um wide, one of each net every 434.24 um, the VGND and VPWR straps 217.12 um apart, where ``hulun_iboc`` has one of each net every 217.12 um. The wider pitch frees the met2 and met3 tracks that the via stacks of a strap take in every row (Hulun-IBOC floorplan and clocking, section Three-lane derivative). The sign-off feeds each rail at both ends of each of its straps, 134 points for VPWR and 136 for VGND (``signoff/feed_points_l3.toml``), where the chip joins them. As for ``hulun_iboc``, the chip must hold those points at the supply within its own share of the specification's 2%.
+
+.. list-table:: Static drop with the strap-end feeds
+   :header-rows: 1
+
+   * - run
+     - layout and power at tt
+     - VGND
+     - VPWR
+   * - S25 (``hulun_iboc_l3``)
+     - D2, 107.33 mW
+     - 0.756% (13.6 mV)
+     - 1.340% (24.1 mV)
+   * - S23 (``hulun_iboc``, release 1.4)
+     - L15, 195.80 mW
+     - 0.574% (10.3 mV)
+     - 0.540% (9.7 mV)
+
+In run S25 the worst points lie in the spine beside lane 1, on VPWR at (1015.9, 935.7 um) and on VGND at (575.0, 938.4 um). The met4 straps stop at the macro halos, so at the height of a macro row the cell rails of the spine are fed by one strap of each net alone (Hulun-IBOC floorplan and clocking, section Three-lane derivative). At a little over half the power of ``hulun_iboc``, the derivative therefore drops more than twice as much on VPWR, and it leaves the chip 0.66% of the specification's 2% on that rail, against 1.46% for ``hulun_iboc``. The power and the drop are estimates, because the SRAM power is only what its typical view and the specification's 5 mW a macro give, and the workload's activity comes from a run without cell delays, which leaves out glitch power.
+
+Clocks and insertion delay
+--------------------------
+
+``clk_dsp`` enters at the middle of the south edge and ``clk_ring`` at the middle of the north edge, both on met4 at x = 810.68 to 811.28 um. The clock reports of D2 (``make l3-clock-report``, in ``build/l3/flow/reports``) read the routed database with the kit's extraction rules at each corner:
+
+.. list-table:: Insertion delay of clk_dsp, layout D2, clock reports
+   :header-rows: 1
+
+   * - corner
+     - latest (ns)
+     - earliest (ns)
+     - mean of latest (ns)
+     - gated / free / macro mean of latest (ns)
+     - port registers from the mean (ns)
+   * - ss, 1.60 V, 100 C, aged
+     - 2.444
+     - 1.690
+     - 2.200
+     - 2.238 / 2.141 / 2.200
+     - 0.211
+   * - tt, 1.80 V, 25 C
+     - 1.337
+     - 0.951
+     - 1.221
+     - 1.232 / 1.203 / 1.205
+     - 0.101
+   * - ff, 1.95 V, -40 C
+     - 0.896
+     - 0.642
+     - 0.823
+     - 0.828 / 0.816 / 0.807
+     - 0.065
+
+The figures cover all 6,989 flop and macro clock pins of clk_dsp, 12 of them macro pins, and the 180 registers on port paths. The latest pin at ss and tt is a lowpass history register (``u_iboc.u_mpx_lowpass.history[0][9][10]``), 2.444 ns at ss against the specification's limit of 4.0 ns. For clk_ring the reports give 1.498 / 1.262 ns latest / earliest at ss, 0.823 / 0.690 ns at tt and 0.549 / 0.461 ns at ff over 355 pins. In run S25 the mean clock arrival at the registers, from which the port budgets count, is 2.012 ns at ss, 1.148 ns at tt and 0.780 ns at ff for clk_dsp, and 1.330, 0.760 and 0.512 ns for clk_ring. The chip balances clk_dsp against that mean, 2.01 ns after the pin at ss, which is 0.19 ns earlier than for ``hulun_iboc``, so a chip that carries both blocks balances each against its own mean. The 195 clk_dsp port registers lie within 0.182 ns of the mean at ss (limit 0.5 ns), and the clock pin slew at tt is 125.7 ps at most (limit 150 ps).
+
+Hand-off views
+--------------
+
+``make l3-views`` writes the views of D2 into ``build/l3/handoff`` and reads each back, as ``make views`` does for ``hulun_iboc``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file in ``build/l3/handoff``
+   * - layout
+     - ``hulun_iboc_l3.gds``
+   * - abstract
+     - ``hulun_iboc_l3.lef``
+   * - timing
+     - ``hulun_iboc_l3_ss.lib``, ``hulun_iboc_l3_tt.lib``, ``hulun_iboc_l3_ff.lib``
+   * - parasitics
+     - ``hulun_iboc_l3_ss.spef``, ``hulun_iboc_l3_tt.spef``, ``hulun_iboc_l3_ff.spef``
+   * - netlist
+     - ``hulun_iboc_l3.v``
+   * - constraints
+     - ``sdc/constraints/hulun_iboc_l3_func.sdc``, ``hulun_iboc_l3_shift.sdc``, ``hulun_iboc_l3_boundary.sdc``, ``hulun_iboc_l3_crossings.sdc``, ``sdc/build/grade/grade.sdc``
+   * - grade set-up
+     - ``grade/grade.tcl``, ``grade/grade.sdc``, ``grade/clock_ndr.tcl``
+   * - spare cells
+     - ``hulun_iboc_l3_spares.csv``
+
+All read-backs passed when ``make l3-views`` wrote the views of D2 (200 s): the GDS with its six macros at their DEF place and orientation, the LEF, the 975 spare cells, the Liberty views at ss, tt and ff, and the netlist with the SPEF in func at ss, tt and ff and in shift at ss. The output arrivals of the models lie within +0.0103 / -0.0035 ns of the flat design's at every corner (596 arrivals each). The netlist read-back gives a worst func setup slack of +0.092 ns at ss and a worst hold slack of +0.068 ns at ff on the hand-off parasitics. The views were not part of run S25.
+
+Figures beside hulun_iboc
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``hulun_iboc``, layout L15
+     - ``hulun_iboc_l3``, layout D2
+   * - die
+     - 2576.92 x 2227.68 um (5,740,560 um2)
+     - 1621.50 x 1857.76 um (3,012,358 um2)
+   * - aspect ratio, starting utilization
+     - 1.158, sized for 55% at the RTL freeze
+     - 1.147, 54.88%
+   * - SRAM macros
+     - 12
+     - 6
+   * - synthesized cells
+     - 70,866 (run S23)
+     - 42,093 (run S25)
+   * - pins
+     - 272
+     - 272
+   * - met5 straps, VPWR / VGND
+     - 81 / 81, with 162 / 162 feed points
+     - 67 / 68, with 134 / 136 feed points
+   * - met4 strap pitch of each net
+     - 217.12 um
+     - 434.24 um
+   * - workload power at tt (estimate)
+     - 195.80 mW (run S23)
+     - 107.33 mW (run S25)
+   * - static drop, VGND / VPWR (estimate)
+     - 0.574% / 0.540% (run S23)
+     - 0.756% / 1.340% (run S25)
+   * - clk_dsp latest / mean of latest at ss (ns)
+     - 2.658 / 2.378 (run S23)
+     - 2.444 / 2.200 (clock report)
+   * - clk_dsp latest at tt / ff (ns)
+     - 1.448 / 0.972 (run S23)
+     - 1.337 / 0.896 (clock report)
+   * - clock pins of clk_dsp
+     - 11,205
+     - 6,989
+   * - trunk nets, most wire below met4 per pin
+     - 368, 18.6 um (run S23)
+     - 260, 17.9 um (clock report)
+   * - scan chains
+     - 15 of 745 or 746 on clk_dsp, 1 of 353 on clk_ring
+     - 15 of 465 on clk_dsp, 1 of 353 on clk_ring
+   * - spare clusters, farthest logic cell from a whole cluster
+     - 94, 194.3 um on L14 (435.3 um on L15 after the change)
+     - 75, 150.6 um
+   * - setup at ss / hold at ff, sign-off (ns)
+     - +0.364 / +0.069 (run S23)
+     - +0.335 / +0.056 (run S25)
+   * - workload, cycles per output
+     - 134.2 (run S23)
+     - 134.199 (run S25), goal 134.38
+   * - sign-off
+     - SIGNOFF PASS, 30 checks passed (run S23)
+     - SIGNOFF FAIL, 29 checks passed, record failed (run S25)

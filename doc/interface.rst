@@ -71,7 +71,7 @@ Ports
      - both
      - scan chains; scan_out is low until the chains are stitched
 
-Every input is registered at the port and every output comes from a register. The streams are valid-only: there is no back-pressure, a sample is taken in every cycle whose valid is high, and the outputs leave in index order of their tuner. Data outputs hold their last value while valid is low, except on the edge on which the dsp domain enters reset, where they may take the value of the transfer that the reset drops. The two tuners' outputs are independent, and their order against each other is free.
+Every input is registered at the port and every output comes from a register. The streams are valid-only: there is no back-pressure, a sample is taken in every cycle whose valid is high, and the outputs leave in index order of their tuner. Data outputs hold their last value while valid is low, except on the edge on which their domain enters reset (the dsp domain for ``sb*`` and ``mpx*``, the ring domain for ``ring_out_data``), where they may take the value of the transfer that the reset drops. The two tuners' outputs are independent, and their order against each other is free.
 
 Samples are not accepted while the dsp domain is in reset, during the init sequence that follows it, or before the first configuration copy after it. A sample that arrives then is ignored and not counted. A sample that arrives while its tuner's input FIFO holds four samples is dropped and counted as an overrun (``OVERRUNS``, which stops at 255). The input stream of that tuner continues with the next sample, so its later pairs are shifted by one.
 
@@ -176,3 +176,84 @@ Restore request
 ---------------
 
 Writing ``CONTROL`` with bit 10 set raises the tuner's restore request in the ring domain. The request stays raised, and reads back as 1, until a configuration copy that carries it has been acknowledged. It is then cleared, unless it was written again after that copy's transfer set was loaded. Writing bit 10 as 0 does not clear it. The dsp side starts exactly one restore for every copy that carries the request, so each request causes one restore, and writes that merge within one handshake cause one. A request causes its restore also when the restore count stands at 255, but the count no longer shows it. Two requests written from idle more than one handshake apart cause two, provided the first has started its restore before the second lands on the dsp side (specification, section Save and restore). One case repeats a restore: when the dsp domain is reset after a copy carrying the request has landed but before its acknowledge reaches the ring side, the request stays raised and the next copy carries it again.
+
+Three-lane derivative
+=====================
+
+The three-lane derivative ``hulun_iboc_l3`` has the ports of ``hulun_iboc`` listed in section Ports, with the same names, directions, clocks and meanings. The ring flits, the register map and the outcomes where requests meet are those of sections Ring flits, Registers and Where requests meet. Its abstract lists the 272 pins in the order of the port table with the supplies last, as the abstract of ``hulun_iboc`` does. Only the places of the pins differ, because the die of the derivative is 1621.50 x 1857.76 um.
+
+.. list-table:: Pin map of hulun_iboc_l3, layout D2, from its DEF and its abstract
+   :header-rows: 1
+
+   * - ports
+     - edge
+     - layer
+     - pins
+     - along the edge (um)
+   * - ``bb0_*``, ``bb1_*``
+     - west
+     - met3
+     - 66
+     - y = 24.67 to 167.77
+   * - ``mpx0_*``, ``mpx1_*``
+     - east
+     - met3
+     - 34
+     - y = 32.83 to 100.45
+   * - ``sb0_*``, ``sb1_*``
+     - east
+     - met3
+     - 66
+     - y = 344.95 to 647.17
+   * - ``ring_in_valid``, ``ring_in_data[31:0]``
+     - north
+     - met2
+     - 33
+     - x = 804.70 to 988.84
+   * - ``ring_out_valid``, ``ring_out_data[31:0]``
+     - north
+     - met2
+     - 33
+     - x = 832.30 to 977.34
+   * - ``rst_ring_n``
+     - north
+     - met2
+     - 1
+     - x = 811.60 to 811.74
+   * - ``clk_ring``
+     - north
+     - met4
+     - 1
+     - x = 810.68 to 811.28
+   * - ``clk_dsp``
+     - south
+     - met4
+     - 1
+     - x = 810.68 to 811.28
+   * - ``rst_dsp_n``
+     - south
+     - met2
+     - 1
+     - x = 811.60 to 811.74
+   * - ``test_mode``, ``scan_en``
+     - south
+     - met2
+     - 2
+     - x = 784.00 to 784.14 and 820.80 to 820.94
+   * - ``scan_in[15:0]``
+     - south
+     - met2
+     - 16
+     - x = 287.20 to 1274.04
+   * - ``scan_out[15:0]``
+     - south
+     - met2
+     - 16
+     - x = 425.20 to 1338.44
+   * - ``VPWR``, ``VGND``
+     - west and east
+     - met5
+     - 67 and 68 straps
+     - y = 20.96 to 1844.96, each rail every 27.2 um
+
+The spans are the outer edges of the pin shapes, with x from the west die edge and y from the south die edge. The two clock pins face each other across the die, 0.23 um east of the middle of the core (x = 810.75 um). Pin shapes have the sizes of those of ``hulun_iboc``, so every pin reaches 0.485 um (met2), 0.8 um (met3) or 2 um (met4) into the die.

@@ -2,7 +2,7 @@
 Hulun-IBOC specification
 =========================
 
-Hulun-IBOC equalizes and cancels the FM host of a hybrid IBOC signal for the two tuners of a car radio receiver. Each tuner delivers complex baseband at 1.488375 Msps. A fractionally spaced CMA equalizer restores the multipath-distorted host to constant envelope, a vectoring CORDIC demodulates it to MPX, and the filtered MPX is remodulated into a clean host reference. An LMS estimate of the host channel maps the reference onto the delayed received composite, and the difference, the digital sidebands, leaves at 744.1875 ksps together with MPX. The block is one flat level, ``hulun_iboc``, on sky130hd with twelve ``sky130_sram_1kbyte_1rw1r_32x256_8`` macros and is clocked at 100 MHz. Ports, registers and the ring protocol are given in the Hulun-IBOC interface description.
+Hulun-IBOC equalizes and cancels the FM host of a hybrid IBOC signal for the two tuners of a car radio receiver. Each tuner delivers complex baseband at 1.488375 Msps. A fractionally spaced CMA equalizer restores the multipath-distorted host to constant envelope, a vectoring CORDIC demodulates it to MPX, and the filtered MPX is remodulated into a clean host reference. An LMS estimate of the host channel maps the reference onto the delayed received composite, and the difference, the digital sidebands, leaves at 744.1875 ksps together with MPX. The block is one flat level, ``hulun_iboc``, on sky130hd with twelve ``sky130_sram_1kbyte_1rw1r_32x256_8`` macros and is clocked at 100 MHz. A three-lane derivative, ``hulun_iboc_l3``, is a second level made from the same RTL (section Three-lane derivative). Ports, registers and the ring protocol are given in the Hulun-IBOC interface description.
 
 Parameters
 ==========
@@ -280,3 +280,72 @@ Each spare cluster holds one ``sdfrtp_1`` (Hulun-IBOC floorplan and clocking, se
 - Left off the chains, SCE and SCD stay on the low tie. The flop is then neither loaded nor observed in shift, and the logic that only it feeds or observes is not covered by scan. In shift mode it still takes the capture edge of its clock.
 - To join a chain, SCE goes to ``scan_en`` and the flop is inserted between two neighbouring flops of one of the shorter chains on the same leaf net (SCD from the previous Q, its Q to the next SCD), so the chain lengths of ``clk_dsp`` stay within one flop. The test patterns must then be generated again, and scan shift and hold in shift mode are checked on the changed layout.
 - A live scan flop that a spare replaces keeps its Q on its chain, and only its functional loads move.
+
+Three-lane derivative
+=====================
+
+``hulun_iboc_l3`` is a second flat level for a lower-cost receiver. Its top contains the ``hulun_iboc`` RTL of this specification with ``LANES`` = 3, as instance ``u_iboc``, and holds no logic of its own. The function, number formats, schedule, memories, clocks and resets, modes, scan and clock gating are those of the sections above, taken at three lanes. The ports, ring flits and register map are those of ``hulun_iboc`` (Hulun-IBOC interface description, section Three-lane derivative), and so are the grade set-up, the port budgets and the limits on insertion delay, slew, fanout and IR drop.
+
+Each tuner has 96 equalizer taps and 48 channel-estimate taps, 32 and 16 in each lane. The equalizer taps lie one input sample apart, so the equalizer spans 96 / 1.488375 Msps = 64.5 us. The channel-estimate taps lie one output sample apart, and 48 / 744.1875 ksps gives the same 64.5 us. Both spans are half those of ``hulun_iboc``. The parameters that depend on the lane count follow from their definitions in section Parameters:
+
+.. list-table::
+   :header-rows: 1
+
+   * - name
+     - ``hulun_iboc``
+     - ``hulun_iboc_l3``
+   * - ``LANES``
+     - 6
+     - 3
+   * - ``NT_EQ``
+     - 192
+     - 96
+   * - ``NT_CE``
+     - 96
+     - 48
+   * - ``JC``
+     - 96
+     - 48
+   * - ``DC``
+     - 142
+     - 94
+   * - ``LMS_HOLD``
+     - 128
+     - 80
+
+G, S and P are unchanged, so the estimate still reaches paths up to 21.5 us earlier than the one the demodulator follows. The composite sample lies DC + 2P = 98 input samples behind the newest stored sample, within the 128 that three lanes hold, in lane 2. The LMS hold after a restore covers a reference line of 48 samples: s + 4 + 14 + 48 + P + 1 = s + 69 < s + 80.
+
+A pass takes the same 48 MAC cycles in every lane, and two passes with their housekeeping take at most 134 cycles, so the derivative keeps up with both tuners as ``hulun_iboc`` does. The workload run of the testbench at three lanes measures 134.199 cycles per output (run S25), against the goal of 134.38. The three lanes own six ``sram_256x32`` macros, a coefficient bank and a history bank each, with the word layout of section Memories.
+
+.. list-table:: What differs between the levels
+   :header-rows: 1
+
+   * - quantity
+     - ``hulun_iboc``
+     - ``hulun_iboc_l3``
+   * - MAC lanes
+     - 6
+     - 3
+   * - taps per tuner, equalizer / channel estimate
+     - 192 / 96
+     - 96 / 48
+   * - span of each filter
+     - 129.0 us
+     - 64.5 us
+   * - SRAM macros
+     - 12
+     - 6
+   * - outline target
+     - aspect ratio at most 1.3, 55% starting utilization, die at most 5,770,000 um2
+     - aspect ratio at most 1.3, 55% starting utilization, die at most 3,250,000 um2
+   * - die as laid out
+     - 2576.92 x 2227.68 um, layout L15
+     - 1621.50 x 1857.76 um, layout D2
+   * - synthesized cells
+     - 70,866 (70,362 logic cells), run S23
+     - 42,093 (41,732 logic cells), run S25
+   * - workload power at tt (estimate)
+     - 195.80 mW, run S23
+     - 107.33 mW, run S25
+
+The derivative has no power target, and its power is given as a figure. The Hulun-IBOC integration notes, section Three-lane derivative, give its outline, pins, supplies and clock figures.

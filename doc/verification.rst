@@ -478,5 +478,5 @@ Limits of the testbench
 * The restore request from idle is held to 6 ring cycles. The specification gives a handshake as about 200 ns only, and the bound takes the three ring cycles from load to acknowledge that the design shows in zero-delay simulation.
 * The fade check after each reset needs every modulus of tuner 1 below 0xFFFF, which fails only where both halves of y are at −32768. The reset runs do not reach full scale.
 * Three lanes run in the sign-off configuration of the derivative. Other lane counts than three and six run only in the scratch builds described above, outside the sign-off configuration and CI. Eight lanes are a listed miss of the model.
-* The interface description allows an output's data to change with its valid low only on the edge on which the dsp domain enters reset. On the entry edge of a ring reset the RTL also loads ``ring_out_data`` with the flit that the reset drops (12 times in each of reset_ring and reset_both, at both levels). The testbench accepts exactly that flit there and nothing else. The interface description does not state this case.
+* On the entry edge of a ring reset the RTL loads ``ring_out_data`` with the flit that the reset drops while ``ring_out_valid`` is low (12 times in each of reset_ring and reset_both, at both levels). The interface description (section Ports) stated the case for the dsp domain only, and now states it for the ring domain too; the RTL is that of release 1.4. The testbench accepts exactly that flit there and nothing else.
 * The kit clock-gate cell needs a simulation model outside the sign-off check. Runs outside it used a behavioural latch and gate that is not part of the repository.
