@@ -336,7 +336,7 @@ Three-lane derivative
 
 ``hulun_iboc_l3`` is delivered as a second hard block, with three MAC lanes and six SRAM macros (Hulun-IBOC specification, section Three-lane derivative). Its ports, port budgets, clocks, resets, test modes and supplies are those of ``hulun_iboc``, and its LEF macro carries the level's name, so both blocks can stand on one chip. Everything said above about the views, timing models, port budgets, resets, layers and test holds for the derivative under its own names, unless this section says otherwise. The derivative has had no metal-only change.
 
-Its layout of record is D2, built by ``make l3-final`` from the flow of commit 87aa148 into ``build/l3/flow``. Run S25 is ``signoff run signoff/hulun_iboc_l3.toml`` on a snapshot of D2, its synthesized netlist and its layout. It gave SIGNOFF FAIL: 29 checks passed, slack, clocks, electrical, power, IR, DRC (0 markers), LVS, equivalence, bench and goals among them, and the record check failed because ``runs/signoff.csv`` has no row for ``hulun_iboc_l3``, which only a run with ``--record`` writes. The derivative is therefore not signed off. The frozen, rebuilt, levels and faults checks did not apply.
+Its layout of record is D2, built by ``make l3-final`` from the flow of commit 87aa148 into ``build/l3/flow``. Run S25 is ``signoff run signoff/hulun_iboc_l3.toml`` on a snapshot of D2, its synthesized netlist and its layout. It gave SIGNOFF FAIL: 29 checks passed, slack, clocks, electrical, power, IR, DRC (0 markers), LVS, equivalence, bench and goals among them, and the record check failed because ``runs/signoff.csv`` had no row for ``hulun_iboc_l3``, which only a run with ``--record`` writes. Run S26, ``make l3-signoff`` in a clean checkout of commit 4525137, rebuilt D2 to the byte, gave SIGNOFF PASS with 29 checks and its figures recorded, and passed every own check; run S27, ``--release`` on that build, is given in the README (section Release 1.5). The frozen, rebuilt, levels and faults checks do not apply. The figures below are S25's, which S26 repeated.
 
 Outline and macros
 ------------------

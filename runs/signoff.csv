@@ -41,3 +41,17 @@ hulun_iboc-rehearsal,setup_slack_ns,0.364438
 hulun_iboc-rehearsal,synth_cells,70627
 hulun_iboc-rehearsal,timed_endpoints,52628
 hulun_iboc-rehearsal,wire_length_um,4.30929e+06
+hulun_iboc_l3,bench_cycles_per_output,134.199
+hulun_iboc_l3,cell_area_um2,549404
+hulun_iboc_l3,core_area_um2,2.9554e+06
+hulun_iboc_l3,die_area_um2,3.01236e+06
+hulun_iboc_l3,excepted_endpoints,656
+hulun_iboc_l3,exceptions,11
+hulun_iboc_l3,hold_slack_ns,0.055509
+hulun_iboc_l3,max_delays_ns,10
+hulun_iboc_l3,period_ns,10
+hulun_iboc_l3,power_mw,107.334
+hulun_iboc_l3,setup_slack_ns,0.334951
+hulun_iboc_l3,synth_cells,42093
+hulun_iboc_l3,timed_endpoints,33627
+hulun_iboc_l3,wire_length_um,2.4663e+06
