@@ -79,7 +79,7 @@ endef
 
 .PHONY: all derivative release release-views lef-order lef-order-faults grade sram-views synth synth-rtl floorplan place cts route final picture \
 	check-floorplan check-floorplan-faults clock-report clock-levels clock-report-faults trunk-map signoff-early signoff ci \
-	fresh-hold check-route checks ci ci-layout ci-bench ci-l3 gate-copy-faults doc-picture feed-points feed-points-faults power-breakdown \
+	fresh-hold check-route checks ci ci-layout ci-layout-checks ci-bench ci-l3 gate-copy-faults doc-picture feed-points feed-points-faults power-breakdown \
 	first-route first-route-faults
 
 all: final picture views check-floorplan clock-report release release-views eco-clock-report derivative
@@ -289,7 +289,13 @@ ci:
 ci-l3: final check-floorplan first-route first-route-faults check-route
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/ci_l3
 
-ci-layout: final check-floorplan check-floorplan-faults check-route clock-report-faults release eco-faults feed-points feed-points-faults spares spares-faults signoff-early scan-shift four-state four-state-netlist gate-copy-faults grade-faults equiv
+# The layout and the change come first; the checks, which read them and write
+# folders of their own, then run four at a time.
+ci-layout:
+	$(MAKE) --no-print-directory final release
+	$(MAKE) --no-print-directory -j4 ci-layout-checks
+
+ci-layout-checks: check-floorplan check-floorplan-faults check-route clock-report-faults eco-faults feed-points feed-points-faults spares spares-faults signoff-early scan-shift four-state four-state-netlist gate-copy-faults grade-faults equiv
 
 ci-bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci
