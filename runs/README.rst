@@ -2,7 +2,7 @@
 Runs
 ====
 
-Each row is one layout of the full design (six lanes, twelve macros) or one sign-off run on it. Layout runs give the flow's own slack at ss with max extraction rules. Area is standard cells after the scan swap, taps and macros over the core at placement. Sign-off runs read a saved copy of the layout (``build/snapN``) through the configuration's ``flow`` and ``synth`` variables, so that the flow could go on meanwhile. A layout built from a working tree is named by the commit it started from.
+Each row is one layout of the full design (six lanes, twelve macros, or the three-lane derivative where the row says so) or one sign-off run on it. Layout runs give the flow's own slack at ss with max extraction rules. Area is standard cells after the scan swap, taps and macros over the core at placement. Sign-off runs read a saved copy of the layout (``build/snapN``) through the configuration's ``flow`` and ``synth`` variables, so that the flow could go on meanwhile. A layout built from a working tree is named by the commit it started from.
 
 .. list-table::
    :header-rows: 1
@@ -331,6 +331,24 @@ Each row is one layout of the full design (six lanes, twelve macros) or one sign
      - 0
      - 54.54%
      - ``13_saturate.rst``
+   * - D1 (derivative ``hulun_iboc_l3``)
+     - working tree of e658b5e, ``make l3-final``
+     - GDS
+     - +0.303
+     - +0.094
+     - 1 track on 1 gcell edge after the first global route
+     - 0
+     - 54.88%
+     - ``14_derivative.rst``
+   * - D2 (derivative, runs S25, S26, S27)
+     - working tree of 4703b76 (the flow that 87aa148 committed); rebuilt by S26 from 4525137 to the byte
+     - GDS
+     - +0.090 (sign-off: +0.335; power 107.33 mW)
+     - +0.066
+     - 0 after the first global route
+     - 0
+     - 54.88%
+     - ``14_derivative.rst``
 
 .. list-table:: Sign-off runs
    :header-rows: 1
@@ -443,5 +461,21 @@ Each row is one layout of the full design (six lanes, twelve macros) or one sign
      - L15, the build of S23, with ``--release``
      - SIGNOFF PASS, 31 passed
      - none; the recorded figures within their bounds (record 16 of 16)
+   * - S25
+     - D2, trial: ``signoff run signoff/hulun_iboc_l3.toml`` on a snapshot of D2 from a checkout beside the locked files
+     - SIGNOFF FAIL, 29 passed
+     - record only (no row of the derivative in ``signoff.csv`` yet)
+   * - S26
+     - D2, ``make l3-signoff`` in a clean checkout of 4525137 beside the locked files, with ``--record``
+     - SIGNOFF PASS, 29 passed
+     - none; every own check passed, the first global route, the clock report at ss, tt and ff and the spare report among them
+   * - S27
+     - D2, the build of S26, with ``--release``
+     - SIGNOFF PASS, 30 passed
+     - none; the recorded figures within their bounds (record 16 of 16)
+   * - S28
+     - L15, ``make signoff`` of ``hulun_iboc`` in a clean checkout of 4525137 beside the locked files, with ``--record``
+     - SIGNOFF PASS, 30 passed
+     - none; L14 and L15 rebuilt with the DEF and GDS of ``eco/base.sha256`` and of S23, S23's figures; every own check passed
 
-``signoff.csv`` is written by the sign-off command's ``--record`` option and committed as it wrote it: the rows of ``hulun_iboc`` are run S20's figures (before them, S14's; runs S16 and S18 failed and their figures are in the run records), and the rows of ``hulun_iboc-eco`` are run E5's, recorded under the change configuration's own name. Since release 1.4 the rows of ``hulun_iboc`` are run S23's figures of L15, and the rows of ``hulun_iboc-rehearsal`` run E6's.
+``signoff.csv`` is written by the sign-off command's ``--record`` option and committed as it wrote it: the rows of ``hulun_iboc`` are run S20's figures (before them, S14's; runs S16 and S18 failed and their figures are in the run records), and the rows of ``hulun_iboc-eco`` are run E5's, recorded under the change configuration's own name. Since release 1.4 the rows of ``hulun_iboc`` are run S23's figures of L15, and the rows of ``hulun_iboc-rehearsal`` run E6's. The rows of ``hulun_iboc_l3`` are run S26's figures of D2.

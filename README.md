@@ -1,12 +1,14 @@
 # Hulun-IBOC
 
-Hulun-IBOC is the hybrid FM IBOC equalizer and host canceller of a car radio receiver, serving both of its tuners. For each tuner it takes complex baseband at 1.488375 Msps, restores the multipath-distorted FM host to constant envelope with a fractionally spaced CMA equalizer, demodulates it to MPX, remodulates it and passes it through an LMS estimate of the host channel, and subtracts the result from the delayed composite. The digital sidebands leave at 744.1875 ksps together with MPX. The block is one flat level, `hulun_iboc`, on sky130hd at 100 MHz, with six MAC lanes and twelve `sky130_sram_1kbyte_1rw1r_32x256_8` macros, for AEC-Q100 Grade 2.
+Hulun-IBOC is the hybrid FM IBOC equalizer and host canceller of a car radio receiver, serving both of its tuners. For each tuner it takes complex baseband at 1.488375 Msps, restores the multipath-distorted FM host to constant envelope with a fractionally spaced CMA equalizer, demodulates it to MPX, remodulates it and passes it through an LMS estimate of the host channel, and subtracts the result from the delayed composite. The digital sidebands leave at 744.1875 ksps together with MPX. The block is one flat level, `hulun_iboc`, on sky130hd at 100 MHz, with six MAC lanes and twelve `sky130_sram_1kbyte_1rw1r_32x256_8` macros, for AEC-Q100 Grade 2. A three-lane derivative, `hulun_iboc_l3`, is a second flat level for a lower-cost receiver: the same RTL with three lanes (96 equalizer and 48 channel-estimate taps per tuner, 64.5 us of span), six macros and its own outline, built by the same flow from its own floorplan description (section Three-lane derivative).
 
 ![routed layout L15](doc/images/hulun_iboc.png)
 
 The picture is routed layout L15, the layout of release 1.4 (run S23): release 1.3's layout L14 with the metal-only change of `eco/saturate.eco`. It is made by `scripts/picture.tcl` from the changed DEF and scaled to 640 x 560 pixels (a generated file; `make doc-picture` remakes the picture of the base layout).
 
-**Sign-off: release 1.4 is signed off. `make signoff` in a clean checkout of commit 08fccef (run S23, layout L15) rebuilt release 1.3's layout L14 to the byte, made the change, and gave SIGNOFF PASS on the changed layout with 30 checks passed, the lock, frozen, equiv, rtl, bench, gatesim, DRC and LVS among them, and `signoff run --release` on that build (run S24) gave SIGNOFF PASS with 31 checks passed, record 16 of 16 among them.** Every own check passed on S23's build, the clock report at ss, tt and ff, the spare report and the equivalence proof against the current RTL among them. From release 1.4 the overrun and restore counts of each tuner stop at 255 until a dsp reset (Hulun-IBOC interface description, section Registers). The change uses 48 spare cells and the base's own nets, changes the masks from mcon to met5 only, and adds, removes, moves or resizes no cell (Hulun-IBOC integration notes, section Metal-only changes).
+**Sign-off: release 1.5 is signed off. The derivative `hulun_iboc_l3`: `make l3-signoff` in a clean checkout of commit 4525137 (run S26, layout D2) gave SIGNOFF PASS with 29 checks under `hulun_iboc_l3` and every own check passed; `signoff run signoff/hulun_iboc_l3.toml --release` on that build (run S27) gave SIGNOFF PASS. The six-lane block stays release 1.4's layout L15: `make signoff` in a clean checkout of the same commit (run S28) rebuilt it to the same bytes and gave SIGNOFF PASS (section Release 1.5).**
+
+**Release 1.4 is signed off. `make signoff` in a clean checkout of commit 08fccef (run S23, layout L15) rebuilt release 1.3's layout L14 to the byte, made the change, and gave SIGNOFF PASS on the changed layout with 30 checks passed, the lock, frozen, equiv, rtl, bench, gatesim, DRC and LVS among them, and `signoff run --release` on that build (run S24) gave SIGNOFF PASS with 31 checks passed, record 16 of 16 among them.** Every own check passed on S23's build, the clock report at ss, tt and ff, the spare report and the equivalence proof against the current RTL among them. From release 1.4 the overrun and restore counts of each tuner stop at 255 until a dsp reset (Hulun-IBOC interface description, section Registers). The change uses 48 spare cells and the base's own nets, changes the masks from mcon to met5 only, and adds, removes, moves or resizes no cell (Hulun-IBOC integration notes, section Metal-only changes).
 
 ## Targets and results
 
@@ -46,15 +48,48 @@ Figures come from run S23 unless the run column names another: `make signoff` in
 | spare flop rehearsal on L14 (after release 1.4) | a spare flop in a live scan register's place on its chain, clocked from a leaf cell within 100 um; SIGNOFF PASS with frozen excepting that flop, the leaf net and the changed nets; scan shift, fresh hold, clock report | SIGNOFF PASS, 30 passed; frozen 18 of 18 (clock tree: one sink added), nets_rerouted 7; scan shift through 16 chains (the spare on chain 6), fresh hold +0.039 ns in func and shift (own extraction), clock report passes at ss, tt and ff; own equivalence proof undecided; the tapped leaf net gained met4 and met5 wire | E6 | partly met, not a release |
 | metal-only change rehearsal (release 1.3) | SIGNOFF PASS with frozen, cells_added 0, nets_rerouted ≤ nets whose pins change, clock report at ss, tt and ff | SIGNOFF PASS, 30 passed; frozen 18 of 18, cells_added 0, nets_rerouted 8 of 8; clock report passes at ss, tt and ff | E5 | met |
 
+### Three-lane derivative `hulun_iboc_l3`
+
+Figures come from run S26 unless the run column names another: `make l3-signoff` in a clean checkout of commit 4525137 beside the locked files with an empty build folder, which synthesized the derivative, built layout D2 (the same DEF and GDS to the byte as the layout that trial run S25 judged), wrote and read back its hand-off views, ran `signoff run signoff/hulun_iboc_l3.toml --record` and then the project's own checks on D2. The six-lane block's figures (run S23, layout L15) stand beside them.
+
+| target | specification | measured | six-lane block (S23) | run | status |
+|---|---|---|---|---|---|
+| clk_dsp setup at ss_100C_1v60, 5% OCV and 5% aging | slack ≥ 0 at 10 ns | +0.335 ns | +0.364 ns | S26 | met |
+| hold at ff_n40C_1v95, aged capture clock | slack ≥ 0 | +0.056 ns; fresh hold +0.090 ns in func and shift | +0.069 ns; fresh +0.097 ns | S26; own check on S26's parasitics | met |
+| clk_ring 25 MHz, shift 20 MHz | slack ≥ 0 in both modes | 42 of 42 slack items, shift setup +7.74 ns | 42 of 42, +7.76 ns | S26 | met |
+| insertion delay to every flop and macro clock pin | ≤ 4.0 ns at ss (target 3.5 ns) | 2.444 ns latest, 2.200 ns mean; tt 1.337 ns, ff 0.896 ns | 2.658 ns | S26 clock report | met |
+| clock trunks on met4 and met5 at twice minimum width | 0.60 um met4, 3.20 um met5, at most 20 um a pin below met4 | every trunk net at 0.60 um on met4 and 3.20 um on met5, at most 17.9 um a pin below met4 | 18.6 um a pin | S26 clock report, ss, tt and ff | met |
+| clock pin slew at tt | ≤ 150 ps | 125.7 ps | 119 ps | S26 | met |
+| port registers near the mean clock arrival | within 0.5 ns | 0.182 ns | 0.229 ns | S26 | met |
+| slew, capacitance, fanout, port buffers | 0.75 ns data, 0.40 ns clock, fanout 16 | electrical 19 of 19 | 19 of 19 | S26 | met |
+| static IR drop, 5 mW per macro | ≤ 2% per rail | VPWR 1.340% (24.1 mV), VGND 0.756% (13.6 mV), fed at 134 and 136 met5 strap ends | 0.540% / 0.574% | S26 | met, estimate |
+| workload power at tt, by group | reported beside the six-lane block's | 107.33 mW: macros 46.0 mW (6 x 5 mW and 16.0 mW at their pins), clock 23.8 mW, sequential 21.1 mW, logic 16.4 mW (`runs/14_derivative.rst`) | 195.80 mW | S26, `make l3-power-breakdown` | reported (estimate) |
+| outline | rectangle, aspect ≤ 1.3, 55% starting utilization, die ≤ 3,250,000 um2 | 1621.50 x 1857.76 um (3,012,358 um2), aspect 1.147, 54.88% | 5,740,560 um2 | S26 | met |
+| first global route without overflow | 0 | 0 tracks (the six-lane block's open item) | 99 tracks on 88 edges | S26 route log, `make l3-first-route` | met |
+| synthesized cells | planned 63,000 (ceiling 126,000) | 42,093 (41,732 logic cells); the plan's figure is corrected to 42,100, a third under it as for the six-lane block | 70,866 | S26 | under the estimate |
+| throughput | ≤ 134.38 cycles per output | 134.2 | 134.2 | S26 bench | met |
+| testbench, eleven runs at three lanes on RTL and netlists | BENCH PASS | 15 of 15 bench items; gatesim 22 of 22 on the synthesized and the final netlist | 15 of 15, 22 of 22 | S26 | met |
+| coverage | 90% lines and branches | 100% lines, 99.7% branches | same | S26 | met |
+| mutants | 26 of 30, 14 of 20 control | 28 of 30, 18 of 20 (survivors in `doc/verification.rst`) | 28 of 30, 19 of 20 | S26 | met |
+| equivalence and RTL match | proved | equiv 6 of 6, rtl 7 of 7; own proof of the final netlist against the RTL exit 0 | same | S26 | met |
+| DRC, LVS | no marker | 0 markers (3 of 3), LVS 10 of 10 | same | S26 | met |
+| scan shift through every chain | pass | 16 chains (15 of 465 flops on clk_dsp, 1 of 353 on clk_ring), resets inactive and active | 16 chains | S26 own check | met |
+| four-state after each reset | no control output unknown | RTL and final netlist pass | same | S26 own check | met |
+| spare clusters | every kind, ≤ 200 um from any logic cell to a whole cluster | 75 whole clusters, 975 cells; largest distance 150.6 um | 194.3 um on L14 | S26 own check (`make l3-spares`) | met |
+| hand-off views | written and read back | GDS, LEF (macro `hulun_iboc_l3`, pins in port table order), netlist, SDC per mode, grade script, Liberty at ss, tt and ff, SPEF, spare list, clock reports | same | S26 (`make l3-views`) | met |
+| sign-off | SIGNOFF PASS in `make l3-signoff` and `--release` | S26: SIGNOFF PASS, 29 passed; S27 (`--release`): SIGNOFF PASS, 30 passed, record 16 of 16 | | S26, S27 | met |
+
 ## Building and testing
 
 `make` rebuilds every result from committed files: the grade set-up, the SRAM view copies, synthesis, the layout stages, the GDS, the picture, the hand-off views and the clock report. Each stage is redone when the content of its inputs changes. `make views` writes the hand-off views into `build/handoff` and reads each back. `make signoff` rebuilds everything, runs the whole sign-off with its figures recorded in `runs/signoff.csv`, and then runs `make checks`, the project's own checks (scan shift, four-state simulation of RTL and netlist, fresh hold on the sign-off's parasitics, equivalence, floorplan, routed slack and clock reports, the supply feed points of the IR check, the spare cells, and the planted-fault cases of the floorplan check, the clock report, the feed points, the spare report, the grade script and the clock gate fold). The layout of record is the changed layout in `build/eco`: `make release` makes the metal-only change of `eco/saturate.eco` on the routed base in `build/flow` (`make eco`, which first checks the base's DEF and GDS against `eco/base.sha256`) and synthesizes the current RTL into `build/synth_rtl` (`make synth-rtl`), `make release-views` writes and reads back the hand-off views of the changed layout and compares its LEF pin order with the base's (`make lef-order`), and `make eco-faults`, `make eco-clock-report` and `make eco-picture` check and picture the change. The sign-off and the own checks judge the changed layout (Hulun-IBOC integration notes, section Metal-only changes). `make clock-levels` and `make trunk-map` report the clock tree's levels and draw its trunk wiring, and `make power-breakdown` groups the sign-off's per-instance power.
+
+The derivative builds with the same targets under `LEVEL=hulun_iboc_l3`, or their `l3-` forms (`make l3-final`, `make l3-views`, `make l3-checks`, `make l3-signoff`), into `build/l3` and `build/signoff/hulun_iboc_l3`, and `make` also builds its layout, picture, views and clock report. Each level's floorplan description (`flow/levels/hulun_iboc.tcl`, `flow/levels/hulun_iboc_l3.tcl`) gives what the flow once fixed to twelve macros; no script is copied per level. The derivative's sign-off runs the same own checks but the metal-only change and the LEF order, and adds `make l3-first-route`, which passes only when the first global route ends with no overflow (Hulun-IBOC own checks, section Three-lane derivative).
 
 The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs the flow at full size through detailed routing and the final netlist and GDS, the floorplan and scan check (and its planted-fault test), the routed slack and router violation check against `signoff/pending`, the planted faults of the clock report, the metal-only change of release 1.4 and its planted faults, the feed point table against the changed DEF and its planted faults, the spare report and its planted faults, `signoff run --early` on the placed DEF, the scan shift and four-state simulations of the changed netlist, the planted faults of the grade script and the clock gate fold, the equivalence of the changed netlist with the current RTL, and, beside the flow, `signoff run signoff/hulun_iboc.toml --only lock,design,bench,coverage,mutants`, whose bench holds the run `saturate`. On a clean clone of 2b9cab1 (release 1.4's build files, the rehearsal's and the first records) with an empty HOME it passed in 1,380 s, and on 4881c7c (the build files with the CI target that runs the bench beside the flow) in 1,719 s, while the sign-off S23 ran beside it. On a clean clone of 44c8e3b (release 1.3's records) it passed in 1,449 s; on 8e8893c (release 1.3's build files, with L14's base sha256) in 1,440 s, while the sign-offs S21 and E5 ran beside it; on ef8eca3 (before the port buffer fix) it passed in 1,546 s, and on f943707 (release 1.2) in 1,513 s.
+It runs the flow at full size through detailed routing and the final netlist and GDS, the floorplan and scan check (and its planted-fault test), the routed slack and router violation check against `signoff/pending`, the planted faults of the clock report, the metal-only change of release 1.4 and its planted faults, the feed point table against the changed DEF and its planted faults, the spare report and its planted faults, `signoff run --early` on the placed DEF, the scan shift and four-state simulations of the changed netlist, the planted faults of the grade script and the clock gate fold, the equivalence of the changed netlist with the current RTL, and, beside the flow, `signoff run signoff/hulun_iboc.toml --only lock,design,bench,coverage,mutants`, whose bench holds the run `saturate`. The derivative's part runs beside both: its synthesis and flow through detailed routing and the final netlist and GDS on four threads, its floorplan check, the first global route check and its planted faults, the routed slack check, and `signoff run signoff/hulun_iboc_l3.toml --only lock,design,bench`, its bench at three lanes. The time is shared so: the grade set-up and view copies that both levels read are made first, then the six-lane flow keeps its eight threads and remains the longest path (its route stage about 13 minutes alone), while the derivative's four threads and the bench runs take the other seven cores; the derivative's part ends while the six-lane route still runs (after 9 minutes, its route 258 s, in the run on a56816e below), and the six-lane checks run four at a time once the layout and the change stand. On a clean clone of a56816e (release 1.5's build files with that CI target) with an empty HOME and nothing else running, CI passed in 1,656 s, the six-lane route taking 967 s of it; on 2840b05, with the checks one after another and beside the own checks of sign-off S28, it passed in 1,941 s, over the 30 minutes, which led to the change. On a clean clone of 2b9cab1 (release 1.4's build files, the rehearsal's and the first records) with an empty HOME it passed in 1,380 s, and on 4881c7c (the build files with the CI target that runs the bench beside the flow) in 1,719 s, while the sign-off S23 ran beside it. On a clean clone of 44c8e3b (release 1.3's records) it passed in 1,449 s; on 8e8893c (release 1.3's build files, with L14's base sha256) in 1,440 s, while the sign-offs S21 and E5 ran beside it; on ef8eca3 (before the port buffer fix) it passed in 1,546 s, and on f943707 (release 1.2) in 1,513 s.
 
 Needed tools: the machine's `signoff` command (the project's sign-off; only SIGNOFF PASS counts), the synthesis, layout, simulation and equivalence tools named in `tools/README.rst`, OpenROAD, OpenSTA, KLayout, Verilator, ImageMagick's `convert` for the README picture and the trunk map, and the sky130A PDK with OpenROAD-flow-scripts' sky130hd platform files. Everything that names the synthesis, layout, simulation or equivalence tool is in `tools/`.
 
@@ -82,6 +117,46 @@ Release 1.4 changes two RTL files, so that a host that reads the counts seldom c
 | the restore count of each tuner adds one only below 255; the restore still runs | `rtl/pass_sequencer.sv` | `STATUS` [15:8] wrapped at 256 |
 
 The reference model stops the restore count at 255, run `overrun` expects the dropped count capped at 255, and the new run `saturate` drives each tuner past 255 overruns and 255 restores (Hulun-IBOC verification plan).
+
+## Release 1.5
+
+Release 1.5 adds the three-lane derivative `hulun_iboc_l3` as a second product and keeps the six-lane block as release 1.4 left it. It is built from commit 4525137. In a clean checkout of that commit beside the locked files, with an empty build folder:
+
+- `make l3-signoff` (run S26) synthesized the derivative (42,093 cells), built layout D2, wrote and read back its hand-off views, gave SIGNOFF PASS under `hulun_iboc_l3` with 29 checks (the lock compared in full, the figures recorded in `runs/signoff.csv`), and passed every own check on D2: the floorplan check and its planted faults, the first global route (no overflow) and its planted faults, routed slack, the clock report at ss, tt and ff and its planted faults, the feed points and their faults, the spare report (150.6 um) and its faults, scan shift, four-state on RTL and netlist, fresh hold, the gate copy fold's fault and the own equivalence proof (exit 0). It took 3,244 s.
+
+      PASS  lock         2 of 2 items passed, 0 s
+      PASS  gatesim      22 of 22 items passed, 957 s
+      PASS  ir           2 of 2 items passed, 1018 s
+      PASS  lvs          10 of 10 items passed, 1454 s
+      PASS  drc          3 of 3 items passed, 2404 s
+      SIGNOFF PASS hulun_iboc_l3: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+- `signoff run signoff/hulun_iboc_l3.toml --release` on that build (run S27) gave SIGNOFF PASS with 30 checks, the recorded figures within their bounds among them (2,314 s):
+
+      PASS  lock         2 of 2 items passed, 0 s
+      PASS  drc          3 of 3 items passed, 2298 s
+      PASS  record       16 of 16 items passed, 0 s
+      SIGNOFF PASS hulun_iboc_l3: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+- `make signoff` (run S28) rebuilt the six-lane base L14 with its DEF and GDS equal to `eco/base.sha256`, made release 1.4's change into L15 with S23's DEF and GDS to the byte (14e42022...dcc8d and cc608584...eb65), and gave SIGNOFF PASS with 30 checks and S23's figures (setup +0.364 ns, hold +0.069 ns, 195.8 mW; its recorded rows of `runs/signoff.csv` came out unchanged), and every own check passed (exit 0 in 7,422 s, beside S26 and S27):
+
+      PASS  lock         2 of 2 items passed, 0 s
+      PASS  frozen       18 of 18 items passed, 1217 s
+      PASS  drc          3 of 3 items passed, 4494 s
+      SIGNOFF PASS hulun_iboc: 30 passed; not applicable: rebuilt, levels, faults, record
+
+
+The derivative's floorplan puts one lane in each of three macro rows, its coefficient bank west of the spine and its history bank east of it, both turning their port 0 pins to the spine, where the lane's logic, the sum tree and the CMA error unit stand; samples enter on the west edge, results leave on the east, the ring uses the north edge and the clock pin stands at mid-south, as for the six-lane block. Its design review (Hulun-IBOC design review, section Derivative review, V1 to V10) came before the first layout of record, and its trials F1 to F14 (Hulun-IBOC run records, section Derivative floorplan trials) found the first global route's overflow at the spine's corners and beside the met4 straps: a lower density, the spine's macro edges on the gcell grid, soft blockages at the spine corners, a macro halo of 20 um and a met4 strap pitch of 434.24 um took it from 37 tracks to none. The longer strap pitch costs IR drop: 1.34% on VPWR against the six-lane block's 0.57%, within the specification's 2%. One flow serves both levels, and the six-lane build with it gives release 1.3's and release 1.4's bytes.
+
+![routed layout D2 of the derivative](doc/images/hulun_iboc_l3.png)
+
+The picture is routed layout D2 (run S26), made by `scripts/picture.tcl` and scaled to 640 x 560 pixels (a generated file, `make l3-doc-picture`).
+
+Besides the derivative, release 1.5 changes the testbench (a level file per top, three new checks; the six-lane runs print what they printed before) and the interface description, which now states that `ring_out_data` may take the flit that a ring reset drops on the reset's entry edge, as the RTL of release 1.4 does; the testbench found the case at both levels. No RTL file changed.
+
+Commits after 4525137 change no file that the build or either sign-off reads but `runs/signoff.csv` (S26's recorded rows of `hulun_iboc_l3`) and the Makefile's `ci` target (commit a56816e, which runs the six-lane checks of CI four at a time); the other later commits carry records, documents and the pictures.
+
+Open items of release 1.5 are release 1.4's six-lane items below; the derivative meets every target.
 
 ## Release 1.4
 
@@ -182,6 +257,7 @@ Release 1.1 is built from commit 06de035. In a clean checkout of that commit bes
 
 | release | built commit | runs | verdict | open items |
 |---|---|---|---|---|
+| 1.5 | 4525137 | S26 (`make l3-signoff`, clean checkout, lock compared), S27 (`--release` of the derivative), S28 (`make signoff` of the six-lane block); trial S25 | S26 SIGNOFF PASS, 29; S27 SIGNOFF PASS, 30; S28 SIGNOFF PASS, 30, L14 and L15 to the byte; every own check passes on both levels | release 1.4's six-lane items |
 | 1.4 | 08fccef | S23 (`make signoff`, clean checkout, lock compared), S24 (`--release`); trial S22 on 2c9c965; spare flop rehearsal E6 after the release | S23 SIGNOFF PASS, 30; S24 SIGNOFF PASS, 31; every own check passes on the changed layout | first global route overflow (L14), spare reach by the ring node, no spare diode, spare flop clock reach |
 | 1.3 | 248c063 | S20 (`make signoff`, clean checkout, lock compared), S21 (`--release`); rehearsal E5 | S20 SIGNOFF PASS, 29; S21 SIGNOFF PASS, 30; every own check and the clock report pass; E5 SIGNOFF PASS, 30, frozen 18 of 18 | first global route overflow, no spare diode, spare flop clock reach, rehearsal coverage |
 | 1.3 build L13 (not released) | 4303518 | S18 (`make signoff`, clean checkout, lock compared); S19 stopped; rehearsal E4 | S18 SIGNOFF FAIL, 28 of 29 (port buffer of `rst_ring_n`); E4 frozen 18 of 18, DRC not reached | port buffer, fixed in 9243cd0 |
@@ -195,7 +271,7 @@ Commits after 633a642 that change files the build or the sign-off reads: bfd9e13
 
 | document | contents |
 |---|---|
-| `doc/spec.rst` | the specification: function, number formats, schedule, memories, clocks, resets, modes |
+| `doc/spec.rst` | the specification: function, number formats, schedule, memories, clocks, resets, modes, and the three-lane derivative |
 | `doc/interface.rst` | ports, ring flits, registers and the outcome where requests meet |
 | `doc/floorplan.rst` | outline, macros, pins, power grid, scan, spare cells, clock tree with its level budget, and routing |
 | `doc/design_review.rst` | review findings and the test or run that covers each |
