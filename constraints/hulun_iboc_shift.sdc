@@ -17,9 +17,9 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 set_case_analysis 1 [get_ports scan_en]
 # test_mode opens the clock gates and passes the resets around their synchronizers
 set_case_analysis 1 [get_ports test_mode]
-# The resets are held inactive while the chains shift, so that the bypassed reset
-# synchronizers never clear a chain; their paths to the clear pins are timed in func only.
-set_case_analysis 1 [get_ports {rst_dsp_n rst_ring_n}]
+# The resets stay free in shift. test_mode passes each reset pin around its two
+# synchronizers, to the clear pins of its own domain and to the synchronous clears
+# of the other, and the reset bound of the crossings file times those paths.
 
 source [file join $constraints_dir hulun_iboc_boundary.sdc]
 source [file join $constraints_dir .. build grade grade.sdc]

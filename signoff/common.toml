@@ -33,6 +33,12 @@ from = ["rst_dsp_n", "rst_ring_n"]
 modes = ["func"]
 reason = "Asynchronous reset pins, each taken through a reset_sync into both clock domains."
 
+[[crossing]]
+scheme = "other"
+from = ["rst_dsp_n", "rst_ring_n"]
+modes = ["shift"]
+reason = "With test_mode at 1 each reset pin passes around its two reset_syncs, to the clear pins of its own domain and to the synchronous clears of the other. The constraints bound every such path to 10 ns, and the integration notes (section Test) give the window in which a tester may change a reset while test_mode is 1."
+
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
