@@ -285,8 +285,10 @@ ci:
 	wait $$bench || status=1; wait $$derivative || status=1; \
 	cat build/ci_bench.log build/ci_l3.log; exit $$status
 
-# the derivative's flow through detailed routing and its routed checks, and its bench at three lanes
-ci-l3: final check-floorplan first-route first-route-faults check-route
+# the derivative's flow through detailed routing, its routed checks, the early
+# sign-off of its placed design and the equivalence of its final netlist, and
+# its bench at three lanes
+ci-l3: final check-floorplan first-route first-route-faults check-route signoff-early equiv
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/ci_l3
 
 # The layout and the change come first; the checks, which read them and write
