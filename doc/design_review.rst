@@ -102,7 +102,7 @@ Second review
    * - S4
      - A restore request carried as a register bit in merged whole-set copies was either repeated by every later copy or lost when two requests merged.
      - moderate
-     - The request is held in the ring domain until the copy that carries it is acknowledged, and the dsp side starts one restore for every copy that carries it (interface description, section Restore request).
+     - The request is held in the ring domain until the copy that carries it is acknowledged, and requests that reach the dsp side before the tuner's waiting restore starts cause one restore (interface description, section Restore request).
      - ``ring``: a step-size write after a request causes no second restore, and each request causes exactly one.
 
 Clock structure review
@@ -336,9 +336,9 @@ From release 1.4 the overrun count (``OVERRUNS`` [7:0]) and the restore count (`
      - The interface description states that the counts stop, and that a restore request still causes its restore at a full count.
      - Bench run ``saturate``, which makes ring restore requests past a count of 255 and compares the tuner's outputs after them with the model, not only the count.
    * - K9
-     - ``STATUS`` and ``OVERRUNS`` show a snapshot up to two handshakes (about 400 ns) old. A read taken sooner after the 256th event still shows 255 from the snapshot before it, so a count that wraps to 0 passes such a read.
+     - ``STATUS`` and ``OVERRUNS`` show a snapshot up to 350 ns old. A read taken sooner after the 256th event still shows 255 from the snapshot before it, so a count that wraps to 0 passes such a read.
      - moderate
-     - Every read of ``saturate`` after an event waits at least two handshakes, and the read after 255 follows several more events.
+     - Every read of ``saturate`` after an event follows a drain of the outputs and at least 600 clk_dsp cycles, far longer than the snapshot's age, and the read after 255 follows several more events.
      - Bench run ``saturate``.
    * - K10
      - The change configuration still excepts only the rehearsal's eight nets in its frozen table. The saturating list changes about 90 nets: the new ones, the 32 counter bits, the enable inputs and the tie nets of every cluster that it uses. The frozen check then fails on the first changed wire.

@@ -210,7 +210,7 @@ Resets
      - as for each reset alone
      - as for each reset alone, samples once the copy after both releases has landed
 
-The specification does not bound the time from the release of ``rst_dsp_n`` to the first accepted sample. The testbench waits 2000 clk_dsp cycles for it. A sample that arrives earlier is ignored, so the chip should hold the decimator's stream back for that time. In shift mode both resets are held high.
+After the release of ``rst_dsp_n`` the block takes every sample that its input register takes from the 259th clk_dsp edge after the pin rises. The init writes 256 words and ends on the 258th edge (Hulun-IBOC specification, section Memories), and an edge less than 10 ns after the pin rises may not count. Samples also wait for the first configuration copy, which lands within 170 ns of the later release of the two resets. When ``rst_ring_n`` is released later than ``rst_dsp_n``, every sample from 170 ns after its release is taken, or from the 259th clk_dsp edge if that comes later. A sample before that bound may be taken or ignored, so the chip must hold the decimator's stream back until then.
 
 Supplies and power grid
 =======================
@@ -276,7 +276,7 @@ The block uses li1 and met1 to met5 over its whole area: signals on met1 to met5
 Test
 ====
 
-In shift mode ``test_mode`` and ``scan_en`` are 1, both clocks run at 20 MHz and both resets are held high. ``test_mode`` opens every clock gate and passes each reset around its synchronizer, so that shifting never resets a domain. In func mode both pins must be 0. The 16 chains run from ``scan_in[n]`` to ``scan_out[n]``. Each is sampled and launched on the rising edge of its own clock, and in func mode ``scan_out`` shows the last flop of its chain and carries no function.
+In shift mode ``test_mode`` and ``scan_en`` are 1 and both clocks run at 20 MHz. ``test_mode`` opens every clock gate and passes each reset pin around its synchronizers, so that shifting never resets a domain. In func mode both pins must be 0. Before func operation, ``test_mode`` and ``scan_en`` return to 0 and both resets are applied. The 16 chains run from ``scan_in[n]`` to ``scan_out[n]``. Each is sampled and launched on the rising edge of its own clock, and in func mode ``scan_out`` shows the last flop of its chain and carries no function.
 
 .. list-table:: Scan chains of layout L15, scan shift check of run S23
    :header-rows: 1

@@ -97,7 +97,7 @@ Ring flits
      - data
      - write data, or read data in a response
 
-The node forwards every valid flit one clk_ring cycle after its input register has taken it, so a flit presented before edge n leaves from the output register after edge n + 1. A request whose node field is 5 is turned into its response in place: a write request writes the register and returns as a write response carrying the value now held in it, and a read request returns as a read response with the register's value. Responses and flits for other nodes pass unchanged. An access to an unmapped or read-only address has no effect and returns data 0 for a write and the value (0 if unmapped) for a read. While the ring domain is in reset no flit is accepted or forwarded.
+The node forwards every valid flit one clk_ring cycle after its input register has taken it, so a flit presented before edge n leaves from the output register after edge n + 1. A request whose node field is 5 is turned into its response in place: a write request writes the register and returns as a write response carrying the value now held in it, and a read request returns as a read response with the register's value. A response keeps the request's node and address fields, and only kind and data change. Responses and flits for other nodes pass unchanged. An access to an unmapped or read-only address has no effect and returns data 0 for a write and the value (0 if unmapped) for a read. While the ring domain is in reset no flit is accepted or forwarded.
 
 Registers
 =========
@@ -136,14 +136,16 @@ Tuner t has its registers at 16t + offset.
      - ``STATUS``
      - ro
      - 0x0000
-     - [0] converged, [1] fade, [2] saved set valid, [15:8] restores, stopping at 255
+     - [0] converged, [1] fade, [2] saved set valid, [7:3] zero, [15:8] restores, stopping at 255
    * - 5
      - ``OVERRUNS``
      - ro
      - 0x0000
-     - [7:0] input overruns, stopping at 255
+     - [7:0] input overruns, stopping at 255, [15:8] zero
 
-The status registers show a snapshot of the dsp side that is at most two handshakes (about 400 ns) old. They read 0 while the dsp domain is in reset or before its first snapshot.
+The status registers show a snapshot of the dsp side. A read is answered from a snapshot taken less than 290 ns before the answer (within 8 clk_ring cycles), and less than 350 ns before it (within 9) for the first snapshot after a ring reset. A pass's converged and fade bits reach the status that the snapshot takes in pass cycle 47, and its saved bit and restore count in the cycle after the last pass of the copy (cycle 67 of pass s + 3). ``OVERRUNS`` counts a dropped sample one clk_dsp cycle after the input register took it. The snapshot's age adds to these figures.
+
+After ``rst_dsp_n`` falls, reads answered from the fourth clk_ring edge on return 0. Reads answered on the first three edges may return the last snapshot, zeros, or a mix of the two. The reads stay 0 until the first snapshot after the release, which every read answered from the sixth clk_ring edge after ``rst_dsp_n`` rises carries, and they also read 0 before the first snapshot after a ring reset.
 
 The restore count and the overrun count of a tuner each count up by one and stop at 255, where they hold until the dsp domain is reset, which clears them to 0. A count at 255 no longer shows later events, although an overrun still drops its sample and a restore still runs.
 
@@ -158,7 +160,7 @@ Where requests meet
    * - ring write against the dsp side's use of a register
      - the dsp side uses the shadow copy, which changes only between passes: a pass uses the values held at its first cycle, whole, and never a mix of two writes
    * - two ring writes within one handshake
-     - they merge: the copy after the first carries the later value, and every value reaches the dsp side within two handshakes of its write
+     - they merge: the copy after the first carries the later value, and every value reaches the dsp shadows within the bound of the specification (section Configuration and status transfer)
    * - save or restore against passes
      - a copy step runs in the housekeeping of the tuner's own pass after its write-backs; that tuner's updates stop for the whole copy and one pass after (specification, section Save and restore)
    * - read and write of one memory word in one cycle
@@ -175,7 +177,7 @@ Where requests meet
 Restore request
 ---------------
 
-Writing ``CONTROL`` with bit 10 set raises the tuner's restore request in the ring domain. The request stays raised, and reads back as 1, until a configuration copy that carries it has been acknowledged. It is then cleared, unless it was written again after that copy's transfer set was loaded. Writing bit 10 as 0 does not clear it. The dsp side starts exactly one restore for every copy that carries the request, so each request causes one restore, and writes that merge within one handshake cause one. A request causes its restore also when the restore count stands at 255, but the count no longer shows it. Two requests written from idle more than one handshake apart cause two, provided the first has started its restore before the second lands on the dsp side (specification, section Save and restore). One case repeats a restore: when the dsp domain is reset after a copy carrying the request has landed but before its acknowledge reaches the ring side, the request stays raised and the next copy carries it again.
+Writing ``CONTROL`` with bit 10 set raises the tuner's restore request in the ring domain. The request stays raised, and reads back as 1, until a configuration copy that carries it has been acknowledged. It is then cleared, unless it was written again after that copy's transfer set was loaded. The copy lands on the clk_dsp edge on which the dsp shadows take it, and the first read that returns the bit as 0 is answered on the fifth clk_ring edge after the landing at the latest (less than 170 ns). Writing bit 10 as 0 does not clear it. Requests that reach the dsp side before the tuner's waiting restore starts cause one restore (specification, section Save and restore). Writes that merge into one copy therefore cause one, and so do two copies that carry the request and both land before the tuner's next pass. A request causes its restore also when the restore count stands at 255, but the count no longer shows it. Two requests cause two restores when the first has started its restore before the second lands on the dsp side. One case repeats a restore: when the dsp domain is reset after a copy carrying the request has landed but before its acknowledge reaches the ring side, the request stays raised and the next copy carries it again.
 
 Three-lane derivative
 =====================

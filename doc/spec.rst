@@ -147,11 +147,11 @@ After each output ``y[p]``::
 Save and restore
 ----------------
 
-The coefficient bank holds a converged set beside the active taps. A copy moves all of one tuner's active taps (equalizer and channel estimate) to the converged set (save) or back (restore). It runs in the housekeeping of four consecutive passes of that tuner, s to s + 3, a quarter of the words in each, after the pass's own write-backs have drained.
+The coefficient bank holds a converged set beside the active taps. A copy moves all of one tuner's active taps (equalizer and channel estimate) to the converged set (save) or back (restore). It runs in the housekeeping of four consecutive passes of that tuner, s to s + 3, a quarter of the words in each, in ascending address order in each lane, after the pass's own write-backs have drained.
 
 * A save starts when ``converged`` rises at output p, with s = p + 1. At its last step the saved set becomes valid.
-* A restore starts when ``fade`` rises at output p while a saved set is valid, with s = p + 1. It also starts for a restore request from the ring (interface description, section Restore request), with s the first pass of the tuner after the dsp side has received it. At its last step the tuner's restore count increments, unless it holds 255, where it stays until a dsp reset clears it. The restore runs in either case.
-* A trigger that falls in passes s to s + 3 of a running copy is dropped, except a ring request, which waits and starts at pass s + 4. A restore wins over a save at the same output. The dsp side holds one waiting ring request per tuner, which starts only at a pass where no fade or save trigger starts a copy, so ring requests that land before it starts cause one restore.
+* A restore starts when ``fade`` rises at output p while a saved set is valid, with s = p + 1. It also starts for a restore request from the ring (interface description, section Restore request), with s the first pass of the tuner after the dsp side has received it. A ring request starts a restore whether or not a saved set is valid. Without one it restores the converged set, which after a dsp reset holds the start taps. At its last step the tuner's restore count increments, unless it holds 255, where it stays until a dsp reset clears it. The restore runs in either case.
+* A trigger that falls in passes s to s + 3 of a running copy is dropped, except a ring request, which waits and starts at pass s + 4. A restore wins over a save at the same output, and the save is dropped. The dsp side holds one waiting ring request per tuner, which starts only at a pass where no fade or save trigger starts a copy, so ring requests that land before it starts cause one restore.
 * Both updates are skipped in passes s to s + 4 (the freeze window), so a saved set is one snapshot and errors formed from partly restored taps are discarded. Pass s + 4 filters with the whole restored set.
 * After a restore the channel-estimate update is skipped further, through pass s + LMS_HOLD − 1. The reference line of 96 samples, the lowpass and the lag must first hold only samples made with the restored equalizer (s + 4 + 14 + 96 + P + 1 < s + 128), otherwise the restored estimate adapts on faded references.
 
@@ -174,7 +174,9 @@ At 100 MHz an output period is 134.37 cycles, and a tuner delivers two samples i
    * - 48 to 66
      - housekeeping: write-backs drain, new pair into lane 0, delay-line hand-off between lanes, reference sample into the reference line, composite read, copy step
 
-Two passes and their housekeeping take at most 134 cycles, the shortest time between two requests of one tuner, so the engine keeps up with both tuners at any relative phase. A pair waits in its tuner's input FIFO (4 samples) until the housekeeping of its own pass writes it to the history. A sample that finds the FIFO full is dropped and adds one to the tuner's overrun count, which stops at 255 and holds until a dsp reset clears it. From the cycle the last partial sum of a pass is registered in the lanes to the cycle its error is at every lane's update multipliers, at most 12 cycles pass, for both the CMA and the LMS error. Each lane holds both errors for each tuner.
+Two passes and their housekeeping take at most 134 cycles, the shortest time between two requests of one tuner, so the engine keeps up with both tuners at any relative phase, and a pass starts at most one pass of the other tuner after its request. Counted from the clk_dsp edge on which the input register takes x[2p+1], pass p starts 3 cycles later with the engine idle and at most 70 cycles later. Without overrun, mpx[p] leaves in pass cycle 72, at most 142 cycles after x[2p+1] is taken (75 with the engine idle), and sb[p−P] leaves in pass cycle 60 of the same pass, always 12 cycles before mpx[p].
+
+A pair waits in its tuner's input FIFO (4 samples) until its own pass ends. The housekeeping writes it to the history in pass cycles 64 to 66, and its two places take samples that are on the port from the cycle after the pass (cycle 67) on. A sample that finds the FIFO full is dropped, and the tuner's overrun count shows it one cycle after the input register took it. A sample that is on the port in the last cycle of a pass that drains a full FIFO is dropped, and the next one is taken. The count stops at 255 and holds until a dsp reset clears it. From the cycle the last partial sum of a pass is registered in the lanes to the cycle its error is at every lane's update multipliers, at most 12 cycles pass, for both the CMA and the LMS error. Each lane holds both errors for each tuner.
 
 Memories
 ========
@@ -199,7 +201,7 @@ Each lane owns a coefficient bank and a history bank (``sram_256x32``: port 0 re
 
 Lane L holds equalizer taps j = 32L + i and channel-estimate taps k = 16L + k'. A read and a write of one word in one cycle are undefined in the macro and never happen: the write-back of a tap lags its read by the update pipeline and never meets a read of that word, and copies use the ports only after the write-backs. An assertion in the RTL checks every bank in every cycle.
 
-After a dsp reset an init sequence writes every word of both banks (start taps in both sets, zero history), and no input is accepted until it has finished and the first configuration copy has arrived.
+After a dsp reset an init sequence writes every word of both banks, 256 words in the first 256 cycles after the domain leaves reset (start taps in both sets, zero history), and no input is accepted until it has finished and the first configuration copy has arrived.
 
 Clocks and resets
 =================
@@ -217,7 +219,7 @@ Clocks and resets
      - 40 ns, asynchronous to clk_dsp
      - ring node, its registers and its half of the transfer
 
-``rst_dsp_n`` and ``rst_ring_n`` are asynchronous and active low. Each passes through a ``reset_sync`` in its own domain, two flops that synchronize both assertion and release, so every flop of a domain enters and leaves reset on the same clock edge. Each reset is also synchronized into the other domain, where it clears that domain's half of any handshake in flight. Data registers that feed outputs or crossings (the transfer set among them) have no reset and are qualified by a valid or a handshake that has one. The valid outputs (``sb*_valid``, ``mpx*_valid``, ``ring_out_valid``) are cleared on the edge on which their domain enters reset, so a transfer in flight is dropped whole.
+``rst_dsp_n`` and ``rst_ring_n`` are asynchronous and active low. Each passes through a ``reset_sync`` in its own domain, two flops that synchronize both assertion and release, so every flop of a domain enters and leaves reset on the same clock edge, the second edge of its clock after the pin falls and the second edge after the pin rises. The next edge is the first that takes a flit, or a sample into the input register (samples are accepted once the init and the first copy are done, section Memories). An edge less than 10 ns after the pin changes may not count. Each reset is also synchronized into the other domain, where it clears that domain's half of any handshake in flight from the third edge of that domain's clock after the pin falls. Data registers that feed outputs or crossings (the transfer set among them) have no reset and are qualified by a valid or a handshake that has one. The valid outputs (``sb*_valid``, ``mpx*_valid``, ``ring_out_valid``) are cleared on the edge on which their domain enters reset, so a transfer in flight is dropped whole.
 
 Each reset must stay low for at least 200 ns, which covers the two synchronizer stages of the slower clock plus a margin of one clk_ring cycle.
 
@@ -240,7 +242,7 @@ Each reset must stay low for at least 200 ns, which covers the two synchronizer 
 Configuration and status transfer
 ---------------------------------
 
-Registers written from the ring live in the clk_ring domain. A toggle handshake copies the whole register set into clk_dsp shadows, each toggle through a two-flop ``sync_cell``, with the data held stable in a ring-side transfer set (the qualified scheme). The transfer set is loaded from the registers only while no handshake is in flight and is held until the acknowledge returns, because the ring cannot be stalled. A dirty flag, set by every write and at the end of either reset, starts the next copy, so back-to-back writes merge and a write takes effect in the dsp domain within two handshakes (about 400 ns). A status snapshot returns the same way, continuously. The dsp shadows reset to the register defaults.
+Registers written from the ring live in the clk_ring domain. A toggle handshake copies the whole register set into clk_dsp shadows, each toggle through a two-flop ``sync_cell``, with the data held stable in a ring-side transfer set (the qualified scheme). The transfer set is loaded from the registers only while no handshake is in flight and is held until the acknowledge returns, because the ring cannot be stalled. A dirty flag, set by every write and at the end of either reset, starts the next copy, so back-to-back writes merge. A handshake takes 4 clk_ring cycles from one load of the transfer set to the next, or 5 when a synchronizer takes its toggle one edge late. A write reaches the dsp shadows at most 6 clk_ring and 4 clk_dsp cycles (280 ns) after the clk_ring edge on which the input register takes its flit, and at least 2 clk_ring and 3 clk_dsp cycles (100 ns) after it. A status snapshot returns the same way, continuously (interface description, section Registers). The dsp shadows reset to the register defaults.
 
 Modes, scan and clock gating
 ============================

@@ -9,7 +9,7 @@ Reference model
 
 ``hulun_model_pkg`` holds one class, ``hulun_tuner_model``, for one tuner. A sample goes in, and every second sample runs a pass that returns ``y``, ``e``, ``mpx``, ``q``, ``sb`` and ``eps`` together with the status. It implements the rounding and saturation operators, both CORDICs, the MPX lowpass, the delayed tap updates with the regressor two input samples older, the lag P = 2, the composite delay DC = 142, the freeze bits, save and restore with the freeze window of passes s to s + 4 and the LMS hold through pass s + 127, the status with its cost average, and the start taps. The configuration is passed with each pass. A ring restore request is handed to the model before the pass that receives it.
 
-Two points are not fixed by the specification and are taken as follows. A copy moves the words of each lane in ascending address order, a quarter per step, so the passes s + 1 to s + 3 of a restore filter with the first one, two and three quarters restored. A ring request that meets an automatic trigger for the same pass waits four passes. The RTL agrees with the first (the fade_restore and ring runs compare the partly restored passes bit-exactly). The second is never exercised.
+A copy moves the words of each lane in ascending address order, a quarter per step (specification, section Save and restore), so the passes s + 1 to s + 3 of a restore filter with the first one, two and three quarters restored, and the fade_restore and ring runs compare those passes bit-exactly. One point is not fixed by the specification and is taken as follows: a ring request that meets an automatic trigger for the same pass waits four passes. It is never exercised.
 
 Before the RTL existed the model was run alone on its own stimulus. On a single path without sidebands the equalizer error stays zero and the taps stay at their start values. The canceller then brings the sideband output 25 to 29 dB below the composite with ``ce_shift`` = 8, and the main host path lands on channel-estimate tap S = 16 with a phase error of about 0.02 rad. The same runs showed that step shifts of 4 for the equalizer and 6 for the channel estimate diverge at an input amplitude of 0.5. The loop gain of the CMA update is about 2^(1 − eq_shift) · 0.25 · 192 · 0.5, which is 3 at ``eq_shift`` = 4 and 0.19 at the default of 8. The register defaults are ``CONTROL`` = 0x0088 and ``CONV_THRESHOLD`` = 0x0600, and the model starts from them. Every run writes ``CONTROL`` before traffic, with the default value except where it tests other values, and the defaults themselves are run after each ring reset and both-domain reset.
 
@@ -31,7 +31,7 @@ The following checks run throughout every run:
 * the restore bit of ``CONTROL`` reads 1 in the response to the write that sets it and 0 within 30 ring cycles after;
 * a watchdog at 20 ms of simulated time.
 
-Register values are read back against a shadow of the ring registers. ``STATUS`` is compared with the model only when the inputs are quiesced (streams stopped, outputs drained, 1 us for two handshakes), because the snapshot may be two handshakes old. After a dsp reset the bench waits 2000 cycles for the init sequence and the first copy before it sends samples again. A sample sent in the first cycle after the release, and the samples that both tuners send every 40 cycles in the next 150 cycles of the init, must be ignored, so no output may follow them.
+Register values are read back against a shadow of the ring registers. ``STATUS`` is compared with the model only when the inputs are quiesced (streams stopped, outputs drained, then 1 us), because a snapshot may be up to 350 ns old (interface description, section Registers). After a dsp reset the bench waits 2000 cycles for the init sequence and the first copy before it sends samples again. A sample sent in the first cycle after the release, and the samples that both tuners send every 40 cycles in the next 150 cycles of the init, must be ignored, so no output may follow them.
 
 Runs
 ====
@@ -212,7 +212,7 @@ The check took 399 s before and 353 s after, on four cores (an intermediate run 
 
 The inverted snapshot stage leaves two inversions in the loop of the snapshot handshake, so the toggle no longer alternates by itself. Edges left in the loop when a reset ends keep it moving, but after some dsp resets none is left, and the ring side then never takes a snapshot again, so ``STATUS`` and ``OVERRUNS`` read 0. In a scratch build of reset_dsp with this mutation the snapshot stopped after the first dsp reset and after several later ones, while other resets started it again. The runs had expected 0 there, because no status bit is set within a segment after a dsp reset, and the overrun run's single dsp reset happened to leave the loop moving. With the fade of tuner 1 held at 1 the mutant fails reset_dsp at the first check after the first reset (``STATUS of tuner 1 reads 00000000 without the fade that the model holds after 79 passes``).
 
-The register-write mutant lets reads, responses, other nodes' flits and idle data with a register address start copies. The copies carry the values already held, and a write that meets one waits for its acknowledge, which stays within the two handshakes that the specification allows for a write. In the specification (section Configuration and status transfer) a copy is started by the dirty flag, which writes and the ends of resets set, and the interface description gives other nodes' flits and reads no effect. A request written from idle therefore starts its own copy at once and is cleared one handshake later, about 200 ns or five ring cycles. The design reads 0 in the fifth ring cycle after the write (the copy is loaded two cycles after the write and acknowledged three later). The mutant starts a copy on the read of ``CONTROL`` just before the request, which then waits for it and reads 0 only in the eighth cycle. The bound of six cycles leaves one cycle on each side. The mutant fails the ring run with ``the restore request of tuner 0, written from idle, still read 1 6 ring cycles after its write``.
+The register-write mutant lets reads, responses, other nodes' flits and idle data with a register address start copies. The copies carry the values already held, and a write that meets one waits for its acknowledge, which stays within the two handshakes that the specification allows for a write. In the specification (section Configuration and status transfer) a copy is started by the dirty flag, which writes and the ends of resets set, and the interface description gives other nodes' flits and reads no effect. A request written from idle therefore starts its own copy at once and is cleared one handshake later. At zero delay the design reads 0 in the fifth ring cycle after the write (the copy is loaded two cycles after the write and acknowledged three later). The mutant starts a copy on the read of ``CONTROL`` just before the request, which then waits for it and reads 0 only in the eighth cycle. The bound of six cycles passes the design with one cycle to spare and fails the mutant. The mutant fails the ring run with ``the restore request of tuner 0, written from idle, still read 1 6 ring cycles after its write``.
 
 These survive, and each is equivalent by the reasoning given:
 
@@ -229,7 +229,7 @@ These survive, and each is equivalent by the reasoning given:
    * - clock-gate enable of lane 2's datapath stuck at 1
      - Every register behind the gate is read only in a cycle that follows an edge at which a tap occupies the stage before it. The gate passes that edge in the design too, so each register is reloaded before use, and the accumulator is cleared at the first tap of each phase. The extra edges load values that are overwritten before they are read. Only power changes, which no port shows.
 
-A scratch copy of the ring run sent four pairs of restore requests for tuner 0, two ring cycles apart from idle, among read requests. Each pair gave one restore. The interface description (section Restore request) keeps a request raised when it is written again after the copy's transfer set was loaded and starts one restore for every copy that carries it, which gives two. The specification (section Save and restore) starts a ring restore at the first pass after the dsp side has received it, and both copies land before the same pass, which gives one. The two documents disagree for requests less than one handshake apart. The testbench does not test that case, and it stays an open point.
+A scratch copy of the ring run sent four pairs of restore requests for tuner 0, two ring cycles apart from idle, among read requests. Each pair gave one restore: requests that reach the dsp side before the tuner's waiting restore starts cause one restore (specification, section Save and restore, and interface description, section Restore request), and both copies of a pair land before the same pass. The testbench's own runs do not make that case.
 
 Mutants after the clock gates
 -----------------------------
@@ -468,14 +468,14 @@ Limits of the testbench
 * Outputs of a tuner in overrun are counted but not compared, because which samples the FIFO drops depends on pass timing that the interface does not fix.
 * ``STATUS`` is compared only with the inputs quiesced. The convergence run polls it during traffic for the converged bit alone.
 * The sat16 of ``eps`` cannot be reached, because rnd_s of a 16-bit value with s ≥ 0 stays within 16 bits. The fullscale run does not ask for it.
-* The histories assume that a pass starts within 170 cycles of its request and that a ring write reaches the dsp side within 1.2 us. Neither bound is stated in the specification.
-* The 40 ns merge of two restore requests assumes that the handshake started by the preceding write is still in flight 120 ns after it. The interface gives a handshake as about 200 ns.
-* The bench waits 2000 cycles after a dsp reset for the init and the first copy. The specification does not bound that time.
+* The histories assume that a pass starts within 170 cycles of its request and that a ring write reaches the dsp side within 1.2 us. The specification bounds them at 70 cycles, for requests of one tuner at least 134 cycles apart, and at 280 ns. The workload run's tuner 1, 0.33% fast, sends some pairs 133 cycles apart. In a scratch run at that cadence its passes still started within 70 cycles, and within 93 cycles when tuner 0 sent a sample in every cycle.
+* The 40 ns merge of two restore requests assumes that the handshake started by the preceding write is still in flight 120 ns after it. The specification gives a handshake as 4 or 5 clk_ring cycles (160 or 200 ns) from load to load.
+* The bench waits 2000 cycles after a dsp reset for the init and the first copy, which the integration notes (section Resets) bound at 259 cycles when the ring is released no later.
 * The convergence and fade_restore runs use −30 dB sidebands, which were chosen while the default ``CONV_THRESHOLD`` was 0x0200. Convergence at the default of 0x0600 with −20 dB sidebands is not run.
 * The aimed resets of reset_dsp assume that tuner 1, with tuner 0 stopped, delivers each output a fixed number of cycles after its pair. The run fails if none of them meets an output.
 * The exact overrun count assumes that at most one sample is left waiting for its pair after a flood has drained.
-* The bursts of the saturate run assume that the first pair of a burst leaves the input FIFO in the housekeeping of its pass (pass cycles 48 to 66), so that a burst of at most 36 samples into an empty FIFO drops all but the first four. Its chained restore requests assume that each lands on the dsp side within the copy before it. A request is written 30 cycles after the pair of the copy's third pass, about 240 cycles before the pass that starts the next copy, and a write reaches the dsp side within two handshakes (about 400 ns).
-* The restore request from idle is held to 6 ring cycles. The specification gives a handshake as about 200 ns only, and the bound takes the three ring cycles from load to acknowledge that the design shows in zero-delay simulation.
+* The bursts of the saturate run assume that the first pair of a burst leaves the input FIFO when its pass ends (specification, section Schedule), so that a burst of at most 36 samples into an empty FIFO drops all but the first four. Its chained restore requests assume that each lands on the dsp side within the copy before it. A request is written 30 cycles after the pair of the copy's third pass, about 240 cycles before the pass that starts the next copy, and a write reaches the dsp side within 280 ns.
+* The restore request from idle is held to 6 ring cycles. The design reads 0 in the fifth at zero delay, and in the sixth when every synchronizer takes its toggle one edge late (a scratch run with each synchronizer input 9.9 ns late), so the bound leaves no cycle for that case.
 * The fade check after each reset needs every modulus of tuner 1 below 0xFFFF, which fails only where both halves of y are at −32768. The reset runs do not reach full scale.
 * Three lanes run in the sign-off configuration of the derivative. Other lane counts than three and six run only in the scratch builds described above, outside the sign-off configuration and CI. Eight lanes are a listed miss of the model.
 * On the entry edge of a ring reset the RTL loads ``ring_out_data`` with the flit that the reset drops while ``ring_out_valid`` is low (12 times in each of reset_ring and reset_both, at both levels). The interface description (section Ports) stated the case for the dsp domain only, and now states it for the ring domain too; the RTL is that of release 1.4. The testbench accepts exactly that flit there and nothing else.
