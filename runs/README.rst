@@ -313,8 +313,8 @@ Each row is one layout of the full design (six lanes, twelve macros, or the thre
      - 0
      - 54.54%
      - ``13_saturate.rst``
-   * - X4, L15 (runs S22, S23, S24)
-     - 2c9c965 and 08fccef, ``make eco`` with ``eco/saturate.eco``
+   * - X4, L15 (runs S22, S23, S24, S28, S29, S32)
+     - 2c9c965 and 08fccef, ``make eco`` with ``eco/saturate.eco``; rebuilt by S28 from 4525137 and by S29 from a038b60 to the byte
      - changed DEF, GDS and netlist
      - +0.193 (sign-off: +0.364; power 195.80 mW)
      - +0.092
@@ -340,8 +340,8 @@ Each row is one layout of the full design (six lanes, twelve macros, or the thre
      - 0
      - 54.88%
      - ``14_derivative.rst``
-   * - D2 (derivative, runs S25, S26, S27)
-     - working tree of 4703b76 (the flow that 87aa148 committed); rebuilt by S26 from 4525137 to the byte
+   * - D2 (derivative, runs S25, S26, S27, S30, S31)
+     - working tree of 4703b76 (the flow that 87aa148 committed); rebuilt by S26 from 4525137 and by S30 from a038b60 to the byte
      - GDS
      - +0.090 (sign-off: +0.335; power 107.33 mW)
      - +0.066
@@ -477,5 +477,21 @@ Each row is one layout of the full design (six lanes, twelve macros, or the thre
      - L15, ``make signoff`` of ``hulun_iboc`` in a clean checkout of 4525137 beside the locked files, with ``--record``
      - SIGNOFF PASS, 30 passed
      - none; L14 and L15 rebuilt with the DEF and GDS of ``eco/base.sha256`` and of S23, S23's figures; every own check passed
+   * - S29
+     - L15, ``make signoff`` in a clean checkout of a038b60 beside the locked files, with ``--record``; shift mode times the reset pins
+     - SIGNOFF PASS, 30 passed
+     - none; L14 and L15 rebuilt to the byte, S23's figures, shift reset paths slack +0.648 ns at ss; every own check passed
+   * - S30
+     - D2, ``make l3-signoff`` in a clean checkout of a038b60 beside the locked files, with ``--record``
+     - SIGNOFF PASS, 29 passed
+     - none; D2 rebuilt to the byte, S26's figures, shift reset paths slack +0.906 ns at ss; every own check passed
+   * - S31
+     - D2, the build of S30, with ``--release`` and its own report folder
+     - SIGNOFF PASS, 30 passed
+     - none; the recorded figures within their bounds (record 16 of 16)
+   * - S32
+     - L15, the build of S29, with ``--release`` and its own report folder
+     - SIGNOFF PASS, 31 passed
+     - none; frozen 18 of 18, the recorded figures within their bounds (record 16 of 16)
 
-``signoff.csv`` is written by the sign-off command's ``--record`` option and committed as it wrote it: the rows of ``hulun_iboc`` are run S20's figures (before them, S14's; runs S16 and S18 failed and their figures are in the run records), and the rows of ``hulun_iboc-eco`` are run E5's, recorded under the change configuration's own name. Since release 1.4 the rows of ``hulun_iboc`` are run S23's figures of L15, and the rows of ``hulun_iboc-rehearsal`` run E6's. The rows of ``hulun_iboc_l3`` are run S26's figures of D2.
+``signoff.csv`` is written by the sign-off command's ``--record`` option and committed as it wrote it: the rows of ``hulun_iboc`` are run S20's figures (before them, S14's; runs S16 and S18 failed and their figures are in the run records), and the rows of ``hulun_iboc-eco`` are run E5's, recorded under the change configuration's own name. Since release 1.4 the rows of ``hulun_iboc`` are run S23's figures of L15, and the rows of ``hulun_iboc-rehearsal`` run E6's. The rows of ``hulun_iboc_l3`` are run S26's figures of D2. Since release 1.6 the rows of ``hulun_iboc`` are run S29's and those of ``hulun_iboc_l3`` run S30's, which differ from S23's and S26's only in the exception figures.
