@@ -6,7 +6,7 @@ Hulun-IBOC is the hybrid FM IBOC equalizer and host canceller of a car radio rec
 
 The picture is routed layout L15, the layout of release 1.4 (run S23): release 1.3's layout L14 with the metal-only change of `eco/saturate.eco`. It is made by `scripts/picture.tcl` from the changed DEF and scaled to 640 x 560 pixels (a generated file; `make doc-picture` remakes the picture of the base layout).
 
-**Sign-off: release 1.5 is signed off. The derivative `hulun_iboc_l3`: `make l3-signoff` in a clean checkout of commit 4525137 (run S26, layout D2) gave SIGNOFF PASS with 29 checks under `hulun_iboc_l3` and every own check passed; `signoff run signoff/hulun_iboc_l3.toml --release` on that build (run S27) gave SIGNOFF PASS. The six-lane block stays release 1.4's layout L15: `make signoff` in a clean checkout of the same commit (run S28) rebuilt it to the same bytes and gave SIGNOFF PASS (section Release 1.5).**
+**Sign-off: release 1.6 is signed off. Its shift constraints time both reset pins through the test-mode bypass, and both layouts are unchanged. In clean checkouts of commit a038b60, `make signoff` (run S29) rebuilt L14 and L15 to the byte and gave SIGNOFF PASS with 30 checks, `make l3-signoff` (run S30) rebuilt D2 to the byte and gave SIGNOFF PASS with 29, every own check passed on both levels, and `--release` on their builds gave SIGNOFF PASS (runs S31 and S32; section Release 1.6).**
 
 **Release 1.4 is signed off. `make signoff` in a clean checkout of commit 08fccef (run S23, layout L15) rebuilt release 1.3's layout L14 to the byte, made the change, and gave SIGNOFF PASS on the changed layout with 30 checks passed, the lock, frozen, equiv, rtl, bench, gatesim, DRC and LVS among them, and `signoff run --release` on that build (run S24) gave SIGNOFF PASS with 31 checks passed, record 16 of 16 among them.** Every own check passed on S23's build, the clock report at ss, tt and ff, the spare report and the equivalence proof against the current RTL among them. From release 1.4 the overrun and restore counts of each tuner stop at 255 until a dsp reset (Hulun-IBOC interface description, section Registers). The change uses 48 spare cells and the base's own nets, changes the masks from mcon to met5 only, and adds, removes, moves or resizes no cell (Hulun-IBOC integration notes, section Metal-only changes).
 
@@ -18,7 +18,8 @@ Figures come from run S23 unless the run column names another: `make signoff` in
 |---|---|---|---|---|
 | clk_dsp setup at ss_100C_1v60, 5% OCV and 5% aging | slack ≥ 0 at 10 ns | +0.364 ns (1.3: +0.364 ns) | S23 | met |
 | hold at ff_n40C_1v95, aged capture clock | slack ≥ 0 | +0.069 ns (1.3: +0.069 ns); fresh hold +0.097 ns in func and shift | S23; own check on S23's parasitics | met |
-| clk_ring 25 MHz, shift 20 MHz | slack ≥ 0 in both modes | 42 of 42 slack items, shift setup +7.76 ns | S23 | met |
+| clk_ring 25 MHz, shift 20 MHz | slack ≥ 0 in both modes | 45 of 45 slack items (42 before shift timed the reset pins) | S29 | met |
+| reset pins through the test-mode bypass, shift mode (release 1.6) | each pin within 10 ns of every register that it reaches | 9.698 ns at ss, slack +0.648 ns (tt +4.843 ns, ff +6.586 ns) | S29 | met |
 | insertion delay to every flop and macro clock pin | ≤ 4.0 ns at ss (target 3.5 ns) | 2.658 ns latest, 2.378 ns mean; tt 1.448 ns, ff 0.972 ns, read from the changed layout's DEF (1.3: 2.658 ns from the flow's database, 2.675 ns from its DEF) | S23 clock report | met |
 | clock trunks on met4 and met5 at twice minimum width | 0.60 um met4, 3.20 um met5 | all 368 trunk nets: merged met4 no narrower than 0.60 um, met5 (1,651 um) no narrower than 3.20 um, at most 18.6 um per pin below met4 (allowance 20) | S23 clock report, ss, tt and ff | met |
 | clock pin slew at tt (sign-off) | ≤ 150 ps | 119 ps | S23 | met |
@@ -43,6 +44,7 @@ Figures come from run S23 unless the run column names another: `make signoff` in
 | largest distance from a logic cell to a whole cluster | ≤ 200 um, Manhattan, with every cluster spare (release 1.3) | 435.3 um after the change (a figure: c65 to c69 are in use, so the north end of the spine reaches c93); 194.3 um on L14 | S23 own check | figure |
 | base masks repeat | base DEF and GDS equal to the release build's | DEF sha256 79625cb2...7fed and GDS sha256 21231165...698e, as in `eco/base.sha256` | S23 (`make eco` base check) | met |
 | global route without overflow | 0 before detailed routing | L14's first route: 99 tracks on 88 gcell edges (1.2, L11: 150 on 137), resolved by the detailed router (0 violations); the change routes its nets alone with 0 violations | L14 route log | open |
+| release 1.6 sign-off | SIGNOFF PASS in `make signoff` and `--release` | S29: SIGNOFF PASS, 30 passed, L14 and L15 to the byte, every own check passed; S32 (`--release`): SIGNOFF PASS, 31 passed, record 16 of 16 | S29, S32 | met |
 | release 1.4 sign-off | SIGNOFF PASS in `make signoff` and `--release` | S23: SIGNOFF PASS, 30 passed; S24 (`--release`): SIGNOFF PASS, 31 passed, record 16 of 16 | S23, S24 | met |
 | release 1.3 sign-off | SIGNOFF PASS in `make signoff` and `--release` | S20: SIGNOFF PASS, 29 passed; S21 (`--release`): SIGNOFF PASS, 30 passed, record 16 of 16 | S20, S21 | met |
 | spare flop rehearsal on L14 (after release 1.4) | a spare flop in a live scan register's place on its chain, clocked from a leaf cell within 100 um; SIGNOFF PASS with frozen excepting that flop, the leaf net and the changed nets; scan shift, fresh hold, clock report | SIGNOFF PASS, 30 passed; frozen 18 of 18 (clock tree: one sink added), nets_rerouted 7; scan shift through 16 chains (the spare on chain 6), fresh hold +0.039 ns in func and shift (own extraction), clock report passes at ss, tt and ff; own equivalence proof undecided; the tapped leaf net gained met4 and met5 wire | E6 | partly met, not a release |
@@ -56,7 +58,8 @@ Figures come from run S26 unless the run column names another: `make l3-signoff`
 |---|---|---|---|---|---|
 | clk_dsp setup at ss_100C_1v60, 5% OCV and 5% aging | slack ≥ 0 at 10 ns | +0.335 ns | +0.364 ns | S26 | met |
 | hold at ff_n40C_1v95, aged capture clock | slack ≥ 0 | +0.056 ns; fresh hold +0.090 ns in func and shift | +0.069 ns; fresh +0.097 ns | S26; own check on S26's parasitics | met |
-| clk_ring 25 MHz, shift 20 MHz | slack ≥ 0 in both modes | 42 of 42 slack items, shift setup +7.74 ns | 42 of 42, +7.76 ns | S26 | met |
+| clk_ring 25 MHz, shift 20 MHz | slack ≥ 0 in both modes | 45 of 45 slack items | 45 of 45 | S30 | met |
+| reset pins through the test-mode bypass, shift mode (release 1.6) | each pin within 10 ns of every register that it reaches | 9.428 ns at ss, slack +0.906 ns (tt +5.000 ns, ff +6.695 ns) | 9.698 ns, +0.648 ns | S30 | met |
 | insertion delay to every flop and macro clock pin | ≤ 4.0 ns at ss (target 3.5 ns) | 2.444 ns latest, 2.200 ns mean; tt 1.337 ns, ff 0.896 ns | 2.658 ns | S26 clock report | met |
 | clock trunks on met4 and met5 at twice minimum width | 0.60 um met4, 3.20 um met5, at most 20 um a pin below met4 | every trunk net at 0.60 um on met4 and 3.20 um on met5, at most 17.9 um a pin below met4 | 18.6 um a pin | S26 clock report, ss, tt and ff | met |
 | clock pin slew at tt | ≤ 150 ps | 125.7 ps | 119 ps | S26 | met |
@@ -77,7 +80,7 @@ Figures come from run S26 unless the run column names another: `make l3-signoff`
 | four-state after each reset | no control output unknown | RTL and final netlist pass | same | S26 own check | met |
 | spare clusters | every kind, ≤ 200 um from any logic cell to a whole cluster | 75 whole clusters, 975 cells; largest distance 150.6 um | 194.3 um on L14 | S26 own check (`make l3-spares`) | met |
 | hand-off views | written and read back | GDS, LEF (macro `hulun_iboc_l3`, pins in port table order), netlist, SDC per mode, grade script, Liberty at ss, tt and ff, SPEF, spare list, clock reports | same | S26 (`make l3-views`) | met |
-| sign-off | SIGNOFF PASS in `make l3-signoff` and `--release` | S26: SIGNOFF PASS, 29 passed; S27 (`--release`): SIGNOFF PASS, 30 passed, record 16 of 16 | | S26, S27 | met |
+| sign-off | SIGNOFF PASS in `make l3-signoff` and `--release` | release 1.6: S30 SIGNOFF PASS, 29 passed; S31 (`--release`) SIGNOFF PASS, 30 passed, record 16 of 16 (release 1.5: S26, S27) | | S30, S31 | met |
 
 ## Building and testing
 
@@ -89,7 +92,16 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs the flow at full size through detailed routing and the final netlist and GDS, the floorplan and scan check (and its planted-fault test), the routed slack and router violation check against `signoff/pending`, the planted faults of the clock report, the metal-only change of release 1.4 and its planted faults, the feed point table against the changed DEF and its planted faults, the spare report and its planted faults, `signoff run --early` on the placed DEF, the scan shift and four-state simulations of the changed netlist, the planted faults of the grade script and the clock gate fold, the equivalence of the changed netlist with the current RTL, and, beside the flow, `signoff run signoff/hulun_iboc.toml --only lock,design,bench,coverage,mutants`, whose bench holds the run `saturate`. The derivative's part runs beside both: its synthesis and flow through detailed routing and the final netlist and GDS on four threads, its floorplan check, the first global route check and its planted faults, the routed slack check, and `signoff run signoff/hulun_iboc_l3.toml --only lock,design,bench`, its bench at three lanes. The time is shared so: the grade set-up and view copies that both levels read are made first, then the six-lane flow keeps its eight threads and remains the longest path (its route stage about 13 minutes alone), while the derivative's four threads and the bench runs take the other seven cores; the derivative's part ends while the six-lane route still runs (after 9 minutes, its route 258 s, in the run on a56816e below), and the six-lane checks run four at a time once the layout and the change stand. On a clean clone of a56816e (release 1.5's build files with that CI target) with an empty HOME and nothing else running, CI passed in 1,656 s, the six-lane route taking 967 s of it; on 2840b05, with the checks one after another and beside the own checks of sign-off S28, it passed in 1,941 s, over the 30 minutes, which led to the change. On a clean clone of 2b9cab1 (release 1.4's build files, the rehearsal's and the first records) with an empty HOME it passed in 1,380 s, and on 4881c7c (the build files with the CI target that runs the bench beside the flow) in 1,719 s, while the sign-off S23 ran beside it. On a clean clone of 44c8e3b (release 1.3's records) it passed in 1,449 s; on 8e8893c (release 1.3's build files, with L14's base sha256) in 1,440 s, while the sign-offs S21 and E5 ran beside it; on ef8eca3 (before the port buffer fix) it passed in 1,546 s, and on f943707 (release 1.2) in 1,513 s.
+CI runs these at each level:
+
+| level | in CI |
+|---|---|
+| `hulun_iboc` | the flow at full size through detailed routing and the final netlist and GDS on eight threads, and the metal-only change of release 1.4; the floorplan and scan check and its planted faults; the routed slack and router violation check against `signoff/pending`; the planted faults of the clock report; the change's planted faults; the feed point table against the changed DEF and its planted faults; the spare report and its planted faults; `signoff run --early` on the placed DEF; the scan shift and four-state simulations of the changed netlist; the planted faults of the grade script and the clock gate fold; the equivalence proof of the changed netlist against the current RTL; beside the flow, `signoff run signoff/hulun_iboc.toml --only lock,design,bench,coverage,mutants`, whose bench holds the run `saturate` |
+| `hulun_iboc_l3` | synthesis and the flow through detailed routing and the final netlist and GDS on four threads; the floorplan and scan check; the first global route check and its planted faults; the routed slack check against `signoff/pending_l3`; `signoff run signoff/hulun_iboc_l3.toml --early` on its placed DEF; the equivalence proof of its final netlist against the RTL; `signoff run signoff/hulun_iboc_l3.toml --only lock,design,bench`, its bench at three lanes |
+
+The rest of the sign-off (timing after extraction, DRC, LVS, the gate-level runs, power and IR drop, and the derivative's coverage and mutant runs) and the own checks that read its parasitics run in `make signoff` and `make l3-signoff`, outside CI.
+
+The time is shared so: the grade set-up and view copies that both levels read are made first. The six-lane flow then keeps its eight threads and is the longest path, while the derivative's part (four threads) and the bench runs take the other seven cores, and the six-lane checks run four at a time once the layout and the change stand. The derivative's early sign-off and equivalence proof run at the end of its part, while the six-lane route still runs. On dd94d2d, beside the own checks and DRC of sign-off S29, it passed in 816 s. Earlier CI times are listed in `runs/15_shift_resets.rst`.
 
 Needed tools: the machine's `signoff` command (the project's sign-off; only SIGNOFF PASS counts), the synthesis, layout, simulation and equivalence tools named in `tools/README.rst`, OpenROAD, OpenSTA, KLayout, Verilator, ImageMagick's `convert` for the README picture and the trunk map, and the sky130A PDK with OpenROAD-flow-scripts' sky130hd platform files. Everything that names the synthesis, layout, simulation or equivalence tool is in `tools/`.
 
@@ -117,6 +129,31 @@ Release 1.4 changes two RTL files, so that a host that reads the counts seldom c
 | the restore count of each tuner adds one only below 255; the restore still runs | `rtl/pass_sequencer.sv` | `STATUS` [15:8] wrapped at 256 |
 
 The reference model stops the restore count at 255, run `overrun` expects the dropped count capped at 255, and the new run `saturate` drives each tuner past 255 overruns and 255 restores (Hulun-IBOC verification plan).
+
+## Release 1.6
+
+Release 1.6 changes the shift constraints and keeps both layouts. The shift constraints had held `rst_dsp_n` and `rst_ring_n` at 1 by case analysis, so the path from each reset pin through the test-mode bypass of its reset synchronizers to the clear pins was timed in neither mode. Without the case analysis the reset bound of the crossing constraints (10 ns from the pin, no hold check) now times each pin in shift mode to the clear pins of its own domain and to the synchronous clears of the other domain's half of the handshakes, and the crossing list gives that bypass an entry of its own. The integration notes (section Test) give the window in which a tester may change a reset while `test_mode` is 1, and state that its lower edge, 5 ns after a clock edge, is not timed. CI now runs the derivative's early sign-off and the equivalence proof of its final netlist. The layout flow reads only the func constraints, whose content is unchanged, so L14, L15 and D2 come out to the byte.
+
+It is built from commit a038b60. In clean checkouts of that commit beside the locked files, with empty build folders:
+
+- `make signoff` (run S29) rebuilt L14 with the DEF and GDS of `eco/base.sha256`, made release 1.4's change into L15, and gave SIGNOFF PASS with 30 checks and every own check passed (3,869 s). Its shift report lists the reset paths, the worst `rst_dsp_n` to `u_remodulator.q_valid` at 9.698 ns, slack +0.648 ns at ss. All other figures are S23's.
+- `make l3-signoff` (run S30) rebuilt D2 with its DEF and GDS of release 1.5, gave SIGNOFF PASS with 29 checks and every own check passed (1,610 s). The worst reset path takes 9.428 ns, slack +0.906 ns at ss. All other figures are S26's.
+- `signoff run signoff/hulun_iboc_l3.toml --release` on S30's build (run S31) gave SIGNOFF PASS with 30 checks, record 16 of 16, and `signoff run signoff/hulun_iboc.toml --release` on S29's build (run S32) gave SIGNOFF PASS with 31 checks, frozen 18 of 18 and record 16 of 16 among them.
+
+      S29:
+      PASS  lock         2 of 2 items passed, 0 s
+      PASS  slack        45 of 45 items passed, 375 s
+      PASS  exceptions   3 of 3 items passed, 630 s
+      PASS  frozen       18 of 18 items passed, 661 s
+      PASS  drc          3 of 3 items passed, 2549 s
+      SIGNOFF PASS hulun_iboc: 30 passed; not applicable: rebuilt, levels, faults, record
+      S30:
+      PASS  lock         2 of 2 items passed, 0 s
+      PASS  slack        45 of 45 items passed, 166 s
+      PASS  drc          3 of 3 items passed, 1240 s
+      SIGNOFF PASS hulun_iboc_l3: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The recorded exception figures moved with the change (exceptions 11 to 10 at both levels, endpoints under an exception 656 to 5,596 in `hulun_iboc` and 656 to 4,708 in `hulun_iboc_l3`), and `runs/signoff.csv` holds S29's and S30's rows. Commits after a038b60 change documents and records only (`runs/signoff.csv` with S29's and S30's rows among them); `doc/interface.rst`, whose port table the hand-off views read, gained text outside that table, and `make l3-views` on dd94d2d wrote the same 18 hand-off files to the byte as on a038b60, as `make release-views` on e1f8f3c did for the 36 files of L14's and L15's views. Runs S29 to S32 are recorded in `runs/15_shift_resets.rst`.
 
 ## Release 1.5
 
@@ -257,6 +294,7 @@ Release 1.1 is built from commit 06de035. In a clean checkout of that commit bes
 
 | release | built commit | runs | verdict | open items |
 |---|---|---|---|---|
+| 1.6 | a038b60 | S29 (`make signoff`), S30 (`make l3-signoff`), both in clean checkouts with the lock compared; S31 and S32 (`--release`) | S29 SIGNOFF PASS, 30, L14 and L15 to the byte; S30 SIGNOFF PASS, 29, D2 to the byte; S31 SIGNOFF PASS, 30; S32 SIGNOFF PASS, 31; every own check passes on both levels | release 1.4's six-lane items |
 | 1.5 | 4525137 | S26 (`make l3-signoff`, clean checkout, lock compared), S27 (`--release` of the derivative), S28 (`make signoff` of the six-lane block); trial S25 | S26 SIGNOFF PASS, 29; S27 SIGNOFF PASS, 30; S28 SIGNOFF PASS, 30, L14 and L15 to the byte; every own check passes on both levels | release 1.4's six-lane items |
 | 1.4 | 08fccef | S23 (`make signoff`, clean checkout, lock compared), S24 (`--release`); trial S22 on 2c9c965; spare flop rehearsal E6 after the release | S23 SIGNOFF PASS, 30; S24 SIGNOFF PASS, 31; every own check passes on the changed layout | first global route overflow (L14), spare reach by the ring node, no spare diode, spare flop clock reach |
 | 1.3 | 248c063 | S20 (`make signoff`, clean checkout, lock compared), S21 (`--release`); rehearsal E5 | S20 SIGNOFF PASS, 29; S21 SIGNOFF PASS, 30; every own check and the clock report pass; E5 SIGNOFF PASS, 30, frozen 18 of 18 | first global route overflow, no spare diode, spare flop clock reach, rehearsal coverage |
