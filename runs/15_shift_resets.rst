@@ -88,6 +88,9 @@ CI
    * - commit
      - beside
      - result
+   * - 5c621a7 (release 1.6's build files and records)
+     - nothing
+     - passed in 854 s; six-lane route 508 s; the derivative's part ended after about 360 s, its early sign-off ``SIGNOFF PARTIAL``, 4 passed, and its equivalence proof exit 0 after 19 s
    * - dd94d2d (release 1.6's build files; the derivative's early sign-off and equivalence proof in its part)
      - sign-off S29's DRC and own checks
      - passed in 816 s; six-lane route 493 s; the derivative's part ended after 310 s, its early sign-off ``SIGNOFF PARTIAL``, 4 passed, and its equivalence proof exit 0 after 18 s

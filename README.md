@@ -101,7 +101,7 @@ CI runs these at each level:
 
 The rest of the sign-off (timing after extraction, DRC, LVS, the gate-level runs, power and IR drop, and the derivative's coverage and mutant runs) and the own checks that read its parasitics run in `make signoff` and `make l3-signoff`, outside CI.
 
-The time is shared so: the grade set-up and view copies that both levels read are made first. The six-lane flow then keeps its eight threads and is the longest path, while the derivative's part (four threads) and the bench runs take the other seven cores, and the six-lane checks run four at a time once the layout and the change stand. The derivative's early sign-off and equivalence proof run at the end of its part, while the six-lane route still runs. On dd94d2d, beside the own checks and DRC of sign-off S29, it passed in 816 s. Earlier CI times are listed in `runs/15_shift_resets.rst`.
+The time is shared so: the grade set-up and view copies that both levels read are made first. The six-lane flow then keeps its eight threads and is the longest path, while the derivative's part (four threads) and the bench runs take the other seven cores, and the six-lane checks run four at a time once the layout and the change stand. The derivative's early sign-off and equivalence proof run at the end of its part, while the six-lane route still runs. On a clean clone of 5c621a7 (release 1.6's build files and records) with an empty HOME and nothing else running, CI passed in 854 s, the six-lane route taking 508 s of it and the derivative's part, its early sign-off and equivalence proof among them, ending after about 360 s. On dd94d2d, beside the own checks and DRC of sign-off S29, it passed in 816 s. Earlier CI times are listed in `runs/15_shift_resets.rst`.
 
 Needed tools: the machine's `signoff` command (the project's sign-off; only SIGNOFF PASS counts), the synthesis, layout, simulation and equivalence tools named in `tools/README.rst`, OpenROAD, OpenSTA, KLayout, Verilator, ImageMagick's `convert` for the README picture and the trunk map, and the sky130A PDK with OpenROAD-flow-scripts' sky130hd platform files. Everything that names the synthesis, layout, simulation or equivalence tool is in `tools/`.
 
