@@ -184,6 +184,8 @@ module ring_node
     end
   end
 
+  // a ring reset loads the set again from the third clk_ring edge after rst_ring_n
+  // falls, when the dsp side has stopped landing copies since its second clk_dsp edge
   always_ff @(posedge clk_ring) begin
     if (load) begin
       transfer_config <= register_config;
@@ -257,8 +259,11 @@ module ring_node
     end
   end
 
+  // a dsp reset clears the toggle and its acknowledge, which would load the
+  // snapshot again while the ring side may still take it; it holds until the
+  // domain leaves reset
   always_ff @(posedge clk_dsp) begin
-    if (snapshot_load) begin
+    if (snapshot_load && rst_dsp_n) begin
       snapshot_status <= {status1, status0};
     end
   end
@@ -364,9 +369,10 @@ module ring_node
     request_toggle != acknowledge_sync |=> $stable(transfer_config) && $stable(transfer_restore)
   );
 
+  // the snapshot also holds through a dsp reset, while the ring side can still take it
   snapshot_held: assert property (
-    @(posedge clk_dsp) disable iff (rst_dsp_n !== 1'b1)
-    snapshot_toggle != snapshot_acknowledge_sync |=> $stable(snapshot_status)
+    @(posedge clk_dsp) disable iff (rst_dsp_n === 1'bx)
+    snapshot_toggle != snapshot_acknowledge_sync || !rst_dsp_n |=> $stable(snapshot_status)
   );
 
 endmodule
