@@ -25,13 +25,13 @@ CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
 FUNC_SDC := constraints/hulun_iboc_func.sdc
 
 ifeq ($(LEVEL),hulun_iboc)
-# The layout is release 1.3's, built from its RTL: release 1.4 changes it by a
-# metal-only change, so the two files that release 1.4 changed are kept there.
+# The layout is release 1.3's, built from its RTL: releases 1.4 and 1.7 change it
+# by metal-only changes, so the files that they changed are kept there.
 LEVEL_RTL := $(foreach file,$(RTL),$(or $(wildcard eco/base_rtl/$(notdir $(file))),$(file)))
 SPARE_KEEPOUT := flow/spare_keepout.txt
 FEED_POINTS := signoff/feed_points.toml
-# the layout of record: release 1.3's layout with the metal-only change of
-# eco/saturate.eco, judged against the current RTL
+# the layout of record: release 1.3's layout with the metal-only changes of
+# eco/saturate.eco and eco/snapshot.eco, judged against the current RTL
 RELEASE_DIR := $(ECO_DIR)
 EQUIV_HINTS := build/synth_rtl/stages
 PENDING := signoff/pending

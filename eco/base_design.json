@@ -13,7 +13,7 @@
     "eco/base_rtl/pass_sequencer.sv",
     "rtl/remodulator.sv",
     "rtl/reset_sync.sv",
-    "rtl/ring_node.sv",
+    "eco/base_rtl/ring_node.sv",
     "rtl/sram_256x32.sv",
     "rtl/sum_tree.sv",
     "rtl/sync_cell.sv",

@@ -109,31 +109,34 @@ proc is_trunk {net} {
 # change list
 # Only pin edits are taken. A line that would add, remove, move or resize a
 # cell is refused by name, and any other line is refused as unparsed.
+# Several lists are read in the order given, as one change.
 set edits {}
-set file [open $change_list]
-set number 0
-foreach line [split [read $file] \n] {
-  incr number
-  set text [string trim [regsub {(^|\s)#.*$} $line ""]]
-  if {$text eq ""} {
-    continue
-  }
-  set words [regexp -all -inline {\S+} $text]
-  set command [lindex $words 0]
-  set counts {create_net 2 disconnect 3 connect 4}
-  if {[dict exists $counts $command]} {
-    if {[llength $words] != [dict get $counts $command]} {
-      reject "line $number: '$text' has the wrong number of words"
-    } else {
-      lappend edits [list $number {*}$words]
+foreach list_file $change_list {
+  set file [open $list_file]
+  set number 0
+  foreach line [split [read $file] \n] {
+    incr number
+    set text [string trim [regsub {(^|\s)#.*$} $line ""]]
+    if {$text eq ""} {
+      continue
     }
-  } elseif {[regexp {^(create_inst|create_cell|delete_inst|delete_cell|remove_cell|remove_inst|move_inst|move_cell|place_inst|place_cell|size_cell|resize_cell|replace_cell|swap_master|insert_buffer|remove_buffer)$} $command]} {
-    reject "line $number: '$text' changes a cell, and a metal-only change may only change connections"
-  } else {
-    reject "line $number: '$text' is not an edit (create_net, disconnect, connect)"
+    set words [regexp -all -inline {\S+} $text]
+    set command [lindex $words 0]
+    set counts {create_net 2 disconnect 3 connect 4}
+    if {[dict exists $counts $command]} {
+      if {[llength $words] != [dict get $counts $command]} {
+        reject "line $number of $list_file: '$text' has the wrong number of words"
+      } else {
+        lappend edits [list "$number of [file tail $list_file]" {*}$words]
+      }
+    } elseif {[regexp {^(create_inst|create_cell|delete_inst|delete_cell|remove_cell|remove_inst|move_inst|move_cell|place_inst|place_cell|size_cell|resize_cell|replace_cell|swap_master|insert_buffer|remove_buffer)$} $command]} {
+      reject "line $number of $list_file: '$text' changes a cell, and a metal-only change may only change connections"
+    } else {
+      reject "line $number of $list_file: '$text' is not an edit (create_net, disconnect, connect)"
+    }
   }
+  close $file
 }
-close $file
 puts "change list $change_list: [llength $edits] edits"
 
 # names and base state

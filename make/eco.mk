@@ -3,7 +3,7 @@
 # from its DEF, the changed nets alone are routed there, and their entries are
 # spliced into the base DEF, so that every other line stays as it was.
 ECO_BASE ?= $(FLOW_DIR)
-ECO_LIST ?= eco/saturate.eco
+ECO_LIST ?= eco/saturate.eco eco/snapshot.eco
 ECO_CONFIG ?= signoff/hulun_iboc.toml
 ECO_DIR ?= build/eco
 ECO_BASE_SHA ?= eco/base.sha256
@@ -48,7 +48,7 @@ eco-build:
 	  echo "eco: ECO_DIR must be a folder of its own"; exit 1; fi
 	@rm -rf $(ECO_DIR) && mkdir -p $(ECO_DIR)
 	@( $(call eco_base_check,$(ECO_BASE),$(ECO_BASE_SHA)) ) > $(ECO_DIR)/eco_base.txt; status=$$?; cat $(ECO_DIR)/eco_base.txt; exit $$status
-	@$(call eco_step,eco_route,ECO_BASE=$(ECO_BASE) ECO_LIST=$(ECO_LIST) ECO_DIR=$(ECO_DIR) $(call pnr_stage,flow/eco.tcl))
+	@$(call eco_step,eco_route,ECO_BASE=$(ECO_BASE) ECO_LIST="$(ECO_LIST)" ECO_DIR=$(ECO_DIR) $(call pnr_stage,flow/eco.tcl))
 	@$(call eco_step,eco_splice,python3 scripts/eco_splice.py splice $(ECO_BASE)/5_final.def $(ECO_DIR)/eco_routed.def \
 	  $(ECO_DIR)/eco_nets.txt $(ECO_DIR)/5_final.def $(ECO_DIR)/eco_splice.txt)
 	@$(call eco_step,eco_except,python3 scripts/eco_except.py $(ECO_CONFIG) $(ECO_DIR)/eco_nets.txt)
@@ -104,7 +104,7 @@ eco-faults:
 	@for fault in $(ECO_FAULT_LISTS); do \
 	  name=$${fault%%:*}; rest=$${fault#*:}; base=$${rest%%:*}; rest=$${rest#*:}; message=$${rest%%:*}; lines=$${rest#*:}; \
 	  list=$(ECO_FAULT_DIR)/$$name.eco; \
-	  if [ $$base = eco ]; then base=$(ECO_DIR); printf "$$lines\n" > $$list; [ -n "$$lines" ] || cp $(ECO_LIST) $$list; \
+	  if [ $$base = eco ]; then base=$(ECO_DIR); printf "$$lines\n" > $$list; [ -n "$$lines" ] || cat $(ECO_LIST) > $$list; \
 	  else base=$(ECO_BASE); { cat $(ECO_LIST); printf "$$lines\n"; } > $$list; fi; \
 	  mkdir -p $(ECO_FAULT_DIR)/$$name; \
 	  if ECO_BASE=$$base ECO_LIST=$$list ECO_DIR=$(ECO_FAULT_DIR)/$$name ECO_CHECK_ONLY=1 $(call pnr_stage,flow/eco.tcl) \

@@ -2,8 +2,9 @@ include = ["signoff/hulun_iboc.limits.toml", "signoff/feed_points.toml", "signof
 design = "design.json"
 patience = 3
 
-# Release 1.4 is release 1.3's layout with a metal-only change (eco/saturate.eco),
-# judged against the current RTL and its synthesized netlist.
+# Release 1.7 is release 1.3's layout with the metal-only changes of releases 1.4
+# (eco/saturate.eco) and 1.7 (eco/snapshot.eco), judged against the current RTL and
+# its synthesized netlist.
 [vars]
 base = "build/flow"
 eco = "build/eco"
@@ -112,8 +113,13 @@ except = [
   "u_pass_sequencer.restores[1][5]",
   "u_pass_sequencer.restores[1][6]",
   "u_pass_sequencer.restores[1][7]",
+  "snapshot_load_repeated",
+  "snapshot_load_gated_n",
+  "_022388_",
+  "net21658",
+  "spare_c93_hi",
 ]
-reason = "These are the nets whose pins the change list eco/saturate.eco changes, the only nets that the change stage routes again: the spares' new nets, the counter bits and enables that they tap, the enable pins and NOR inputs that move, and the tie nets that the used spares leave. make eco checks that this list equals the changed nets of the change list. Every other wire on mcon and the metal and via layers must equal the base."
+reason = "These are the nets whose pins the change lists eco/saturate.eco and eco/snapshot.eco change, the only nets that the change stage routes again: the spares' new nets, the counter bits, enables and reset branch that they tap, the enable pins, NOR inputs and inverter inputs that move, and the tie nets that the used spares leave. make eco checks that this list equals the changed nets of the change lists. Every other wire on mcon and the metal and via layers must equal the base."
 
 # Crossings and retimed registers, by the instance names of this level
 [[crossing]]
