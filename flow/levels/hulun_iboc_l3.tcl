@@ -15,13 +15,15 @@ set band_min 150.0
 set spine_grid 6.9
 
 # macro halo and spine corners
-# Rows stop 20 um from every macro, and the corners of the spine beside each
-# macro's top and bottom edge take no logic in global placement for 40 um
+# Rows stop 30 um from every macro, and the corners of the spine beside each
+# macro's top and bottom edge take no logic in global placement for 70 um
 # into the spine and 80 um along the macro: the wires of the pins on those
 # edges turn there, and with the six-lane block's 10 um and no corners the
-# first global route overflowed at every such corner.
-set macro_halo 20.0
-set corner_keepout {40 80}
+# first global route overflowed at every such corner. At 20 and 40 um it
+# still overflowed at the corners and channel mouths by the spine once the
+# netlist of release 1.7 moved the placement.
+set macro_halo 30.0
+set corner_keepout {70 80}
 
 # supply straps
 # A met4 strap of each net every 434.24 um, twice the six-lane pitch: each
