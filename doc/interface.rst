@@ -145,7 +145,7 @@ Tuner t has its registers at 16t + offset.
 
 The status registers show a snapshot of the dsp side. A read is answered from a snapshot taken less than 290 ns before the answer (within 8 clk_ring cycles), and less than 350 ns before it (within 9) for the first snapshot after a ring reset. A pass's converged and fade bits reach the status that the snapshot takes in pass cycle 47, and its saved bit and restore count in the cycle after the last pass of the copy (cycle 67 of pass s + 3). ``OVERRUNS`` counts a dropped sample one clk_dsp cycle after the input register took it. The snapshot's age adds to these figures.
 
-After ``rst_dsp_n`` falls, reads answered from the fourth clk_ring edge on return 0. Reads answered on the first three edges may return the last snapshot, zeros, or a mix of the two. The reads stay 0 until the first snapshot after the release, which every read answered from the sixth clk_ring edge after ``rst_dsp_n`` rises carries, and they also read 0 before the first snapshot after a ring reset.
+After ``rst_dsp_n`` falls, reads answered on the first three clk_ring edges return the last snapshot or 0, and reads answered from the fourth edge on return 0. The reads stay 0 until the first snapshot after the release, which every read answered from the sixth clk_ring edge after ``rst_dsp_n`` rises carries, and they also read 0 before the first snapshot after a ring reset.
 
 The restore count and the overrun count of a tuner each count up by one and stop at 255, where they hold until the dsp domain is reset, which clears them to 0. A count at 255 no longer shows later events, although an overrun still drops its sample and a restore still runs.
 

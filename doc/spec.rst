@@ -242,7 +242,7 @@ Each reset must stay low for at least 200 ns, which covers the two synchronizer 
 Configuration and status transfer
 ---------------------------------
 
-Registers written from the ring live in the clk_ring domain. A toggle handshake copies the whole register set into clk_dsp shadows, each toggle through a two-flop ``sync_cell``, with the data held stable in a ring-side transfer set (the qualified scheme). The transfer set is loaded from the registers only while no handshake is in flight and is held until the acknowledge returns, because the ring cannot be stalled. A dirty flag, set by every write and at the end of either reset, starts the next copy, so back-to-back writes merge. A handshake takes 4 clk_ring cycles from one load of the transfer set to the next, or 5 when a synchronizer takes its toggle one edge late. A write reaches the dsp shadows at most 6 clk_ring and 4 clk_dsp cycles (280 ns) after the clk_ring edge on which the input register takes its flit, and at least 2 clk_ring and 3 clk_dsp cycles (100 ns) after it. A status snapshot returns the same way, continuously (interface description, section Registers). The dsp shadows reset to the register defaults.
+Registers written from the ring live in the clk_ring domain. A toggle handshake copies the whole register set into clk_dsp shadows, each toggle through a two-flop ``sync_cell``, with the data held stable in a ring-side transfer set (the qualified scheme). The transfer set is loaded from the registers only while no handshake is in flight and is held until the acknowledge returns, because the ring cannot be stalled. A dirty flag, set by every write and at the end of either reset, starts the next copy, so back-to-back writes merge. A handshake takes 4 clk_ring cycles from one load of the transfer set to the next, or 5 when a synchronizer takes its toggle one edge late. A write reaches the dsp shadows at most 6 clk_ring and 4 clk_dsp cycles (280 ns) after the clk_ring edge on which the input register takes its flit, and at least 2 clk_ring and 3 clk_dsp cycles (100 ns) after it. A status snapshot returns the same way, continuously (interface description, section Registers). The snapshot register loads only while the dsp domain is out of reset, so it holds through a dsp reset until the ring side, which enters the reset on its second clk_ring edge after ``rst_dsp_n`` falls, has stopped taking it. The transfer set needs no such hold: a ring reset loads it again from the third clk_ring edge after ``rst_ring_n`` falls, when the dsp side has stopped landing copies since its second clk_dsp edge. The dsp shadows reset to the register defaults.
 
 Modes, scan and clock gating
 ============================
