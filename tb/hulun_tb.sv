@@ -19,6 +19,11 @@ module hulun_tb;
   localparam int RING_LATENCY = 2;
   localparam int CLEAR_SLOTS = 30;
   localparam int IDLE_CLEAR_SLOTS = 6;
+  localparam int INIT_CYCLES = 280;
+  localparam int SNAPSHOT_STEPS = 13;
+  localparam int SNAPSHOT_DRAIN = 400;
+  localparam int SNAPSHOT_SETTLE = 800;
+  localparam int SNAPSHOT_READS = 17;
 
   localparam int CONTROL = 0;
   localparam int MODULUS = 1;
@@ -1098,6 +1103,155 @@ module hulun_tb;
     end
   endtask
 
+  // one low phase of clk_ring is stretched in the hold, so that its first edge
+  // after the release comes ring_phase ns after the rise
+  task automatic snapshot_reset(real ring_phase, output longint fall_edges, output longint release_cycle);
+    realtime fall_time;
+    for (int t = 0; t < 2; t++) begin
+      feed(t, 1);
+      compare(t);
+      accepting[t] = 0;
+    end
+    rst_dsp_n = 0;
+    fall_time = $realtime;
+    fall_edges = ring_edges;
+    dsp_reset_cycle = dsp_cycle;
+    dsp_resets++;
+    dsp_quiet = 1;
+
+    repeat (3) @(posedge clk_ring);
+    #1;
+    ring_shift_ns = fall_time + RESET_NS + ring_phase - ring_edge_time;
+    ring_shift_ns -= ring_period_ns * $floor(ring_shift_ns / ring_period_ns);
+    #(fall_time + RESET_NS - $realtime);
+
+    rst_dsp_n = 1;
+    release_cycle = dsp_cycle;
+    for (int t = 0; t < 2; t++) begin
+      compare(t);
+      checked[t] = 0;
+    end
+  endtask
+
+  // the snapshot handshake restarts at each release, so with clk_ring at a
+  // fixed phase against the release a fall a fixed number of clk_dsp cycles
+  // later meets a fixed state of it, and consecutive steps meet every state
+  task automatic snapshot_resets();
+    // with the release on a clk_dsp negedge these put clk_ring edges 1 and 6 ns
+    // after clk_dsp edges, so a ring edge next to the fall comes before it in
+    // one sweep and after it in the other
+    real ring_phases [2] = '{6.0, 21.0};
+    int addresses [4] = '{STATUS, OVERRUNS, 16 + STATUS, 16 + OVERRUNS};
+    int held [4];
+    int drops [2];
+    int ids [$];
+    int id;
+    int value;
+    int answer_edge;
+    int index;
+    longint fall_edges;
+    longint release_cycle;
+    longint fall_cycle;
+    longint first_edge;
+    int early_held = 0;
+    int early_zero = 0;
+    int later = 0;
+
+    // the first output sets converged with the threshold at its top
+    reg_write(CONV_THRESHOLD, 16'hffff);
+    reg_write(16 + CONV_THRESHOLD, 16'hffff);
+    @(negedge clk_dsp);
+    snapshot_reset(ring_phases[0], fall_edges, release_cycle);
+
+    for (int k = 0; k < 2 * SNAPSHOT_STEPS; k++) begin
+      // status and overruns of both tuners
+      while (dsp_cycle < release_cycle + INIT_CYCLES)
+        @(negedge clk_dsp);
+      for (int t = 0; t < 2; t++) begin
+        enable_tracking(t);
+        drops[t] = 2 + (k + 4 * t) % 9;
+      end
+      fork
+        overrun_burst(0, 4 + drops[0]);
+        overrun_burst(1, 4 + drops[1]);
+      join
+      dsp_wait(SNAPSHOT_DRAIN);
+      for (int t = 0; t < 2; t++) begin
+        check_drained(t);
+        held[2 * t] = expected_status(t);
+        held[2 * t + 1] = drops[t];
+        if (held[2 * t] == 0)
+          fail($sformatf("tuner %0d has no status in the model after its burst, so the snapshot went unchecked", t));
+      end
+      foreach (addresses[a]) begin
+        reg_read(addresses[a], value);
+        if (value != held[a])
+          fail($sformatf("register %0d reads %h before dsp reset %0d, expected %h", addresses[a], value, k, held[a]));
+      end
+
+      // one read in every ring cycle from before the fall to past the release
+      fall_cycle = release_cycle + SNAPSHOT_SETTLE + k % SNAPSHOT_STEPS;
+      if (dsp_cycle >= fall_cycle - 16)
+        fail($sformatf("the status of dsp reset %0d was not ready %0d cycles after the release", k, SNAPSHOT_SETTLE));
+      while (dsp_cycle < fall_cycle - 16)
+        @(negedge clk_dsp);
+      @(posedge clk_ring);
+      #1;
+      first_edge = ring_edges + RING_LATENCY;
+      ids.delete();
+      for (int i = 0; i < SNAPSHOT_READS; i++) begin
+        id = ring_next_id++;
+        ids.push_back(id);
+        ring_queue.push_back('{{2'd1, 6'(NODE), 8'(addresses[(i + k) % 4]), 16'h0000}, id, 0});
+      end
+      while (dsp_cycle < fall_cycle)
+        @(negedge clk_dsp);
+      snapshot_reset(ring_phases[(k + 1) / SNAPSHOT_STEPS % 2], fall_edges, release_cycle);
+      while (!ring_result.exists(ids[$]) && !ring_dropped.exists(ids[$]))
+        @(negedge clk_ring);
+
+      // the held snapshot or 0 up to the third edge after the fall, then 0
+      foreach (ids[i]) begin
+        index = (i + k) % 4;
+        answer_edge = int'(first_edge + i - fall_edges);
+        if (!ring_result.exists(ids[i])) begin
+          fail($sformatf("a read of register %0d around dsp reset %0d was dropped", addresses[index], k));
+        end else begin
+          value = ring_result[ids[i]][15:0];
+          if (answer_edge <= 0) begin
+            if (value != held[index])
+              fail($sformatf("register %0d reads %h on the ring edge before dsp reset %0d, expected %h",
+                             addresses[index], value, k, held[index]));
+          end else if (answer_edge <= 3) begin
+            if (value == held[index])
+              early_held++;
+            else if (value == 0)
+              early_zero++;
+            else
+              fail($sformatf("register %0d reads %h on ring edge %0d after dsp reset %0d fell, the snapshot held %h",
+                             addresses[index], value, answer_edge, k, held[index]));
+          end else begin
+            later++;
+            if (value != 0)
+              fail($sformatf("register %0d reads %h on ring edge %0d after dsp reset %0d fell, expected 0",
+                             addresses[index], value, answer_edge, k));
+          end
+        end
+      end
+    end
+
+    reg_write(CONV_THRESHOLD, 16'h0600);
+    reg_write(16 + CONV_THRESHOLD, 16'h0600);
+    while (dsp_cycle < release_cycle + INIT_CYCLES)
+      @(negedge clk_dsp);
+    for (int t = 0; t < 2; t++)
+      enable_tracking(t);
+    $display("%0d dsp resets %0d to %0d clk_dsp cycles after the release before them, at clk_ring phases %0.1f and %0.1f ns",
+             2 * SNAPSHOT_STEPS, SNAPSHOT_SETTLE, SNAPSHOT_SETTLE + SNAPSHOT_STEPS - 1, ring_phases[0], ring_phases[1]);
+    $display("status reads on the first three ring edges after the fall: %0d held, %0d zero; %0d later reads zero",
+             early_held, early_zero, later);
+  endtask
+
   // tests
   task automatic test_workload();
     int first;
@@ -1449,6 +1603,8 @@ module hulun_tb;
     real delays [8] = '{0.01, 0.05, 0.3, 1.0, 5.0, 12.0, 25.0, 39.0};
     int value;
     logic [31:0] first_flit;
+    if (dsp && !ring)
+      snapshot_resets();
     source[0].add_path(3, 0.3, 1.0);
     source[1].add_path(5, 0.3, -1.0);
     reg_write(CONTROL, 16'h0188);
