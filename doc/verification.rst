@@ -59,7 +59,7 @@ Runs
      - Every register written with 0x0000, 0xFFFF, 0xA5A5 and 0x5A5A and read back, writes to the read-only registers, 24 unmapped addresses, 96 back-to-back flits for other nodes and responses. Then 14 steps of the clk_ring phase by 0.73 ns, each with four back-to-back writes in traffic. Then restore requests in traffic: two 40 ns apart inside a handshake, one alone, a step-size write after it, and one for tuner 1, which must give two restores on tuner 0 and one on tuner 1. The lone request is written from idle right after a flit for node 6 at the same address, four other flits for node 6 and a read of ``CONTROL``, and ``CONTROL`` is read in each of the next nine ring cycles. It must read 0 within 6 ring cycles of the write (see below).
      - R5, second-review case 4
    * - reset_dsp
-     - Twelve ``rst_dsp_n`` pulses of 200 ns in mid-traffic, asserted 80 ns plus 13.7 ns · i after a ring write, so that they fall in each part of the transfer and at offsets across the clk_dsp cycle. Tuner 0 has eq_freeze set in the ring, and tuner 1 has ``FADE_THRESHOLD`` at 0xFFFF, so that its fade bit is set from the eighth output after every reset. ``STATUS`` of tuner 1 is read at the end of every segment and must show the fade. After each reset: a ``CONTROL`` write in the first ring cycle after the release, a sample in the first clk_dsp cycle and more samples during the init, ``STATUS`` and ``OVERRUNS`` at 0 during the init, every register read back, and the outputs up to the next reset against a model that starts from the ring's values. The segments around the sixth reset run 130 outputs, so that the far taps (equalizer taps 160 to 191, channel-estimate taps 80 to 95) adapt before it and are used after it. Then tuner 0 stops and three more resets are aimed so that the entry edge meets an sb1 output, from the latency of tuner 1's last output after its pair, at offsets of 0, −1 and +1 cycles. At least one of them must load the dropped sideband on that edge.
+     - First 26 ``rst_dsp_n`` pulses of 200 ns around the status snapshot handshake (section Status snapshot across dsp resets). Then twelve pulses of 200 ns in mid-traffic, asserted 80 ns plus 13.7 ns · i after a ring write, so that they fall in each part of the transfer and at offsets across the clk_dsp cycle. Tuner 0 has eq_freeze set in the ring, and tuner 1 has ``FADE_THRESHOLD`` at 0xFFFF, so that its fade bit is set from the eighth output after every reset. ``STATUS`` of tuner 1 is read at the end of every segment and must show the fade. After each reset: a ``CONTROL`` write in the first ring cycle after the release, a sample in the first clk_dsp cycle and more samples during the init, ``STATUS`` and ``OVERRUNS`` at 0 during the init, every register read back, and the outputs up to the next reset against a model that starts from the ring's values. The segments around the sixth reset run 130 outputs, so that the far taps (equalizer taps 160 to 191, channel-estimate taps 80 to 95) adapt before it and are used after it. Then tuner 0 stops and three more resets are aimed so that the entry edge meets an sb1 output, from the latency of tuner 1's last output after its pair, at offsets of 0, −1 and +1 cycles. At least one of them must load the dropped sideband on that edge.
      - R2, R9
    * - reset_ring
      - Twelve ``rst_ring_n`` pulses of 200 ns in mid-traffic, asserted 0.01 to 39 ns before a clk_ring edge and 13 to 18 ring cycles after a write, while flits for node 6 and responses pass. ``FADE_THRESHOLD`` of tuner 1 is written as 0xFFFF again after each reset, and its fade is checked as in reset_dsp. Flits in flight may be dropped but never changed, a flit in the first ring cycle after the release must be dropped, the registers read back their defaults, and the dsp side must change from its values to the defaults at one pass. Then two more resets, each 1.6 us after a restore request for tuner 0, the second with one more write before the request, so that its copy falls on the other value of the copy toggle. Each request must restore exactly once.
@@ -129,7 +129,7 @@ The figures below come from the sign-off bench check of the testbench at commit 
      - two restores on tuner 0, one on tuner 1; the request from idle read 0 five ring cycles after its write
    * - reset_dsp
      - pass
-     - 15 resets; one of the three aimed resets loaded the dropped sb1 output on the entry edge; the fade of tuner 1 showed in ``STATUS`` after each reset
+     - 15 resets; one of the three aimed resets loaded the dropped sb1 output on the entry edge; the fade of tuner 1 showed in ``STATUS`` after each reset (42 resets from release 1.7, section Status snapshot across dsp resets)
    * - reset_ring
      - pass
      -
@@ -153,6 +153,19 @@ The saturate row comes from the sign-off bench check (``--only bench,coverage,mu
 Against the RTL of release 1.3 (commit 945ebd8), whose counts wrap, the saturate run fails at the first read past the top (``OVERRUNS of tuner 0 reads 0 after 256 dropped samples``). With the pass sequencer of release 1.3 alone it fails on the restore count (``STATUS of tuner 0 reads 00000100, the model gives 0000ff00 after 1194 passes``). The overrun run of release 1.3 expected the dropped count modulo 256 and failed on the new RTL (``OVERRUNS of tuner 0 reads 255 after 267 dropped samples``), so it now expects 255 past the top. Its only odd reads then lie above 255, and it no longer catches the mutant with bit 5 of the overrun increment inverted (section Mutants). The saturate run reads odd counts below 255 and fails on that mutant at its first read (``OVERRUNS of tuner 0 reads 63 after 31 dropped samples``).
 
 The ten runs were also built with random initial values (``--x-initial unique``, ``+verilator+rand+reset+2``) against the RTL at commit afc3f46. With seed 1 they passed. With seed 2 every run stopped at 5 ns, before the reset synchronizers had acted, on the RTL assertion ``a_one_job`` of the MPX lowpass (new frequency while the filter is busy), which is not qualified by reset. That build was not repeated for the current testbench.
+
+Status snapshot across dsp resets
+---------------------------------
+
+From release 1.7 the status snapshot register loads only while the dsp domain is out of reset (Hulun-IBOC specification, section Configuration and status transfer). The RTL assertion ``snapshot_held`` of the ring node requires the register to hold on every clk_dsp edge after one on which a snapshot toggle is on its way or the dsp domain is in reset. Before release 1.7 it was disabled during a dsp reset, and the register took the cleared status on the first clk_dsp edge after reset entry.
+
+reset_dsp starts with 26 dsp resets that step through the snapshot handshake. ``CONV_THRESHOLD`` of both tuners is 0xFFFF, so the first output sets the converged bit. After each release and 280 clk_dsp cycles for the init, a burst of 6 to 14 samples into each tuner's empty FIFO gives two outputs, which are compared with the model, ``STATUS`` 0x0001 and ``OVERRUNS`` 2 to 10. All four registers are read back exactly. The next reset falls on the clk_dsp negedge 800 + (k mod 13) cycles after the release, k = 0 to 25. The handshake restarts from one state at each release and takes 3 clk_ring cycles (12 clk_dsp cycles) in steady state, so 13 consecutive cycles meet every state of it. During each reset one low phase of clk_ring is stretched, so that its first edge after the release comes 6 ns (k < 13) or 21 ns (k ≥ 13) after it and a ring edge near the fall lies before it in one sweep and after it in the other. Around each fall 17 reads of the four status registers are answered in consecutive clk_ring cycles, from the edge before the fall to the 15th after. On edges up to 0 a read must equal the value before the reset, on edges 1 to 3 that value or 0, and from edge 4 on 0 (Hulun-IBOC interface description, section Registers).
+
+On the RTL without the hold, the bench check fails reset_dsp, overrun, fullscale and saturate on ``snapshot_held`` (at both levels, in a scratch copy of commit 2b17304 with the load condition of release 1.6), reset_dsp at 28,845 ns, the first reset of the sweep. A scratch probe of the handshake at each fall showed every clk_dsp cycle of the handshake met in both sweeps, 20 of the 26 resets entering reset with a toggle on its way, and 13 of those taken by the ring side after the clk_dsp edge on which the register without the hold reloads. Each port check of the sweep failed on a scratch fault of the ring node made for it (a changed non-zero word taken on edges 1 to 3, the answer not cleared from edge 4, one tuner's snapshot for both), and on scratch faults of the testbench (reset before the status is ready, no status set). The check of a dropped read was not made to fail. The sweep adds 218,028 ns (21,803 clk_dsp cycles, 11%) to reset_dsp at both levels and prints::
+
+   26 dsp resets 800 to 812 clk_dsp cycles after the release before them, at clk_ring phases 6.0 and 21.0 ns
+   status reads on the first three ring edges after the fall: 52 held, 26 zero; 312 later reads zero
+   42 dsp resets, 1 output data loads of a dropped transfer on the entry edge
 
 Mutants
 =======
@@ -249,7 +262,7 @@ The RTL of commit ec41a49 puts clock gates on the SRAM ports and on the register
    * - 27: bit 4 of the input-ring base of a pass inverted
      - Equivalent, as recorded above for the same mutant before the clock gates.
    * - 92 (control): ``ce_phase`` stuck at 1 in the coefficient read enable
-     - Equivalent at the ports under the project's macro model only. Port 1 of every coefficient bank then reads in every cycle, and during each init its idle address 32 meets the init write of word 32, which the specification (section Memories) calls undefined in the macro. The model makes only that read unknown, and nothing uses it. The lanes' bank assertion stops every scratch run at 715 ns (``read and write of word 32 in one cycle``), but the sign-off bench is built without assertions. This is a weakness of the bench, which is locked.
+     - Equivalent at the ports under the project's macro model only. Port 1 of every coefficient bank then reads in every cycle, and during each init its idle address 32 meets the init write of word 32, which the specification (section Memories) calls undefined in the macro. The model makes only that read unknown, and nothing uses it. The lanes' bank assertion stops every scratch run at 715 ns (``read and write of word 32 in one cycle``), but the mutant check simulates the design without its assertions. This is a weakness of the bench, which is locked.
    * - 107 (control): ``tuner`` of the MPX lowpass never reset
      - Equivalent. The register is loaded by the first ``f_valid`` after reset, and until then the valid flags of the pipeline are low, so the values that it selects are never accumulated or sent out.
 
@@ -369,7 +382,7 @@ The figures come from the sign-off checks of the derivative's configuration, eac
      - two restores on tuner 0, one on tuner 1; the request from idle read 0 five ring cycles after its write
    * - reset_dsp
      - pass
-     - 15 resets; one of the three aimed resets loaded the dropped sb1 output on the entry edge
+     - 15 resets; one of the three aimed resets loaded the dropped sb1 output on the entry edge (42 resets from release 1.7)
    * - reset_ring
      - pass
      - 12 loads of a dropped flit on the entry edge of a ring reset
@@ -439,7 +452,7 @@ These survive, for the reasons given. None of them was proved by the check, and 
    * - 96 (control): LMS error valid stuck at 1 in the tuner 0 clock-gate enable of lane 2
      - The broadcast error and its tuner are loaded together, only with the valid, so the register reloads the same error. After a dsp reset it may take a stale error of tuner 0 before the first new one, but lane 2 updates taps 32 to 47 from references that are still zero in the first 32 passes after the init, so the stale error changes no tap.
    * - 104 (control): history bank port 1 of lane 2 read in every cycle
-     - Adds reads that no output uses. A read of a word in the cycle of its write is undefined in the macro and made unknown by the macro model, and nothing reads that value. The assertion of the lanes would see such a read, but the sign-off bench is built without assertions.
+     - Adds reads that no output uses. A read of a word in the cycle of its write is undefined in the macro and made unknown by the macro model, and nothing reads that value. The assertion of the lanes would see such a read, but the mutant check simulates the design without its assertions.
 
 The own benches ran at three lanes as well. The four-state simulation passed on the RTL (``make four-state SIM_DESIGN=design_l3.json CHECK_DIR=out/l3_checks``) and on the synthesized netlist of the derivative (``make four-state-netlist`` with ``CHECK_NETLIST`` set to it), with no unknown control output after any reset. The scan shift simulation was not run, because the derivative has no scan-inserted netlist yet. The gate-level check of the sign-off bench was not run, because the derivative has no routed netlist yet.
 
@@ -476,6 +489,8 @@ Limits of the testbench
 * The exact overrun count assumes that at most one sample is left waiting for its pair after a flood has drained.
 * The bursts of the saturate run assume that the first pair of a burst leaves the input FIFO when its pass ends (specification, section Schedule), so that a burst of at most 36 samples into an empty FIFO drops all but the first four. Its chained restore requests assume that each lands on the dsp side within the copy before it. A request is written 30 cycles after the pair of the copy's third pass, about 240 cycles before the pass that starts the next copy, and a write reaches the dsp side within 280 ns.
 * The restore request from idle is held to 6 ring cycles. The design reads 0 in the fifth at zero delay, and in the sixth when every synchronizer takes its toggle one edge late (a scratch run with each synchronizer input 9.9 ns late), so the bound leaves no cycle for that case.
+* Only the RTL assertion ``snapshot_held`` sees a status snapshot that changes while the ring side may take it. At zero delay the RTL without the hold of release 1.7 answers only what the interface allows (the last snapshot or 0 on the first three clk_ring edges after the fall), and with assertions off it passes reset_dsp. The gate-level runs and the mutant check simulate without assertions, so a mutant that drops the reset term of the snapshot load would survive.
+* The snapshot sweep of reset_dsp waits 280 clk_dsp cycles after each release for the init, which the integration notes bound at 259. If the init grew past that, its burst samples would be ignored and the output comparison would fail.
 * The fade check after each reset needs every modulus of tuner 1 below 0xFFFF, which fails only where both halves of y are at −32768. The reset runs do not reach full scale.
 * Three lanes run in the sign-off configuration of the derivative. Other lane counts than three and six run only in the scratch builds described above, outside the sign-off configuration and CI. Eight lanes are a listed miss of the model.
 * On the entry edge of a ring reset the RTL loads ``ring_out_data`` with the flit that the reset drops while ``ring_out_valid`` is low (12 times in each of reset_ring and reset_both, at both levels). The interface description (section Ports) stated the case for the dsp domain only, and now states it for the ring domain too; the RTL is that of release 1.4. The testbench accepts exactly that flit there and nothing else.
