@@ -434,3 +434,60 @@ The three-lane derivative ``hulun_iboc_l3`` (Hulun-IBOC specification, section T
      - ``make l3-views`` (LEF read-back).
 
 The hunts that found nothing: the 16 scan ports give 16 chains, and trial F1 stitched 15 chains of 465 flops on clk_dsp and one of 353 on clk_ring, as balanced as the six-lane block's; routed trial F2 had its latest clk_dsp clock pin at 2.417 ns at ss against the design target of 3.5 ns, and its port registers within 0.226 ns of the mean arrival; setup +0.428 ns and hold +0.088 ns in the flow's timing with no router violation; the met5 straps of a 1,621 um die are fed at both ends, about 60% of the six-lane block's run.
+
+Snapshot hold review
+====================
+
+From release 1.7 the status snapshot register of the ring node loads only while the dsp domain is out of reset (Hulun-IBOC specification, section Configuration and status transfer). Layout L14 takes the change in metal only, after the change of release 1.4, and the derivative takes it in a new layout. The change was reviewed on the RTL change, the netlist and DEF of L14, the change trials on L14, the derivative's first layout of the new netlist and the trial sign-offs of both levels. The hunts covered every register held for a crossing across both resets, the reset length, the assertion and the bench, slew and timing of the new paths in func and shift, spare reach by the ring node, the reset tree's load, equivalence, and the derivative's first global route. Findings marked as reasoning were not run. Slack figures come from the layouts' sign-off parasitics at ss, with the grade set-up's derates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - H1
+     - The assertion ``snapshot_held`` was disabled during a dsp reset, and its condition (a toggle on its way) is false there, since the reset clears the toggle and its acknowledge. Kept active alone, it would not have seen the reload.
+     - serious
+     - The assertion requires the register to hold on the edge after one on which a toggle is on its way or the dsp domain is in reset.
+     - reset_dsp, overrun, fullscale and saturate fail on it at both levels with the load of release 1.6 (Hulun-IBOC verification plan, section Status snapshot across dsp resets).
+   * - H2
+     - At zero delay the reload gives only answers that the interface allows, so no port check, gate-level run or mutant run can see the fault, and a mutant that drops the reset term survives.
+     - moderate
+     - None in the design. The bench check runs the RTL assertions, and the verification plan lists the limit.
+     - The sweep of reset_dsp, with the assertion.
+   * - H3
+     - The transfer set of the configuration copy also reloads in its own domain's reset: during a ring reset ``load`` is true, and the set takes the register defaults on each clk_ring edge.
+     - minor
+     - None needed. The set reloads from the third clk_ring edge after ``rst_ring_n`` falls, at least 80 ns after the fall, and the dsp side stops landing copies on its second clk_dsp edge, at most 30 ns after it with a late synchronizer. The specification and the RTL state this (reasoning).
+     - The assertion ``transfer_set_held``; reset_ring and reset_both with flits in every cycle.
+   * - H4
+     - The hold lasts only while the ring side sees the dsp reset. A dsp reset shorter than one clk_ring cycle could reach the dsp domain but not the ring side, and the register reloads at the release while the ring side may still take the old snapshot.
+     - minor
+     - None. Each reset must stay low for at least 200 ns (Hulun-IBOC integration notes, section Resets), five clk_ring cycles, so the ring side's reset starts within two clk_ring cycles of the fall and its mask ends after the dsp domain reloads (reasoning).
+     - Not simulated below the minimum length.
+   * - H5
+     - In the first change trials the NAND2_1 of the base drove 246 um to a spare mux of c93 and reached 0.804 ns of slew at ss, and the OAI21 of c66 taken as an inverter on A1 rose through two PMOS in series to 1.077 ns over 296 um, against 0.75 ns.
+     - serious
+     - The OAI21 takes the enable on B1 with A1 and A2 high, 151 um from the NAND2_1, and the NAND2 of c93 gates it with the reset. The change stage then counted no slew or capacitance miss.
+     - ``make eco`` (slew count), the sign-off's electrical check.
+   * - H6
+     - The NAND2 takes the dsp reset from ``net21658``, a branch of the dsp reset tree, which in shift is a path from ``rst_dsp_n`` under the 10 ns reset bound to the snapshot registers' D pins.
+     - moderate
+     - The branch lies away from the reset tree's worst paths. The path arrives at 7.18 ns at ss in shift, slack +2.38 ns, and at 8.23 ns in func, slack +3.12 ns, from the synchronizer's second stage (L16). In the derivative's new layout the flow repaired it: +4.35 ns in shift and +4.75 ns in func (D3).
+     - The sign-off's slack check in both modes.
+   * - H7
+     - With c65 to c69 in use, the nearest unused NAND, NOR or mux to the ring node's enable lay in c93, 246 um away, and the change takes c93's NAND2 and c66's last OAI21.
+     - minor
+     - None. The spare report gives the reach after the change as a figure.
+     - ``make spares``.
+   * - H8
+     - The derivative's first global route of the new netlist overflowed by 15 tracks on 12 gcell edges with D2's settings, at the spine corners of the lane 1 coefficient bank and at the spine end of the channel between the lane 0 and lane 1 history banks.
+     - moderate
+     - A halo of 30 um and spine corner keepouts 70 um deep. Each alone left 9 tracks on 8 edges; together the first route has none.
+     - ``make l3-first-route``.
+
+The hunts that found nothing: the synchronized dsp reset reaches the new gate through the reset bypass in shift, as every clear pin of the domain does, so the shift constraints time the path with no new exception; the register keeps no reset, so scan and the four-state runs see no new reset pin; the change lists use no spare flop and no clock net; the repeated enable drives only the NAND2 of c93, and both roots of the enable trees keep their loads.

@@ -321,11 +321,11 @@ A change is written as a list of pin edits, one a line, with ``#`` comments:
    * - ``connect INST PIN NET``
      - puts the pin on a net
 
-``make eco`` runs the change of ``eco/saturate.eco``, or of the list that ``ECO_LIST`` names, on the routed base in ``build/flow``, or on the one that ``ECO_BASE`` names, and writes the changed layout into ``build/eco``. The sha256 of the base DEF and of the base GDS must equal those in ``eco/base.sha256``, those of the release build, so a change always starts from the layout that went to masks. The GDS is written without time stamps, so that two builds of one layout give the same bytes. The stage refuses a list that adds, removes, moves or resizes a cell, connects a live cell's output, touches a trunk net, uses a spare that is not spare in the base, or leaves any input without a net. It applies the edits in a scratch session read from the base DEF, holds every other net as special wiring, routes the changed nets alone, splices their statements into the base DEF and checks that every other line is unchanged. It then checks the changed nets for router and antenna violations, times the layout at ss and ff, compares the vias of DEF and GDS, and writes the DEF, GDS and netlist. ``make eco-views`` writes the hand-off views of the changed layout, and ``make eco-clock-report`` runs the clock report at ss, tt and ff on it. The sign-off configuration of the release (``signoff/hulun_iboc.toml``) judges the changed layout and has a frozen table whose start is the base DEF and which keeps the base layers, placement, clock tree, ports, pins, pin order and outline, with the changed wiring allowed on mcon and the metal and via layers only. Its ``except`` names the nets whose pins the change list changes, and the change stage fails when that list differs from the nets that it changed.
+``make eco`` runs the changes of ``eco/saturate.eco`` and ``eco/snapshot.eco``, in that order, or of the lists that ``ECO_LIST`` names, on the routed base in ``build/flow``, or on the one that ``ECO_BASE`` names, and writes the changed layout into ``build/eco``. The sha256 of the base DEF and of the base GDS must equal those in ``eco/base.sha256``, those of the release build, so a change always starts from the layout that went to masks. The GDS is written without time stamps, so that two builds of one layout give the same bytes. The stage refuses a list that adds, removes, moves or resizes a cell, connects a live cell's output, touches a trunk net, uses a spare that is not spare in the base, or leaves any input without a net. It applies the edits in a scratch session read from the base DEF, holds every other net as special wiring, routes the changed nets alone, splices their statements into the base DEF and checks that every other line is unchanged. It then checks the changed nets for router and antenna violations, times the layout at ss and ff, compares the vias of DEF and GDS, and writes the DEF, GDS and netlist. ``make eco-views`` writes the hand-off views of the changed layout, and ``make eco-clock-report`` runs the clock report at ss, tt and ff on it. The sign-off configuration of the release (``signoff/hulun_iboc.toml``) judges the changed layout and has a frozen table whose start is the base DEF and which keeps the base layers, placement, clock tree, ports, pins, pin order and outline, with the changed wiring allowed on mcon and the metal and via layers only. Its ``except`` names the nets whose pins the change list changes, and the change stage fails when that list differs from the nets that it changed.
 
-A change that keeps the function, such as a repeater or a spare gate standing in for a live one, is judged against the release's RTL and synthesized netlist. A functional change needs its RTL change and a new synthesis, which the configuration's ``design`` and ``files.synth`` then name, so that equivalence compares the changed layout with the new netlist. Release 1.4 is such a change: ``rtl/`` holds its RTL, ``make synth-rtl`` synthesizes it with the release flow's settings into ``build/synth_rtl``, and the base is built from release 1.3's two changed files, kept in ``eco/base_rtl/``.
+A change that keeps the function, such as a repeater or a spare gate standing in for a live one, is judged against the release's RTL and synthesized netlist. A functional change needs its RTL change and a new synthesis, which the configuration's ``design`` and ``files.synth`` then name, so that equivalence compares the changed layout with the new netlist. Releases 1.4 and 1.7 are such changes: ``rtl/`` holds their RTL, ``make synth-rtl`` synthesizes it with the release flow's settings into ``build/synth_rtl``, and the base is built from release 1.3's versions of the three files that they changed, kept in ``eco/base_rtl/``.
 
-Release 1.4 changes the masks of mcon, met1, via, met2, via2, met3, via3, met4, via4 and met5. Every other mask is that of release 1.3: the wells, diffusions, implants, poly, licon and li1, with every cell, tap, fill cell and diode in its place. The changed wiring is that of the 93 nets of the change list, 1,222 spare cells less the 48 that it uses stay spare, and the pins, their order and the outline are unchanged. A change that uses a spare flop clocks it from a leaf cell within 100 um that has room (Hulun-IBOC specification, section Spare flops) and lists it under the frozen table's ``except``, because the clock tree then gains a sink. A flop that joins a scan chain changes the chain's length and the test patterns.
+Releases 1.4 and 1.7 change the masks of mcon, met1, via, met2, via2, met3, via3, met4, via4 and met5. Every other mask is that of release 1.3: the wells, diffusions, implants, poly, licon and li1, with every cell, tap, fill cell and diode in its place. The changed wiring is that of the 98 nets of the two change lists (93 of release 1.4 and 5 of release 1.7), 1,222 spare cells less the 50 that they use stay spare, and the pins, their order and the outline are unchanged. A change that uses a spare flop clocks it from a leaf cell within 100 um that has room (Hulun-IBOC specification, section Spare flops) and lists it under the frozen table's ``except``, because the clock tree then gains a sink. A flop that joins a scan chain changes the chain's length and the test patterns.
 
 Estimates and open points
 =========================
