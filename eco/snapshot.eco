@@ -2,26 +2,58 @@
 # Written by hand from the base DEF, whose placements give the distances below (Manhattan,
 # from cell origin to cell origin).
 #
-# The load enable's inverse _022388_ leaves its NAND (_085798_) for two inverters, the roots
-# of the enable trees of the 38 snapshot registers. Both now take the NAND of the enable and
-# the dsp reset, so that no register loads while the reset is low. net21658 is a branch of
-# the dsp reset tree away from its worst paths.
-#
-# The NAND2_1 of the base cannot drive the 246 um to the nearest unused NAND or mux within
-# the slew limit (0.804 ns at ss in a trial), so the OAI21 of c66 repeats the enable as an
-# inverter 151 um away. It takes the enable on B1, with A1 and A2 left high, since through A1
-# its output rises through two PMOS in series (1.077 ns at ss over 296 um in a trial).
-create_net snapshot_load_repeated                   # snapshot_load
-create_net snapshot_load_gated_n                    # ~(snapshot_load and reset high)
-disconnect spare_c66_oai21 B1
-connect spare_c66_oai21 B1 _022388_                 # 151 um from the NAND
-connect spare_c66_oai21 Y snapshot_load_repeated
-disconnect spare_c93_nand2_0 A
-connect spare_c93_nand2_0 A snapshot_load_repeated  # 285 um from the OAI21
-disconnect spare_c93_nand2_0 B
-connect spare_c93_nand2_0 B net21658                # 117 um from load_slew21674
-connect spare_c93_nand2_0 Y snapshot_load_gated_n
-disconnect _085801_ A
-connect _085801_ A snapshot_load_gated_n            # 326 um from the NAND2 of c93
+# The load enable reaches the 38 snapshot registers through two trees: _022391_ from the
+# inverter _085801_, and net8483 from the inverter rebuffer8499, both fed by _022388_ from a
+# NAND2_1. Release 1.4's change took every spare within 150 um of that NAND, and the NAND2_1
+# and the OAI21 of c66 cannot drive the 246 um and more to another cluster within the slew
+# limit (trials, in the run record). So the gate stands in c93 and takes the enable from the
+# INV4: a spare mux passes _022391_ while the dsp reset is high and holds 0 while it is low,
+# a spare buffer carries the gated enable back to the 14 loads of _022391_, and a spare
+# inverter gives rebuffer8499 its inverse. net21658 is a branch of the dsp reset tree away
+# from its worst paths.
+create_net snapshot_load_gated                      # snapshot_load and reset high
+create_net snapshot_load_gated_buffered
+create_net snapshot_load_gated_n
+disconnect spare_c93_mux2 S
+connect spare_c93_mux2 S net21658                   # 106 um from load_slew21674
+disconnect spare_c93_mux2 A1
+connect spare_c93_mux2 A1 _022391_                  # 308 um from the INV4
+connect spare_c93_mux2 X snapshot_load_gated
+disconnect spare_c93_buf A
+connect spare_c93_buf A snapshot_load_gated
+connect spare_c93_buf X snapshot_load_gated_buffered
+disconnect spare_c93_inv_0 A
+connect spare_c93_inv_0 A snapshot_load_gated
+connect spare_c93_inv_0 Y snapshot_load_gated_n
 disconnect rebuffer8499 A
-connect rebuffer8499 A snapshot_load_gated_n        # 262 um from the NAND2 of c93
+connect rebuffer8499 A snapshot_load_gated_n        # 263 um from the inverter
+
+# the loads of _022391_, 287 to 374 um from the buffer
+disconnect rebuffer8498 A
+connect rebuffer8498 A snapshot_load_gated_buffered
+disconnect rebuffer22650 A
+connect rebuffer22650 A snapshot_load_gated_buffered
+disconnect rebuffer22651 A
+connect rebuffer22651 A snapshot_load_gated_buffered
+disconnect rebuffer22652 A
+connect rebuffer22652 A snapshot_load_gated_buffered
+disconnect _094884_ B1
+connect _094884_ B1 snapshot_load_gated_buffered
+disconnect _094882_ B1
+connect _094882_ B1 snapshot_load_gated_buffered
+disconnect _094876_ B1
+connect _094876_ B1 snapshot_load_gated_buffered
+disconnect _094890_ B1
+connect _094890_ B1 snapshot_load_gated_buffered
+disconnect _094883_ B1
+connect _094883_ B1 snapshot_load_gated_buffered
+disconnect _094878_ B1
+connect _094878_ B1 snapshot_load_gated_buffered
+disconnect _094877_ B1
+connect _094877_ B1 snapshot_load_gated_buffered
+disconnect _085807_ B1
+connect _085807_ B1 snapshot_load_gated_buffered
+disconnect _094881_ B1
+connect _094881_ B1 snapshot_load_gated_buffered
+disconnect _094875_ B1
+connect _094875_ B1 snapshot_load_gated_buffered

@@ -113,11 +113,13 @@ except = [
   "u_pass_sequencer.restores[1][5]",
   "u_pass_sequencer.restores[1][6]",
   "u_pass_sequencer.restores[1][7]",
-  "snapshot_load_repeated",
+  "snapshot_load_gated",
+  "snapshot_load_gated_buffered",
   "snapshot_load_gated_n",
-  "_022388_",
   "net21658",
-  "spare_c93_hi",
+  "_022391_",
+  "_022388_",
+  "spare_c93_lo",
 ]
 reason = "These are the nets whose pins the change lists eco/saturate.eco and eco/snapshot.eco change, the only nets that the change stage routes again: the spares' new nets, the counter bits, enables and reset branch that they tap, the enable pins, NOR inputs and inverter inputs that move, and the tie nets that the used spares leave. make eco checks that this list equals the changed nets of the change lists. Every other wire on mcon and the metal and via layers must equal the base."
 
