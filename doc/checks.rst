@@ -320,12 +320,12 @@ Each check was run once on a bad input and failed.
    * - equivalence (layout L14 against release 1.4's RTL)
      - the unchanged L14 netlist, proved against the current RTL
      - FAIL (exit 2, no proof: registers differed in the checker's runs and no relation was found)
-   * - first global route (``make l3-first-route-faults``, layout D2)
-     - copies of D2's route log cleared of any overflow (must pass), then with one gcell edge of overflow in the met2 row of the table, with a router line of one edge over capacity, with a congestion report of one gcell, and with a table row that cannot be read
+   * - first global route (``make l3-first-route-faults``, layout D3, run S35)
+     - copies of D3's route log cleared of any overflow (must pass), then with one gcell edge of overflow in the met2 row of the table, with a router line of one edge over capacity, with a congestion report of one gcell, and with a table row that cannot be read
      - the cleared copy passes; each fault FAIL with its own message, for example ``the first global route ends with 1 tracks of overflow (met2 1)``; on D1's log (1 track on met3) ``make l3-first-route`` failed as well
-   * - clock report, late arrival (derivative, layout D2)
-     - D2's routed database timed with 2.0 ns of source latency on clk_dsp
-     - FAIL, ``clk_dsp insertion delay 4.444 ns is over 4.0 ns``, the only failure
+   * - clock report, late arrival (derivative, layout D3, run S35)
+     - D3's routed database timed with 2.0 ns of source latency on clk_dsp
+     - FAIL, ``clk_dsp insertion delay 4.497 ns is over 4.0 ns``, the only failure
    * - spare cells (derivative)
      - a routed copy of trial F1, with two spare columns in the spine
      - FAIL, largest distance 227.4 um over 200 um (design review V7)

@@ -470,17 +470,17 @@ From release 1.7 the status snapshot register of the ring node loads only while 
      - None. Each reset must stay low for at least 200 ns (Hulun-IBOC integration notes, section Resets), five clk_ring cycles, so the ring side's reset starts within two clk_ring cycles of the fall and its mask ends after the dsp domain reloads (reasoning).
      - Not simulated below the minimum length.
    * - H5
-     - In the first change trials the NAND2_1 of the base drove 246 um to a spare mux of c93 and reached 0.804 ns of slew at ss, and the OAI21 of c66 taken as an inverter on A1 rose through two PMOS in series to 1.077 ns over 296 um, against 0.75 ns.
+     - The NAND2_1 that drives the enable's inverse (``_022388_``) reached 0.804 ns of slew at ss over 246 um to a spare mux of c93, and the OAI21 of c66, the only unused spare within 200 um of it, 0.95 to 1.09 ns over 174 to 296 um, against 0.75 ns. The sign-off's electrical check failed the OAI21 on trial S33.
      - serious
-     - The OAI21 takes the enable on B1 with A1 and A2 high, 151 um from the NAND2_1, and the NAND2 of c93 gates it with the reset. The change stage then counted no slew or capacitance miss.
+     - The change takes the enable where it is strong, at the INV4 output ``_022391_``, 308 um from c93. The mux of c93 gates it with the reset, the buffer of c93 drives the 14 loads of ``_022391_`` and the inverter of c93 the root of the other tree. The worst slew of the new nets is 0.556 ns, at the buffer.
      - ``make eco`` (slew count), the sign-off's electrical check.
    * - H6
-     - The NAND2 takes the dsp reset from ``net21658``, a branch of the dsp reset tree, which in shift is a path from ``rst_dsp_n`` under the 10 ns reset bound to the snapshot registers' D pins.
+     - The mux takes the dsp reset from ``net21658``, a branch of the dsp reset tree, which in shift is a path from ``rst_dsp_n`` under the 10 ns reset bound to the snapshot registers' D pins.
      - moderate
-     - The branch lies away from the reset tree's worst paths. The path arrives at 7.18 ns at ss in shift, slack +2.38 ns, and at 8.23 ns in func, slack +3.12 ns, from the synchronizer's second stage (L16). In the derivative's new layout the flow repaired it: +4.35 ns in shift and +4.75 ns in func (D3).
+     - The branch lies away from the reset tree's worst paths. The path arrives at 7.48 ns at ss in shift, slack +2.08 ns, and at 8.65 ns in func from the synchronizer's second stage, slack +2.80 ns (L16). In the derivative's new layout the flow repaired it: +4.35 ns in shift and +4.75 ns in func (D3).
      - The sign-off's slack check in both modes.
    * - H7
-     - With c65 to c69 in use, the nearest unused NAND, NOR or mux to the ring node's enable lay in c93, 246 um away, and the change takes c93's NAND2 and c66's last OAI21.
+     - With c65 to c69 in use, the change takes the mux, buffer and inverter of c93, the nearest cluster with them unused, and leaves c93 with no whole cluster near the ring node.
      - minor
      - None. The spare report gives the reach after the change as a figure.
      - ``make spares``.
@@ -489,5 +489,10 @@ From release 1.7 the status snapshot register of the ring node loads only while 
      - moderate
      - A halo of 30 um and spine corner keepouts 70 um deep. Each alone left 9 tracks on 8 edges; together the first route has none.
      - ``make l3-first-route``.
+   * - H9
+     - The change stage's own timing read 0.525 ns of slew at the OAI21 of c66 driven on B1, where the sign-off's timing read 1.091 ns and OpenROAD's 1.051 ns on the same parasitics, so the stage counted no slew miss on a layout that the sign-off failed.
+     - moderate
+     - None in the stage: its slew count is a screen, and only the sign-off's electrical check judges slew. The run record lists the difference.
+     - The sign-off's electrical check.
 
-The hunts that found nothing: the synchronized dsp reset reaches the new gate through the reset bypass in shift, as every clear pin of the domain does, so the shift constraints time the path with no new exception; the register keeps no reset, so scan and the four-state runs see no new reset pin; the change lists use no spare flop and no clock net; the repeated enable drives only the NAND2 of c93, and both roots of the enable trees keep their loads.
+The hunts that found nothing: the synchronized dsp reset reaches the new gate through the reset bypass in shift, as every clear pin of the domain does, so the shift constraints time the path with no new exception; the register keeps no reset, so scan and the four-state runs see no new reset pin; the change lists use no spare flop and no clock net; the INV4 ``_085801_`` keeps its input, so the toggle's own enable logic is untouched.

@@ -330,7 +330,7 @@ Checks
 Three-lane derivative
 =====================
 
-``hulun_iboc_l3`` is laid out by the same scripts as ``hulun_iboc``, from the floorplan description ``flow/levels/hulun_iboc_l3.tcl``. The description sets the outline rule, the macro columns and lane order, the halo, the spine corners, the strap pitch, the placement density, the clock tile columns and the spare columns. The other rules are shared. The reasons below are those of the derivative's review (Hulun-IBOC design review, section Derivative review, findings V1 to V10) and of its trials (Hulun-IBOC run records, section Derivative floorplan trials). Figures are those of layout D2, built by ``make l3-final`` from the flow of commit 87aa148, read from the reports in ``build/l3/flow/reports``.
+``hulun_iboc_l3`` is laid out by the same scripts as ``hulun_iboc``, from the floorplan description ``flow/levels/hulun_iboc_l3.tcl``. The description sets the outline rule, the macro columns and lane order, the halo, the spine corners, the strap pitch, the placement density, the clock tile columns and the spare columns. The other rules are shared. The reasons below are those of the derivative's review (Hulun-IBOC design review, section Derivative review, findings V1 to V10) and of its trials (Hulun-IBOC run records, section Derivative floorplan trials). Figures are those of layout D3, the layout of record since release 1.7, built by run S35 (``make l3-signoff`` in a clean checkout of commit e394b0f) and read from the reports in ``build/l3/flow/reports``. D3 keeps the outline, macro places and power grid of layout D2, the layout of record up to release 1.6, and differs from it in the halo and the spine corners (section Halo, spine corners and density below).
 
 Each of the three macro rows holds one lane, lane 0 at the bottom. Its coefficient bank stands west of the spine (MY, FN in the DEF) and its history bank east of it (R0, N in the DEF), so both turn their port 0 side pins to the spine, and the lane's logic stands in the spine between its banks. The port 1 side pins face the outer channels. Samples enter on the west edge of the south band, the sum trees and the CMA error unit stand in the middle of the spine, the outputs leave on the east edge below the middle of the band above lane 0, and the ring node is at the north end of the spine. The error broadcast reaches every lane's row within 570 um. The six-lane lane order would have left the east bottom slot empty and put lane 2 a spine and a macro row away from the sum trees (V2).
 
@@ -339,31 +339,33 @@ Outline
 
 The six-lane rule, bands of 270 um under four macro columns, would give the derivative an aspect ratio of 2.19 (V1). Its description gives an aspect ratio of 1.15 instead, and the bands share the height that the three macro rows leave. At 1.0 the south band held 60 pin slots for the 66 ``bb*`` pins (trial F3, V3). The core is sized for 55% starting utilization from the cell area after the scan swap at the derivative's first synthesis, which the outline is held to.
 
-.. list-table:: Outline of layout D2, from ``reports/1_floorplan.rpt``
+.. list-table:: Outline of layout D3, from ``reports/1_floorplan.rpt`` and ``floorplan.log``
    :header-rows: 1
 
    * - quantity
      - value
-   * - standard cells after the scan swap
-     - 452,906 um2
+   * - standard cells after the scan swap, at the first synthesis
+     - 452,906 um2 (453,162 um2 in the netlist of D3)
    * - macros, 6 of 479.78 x 397.5 um
      - 1,144,275 um2
-   * - tap cells, estimated at one unithd site every 28 um of row beside the halos
-     - 26,071 um2 (24,824 um2 placed, 19,840 cells)
-   * - core area at 55%
+   * - tap cells, estimated at one unithd site every 28 um of row beside halos of 20 um (sizing of D2)
+     - 26,071 um2 (D3: 23,414 um2 placed, 18,713 cells)
+   * - core area at 55% (sizing of D2)
      - 2,951,368 um2
-   * - core at aspect 1.15
+   * - core at aspect 1.15 (sizing of D2)
      - 1602.00 x 1842.30 um
    * - core after rounding to 677 rows and to the gcell grid
      - 1604.94 x 1841.44 um
    * - die (8.28 um and 8.16 um margins)
      - 1621.50 x 1857.76 um (3,012,358 um2)
    * - aspect ratio, starting utilization
-     - 1.147, 54.88%
+     - 1.147, 54.84%
 
-The height is rounded to whole rows. The width is rounded up to the site grid and then widened by six sites so that both macro edges that face the spine lie on the global router's 6.9 um gcell grid (x = 552.00 and 1069.50 um, 80 and 155 gcells). With the edges off the grid, the gcells cut by a macro along the spine kept half their vertical tracks and overflowed (trial F6, V4). For the same reason the two channels widen from 60.26 um to 63.94 um. The spine is 517.50 um wide, and the bands between the macro rows are 161.29, 161.40, 161.40 and 164.85 um high from the south, against the 150 um that the floorplan check holds them to.
+The flow does not report the tap estimate or the core before rounding, so the rows marked as the sizing of D2 give the figures worked out with the halo of 20 um. D3 is sized with its halo of 30 um and rounds to the same core and die. Its starting utilization counts the taps it places and the cells of its own netlist.
 
-.. list-table:: Macros of layout D2
+The height is rounded to whole rows. The width is rounded up to the site grid and then widened by less than one gcell (six sites in D2) so that both macro edges that face the spine lie on the global router's 6.9 um gcell grid (x = 552.00 and 1069.50 um, 80 and 155 gcells). With the edges off the grid, the gcells cut by a macro along the spine kept half their vertical tracks and overflowed (trial F6, V4). For the same reason the two channels widen from 60.26 um to 63.94 um. The spine is 517.50 um wide, and the bands between the macro rows are 161.29, 161.40, 161.40 and 164.85 um high from the south, against the 150 um that the floorplan check holds them to.
+
+.. list-table:: Macros of layout D3
    :header-rows: 1
 
    * - column
@@ -379,26 +381,30 @@ The height is rounded to whole rows. The width is rounded up to the site grid an
      - 1069.50
      - R0
 
-The rows start at y = 169.45, 728.35 and 1287.25 um, each with its top edge 1.15 um above a multiple of 6.9 um, as in ``hulun_iboc``. The channels between each macro and the core edge carry no cell rows (960 rows removed) and take soft blockages with their mouths, as in ``hulun_iboc``.
+The rows start at y = 169.45, 728.35 and 1287.25 um, each with its top edge 1.15 um above a multiple of 6.9 um, as in ``hulun_iboc``. The channels between each macro and the core edge carry no cell rows (1002 rows removed) and take soft blockages with their mouths, as in ``hulun_iboc``.
 
 Halo, spine corners and density
 -------------------------------
 
-The halo is 20 um, and soft blockages cover the corners of the spine beside the top and bottom edge of every macro, 40 um into the spine and 80 um along the macro, plus the 20 um mouth. The met4 pins on those edges (``dout1`` on the top, ``din0`` and ``dout0`` on the bottom) turn their wires into the spine there, and with the six-lane halo of 10 um and no corner blockages every overflowed gcell edge of the first global route stood at such a corner (trial F1, V4). Global placement aims at a density of 0.45 against 0.60 in ``hulun_iboc``, because at 0.60 the placer packed the spine and left the bands almost empty. Density alone did not remove the overflow (trials F4, F5), nor did the placer without its routability mode (F8, F9, F11, F13).
+The halo is 30 um, and soft blockages cover the corners of the spine beside the top and bottom edge of every macro, 70 um into the spine and 80 um along the macro, plus the 20 um mouth. The met4 pins on those edges (``dout1`` on the top, ``din0`` and ``dout0`` on the bottom) turn their wires into the spine there, and with the six-lane halo of 10 um and no corner blockages every overflowed gcell edge of the first global route stood at such a corner (trial F1, V4). The trials on the derivative's first netlist settled on a halo of 20 um and corners 40 um deep (F7, F10), and with these and the strap pitch below the first global route of D2 had no overflow.
+
+The netlist of release 1.7 moved the placement, and with the settings of D2 its first global route overflowed by 15 tracks on 12 gcell edges, at the spine corners of the macros and at the mouths of the channels by the spine. Corners 70 um deep alone left 9 tracks on 8 edges, and a halo of 30 um alone also 9 on 8. With both, the first global route of D3 ends with no overflow (``make l3-first-route`` in run S35).
+
+Global placement aims at a density of 0.45 against 0.60 in ``hulun_iboc``, because at 0.60 the placer packed the spine and left the bands almost empty. Density alone did not remove the overflow (trials F4, F5), nor did the placer without its routability mode (F8, F9, F11, F13).
 
 Power grid
 ----------
 
-The grid is that of ``hulun_iboc`` apart from the met4 pitch: a met4 strap of each net every 434.24 um instead of 217.12 um, VGND at x = 21.85, 456.09, 890.33 and 1324.57 um and VPWR 217.12 um east of each. With the corners cleared, the last overflowed gcell edge of layout D1 (one met3 track at x = 883 um in the spine) stood beside a met4 strap, whose via stacks close met2 and met3 tracks in every row they cross (V5). With this pitch the first global route of D2 ends with no overflow (``make l3-first-route``), where D1 had 1 track on 1 edge.
+The grid is that of ``hulun_iboc`` apart from the met4 pitch: a met4 strap of each net every 434.24 um instead of 217.12 um, VGND at x = 21.85, 456.09, 890.33 and 1324.57 um and VPWR 217.12 um east of each. With the corners cleared, the last overflowed gcell edge of layout D1 (one met3 track at x = 883 um in the spine) stood beside a met4 strap, whose via stacks close met2 and met3 tracks in every row they cross (V5). With this pitch the first global route of D2 ended with no overflow, where D1 had 1 track on 1 edge.
 
-The review estimated the drop of the wider pitch at about 0.8 mV, taking the worst point of a rail 217 um from a strap. Run S25 measured 1.340% (24.1 mV) on VPWR and 0.756% (13.6 mV) on VGND, within the specification's 2% but far above that estimate and above the 0.540% and 0.574% of ``hulun_iboc`` (run S23). The met4 straps stop at the macro halos, so at the height of a macro row the cell rails of the spine are fed by one strap of each net alone, VPWR at x = 673.21 um and VGND at x = 890.33 um. Both worst points lie in the spine beside lane 1, 343 um (VPWR) and 315 um (VGND) from that strap (Hulun-IBOC integration notes, section Three-lane derivative).
+The review estimated the drop of the wider pitch at about 0.8 mV, taking the worst point of a rail 217 um from a strap. Run S35 measured 1.095% (19.7 mV) on VPWR and 0.690% (12.4 mV) on VGND of D3, within the specification's 2% but far above that estimate and above the 0.540% and 0.574% of ``hulun_iboc`` (run S23). The met4 straps stop at the macro halos, so at the height of a macro row the cell rails of the spine are fed by one strap of each net alone, VPWR at x = 673.21 um and VGND at x = 890.33 um. The worst point of VPWR lies in the spine beside lane 1, 364 um from that strap, and the worst point of VGND in the spine beside lane 0, 302 um from it (Hulun-IBOC integration notes, section Three-lane derivative).
 
 Clock
 -----
 
 The clk_dsp tree has the five levels of ``hulun_iboc`` and the same cells and limits. Its tile rows follow the derivative's floorplan: a lower and an upper row in each of the four bands and one spine row beside each macro row, eleven in all, with the band rows cut into eight columns of 200.6 um. A last share of fewer than four leaf cells at the inner end of a half row joins the share before it, which is split again if it then holds more than eight. Without that rule routed trial F2 left ``clk_dsp_tile10_4_0_net`` with 2 pins and 48.5 um below met4, over the allowance of 20 um a pin (V6). ``hulun_iboc`` has no half row that ends on such a share, so its tree is unchanged.
 
-.. list-table:: Clock tree of layout D2, from ``cts.log``, the clock reports and ``reports/spares.rpt``
+.. list-table:: Clock tree of layout D3, from ``cts.log``, the clock reports and ``reports/spares.rpt``
    :header-rows: 1
 
    * - level
@@ -406,24 +412,24 @@ The clk_dsp tree has the five levels of ``hulun_iboc`` and the same cells and li
    * - centre drivers
      - 4
    * - half-row drivers
-     - 33
+     - 34
    * - tile drivers
-     - 213
+     - 199
    * - leaf buffers
-     - 317
+     - 339
    * - clock gates and their copies
-     - 860
+     - 807
    * - trunk nets, clk_dsp and clk_ring
-     - 260, each at 0.60 um on met4, met5 at 3.20 um on the 4 nets that use it (559 um)
+     - 247, each at 0.60 um on met4, met5 at 3.20 um on the 9 nets that use it (924 um)
 
-The largest wire below met4 is 17.9 um per pin (``clk_dsp_tile5_3_13_net``), and the clock report passes at ss, tt and ff.
+The largest wire below met4 is 18.0 um per pin (``clk_dsp_tile2_4_4_net``), and the clock report passes at ss, tt and ff.
 
 Spare cells
 -----------
 
-The clusters are those of ``hulun_iboc``, on the middle line of each band (12 per band) and in the spine beside each macro row. The spine holds three evenly spaced columns of clusters (x = 638, 810 and 983 um) at three heights beside each macro row, because with the six-lane placement, 100 um inside each spine edge, a cell in the middle of the 518 um spine lay about 227 um from the nearest cluster, against the aim of 200 um (V7). D2 has 75 clusters of 13 cells, 48 in the bands and 27 in the spine, and the farthest logic cell lies 150.6 um from a whole cluster (``make l3-spares``). No gcell of the derivative's first global route overflowed, so its spare keepout file is empty.
+The clusters are those of ``hulun_iboc``, on the middle line of each band (12 per band) and in the spine beside each macro row. The spine holds three evenly spaced columns of clusters (x = 638, 810 and 983 um) at three heights beside each macro row, because with the six-lane placement, 100 um inside each spine edge, a cell in the middle of the 518 um spine lay about 227 um from the nearest cluster, against the aim of 200 um (V7). D3 has 75 clusters of 13 cells, 48 in the bands and 27 in the spine, and the farthest logic cell lies 153.1 um from a whole cluster (``make l3-spares`` in run S35). No gcell of the derivative's first global route overflowed, so its spare keepout file is empty.
 
 Scan chains
 -----------
 
-The 7,328 scan flops (4 synchronizer first stages kept) are stitched into 15 chains of 465 flops on clk_dsp and one of 353 on clk_ring (``reports/scan_chains.rpt``), with the rules of ``hulun_iboc`` (section Placement and scan), so every chain ends on a flop that its domain's reset clears or sets. Thirteen clk_dsp chains end within 120 um of the south edge, chains 0 and 4 at y = 615.9 and 762.5 um, and chain 15 at the ring node (y = 1761.9 um). The 75 spare flops are on no chain. In ``make l3-checks`` on D2 the scan shift simulation passed through all 16 chains of the final netlist with the resets inactive and active.
+The 7,328 scan flops (4 synchronizer first stages kept) are stitched into 15 chains of 465 flops on clk_dsp and one of 353 on clk_ring (``reports/scan_chains.rpt``), with the rules of ``hulun_iboc`` (section Placement and scan), so every chain ends on a flop that its domain's reset clears or sets. Thirteen clk_dsp chains end within 120 um of the south edge, chains 0 and 4 at y = 610.7 and 830.3 um, and chain 15 at the ring node (y = 1795.9 um). The 75 spare flops are on no chain. In the own checks of run S35 on D3 the scan shift simulation passed through all 16 chains of the final netlist with the resets inactive and active.

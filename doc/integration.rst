@@ -298,7 +298,7 @@ In shift mode ``test_mode`` and ``scan_en`` are 1 and both clocks run at 20 MHz.
 
 The chains hold 11,532 flops. The 94 spare flops are on no chain, and the change of release 1.4 uses none of them, so the chains are those of L14.
 
-While ``test_mode`` is 1 each reset pin acts without its synchronizers. ``rst_dsp_n`` low clears the clk_dsp flops at once and, in a capture cycle, the clk_ring half of the handshakes at the next clk_ring edge. ``rst_ring_n`` low clears the clk_ring flops at once and, in a capture cycle, the clk_dsp half at the next clk_dsp edge. The shift constraints time each pin to all of these within 10 ns: the worst path takes 9.70 ns at ss in ``hulun_iboc`` (run S29, slack +0.648 ns) and 9.43 ns in ``hulun_iboc_l3`` (run S30, slack +0.906 ns). A tester may hold either reset high or low through any number of shift and capture cycles. It may change a reset at least 10 ns before the next rising edge of both clocks and no sooner than 5 ns after the last one, and every flop then takes the change on the same edge. While a reset is low, the flops of its domain hold their reset values, and the chains shift those values through them. The 5 ns after an edge are not timed, because the reset pins have no hold check in either mode. They cover the latest clock arrival at a flop at ss (2.658 ns in ``hulun_iboc``, run S23, and 2.444 ns in ``hulun_iboc_l3``, run S26) and the removal time of the reset flops, under 1 ns at ss within the layouts' slew limits.
+While ``test_mode`` is 1 each reset pin acts without its synchronizers. ``rst_dsp_n`` low clears the clk_dsp flops at once and, in a capture cycle, the clk_ring half of the handshakes at the next clk_ring edge. ``rst_ring_n`` low clears the clk_ring flops at once and, in a capture cycle, the clk_dsp half at the next clk_dsp edge. The shift constraints time each pin to all of these within 10 ns: the worst path takes 9.70 ns at ss in ``hulun_iboc`` (run S29, slack +0.648 ns) and 7.93 ns in ``hulun_iboc_l3`` (run S35, slack +2.398 ns). A tester may hold either reset high or low through any number of shift and capture cycles. It may change a reset at least 10 ns before the next rising edge of both clocks and no sooner than 5 ns after the last one, and every flop then takes the change on the same edge. While a reset is low, the flops of its domain hold their reset values, and the chains shift those values through them. The 5 ns after an edge are not timed, because the reset pins have no hold check in either mode. They cover the latest clock arrival at a flop at ss (2.658 ns in ``hulun_iboc``, run S23, and 2.497 ns in ``hulun_iboc_l3``, run S35) and the removal time of the reset flops, under 1 ns at ss within the layouts' slew limits.
 
 Metal-only changes
 ==================
@@ -343,14 +343,14 @@ Three-lane derivative
 
 ``hulun_iboc_l3`` is delivered as a second hard block, with three MAC lanes and six SRAM macros (Hulun-IBOC specification, section Three-lane derivative). Its ports, port budgets, clocks, resets, test modes and supplies are those of ``hulun_iboc``, and its LEF macro carries the level's name, so both blocks can stand on one chip. Everything said above about the views, timing models, port budgets, resets, layers and test holds for the derivative under its own names, unless this section says otherwise. The derivative has had no metal-only change.
 
-Its layout of record is D2, built by ``make l3-final`` from the flow of commit 87aa148 into ``build/l3/flow``. Run S25 is ``signoff run signoff/hulun_iboc_l3.toml`` on a snapshot of D2, its synthesized netlist and its layout. It gave SIGNOFF FAIL: 29 checks passed, slack, clocks, electrical, power, IR, DRC (0 markers), LVS, equivalence, bench and goals among them, and the record check failed because ``runs/signoff.csv`` had no row for ``hulun_iboc_l3``, which only a run with ``--record`` writes. Run S26, ``make l3-signoff`` in a clean checkout of commit 4525137, rebuilt D2 to the byte, gave SIGNOFF PASS with 29 checks and its figures recorded, and passed every own check; run S27, ``--release`` on that build, is given in the README (section Release 1.5). The frozen, rebuilt, levels and faults checks do not apply. The figures below are S25's, which S26 repeated.
+Its layout of record since release 1.7 is D3, which replaces D2. The RTL change of release 1.7 moved the placement, and D3 is laid out with a macro halo of 30 um and spine corners 70 um deep, so that its first global route has no overflow (Hulun-IBOC floorplan and clocking, section Three-lane derivative). Its outline, macro places, pin edges and layers, and power grid are those of D2. Run S35 is ``make l3-signoff`` in a clean checkout of commit e394b0f beside the locked files with an empty build folder. It synthesized the netlist, built D3 into ``build/l3/flow``, wrote and read back the hand-off views, and ran ``signoff run signoff/hulun_iboc_l3.toml --record``, which gave SIGNOFF PASS with 29 checks passed, slack, clocks, electrical, power, IR, DRC (0 markers), LVS, equivalence, bench and goals among them. The frozen, rebuilt, levels and faults checks do not apply, and the record check wrote the figures instead of comparing them. Every own check of the level then passed on D3. The figures below are those of run S35.
 
 Outline and macros
 ------------------
 
-The die is 1621.50 x 1857.76 um (3,012,358 um2, against the specification's 3,250,000 um2) and the core 8.28, 8.16 to 1613.22, 1849.60 um, 1604.94 x 1841.44 um, with an aspect ratio of 1.147 and 54.88% starting utilization (``build/l3/flow/reports/1_floorplan.rpt``). The six macros stand in three rows of two, one lane a row from the bottom, with the logic spine between the columns from x = 552.00 to 1069.50 um:
+The die is 1621.50 x 1857.76 um (3,012,358 um2, against the specification's 3,250,000 um2) and the core 8.28, 8.16 to 1613.22, 1849.60 um, 1604.94 x 1841.44 um, with an aspect ratio of 1.147 and 54.84% starting utilization (``build/l3/flow/reports/1_floorplan.rpt``). The six macros stand in three rows of two, one lane a row from the bottom, with the logic spine between the columns from x = 552.00 to 1069.50 um:
 
-.. list-table:: Macros of layout D2
+.. list-table:: Macros of layout D3
    :header-rows: 1
 
    * - lane
@@ -383,23 +383,23 @@ Supplies and power grid
      - layout and power at tt
      - VGND
      - VPWR
-   * - S25 (``hulun_iboc_l3``)
-     - D2, 107.33 mW
-     - 0.756% (13.6 mV)
-     - 1.340% (24.1 mV)
+   * - S35 (``hulun_iboc_l3``)
+     - D3, 107.95 mW
+     - 0.690% (12.4 mV)
+     - 1.095% (19.7 mV)
    * - S23 (``hulun_iboc``, release 1.4)
      - L15, 195.80 mW
      - 0.574% (10.3 mV)
      - 0.540% (9.7 mV)
 
-In run S25 the worst points lie in the spine beside lane 1, on VPWR at (1015.9, 935.7 um) and on VGND at (575.0, 938.4 um). The met4 straps stop at the macro halos, so at the height of a macro row the cell rails of the spine are fed by one strap of each net alone (Hulun-IBOC floorplan and clocking, section Three-lane derivative). At a little over half the power of ``hulun_iboc``, the derivative therefore drops more than twice as much on VPWR, and it leaves the chip 0.66% of the specification's 2% on that rail, against 1.46% for ``hulun_iboc``. The power and the drop are estimates, because the SRAM power is only what its typical view and the specification's 5 mW a macro give, and the workload's activity comes from a run without cell delays, which leaves out glitch power.
+In run S35 the worst point of VPWR lies in the spine beside lane 1, at (1037.5, 919.4 um), and the worst point of VGND in the spine beside lane 0, at (588.6, 361.8 um). The met4 straps stop at the macro halos, so at the height of a macro row the cell rails of the spine are fed by one strap of each net alone (Hulun-IBOC floorplan and clocking, section Three-lane derivative). At a little over half the power of ``hulun_iboc``, the derivative therefore drops about twice as much on VPWR, and it leaves the chip 0.90% of the specification's 2% on that rail, against 1.46% for ``hulun_iboc``. The power and the drop are estimates, because the SRAM power is only what its typical view and the specification's 5 mW a macro give, and the workload's activity comes from a run without cell delays, which leaves out glitch power.
 
 Clocks and insertion delay
 --------------------------
 
-``clk_dsp`` enters at the middle of the south edge and ``clk_ring`` at the middle of the north edge, both on met4 at x = 810.68 to 811.28 um. The clock reports of D2 (``make l3-clock-report``, in ``build/l3/flow/reports``) read the routed database with the kit's extraction rules at each corner:
+``clk_dsp`` enters at the middle of the south edge and ``clk_ring`` at the middle of the north edge, both on met4 at x = 810.68 to 811.28 um. The clock reports of D3 (``make l3-clock-report`` in the own checks of run S35, in ``build/l3/flow/reports``) read the routed database with the kit's extraction rules at each corner:
 
-.. list-table:: Insertion delay of clk_dsp, layout D2, clock reports
+.. list-table:: Insertion delay of clk_dsp, layout D3, clock reports
    :header-rows: 1
 
    * - corner
@@ -409,30 +409,30 @@ Clocks and insertion delay
      - gated / free / macro mean of latest (ns)
      - port registers from the mean (ns)
    * - ss, 1.60 V, 100 C, aged
-     - 2.444
-     - 1.690
-     - 2.200
-     - 2.238 / 2.141 / 2.200
-     - 0.211
+     - 2.497
+     - 1.693
+     - 2.227
+     - 2.275 / 2.151 / 2.236
+     - 0.246
    * - tt, 1.80 V, 25 C
-     - 1.337
-     - 0.951
-     - 1.221
-     - 1.232 / 1.203 / 1.205
-     - 0.101
+     - 1.361
+     - 0.947
+     - 1.231
+     - 1.248 / 1.205 / 1.221
+     - 0.123
    * - ff, 1.95 V, -40 C
-     - 0.896
-     - 0.642
-     - 0.823
-     - 0.828 / 0.816 / 0.807
-     - 0.065
+     - 0.907
+     - 0.640
+     - 0.828
+     - 0.837 / 0.815 / 0.816
+     - 0.076
 
-The figures cover all 6,989 flop and macro clock pins of clk_dsp, 12 of them macro pins, and the 180 registers on port paths. The latest pin at ss and tt is a lowpass history register (``u_iboc.u_mpx_lowpass.history[0][9][10]``), 2.444 ns at ss against the specification's limit of 4.0 ns. For clk_ring the reports give 1.498 / 1.262 ns latest / earliest at ss, 0.823 / 0.690 ns at tt and 0.549 / 0.461 ns at ff over 355 pins. In run S25 the mean clock arrival at the registers, from which the port budgets count, is 2.012 ns at ss, 1.148 ns at tt and 0.780 ns at ff for clk_dsp, and 1.330, 0.760 and 0.512 ns for clk_ring. The chip balances clk_dsp against that mean, 2.01 ns after the pin at ss, which is 0.19 ns earlier than for ``hulun_iboc``, so a chip that carries both blocks balances each against its own mean. The 195 clk_dsp port registers lie within 0.182 ns of the mean at ss (limit 0.5 ns), and the clock pin slew at tt is 125.7 ps at most (limit 150 ps).
+The figures cover all 6,989 flop and macro clock pins of clk_dsp, 12 of them macro pins, and the 180 registers on port paths. The latest pin at every corner is a lowpass history register (``u_iboc.u_mpx_lowpass.history[0][11][6]``, and six others at the same arrival at ss), 2.497 ns at ss against the specification's limit of 4.0 ns. For clk_ring the reports give 1.429 / 1.209 ns latest / earliest at ss, 0.789 / 0.667 ns at tt and 0.527 / 0.445 ns at ff over 355 pins. In run S35 the mean clock arrival at the registers, from which the port budgets count, is 2.039 ns at ss, 1.162 ns at tt and 0.789 ns at ff for clk_dsp, and 1.308, 0.749 and 0.503 ns for clk_ring. The chip balances clk_dsp against that mean, 2.04 ns after the pin at ss, which is 0.16 ns earlier than for ``hulun_iboc``, so a chip that carries both blocks balances each against its own mean. The 194 clk_dsp port registers lie within 0.213 ns of the mean at ss (limit 0.5 ns), and the clock pin slew at tt is 122.3 ps at most (limit 150 ps).
 
 Hand-off views
 --------------
 
-``make l3-views`` writes the views of D2 into ``build/l3/handoff`` and reads each back, as ``make views`` does for ``hulun_iboc``:
+``make l3-views`` writes the views of D3 into ``build/l3/handoff`` and reads each back, as ``make views`` does for ``hulun_iboc``:
 
 .. list-table::
    :header-rows: 1
@@ -456,7 +456,7 @@ Hand-off views
    * - spare cells
      - ``hulun_iboc_l3_spares.csv``
 
-All read-backs passed when ``make l3-views`` wrote the views of D2 (200 s): the GDS with its six macros at their DEF place and orientation, the LEF, the 975 spare cells, the Liberty views at ss, tt and ff, and the netlist with the SPEF in func at ss, tt and ff and in shift at ss. The output arrivals of the models lie within +0.0103 / -0.0035 ns of the flat design's at every corner (596 arrivals each). The netlist read-back gives a worst func setup slack of +0.092 ns at ss and a worst hold slack of +0.068 ns at ff on the hand-off parasitics. The views were not part of run S25.
+All read-backs passed when run S35 wrote the views of D3 ahead of the sign-off (79 s): the GDS with its six macros at their DEF place and orientation, the LEF, the 975 spare cells, the Liberty views at ss, tt and ff, and the netlist with the SPEF in func at ss, tt and ff and in shift at ss. The output arrivals of the models lie within +0.0115 / -0.0042 ns of the flat design's at every corner (596 arrivals each). The netlist read-back gives a worst func setup slack of +0.539 ns at ss and a worst hold slack of +0.081 ns at ff on the hand-off parasitics.
 
 Figures beside hulun_iboc
 -------------------------
@@ -466,19 +466,19 @@ Figures beside hulun_iboc
 
    * - figure
      - ``hulun_iboc``, layout L15
-     - ``hulun_iboc_l3``, layout D2
+     - ``hulun_iboc_l3``, layout D3
    * - die
      - 2576.92 x 2227.68 um (5,740,560 um2)
      - 1621.50 x 1857.76 um (3,012,358 um2)
    * - aspect ratio, starting utilization
      - 1.158, sized for 55% at the RTL freeze
-     - 1.147, 54.88%
+     - 1.147, 54.84%
    * - SRAM macros
      - 12
      - 6
    * - synthesized cells
      - 70,866 (run S23)
-     - 42,093 (run S25)
+     - 41,942 (run S35)
    * - pins
      - 272
      - 272
@@ -490,34 +490,34 @@ Figures beside hulun_iboc
      - 434.24 um
    * - workload power at tt (estimate)
      - 195.80 mW (run S23)
-     - 107.33 mW (run S25)
+     - 107.95 mW (run S35)
    * - static drop, VGND / VPWR (estimate)
      - 0.574% / 0.540% (run S23)
-     - 0.756% / 1.340% (run S25)
+     - 0.690% / 1.095% (run S35)
    * - clk_dsp latest / mean of latest at ss (ns)
      - 2.658 / 2.378 (run S23)
-     - 2.444 / 2.200 (clock report)
+     - 2.497 / 2.227 (clock report)
    * - clk_dsp latest at tt / ff (ns)
      - 1.448 / 0.972 (run S23)
-     - 1.337 / 0.896 (clock report)
+     - 1.361 / 0.907 (clock report)
    * - clock pins of clk_dsp
      - 11,205
      - 6,989
    * - trunk nets, most wire below met4 per pin
      - 368, 18.6 um (run S23)
-     - 260, 17.9 um (clock report)
+     - 247, 18.0 um (clock report)
    * - scan chains
      - 15 of 745 or 746 on clk_dsp, 1 of 353 on clk_ring
      - 15 of 465 on clk_dsp, 1 of 353 on clk_ring
    * - spare clusters, farthest logic cell from a whole cluster
      - 94, 194.3 um on L14 (435.3 um on L15 after the change)
-     - 75, 150.6 um
+     - 75, 153.1 um
    * - setup at ss / hold at ff, sign-off (ns)
      - +0.364 / +0.069 (run S23)
-     - +0.335 / +0.056 (run S25)
+     - +0.705 / +0.058 (run S35)
    * - workload, cycles per output
      - 134.2 (run S23)
-     - 134.199 (run S25), goal 134.38
+     - 134.199 (run S35), goal 134.38
    * - sign-off
      - SIGNOFF PASS, 30 checks passed (run S23)
-     - SIGNOFF FAIL, 29 checks passed, record failed (run S25)
+     - SIGNOFF PASS, 29 checks passed (run S35)

@@ -184,7 +184,7 @@ Three-lane derivative
 
 The three-lane derivative ``hulun_iboc_l3`` has the ports of ``hulun_iboc`` listed in section Ports, with the same names, directions, clocks and meanings. The ring flits, the register map and the outcomes where requests meet are those of sections Ring flits, Registers and Where requests meet. Its abstract lists the 272 pins in the order of the port table with the supplies last, as the abstract of ``hulun_iboc`` does. Only the places of the pins differ, because the die of the derivative is 1621.50 x 1857.76 um.
 
-.. list-table:: Pin map of hulun_iboc_l3, layout D2, from its DEF and its abstract
+.. list-table:: Pin map of hulun_iboc_l3, layout D3 (run S35), from its DEF and its abstract
    :header-rows: 1
 
    * - ports
@@ -196,32 +196,32 @@ The three-lane derivative ``hulun_iboc_l3`` has the ports of ``hulun_iboc`` list
      - west
      - met3
      - 66
-     - y = 24.67 to 167.77
+     - y = 20.59 to 167.77
    * - ``mpx0_*``, ``mpx1_*``
      - east
      - met3
      - 34
-     - y = 32.83 to 100.45
+     - y = 26.71 to 94.33
    * - ``sb0_*``, ``sb1_*``
      - east
      - met3
      - 66
-     - y = 344.95 to 647.17
+     - y = 369.43 to 647.17
    * - ``ring_in_valid``, ``ring_in_data[31:0]``
      - north
      - met2
      - 33
-     - x = 804.70 to 988.84
+     - x = 832.30 to 988.84
    * - ``ring_out_valid``, ``ring_out_data[31:0]``
      - north
      - met2
      - 33
-     - x = 832.30 to 977.34
+     - x = 843.80 to 956.64
    * - ``rst_ring_n``
      - north
      - met2
      - 1
-     - x = 811.60 to 811.74
+     - x = 859.90 to 860.04
    * - ``clk_ring``
      - north
      - met4
@@ -236,22 +236,22 @@ The three-lane derivative ``hulun_iboc_l3`` has the ports of ``hulun_iboc`` list
      - south
      - met2
      - 1
-     - x = 811.60 to 811.74
+     - x = 848.40 to 848.54
    * - ``test_mode``, ``scan_en``
      - south
      - met2
      - 2
-     - x = 784.00 to 784.14 and 820.80 to 820.94
+     - x = 876.00 to 876.14 and 836.90 to 837.04
    * - ``scan_in[15:0]``
      - south
      - met2
      - 16
-     - x = 287.20 to 1274.04
+     - x = 243.50 to 1347.64
    * - ``scan_out[15:0]``
      - south
      - met2
      - 16
-     - x = 425.20 to 1338.44
+     - x = 372.30 to 1430.44
    * - ``VPWR``, ``VGND``
      - west and east
      - met5

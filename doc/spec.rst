@@ -317,7 +317,7 @@ Each tuner has 96 equalizer taps and 48 channel-estimate taps, 32 and 16 in each
 
 G, S and P are unchanged, so the estimate still reaches paths up to 21.5 us earlier than the one the demodulator follows. The composite sample lies DC + 2P = 98 input samples behind the newest stored sample, within the 128 that three lanes hold, in lane 2. The LMS hold after a restore covers a reference line of 48 samples: s + 4 + 14 + 48 + P + 1 = s + 69 < s + 80.
 
-A pass takes the same 48 MAC cycles in every lane, and two passes with their housekeeping take at most 134 cycles, so the derivative keeps up with both tuners as ``hulun_iboc`` does. The workload run of the testbench at three lanes measures 134.199 cycles per output (run S25), against the goal of 134.38. The three lanes own six ``sram_256x32`` macros, a coefficient bank and a history bank each, with the word layout of section Memories.
+A pass takes the same 48 MAC cycles in every lane, and two passes with their housekeeping take at most 134 cycles, so the derivative keeps up with both tuners as ``hulun_iboc`` does. The workload run of the testbench at three lanes measures 134.199 cycles per output (run S35), against the goal of 134.38. The three lanes own six ``sram_256x32`` macros, a coefficient bank and a history bank each, with the word layout of section Memories.
 
 .. list-table:: What differs between the levels
    :header-rows: 1
@@ -342,12 +342,12 @@ A pass takes the same 48 MAC cycles in every lane, and two passes with their hou
      - aspect ratio at most 1.3, 55% starting utilization, die at most 3,250,000 um2
    * - die as laid out
      - 2576.92 x 2227.68 um, layout L15
-     - 1621.50 x 1857.76 um, layout D2
+     - 1621.50 x 1857.76 um, layout D3
    * - synthesized cells
      - 70,866 (70,362 logic cells), run S23
-     - 42,093 (41,732 logic cells), run S25
+     - 41,942 (41,570 logic cells), run S35
    * - workload power at tt (estimate)
      - 195.80 mW, run S23
-     - 107.33 mW, run S25
+     - 107.95 mW, run S35
 
 The derivative has no power target, and its power is given as a figure. The Hulun-IBOC integration notes, section Three-lane derivative, give its outline, pins, supplies and clock figures.
