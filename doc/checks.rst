@@ -311,10 +311,10 @@ Each check was run once on a bad input and failed.
    * - metal-only change (``make eco-faults``, rehearsals E4 on L13 and E5 on L14)
      - a base of another sha256; change lists that add a cell, connect a live output, join a spare flop's CLK to ``clk_dsp``, leave an input open or hold a live input at a spare's tie; the changed layout given as the base; a spliced DEF with another net's line changed; a short planted on a changed net; the base GDS given as the changed one
      - FAIL on each, with its own message
-   * - metal-only change (``make eco-faults``, release 1.4's change on L14)
-     - the cases above on ``eco/saturate.eco``, the base's GDS line of ``eco/base.sha256`` set to zeros, and a changed net list that lacks one net and holds one that the frozen table does not except
+   * - metal-only change (``make eco-faults``, the changes of releases 1.4 and 1.7 on L14)
+     - the cases above on ``eco/saturate.eco`` and ``eco/snapshot.eco``, the base's GDS line of ``eco/base.sha256`` set to zeros, and a changed net list that lacks one net and holds one that the frozen table does not except
      - FAIL on each: ``base sha256 differs``, and ``changed net eco_unlisted is not excepted`` with ``excepted net hold_ov0_n01 is not a changed net``
-   * - LEF pin order (``make lef-order-faults``, layout L15)
+   * - LEF pin order (``make lef-order-faults``, layout L16 in run S36)
      - the changed layout's hand-off LEF with its first two pins swapped
      - FAIL, ``LEF ORDER FAIL``; the first build of the views of L15 failed the check on the order of ``VPWR`` and ``VGND``, which the LEF writer now sorts
    * - equivalence (layout L14 against release 1.4's RTL)

@@ -84,7 +84,7 @@ The models are written from the functional constraints with every ``set_driving_
 
 Every model carries the grade set-up's derates, as the sign-off timing does at every corner: 0.95 early, 1.1025 late on cells (variation and aging) and 1.05 late on wires. The layout tool takes these derates into the setup, hold and pulse-width checks of the model, but writes the clock-to-output and clock tree delays without them. ``scripts/views_liberty.tcl`` therefore scales those tables, the early ones by 0.95 and the late ones by 1.1025. The late factor is that of the cells, so the wire share of those paths is derated by about 5% more than the flat timing does. The read-back times each model in a wrapper with the same load and an ideal clock, and compares its output arrivals with the flat design's in the session that wrote it.
 
-.. list-table:: Output arrivals of the model less those of the flat design, 149 outputs, rise and fall, layout L15, run S23
+.. list-table:: Output arrivals of the model less those of the flat design, 149 outputs, rise and fall, layout L16, run S36 (L15 in run S23 gave the same)
    :header-rows: 1
 
    * - corner
@@ -107,7 +107,7 @@ Clocks and insertion delay
 
 ``clk_dsp`` enters at the middle of the south edge and ``clk_ring`` at the middle of the north edge, both on met4 at x = 1289.08 to 1289.68 um. The constraints drive both with ``sky130_fd_sc_hd__clkbuf_8``. The clk_dsp pin sees 0.043 pF, the input of the root inverter and its short stub. The two clocks are asynchronous, and every path between them inside the block is bounded to 10 ns.
 
-.. list-table:: Insertion delay of clk_dsp, layout L15, run S23
+.. list-table:: Insertion delay of clk_dsp, layout L16, run S36 (L15 in run S23 gave the same)
    :header-rows: 1
 
    * - corner
@@ -139,9 +139,9 @@ Clocks and insertion delay
      - 0.855
      - 0.909 / 0.595
 
-The latest, earliest and mean of latest arrivals are taken over all 11,205 flop and macro clock pins of clk_dsp by the clock report of L15 (``make eco-clock-report``, run S23), with the clkbuf_8 driver; the report lists every pin with its arrival, slew and kind, and every trunk net with its layers, lengths and widths. The mean at the registers is the one that the port budgets count from, midway between early and late arrival at every register that the clock tree drives, from sign-off run S23. The model columns are the clock tree paths of the Liberty views of run S23, at an ideal clock pin. The change leaves the clock tree of L14 as it is, and the clock report of L14 gives the same latest arrivals (Hulun-IBOC run records, section Clock report on the DEF). For clk_ring, the clock report gives 1.295 / 1.099 ns latest / earliest at ss, and run S23 a mean arrival at the registers of 1.183 ns at ss, 0.672 ns at tt and 0.455 ns at ff. Release 1.1 had its mean at the clk_dsp registers at 2.335 ns at ss, 0.13 ns later, because its tree had a row level more.
+The latest, earliest and mean of latest arrivals are taken over all 11,205 flop and macro clock pins of clk_dsp by the clock report of L16 (``make eco-clock-report``, run S36), with the clkbuf_8 driver; the report lists every pin with its arrival, slew and kind, and every trunk net with its layers, lengths and widths. The mean at the registers is the one that the port budgets count from, midway between early and late arrival at every register that the clock tree drives, from sign-off run S23. The model columns are the clock tree paths of the Liberty views of run S23, at an ideal clock pin. The change leaves the clock tree of L14 as it is, and the clock report of L14 gives the same latest arrivals (Hulun-IBOC run records, section Clock report on the DEF). For clk_ring, the clock report gives 1.295 / 1.099 ns latest / earliest at ss, and run S23 a mean arrival at the registers of 1.183 ns at ss, 0.672 ns at tt and 0.455 ns at ff. Release 1.1 had its mean at the clk_dsp registers at 2.335 ns at ss, 0.13 ns later, because its tree had a row level more.
 
-The chip balances ``clk_dsp`` so that the decimator's and the demodulator's registers take the clock when the block's registers take it on average, 2.20 ns after the pin at ss in run S23. Their short trees need that much delay ahead of them. Every clock pin lies five cells from the port (Hulun-IBOC floorplan and clocking, section Clock), the latest at 2.66 ns at ss against the specification's limit of 4.0 ns, and the registers on port paths lie within 0.229 ns of their mean (run S23, limit 0.5 ns). The clock trunks run on met4 at 0.60 um, with short met5 hops at 3.20 um; the clock pin slew at tt is 119 ps at most (run S23, limit 150 ps).
+The chip balances ``clk_dsp`` so that the decimator's and the demodulator's registers take the clock when the block's registers take it on average, 2.20 ns after the pin at ss in run S36. Their short trees need that much delay ahead of them. Every clock pin lies five cells from the port (Hulun-IBOC floorplan and clocking, section Clock), the latest at 2.66 ns at ss against the specification's limit of 4.0 ns, and the registers on port paths lie within 0.229 ns of their mean (run S23, limit 0.5 ns). The clock trunks run on met4 at 0.60 um, with short met5 hops at 3.20 um; the clock pin slew at tt is 119 ps at most (run S23, limit 150 ps).
 
 Port budgets
 ============
@@ -231,6 +231,10 @@ The specification allows a static drop of 2% on each rail, taking 5 mW for every
      - layout and power at tt
      - VGND
      - VPWR
+   * - S36 (release 1.7)
+     - L16, 195.81 mW
+     - 0.574% (10.3 mV)
+     - 0.540% (9.7 mV)
    * - S23 (release 1.4)
      - L15, 195.80 mW
      - 0.574% (10.3 mV)
@@ -244,7 +248,7 @@ The specification allows a static drop of 2% on each rail, taking 5 mW for every
      - 0.669% (12.0 mV)
      - 0.599% (10.8 mV)
 
-In run S23 the worst points lie in the band between the middle and the north macro rows, on VGND in its east half (1862, 1499 um) and on VPWR in the spine (1283, 1371 um). On L11 (run S14) they lay in the east band below the middle macro row. Run S11, which fed the rails along the whole length of every strap, found 0.23% (4.07 mV) on L9.
+In runs S23 and S36 the worst points lie in the band between the middle and the north macro rows, on VGND in its east half (1862, 1499 um) and on VPWR in the spine (1283, 1371 um). On L11 (run S14) they lay in the east band below the middle macro row. Run S11, which fed the rails along the whole length of every strap, found 0.23% (4.07 mV) on L9.
 
 Met5 is the kit's top layer, and the abstract obstructs it everywhere but on the pin shapes, so the chip joins the straps at their ends on the west and east edges.
 
@@ -283,7 +287,7 @@ Test
 
 In shift mode ``test_mode`` and ``scan_en`` are 1 and both clocks run at 20 MHz. ``test_mode`` opens every clock gate and passes each reset pin around its synchronizers, so that shifting never resets a domain. In func mode both pins must be 0. Before func operation, ``test_mode`` and ``scan_en`` return to 0 and both resets are applied. The 16 chains run from ``scan_in[n]`` to ``scan_out[n]``. Each is sampled and launched on the rising edge of its own clock, and in func mode ``scan_out`` shows the last flop of its chain and carries no function.
 
-.. list-table:: Scan chains of layout L15, scan shift check of run S23
+.. list-table:: Scan chains of layout L16, scan shift check of run S36 (L15 in run S23 gave the same)
    :header-rows: 1
 
    * - chains
@@ -298,7 +302,7 @@ In shift mode ``test_mode`` and ``scan_en`` are 1 and both clocks run at 20 MHz.
 
 The chains hold 11,532 flops. The 94 spare flops are on no chain, and the change of release 1.4 uses none of them, so the chains are those of L14.
 
-While ``test_mode`` is 1 each reset pin acts without its synchronizers. ``rst_dsp_n`` low clears the clk_dsp flops at once and, in a capture cycle, the clk_ring half of the handshakes at the next clk_ring edge. ``rst_ring_n`` low clears the clk_ring flops at once and, in a capture cycle, the clk_dsp half at the next clk_dsp edge. The shift constraints time each pin to all of these within 10 ns: the worst path takes 9.70 ns at ss in ``hulun_iboc`` (run S29, slack +0.648 ns) and 7.93 ns in ``hulun_iboc_l3`` (run S35, slack +2.398 ns). A tester may hold either reset high or low through any number of shift and capture cycles. It may change a reset at least 10 ns before the next rising edge of both clocks and no sooner than 5 ns after the last one, and every flop then takes the change on the same edge. While a reset is low, the flops of its domain hold their reset values, and the chains shift those values through them. The 5 ns after an edge are not timed, because the reset pins have no hold check in either mode. They cover the latest clock arrival at a flop at ss (2.658 ns in ``hulun_iboc``, run S23, and 2.497 ns in ``hulun_iboc_l3``, run S35) and the removal time of the reset flops, under 1 ns at ss within the layouts' slew limits.
+While ``test_mode`` is 1 each reset pin acts without its synchronizers. ``rst_dsp_n`` low clears the clk_dsp flops at once and, in a capture cycle, the clk_ring half of the handshakes at the next clk_ring edge. ``rst_ring_n`` low clears the clk_ring flops at once and, in a capture cycle, the clk_dsp half at the next clk_dsp edge. The shift constraints time each pin to all of these within 10 ns: the worst path takes 9.70 ns at ss in ``hulun_iboc`` (run S36, slack +0.647 ns) and 7.93 ns in ``hulun_iboc_l3`` (run S35, slack +2.398 ns). A tester may hold either reset high or low through any number of shift and capture cycles. It may change a reset at least 10 ns before the next rising edge of both clocks and no sooner than 5 ns after the last one, and every flop then takes the change on the same edge. While a reset is low, the flops of its domain hold their reset values, and the chains shift those values through them. The 5 ns after an edge are not timed, because the reset pins have no hold check in either mode. They cover the latest clock arrival at a flop at ss (2.658 ns in ``hulun_iboc``, run S36, and 2.497 ns in ``hulun_iboc_l3``, run S35) and the removal time of the reset flops, under 1 ns at ss within the layouts' slew limits.
 
 Metal-only changes
 ==================
@@ -332,11 +336,11 @@ Estimates and open points
 
 The SRAM macros have a typical timing view only, which serves every corner with 10% more derate. Every timing figure on a path through an SRAM is therefore an estimate, and so is the power taken for them, 5 mW for each macro as the specification assumes.
 
-The SPEF files and the models come from the layout tool's extraction with the kit's RC rules. On them the netlist read-back of run S23 times func setup at ss at +0.193 ns worst, while the sign-off's own extraction of the same layout gives +0.364 ns. The hand-off parasitics are thus about 0.17 ns more pessimistic on the worst path than the sign-off's, since the layout tool's extractor reads more wire capacitance (875.7 pF over all nets at ss, against 816.6 pF). Hold reads +0.093 ns at ff on them, against +0.069 ns in the sign-off of run S23.
+The SPEF files and the models come from the layout tool's extraction with the kit's RC rules. On them the netlist read-back of runs S23 and S36 times func setup at ss at +0.193 ns worst, while the sign-off's own extraction of the same layout gives +0.364 ns. The hand-off parasitics are thus about 0.17 ns more pessimistic on the worst path than the sign-off's, since the layout tool's extractor reads more wire capacitance (875.7 pF over all nets at ss, against 816.6 pF). Hold reads +0.093 ns at ff on them, against +0.069 ns in the sign-off of run S23.
 
-The sign-off command passed layout L15 in run S23 (SIGNOFF PASS, 30 checks passed, the record check not applicable since ``--record`` wrote the figures), the frozen check against L14 among them (18 of 18, no cell added, removed, resized or moved, 93 nets rerouted). The clock report passes at ss, tt and ff on L15: all 368 trunk nets at 0.60 um on met4 and 3.20 um on met5, with at most 18.6 um per pin below met4 (``clk_dsp_half4_east_2_net``) against the allowance of 20. The trunks run on met4 in both directions and reach met5 only in hops over the met4 straps (Hulun-IBOC floorplan and clocking, section Trunk nets). Earlier layouts passed in runs S20 and S21 (L14) and S14 and S15 (L11).
+The sign-off command passed layout L16 in run S36 (SIGNOFF PASS, 30 checks passed, the record check not applicable since ``--record`` wrote the figures), the frozen check against L14 among them (18 of 18, no cell added, removed, resized or moved, 100 nets rerouted), as it passed L15 in run S23 (93 nets rerouted). The clock report passes at ss, tt and ff on L16: all 368 trunk nets at 0.60 um on met4 and 3.20 um on met5, with at most 18.6 um per pin below met4 (``clk_dsp_half4_east_2_net``) against the allowance of 20. The trunks run on met4 in both directions and reach met5 only in hops over the met4 straps (Hulun-IBOC floorplan and clocking, section Trunk nets). Earlier layouts passed in runs S23 (L15), S20 and S21 (L14) and S14 and S15 (L11).
 
-The change uses 48 spares of clusters c65 to c69 by the ring node. Of the 1,222 spare cells 1,174 stay spare, in 89 whole clusters, and the farthest logic cell (``input161``, by the ring node at the north edge) now lies 435.3 um from a whole cluster, against 194.3 um on L14 (spare report of run S23). A later change near the ring node therefore has further to reach.
+The changes use 51 spares: release 1.4's 48 of clusters c65 to c69 by the ring node and release 1.7's mux, buffer and inverter of c93. Of the 1,222 spare cells 1,171 stay spare, in 88 whole clusters, and the farthest logic cell (``u_ring_node.in_data_q[17]``, by the ring node at the north edge) now lies 514.9 um from a whole cluster (c70), against 435.3 um on L15 and 194.3 um on L14 (spare reports of runs S36 and S23). With c65 to c69 in use, release 1.7's change could not reach a spare within the slew limit from the weak NAND that drives the snapshot enable, and took the enable from an INV4 instead (Hulun-IBOC design review, H5), so a later change near the ring node has to find a strong driver to tap.
 
 Three-lane derivative
 =====================
@@ -387,8 +391,8 @@ Supplies and power grid
      - D3, 107.95 mW
      - 0.690% (12.4 mV)
      - 1.095% (19.7 mV)
-   * - S23 (``hulun_iboc``, release 1.4)
-     - L15, 195.80 mW
+   * - S36 (``hulun_iboc``, release 1.7)
+     - L16, 195.81 mW
      - 0.574% (10.3 mV)
      - 0.540% (9.7 mV)
 
@@ -465,7 +469,7 @@ Figures beside hulun_iboc
    :header-rows: 1
 
    * - figure
-     - ``hulun_iboc``, layout L15
+     - ``hulun_iboc``, layout L16
      - ``hulun_iboc_l3``, layout D3
    * - die
      - 2576.92 x 2227.68 um (5,740,560 um2)
@@ -477,7 +481,7 @@ Figures beside hulun_iboc
      - 12
      - 6
    * - synthesized cells
-     - 70,866 (run S23)
+     - 71,487 (run S36)
      - 41,942 (run S35)
    * - pins
      - 272
@@ -489,35 +493,35 @@ Figures beside hulun_iboc
      - 217.12 um
      - 434.24 um
    * - workload power at tt (estimate)
-     - 195.80 mW (run S23)
+     - 195.81 mW (run S36)
      - 107.95 mW (run S35)
    * - static drop, VGND / VPWR (estimate)
-     - 0.574% / 0.540% (run S23)
+     - 0.574% / 0.540% (run S36)
      - 0.690% / 1.095% (run S35)
    * - clk_dsp latest / mean of latest at ss (ns)
-     - 2.658 / 2.378 (run S23)
+     - 2.658 / 2.378 (run S36)
      - 2.497 / 2.227 (clock report)
    * - clk_dsp latest at tt / ff (ns)
-     - 1.448 / 0.972 (run S23)
+     - 1.448 / 0.972 (run S36)
      - 1.361 / 0.907 (clock report)
    * - clock pins of clk_dsp
      - 11,205
      - 6,989
    * - trunk nets, most wire below met4 per pin
-     - 368, 18.6 um (run S23)
+     - 368, 18.6 um (run S36)
      - 247, 18.0 um (clock report)
    * - scan chains
      - 15 of 745 or 746 on clk_dsp, 1 of 353 on clk_ring
      - 15 of 465 on clk_dsp, 1 of 353 on clk_ring
    * - spare clusters, farthest logic cell from a whole cluster
-     - 94, 194.3 um on L14 (435.3 um on L15 after the change)
+     - 94, 194.3 um on L14 (514.9 um on L16 after the changes)
      - 75, 153.1 um
    * - setup at ss / hold at ff, sign-off (ns)
-     - +0.364 / +0.069 (run S23)
+     - +0.364 / +0.069 (run S36)
      - +0.705 / +0.058 (run S35)
    * - workload, cycles per output
-     - 134.2 (run S23)
+     - 134.2 (run S36)
      - 134.199 (run S35), goal 134.38
    * - sign-off
-     - SIGNOFF PASS, 30 checks passed (run S23)
+     - SIGNOFF PASS, 30 checks passed (run S36)
      - SIGNOFF PASS, 29 checks passed (run S35)

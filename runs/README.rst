@@ -349,6 +349,24 @@ Each row is one layout of the full design (six lanes, twelve macros, or the thre
      - 0
      - 54.88%
      - ``14_derivative.rst``
+   * - X9, L16 (runs S36, S38)
+     - 920328e, ``make eco`` with ``eco/saturate.eco`` and ``eco/snapshot.eco``; trials X5 to X8 before it
+     - changed DEF, GDS and netlist
+     - +0.193 (sign-off: +0.364; power 195.81 mW)
+     - +0.093
+     - (change route only)
+     - 0
+     - 54.54%
+     - ``16_snapshot_hold.rst``
+   * - D3 (derivative, runs S34, S35, S37, S39)
+     - 4811f9f (halo 30 um, corners 70 um deep; trials F15 to F18 before it), ``make l3-final``
+     - GDS
+     - +0.539 (sign-off: +0.705; power 107.95 mW)
+     - +0.081
+     - 0 after the first global route (D2's settings: 15 tracks on 12 gcell edges)
+     - 0
+     - 54.84%
+     - ``16_snapshot_hold.rst``
 
 .. list-table:: Sign-off runs
    :header-rows: 1
@@ -493,5 +511,33 @@ Each row is one layout of the full design (six lanes, twelve macros, or the thre
      - L15, the build of S29, with ``--release`` and its own report folder
      - SIGNOFF PASS, 31 passed
      - none; frozen 18 of 18, the recorded figures within their bounds (record 16 of 16)
+   * - S33
+     - trial of release 1.7's change list X7 on L14, ``make signoff`` in a clean checkout of 4ee4ad1 beside the locked files, with ``--record``
+     - SIGNOFF FAIL, 29 passed
+     - electrical (slew at ss in func and shift: ``spare_c66_oai21/Y`` and ``spare_c93_nand2_0/A`` at 1.091 ns, at most 0.75 ns)
+   * - S34
+     - D3, trial: ``make l3-signoff`` in a clean checkout of 4ee4ad1 beside the locked files, with ``--record``
+     - SIGNOFF PASS, 29 passed
+     - none; every own check passed
+   * - S35
+     - D3, ``make l3-signoff`` in a clean checkout of e394b0f beside the locked files, with ``--record``
+     - SIGNOFF PASS, 29 passed
+     - none; D3 to the byte as S34; every own check passed; the derivative's figures of the documents
+   * - S36
+     - L16, ``make signoff`` in a clean checkout of 920328e beside the locked files, with ``--record``
+     - SIGNOFF PASS, 30 passed
+     - none; L14 rebuilt with the DEF and GDS of ``eco/base.sha256``; frozen 18 of 18, cells_added 0, nets_rerouted 100; every own check passed
+   * - S37
+     - D3, ``make l3-signoff`` in a clean checkout of 920328e beside the locked files, with ``--record``
+     - SIGNOFF PASS, 29 passed
+     - none; D3 to the byte as S34 and S35; every own check passed
+   * - S38
+     - L16, the build of S36, with ``--release`` and its own report folder
+     - SIGNOFF PASS, 31 passed
+     - none; frozen 18 of 18, the recorded figures within their bounds (record 16 of 16)
+   * - S39
+     - D3, the build of S37, with ``--release`` and its own report folder
+     - SIGNOFF PASS, 30 passed
+     - none; the recorded figures within their bounds (record 16 of 16)
 
-``signoff.csv`` is written by the sign-off command's ``--record`` option and committed as it wrote it: the rows of ``hulun_iboc`` are run S20's figures (before them, S14's; runs S16 and S18 failed and their figures are in the run records), and the rows of ``hulun_iboc-eco`` are run E5's, recorded under the change configuration's own name. Since release 1.4 the rows of ``hulun_iboc`` are run S23's figures of L15, and the rows of ``hulun_iboc-rehearsal`` run E6's. The rows of ``hulun_iboc_l3`` are run S26's figures of D2. Since release 1.6 the rows of ``hulun_iboc`` are run S29's and those of ``hulun_iboc_l3`` run S30's, which differ from S23's and S26's only in the exception figures.
+``signoff.csv`` is written by the sign-off command's ``--record`` option and committed as it wrote it: the rows of ``hulun_iboc`` are run S20's figures (before them, S14's; runs S16 and S18 failed and their figures are in the run records), and the rows of ``hulun_iboc-eco`` are run E5's, recorded under the change configuration's own name. Since release 1.4 the rows of ``hulun_iboc`` are run S23's figures of L15, and the rows of ``hulun_iboc-rehearsal`` run E6's. The rows of ``hulun_iboc_l3`` are run S26's figures of D2. Since release 1.6 the rows of ``hulun_iboc`` are run S29's and those of ``hulun_iboc_l3`` run S30's, which differ from S23's and S26's only in the exception figures. Since release 1.7 the rows of ``hulun_iboc`` are run S36's figures of L16 and those of ``hulun_iboc_l3`` run S37's of D3.

@@ -8,11 +8,11 @@ hulun_iboc,exceptions,10
 hulun_iboc,hold_slack_ns,0.069415
 hulun_iboc,max_delays_ns,10
 hulun_iboc,period_ns,10
-hulun_iboc,power_mw,195.799
+hulun_iboc,power_mw,195.807
 hulun_iboc,setup_slack_ns,0.364438
-hulun_iboc,synth_cells,70866
+hulun_iboc,synth_cells,71487
 hulun_iboc,timed_endpoints,54753
-hulun_iboc,wire_length_um,4.31849e+06
+hulun_iboc,wire_length_um,4.31942e+06
 hulun_iboc-eco,bench_cycles_per_output,134.199
 hulun_iboc-eco,cell_area_um2,917042
 hulun_iboc-eco,core_area_um2,5.66188e+06
@@ -42,16 +42,16 @@ hulun_iboc-rehearsal,synth_cells,70627
 hulun_iboc-rehearsal,timed_endpoints,52628
 hulun_iboc-rehearsal,wire_length_um,4.30929e+06
 hulun_iboc_l3,bench_cycles_per_output,134.199
-hulun_iboc_l3,cell_area_um2,549404
+hulun_iboc_l3,cell_area_um2,558832
 hulun_iboc_l3,core_area_um2,2.9554e+06
 hulun_iboc_l3,die_area_um2,3.01236e+06
-hulun_iboc_l3,excepted_endpoints,4708
+hulun_iboc_l3,excepted_endpoints,4706
 hulun_iboc_l3,exceptions,10
-hulun_iboc_l3,hold_slack_ns,0.055509
+hulun_iboc_l3,hold_slack_ns,0.057693
 hulun_iboc_l3,max_delays_ns,10
 hulun_iboc_l3,period_ns,10
-hulun_iboc_l3,power_mw,107.334
-hulun_iboc_l3,setup_slack_ns,0.334951
-hulun_iboc_l3,synth_cells,42093
-hulun_iboc_l3,timed_endpoints,35313
-hulun_iboc_l3,wire_length_um,2.4663e+06
+hulun_iboc_l3,power_mw,107.952
+hulun_iboc_l3,setup_slack_ns,0.704634
+hulun_iboc_l3,synth_cells,41942
+hulun_iboc_l3,timed_endpoints,35206
+hulun_iboc_l3,wire_length_um,2.61605e+06

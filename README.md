@@ -2,48 +2,50 @@
 
 Hulun-IBOC is the hybrid FM IBOC equalizer and host canceller of a car radio receiver, serving both of its tuners. For each tuner it takes complex baseband at 1.488375 Msps, restores the multipath-distorted FM host to constant envelope with a fractionally spaced CMA equalizer, demodulates it to MPX, remodulates it and passes it through an LMS estimate of the host channel, and subtracts the result from the delayed composite. The digital sidebands leave at 744.1875 ksps together with MPX. The block is one flat level, `hulun_iboc`, on sky130hd at 100 MHz, with six MAC lanes and twelve `sky130_sram_1kbyte_1rw1r_32x256_8` macros, for AEC-Q100 Grade 2. A three-lane derivative, `hulun_iboc_l3`, is a second flat level for a lower-cost receiver: the same RTL with three lanes (96 equalizer and 48 channel-estimate taps per tuner, 64.5 us of span), six macros and its own outline, built by the same flow from its own floorplan description (section Three-lane derivative).
 
-![routed layout L15](doc/images/hulun_iboc.png)
+![routed layout L16](doc/images/hulun_iboc.png)
 
-The picture is routed layout L15, the layout of release 1.4 (run S23): release 1.3's layout L14 with the metal-only change of `eco/saturate.eco`. It is made by `scripts/picture.tcl` from the changed DEF and scaled to 640 x 560 pixels (a generated file; `make doc-picture` remakes the picture of the base layout).
+The picture is routed layout L16, the layout of release 1.7 (run S36): release 1.3's layout L14 with the metal-only changes of `eco/saturate.eco` and `eco/snapshot.eco`. It is made by `scripts/picture.tcl` from the changed DEF and scaled to 640 x 560 pixels (a generated file; `make doc-picture` remakes the picture of the base layout).
 
-**Sign-off: release 1.6 is signed off. Its shift constraints time both reset pins through the test-mode bypass, and both layouts are unchanged. In clean checkouts of commit a038b60, `make signoff` (run S29) rebuilt L14 and L15 to the byte and gave SIGNOFF PASS with 30 checks, `make l3-signoff` (run S30) rebuilt D2 to the byte and gave SIGNOFF PASS with 29, every own check passed on both levels, and `--release` on their builds gave SIGNOFF PASS (runs S31 and S32; section Release 1.6).**
+**Sign-off: release 1.7 is signed off. The status snapshot now holds through a dsp reset: the six-lane block takes the change in metal only on L14 (layout L16) and the derivative in a new layout (D3). In clean checkouts of commit 920328e, `make signoff` (run S36) rebuilt L14 to the byte, made both changes into L16 and gave SIGNOFF PASS with 30 checks, `make l3-signoff` (run S37) built D3 and gave SIGNOFF PASS with 29, every own check passed on both levels, and `--release` on their builds gave SIGNOFF PASS (runs S38 and S39; section Release 1.7).**
 
 **Release 1.4 is signed off. `make signoff` in a clean checkout of commit 08fccef (run S23, layout L15) rebuilt release 1.3's layout L14 to the byte, made the change, and gave SIGNOFF PASS on the changed layout with 30 checks passed, the lock, frozen, equiv, rtl, bench, gatesim, DRC and LVS among them, and `signoff run --release` on that build (run S24) gave SIGNOFF PASS with 31 checks passed, record 16 of 16 among them.** Every own check passed on S23's build, the clock report at ss, tt and ff, the spare report and the equivalence proof against the current RTL among them. From release 1.4 the overrun and restore counts of each tuner stop at 255 until a dsp reset (Hulun-IBOC interface description, section Registers). The change uses 48 spare cells and the base's own nets, changes the masks from mcon to met5 only, and adds, removes, moves or resizes no cell (Hulun-IBOC integration notes, section Metal-only changes).
 
 ## Targets and results
 
-Figures come from run S23 unless the run column names another: `make signoff` in a clean checkout of commit 08fccef with an empty build folder and the locked files beside it, which rebuilt layout L14 from release 1.3's sources, made the change into layout L15, and ran `signoff run signoff/hulun_iboc.toml --record` and the project's own checks on L15. Release 1.3's figures (run S20, layout L14) stand beside them where they moved. Runs are described in `runs/README.rst`.
+Figures come from run S36 unless the run column names another: `make signoff` in a clean checkout of commit 920328e with an empty build folder and the locked files beside it, which rebuilt layout L14 from release 1.3's sources, made the changes of releases 1.4 and 1.7 into layout L16, and ran `signoff run signoff/hulun_iboc.toml --record` and the project's own checks on L16. Release 1.3's and 1.4's figures (runs S20 and S23, layouts L14 and L15) stand beside them where they moved. Runs are described in `runs/README.rst`.
 
 | target | specification | measured | run | status |
 |---|---|---|---|---|
-| clk_dsp setup at ss_100C_1v60, 5% OCV and 5% aging | slack ≥ 0 at 10 ns | +0.364 ns (1.3: +0.364 ns) | S23 | met |
-| hold at ff_n40C_1v95, aged capture clock | slack ≥ 0 | +0.069 ns (1.3: +0.069 ns); fresh hold +0.097 ns in func and shift | S23; own check on S23's parasitics | met |
-| clk_ring 25 MHz, shift 20 MHz | slack ≥ 0 in both modes | 45 of 45 slack items (42 before shift timed the reset pins) | S29 | met |
-| reset pins through the test-mode bypass, shift mode (release 1.6) | each pin within 10 ns of every register that it reaches | 9.698 ns at ss, slack +0.648 ns (tt +4.843 ns, ff +6.586 ns) | S29 | met |
-| insertion delay to every flop and macro clock pin | ≤ 4.0 ns at ss (target 3.5 ns) | 2.658 ns latest, 2.378 ns mean; tt 1.448 ns, ff 0.972 ns, read from the changed layout's DEF (1.3: 2.658 ns from the flow's database, 2.675 ns from its DEF) | S23 clock report | met |
-| clock trunks on met4 and met5 at twice minimum width | 0.60 um met4, 3.20 um met5 | all 368 trunk nets: merged met4 no narrower than 0.60 um, met5 (1,651 um) no narrower than 3.20 um, at most 18.6 um per pin below met4 (allowance 20) | S23 clock report, ss, tt and ff | met |
-| clock pin slew at tt (sign-off) | ≤ 150 ps | 119 ps | S23 | met |
-| port registers near the mean clock arrival | within 0.5 ns | 0.229 ns | S23 | met |
-| slew, capacitance, fanout, port buffers | 0.75 ns data, 0.40 ns clock, fanout 16; a buffer between each port and logic | no pin over; 0 ports meet logic; the counter flops that the change taps at most 0.707 ns at ss (change stage) | S23 | met |
-| static IR drop, 5 mW per macro | ≤ 2% per rail | fed at the 162 met5 strap ends of each rail: VGND 0.574% (10.3 mV), VPWR 0.540% (9.7 mV) | S23 | met, estimate |
-| power of the workload, tt | ≤ 200 mW (release 1.2) | 195.80 mW (1.3: 195.78 mW); estimate (SRAM views typical only, no glitch power) | S23 | met |
-| outline | aspect ≤ 1.3, 55% starting utilization, die ≤ 5,770,000 um2 | 2576.92 x 2227.68 um (5,740,560 um2), 1.158, unchanged by the change | S23 | met |
-| synthesized cells | about 95,000 (ceiling 190,000) | 70,866 for the current RTL (70,362 logic cells; 1.3: 70,627) | S23 | under the estimate, LANES kept at 6 (`runs/01_first_synthesis.rst`) |
-| throughput | ≤ 134.38 cycles per output | 134.2 | S23 bench | met |
-| testbench, eleven runs on RTL and netlists | BENCH PASS | 15 of 15 bench items on RTL; 22 of 22 gate-level runs on the synthesized and the changed netlist from random and all-ones starts | S23 | met |
-| counts stop at 255 (release 1.4) | `OVERRUNS` and `STATUS` [15:8] hold at 255 until a dsp reset | run `saturate` passes on RTL and both netlists; it fails on release 1.3's RTL (`OVERRUNS of tuner 0 reads 0 after 256 dropped samples`) | S23; `doc/verification.rst` | met |
-| coverage | 90% lines and branches | 100% lines, 99.7% branches | S23 | met |
-| mutants | 26 of 30, 14 of 20 control | 28 of 30, 19 of 20 (the survivors, `doc/verification.rst`) | S23 | met |
-| equivalence and RTL match | proved | equiv 6 of 6 against the current RTL's netlist; rtl 7 of 7; own proof of the changed netlist against the current RTL exit 0 (no proof on the unchanged L14 netlist) | S23 | met |
-| DRC, LVS | no marker | 0 markers (3 of 3); LVS 10 of 10 | S23 | met |
-| scan shift through every chain | pass | 16 chains of the changed netlist, resets inactive and active; the change uses no spare flop | S23 own check | met |
-| no control output unknown after reset | four-state simulation | RTL and the changed netlist, 0 unknown after each reset | S23 own check | met |
-| metal-only change (release 1.4) | SIGNOFF PASS with frozen; no cell added, removed, resized or moved; nets rerouted ≤ nets whose pins change | frozen 18 of 18; cells_added 0, cells_removed 0, cells_resized 0, cells_moved 0; nets_rerouted 93 of the 93 changed nets | S23 | met |
-| masks of the change (release 1.4) | mcon and metal and via only | mcon, met1 to met5 and via to via4 change; every other layer equals L14 (frozen base_layers); pins, pin order and outline unchanged, LEF pin order equal to L14's (272 pins) | S23, `make lef-order` | met |
-| spares after the change (release 1.4) | the used spares marked in the hand-off list | 48 in use in clusters c65 to c69 (9 `inv_2`, 8 `nand2_2`, 10 `nor2_2`, 5 `a21oi_2`, 3 `o21ai_2`, 5 `mux2_2`, 3 `xor2_2`, 5 `buf_4`); 1,174 spare, 89 whole clusters; no spare flop used | S23 own check (`make spares`) | met |
-| largest distance from a logic cell to a whole cluster | ≤ 200 um, Manhattan, with every cluster spare (release 1.3) | 435.3 um after the change (a figure: c65 to c69 are in use, so the north end of the spine reaches c93); 194.3 um on L14 | S23 own check | figure |
-| base masks repeat | base DEF and GDS equal to the release build's | DEF sha256 79625cb2...7fed and GDS sha256 21231165...698e, as in `eco/base.sha256` | S23 (`make eco` base check) | met |
-| global route without overflow | 0 before detailed routing | L14's first route: 99 tracks on 88 gcell edges (1.2, L11: 150 on 137), resolved by the detailed router (0 violations); the change routes its nets alone with 0 violations | L14 route log | open |
+| clk_dsp setup at ss_100C_1v60, 5% OCV and 5% aging | slack ≥ 0 at 10 ns | +0.364 ns (1.3: +0.364 ns) | S36 | met |
+| hold at ff_n40C_1v95, aged capture clock | slack ≥ 0 | +0.069 ns (1.3: +0.069 ns); fresh hold +0.097 ns in func and shift | S36; own check on S36's parasitics | met |
+| clk_ring 25 MHz, shift 20 MHz | slack ≥ 0 in both modes | 45 of 45 slack items (42 before shift timed the reset pins) | S36 | met |
+| reset pins through the test-mode bypass, shift mode (release 1.6) | each pin within 10 ns of every register that it reaches | 9.698 ns at ss, slack +0.647 ns (tt +4.843 ns, ff +6.586 ns); to the snapshot registers' load enable of release 1.7, 7.482 ns, slack +2.079 ns | S36 | met |
+| insertion delay to every flop and macro clock pin | ≤ 4.0 ns at ss (target 3.5 ns) | 2.658 ns latest, 2.378 ns mean; tt 1.448 ns, ff 0.972 ns, read from the changed layout's DEF (1.3: 2.658 ns from the flow's database, 2.675 ns from its DEF) | S36 clock report | met |
+| clock trunks on met4 and met5 at twice minimum width | 0.60 um met4, 3.20 um met5 | all 368 trunk nets: merged met4 no narrower than 0.60 um, met5 (1,651 um) no narrower than 3.20 um, at most 18.6 um per pin below met4 (allowance 20) | S36 clock report, ss, tt and ff | met |
+| clock pin slew at tt (sign-off) | ≤ 150 ps | 119 ps | S36 | met |
+| port registers near the mean clock arrival | within 0.5 ns | 0.229 ns | S36 | met |
+| slew, capacitance, fanout, port buffers | 0.75 ns data, 0.40 ns clock, fanout 16; a buffer between each port and logic | no pin over; 0 ports meet logic; the counter flops that release 1.4's change taps at most 0.707 ns at ss (change stage); the nets of release 1.7's change at most 0.556 ns (change stage's parasitics) | S36 | met |
+| static IR drop, 5 mW per macro | ≤ 2% per rail | fed at the 162 met5 strap ends of each rail: VGND 0.574% (10.3 mV), VPWR 0.540% (9.7 mV) | S36 | met, estimate |
+| power of the workload, tt | ≤ 200 mW (release 1.2) | 195.81 mW (1.4: 195.80 mW; 1.3: 195.78 mW); estimate (SRAM views typical only, no glitch power) | S36 | met |
+| outline | aspect ≤ 1.3, 55% starting utilization, die ≤ 5,770,000 um2 | 2576.92 x 2227.68 um (5,740,560 um2), 1.158, unchanged by the changes | S36 | met |
+| synthesized cells | about 95,000 (ceiling 190,000) | 71,487 for the current RTL (70,887 logic cells; 1.6: 70,866; 1.3: 70,627); synthesis of release 1.7's RTL maps 621 more cells from one changed enable term | S36 | under the estimate, LANES kept at 6 (`runs/01_first_synthesis.rst`) |
+| throughput | ≤ 134.38 cycles per output | 134.2 | S36 bench | met |
+| testbench, eleven runs on RTL and netlists | BENCH PASS | 15 of 15 bench items on RTL; 22 of 22 gate-level runs on the synthesized and the changed netlist from random and all-ones starts | S36 | met |
+| counts stop at 255 (release 1.4) | `OVERRUNS` and `STATUS` [15:8] hold at 255 until a dsp reset | run `saturate` passes on RTL and both netlists; it fails on release 1.3's RTL (`OVERRUNS of tuner 0 reads 0 after 256 dropped samples`) | S36; `doc/verification.rst` | met |
+| snapshot holds through a dsp reset (release 1.7) | reads answered on the first three clk_ring edges after `rst_dsp_n` falls return the last snapshot or 0 | run `reset_dsp` steps 26 dsp resets through every state of the handshake: 52 reads held, 26 zero, 312 later reads zero; it fails on release 1.6's RTL on the assertion `snapshot_held` (at both levels), which alone sees the fault at zero delay | S36; `doc/verification.rst` | met |
+| coverage | 90% lines and branches | 100% lines, 99.7% branches | S36 | met |
+| mutants | 26 of 30, 14 of 20 control | 28 of 30, 19 of 20 (the survivors, `doc/verification.rst`) | S36 | met |
+| equivalence and RTL match | proved | equiv 6 of 6 against the current RTL's netlist; rtl 7 of 7; own proof of the changed netlist against the current RTL exit 0 (no proof on the unchanged L14 netlist) | S36 | met |
+| DRC, LVS | no marker | 0 markers (3 of 3); LVS 10 of 10 | S36 | met |
+| scan shift through every chain | pass | 16 chains of the changed netlist, resets inactive and active; the changes use no spare flop | S36 own check | met |
+| no control output unknown after reset | four-state simulation | RTL and the changed netlist, 0 unknown after each reset | S36 own check | met |
+| metal-only changes (releases 1.4 and 1.7) | SIGNOFF PASS with frozen; no cell added, removed, resized or moved; nets rerouted ≤ nets whose pins change | frozen 18 of 18; cells_added 0, cells_removed 0, cells_resized 0, cells_moved 0; nets_rerouted 100 of the 100 changed nets (1.4: 93) | S36 | met |
+| masks of the changes (releases 1.4 and 1.7) | mcon and metal and via only | mcon, met1 to met5 and via to via4 change; every other layer equals L14 (frozen base_layers); pins, pin order and outline unchanged, LEF pin order equal to L14's (272 pins) | S36, `make lef-order` | met |
+| spares after the changes (releases 1.4 and 1.7) | the used spares marked in the hand-off list | 51 in use: release 1.4's 48 in clusters c65 to c69 and release 1.7's `mux2_2`, `buf_4` and `inv_2` of c93 (10 `inv_2`, 8 `nand2_2`, 10 `nor2_2`, 5 `a21oi_2`, 3 `o21ai_2`, 6 `mux2_2`, 3 `xor2_2`, 6 `buf_4`); 1,171 spare, 88 whole clusters; no spare flop used | S36 own check (`make spares`) | met |
+| largest distance from a logic cell to a whole cluster | ≤ 200 um, Manhattan, with every cluster spare (release 1.3) | 514.9 um after the changes, from `u_ring_node.in_data_q[17]` at the north edge to c70 (a figure: c65 to c69 and c93 are in use); 435.3 um on L15; 194.3 um on L14 | S36 own check | figure |
+| base masks repeat | base DEF and GDS equal to the release build's | DEF sha256 79625cb2...7fed and GDS sha256 21231165...698e, as in `eco/base.sha256` | S36 (`make eco` base check) | met |
+| global route without overflow | 0 before detailed routing | L14's first route: 99 tracks on 88 gcell edges (1.2, L11: 150 on 137), resolved by the detailed router (0 violations); the changes route their nets alone with 0 violations | L14 route log | open |
+| release 1.7 sign-off | SIGNOFF PASS in `make signoff` and `--release` | S36: SIGNOFF PASS, 30 passed, L14 to the byte, every own check passed; S38 (`--release`): SIGNOFF PASS, 31 passed, frozen 18 of 18, record 16 of 16 | S36, S38 | met |
 | release 1.6 sign-off | SIGNOFF PASS in `make signoff` and `--release` | S29: SIGNOFF PASS, 30 passed, L14 and L15 to the byte, every own check passed; S32 (`--release`): SIGNOFF PASS, 31 passed, record 16 of 16 | S29, S32 | met |
 | release 1.4 sign-off | SIGNOFF PASS in `make signoff` and `--release` | S23: SIGNOFF PASS, 30 passed; S24 (`--release`): SIGNOFF PASS, 31 passed, record 16 of 16 | S23, S24 | met |
 | release 1.3 sign-off | SIGNOFF PASS in `make signoff` and `--release` | S20: SIGNOFF PASS, 29 passed; S21 (`--release`): SIGNOFF PASS, 30 passed, record 16 of 16 | S20, S21 | met |
@@ -52,39 +54,39 @@ Figures come from run S23 unless the run column names another: `make signoff` in
 
 ### Three-lane derivative `hulun_iboc_l3`
 
-Figures come from run S26 unless the run column names another: `make l3-signoff` in a clean checkout of commit 4525137 beside the locked files with an empty build folder, which synthesized the derivative, built layout D2 (the same DEF and GDS to the byte as the layout that trial run S25 judged), wrote and read back its hand-off views, ran `signoff run signoff/hulun_iboc_l3.toml --record` and then the project's own checks on D2. The six-lane block's figures (run S23, layout L15) stand beside them.
+Figures come from run S35 unless the run column names another: `make l3-signoff` in a clean checkout of commit e394b0f beside the locked files with an empty build folder, which synthesized the derivative with release 1.7's RTL, built layout D3 (the same DEF and GDS to the byte as trial run S34 and as run S37 of the built commit), wrote and read back its hand-off views, ran `signoff run signoff/hulun_iboc_l3.toml --record` and then the project's own checks on D3. The six-lane block's figures (run S36, layout L16) stand beside them.
 
-| target | specification | measured | six-lane block (S23) | run | status |
+| target | specification | measured | six-lane block (S36) | run | status |
 |---|---|---|---|---|---|
-| clk_dsp setup at ss_100C_1v60, 5% OCV and 5% aging | slack ≥ 0 at 10 ns | +0.335 ns | +0.364 ns | S26 | met |
-| hold at ff_n40C_1v95, aged capture clock | slack ≥ 0 | +0.056 ns; fresh hold +0.090 ns in func and shift | +0.069 ns; fresh +0.097 ns | S26; own check on S26's parasitics | met |
-| clk_ring 25 MHz, shift 20 MHz | slack ≥ 0 in both modes | 45 of 45 slack items | 45 of 45 | S30 | met |
-| reset pins through the test-mode bypass, shift mode (release 1.6) | each pin within 10 ns of every register that it reaches | 9.428 ns at ss, slack +0.906 ns (tt +5.000 ns, ff +6.695 ns) | 9.698 ns, +0.648 ns | S30 | met |
-| insertion delay to every flop and macro clock pin | ≤ 4.0 ns at ss (target 3.5 ns) | 2.444 ns latest, 2.200 ns mean; tt 1.337 ns, ff 0.896 ns | 2.658 ns | S26 clock report | met |
-| clock trunks on met4 and met5 at twice minimum width | 0.60 um met4, 3.20 um met5, at most 20 um a pin below met4 | every trunk net at 0.60 um on met4 and 3.20 um on met5, at most 17.9 um a pin below met4 | 18.6 um a pin | S26 clock report, ss, tt and ff | met |
-| clock pin slew at tt | ≤ 150 ps | 125.7 ps | 119 ps | S26 | met |
-| port registers near the mean clock arrival | within 0.5 ns | 0.182 ns | 0.229 ns | S26 | met |
-| slew, capacitance, fanout, port buffers | 0.75 ns data, 0.40 ns clock, fanout 16 | electrical 19 of 19 | 19 of 19 | S26 | met |
-| static IR drop, 5 mW per macro | ≤ 2% per rail | VPWR 1.340% (24.1 mV), VGND 0.756% (13.6 mV), fed at 134 and 136 met5 strap ends | 0.540% / 0.574% | S26 | met, estimate |
-| workload power at tt, by group | reported beside the six-lane block's | 107.33 mW: macros 46.0 mW (6 x 5 mW and 16.0 mW at their pins), clock 23.8 mW, sequential 21.1 mW, logic 16.4 mW (`runs/14_derivative.rst`) | 195.80 mW | S26, `make l3-power-breakdown` | reported (estimate) |
-| outline | rectangle, aspect ≤ 1.3, 55% starting utilization, die ≤ 3,250,000 um2 | 1621.50 x 1857.76 um (3,012,358 um2), aspect 1.147, 54.88% | 5,740,560 um2 | S26 | met |
-| first global route without overflow | 0 | 0 tracks (the six-lane block's open item) | 99 tracks on 88 edges | S26 route log, `make l3-first-route` | met |
-| synthesized cells | planned 63,000 (ceiling 126,000) | 42,093 (41,732 logic cells); the plan's figure is corrected to 42,100, a third under it as for the six-lane block | 70,866 | S26 | under the estimate |
-| throughput | ≤ 134.38 cycles per output | 134.2 | 134.2 | S26 bench | met |
-| testbench, eleven runs at three lanes on RTL and netlists | BENCH PASS | 15 of 15 bench items; gatesim 22 of 22 on the synthesized and the final netlist | 15 of 15, 22 of 22 | S26 | met |
-| coverage | 90% lines and branches | 100% lines, 99.7% branches | same | S26 | met |
-| mutants | 26 of 30, 14 of 20 control | 28 of 30, 18 of 20 (survivors in `doc/verification.rst`) | 28 of 30, 19 of 20 | S26 | met |
-| equivalence and RTL match | proved | equiv 6 of 6, rtl 7 of 7; own proof of the final netlist against the RTL exit 0 | same | S26 | met |
-| DRC, LVS | no marker | 0 markers (3 of 3), LVS 10 of 10 | same | S26 | met |
-| scan shift through every chain | pass | 16 chains (15 of 465 flops on clk_dsp, 1 of 353 on clk_ring), resets inactive and active | 16 chains | S26 own check | met |
-| four-state after each reset | no control output unknown | RTL and final netlist pass | same | S26 own check | met |
-| spare clusters | every kind, ≤ 200 um from any logic cell to a whole cluster | 75 whole clusters, 975 cells; largest distance 150.6 um | 194.3 um on L14 | S26 own check (`make l3-spares`) | met |
-| hand-off views | written and read back | GDS, LEF (macro `hulun_iboc_l3`, pins in port table order), netlist, SDC per mode, grade script, Liberty at ss, tt and ff, SPEF, spare list, clock reports | same | S26 (`make l3-views`) | met |
-| sign-off | SIGNOFF PASS in `make l3-signoff` and `--release` | release 1.6: S30 SIGNOFF PASS, 29 passed; S31 (`--release`) SIGNOFF PASS, 30 passed, record 16 of 16 (release 1.5: S26, S27) | | S30, S31 | met |
+| clk_dsp setup at ss_100C_1v60, 5% OCV and 5% aging | slack ≥ 0 at 10 ns | +0.705 ns (D2: +0.335 ns) | +0.364 ns | S35 | met |
+| hold at ff_n40C_1v95, aged capture clock | slack ≥ 0 | +0.058 ns; fresh hold +0.082 ns in func and shift | +0.069 ns; fresh +0.097 ns | S35; own check on S35's parasitics | met |
+| clk_ring 25 MHz, shift 20 MHz | slack ≥ 0 in both modes | 45 of 45 slack items | 45 of 45 | S35 | met |
+| reset pins through the test-mode bypass, shift mode (release 1.6) | each pin within 10 ns of every register that it reaches | 7.930 ns at ss, slack +2.398 ns (tt +5.861 ns, ff +7.299 ns); to the snapshot registers' load enable +4.35 ns | 9.698 ns, +0.647 ns | S35 | met |
+| insertion delay to every flop and macro clock pin | ≤ 4.0 ns at ss (target 3.5 ns) | 2.497 ns latest, 2.227 ns mean; tt 1.361 ns, ff 0.907 ns | 2.658 ns | S35 clock report | met |
+| clock trunks on met4 and met5 at twice minimum width | 0.60 um met4, 3.20 um met5, at most 20 um a pin below met4 | all 247 trunk nets at 0.60 um on met4 and 3.20 um on met5, at most 18.0 um a pin below met4 | 18.6 um a pin | S35 clock report, ss, tt and ff | met |
+| clock pin slew at tt | ≤ 150 ps | 122.3 ps | 119 ps | S35 | met |
+| port registers near the mean clock arrival | within 0.5 ns | 0.213 ns | 0.229 ns | S35 | met |
+| slew, capacitance, fanout, port buffers | 0.75 ns data, 0.40 ns clock, fanout 16 | electrical 19 of 19 | 19 of 19 | S35 | met |
+| static IR drop, 5 mW per macro | ≤ 2% per rail | VPWR 1.095% (19.7 mV), VGND 0.690% (12.4 mV), fed at 134 and 136 met5 strap ends | 0.540% / 0.574% | S35 | met, estimate |
+| workload power at tt, by group | reported beside the six-lane block's | 107.95 mW: macros 46.0 mW, clock 23.5 mW, sequential 21.1 mW, combinational 17.3 mW (the sign-off's groups; D2: 107.33 mW) | 195.81 mW | S35 | reported (estimate) |
+| outline | rectangle, aspect ≤ 1.3, 55% starting utilization, die ≤ 3,250,000 um2 | 1621.50 x 1857.76 um (3,012,358 um2), aspect 1.147, 54.84% | 5,740,560 um2 | S35 | met |
+| first global route without overflow | 0 | 0 tracks, with a halo of 30 um and spine corner keepouts 70 um deep (D2's settings gave 15 tracks on 12 edges with the netlist of release 1.7) | 99 tracks on 88 edges | S35 route log, `make l3-first-route` | met |
+| synthesized cells | planned 63,000 (ceiling 126,000) | 41,942 (41,570 logic cells); the plan's figure is corrected to 42,100, a third under it as for the six-lane block | 71,487 | S35 | under the estimate |
+| throughput | ≤ 134.38 cycles per output | 134.2 | 134.2 | S35 bench | met |
+| testbench, eleven runs at three lanes on RTL and netlists | BENCH PASS | 15 of 15 bench items, reset_dsp with the snapshot sweep; gatesim 22 of 22 on the synthesized and the final netlist | 15 of 15, 22 of 22 | S35 | met |
+| coverage | 90% lines and branches | 100% lines, 99.7% branches | same | S35 | met |
+| mutants | 26 of 30, 14 of 20 control | 28 of 30, 18 of 20 (survivors in `doc/verification.rst`) | 28 of 30, 19 of 20 | S35 | met |
+| equivalence and RTL match | proved | equiv 6 of 6, rtl 7 of 7; own proof of the final netlist against the RTL exit 0 | same | S35 | met |
+| DRC, LVS | no marker | 0 markers (3 of 3), LVS 10 of 10 | same | S35 | met |
+| scan shift through every chain | pass | 16 chains (15 of 465 flops on clk_dsp, 1 of 353 on clk_ring), resets inactive and active | 16 chains | S35 own check | met |
+| four-state after each reset | no control output unknown | RTL and final netlist pass | same | S35 own check | met |
+| spare clusters | every kind, ≤ 200 um from any logic cell to a whole cluster | 75 whole clusters, 975 cells; largest distance 153.1 um | 194.3 um on L14 | S35 own check (`make l3-spares`) | met |
+| hand-off views | written and read back | GDS, LEF (macro `hulun_iboc_l3`, pins in port table order, their places along the edges moved from D2's), netlist, SDC per mode, grade script, Liberty at ss, tt and ff, SPEF, spare list, clock reports | same | S35 (`make l3-views`) | met |
+| sign-off | SIGNOFF PASS in `make l3-signoff` and `--release` | release 1.7: S37 SIGNOFF PASS, 29 passed, D3 to the byte as S35; S39 (`--release`) SIGNOFF PASS, 30 passed, record 16 of 16 (release 1.6: S30, S31; release 1.5: S26, S27) | | S37, S39 | met |
 
 ## Building and testing
 
-`make` rebuilds every result from committed files: the grade set-up, the SRAM view copies, synthesis, the layout stages, the GDS, the picture, the hand-off views and the clock report. Each stage is redone when the content of its inputs changes. `make views` writes the hand-off views into `build/handoff` and reads each back. `make signoff` rebuilds everything, runs the whole sign-off with its figures recorded in `runs/signoff.csv`, and then runs `make checks`, the project's own checks (scan shift, four-state simulation of RTL and netlist, fresh hold on the sign-off's parasitics, equivalence, floorplan, routed slack and clock reports, the supply feed points of the IR check, the spare cells, and the planted-fault cases of the floorplan check, the clock report, the feed points, the spare report, the grade script and the clock gate fold). The layout of record is the changed layout in `build/eco`: `make release` makes the metal-only change of `eco/saturate.eco` on the routed base in `build/flow` (`make eco`, which first checks the base's DEF and GDS against `eco/base.sha256`) and synthesizes the current RTL into `build/synth_rtl` (`make synth-rtl`), `make release-views` writes and reads back the hand-off views of the changed layout and compares its LEF pin order with the base's (`make lef-order`), and `make eco-faults`, `make eco-clock-report` and `make eco-picture` check and picture the change. The sign-off and the own checks judge the changed layout (Hulun-IBOC integration notes, section Metal-only changes). `make clock-levels` and `make trunk-map` report the clock tree's levels and draw its trunk wiring, and `make power-breakdown` groups the sign-off's per-instance power.
+`make` rebuilds every result from committed files: the grade set-up, the SRAM view copies, synthesis, the layout stages, the GDS, the picture, the hand-off views and the clock report. Each stage is redone when the content of its inputs changes. `make views` writes the hand-off views into `build/handoff` and reads each back. `make signoff` rebuilds everything, runs the whole sign-off with its figures recorded in `runs/signoff.csv`, and then runs `make checks`, the project's own checks (scan shift, four-state simulation of RTL and netlist, fresh hold on the sign-off's parasitics, equivalence, floorplan, routed slack and clock reports, the supply feed points of the IR check, the spare cells, and the planted-fault cases of the floorplan check, the clock report, the feed points, the spare report, the grade script and the clock gate fold). The layout of record is the changed layout in `build/eco`: `make release` makes the metal-only changes of `eco/saturate.eco` and `eco/snapshot.eco` on the routed base in `build/flow` (`make eco`, which first checks the base's DEF and GDS against `eco/base.sha256`) and synthesizes the current RTL into `build/synth_rtl` (`make synth-rtl`), `make release-views` writes and reads back the hand-off views of the changed layout and compares its LEF pin order with the base's (`make lef-order`), and `make eco-faults`, `make eco-clock-report` and `make eco-picture` check and picture the change. The sign-off and the own checks judge the changed layout (Hulun-IBOC integration notes, section Metal-only changes). `make clock-levels` and `make trunk-map` report the clock tree's levels and draw its trunk wiring, and `make power-breakdown` groups the sign-off's per-instance power.
 
 The derivative builds with the same targets under `LEVEL=hulun_iboc_l3`, or their `l3-` forms (`make l3-final`, `make l3-views`, `make l3-checks`, `make l3-signoff`), into `build/l3` and `build/signoff/hulun_iboc_l3`, and `make` also builds its layout, picture, views and clock report. Each level's floorplan description (`flow/levels/hulun_iboc.tcl`, `flow/levels/hulun_iboc_l3.tcl`) gives what the flow once fixed to twelve macros; no script is copied per level. The derivative's sign-off runs the same own checks but the metal-only change and the LEF order, and adds `make l3-first-route`, which passes only when the first global route ends with no overflow (Hulun-IBOC own checks, section Three-lane derivative).
 
@@ -96,7 +98,7 @@ CI runs these at each level:
 
 | level | in CI |
 |---|---|
-| `hulun_iboc` | the flow at full size through detailed routing and the final netlist and GDS on eight threads, and the metal-only change of release 1.4; the floorplan and scan check and its planted faults; the routed slack and router violation check against `signoff/pending`; the planted faults of the clock report; the change's planted faults; the feed point table against the changed DEF and its planted faults; the spare report and its planted faults; `signoff run --early` on the placed DEF; the scan shift and four-state simulations of the changed netlist; the planted faults of the grade script and the clock gate fold; the equivalence proof of the changed netlist against the current RTL; beside the flow, `signoff run signoff/hulun_iboc.toml --only lock,design,bench,coverage,mutants`, whose bench holds the run `saturate` |
+| `hulun_iboc` | the flow at full size through detailed routing and the final netlist and GDS on eight threads, and the metal-only changes of releases 1.4 and 1.7; the floorplan and scan check and its planted faults; the routed slack and router violation check against `signoff/pending`; the planted faults of the clock report; the change's planted faults; the feed point table against the changed DEF and its planted faults; the spare report and its planted faults; `signoff run --early` on the placed DEF; the scan shift and four-state simulations of the changed netlist; the planted faults of the grade script and the clock gate fold; the equivalence proof of the changed netlist against the current RTL; beside the flow, `signoff run signoff/hulun_iboc.toml --only lock,design,bench,coverage,mutants`, whose bench holds the run `saturate` |
 | `hulun_iboc_l3` | synthesis and the flow through detailed routing and the final netlist and GDS on four threads; the floorplan and scan check; the first global route check and its planted faults; the routed slack check against `signoff/pending_l3`; `signoff run signoff/hulun_iboc_l3.toml --early` on its placed DEF; the equivalence proof of its final netlist against the RTL; `signoff run signoff/hulun_iboc_l3.toml --only lock,design,bench`, its bench at three lanes |
 
 The rest of the sign-off (timing after extraction, DRC, LVS, the gate-level runs, power and IR drop, and the derivative's coverage and mutant runs) and the own checks that read its parasitics run in `make signoff` and `make l3-signoff`, outside CI.
@@ -129,6 +131,45 @@ Release 1.4 changes two RTL files, so that a host that reads the counts seldom c
 | the restore count of each tuner adds one only below 255; the restore still runs | `rtl/pass_sequencer.sv` | `STATUS` [15:8] wrapped at 256 |
 
 The reference model stops the restore count at 255, run `overrun` expects the dropped count capped at 255, and the new run `saturate` drives each tuner past 255 overruns and 255 restores (Hulun-IBOC verification plan).
+
+Release 1.7 changes one more RTL file, so that a status snapshot on its way to the ring side holds through a dsp reset. Release 1.3's version stays in `eco/base_rtl/` with the other two:
+
+| change | where | reason |
+|---|---|---|
+| the status snapshot register loads only while the synchronized dsp reset is high; the assertion `snapshot_held` also checks the hold while the dsp domain is in reset | `rtl/ring_node.sv` | a dsp reset cleared the snapshot toggle and its acknowledge, so the register took the cleared status while the ring side could still take the snapshot sent before the reset |
+
+Run `reset_dsp` steps 26 dsp resets through every state of the snapshot handshake and reads the status registers around each fall (Hulun-IBOC verification plan, section Status snapshot across dsp resets).
+
+## Release 1.7
+
+Release 1.7 holds the status snapshot through a dsp reset. Until release 1.6 a dsp reset let the snapshot register take the cleared status while the ring side could still take the snapshot sent before the reset, so a read of `STATUS` or `OVERRUNS` answered on the first three clk_ring edges after `rst_dsp_n` fell could return a word that was never a snapshot. The register now loads only while the dsp domain is out of reset, and such a read returns the last snapshot or 0 (Hulun-IBOC interface description, section Registers). The assertion `snapshot_held` checks the hold through the reset, and run `reset_dsp` steps 26 dsp resets through every state of the snapshot handshake; on the RTL of release 1.6 it fails on the assertion. The transfer set of the configuration copy needed no change (Hulun-IBOC design review, section Snapshot hold review).
+
+- `hulun_iboc`: layout L16 is L14 with the metal-only changes of releases 1.4 and 1.7. `eco/snapshot.eco` uses the mux, buffer and inverter spares of cluster c93, 41 edits on 7 nets, and adds, removes, moves or resizes no cell. The NAND2_1 that drives the enable's inverse reaches no unused spare within the slew limit, and one trial that passed the change stage's own timing failed the sign-off's slew check (run S33), so the list takes the enable from the INV4 that roots one of the two enable trees (`runs/16_snapshot_hold.rst`).
+- `hulun_iboc_l3`: layout D3 is a new layout of the derivative from its flow, with a macro halo of 30 um and spine corner keepouts 70 um deep, since D2's settings left 15 tracks of overflow in the first global route of the new netlist. Its die, macros and grid are D2's. Its pins keep their edges, layers and order, but their places along the edges moved, so a chip that placed D2 must join the pins of D3's LEF (Hulun-IBOC interface description, section Three-lane derivative).
+
+It is built from commit 920328e. In clean checkouts of that commit beside the locked files, with empty build folders:
+
+- `make signoff` (run S36) rebuilt L14 with the DEF and GDS of `eco/base.sha256`, made both changes into L16 (100 changed nets, 51 spares in use), and gave SIGNOFF PASS with 30 checks, frozen 18 of 18 with nets_rerouted 100 among them, and every own check passed (4,253 s). Setup, hold, clock and IR drop equal L15's, and the power is 195.81 mW against 195.80 mW. The path from `rst_dsp_n` through the new gate to the snapshot registers takes 7.482 ns in shift at ss, slack +2.079 ns, and the worst shift reset path keeps its 9.698 ns (+0.647 ns).
+- `make l3-signoff` (run S37) built D3 with the DEF and GDS of runs S34 and S35 (sha256 f22c2bb9... and 2dc221d7...), gave SIGNOFF PASS with 29 checks and passed every own check, the first global route check among them (2,003 s). Setup at ss is +0.705 ns, hold +0.058 ns, and the worst shift reset path 7.930 ns (+2.398 ns).
+- `signoff run signoff/hulun_iboc_l3.toml --release` on S37's build (run S39) gave SIGNOFF PASS with 30 checks, record 16 of 16, and `signoff run signoff/hulun_iboc.toml --release` on S36's build (run S38) SIGNOFF PASS with 31 checks, frozen 18 of 18 and record 16 of 16 among them (1,841 s).
+
+      S36:
+      PASS  lock         2 of 2 items passed, 0 s
+      PASS  bench        15 of 15 items passed, 128 s
+      PASS  electrical   19 of 19 items passed, 477 s
+      PASS  slack        45 of 45 items passed, 495 s
+      PASS  frozen       18 of 18 items passed, 625 s
+      PASS  drc          3 of 3 items passed, 2586 s
+      SIGNOFF PASS hulun_iboc: 30 passed; not applicable: rebuilt, levels, faults, record
+      S37:
+      PASS  lock         2 of 2 items passed, 0 s
+      PASS  slack        45 of 45 items passed, 235 s
+      PASS  drc          3 of 3 items passed, 1412 s
+      SIGNOFF PASS hulun_iboc_l3: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+A first trial of the six-lane change (run S33, commit 4ee4ad1) failed the sign-off's electrical check on slew, at a spare OAI21 used as a repeater that the change stage's own timing had passed. Runs S33 to S39 are recorded in `runs/16_snapshot_hold.rst`, and `runs/signoff.csv` holds S36's and S37's figures.
+
+Commits after 920328e change documents and records only. The scripts and lists of both metal-only changes run at 920328e as part of the build of `hulun_iboc`, and the derivative has none. The rehearsal lists, which no layout of record needs, stay in `eco/` outside the build and CI: `eco/rehearsal.eco` ran at 8e8893c (E5) and `eco/rehearsal_flop.eco` at 4881c7c (E6).
 
 ## Release 1.6
 
@@ -294,6 +335,7 @@ Release 1.1 is built from commit 06de035. In a clean checkout of that commit bes
 
 | release | built commit | runs | verdict | open items |
 |---|---|---|---|---|
+| 1.7 | 920328e | S36 (`make signoff`), S37 (`make l3-signoff`), both in clean checkouts with the lock compared; S38 and S39 (`--release`); trials S33 (six lanes, failed electrical) and S34, and S35 (`make l3-signoff` of e394b0f) | S36 SIGNOFF PASS, 30, L14 to the byte; S37 SIGNOFF PASS, 29, D3 to the byte; S38 SIGNOFF PASS, 31; S39 SIGNOFF PASS, 30; every own check passes on both levels | release 1.4's six-lane items, with the spare reach now 514.9 um |
 | 1.6 | a038b60 | S29 (`make signoff`), S30 (`make l3-signoff`), both in clean checkouts with the lock compared; S31 and S32 (`--release`) | S29 SIGNOFF PASS, 30, L14 and L15 to the byte; S30 SIGNOFF PASS, 29, D2 to the byte; S31 SIGNOFF PASS, 30; S32 SIGNOFF PASS, 31; every own check passes on both levels | release 1.4's six-lane items |
 | 1.5 | 4525137 | S26 (`make l3-signoff`, clean checkout, lock compared), S27 (`--release` of the derivative), S28 (`make signoff` of the six-lane block); trial S25 | S26 SIGNOFF PASS, 29; S27 SIGNOFF PASS, 30; S28 SIGNOFF PASS, 30, L14 and L15 to the byte; every own check passes on both levels | release 1.4's six-lane items |
 | 1.4 | 08fccef | S23 (`make signoff`, clean checkout, lock compared), S24 (`--release`); trial S22 on 2c9c965; spare flop rehearsal E6 after the release | S23 SIGNOFF PASS, 30; S24 SIGNOFF PASS, 31; every own check passes on the changed layout | first global route overflow (L14), spare reach by the ring node, no spare diode, spare flop clock reach |
