@@ -139,7 +139,7 @@ S33 to S39 ran in clean checkouts beside the locked files with empty build folde
      - SIGNOFF PASS, 30 passed; record 16 of 16
      - 1,292 s
 
-S33 and S34 ran side by side, as did S36 and S37, and S35 beside S33's sign-off. The bench check of S36 gave 15 of 15 with the sweep in reset_dsp::
+S33 and S34 ran side by side, as did S36 and S37, and S35 beside S33's sign-off. CI on clean clones with an empty HOME passed on fd4dbc7 in 732 s beside S38, and alone on 78dfd7e in 888 s (six-lane route 557 s, the derivative's 182 s). On 78dfd7e ``make l3-views`` and ``make release-views`` in the checkouts of S37 and S36 wrote the same 18 and 36 hand-off files to the byte. The bench check of S36 gave 15 of 15 with the sweep in reset_dsp::
 
    26 dsp resets 800 to 812 clk_dsp cycles after the release before them, at clk_ring phases 6.0 and 21.0 ns
    status reads on the first three ring edges after the fall: 52 held, 26 zero; 312 later reads zero

@@ -103,7 +103,7 @@ CI runs these at each level:
 
 The rest of the sign-off (timing after extraction, DRC, LVS, the gate-level runs, power and IR drop, and the derivative's coverage and mutant runs) and the own checks that read its parasitics run in `make signoff` and `make l3-signoff`, outside CI.
 
-The time is shared so: the grade set-up and view copies that both levels read are made first. The six-lane flow then keeps its eight threads and is the longest path, while the derivative's part (four threads) and the bench runs take the other seven cores, and the six-lane checks run four at a time once the layout and the change stand. The derivative's early sign-off and equivalence proof run at the end of its part, while the six-lane route still runs. On a clean clone of 5c621a7 (release 1.6's build files and records) with an empty HOME and nothing else running, CI passed in 854 s, the six-lane route taking 508 s of it and the derivative's part, its early sign-off and equivalence proof among them, ending after about 360 s. On dd94d2d, beside the own checks and DRC of sign-off S29, it passed in 816 s. Earlier CI times are listed in `runs/15_shift_resets.rst`.
+The time is shared so: the grade set-up and view copies that both levels read are made first. The six-lane flow then keeps its eight threads and is the longest path, while the derivative's part (four threads) and the bench runs take the other seven cores, and the six-lane checks run four at a time once the layout and the change stand. The derivative's early sign-off and equivalence proof run at the end of its part, while the six-lane route still runs. On a clean clone of 78dfd7e (release 1.7's build files and records) with an empty HOME and nothing else running, CI passed in 888 s, the six-lane route taking 557 s of it and the derivative's route 182 s. On fd4dbc7, beside the `--release` run S38, it passed in 732 s. Earlier CI times are listed in `runs/15_shift_resets.rst` and `runs/16_snapshot_hold.rst`.
 
 Needed tools: the machine's `signoff` command (the project's sign-off; only SIGNOFF PASS counts), the synthesis, layout, simulation and equivalence tools named in `tools/README.rst`, OpenROAD, OpenSTA, KLayout, Verilator, ImageMagick's `convert` for the README picture and the trunk map, and the sky130A PDK with OpenROAD-flow-scripts' sky130hd platform files. Everything that names the synthesis, layout, simulation or equivalence tool is in `tools/`.
 
@@ -169,7 +169,7 @@ It is built from commit 920328e. In clean checkouts of that commit beside the lo
 
 A first trial of the six-lane change (run S33, commit 4ee4ad1) failed the sign-off's electrical check on slew, at a spare OAI21 used as a repeater that the change stage's own timing had passed. Runs S33 to S39 are recorded in `runs/16_snapshot_hold.rst`, and `runs/signoff.csv` holds S36's and S37's figures.
 
-Commits after 920328e change documents and records only. The scripts and lists of both metal-only changes run at 920328e as part of the build of `hulun_iboc`, and the derivative has none. The rehearsal lists, which no layout of record needs, stay in `eco/` outside the build and CI: `eco/rehearsal.eco` ran at 8e8893c (E5) and `eco/rehearsal_flop.eco` at 4881c7c (E6).
+Commits after 920328e change documents and records only. The scripts and lists of both metal-only changes run at 920328e as part of the build of `hulun_iboc`, and the derivative has none. The rehearsal lists, which no layout of record needs, stay in `eco/` outside the build and CI: `eco/rehearsal.eco` ran at 8e8893c (E5) and `eco/rehearsal_flop.eco` at 4881c7c (E6). The documents changed the derivative's pin map in `doc/interface.rst`, outside the port table that the views read, and `make l3-views` and `make release-views` on 78dfd7e wrote the same 18 and 36 hand-off files to the byte as the builds of S37 and S36.
 
 ## Release 1.6
 
