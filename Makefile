@@ -31,8 +31,9 @@ LEVEL_RTL := $(foreach file,$(RTL),$(or $(wildcard eco/base_rtl/$(notdir $(file)
 SPARE_KEEPOUT := flow/spare_keepout.txt
 FEED_POINTS := signoff/feed_points.toml
 # the layout of record: release 1.3's layout with the metal-only changes of
-# eco/saturate.eco and eco/snapshot.eco, judged against the current RTL
-RELEASE_DIR := $(ECO_DIR)
+# eco/saturate.eco and eco/snapshot.eco and the clock buffer of
+# flow/eco_clock.tcl, judged against the current RTL
+RELEASE_DIR := $(CLOCK_ECO_DIR)
 EQUIV_HINTS := build/synth_rtl/stages
 PENDING := signoff/pending
 POWER_WITHIN :=
@@ -90,7 +91,7 @@ derivative:
 
 ifeq ($(LEVEL),hulun_iboc)
 # the changed layout and the reference netlist of its RTL
-release: eco synth-rtl
+release: eco-clock synth-rtl
 else
 release: final
 endif
@@ -262,7 +263,7 @@ first-route-faults: route
 
 # own checks that the sign-off command does not make
 ifeq ($(LEVEL),hulun_iboc)
-checks: check-floorplan check-floorplan-faults check-route eco-clock-report clock-report-faults feed-points feed-points-faults spares spares-faults scan-shift four-state four-state-netlist fresh-hold gate-copy-faults grade-faults equiv eco-faults lef-order lef-order-faults
+checks: check-floorplan check-floorplan-faults check-route eco-clock-report clock-report-faults feed-points feed-points-faults spares spares-faults scan-shift four-state four-state-netlist fresh-hold gate-copy-faults grade-faults equiv eco-faults eco-clock-faults lef-order lef-order-faults
 else
 # The derivative's LEF pin order is that of the port table, which the LEF's read-back checks in views.
 checks: check-floorplan check-floorplan-faults first-route first-route-faults check-route clock-report clock-report-faults feed-points feed-points-faults spares spares-faults scan-shift four-state four-state-netlist fresh-hold gate-copy-faults equiv
@@ -297,7 +298,7 @@ ci-layout:
 	$(MAKE) --no-print-directory final release
 	$(MAKE) --no-print-directory -j4 ci-layout-checks
 
-ci-layout-checks: check-floorplan check-floorplan-faults check-route clock-report-faults eco-faults feed-points feed-points-faults spares spares-faults signoff-early scan-shift four-state four-state-netlist gate-copy-faults grade-faults equiv
+ci-layout-checks: check-floorplan check-floorplan-faults check-route clock-report-faults eco-faults eco-clock-faults feed-points feed-points-faults spares spares-faults signoff-early scan-shift four-state four-state-netlist gate-copy-faults grade-faults equiv
 
 ci-bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci
@@ -310,7 +311,7 @@ ifeq ($(LEVEL),hulun_iboc)
 LEF_BASE ?= $(HANDOFF_DIR)/$(LEVEL).lef
 LEF_RELEASE ?= $(RELEASE_DIR)/handoff/$(LEVEL).lef
 else
-LEF_BASE ?= $(ECO_DIR)/handoff/hulun_iboc.lef
+LEF_BASE ?= $(RELEASE_ECO_DIR)/handoff/hulun_iboc.lef
 LEF_RELEASE ?= $(HANDOFF_DIR)/$(LEVEL).lef
 endif
 LEF_ORDER_DIR ?= $(CHECK_DIR)/lef_order

@@ -8,8 +8,15 @@ ECO_CONFIG ?= signoff/hulun_iboc.toml
 ECO_DIR ?= build/eco
 ECO_BASE_SHA ?= eco/base.sha256
 ECO_FAULT_DIR ?= build/checks/eco_faults
+# The release's layout follows the metal-only change with the clock change
+# below, whose check judges the whole except list; the metal-only stage of the
+# release then checks only that its own changed nets are excepted.
+ECO_EXCEPT_FLAGS ?= $(if $(filter signoff/hulun_iboc.toml,$(ECO_CONFIG)),--partial,)
+CLOCK_ECO_DIR ?= build/eco_clock
+# the layout whose views and clock report the release hands over
+RELEASE_ECO_DIR ?= $(CLOCK_ECO_DIR)
 
-.PHONY: eco eco-build eco-views eco-clock-report eco-faults
+.PHONY: eco eco-build eco-clock eco-clock-build eco-clock-faults eco-views eco-clock-report eco-faults
 
 # $(call eco_step,NAME,COMMAND) keeps the command's output in ECO_DIR/NAME.log and its run time.
 eco_step = start=$$(date +%s); \
@@ -51,7 +58,7 @@ eco-build:
 	@$(call eco_step,eco_route,ECO_BASE=$(ECO_BASE) ECO_LIST="$(ECO_LIST)" ECO_DIR=$(ECO_DIR) $(call pnr_stage,flow/eco.tcl))
 	@$(call eco_step,eco_splice,python3 scripts/eco_splice.py splice $(ECO_BASE)/5_final.def $(ECO_DIR)/eco_routed.def \
 	  $(ECO_DIR)/eco_nets.txt $(ECO_DIR)/5_final.def $(ECO_DIR)/eco_splice.txt)
-	@$(call eco_step,eco_except,python3 scripts/eco_except.py $(ECO_CONFIG) $(ECO_DIR)/eco_nets.txt)
+	@$(call eco_step,eco_except,python3 scripts/eco_except.py $(ECO_EXCEPT_FLAGS) $(ECO_CONFIG) $(ECO_DIR)/eco_nets.txt)
 	@$(call eco_step,eco_check,ECO_DIR=$(ECO_DIR) $(call pnr_stage,flow/eco_check.tcl))
 	@$(call eco_step,eco_gds,klayout -zz -r scripts/merge_gds.py -rd def_file=$(ECO_DIR)/5_final.def -rd gds_file=$(ECO_DIR)/5_final.gds \
 	  && python3 scripts/eco_vias.py $(ECO_BASE)/5_final.def $(ECO_BASE)/5_final.gds $(ECO_DIR)/5_final.def $(ECO_DIR)/5_final.gds $(ECO_DIR)/eco_vias.txt)
@@ -60,21 +67,81 @@ eco-build:
 	  $(ECO_DIR)/eco_vias.txt $(ECO_DIR)/eco_times.txt > $(ECO_DIR)/eco.rpt
 	@echo "ECO PASS: report in $(ECO_DIR)/eco.rpt"
 
+# clock change
+# Release 1.8 places one clock buffer between the clock root's run and the
+# centre inverters (flow/eco_clock.tcl) on the layout of the metal-only change,
+# and routes the two nets whose pins change. The buffer takes the place of fill
+# cells, so the base layers change there: the splice takes the listed cells'
+# entries and the two nets' entries, and every other line of the DEF stays as
+# it was. The except check here judges both stages' changed nets and cells.
+eco_clock_step = start=$$(date +%s); \
+	if ! ( $(2) ) > $(CLOCK_ECO_DIR)/$(1).log 2>&1; then tail -30 $(CLOCK_ECO_DIR)/$(1).log; echo "eco-clock: $(1) FAILED"; exit 1; fi; \
+	echo "$(1): $$(( $$(date +%s) - start )) s" | tee -a $(CLOCK_ECO_DIR)/eco_times.txt
+
+CLOCK_ECO_INPUTS = $(ECO_DIR)/5_final.def $(ECO_DIR)/5_final.gds $(ECO_DIR)/eco_nets.txt $(ECO_CONFIG) flow/setup.tcl flow/eco_clock.tcl \
+	flow/eco_check.tcl scripts/eco_splice.py scripts/eco_except.py scripts/eco_vias.py scripts/merge_gds.py make/eco.mk
+
+eco-clock: eco
+	$(call stage,eco_clock,$(CLOCK_ECO_INPUTS),$(CLOCK_ECO_DIR)/eco.rpt,$(MAKE) --no-print-directory eco-clock-build)
+	@grep -E "^ECO|^SPLICE|^timing of|^router check" $(CLOCK_ECO_DIR)/eco.rpt
+
+eco-clock-build:
+	@for input in $(ECO_DIR)/5_final.def $(ECO_DIR)/5_final.gds $(ECO_DIR)/eco_nets.txt; do \
+	  [ -f $$input ] || { echo "eco-clock: missing input $$input"; exit 1; }; done
+	@rm -rf $(CLOCK_ECO_DIR) && mkdir -p $(CLOCK_ECO_DIR)
+	@$(call eco_clock_step,eco_route,ECO_CLOCK_BASE=$(ECO_DIR) ECO_CLOCK_DIR=$(CLOCK_ECO_DIR) $(call pnr_stage,flow/eco_clock.tcl))
+	@$(call eco_clock_step,eco_splice,python3 scripts/eco_splice.py splice $(ECO_DIR)/5_final.def $(CLOCK_ECO_DIR)/eco_routed.def \
+	  $(CLOCK_ECO_DIR)/eco_nets.txt $(CLOCK_ECO_DIR)/5_final.def $(CLOCK_ECO_DIR)/eco_splice.txt $(CLOCK_ECO_DIR)/eco_cells.txt)
+	@$(call eco_clock_step,eco_except,python3 scripts/eco_except.py $(ECO_CONFIG) $(ECO_DIR)/eco_nets.txt $(CLOCK_ECO_DIR)/eco_nets.txt)
+	@$(call eco_clock_step,eco_check,ECO_DIR=$(CLOCK_ECO_DIR) $(call pnr_stage,flow/eco_check.tcl))
+	@$(call eco_clock_step,eco_gds,klayout -zz -r scripts/merge_gds.py -rd def_file=$(CLOCK_ECO_DIR)/5_final.def -rd gds_file=$(CLOCK_ECO_DIR)/5_final.gds \
+	  && python3 scripts/eco_vias.py $(ECO_DIR)/5_final.def $(ECO_DIR)/5_final.gds $(CLOCK_ECO_DIR)/5_final.def $(CLOCK_ECO_DIR)/5_final.gds $(CLOCK_ECO_DIR)/eco_vias.txt)
+	@cp $(ECO_DIR)/5_final.sdc $(CLOCK_ECO_DIR)/5_final.sdc
+	@cat $(CLOCK_ECO_DIR)/eco_changes.txt $(CLOCK_ECO_DIR)/eco_cells.txt $(CLOCK_ECO_DIR)/eco_splice.txt $(CLOCK_ECO_DIR)/eco_except.log \
+	  $(CLOCK_ECO_DIR)/eco_check.txt $(CLOCK_ECO_DIR)/eco_vias.txt $(CLOCK_ECO_DIR)/eco_times.txt > $(CLOCK_ECO_DIR)/eco.rpt
+	@echo "ECO CLOCK PASS: report in $(CLOCK_ECO_DIR)/eco.rpt"
+
+# The clock change's own checks must each reject a bad input: a spliced DEF
+# with a cell moved that the cell list does not name, a cell list that leaves
+# out a removed cell, and an except list without the clock stage's new net.
+CLOCK_ECO_FAULT_DIR ?= build/checks/eco_clock_faults
+eco-clock-faults:
+	@for input in 5_final.def eco_nets.txt eco_cells.txt; do \
+	  [ -f $(CLOCK_ECO_DIR)/$$input ] || { echo "eco-clock-faults: missing $(CLOCK_ECO_DIR)/$$input, run make eco-clock"; exit 1; }; done
+	@rm -rf $(CLOCK_ECO_FAULT_DIR) && mkdir -p $(CLOCK_ECO_FAULT_DIR)
+	@line=$$(awk 'NR == FNR {listed[$$2] = 1; next} /^COMPONENTS /{inside = 1; next} inside && /^    - / && !($$2 in listed) {print FNR; exit}' \
+	  $(CLOCK_ECO_DIR)/eco_cells.txt $(CLOCK_ECO_DIR)/5_final.def); \
+	awk -v line=$$line 'NR == line {sub(/\( [0-9]+ /, "( 0 ")} {print}' $(CLOCK_ECO_DIR)/5_final.def > $(CLOCK_ECO_FAULT_DIR)/moved_cell.def; \
+	if python3 scripts/eco_splice.py check $(ECO_DIR)/5_final.def $(CLOCK_ECO_FAULT_DIR)/moved_cell.def $(CLOCK_ECO_DIR)/eco_nets.txt \
+	    $(CLOCK_ECO_FAULT_DIR)/moved_cell.txt $(CLOCK_ECO_DIR)/eco_cells.txt > /dev/null; then echo "eco-clock-faults: a DEF with an unlisted cell moved passed"; exit 1; fi; \
+	grep -m1 "differs, and is not a listed cell" $(CLOCK_ECO_FAULT_DIR)/moved_cell.txt
+	@awk '/^removed / && !done {done = 1; next} {print}' $(CLOCK_ECO_DIR)/eco_cells.txt > $(CLOCK_ECO_FAULT_DIR)/short_list.txt; \
+	if python3 scripts/eco_splice.py check $(ECO_DIR)/5_final.def $(CLOCK_ECO_DIR)/5_final.def $(CLOCK_ECO_DIR)/eco_nets.txt \
+	    $(CLOCK_ECO_FAULT_DIR)/short_list.txt.rpt $(CLOCK_ECO_FAULT_DIR)/short_list.txt > /dev/null; then echo "eco-clock-faults: a cell list without a removed cell passed"; exit 1; fi; \
+	grep -m1 "is missing, and is not a removed cell" $(CLOCK_ECO_FAULT_DIR)/short_list.txt.rpt
+	@net=$$(awk '$$2 == "new" {print $$1; exit}' $(CLOCK_ECO_DIR)/eco_nets.txt); \
+	[ -n "$$net" ] || { echo "eco-clock-faults: no new net in $(CLOCK_ECO_DIR)/eco_nets.txt"; exit 1; }; \
+	grep -v "^  \"$$net\",\?$$" $(ECO_CONFIG) > $(CLOCK_ECO_FAULT_DIR)/config.toml; \
+	if python3 scripts/eco_except.py $(CLOCK_ECO_FAULT_DIR)/config.toml $(ECO_DIR)/eco_nets.txt $(CLOCK_ECO_DIR)/eco_nets.txt \
+	    > $(CLOCK_ECO_FAULT_DIR)/except.log; then echo "eco-clock-faults: an except list without $$net passed"; exit 1; fi; \
+	grep "changed net $$net is not excepted" $(CLOCK_ECO_FAULT_DIR)/except.log
+	@echo "ECO CLOCK FAULTS PASS"
+
 # hand-off views of the changed layout
 eco-views:
 	@for input in 5_final.odb 5_final.def 5_final.gds 5_final.v; do \
-	  [ -f $(ECO_DIR)/$$input ] || { echo "eco-views: missing $(ECO_DIR)/$$input, run make eco"; exit 1; }; done
-	mkdir -p $(ECO_DIR)/reports
-	$(MAKE) --no-print-directory views-build FLOW_DIR=$(ECO_DIR) HANDOFF_DIR=$(ECO_DIR)/handoff
+	  [ -f $(RELEASE_ECO_DIR)/$$input ] || { echo "eco-views: missing $(RELEASE_ECO_DIR)/$$input, run make eco-clock"; exit 1; }; done
+	mkdir -p $(RELEASE_ECO_DIR)/reports
+	$(MAKE) --no-print-directory views-build FLOW_DIR=$(RELEASE_ECO_DIR) HANDOFF_DIR=$(RELEASE_ECO_DIR)/handoff
 
 # insertion delay and trunk wiring of the changed layout at each corner
 eco-clock-report:
-	@mkdir -p $(ECO_DIR)/reports
+	@mkdir -p $(RELEASE_ECO_DIR)/reports
 	@status=0; for corner in ss tt ff; do \
-	  CORNER=$$corner CLOCK_ODB=$(ECO_DIR)/5_final.odb REPORT_DIR=$(ECO_DIR)/reports $(call pnr_stage,scripts/clock_report.tcl) \
-	    > $(ECO_DIR)/reports/clock_$$corner.log 2>&1 || status=1; \
-	  if [ -f $(ECO_DIR)/reports/clock_$$corner.rpt ]; then head -3 $(ECO_DIR)/reports/clock_$$corner.rpt; grep "CLOCK REPORT" $(ECO_DIR)/reports/clock_$$corner.rpt; \
-	  else tail -20 $(ECO_DIR)/reports/clock_$$corner.log; fi; \
+	  CORNER=$$corner CLOCK_ODB=$(RELEASE_ECO_DIR)/5_final.odb REPORT_DIR=$(RELEASE_ECO_DIR)/reports $(call pnr_stage,scripts/clock_report.tcl) \
+	    > $(RELEASE_ECO_DIR)/reports/clock_$$corner.log 2>&1 || status=1; \
+	  if [ -f $(RELEASE_ECO_DIR)/reports/clock_$$corner.rpt ]; then head -3 $(RELEASE_ECO_DIR)/reports/clock_$$corner.rpt; grep "CLOCK REPORT" $(RELEASE_ECO_DIR)/reports/clock_$$corner.rpt; \
+	  else tail -20 $(RELEASE_ECO_DIR)/reports/clock_$$corner.log; fi; \
 	done; exit $$status
 
 # The checks of the change must each reject a bad input: a base whose GDS
@@ -140,3 +207,4 @@ eco-faults:
 .PHONY: eco-picture
 eco-picture:
 	QT_QPA_PLATFORM=offscreen openroad -exit scripts/eco_picture.tcl
+	ECO_DIR=$(CLOCK_ECO_DIR) QT_QPA_PLATFORM=offscreen openroad -exit scripts/eco_picture.tcl

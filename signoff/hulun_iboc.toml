@@ -2,18 +2,18 @@ include = ["signoff/hulun_iboc.limits.toml", "signoff/feed_points.toml", "signof
 design = "design.json"
 patience = 3
 
-# Release 1.7 is release 1.3's layout with the metal-only changes of releases 1.4
-# (eco/saturate.eco) and 1.7 (eco/snapshot.eco), judged against the current RTL and
-# its synthesized netlist.
+# Release 1.8 is release 1.3's layout with the metal-only changes of releases 1.4
+# (eco/saturate.eco) and 1.7 (eco/snapshot.eco) and the clock buffer of release 1.8
+# (flow/eco_clock.tcl), judged against the current RTL and its synthesized netlist.
 [vars]
 base = "build/flow"
-eco = "build/eco"
+release = "build/eco_clock"
 synth = "build/synth_rtl"
 
 [files]
 synth = "$synth/hulun_iboc.v"
-def = "$eco/5_final.def"
-gds = "$eco/5_final.gds"
+def = "$release/5_final.def"
+gds = "$release/5_final.gds"
 
 [frozen]
 start = "$base/5_final.def"
@@ -120,8 +120,19 @@ except = [
   "_022391_",
   "_022388_",
   "spare_c93_lo",
+  "clk_dsp_root_net",
+  "clk_dsp_centre_feed_net",
+  "clk_dsp_centre_feed",
+  "clk_dsp_centre_feed_fill_0",
+  "FILLER_414_2785",
+  "FILLER_414_2793",
+  "FILLER_414_2801",
+  "clk_dsp_centre_south_outer",
+  "clk_dsp_centre_south_inner",
+  "clk_dsp_centre_north_inner",
+  "clk_dsp_centre_north_outer"
 ]
-reason = "These are the nets whose pins the change lists eco/saturate.eco and eco/snapshot.eco change, the only nets that the change stage routes again: the spares' new nets, the counter bits, enables and reset branch that they tap, the enable pins, NOR inputs and inverter inputs that move, and the tie nets that the used spares leave. make eco checks that this list equals the changed nets of the change lists. Every other wire on mcon and the metal and via layers must equal the base."
+reason = "The metal-only changes eco/saturate.eco and eco/snapshot.eco route again only the nets whose pins they change: the spares' new nets, the counter bits, enables and reset branch that they tap, the enable pins, NOR inputs and inverter inputs that move, and the tie nets that the used spares leave. The clock change of flow/eco_clock.tcl places the clock buffer clk_dsp_centre_feed and a fill cell in place of three fill cells in one row at the spine's centre (base layers and clock tree), moves the inputs of the four centre inverters from the root's run to the buffer (clock tree), and routes the root's run to the buffer and the buffer's net to the four inverters. make eco-clock checks that this list holds exactly the changed nets of both stages and no name but the cells that they edit, place or remove. Every other cell, and every other wire on mcon and the metal and via layers, must equal the base."
 
 # Crossings and retimed registers, by the instance names of this level
 [[crossing]]
