@@ -81,7 +81,7 @@ endef
 .PHONY: all derivative release release-views lef-order lef-order-faults grade sram-views synth synth-rtl floorplan place cts route final picture \
 	check-floorplan check-floorplan-faults clock-report clock-levels clock-report-faults trunk-map signoff-early signoff ci \
 	fresh-hold check-route checks ci ci-layout ci-layout-checks ci-bench ci-l3 gate-copy-faults doc-picture feed-points feed-points-faults power-breakdown \
-	first-route first-route-faults
+	first-route first-route-faults clock-slew clock-slew-faults
 
 all: final picture views check-floorplan clock-report release release-views eco-clock-report derivative
 
@@ -177,6 +177,46 @@ clock-report: route
 	  else tail -20 $(REPORT_DIR)/clock_$$corner.log; fi; \
 	done; exit $$status
 
+# clock path slew
+# The sign-off's electrical check leaves out the SDC's clock path limit, so
+# scripts/clock_slew.tcl judges every pin of each clock's network against it,
+# in both modes at each corner, on the parasitics of this build's sign-off run
+# (make signoff runs it after the sign-off). With CLOCK_SLEW_EXTRACT=1 the
+# script extracts each corner itself, the way the sign-off does, for CI, where
+# no sign-off runs; the shift run then reads the func run's extraction.
+CLOCK_SLEW_DIR := $(CHECK_DIR)/clock_slew
+CLOCK_SLEW_CORNERS ?= ss tt ff
+CLOCK_SLEW_EXTRACT ?=
+clock_slew_run = LEVEL=$(LEVEL) SLEW_DEF=$(1) SLEW_CORNER=$(2) SLEW_SDC=constraints/hulun_iboc_$(3).sdc SLEW_REPORT=$(4) \
+	openroad -no_splash -no_init -threads $(PNR_THREADS) -exit scripts/clock_slew.tcl
+clock-slew: release
+	@mkdir -p $(CLOCK_SLEW_DIR)
+	@status=0; for corner in $(CLOCK_SLEW_CORNERS); do \
+	  case $$corner in ss) name=ss_100C_1v60; rules=max;; tt) name=tt_025C_1v80; rules=nom;; ff) name=ff_n40C_1v95; rules=min;; \
+	    *) echo "clock-slew: unknown corner $$corner"; exit 1;; esac; \
+	  for mode in func shift; do \
+	    if [ -z "$(CLOCK_SLEW_EXTRACT)" ]; then source="SLEW_SPEF=$(SIGNOFF_DIR)/parasitics/$$name.spef"; \
+	    elif [ $$mode = func ]; then source="SLEW_RULES=$$rules"; else source="SLEW_SPEF=$(CLOCK_SLEW_DIR)/func_$$corner.spef"; fi; \
+	    env $$source $(call clock_slew_run,$(RELEASE_DIR)/5_final.def,$$corner,$$mode,$(CLOCK_SLEW_DIR)/$${mode}_$$corner.txt) \
+	      > $(CLOCK_SLEW_DIR)/$${mode}_$$corner.log 2>&1 || status=1; \
+	    grep -h "^CLOCK SLEW" $(CLOCK_SLEW_DIR)/$${mode}_$$corner.log || { tail -5 $(CLOCK_SLEW_DIR)/$${mode}_$$corner.log; status=1; }; \
+	  done; \
+	done; exit $$status
+
+# The clock slew check must reject a layout whose clock root is the weakest
+# clock inverter: the routed DEF with clk_dsp_root as clkinv_1, on the same
+# parasitics at ss, must fail with the root's output among the pins over.
+clock-slew-faults: release
+	@mkdir -p $(CLOCK_SLEW_DIR)/faults
+	@grep -q "^    - clk_dsp_root sky130_fd_sc_hd__clkinv_16 " $(RELEASE_DIR)/5_final.def || { echo "clock-slew-faults: no clkinv_16 clk_dsp_root in $(RELEASE_DIR)/5_final.def"; exit 1; }
+	@sed 's/^    - clk_dsp_root sky130_fd_sc_hd__clkinv_16 /    - clk_dsp_root sky130_fd_sc_hd__clkinv_1 /' $(RELEASE_DIR)/5_final.def > $(CLOCK_SLEW_DIR)/faults/weak_root.def
+	@if [ -z "$(CLOCK_SLEW_EXTRACT)" ]; then source="SLEW_SPEF=$(SIGNOFF_DIR)/parasitics/ss_100C_1v60.spef"; else source="SLEW_SPEF=$(CLOCK_SLEW_DIR)/func_ss.spef"; fi; \
+	[ -f $${source#SLEW_SPEF=} ] || { echo "clock-slew-faults: missing $${source#SLEW_SPEF=}"; exit 1; }; \
+	if env $$source $(call clock_slew_run,$(CLOCK_SLEW_DIR)/faults/weak_root.def,ss,func,$(CLOCK_SLEW_DIR)/faults/weak_root.txt) \
+	    > $(CLOCK_SLEW_DIR)/faults/weak_root.log 2>&1; then echo "clock slew check passed a clkinv_1 root"; exit 1; fi
+	@grep "^CLOCK SLEW FAIL" $(CLOCK_SLEW_DIR)/faults/weak_root.txt && grep -E "^  clk_dsp_root/Y [0-9.]+ ns$$" $(CLOCK_SLEW_DIR)/faults/weak_root.txt
+	@echo "CLOCK SLEW FAULTS PASS"
+
 # level figures of the clk_dsp tree per corner, for the level budget
 clock-levels: clock-report
 	@for corner in ss tt ff; do \
@@ -263,10 +303,10 @@ first-route-faults: route
 
 # own checks that the sign-off command does not make
 ifeq ($(LEVEL),hulun_iboc)
-checks: check-floorplan check-floorplan-faults check-route eco-clock-report clock-report-faults feed-points feed-points-faults spares spares-faults scan-shift four-state four-state-netlist fresh-hold gate-copy-faults grade-faults equiv eco-faults eco-clock-faults lef-order lef-order-faults
+checks: check-floorplan check-floorplan-faults check-route eco-clock-report clock-report-faults clock-slew clock-slew-faults feed-points feed-points-faults spares spares-faults scan-shift four-state four-state-netlist fresh-hold gate-copy-faults grade-faults equiv eco-faults eco-clock-faults lef-order lef-order-faults
 else
 # The derivative's LEF pin order is that of the port table, which the LEF's read-back checks in views.
-checks: check-floorplan check-floorplan-faults first-route first-route-faults check-route clock-report clock-report-faults feed-points feed-points-faults spares spares-faults scan-shift four-state four-state-netlist fresh-hold gate-copy-faults equiv
+checks: check-floorplan check-floorplan-faults first-route first-route-faults check-route clock-report clock-report-faults clock-slew clock-slew-faults feed-points feed-points-faults spares spares-faults scan-shift four-state four-state-netlist fresh-hold gate-copy-faults equiv
 endif
 
 # the derivative's targets
