@@ -100,26 +100,41 @@ if {$rules ne ""} {
   set channel [open $tech_lef]
   set lef_text [read $channel]
   close $channel
-  set cuts 0
-  foreach {- name body} [regexp -all -inline {\nLAYER (\w+)\s*\n(.*?)\nEND \1} $lef_text] {
-    if {[regexp {TYPE CUT} $body] && [regexp {\n\s*RESISTANCE ([0-9.]+) ;} $body -> ohms]} {
-      set layer [[ord::get_db_tech] findLayer $name]
-      if {$layer eq "NULL"} {
-        fail "cut layer $name of $tech_lef is not in the design's technology"
-      }
-      $layer setResistance $ohms
-      incr cuts
+  # The file is read line by line: a LAYER block ends at its END line.
+  set resistances [dict create]
+  set layer ""
+  set cut 0
+  foreach line [split $lef_text \n] {
+    if {[regexp {^LAYER (\S+)\s*$} $line -> name]} {
+      set layer $name
+      set cut 0
+    } elseif {$layer ne "" && [regexp "^END $layer\\s*\$" $line]} {
+      set layer ""
+    } elseif {$layer ne "" && [regexp {^\s*TYPE CUT ;} $line]} {
+      set cut 1
+    } elseif {$layer ne "" && $cut && [regexp {^\s*RESISTANCE ([0-9.]+) ;} $line -> ohms]} {
+      dict set resistances $layer $ohms
     }
   }
-  if {$cuts == 0} {
-    fail "no cut resistance found in $tech_lef"
+  # Every cut layer that the design's wiring uses must get one.
+  set cuts 0
+  foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] ne "CUT" || [$layer getName] eq "licon"} {
+      continue
+    }
+    if {![dict exists $resistances [$layer getName]]} {
+      fail "no resistance of cut layer [$layer getName] in $tech_lef"
+    }
+    $layer setResistance [dict get $resistances [$layer getName]]
+    incr cuts
   }
+  set cut_text [join [lmap {name ohms} $resistances {format "%s %s" $name $ohms}] ", "]
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $kit/libs.tech/openlane/rules.openrcx.sky130A.$rules.calibre
   set spef_file [file rootname $report_file].spef
   file mkdir [file dirname $spef_file]
   write_spef $spef_file
-  set parasitics "extracted here with the $rules rules and $cuts cut resistances of [file tail $tech_lef]"
+  set parasitics "extracted here with the $rules rules and the cut resistances of [file tail $tech_lef] ($cut_text ohm)"
 } else {
   set parasitics $spef_file
 }
