@@ -81,7 +81,7 @@ endef
 .PHONY: all derivative release release-views lef-order lef-order-faults grade sram-views synth synth-rtl floorplan place cts route final picture \
 	check-floorplan check-floorplan-faults clock-report clock-levels clock-report-faults trunk-map signoff-early signoff ci \
 	fresh-hold check-route checks ci ci-layout ci-layout-checks ci-bench ci-l3 gate-copy-faults doc-picture feed-points feed-points-faults power-breakdown \
-	first-route first-route-faults clock-slew clock-slew-faults
+	first-route first-route-faults clock-slew clock-slew-faults ci-clock-slew
 
 all: final picture views check-floorplan clock-report release release-views eco-clock-report derivative
 
@@ -338,7 +338,12 @@ ci-layout:
 	$(MAKE) --no-print-directory final release
 	$(MAKE) --no-print-directory -j4 ci-layout-checks
 
-ci-layout-checks: check-floorplan check-floorplan-faults check-route clock-report-faults eco-faults eco-clock-faults feed-points feed-points-faults spares spares-faults signoff-early scan-shift four-state four-state-netlist gate-copy-faults grade-faults equiv
+ci-layout-checks: check-floorplan check-floorplan-faults check-route clock-report-faults ci-clock-slew eco-faults eco-clock-faults feed-points feed-points-faults spares spares-faults signoff-early scan-shift four-state four-state-netlist gate-copy-faults grade-faults equiv
+
+# the clock slew check at ss on its own extraction, and its planted fault
+ci-clock-slew:
+	$(MAKE) --no-print-directory clock-slew CLOCK_SLEW_EXTRACT=1 CLOCK_SLEW_CORNERS=ss
+	$(MAKE) --no-print-directory clock-slew-faults CLOCK_SLEW_EXTRACT=1
 
 ci-bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci
