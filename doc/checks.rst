@@ -2,7 +2,7 @@
 Hulun-IBOC own checks
 =====================
 
-The sign-off command judges the design as a whole. Eight checks of the project cover what it leaves out, besides the floorplan and clock reports of the layout flow: a shift simulation through every scan chain of the final netlist, a four-state simulation in which no control output may be unknown after a reset, hold at the fast corner without the aging derate, the equivalence of the last netlist of the flow with the RTL, the supply feed points of the IR check, the routed slack and router violations against the pending list, the spare cells, and the checks of a metal-only change. Each check ends with a PASS or FAIL line and a non-zero exit status on failure. A check that cannot run (a missing file, a crash, a time-out) fails. The commands of the simulator and of the equivalence checker stand in ``tools/``, and ``tools/README.rst`` says which tool runs each step.
+The sign-off command judges the design as a whole. Ten checks of the project cover what it leaves out, besides the floorplan and clock reports of the layout flow: a shift simulation through every scan chain of the final netlist, a four-state simulation in which no control output may be unknown after a reset, hold at the fast corner without the aging derate, the equivalence of the last netlist of the flow with the RTL, the slew of every clock path pin against the SDC's clock path limit, the supply feed points of the IR check, the routed slack and router violations against the pending list, the spare cells, and the checks of a metal-only change and of the clock change of release 1.8. Each check ends with a PASS or FAIL line and a non-zero exit status on failure. A check that cannot run (a missing file, a crash, a time-out) fails. The commands of the simulator and of the equivalence checker stand in ``tools/``, and ``tools/README.rst`` says which tool runs each step.
 
 .. list-table::
    :header-rows: 1
@@ -27,6 +27,10 @@ The sign-off command judges the design as a whole. Eight checks of the project c
      - ``equiv``
      - final netlist, RTL, synthesis stages
      - ``tools/equiv.sh``
+   * - clock path slew
+     - ``clock-slew``, ``clock-slew-faults``; ``ci-clock-slew`` in CI
+     - final DEF, mode SDCs, the sign-off's parasitics of each corner (or an own extraction), the grade SDC's clock path limit
+     - ``scripts/clock_slew.tcl``
    * - supply feed points
      - ``feed-points``, ``feed-points-faults``
      - final DEF, ``signoff/feed_points.toml``
@@ -39,6 +43,10 @@ The sign-off command judges the design as a whole. Eight checks of the project c
      - ``eco``, ``eco-faults``, ``eco-clock-report``
      - base DEF and GDS, ``eco/base.sha256``, change list, the frozen exceptions of ``signoff/hulun_iboc.toml``
      - ``flow/eco.tcl``, ``flow/eco_check.tcl``, ``scripts/eco_splice.py``, ``scripts/eco_vias.py``, ``scripts/eco_except.py``
+   * - clock change of release 1.8
+     - ``eco-clock``, ``eco-clock-faults``, ``eco-clock-report``
+     - the changed layout of ``make eco``, the frozen exceptions of ``signoff/hulun_iboc.toml``
+     - ``flow/eco_clock.tcl``, ``flow/eco_check.tcl``, ``scripts/eco_splice.py``, ``scripts/eco_vias.py``, ``scripts/eco_except.py``
    * - LEF pin order
      - ``lef-order``, ``lef-order-faults``
      - the hand-off LEF of the base and of the changed layout
@@ -48,7 +56,7 @@ The sign-off command judges the design as a whole. Eight checks of the project c
      - the route stage's log
      - ``tools/first_route.py``, ``tools/first_route_faults.py``
 
-Since release 1.4 the checks judge the changed layout in ``build/eco``: the netlist defaults to ``build/eco/5_final.v`` (``CHECK_NETLIST``, ``EQUIV_NETLIST``), the equivalence proof takes the current RTL with the stages of ``make synth-rtl`` as hints, and the fresh hold, feed point and spare checks read the changed DEF. The floorplan check, the routed slack check and the clock report's planted faults read the base layout, which the change leaves in place. Results go to ``build/checks/`` and ``build/equiv/``.
+The checks judge the layout of record, since release 1.8 the layout of the clock change in ``build/eco_clock`` (from release 1.4 to 1.7 the metal-only changed layout in ``build/eco``): the netlist defaults to ``build/eco_clock/5_final.v`` (``CHECK_NETLIST``, ``EQUIV_NETLIST``), the equivalence proof takes the current RTL with the stages of ``make synth-rtl`` as hints, and the fresh hold, clock slew, feed point and spare checks read the final DEF. The floorplan check, the routed slack check and the clock report's planted faults read the base layout, which the change leaves in place. Results go to ``build/checks/`` and ``build/equiv/``.
 
 Scan shift
 ==========
@@ -99,6 +107,11 @@ Fresh hold
 The grade set-up multiplies every late cell derate by 1.05 for aging (1.05 × 1.05 = 1.1025 for cells, 1.10 × 1.05 = 1.155 for the SRAM's typical-only view), data and clock. On a hold check the late side is the capture clock, so the sign-off's hold run is aged. ``scripts/fresh_hold.tcl`` reads the grade SDC, divides each late cell derate by 1.05 and sets it again after the mode SDC, so only the OCV margin stays (1.05 for cells, 1.10 for the SRAM). Early derates, the hold uncertainty of 0.05 ns and the port budgets stay as the SDC sets them.
 
 The script reads the routed DEF with the fast cell library (``ff_n40C_1v95``) and the SRAM view, and the mode SDC with propagated clocks. It takes the parasitics from ``FRESH_SPEF``, or else from the fast-corner SPEF of the last sign-off run (``build/signoff/hulun_iboc/parasitics/``), or else it extracts the DEF with the platform's nominal rules. The sign-off extracts the fast corner with minimum RC, so the nominal extraction is an estimate. The script fails on any negative hold, recovery or removal slack, and writes the ten worst paths of each group to its report. ``FRESH_SDC`` selects the mode (``constraints/hulun_iboc_func.sdc`` by default).
+
+Clock path slew
+===============
+
+The grade SDC sets two slew limits, 0.75 ns for data and, with ``-clock_path``, 0.40 ns for every pin on a clock path. The sign-off's electrical check judges slew against Liberty's limit and the SDC's data limit, and leaves the clock path limit out; OpenSTA's own max slew report leaves it out as well. So the sign-off passed layout L16 with 0.4039 ns at the inputs of the four centre inverters (Hulun-IBOC run records, section Clock root slew). ``scripts/clock_slew.tcl`` stands in for that part of the check. It reads the limit from the grade SDC and fails when the line is missing, walks each clock's network from its port through buffers, inverters and clock gates (through their A and CLK pins) to the register and macro clock pins, and judges the slew at every pin on a net of that network, ports and drivers included: 16,206 pins on 2,322 nets on layout L17. It times with OpenSTA in OpenROAD, the engine of the sign-off's timing, on the parasitics of the corner from the build's sign-off run (``build/signoff/hulun_iboc/parasitics/``), in func and shift at ss, tt and ff. A missing SPEF, pin or slew fails. ``make clock-slew`` runs it after the sign-off in ``make signoff``. With ``CLOCK_SLEW_EXTRACT=1`` it extracts each corner itself the way the sign-off does, with the kit's rules of the corner and the cut resistances of the kit's technology LEF, every cut layer of the design needing one; CI runs it so at ss (``make ci-clock-slew``), where no sign-off runs. ``make clock-slew-faults`` replaces the clock root ``clkinv_16`` by a ``clkinv_1`` in a copy of the final DEF, times it on the same parasitics at ss, and passes only when the check fails with the root's output among the pins over.
 
 Equivalence
 ===========
@@ -250,7 +263,12 @@ Spare cells
 Metal-only change
 =================
 
-``make eco`` checks the base DEF's sha256 against ``eco/base.sha256`` and refuses a change list that would add, remove, move or resize a cell, connect a live cell's output, touch a trunk net, use a cell that is not spare in the base, or leave an input without a net. After the change route it checks that every held net kept its shapes and the layout its cells, that every line of the new DEF outside the changed nets' statements equals the base's, that the router's check and the antenna check find nothing on the changed nets and no more than the base elsewhere, that setup and hold at ss and ff are not negative with no slew or capacitance miss, and that every via kind has the same count in the DEF and the GDS. ``make eco-faults`` runs each of these checks on a bad input and passes only when each fails for its own reason.
+``make eco`` checks the base DEF's sha256 against ``eco/base.sha256`` and refuses a change list that would add, remove, move or resize a cell, connect a live cell's output, touch a trunk net, use a cell that is not spare in the base, or leave an input without a net. After the change route it checks that every held net kept its shapes and the layout its cells, that every line of the new DEF outside the changed nets' statements equals the base's, that the router's check and the antenna check find nothing on the changed nets and no more than the base elsewhere, that setup and hold at ss and ff are not negative with no slew or capacitance miss, and that every via kind has the same count in the DEF and the GDS. ``make eco-faults`` runs each of these checks on a bad input and passes only when each fails for its own reason. In the release build the metal-only stage checks only that its own changed nets are excepted (``--partial``), and the clock change's stage judges the whole except list.
+
+Clock change
+============
+
+``make eco-clock`` runs ``flow/eco_clock.tcl`` on the changed layout of ``make eco``. The script checks the base with the router's check and the antenna check, places the buffer, moves the pins, routes the two changed nets with every other net held, and lists the added and removed cells in ``eco_cells.txt`` and its pin edits in the change lists' words. The splice then takes the two nets' entries and the listed cells' entries into the base DEF, and its check passes only when every other COMPONENTS and NETS line equals the base's, every listed cell was added or removed as listed, and the diff tool finds no changed line elsewhere. The except check takes the changed nets of both stages and the cells that they edit, place or remove, and fails on a changed net that the frozen table does not except and on a name that no stage changed. The route check, the timing at ss and ff and the via count of DEF and GDS follow as for the metal-only change. ``make eco-clock-faults`` gives the splice check a DEF with an unlisted cell moved and a cell list without one removed cell, and the except check a frozen table without the new net, and passes only when each fails for its own reason.
 
 Checks of the checks
 ====================
@@ -317,6 +335,15 @@ Each check was run once on a bad input and failed.
    * - LEF pin order (``make lef-order-faults``, layout L16 in run S36)
      - the changed layout's hand-off LEF with its first two pins swapped
      - FAIL, ``LEF ORDER FAIL``; the first build of the views of L15 failed the check on the order of ``VPWR`` and ``VGND``, which the LEF writer now sorts
+   * - clock path slew (run by hand with ``CLOCK_SLEW_EXTRACT=1``, layout L16 of release 1.7)
+     - L16, extracted at ss as the sign-off extracts it
+     - FAIL, 4 pins over 0.400 ns, ``clk_dsp_centre_south_outer/A`` 0.4039 ns to ``clk_dsp_centre_north_inner/A`` 0.4028 ns, the figures of the sign-off's parasitics; a first version of the extraction read two of the five cut resistances, gave 0.3973 ns and passed, and now fails on a cut layer without its resistance
+   * - clock path slew (``make clock-slew-faults``, layout L17, run S40)
+     - L17's DEF with ``clk_dsp_root`` as ``clkinv_1``, on the sign-off's parasitics at ss
+     - FAIL, 2 pins over 0.400 ns: ``clk_dsp_centre_feed/A`` 2.8860 ns and ``clk_dsp_root/Y`` 2.8853 ns; on its own extraction in CI the same 2 pins
+   * - clock change (``make eco-clock-faults``, layout L17, run S40)
+     - the spliced DEF with the first unlisted cell (``ANTENNA_1``) moved to x = 0; the cell list without ``FILLER_414_2785``; the frozen table without ``clk_dsp_centre_feed_net``
+     - FAIL on each: ``cell ANTENNA_1 differs, and is not a listed cell``, ``cell FILLER_414_2785 is missing, and is not a removed cell``, ``changed net clk_dsp_centre_feed_net is not excepted``
    * - equivalence (layout L14 against release 1.4's RTL)
      - the unchanged L14 netlist, proved against the current RTL
      - FAIL (exit 2, no proof: registers differed in the checker's runs and no relation was found)

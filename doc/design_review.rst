@@ -496,3 +496,45 @@ From release 1.7 the status snapshot register of the ring node loads only while 
      - The sign-off's electrical check.
 
 The hunts that found nothing: the synchronized dsp reset reaches the new gate through the reset bypass in shift, as every clear pin of the domain does, so the shift constraints time the path with no new exception; the register keeps no reset, so scan and the four-state runs see no new reset pin; the change lists use no spare flop and no clock net; the INV4 ``_085801_`` keeps its input, so the toggle's own enable logic is untouched.
+
+Clock root review
+=================
+
+From release 1.8 a clock buffer stands between the root's run and the four centre inverters of clk_dsp in the six-lane block (Hulun-IBOC floorplan and clocking, section Clock). The change was reviewed on the sign-off's parasitics of layout L16, the trials on L16 (Hulun-IBOC run records, section Clock root slew), the changed layout L17 and its sign-off. The hunts covered the slew of every clock path pin against the SDC's clock path limit at each corner and mode, the metal-only ways to mend it, the tree's balance and insertion delay, the place of the buffer and its fill, the trunk rule on the two changed nets, the frozen table, and the derivative's tree. Findings marked as reasoning were not run. Figures come from sign-off parasitics at ss unless stated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - K1
+     - The inputs of the four centre inverters read 0.4028 to 0.4039 ns of slew on L16, over the grade SDC's clock path limit of 0.40 ns, and the sign-off passed: its electrical check judges the data limit of 0.75 ns and Liberty's, not ``set_max_transition -clock_path``.
+     - serious
+     - The clock buffer ``clk_dsp_centre_feed`` (``clkbuf_16``) takes the root's run alone and drives the four inverters: 0.236 ns at its input, 0.284 ns at theirs (L17).
+     - ``make clock-slew`` on the sign-off's parasitics in both modes at ss, tt and ff; ``make clock-slew-faults``.
+   * - K2
+     - The flow's own screens, the clock report and the change stage's timing, read 0.3953 ns at those inputs: the layout tool's extraction gives the 0.60 um met4 run half the resistance that the sign-off's extraction gives it, since the kit's rules hold one met4 width.
+     - moderate
+     - None in the screens. The clock slew check reads the sign-off's parasitics, or extracts as the sign-off does.
+     - ``make clock-slew``; the run record lists both figures.
+   * - K3
+     - No metal-only route of the run closes the slew: spaced rules with the nearby signal nets ripped up read 0.4045 to 0.4420 ns, and with the met3 at the top of the run cut to a seventh of its resistance 0.3989 ns. Spare ``buf_4`` cells, one for each centre inverter, stand 74 to 215 um from them and would part the four groups' arrivals by about 0.1 ns (reasoning).
+     - serious
+     - The buffer takes the place of three fill cells, so the base layers change at one spot of 11.04 x 2.72 um, and the release is not metal-only: every mask changes there (Hulun-IBOC integration notes, section Clock buffer of release 1.8).
+     - The frozen check with its exceptions (``base_layers``, ``clock_tree``); ``make eco-clock``.
+   * - K4
+     - The buffer adds a cell to every clk_dsp path: 0.26 ns of insertion delay at ss (latest 2.916 ns, mean 2.636 ns against 2.658 and 2.378 ns), which the chip's balance of the clock must take.
+     - moderate
+     - None in the block: the arrival stays under the specification's target of 3.5 ns, the port budgets count from the mean arrival, and the hand-off views carry the new clock tree paths.
+     - The clock report at ss, tt and ff; the sign-off's clocks and slack checks; ``make release-views``.
+   * - K5
+     - The tile drivers of tile row 6 read up to 0.3950 ns, 5 ps under the limit, on L16 and L17 alike: their half-row driver drives seven of them along 560 um.
+     - minor
+     - None; the change does not touch them. A later change of that row must keep their slew.
+     - ``make clock-slew`` lists the highest pins.
+
+The hunts that found nothing: the four centre inverters keep their places, their nets and their loads, so the four groups stay balanced (the buffer's output reaches their inputs within 1.4 ps); the root net keeps its 1,122 um met4 run to the byte with 28.2 um below met4 for its two pins, and the buffer's net 62.1 um for five (allowances 40 and 100); the buffer's fill leaves no gap in its row; the clk_dsp pin's load is unchanged, since the root stays; hold at ff keeps +0.070 ns, since the added delay is common to every register of clk_dsp; the derivative builds its tree with ``flow/cts.tcl`` as before, and its own clock slew check judges D3.

@@ -278,7 +278,12 @@ The budget is taken at ss, 1.60 V, 100 C, with the 5% aging and 5% variation der
      - 2.690 (latest pin 2.689 by the clock report)
      -
 
-No path can be longer than the sum of each level's largest delay, 2.81 ns, which stays 0.69 ns under the specification's target of 3.5 ns and 1.19 ns under its limit of 4.0 ns; the latest pin, a partial-sum register of lane 5, arrives at 2.69 ns (L9: 2.78 ns with the row level). The half-row drivers now drive the tile drivers directly, and their runs and the tile runs take longer than before (0.60 and 0.63 ns at most), but the row level's 0.37 to 0.41 ns are gone. The mean arrival of gated registers lies after that of free ones at every corner, by 0.087 ns at ss, 0.024 ns at tt and 0.009 ns at ff (clock report of L11; L9: 0.081, 0.019 and 0.004 ns). Every clock slew stays under 0.40 ns, the root's highest at 0.392 ns, so the root's load has little room left.
+No path can be longer than the sum of each level's largest delay, 2.81 ns, which stays 0.69 ns under the specification's target of 3.5 ns and 1.19 ns under its limit of 4.0 ns; the latest pin, a partial-sum register of lane 5, arrives at 2.69 ns (L9: 2.78 ns with the row level). The half-row drivers now drive the tile drivers directly, and their runs and the tile runs take longer than before (0.60 and 0.63 ns at most), but the row level's 0.37 to 0.41 ns are gone. The mean arrival of gated registers lies after that of free ones at every corner, by 0.087 ns at ss, 0.024 ns at tt and 0.009 ns at ff (clock report of L11; L9: 0.081, 0.019 and 0.004 ns). On the layout tool's extraction every clock slew stays under 0.40 ns, the root's highest at 0.392 ns. The sign-off's extraction gives the root's 0.60 um met4 run about 1.7 times that resistance, and on layout L16 of release 1.7 the root's loads read up to 0.404 ns there, over the grade SDC's clock path limit; release 1.8 puts a clock buffer between the run and the centre inverters (section Clock buffer below).
+
+Clock buffer
+------------
+
+From release 1.8 the six-lane layout of record has one cell more on every clk_dsp path: the clock buffer ``clk_dsp_centre_feed`` (``clkbuf_16``) stands in the line of the four centre inverters, at the centroid of their inputs, takes the root's run alone, and drives the four inverters over the wiring between them. ``flow/eco_clock.tcl`` places it on the routed layout of release 1.7 in place of three fill cells (Hulun-IBOC integration notes, section Clock buffer of release 1.8), so ``flow/cts.tcl``, which builds the base layout and the derivative, keeps the five levels of the table above. The root then drives 0.204 pF, the run and the buffer's input, and the buffer 0.155 to 0.175 pF. On the sign-off's parasitics of layout L17 at ss the buffer's input reads 0.236 ns of slew and the centre inverters' inputs 0.284 ns, against 0.404 ns on L16, and the highest clock path pins are now the tile drivers of tile row 6 at 0.395 ns, as on L16. The buffer adds 0.26 ns to the latest arrival at ss, 2.916 ns against 2.658 ns (clock report of L17).
 
 Trunk nets
 ----------

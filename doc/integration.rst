@@ -2,12 +2,12 @@
 Integration notes
 =================
 
-Hulun-IBOC is delivered as a hard block, ``hulun_iboc``, of 2576.92 x 2227.68 um on sky130hd, and its three-lane derivative, ``hulun_iboc_l3``, as a second one (section Three-lane derivative). It carries its own power grid and has pins on all four edges. The chip places it with the front-end decimator on its west side, the OFDM demodulator on its east side and the register ring along its north edge. Every figure below, apart from those of section Three-lane derivative, comes from layout L15, the layout of record of release 1.4, and names the run that produced it. L15 is release 1.3's layout L14 with the metal-only change of ``eco/saturate.eco`` (section Metal-only changes). Run S23 is ``make signoff`` in a clean checkout of commit 08fccef, which rebuilt L14, made the change, wrote and read back the views of L15, and ran the sign-off and the project's own checks on L15. Layout L14 (release 1.3) had the same outline, pins and clocks, as had L11 (release 1.2, run S14) and L9 (release 1.1, run S11).
+Hulun-IBOC is delivered as a hard block, ``hulun_iboc``, of 2576.92 x 2227.68 um on sky130hd, and its three-lane derivative, ``hulun_iboc_l3``, as a second one (section Three-lane derivative). It carries its own power grid and has pins on all four edges. The chip places it with the front-end decimator on its west side, the OFDM demodulator on its east side and the register ring along its north edge. Every figure below, apart from those of section Three-lane derivative, names the layout and run that produced it. The layout of record of release 1.8 is L17, L16 of release 1.7 with one clock buffer (section Clock buffer of release 1.8); run S40 is ``make signoff`` in a clean checkout of commit f4fbcfa, and the clock figures come from it. Figures that the changes since release 1.4 left as they were come from layout L15, the layout of record of release 1.4, or from L16. L15 is release 1.3's layout L14 with the metal-only change of ``eco/saturate.eco``, and L16 adds that of ``eco/snapshot.eco`` (section Metal-only changes). Run S23 is ``make signoff`` in a clean checkout of commit 08fccef, which rebuilt L14, made the change, wrote and read back the views of L15, and ran the sign-off and the project's own checks on L15. Layout L14 (release 1.3) had the same outline, pins and clocks, as had L11 (release 1.2, run S14) and L9 (release 1.1, run S11).
 
 Hand-off views
 ==============
 
-``make views`` writes the views from the routed database of the final stage into ``build/handoff`` (the folder can be moved with ``HANDOFF_DIR``). It then reads every view back once with the kind of tool that will take it, and the target fails if a view cannot be read or disagrees with the routed design. Logs, the layout tool's own outputs and the constraints used for the timing models stay in ``build/handoff/work``. The views are rebuilt when the contents of their inputs change. The views of release 1.4 are those of the changed layout, which ``make release-views`` writes and reads back in the same way into ``build/eco/handoff``. It then checks that the LEF lists the 272 pins in the order of the base's LEF.
+``make views`` writes the views from the routed database of the final stage into ``build/handoff`` (the folder can be moved with ``HANDOFF_DIR``). It then reads every view back once with the kind of tool that will take it, and the target fails if a view cannot be read or disagrees with the routed design. Logs, the layout tool's own outputs and the constraints used for the timing models stay in ``build/handoff/work``. The views are rebuilt when the contents of their inputs change. The views of a release since 1.4 are those of its changed layout, which ``make release-views`` writes and reads back in the same way, since release 1.8 into ``build/eco_clock/handoff`` (up to release 1.7 into ``build/eco/handoff``). It then checks that the LEF lists the 272 pins in the order of the base's LEF.
 
 .. list-table::
    :header-rows: 1
@@ -107,7 +107,7 @@ Clocks and insertion delay
 
 ``clk_dsp`` enters at the middle of the south edge and ``clk_ring`` at the middle of the north edge, both on met4 at x = 1289.08 to 1289.68 um. The constraints drive both with ``sky130_fd_sc_hd__clkbuf_8``. The clk_dsp pin sees 0.043 pF, the input of the root inverter and its short stub. The two clocks are asynchronous, and every path between them inside the block is bounded to 10 ns.
 
-.. list-table:: Insertion delay of clk_dsp, layout L16, run S36 (L15 in run S23 gave the same)
+.. list-table:: Insertion delay of clk_dsp, layout L17, run S40 (L16 in run S36 in brackets)
    :header-rows: 1
 
    * - corner
@@ -118,30 +118,30 @@ Clocks and insertion delay
      - mean at the registers (ns)
      - model, latest / earliest (ns)
    * - ss, 1.60 V, 100 C, aged
-     - 2.658
-     - 1.696
-     - 2.378
-     - 2.403 / 2.329 / 2.429
-     - 2.201
-     - 2.490 / 1.543
+     - 2.916 (2.658)
+     - 1.918 (1.696)
+     - 2.636 (2.378)
+     - 2.661 / 2.588 / 2.688
+     - 2.429 (2.201)
+     - 2.749 / 1.767 (2.490 / 1.543)
    * - tt, 1.80 V, 25 C
-     - 1.448
-     - 0.960
-     - 1.315
-     - 1.320 / 1.305 / 1.330
-     - 1.258
-     - 1.356 / 0.875
+     - 1.594 (1.448)
+     - 1.086 (0.960)
+     - 1.462 (1.315)
+     - 1.467 / 1.452 / 1.476
+     - 1.385 (1.258)
+     - 1.502 / 1.001 (1.356 / 0.875)
    * - ff, 1.95 V, -40 C
-     - 0.972
-     - 0.653
-     - 0.884
-     - 0.885 / 0.882 / 0.889
-     - 0.855
-     - 0.909 / 0.595
+     - 1.074 (0.972)
+     - 0.741 (0.653)
+     - 0.987 (0.884)
+     - 0.988 / 0.985 / 0.992
+     - 0.942 (0.855)
+     - 1.011 / 0.683 (0.909 / 0.595)
 
-The latest, earliest and mean of latest arrivals are taken over all 11,205 flop and macro clock pins of clk_dsp by the clock report of L16 (``make eco-clock-report``, run S36), with the clkbuf_8 driver; the report lists every pin with its arrival, slew and kind, and every trunk net with its layers, lengths and widths. The mean at the registers is the one that the port budgets count from, midway between early and late arrival at every register that the clock tree drives, from sign-off run S23. The model columns are the clock tree paths of the Liberty views of run S23, at an ideal clock pin. The change leaves the clock tree of L14 as it is, and the clock report of L14 gives the same latest arrivals (Hulun-IBOC run records, section Clock report on the DEF). For clk_ring, the clock report gives 1.295 / 1.099 ns latest / earliest at ss, and run S23 a mean arrival at the registers of 1.183 ns at ss, 0.672 ns at tt and 0.455 ns at ff. Release 1.1 had its mean at the clk_dsp registers at 2.335 ns at ss, 0.13 ns later, because its tree had a row level more.
+The latest, earliest and mean of latest arrivals are taken over all 11,205 flop and macro clock pins of clk_dsp by the clock report of L17 (``make eco-clock-report``, run S40), with the clkbuf_8 driver; the report lists every pin with its arrival, slew and kind, and every trunk net with its layers, lengths and widths. The mean at the registers is the one that the port budgets count from, midway between early and late arrival at every register that the clock tree drives, from sign-off run S40. The model columns are the clock tree paths of the Liberty views of run S40, at an ideal clock pin. The clock buffer of release 1.8 adds one cell to every clk_dsp path, 0.26 ns at ss (section Clock buffer of release 1.8); before it, the changes left the clock tree of L14 as it was. For clk_ring, the clock report gives 1.297 / 1.101 ns latest / earliest at ss, and run S40 a mean arrival at the registers of 1.184 ns at ss, 0.673 ns at tt and 0.456 ns at ff. Release 1.1 had its mean at the clk_dsp registers at 2.335 ns at ss, because its tree had a row level more.
 
-The chip balances ``clk_dsp`` so that the decimator's and the demodulator's registers take the clock when the block's registers take it on average, 2.20 ns after the pin at ss in run S36. Their short trees need that much delay ahead of them. Every clock pin lies five cells from the port (Hulun-IBOC floorplan and clocking, section Clock), the latest at 2.66 ns at ss against the specification's limit of 4.0 ns, and the registers on port paths lie within 0.229 ns of their mean (run S23, limit 0.5 ns). The clock trunks run on met4 at 0.60 um, with short met5 hops at 3.20 um; the clock pin slew at tt is 119 ps at most (run S23, limit 150 ps).
+The chip balances ``clk_dsp`` so that the decimator's and the demodulator's registers take the clock when the block's registers take it on average, 2.43 ns after the pin at ss in run S40 (2.20 ns up to release 1.7). Their short trees need that much delay ahead of them. Every clock pin lies six cells from the port (Hulun-IBOC floorplan and clocking, sections Clock and Clock buffer), the latest at 2.92 ns at ss against the specification's limit of 4.0 ns, and the registers on port paths lie within 0.230 ns of their mean (run S40, limit 0.5 ns). The clock trunks run on met4 at 0.60 um, with short met5 hops at 3.20 um; the clock pin slew at tt is 119 ps at most (run S40, limit 150 ps). Every pin on a clock path, the trunk buffers' and inverters' inputs among them, stays under the grade SDC's clock path limit of 0.40 ns, the highest at 0.395 ns at ss (own check on run S40's parasitics, Hulun-IBOC own checks, section Clock path slew).
 
 Port budgets
 ============
@@ -231,6 +231,10 @@ The specification allows a static drop of 2% on each rail, taking 5 mW for every
      - layout and power at tt
      - VGND
      - VPWR
+   * - S40 (release 1.8)
+     - L17, 195.83 mW
+     - 0.574% (10.3 mV)
+     - 0.540% (9.7 mV)
    * - S36 (release 1.7)
      - L16, 195.81 mW
      - 0.574% (10.3 mV)
@@ -331,6 +335,15 @@ A change that keeps the function, such as a repeater or a spare gate standing in
 
 Releases 1.4 and 1.7 change the masks of mcon, met1, via, met2, via2, met3, via3, met4, via4 and met5. Every other mask is that of release 1.3: the wells, diffusions, implants, poly, licon and li1, with every cell, tap, fill cell and diode in its place. The changed wiring is that of the 98 nets of the two change lists (93 of release 1.4 and 5 of release 1.7), 1,222 spare cells less the 50 that they use stay spare, and the pins, their order and the outline are unchanged. A change that uses a spare flop clocks it from a leaf cell within 100 um that has room (Hulun-IBOC specification, section Spare flops) and lists it under the frozen table's ``except``, because the clock tree then gains a sink. A flop that joins a scan chain changes the chain's length and the test patterns.
 
+Clock buffer of release 1.8
+===========================
+
+Release 1.8 changes the base layers at one spot, and is the first change since release 1.3 that is not metal-only. On layout L16 the inputs of the four centre inverters of clk_dsp read up to 0.4039 ns of slew at ss on the sign-off's parasitics, over the grade SDC's clock path limit of 0.40 ns, and no route of the root's met4 run closed it (Hulun-IBOC run records, section Clock root slew). Layout L17 is L16 with one clock buffer, ``clk_dsp_centre_feed`` (``sky130_fd_sc_hd__clkbuf_16``, R0), at (1289.38, 1134.24) um, between the root's run and the four centre inverters, and a ``sky130_fd_sc_hd__fill_4`` at (1298.58, 1134.24) um, in place of the three ``fill_8`` cells ``FILLER_414_2785``, ``FILLER_414_2793`` and ``FILLER_414_2801``. The centre inverters keep their places and take their inputs from the buffer's net ``clk_dsp_centre_feed_net``; ``clk_dsp_root_net`` keeps its run and ends at the buffer. No other cell, net or wire changes.
+
+Every mask changes at that spot of 11.04 x 2.72 um in the row at y = 1134.24 um: the wells, diffusions, implants, poly, licon and li1 of the new cells, and the mcon, metal and via masks of the two nets. Every other part of every mask is that of release 1.7. The pins, their order and the outline are unchanged, and so is the load of the clk_dsp pin, since the root inverter stays. The chip must take the new insertion delay: the latest arrival at ss is 2.916 ns against 2.658 ns, and the mean at the registers from which the port budgets count is 2.43 ns against 2.20 ns (section Clocks and insertion delay); the hand-off timing models carry the new clock tree paths.
+
+``make eco-clock`` makes the change with ``flow/eco_clock.tcl`` on the changed layout of ``make eco`` and writes L17 into ``build/eco_clock``, the layout that the sign-off configuration of the release, the own checks and ``make release-views`` judge and hand over. The script finds the root as the one cell on the clock port's net, and the buffer's place as the run of fill cells in one row nearest to the centroid of the root's loads. It routes the two nets alone with every other net held, and the splice keeps every other line of L16's DEF. The frozen table still starts from L14 and keeps its base layers, placement and clock tree; its ``except`` names the two nets, the buffer, the new fill cell, the three removed fill cells and the four centre inverters, and ``make eco-clock`` checks that the list names every changed net of both stages and no name but those nets and the cells that the stages edit, place or remove.
+
 Estimates and open points
 =========================
 
@@ -338,7 +351,7 @@ The SRAM macros have a typical timing view only, which serves every corner with 
 
 The SPEF files and the models come from the layout tool's extraction with the kit's RC rules. On them the netlist read-back of runs S23 and S36 times func setup at ss at +0.193 ns worst, while the sign-off's own extraction of the same layout gives +0.364 ns. The hand-off parasitics are thus about 0.17 ns more pessimistic on the worst path than the sign-off's, since the layout tool's extractor reads more wire capacitance (875.7 pF over all nets at ss, against 816.6 pF). Hold reads +0.093 ns at ff on them, against +0.069 ns in the sign-off of run S23.
 
-The sign-off command passed layout L16 in run S36 (SIGNOFF PASS, 30 checks passed, the record check not applicable since ``--record`` wrote the figures), the frozen check against L14 among them (18 of 18, no cell added, removed, resized or moved, 100 nets rerouted), as it passed L15 in run S23 (93 nets rerouted). The clock report passes at ss, tt and ff on L16: all 368 trunk nets at 0.60 um on met4 and 3.20 um on met5, with at most 18.6 um per pin below met4 (``clk_dsp_half4_east_2_net``) against the allowance of 20. The trunks run on met4 in both directions and reach met5 only in hops over the met4 straps (Hulun-IBOC floorplan and clocking, section Trunk nets). Earlier layouts passed in runs S23 (L15), S20 and S21 (L14) and S14 and S15 (L11).
+The sign-off command passed layout L17 in run S40 (SIGNOFF PASS, 30 checks passed, the record check not applicable since ``--record`` wrote the figures), the frozen check against L14 among them (18 of 18, cells_added 1, no cell removed, resized or moved, 102 nets rerouted, the fill cells and the clock buffer excepted), as it passed L16 in run S36 (100 nets rerouted) and L15 in run S23 (93). The clock report passes at ss, tt and ff on L17: all 369 trunk nets at 0.60 um on met4 and 3.20 um on met5, with at most 18.6 um per pin below met4 (``clk_dsp_half4_east_2_net``) against the allowance of 20. The trunks run on met4 in both directions and reach met5 only in hops over the met4 straps (Hulun-IBOC floorplan and clocking, section Trunk nets). Earlier layouts passed in runs S36 (L16), S23 (L15), S20 and S21 (L14) and S14 and S15 (L11).
 
 The changes use 51 spares: release 1.4's 48 of clusters c65 to c69 by the ring node and release 1.7's mux, buffer and inverter of c93. Of the 1,222 spare cells 1,171 stay spare, in 88 whole clusters, and the farthest logic cell (``u_ring_node.in_data_q[17]``, by the ring node at the north edge) now lies 514.9 um from a whole cluster (c70), against 435.3 um on L15 and 194.3 um on L14 (spare reports of runs S36 and S23). With c65 to c69 in use, release 1.7's change could not reach a spare within the slew limit from the weak NAND that drives the snapshot enable, and took the enable from an INV4 instead (Hulun-IBOC design review, H5), so a later change near the ring node has to find a strong driver to tap.
 
@@ -391,8 +404,8 @@ Supplies and power grid
      - D3, 107.95 mW
      - 0.690% (12.4 mV)
      - 1.095% (19.7 mV)
-   * - S36 (``hulun_iboc``, release 1.7)
-     - L16, 195.81 mW
+   * - S40 (``hulun_iboc``, release 1.8)
+     - L17, 195.83 mW
      - 0.574% (10.3 mV)
      - 0.540% (9.7 mV)
 
@@ -431,7 +444,7 @@ Clocks and insertion delay
      - 0.837 / 0.815 / 0.816
      - 0.076
 
-The figures cover all 6,989 flop and macro clock pins of clk_dsp, 12 of them macro pins, and the 180 registers on port paths. The latest pin at every corner is a lowpass history register (``u_iboc.u_mpx_lowpass.history[0][11][6]``, and six others at the same arrival at ss), 2.497 ns at ss against the specification's limit of 4.0 ns. For clk_ring the reports give 1.429 / 1.209 ns latest / earliest at ss, 0.789 / 0.667 ns at tt and 0.527 / 0.445 ns at ff over 355 pins. In run S35 the mean clock arrival at the registers, from which the port budgets count, is 2.039 ns at ss, 1.162 ns at tt and 0.789 ns at ff for clk_dsp, and 1.308, 0.749 and 0.503 ns for clk_ring. The chip balances clk_dsp against that mean, 2.04 ns after the pin at ss, which is 0.16 ns earlier than for ``hulun_iboc``, so a chip that carries both blocks balances each against its own mean. The 194 clk_dsp port registers lie within 0.213 ns of the mean at ss (limit 0.5 ns), and the clock pin slew at tt is 122.3 ps at most (limit 150 ps).
+The figures cover all 6,989 flop and macro clock pins of clk_dsp, 12 of them macro pins, and the 180 registers on port paths. The latest pin at every corner is a lowpass history register (``u_iboc.u_mpx_lowpass.history[0][11][6]``, and six others at the same arrival at ss), 2.497 ns at ss against the specification's limit of 4.0 ns. For clk_ring the reports give 1.429 / 1.209 ns latest / earliest at ss, 0.789 / 0.667 ns at tt and 0.527 / 0.445 ns at ff over 355 pins. In run S35 the mean clock arrival at the registers, from which the port budgets count, is 2.039 ns at ss, 1.162 ns at tt and 0.789 ns at ff for clk_dsp, and 1.308, 0.749 and 0.503 ns for clk_ring. The chip balances clk_dsp against that mean, 2.04 ns after the pin at ss, which is 0.39 ns earlier than for ``hulun_iboc`` since its clock buffer of release 1.8 (0.16 ns before), so a chip that carries both blocks balances each against its own mean. The 194 clk_dsp port registers lie within 0.213 ns of the mean at ss (limit 0.5 ns), and the clock pin slew at tt is 122.3 ps at most (limit 150 ps). Every pin on a clock path of D3 stays under the grade SDC's clock path limit of 0.40 ns: its shorter root run leaves the centre inverters' inputs at 0.375 ns at ss, the highest, on run S41's parasitics (own check), so D3 needs no clock buffer.
 
 Hand-off views
 --------------
@@ -469,7 +482,7 @@ Figures beside hulun_iboc
    :header-rows: 1
 
    * - figure
-     - ``hulun_iboc``, layout L16
+     - ``hulun_iboc``, layout L17
      - ``hulun_iboc_l3``, layout D3
    * - die
      - 2576.92 x 2227.68 um (5,740,560 um2)
@@ -481,7 +494,7 @@ Figures beside hulun_iboc
      - 12
      - 6
    * - synthesized cells
-     - 71,487 (run S36)
+     - 71,487 (run S40)
      - 41,942 (run S35)
    * - pins
      - 272
@@ -493,35 +506,35 @@ Figures beside hulun_iboc
      - 217.12 um
      - 434.24 um
    * - workload power at tt (estimate)
-     - 195.81 mW (run S36)
+     - 195.83 mW (run S40)
      - 107.95 mW (run S35)
    * - static drop, VGND / VPWR (estimate)
-     - 0.574% / 0.540% (run S36)
+     - 0.574% / 0.540% (run S40)
      - 0.690% / 1.095% (run S35)
    * - clk_dsp latest / mean of latest at ss (ns)
-     - 2.658 / 2.378 (run S36)
+     - 2.916 / 2.636 (run S40)
      - 2.497 / 2.227 (clock report)
    * - clk_dsp latest at tt / ff (ns)
-     - 1.448 / 0.972 (run S36)
+     - 1.594 / 1.074 (run S40)
      - 1.361 / 0.907 (clock report)
    * - clock pins of clk_dsp
      - 11,205
      - 6,989
    * - trunk nets, most wire below met4 per pin
-     - 368, 18.6 um (run S36)
+     - 369, 18.6 um (run S40)
      - 247, 18.0 um (clock report)
    * - scan chains
      - 15 of 745 or 746 on clk_dsp, 1 of 353 on clk_ring
      - 15 of 465 on clk_dsp, 1 of 353 on clk_ring
    * - spare clusters, farthest logic cell from a whole cluster
-     - 94, 194.3 um on L14 (514.9 um on L16 after the changes)
+     - 94, 194.3 um on L14 (514.9 um on L16 and L17 after the changes)
      - 75, 153.1 um
    * - setup at ss / hold at ff, sign-off (ns)
-     - +0.364 / +0.069 (run S36)
+     - +0.384 / +0.070 (run S40)
      - +0.705 / +0.058 (run S35)
    * - workload, cycles per output
-     - 134.2 (run S36)
+     - 134.2 (run S40)
      - 134.199 (run S35), goal 134.38
    * - sign-off
-     - SIGNOFF PASS, 30 checks passed (run S36)
+     - SIGNOFF PASS, 30 checks passed (run S40)
      - SIGNOFF PASS, 29 checks passed (run S35)

@@ -367,6 +367,16 @@ Each row is one layout of the full design (six lanes, twelve macros, or the thre
      - 0
      - 54.84%
      - ``16_snapshot_hold.rst``
+   * - L17 (runs S40, S42)
+     - f4fbcfa, ``make eco-clock`` on L16; trials R1 to R3, B1 and B2 before it
+     - changed DEF, GDS and netlist
+     - +0.215 (sign-off: +0.384; power 195.83 mW)
+     - +0.080
+     - (change route only)
+     - 0
+     - 54.54%
+     - ``17_clock_root.rst``
+
 
 .. list-table:: Sign-off runs
    :header-rows: 1
@@ -539,5 +549,17 @@ Each row is one layout of the full design (six lanes, twelve macros, or the thre
      - D3, the build of S37, with ``--release`` and its own report folder
      - SIGNOFF PASS, 30 passed
      - none; the recorded figures within their bounds (record 16 of 16)
+   * - S40
+     - L17, ``make signoff`` in a clean checkout of f4fbcfa beside the locked files, with ``--record``
+     - SIGNOFF PASS, 30 passed
+     - none; L14 rebuilt with the DEF and GDS of ``eco/base.sha256``; frozen 18 of 18, cells_added 1, nets_rerouted 102; every own check passed, the clock path slew check at ss, tt and ff in func and shift among them (highest 0.3950 ns)
+   * - S41
+     - D3, ``make l3-signoff`` in a clean checkout of f4fbcfa beside the locked files, with ``--record``
+     - SIGNOFF PASS, 29 passed
+     - none; D3 to the byte as S35; every own check passed, the clock path slew check among them (highest 0.3753 ns)
+   * - S42
+     - L17, the build of S40, with ``--release`` and its own report folder
+     - SIGNOFF PASS, 31 passed
+     - none; frozen 18 of 18, the recorded figures within their bounds (record 16 of 16)
 
-``signoff.csv`` is written by the sign-off command's ``--record`` option and committed as it wrote it: the rows of ``hulun_iboc`` are run S20's figures (before them, S14's; runs S16 and S18 failed and their figures are in the run records), and the rows of ``hulun_iboc-eco`` are run E5's, recorded under the change configuration's own name. Since release 1.4 the rows of ``hulun_iboc`` are run S23's figures of L15, and the rows of ``hulun_iboc-rehearsal`` run E6's. The rows of ``hulun_iboc_l3`` are run S26's figures of D2. Since release 1.6 the rows of ``hulun_iboc`` are run S29's and those of ``hulun_iboc_l3`` run S30's, which differ from S23's and S26's only in the exception figures. Since release 1.7 the rows of ``hulun_iboc`` are run S36's figures of L16 and those of ``hulun_iboc_l3`` run S37's of D3.
+``signoff.csv`` is written by the sign-off command's ``--record`` option and committed as it wrote it: the rows of ``hulun_iboc`` are run S20's figures (before them, S14's; runs S16 and S18 failed and their figures are in the run records), and the rows of ``hulun_iboc-eco`` are run E5's, recorded under the change configuration's own name. Since release 1.4 the rows of ``hulun_iboc`` are run S23's figures of L15, and the rows of ``hulun_iboc-rehearsal`` run E6's. The rows of ``hulun_iboc_l3`` are run S26's figures of D2. Since release 1.6 the rows of ``hulun_iboc`` are run S29's and those of ``hulun_iboc_l3`` run S30's, which differ from S23's and S26's only in the exception figures. Since release 1.7 the rows of ``hulun_iboc`` are run S36's figures of L16 and those of ``hulun_iboc_l3`` run S37's of D3. Since release 1.8 the rows of ``hulun_iboc`` are run S40's figures of L17 and those of ``hulun_iboc_l3`` run S41's of D3.

@@ -1,18 +1,18 @@
 name,figure,value
 hulun_iboc,bench_cycles_per_output,134.199
-hulun_iboc,cell_area_um2,917042
+hulun_iboc,cell_area_um2,917067
 hulun_iboc,core_area_um2,5.66188e+06
 hulun_iboc,die_area_um2,5.74055e+06
 hulun_iboc,excepted_endpoints,5596
 hulun_iboc,exceptions,10
-hulun_iboc,hold_slack_ns,0.069415
+hulun_iboc,hold_slack_ns,0.069998
 hulun_iboc,max_delays_ns,10
 hulun_iboc,period_ns,10
-hulun_iboc,power_mw,195.807
-hulun_iboc,setup_slack_ns,0.364438
+hulun_iboc,power_mw,195.833
+hulun_iboc,setup_slack_ns,0.384356
 hulun_iboc,synth_cells,71487
 hulun_iboc,timed_endpoints,54753
-hulun_iboc,wire_length_um,4.31942e+06
+hulun_iboc,wire_length_um,4.31943e+06
 hulun_iboc-eco,bench_cycles_per_output,134.199
 hulun_iboc-eco,cell_area_um2,917042
 hulun_iboc-eco,core_area_um2,5.66188e+06

@@ -2,49 +2,51 @@
 
 Hulun-IBOC is the hybrid FM IBOC equalizer and host canceller of a car radio receiver, serving both of its tuners. For each tuner it takes complex baseband at 1.488375 Msps, restores the multipath-distorted FM host to constant envelope with a fractionally spaced CMA equalizer, demodulates it to MPX, remodulates it and passes it through an LMS estimate of the host channel, and subtracts the result from the delayed composite. The digital sidebands leave at 744.1875 ksps together with MPX. The block is one flat level, `hulun_iboc`, on sky130hd at 100 MHz, with six MAC lanes and twelve `sky130_sram_1kbyte_1rw1r_32x256_8` macros, for AEC-Q100 Grade 2. A three-lane derivative, `hulun_iboc_l3`, is a second flat level for a lower-cost receiver: the same RTL with three lanes (96 equalizer and 48 channel-estimate taps per tuner, 64.5 us of span), six macros and its own outline, built by the same flow from its own floorplan description (section Three-lane derivative).
 
-![routed layout L16](doc/images/hulun_iboc.png)
+![routed layout L17](doc/images/hulun_iboc.png)
 
-The picture is routed layout L16, the layout of release 1.7 (run S36): release 1.3's layout L14 with the metal-only changes of `eco/saturate.eco` and `eco/snapshot.eco`. It is made by `scripts/picture.tcl` from the changed DEF and scaled to 640 x 560 pixels (a generated file; `make doc-picture` remakes the picture of the base layout).
+The picture is routed layout L17, the layout of release 1.8 (run S40): release 1.3's layout L14 with the metal-only changes of `eco/saturate.eco` and `eco/snapshot.eco` and the clock buffer of `flow/eco_clock.tcl`. It is made by `scripts/picture.tcl` from the changed DEF and scaled to 640 x 560 pixels (a generated file; `make doc-picture` remakes the picture of the base layout).
 
-**Sign-off: release 1.7 is signed off. The status snapshot now holds through a dsp reset: the six-lane block takes the change in metal only on L14 (layout L16) and the derivative in a new layout (D3). In clean checkouts of commit 920328e, `make signoff` (run S36) rebuilt L14 to the byte, made both changes into L16 and gave SIGNOFF PASS with 30 checks, `make l3-signoff` (run S37) built D3 and gave SIGNOFF PASS with 29, every own check passed on both levels, and `--release` on their builds gave SIGNOFF PASS (runs S38 and S39; section Release 1.7).**
+**Sign-off: release 1.8 is signed off. On release 1.7's layout the inputs of the four centre inverters of clk_dsp read 0.404 ns of slew at ss, over the grade SDC's clock path limit of 0.40 ns, which the sign-off's electrical check does not judge. A clock buffer between the root's run and those inverters (layout L17) brings them to 0.284 ns, and an own check now judges every clock path pin against the limit. In a clean checkout of commit f4fbcfa, `make signoff` (run S40) rebuilt L14 to the byte, made the changes into L17 and gave SIGNOFF PASS with 30 checks, every own check passed, the clock path slew check among them (highest 0.395 ns), and `--release` on its build gave SIGNOFF PASS with 31 checks, record 16 of 16 (run S42; section Release 1.8). The change places one cell, so release 1.8 is not metal-only (Hulun-IBOC integration notes, section Clock buffer of release 1.8).**
 
-**Release 1.4 is signed off. `make signoff` in a clean checkout of commit 08fccef (run S23, layout L15) rebuilt release 1.3's layout L14 to the byte, made the change, and gave SIGNOFF PASS on the changed layout with 30 checks passed, the lock, frozen, equiv, rtl, bench, gatesim, DRC and LVS among them, and `signoff run --release` on that build (run S24) gave SIGNOFF PASS with 31 checks passed, record 16 of 16 among them.** Every own check passed on S23's build, the clock report at ss, tt and ff, the spare report and the equivalence proof against the current RTL among them. From release 1.4 the overrun and restore counts of each tuner stop at 255 until a dsp reset (Hulun-IBOC interface description, section Registers). The change uses 48 spare cells and the base's own nets, changes the masks from mcon to met5 only, and adds, removes, moves or resizes no cell (Hulun-IBOC integration notes, section Metal-only changes).
+**Release 1.7 is signed off. The status snapshot now holds through a dsp reset: the six-lane block takes the change in metal only on L14 (layout L16) and the derivative in a new layout (D3). In clean checkouts of commit 920328e, `make signoff` (run S36) rebuilt L14 to the byte, made both changes into L16 and gave SIGNOFF PASS with 30 checks, `make l3-signoff` (run S37) built D3 and gave SIGNOFF PASS with 29, every own check passed on both levels, and `--release` on their builds gave SIGNOFF PASS (runs S38 and S39; section Release 1.7).**
 
 ## Targets and results
 
-Figures come from run S36 unless the run column names another: `make signoff` in a clean checkout of commit 920328e with an empty build folder and the locked files beside it, which rebuilt layout L14 from release 1.3's sources, made the changes of releases 1.4 and 1.7 into layout L16, and ran `signoff run signoff/hulun_iboc.toml --record` and the project's own checks on L16. Release 1.3's and 1.4's figures (runs S20 and S23, layouts L14 and L15) stand beside them where they moved. Runs are described in `runs/README.rst`.
+Figures come from run S40 unless the run column names another: `make signoff` in a clean checkout of commit f4fbcfa with an empty build folder and the locked files beside it, which rebuilt layout L14 from release 1.3's sources, made the changes of releases 1.4 and 1.7 into layout L16 and the clock buffer of release 1.8 into layout L17, and ran `signoff run signoff/hulun_iboc.toml --record` and the project's own checks on L17. Release 1.7's figures (run S36, layout L16) and earlier ones stand beside them where they moved. Runs are described in `runs/README.rst`.
 
 | target | specification | measured | run | status |
 |---|---|---|---|---|
-| clk_dsp setup at ss_100C_1v60, 5% OCV and 5% aging | slack ≥ 0 at 10 ns | +0.364 ns (1.3: +0.364 ns) | S36 | met |
-| hold at ff_n40C_1v95, aged capture clock | slack ≥ 0 | +0.069 ns (1.3: +0.069 ns); fresh hold +0.097 ns in func and shift | S36; own check on S36's parasitics | met |
-| clk_ring 25 MHz, shift 20 MHz | slack ≥ 0 in both modes | 45 of 45 slack items (42 before shift timed the reset pins) | S36 | met |
-| reset pins through the test-mode bypass, shift mode (release 1.6) | each pin within 10 ns of every register that it reaches | 9.698 ns at ss, slack +0.647 ns (tt +4.843 ns, ff +6.586 ns); to the snapshot registers' load enable of release 1.7, 7.482 ns, slack +2.079 ns | S36 | met |
-| insertion delay to every flop and macro clock pin | ≤ 4.0 ns at ss (target 3.5 ns) | 2.658 ns latest, 2.378 ns mean; tt 1.448 ns, ff 0.972 ns, read from the changed layout's DEF (1.3: 2.658 ns from the flow's database, 2.675 ns from its DEF) | S36 clock report | met |
-| clock trunks on met4 and met5 at twice minimum width | 0.60 um met4, 3.20 um met5 | all 368 trunk nets: merged met4 no narrower than 0.60 um, met5 (1,651 um) no narrower than 3.20 um, at most 18.6 um per pin below met4 (allowance 20) | S36 clock report, ss, tt and ff | met |
-| clock pin slew at tt (sign-off) | ≤ 150 ps | 119 ps | S36 | met |
-| port registers near the mean clock arrival | within 0.5 ns | 0.229 ns | S36 | met |
-| slew, capacitance, fanout, port buffers | 0.75 ns data, 0.40 ns clock, fanout 16; a buffer between each port and logic | no pin over; 0 ports meet logic; the counter flops that release 1.4's change taps at most 0.707 ns at ss (change stage); the nets of release 1.7's change at most 0.556 ns (change stage's parasitics) | S36 | met |
-| static IR drop, 5 mW per macro | ≤ 2% per rail | fed at the 162 met5 strap ends of each rail: VGND 0.574% (10.3 mV), VPWR 0.540% (9.7 mV) | S36 | met, estimate |
-| power of the workload, tt | ≤ 200 mW (release 1.2) | 195.81 mW (1.4: 195.80 mW; 1.3: 195.78 mW); estimate (SRAM views typical only, no glitch power) | S36 | met |
-| outline | aspect ≤ 1.3, 55% starting utilization, die ≤ 5,770,000 um2 | 2576.92 x 2227.68 um (5,740,560 um2), 1.158, unchanged by the changes | S36 | met |
-| synthesized cells | about 95,000 (ceiling 190,000) | 71,487 for the current RTL (70,887 logic cells; 1.6: 70,866; 1.3: 70,627); synthesis of release 1.7's RTL maps 621 more cells from one changed enable term | S36 | under the estimate, LANES kept at 6 (`runs/01_first_synthesis.rst`) |
-| throughput | ≤ 134.38 cycles per output | 134.2 | S36 bench | met |
-| testbench, eleven runs on RTL and netlists | BENCH PASS | 15 of 15 bench items on RTL; 22 of 22 gate-level runs on the synthesized and the changed netlist from random and all-ones starts | S36 | met |
+| clk_dsp setup at ss_100C_1v60, 5% OCV and 5% aging | slack ≥ 0 at 10 ns | +0.384 ns (1.7: +0.364 ns) | S40 | met |
+| hold at ff_n40C_1v95, aged capture clock | slack ≥ 0 | +0.070 ns (1.7: +0.069 ns); fresh hold +0.097 ns in func and shift | S40; own check on S40's parasitics | met |
+| clk_ring 25 MHz, shift 20 MHz | slack ≥ 0 in both modes | 45 of 45 slack items (42 before shift timed the reset pins) | S40 | met |
+| reset pins through the test-mode bypass, shift mode (release 1.6) | each pin within 10 ns of every register that it reaches | slack +0.647 ns at ss (tt +4.843 ns, ff +6.586 ns), as in S36; to the snapshot registers' load enable of release 1.7, 7.482 ns, slack +2.079 ns (S36) | S40 | met |
+| insertion delay to every flop and macro clock pin | ≤ 4.0 ns at ss (target 3.5 ns) | 2.916 ns latest, 2.636 ns mean; tt 1.594 ns, ff 1.074 ns, read from the changed layout's DEF; the clock buffer of release 1.8 adds 0.26 ns (1.7: 2.658 ns, 2.378 ns) | S40 clock report | met |
+| clock trunks on met4 and met5 at twice minimum width | 0.60 um met4, 3.20 um met5 | all 369 trunk nets: merged met4 no narrower than 0.60 um, met5 (1,651 um) no narrower than 3.20 um, at most 18.6 um per pin below met4 (allowance 20); the two nets of release 1.8's change 14.1 and 12.4 um per pin | S40 clock report, ss, tt and ff | met |
+| clock pin slew at tt (sign-off) | ≤ 150 ps | 119 ps | S40 | met |
+| port registers near the mean clock arrival | within 0.5 ns | 0.230 ns (1.7: 0.229 ns) | S40 | met |
+| slew, capacitance, fanout, port buffers | 0.75 ns data, 0.40 ns clock, fanout 16; a buffer between each port and logic | electrical 19 of 19: no pin over the data limit, 0 ports meet logic; clock path pins at most 0.3950 ns at ss (`clk_dsp_tile6_0_0/A`), 0.2696 ns at tt, 0.1972 ns at ff, in func and shift, by the own check on the sign-off's parasitics, since the sign-off's electrical check does not judge the clock path limit (release 1.7's L16: 0.4039 ns at the centre inverters, over) | S40; own check `make clock-slew` | met |
+| static IR drop, 5 mW per macro | ≤ 2% per rail | fed at the 162 met5 strap ends of each rail: VGND 0.574% (10.3 mV), VPWR 0.540% (9.7 mV) | S40 | met, estimate |
+| power of the workload, tt | ≤ 200 mW (release 1.2) | 195.83 mW (1.7: 195.81 mW; 1.4: 195.80 mW); estimate (SRAM views typical only, no glitch power) | S40 | met |
+| outline | aspect ≤ 1.3, 55% starting utilization, die ≤ 5,770,000 um2 | 2576.92 x 2227.68 um (5,740,560 um2), 1.158, unchanged by the changes | S40 | met |
+| synthesized cells | about 95,000 (ceiling 190,000) | 71,487 for the current RTL (70,887 logic cells; 1.6: 70,866; 1.3: 70,627); synthesis of release 1.7's RTL maps 621 more cells from one changed enable term | S40 | under the estimate, LANES kept at 6 (`runs/01_first_synthesis.rst`) |
+| throughput | ≤ 134.38 cycles per output | 134.2 | S40 bench | met |
+| testbench, eleven runs on RTL and netlists | BENCH PASS | 15 of 15 bench items on RTL; 22 of 22 gate-level runs on the synthesized and the changed netlist from random and all-ones starts | S40 | met |
 | counts stop at 255 (release 1.4) | `OVERRUNS` and `STATUS` [15:8] hold at 255 until a dsp reset | run `saturate` passes on RTL and both netlists; it fails on release 1.3's RTL (`OVERRUNS of tuner 0 reads 0 after 256 dropped samples`) | S36; `doc/verification.rst` | met |
 | snapshot holds through a dsp reset (release 1.7) | reads answered on the first three clk_ring edges after `rst_dsp_n` falls return the last snapshot or 0 | run `reset_dsp` steps 26 dsp resets through every state of the handshake: 52 reads held, 26 zero, 312 later reads zero; it fails on release 1.6's RTL on the assertion `snapshot_held` (at both levels), which alone sees the fault at zero delay | S36; `doc/verification.rst` | met |
-| coverage | 90% lines and branches | 100% lines, 99.7% branches | S36 | met |
-| mutants | 26 of 30, 14 of 20 control | 28 of 30, 19 of 20 (the survivors, `doc/verification.rst`) | S36 | met |
-| equivalence and RTL match | proved | equiv 6 of 6 against the current RTL's netlist; rtl 7 of 7; own proof of the changed netlist against the current RTL exit 0 (no proof on the unchanged L14 netlist) | S36 | met |
-| DRC, LVS | no marker | 0 markers (3 of 3); LVS 10 of 10 | S36 | met |
-| scan shift through every chain | pass | 16 chains of the changed netlist, resets inactive and active; the changes use no spare flop | S36 own check | met |
-| no control output unknown after reset | four-state simulation | RTL and the changed netlist, 0 unknown after each reset | S36 own check | met |
-| metal-only changes (releases 1.4 and 1.7) | SIGNOFF PASS with frozen; no cell added, removed, resized or moved; nets rerouted ≤ nets whose pins change | frozen 18 of 18; cells_added 0, cells_removed 0, cells_resized 0, cells_moved 0; nets_rerouted 100 of the 100 changed nets (1.4: 93) | S36 | met |
-| masks of the changes (releases 1.4 and 1.7) | mcon and metal and via only | mcon, met1 to met5 and via to via4 change; every other layer equals L14 (frozen base_layers); pins, pin order and outline unchanged, LEF pin order equal to L14's (272 pins) | S36, `make lef-order` | met |
-| spares after the changes (releases 1.4 and 1.7) | the used spares marked in the hand-off list | 51 in use: release 1.4's 48 in clusters c65 to c69 and release 1.7's `mux2_2`, `buf_4` and `inv_2` of c93 (10 `inv_2`, 8 `nand2_2`, 10 `nor2_2`, 5 `a21oi_2`, 3 `o21ai_2`, 6 `mux2_2`, 3 `xor2_2`, 6 `buf_4`); 1,171 spare, 88 whole clusters; no spare flop used | S36 own check (`make spares`) | met |
-| largest distance from a logic cell to a whole cluster | ≤ 200 um, Manhattan, with every cluster spare (release 1.3) | 514.9 um after the changes, from `u_ring_node.in_data_q[17]` at the north edge to c70 (a figure: c65 to c69 and c93 are in use); 435.3 um on L15; 194.3 um on L14 | S36 own check | figure |
-| base masks repeat | base DEF and GDS equal to the release build's | DEF sha256 79625cb2...7fed and GDS sha256 21231165...698e, as in `eco/base.sha256` | S36 (`make eco` base check) | met |
+| coverage | 90% lines and branches | 100% lines, 99.7% branches | S40 | met |
+| mutants | 26 of 30, 14 of 20 control | 28 of 30, 19 of 20 (the survivors, `doc/verification.rst`) | S40 | met |
+| equivalence and RTL match | proved | equiv 6 of 6 against the current RTL's netlist; rtl 7 of 7; own proof of the changed netlist against the current RTL exit 0 (no proof on the unchanged L14 netlist) | S40 | met |
+| DRC, LVS | no marker | 0 markers (3 of 3); LVS 10 of 10 | S40 | met |
+| scan shift through every chain | pass | 16 chains of the changed netlist, resets inactive and active; the changes use no spare flop | S40 own check | met |
+| no control output unknown after reset | four-state simulation | RTL and the changed netlist, 0 unknown after each reset | S40 own check | met |
+| metal-only changes (releases 1.4 and 1.7) | SIGNOFF PASS with frozen; no cell added, removed, resized or moved; nets rerouted ≤ nets whose pins change | S36: frozen 18 of 18; cells_added 0, cells_removed 0, cells_resized 0, cells_moved 0; nets_rerouted 100 of the 100 changed nets (1.4: 93) | S36 | met |
+| clock buffer (release 1.8) | SIGNOFF PASS with frozen; only the buffer, its fill and the removed fill cells excepted in the base layers and the clock tree | frozen 18 of 18; cells_added 1 (`clk_dsp_centre_feed`; the figures count no fill cell), cells_removed 0, cells_resized 0, cells_moved 0; nets_rerouted 102 of the 102 changed nets of both stages | S40 | met, not metal-only |
+| masks of the changes | releases 1.4 and 1.7: mcon and metal and via only | mcon, met1 to met5 and via to via4 change; release 1.8 changes every layer at one spot of 11.04 x 2.72 um, the buffer and its fill, and the base layers equal L14's elsewhere (frozen base_layers with the listed exceptions); pins, pin order and outline unchanged, LEF pin order equal to L14's (272 pins) | S40, `make lef-order` | met for 1.4 and 1.7; 1.8 not metal-only |
+| spares after the changes (releases 1.4, 1.7 and 1.8) | the used spares marked in the hand-off list | 51 in use (release 1.8 uses none): release 1.4's 48 in clusters c65 to c69 and release 1.7's `mux2_2`, `buf_4` and `inv_2` of c93 (10 `inv_2`, 8 `nand2_2`, 10 `nor2_2`, 5 `a21oi_2`, 3 `o21ai_2`, 6 `mux2_2`, 3 `xor2_2`, 6 `buf_4`); 1,171 spare, 88 whole clusters; no spare flop used | S40 own check (`make spares`) | met |
+| largest distance from a logic cell to a whole cluster | ≤ 200 um, Manhattan, with every cluster spare (release 1.3) | 514.9 um after the changes, from `u_ring_node.in_data_q[17]` at the north edge to c70 (a figure: c65 to c69 and c93 are in use); 435.3 um on L15; 194.3 um on L14 | S40 own check | figure |
+| base masks repeat | base DEF and GDS equal to the release build's | DEF sha256 79625cb2...7fed and GDS sha256 21231165...698e, as in `eco/base.sha256` | S40 (`make eco` base check) | met |
 | global route without overflow | 0 before detailed routing | L14's first route: 99 tracks on 88 gcell edges (1.2, L11: 150 on 137), resolved by the detailed router (0 violations); the changes route their nets alone with 0 violations | L14 route log | open |
+| release 1.8 sign-off | SIGNOFF PASS in `make signoff` and `--release` | S40: SIGNOFF PASS, 30 passed, L14 to the byte, every own check passed; S42 (`--release`): SIGNOFF PASS, 31 passed, frozen 18 of 18, record 16 of 16 | S40, S42 | met |
 | release 1.7 sign-off | SIGNOFF PASS in `make signoff` and `--release` | S36: SIGNOFF PASS, 30 passed, L14 to the byte, every own check passed; S38 (`--release`): SIGNOFF PASS, 31 passed, frozen 18 of 18, record 16 of 16 | S36, S38 | met |
 | release 1.6 sign-off | SIGNOFF PASS in `make signoff` and `--release` | S29: SIGNOFF PASS, 30 passed, L14 and L15 to the byte, every own check passed; S32 (`--release`): SIGNOFF PASS, 31 passed, record 16 of 16 | S29, S32 | met |
 | release 1.4 sign-off | SIGNOFF PASS in `make signoff` and `--release` | S23: SIGNOFF PASS, 30 passed; S24 (`--release`): SIGNOFF PASS, 31 passed, record 16 of 16 | S23, S24 | met |
@@ -54,21 +56,21 @@ Figures come from run S36 unless the run column names another: `make signoff` in
 
 ### Three-lane derivative `hulun_iboc_l3`
 
-Figures come from run S35 unless the run column names another: `make l3-signoff` in a clean checkout of commit e394b0f beside the locked files with an empty build folder, which synthesized the derivative with release 1.7's RTL, built layout D3 (the same DEF and GDS to the byte as trial run S34 and as run S37 of the built commit), wrote and read back its hand-off views, ran `signoff run signoff/hulun_iboc_l3.toml --record` and then the project's own checks on D3. The six-lane block's figures (run S36, layout L16) stand beside them.
+Figures come from run S35 unless the run column names another: `make l3-signoff` in a clean checkout of commit e394b0f beside the locked files with an empty build folder, which synthesized the derivative with release 1.7's RTL, built layout D3 (the same DEF and GDS to the byte as trial run S34 and as run S37 of the built commit), wrote and read back its hand-off views, ran `signoff run signoff/hulun_iboc_l3.toml --record` and then the project's own checks on D3. The six-lane block's figures (run S40, layout L17) stand beside them. Run S41, `make l3-signoff` in a clean checkout of f4fbcfa, rebuilt D3 to the byte and passed the sign-off and every own check again, the new clock path slew check among them.
 
-| target | specification | measured | six-lane block (S36) | run | status |
+| target | specification | measured | six-lane block (S40) | run | status |
 |---|---|---|---|---|---|
-| clk_dsp setup at ss_100C_1v60, 5% OCV and 5% aging | slack ≥ 0 at 10 ns | +0.705 ns (D2: +0.335 ns) | +0.364 ns | S35 | met |
-| hold at ff_n40C_1v95, aged capture clock | slack ≥ 0 | +0.058 ns; fresh hold +0.082 ns in func and shift | +0.069 ns; fresh +0.097 ns | S35; own check on S35's parasitics | met |
+| clk_dsp setup at ss_100C_1v60, 5% OCV and 5% aging | slack ≥ 0 at 10 ns | +0.705 ns (D2: +0.335 ns) | +0.384 ns | S35 | met |
+| hold at ff_n40C_1v95, aged capture clock | slack ≥ 0 | +0.058 ns; fresh hold +0.082 ns in func and shift | +0.070 ns; fresh +0.097 ns | S35; own check on S35's parasitics | met |
 | clk_ring 25 MHz, shift 20 MHz | slack ≥ 0 in both modes | 45 of 45 slack items | 45 of 45 | S35 | met |
 | reset pins through the test-mode bypass, shift mode (release 1.6) | each pin within 10 ns of every register that it reaches | 7.930 ns at ss, slack +2.398 ns (tt +5.861 ns, ff +7.299 ns); to the snapshot registers' load enable +4.35 ns | 9.698 ns, +0.647 ns | S35 | met |
-| insertion delay to every flop and macro clock pin | ≤ 4.0 ns at ss (target 3.5 ns) | 2.497 ns latest, 2.227 ns mean; tt 1.361 ns, ff 0.907 ns | 2.658 ns | S35 clock report | met |
+| insertion delay to every flop and macro clock pin | ≤ 4.0 ns at ss (target 3.5 ns) | 2.497 ns latest, 2.227 ns mean; tt 1.361 ns, ff 0.907 ns | 2.916 ns | S35 clock report | met |
 | clock trunks on met4 and met5 at twice minimum width | 0.60 um met4, 3.20 um met5, at most 20 um a pin below met4 | all 247 trunk nets at 0.60 um on met4 and 3.20 um on met5, at most 18.0 um a pin below met4 | 18.6 um a pin | S35 clock report, ss, tt and ff | met |
 | clock pin slew at tt | ≤ 150 ps | 122.3 ps | 119 ps | S35 | met |
-| port registers near the mean clock arrival | within 0.5 ns | 0.213 ns | 0.229 ns | S35 | met |
-| slew, capacitance, fanout, port buffers | 0.75 ns data, 0.40 ns clock, fanout 16 | electrical 19 of 19 | 19 of 19 | S35 | met |
+| port registers near the mean clock arrival | within 0.5 ns | 0.213 ns | 0.230 ns | S35 | met |
+| slew, capacitance, fanout, port buffers | 0.75 ns data, 0.40 ns clock, fanout 16 | electrical 19 of 19; clock path pins at most 0.3753 ns at ss (own check, run S41) | 19 of 19; 0.3950 ns | S35, S41 | met |
 | static IR drop, 5 mW per macro | ≤ 2% per rail | VPWR 1.095% (19.7 mV), VGND 0.690% (12.4 mV), fed at 134 and 136 met5 strap ends | 0.540% / 0.574% | S35 | met, estimate |
-| workload power at tt, by group | reported beside the six-lane block's | 107.95 mW: macros 46.0 mW, clock 23.5 mW, sequential 21.1 mW, combinational 17.3 mW (the sign-off's groups; D2: 107.33 mW) | 195.81 mW | S35 | reported (estimate) |
+| workload power at tt, by group | reported beside the six-lane block's | 107.95 mW: macros 46.0 mW, clock 23.5 mW, sequential 21.1 mW, combinational 17.3 mW (the sign-off's groups; D2: 107.33 mW) | 195.83 mW | S35 | reported (estimate) |
 | outline | rectangle, aspect ≤ 1.3, 55% starting utilization, die ≤ 3,250,000 um2 | 1621.50 x 1857.76 um (3,012,358 um2), aspect 1.147, 54.84% | 5,740,560 um2 | S35 | met |
 | first global route without overflow | 0 | 0 tracks, with a halo of 30 um and spine corner keepouts 70 um deep (D2's settings gave 15 tracks on 12 edges with the netlist of release 1.7) | 99 tracks on 88 edges | S35 route log, `make l3-first-route` | met |
 | synthesized cells | planned 63,000 (ceiling 126,000) | 41,942 (41,570 logic cells); the plan's figure is corrected to 42,100, a third under it as for the six-lane block | 71,487 | S35 | under the estimate |
@@ -86,7 +88,7 @@ Figures come from run S35 unless the run column names another: `make l3-signoff`
 
 ## Building and testing
 
-`make` rebuilds every result from committed files: the grade set-up, the SRAM view copies, synthesis, the layout stages, the GDS, the picture, the hand-off views and the clock report. Each stage is redone when the content of its inputs changes. `make views` writes the hand-off views into `build/handoff` and reads each back. `make signoff` rebuilds everything, runs the whole sign-off with its figures recorded in `runs/signoff.csv`, and then runs `make checks`, the project's own checks (scan shift, four-state simulation of RTL and netlist, fresh hold on the sign-off's parasitics, equivalence, floorplan, routed slack and clock reports, the supply feed points of the IR check, the spare cells, and the planted-fault cases of the floorplan check, the clock report, the feed points, the spare report, the grade script and the clock gate fold). The layout of record is the changed layout in `build/eco`: `make release` makes the metal-only changes of `eco/saturate.eco` and `eco/snapshot.eco` on the routed base in `build/flow` (`make eco`, which first checks the base's DEF and GDS against `eco/base.sha256`) and synthesizes the current RTL into `build/synth_rtl` (`make synth-rtl`), `make release-views` writes and reads back the hand-off views of the changed layout and compares its LEF pin order with the base's (`make lef-order`), and `make eco-faults`, `make eco-clock-report` and `make eco-picture` check and picture the change. The sign-off and the own checks judge the changed layout (Hulun-IBOC integration notes, section Metal-only changes). `make clock-levels` and `make trunk-map` report the clock tree's levels and draw its trunk wiring, and `make power-breakdown` groups the sign-off's per-instance power.
+`make` rebuilds every result from committed files: the grade set-up, the SRAM view copies, synthesis, the layout stages, the GDS, the picture, the hand-off views and the clock report. Each stage is redone when the content of its inputs changes. `make views` writes the hand-off views into `build/handoff` and reads each back. `make signoff` rebuilds everything, runs the whole sign-off with its figures recorded in `runs/signoff.csv`, and then runs `make checks`, the project's own checks (scan shift, four-state simulation of RTL and netlist, fresh hold and clock path slew on the sign-off's parasitics, equivalence, floorplan, routed slack and clock reports, the supply feed points of the IR check, the spare cells, and the planted-fault cases of the floorplan check, the clock report, the feed points, the spare report, the grade script and the clock gate fold). The layout of record is the changed layout in `build/eco_clock`: `make release` makes the metal-only changes of `eco/saturate.eco` and `eco/snapshot.eco` on the routed base in `build/flow` (`make eco`, which first checks the base's DEF and GDS against `eco/base.sha256`, into `build/eco`), places the clock buffer of release 1.8 on that layout (`make eco-clock`, `flow/eco_clock.tcl`) and synthesizes the current RTL into `build/synth_rtl` (`make synth-rtl`), `make release-views` writes and reads back the hand-off views of the changed layout and compares its LEF pin order with the base's (`make lef-order`), and `make eco-faults`, `make eco-clock-faults`, `make eco-clock-report` and `make eco-picture` check and picture the changes. The sign-off and the own checks judge the changed layout (Hulun-IBOC integration notes, sections Metal-only changes and Clock buffer of release 1.8). `make clock-slew` judges every clock path pin against the grade SDC's clock path limit of 0.40 ns on the sign-off's parasitics, which the sign-off's electrical check leaves out (Hulun-IBOC own checks, section Clock path slew). `make clock-levels` and `make trunk-map` report the clock tree's levels and draw its trunk wiring, and `make power-breakdown` groups the sign-off's per-instance power.
 
 The derivative builds with the same targets under `LEVEL=hulun_iboc_l3`, or their `l3-` forms (`make l3-final`, `make l3-views`, `make l3-checks`, `make l3-signoff`), into `build/l3` and `build/signoff/hulun_iboc_l3`, and `make` also builds its layout, picture, views and clock report. Each level's floorplan description (`flow/levels/hulun_iboc.tcl`, `flow/levels/hulun_iboc_l3.tcl`) gives what the flow once fixed to twelve macros; no script is copied per level. The derivative's sign-off runs the same own checks but the metal-only change and the LEF order, and adds `make l3-first-route`, which passes only when the first global route ends with no overflow (Hulun-IBOC own checks, section Three-lane derivative).
 
@@ -98,12 +100,12 @@ CI runs these at each level:
 
 | level | in CI |
 |---|---|
-| `hulun_iboc` | the flow at full size through detailed routing and the final netlist and GDS on eight threads, and the metal-only changes of releases 1.4 and 1.7; the floorplan and scan check and its planted faults; the routed slack and router violation check against `signoff/pending`; the planted faults of the clock report; the change's planted faults; the feed point table against the changed DEF and its planted faults; the spare report and its planted faults; `signoff run --early` on the placed DEF; the scan shift and four-state simulations of the changed netlist; the planted faults of the grade script and the clock gate fold; the equivalence proof of the changed netlist against the current RTL; beside the flow, `signoff run signoff/hulun_iboc.toml --only lock,design,bench,coverage,mutants`, whose bench holds the run `saturate` |
+| `hulun_iboc` | the flow at full size through detailed routing and the final netlist and GDS on eight threads, the metal-only changes of releases 1.4 and 1.7 and the clock buffer of release 1.8; the floorplan and scan check and its planted faults; the routed slack and router violation check against `signoff/pending`; the planted faults of the clock report; the clock path slew check at ss on its own extraction, in func and shift, and its planted fault; the planted faults of both changes; the feed point table against the changed DEF and its planted faults; the spare report and its planted faults; `signoff run --early` on the placed DEF; the scan shift and four-state simulations of the changed netlist; the planted faults of the grade script and the clock gate fold; the equivalence proof of the changed netlist against the current RTL; beside the flow, `signoff run signoff/hulun_iboc.toml --only lock,design,bench,coverage,mutants`, whose bench holds the run `saturate` |
 | `hulun_iboc_l3` | synthesis and the flow through detailed routing and the final netlist and GDS on four threads; the floorplan and scan check; the first global route check and its planted faults; the routed slack check against `signoff/pending_l3`; `signoff run signoff/hulun_iboc_l3.toml --early` on its placed DEF; the equivalence proof of its final netlist against the RTL; `signoff run signoff/hulun_iboc_l3.toml --only lock,design,bench`, its bench at three lanes |
 
 The rest of the sign-off (timing after extraction, DRC, LVS, the gate-level runs, power and IR drop, and the derivative's coverage and mutant runs) and the own checks that read its parasitics run in `make signoff` and `make l3-signoff`, outside CI.
 
-The time is shared so: the grade set-up and view copies that both levels read are made first. The six-lane flow then keeps its eight threads and is the longest path, while the derivative's part (four threads) and the bench runs take the other seven cores, and the six-lane checks run four at a time once the layout and the change stand. The derivative's early sign-off and equivalence proof run at the end of its part, while the six-lane route still runs. On a clean clone of 78dfd7e (release 1.7's build files and records) with an empty HOME and nothing else running, CI passed in 888 s, the six-lane route taking 557 s of it and the derivative's route 182 s. On fd4dbc7, beside the `--release` run S38, it passed in 732 s. Earlier CI times are listed in `runs/15_shift_resets.rst` and `runs/16_snapshot_hold.rst`.
+The time is shared so: the grade set-up and view copies that both levels read are made first. The six-lane flow then keeps its eight threads and is the longest path, while the derivative's part (four threads) and the bench runs take the other seven cores, and the six-lane checks run four at a time once the layout and the change stand. The derivative's early sign-off and equivalence proof run at the end of its part, while the six-lane route still runs. On a clean clone of 20873af (release 1.8's build files with the clock slew check in CI) with an empty HOME, beside the last part of run S40, CI passed in 1,425 s, the six-lane route taking 705 s of it, the clock change 132 s and the derivative's route 242 s. On a clean clone of 78dfd7e (release 1.7) with nothing else running it passed in 888 s. Earlier CI times are listed in `runs/15_shift_resets.rst`, `runs/16_snapshot_hold.rst` and `runs/17_clock_root.rst`.
 
 Needed tools: the machine's `signoff` command (the project's sign-off; only SIGNOFF PASS counts), the synthesis, layout, simulation and equivalence tools named in `tools/README.rst`, OpenROAD, OpenSTA, KLayout, Verilator, ImageMagick's `convert` for the README picture and the trunk map, and the sky130A PDK with OpenROAD-flow-scripts' sky130hd platform files. Everything that names the synthesis, layout, simulation or equivalence tool is in `tools/`.
 
@@ -139,6 +141,34 @@ Release 1.7 changes one more RTL file, so that a status snapshot on its way to t
 | the status snapshot register loads only while the synchronized dsp reset is high; the assertion `snapshot_held` also checks the hold while the dsp domain is in reset | `rtl/ring_node.sv` | a dsp reset cleared the snapshot toggle and its acknowledge, so the register took the cleared status while the ring side could still take the snapshot sent before the reset |
 
 Run `reset_dsp` steps 26 dsp resets through every state of the snapshot handshake and reads the status registers around each fall (Hulun-IBOC verification plan, section Status snapshot across dsp resets).
+
+## Release 1.8
+
+Release 1.8 brings every clock path pin of `hulun_iboc` under the grade SDC's clock path limit of 0.40 ns. On layout L16 of release 1.7 the root inverter of clk_dsp drove its 1,122 um met4 run and the inputs of the four centre inverters, which read 0.4028 to 0.4039 ns at ss in func and shift on the sign-off's parasitics. The sign-off passed L16, since its electrical check judges the SDC's data limit and Liberty's but not `set_max_transition -clock_path`; the flow's own screens read 0.3953 ns on the layout tool's extraction, which gives the double-width run about half the resistance. Three metal-only reroutes of the run, with spaced rules and the signal nets beside it ripped up, read 0.4045 to 0.4420 ns, and even a run with its met3 cut to met5's resistance 0.3989 ns (`runs/17_clock_root.rst`).
+
+- `hulun_iboc`: layout L17 is L16 with one `clkbuf_16`, `clk_dsp_centre_feed`, in place of three fill cells beside the centre inverters (`flow/eco_clock.tcl`, a scripted stage on the routed layout). It takes the root's run alone, which keeps its wiring, and drives the four inverters: 0.236 ns at its input and 0.284 ns at theirs. The highest clock path pins are now the tile drivers of tile row 6 at 0.395 ns, as on L16. The buffer adds 0.26 ns of insertion delay at ss (latest 2.916 ns, limit 4.0 ns), and the port budgets' mean arrival moves from 2.20 to 2.43 ns, which the chip's balance of clk_dsp must take. The change places a cell, so every mask changes at that spot of 11.04 x 2.72 um (Hulun-IBOC integration notes, section Clock buffer of release 1.8).
+- Own check: `make clock-slew` judges every pin of each clock's network against the limit in func and shift at ss, tt and ff, on the sign-off's parasitics (Hulun-IBOC own checks, section Clock path slew). It stands in for the part of the sign-off's electrical check that judges no clock path limit. On L16 it fails with the four centre inverters at 0.4039 to 0.4028 ns, the sign-off's figures, and `make clock-slew-faults` sees it fail on a clock root weakened to `clkinv_1`.
+- `hulun_iboc_l3`: D3 is unchanged. Its shorter root run leaves the centre inverters' inputs at 0.375 ns at ss, under the limit (run S41).
+
+It is built from commit f4fbcfa. In clean checkouts of that commit beside the locked files, with empty build folders:
+
+- `make signoff` (run S40) rebuilt L14 with the DEF and GDS of `eco/base.sha256`, made the metal-only changes into L16 and the clock buffer into L17, and gave SIGNOFF PASS with 30 checks, frozen 18 of 18 with cells_added 1 and nets_rerouted 102 among them, and every own check passed, the clock path slew check at every corner and mode among them. Setup at ss is +0.384 ns (L16: +0.364 ns), hold at ff +0.070 ns, and the power 195.83 mW.
+- `make l3-signoff` (run S41) rebuilt D3 to the byte and gave SIGNOFF PASS with 29 checks, every own check passed.
+- `signoff run signoff/hulun_iboc.toml --release` on S40's build (run S42) gave SIGNOFF PASS with 31 checks, frozen 18 of 18 and record 16 of 16 among them (its DRC took 2,848 s).
+
+      S40:
+      PASS  electrical   19 of 19 items passed, 449 s
+      PASS  slack        45 of 45 items passed, 474 s
+      PASS  frozen       18 of 18 items passed, 667 s
+      PASS  clocks       16 of 16 items passed, 699 s
+      PASS  drc          3 of 3 items passed, 3011 s
+      SIGNOFF PASS hulun_iboc: 30 passed; not applicable: rebuilt, levels, faults, record
+      CLOCK SLEW PASS: every pin at or under 0.400 ns, the highest 0.3950 ns at clk_dsp_tile6_0_0/A
+      S41:
+      SIGNOFF PASS hulun_iboc_l3: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+      CLOCK SLEW PASS: every pin at or under 0.400 ns, the highest 0.3753 ns at clk_dsp_centre_south_outer/A
+
+Runs S40 to S42 are recorded in `runs/17_clock_root.rst`, and `runs/signoff.csv` holds S40's figures. Commits after f4fbcfa: 8a8b2e6 mends the clock slew check's own extraction, which read two of the five cut resistances and passed L16 at 0.3973 ns, and now reads all five and fails on a missing one; 20873af runs that check in CI; the rest change documents and records only.
 
 ## Release 1.7
 
@@ -335,6 +365,7 @@ Release 1.1 is built from commit 06de035. In a clean checkout of that commit bes
 
 | release | built commit | runs | verdict | open items |
 |---|---|---|---|---|
+| 1.8 | f4fbcfa | S40 (`make signoff`), S41 (`make l3-signoff`), both in clean checkouts with the lock compared; S42 (`--release`) | S40 SIGNOFF PASS, 30, L14 to the byte; S41 SIGNOFF PASS, 29, D3 to the byte; S42 SIGNOFF PASS, 31; every own check passes on both levels, the clock path slew check among them | release 1.4's six-lane items; release 1.8 not metal-only |
 | 1.7 | 920328e | S36 (`make signoff`), S37 (`make l3-signoff`), both in clean checkouts with the lock compared; S38 and S39 (`--release`); trials S33 (six lanes, failed electrical) and S34, and S35 (`make l3-signoff` of e394b0f) | S36 SIGNOFF PASS, 30, L14 to the byte; S37 SIGNOFF PASS, 29, D3 to the byte; S38 SIGNOFF PASS, 31; S39 SIGNOFF PASS, 30; every own check passes on both levels | release 1.4's six-lane items, with the spare reach now 514.9 um |
 | 1.6 | a038b60 | S29 (`make signoff`), S30 (`make l3-signoff`), both in clean checkouts with the lock compared; S31 and S32 (`--release`) | S29 SIGNOFF PASS, 30, L14 and L15 to the byte; S30 SIGNOFF PASS, 29, D2 to the byte; S31 SIGNOFF PASS, 30; S32 SIGNOFF PASS, 31; every own check passes on both levels | release 1.4's six-lane items |
 | 1.5 | 4525137 | S26 (`make l3-signoff`, clean checkout, lock compared), S27 (`--release` of the derivative), S28 (`make signoff` of the six-lane block); trial S25 | S26 SIGNOFF PASS, 29; S27 SIGNOFF PASS, 30; S28 SIGNOFF PASS, 30, L14 and L15 to the byte; every own check passes on both levels | release 1.4's six-lane items |
@@ -357,6 +388,6 @@ Commits after 633a642 that change files the build or the sign-off reads: bfd9e13
 | `doc/design_review.rst` | review findings and the test or run that covers each |
 | `doc/verification.rst` | the test plan and its results |
 | `doc/checks.rst` | the project's own checks beside the sign-off |
-| `doc/integration.rst` | hand-off views, what the chip integration must provide, and metal-only changes |
+| `doc/integration.rst` | hand-off views, what the chip integration must provide, metal-only changes and the clock buffer of release 1.8 |
 | `runs/` | run table and records |
 | `tools/README.rst` | tool versions and which tool runs each step |
