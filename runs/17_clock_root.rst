@@ -112,6 +112,6 @@ All three ran in clean checkouts of f4fbcfa beside the locked files with empty b
      - SIGNOFF PASS, 31 passed
      - frozen 18 of 18, record 16 of 16; DRC 2,848 s
 
-The DEF and GDS of L17 in S40 equal those of the trial build on cee005e with the working copy of the scripts (DEF sha256 e7073a0a...), and the DEF of L16 that of release 1.7's build there (0825f320...). CI on a clean clone of 20873af with an empty HOME passed in 1,425 s beside the last part of S40, the clock slew check at ss on its own extraction and its fault among the six-lane checks (0.3950 ns; the weak root 2.886 ns).
+The DEF and GDS of L17 in S40 equal those of the trial build on cee005e with the working copy of the scripts (DEF sha256 e7073a0a...), and the DEF of L16 that of release 1.7's build there (0825f320...). CI on a clean clone of 20873af with an empty HOME passed in 1,425 s beside the last part of S40, the clock slew check at ss on its own extraction and its fault among the six-lane checks (0.3950 ns; the weak root 2.886 ns), and on a clean clone of a470e52, the commit of these records, alone in 1,409 s (six-lane route 695 s, metal-only changes 141 s, clock change 133 s, derivative's route 228 s).
 
 Noticed and left: the tile drivers of tile row 6 read 0.3950 ns, 5 ps under the limit, on L16 and L17 alike (Hulun-IBOC design review, K5); the flow's own screens still read the layout tool's extraction (K2); release 1.8 changes the base layers at one spot, so the chip needs every mask again (K3).

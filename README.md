@@ -105,7 +105,7 @@ CI runs these at each level:
 
 The rest of the sign-off (timing after extraction, DRC, LVS, the gate-level runs, power and IR drop, and the derivative's coverage and mutant runs) and the own checks that read its parasitics run in `make signoff` and `make l3-signoff`, outside CI.
 
-The time is shared so: the grade set-up and view copies that both levels read are made first. The six-lane flow then keeps its eight threads and is the longest path, while the derivative's part (four threads) and the bench runs take the other seven cores, and the six-lane checks run four at a time once the layout and the change stand. The derivative's early sign-off and equivalence proof run at the end of its part, while the six-lane route still runs. On a clean clone of 20873af (release 1.8's build files with the clock slew check in CI) with an empty HOME, beside the last part of run S40, CI passed in 1,425 s, the six-lane route taking 705 s of it, the clock change 132 s and the derivative's route 242 s. On a clean clone of 78dfd7e (release 1.7) with nothing else running it passed in 888 s. Earlier CI times are listed in `runs/15_shift_resets.rst`, `runs/16_snapshot_hold.rst` and `runs/17_clock_root.rst`.
+The time is shared so: the grade set-up and view copies that both levels read are made first. The six-lane flow then keeps its eight threads and is the longest path, while the derivative's part (four threads) and the bench runs take the other seven cores, and the six-lane checks run four at a time once the layout and the change stand. The derivative's early sign-off and equivalence proof run at the end of its part, while the six-lane route still runs. On a clean clone of a470e52 (release 1.8's build files and records) with an empty HOME and nothing else running, CI passed in 1,409 s, the six-lane route taking 695 s of it, the metal-only changes 141 s, the clock change 133 s and the derivative's route 228 s; the clock path slew check on its own extraction adds about four minutes among the six-lane checks. On 20873af, beside the last part of run S40, it passed in 1,425 s, and on 78dfd7e (release 1.7) in 888 s. Earlier CI times are listed in `runs/15_shift_resets.rst`, `runs/16_snapshot_hold.rst` and `runs/17_clock_root.rst`.
 
 Needed tools: the machine's `signoff` command (the project's sign-off; only SIGNOFF PASS counts), the synthesis, layout, simulation and equivalence tools named in `tools/README.rst`, OpenROAD, OpenSTA, KLayout, Verilator, ImageMagick's `convert` for the README picture and the trunk map, and the sky130A PDK with OpenROAD-flow-scripts' sky130hd platform files. Everything that names the synthesis, layout, simulation or equivalence tool is in `tools/`.
 
