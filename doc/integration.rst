@@ -306,7 +306,7 @@ In shift mode ``test_mode`` and ``scan_en`` are 1 and both clocks run at 20 MHz.
 
 The chains hold 11,532 flops. The 94 spare flops are on no chain, and the change of release 1.4 uses none of them, so the chains are those of L14.
 
-While ``test_mode`` is 1 each reset pin acts without its synchronizers. ``rst_dsp_n`` low clears the clk_dsp flops at once and, in a capture cycle, the clk_ring half of the handshakes at the next clk_ring edge. ``rst_ring_n`` low clears the clk_ring flops at once and, in a capture cycle, the clk_dsp half at the next clk_dsp edge. The shift constraints time each pin to all of these within 10 ns: the worst path takes 9.70 ns at ss in ``hulun_iboc`` (run S36, slack +0.647 ns) and 7.93 ns in ``hulun_iboc_l3`` (run S35, slack +2.398 ns). A tester may hold either reset high or low through any number of shift and capture cycles. It may change a reset at least 10 ns before the next rising edge of both clocks and no sooner than 5 ns after the last one, and every flop then takes the change on the same edge. While a reset is low, the flops of its domain hold their reset values, and the chains shift those values through them. The 5 ns after an edge are not timed, because the reset pins have no hold check in either mode. They cover the latest clock arrival at a flop at ss (2.658 ns in ``hulun_iboc``, run S36, and 2.497 ns in ``hulun_iboc_l3``, run S35) and the removal time of the reset flops, under 1 ns at ss within the layouts' slew limits.
+While ``test_mode`` is 1 each reset pin acts without its synchronizers. ``rst_dsp_n`` low clears the clk_dsp flops at once and, in a capture cycle, the clk_ring half of the handshakes at the next clk_ring edge. ``rst_ring_n`` low clears the clk_ring flops at once and, in a capture cycle, the clk_dsp half at the next clk_dsp edge. The shift constraints time each pin to all of these within 10 ns: the worst path takes 9.70 ns at ss in ``hulun_iboc`` (run S36, slack +0.647 ns) and 7.93 ns in ``hulun_iboc_l3`` (run S35, slack +2.398 ns). A tester may hold either reset high or low through any number of shift and capture cycles. It may change a reset at least 10 ns before the next rising edge of both clocks and no sooner than 5 ns after the last one, and every flop then takes the change on the same edge. While a reset is low, the flops of its domain hold their reset values, and the chains shift those values through them. The 5 ns after an edge are not timed, because the reset pins have no hold check in either mode. They cover the latest clock arrival at a flop at ss (2.916 ns in ``hulun_iboc``, run S40, and 2.497 ns in ``hulun_iboc_l3``, run S35) and the removal time of the reset flops, under 1 ns at ss within the layouts' slew limits.
 
 Metal-only changes
 ==================

@@ -341,13 +341,13 @@ A pass takes the same 48 MAC cycles in every lane, and two passes with their hou
      - aspect ratio at most 1.3, 55% starting utilization, die at most 5,770,000 um2
      - aspect ratio at most 1.3, 55% starting utilization, die at most 3,250,000 um2
    * - die as laid out
-     - 2576.92 x 2227.68 um, layout L16
+     - 2576.92 x 2227.68 um, layout L17
      - 1621.50 x 1857.76 um, layout D3
    * - synthesized cells
-     - 71,487 (70,887 logic cells), run S36
+     - 71,487 (70,887 logic cells), run S40
      - 41,942 (41,570 logic cells), run S35
    * - workload power at tt (estimate)
-     - 195.81 mW, run S36
+     - 195.83 mW, run S40
      - 107.95 mW, run S35
 
 The derivative has no power target, and its power is given as a figure. The Hulun-IBOC integration notes, section Three-lane derivative, give its outline, pins, supplies and clock figures.
